@@ -1,0 +1,440 @@
+Interface
+=========
+
+The block ``ncic`` has three clock domains: the core clock ``clk`` (120 MHz),
+the front-end clock ``fe_clk`` (30.72 MHz) and the ring clock ``ring_clk``
+(20 MHz). They are asynchronous to each other. Every input is sampled and every
+output is launched on the rising edge of the clock named in the tables below.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``fe_clk``
+     - in
+     - 1
+     -
+     - Front-end clock
+   * - ``fe_rst_n``
+     - in
+     - 1
+     - async
+     - Front-end reset, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``fe_clk``
+     - Sample valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``fe_clk``
+     - Sample ready
+   * - ``s_axis_tdata``
+     - in
+     - 24
+     - ``fe_clk``
+     - Sample, I in [11:0] and Q in [23:12], two's complement
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - ``fe_clk``
+     - First sample of a slot
+   * - ``taps_valid``
+     - in
+     - 1
+     - ``clk``
+     - Tap word valid
+   * - ``taps_ready``
+     - out
+     - 1
+     - ``clk``
+     - Tap word ready
+   * - ``taps_data``
+     - in
+     - 32
+     - ``clk``
+     - Tap, I in [15:0] and Q in [31:16], two's complement
+   * - ``taps_last``
+     - in
+     - 1
+     - ``clk``
+     - Last word of a tap set
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - Chip valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - Chip ready
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``clk``
+     - Cleaned chip, I in [15:0] and Q in [31:16], two's complement
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - Last chip of a window
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - ``clk``
+     - First chip of a slot
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - Ring byte valid, from the previous node
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - Ring byte, from the previous node
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - Ring byte valid, to the next node
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - Ring byte, to the next node
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode: bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable; disables the SRAMs
+   * - ``scan_in``
+     - in
+     - 8
+     - chain's clock
+     - Scan chain inputs: chains 0 to 5 on ``clk``, 6 on ``fe_clk``, 7 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     - chain's clock
+     - Scan chain outputs, tied low in the RTL and connected at scan stitching
+
+The scan chains and ``test_mode`` are described under Test below. In the
+functional mode ``scan_en`` and ``test_mode`` must be held low.
+
+
+Sample input
+------------
+
+``s_axis`` is an AXI4-Stream slave on ``fe_clk``. A sample is transferred in
+a cycle where ``s_axis_tvalid`` and ``s_axis_tready`` are both high. Samples
+arrive at 7.68 MS/s on average (one every four ``fe_clk`` cycles), two per
+chip, the earlier sample of a chip first. ``s_axis_tuser`` is high with the
+first sample of a slot. ``s_axis_tready`` is low while the sample FIFO is full
+and while either the core or the front end is in reset. The block never
+discards a sample it has accepted, except before the first slot marker after a
+reset and in a window that a misplaced marker abandons.
+
+
+Tap link
+--------
+
+The tap link is a valid/ready link on ``clk``. A word is transferred in a
+cycle where ``taps_valid`` and ``taps_ready`` are both high. The set layout,
+the bank rules and the meaning of ``taps_ready`` are given in the
+specification under Tap sets and banks. ``taps_valid`` may stay high while
+``taps_ready`` is low; the word is then held until it is accepted.
+
+
+Chip output
+-----------
+
+``m_axis`` is an AXI4-Stream master on ``clk``. ``m_axis_tvalid`` stays high
+until the chip is accepted and ``m_axis_tdata``, ``m_axis_tlast`` and
+``m_axis_tuser`` do not change meanwhile. A window is sent as 512 chips, chip
+0 first, the last with ``m_axis_tlast``. Chip 0 of window 0 of a slot carries
+``m_axis_tuser``. Backpressure stops the final pass and, if it lasts long
+enough, drops or aborts windows as the specification describes.
+
+
+Register ring
+-------------
+
+The configuration registers are reached over the chip's daisy-chained ring.
+Each node forwards every byte it receives on ``ring_in_valid`` and
+``ring_in_data`` to ``ring_out_valid`` and ``ring_out_data`` exactly 12
+``ring_clk`` cycles later, so a gap in ``ring_in_valid`` appears unchanged at
+the output. The node's own address is 0x01.
+
+A frame is eight bytes with ``ring_in_valid`` high in eight consecutive
+cycles. Frames may follow each other without a gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - node address
+   * - 1
+     - command: bit 0 is 1 for a write and 0 for a read, bits 7:1 are 0
+   * - 2
+     - register address
+   * - 3 to 6
+     - data, least significant byte first
+   * - 7
+     - response, sent as 0x00: bit 0 DONE, bit 1 ERROR
+
+A frame whose byte 0 matches the node's address is executed once all eight
+bytes have arrived. A write changes the register. A read replaces bytes 3 to
+6 with the register's value as it leaves the node. In both cases byte 7
+leaves with DONE set, or with ERROR set if the core was in reset or entered
+it during the access. A read that ends with ERROR returns zero data. An
+access reported with ERROR leaves nothing behind, because the core reset
+restores every register. Frames for other addresses, and frames cut short by
+a gap in ``ring_in_valid``, pass unchanged and are not executed.
+
+Accesses are carried to the core domain by a four-phase request and
+acknowledge handshake and are performed in one core cycle, so a ring access
+and a change made by the core never tear a register. Where both set a status
+bit in the same cycle the event wins and the bit stays set.
+
+
+Registers
+---------
+
+Registers are 32 bits wide. Unused bits read as zero and are ignored on
+write. Addresses that are not listed read as zero and ignore writes, and
+still return DONE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x4E434943
+     - identification
+   * - 0x01
+     - CONTROL
+     - WO
+     - 0
+     - [0] COMMIT: 1 copies the shadows into the pending set
+   * - 0x02
+     - STATUS
+     - RO, W1C
+     - 0
+     - see below
+   * - 0x03
+     - SLOT
+     - RO
+     - 0
+     - [3:0] slot number being processed, [6:4] window index being processed,
+       [11:8] COMMIT_SLOT, slot number at which the last pending set became
+       active
+   * - 0x04
+     - DROPPED
+     - RO
+     - 0
+     - [15:0] COUNT of dropped windows, [31:16] ABORTED windows; both stop
+       at 65,535
+   * - 0x10
+     - NEIGHBORS
+     - RW shadow
+     - 0
+     - [1:0] neighbors enabled, 0 to 2 (3 acts as 2)
+   * - 0x11
+     - CELL1_CODE
+     - RW shadow
+     - 0
+     - [12:0] downlink scrambling code number of neighbor 1
+   * - 0x12
+     - CELL1_POSITION
+     - RW shadow
+     - 0
+     - [15:0] *P_1*, frame chip of neighbor 1 at the first chip of slot 0
+   * - 0x13
+     - CELL1_MASK
+     - RW shadow
+     - 0xFFFF
+     - [15:0] codes C16,0 to C16,15 to regenerate
+   * - 0x14
+     - CELL1_SCALE
+     - RW shadow
+     - 0x80
+     - [7:0] regeneration scale *g*, 0x80 is 1.0
+   * - 0x15 to 0x18
+     - CELL2_CODE, CELL2_POSITION, CELL2_MASK, CELL2_SCALE
+     - RW shadow
+     - as for cell 1
+     - the same for neighbor 2
+   * - 0x20 to 0x28
+     - ACTIVE_NEIGHBORS to ACTIVE_CELL2_SCALE
+     - RO
+     - as the shadows
+     - the active set, in the order of 0x10 to 0x18
+
+STATUS bits 1 to 10 are sticky. They are set by the event named and cleared
+by writing 1 to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - COMMIT_PENDING
+     - a commit waits for the processing slot start (read only)
+   * - 1
+     - NO_TAPS
+     - a window was sent as zeros because no valid tap set was active
+   * - 2
+     - STALE_TAPS
+     - a processing slot start found no new valid set and kept the old one
+   * - 3
+     - TAP_SET_ERROR
+     - a set ended on the wrong word or was cut by a processing slot start
+   * - 4
+     - WINDOW_DROPPED
+     - a window was dropped
+   * - 5
+     - WINDOW_ABORTED
+     - a window was aborted in EQ(0)
+   * - 6
+     - MARKER_MISSING
+     - a slot ended without a slot marker
+   * - 7
+     - MARKER_MISPLACED
+     - a slot marker arrived before the slot had ended
+   * - 8
+     - RIGHT_SPAN_MISSING
+     - a pass read zeros for chips of an abandoned window
+   * - 9
+     - COMMIT_IGNORED
+     - a commit arrived while another was pending
+   * - 10
+     - SAMPLE_OVERFLOW
+     - the sample FIFO was full, so ``s_axis_tready`` was low outside reset
+       (never at the nominal rate)
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource or event
+     - Requests
+     - Outcome
+   * - serving buffer port
+     - pass read or write, sample writer
+     - the pass wins; the writer waits, its samples held in the FIFO
+   * - chip of window *k*\ +1
+     - pass access before the writer has written it
+     - the pass waits; if the window is abandoned first, zeros (see the
+       specification)
+   * - R port
+     - regeneration write, reconvolution read
+     - the read wins; the write waits
+   * - tap banks
+     - link write, pass tap load
+     - never the same bank: the link writes only the inactive bank
+   * - inactive tap bank
+     - link word, processing slot start in the same cycle
+     - the slot start acts first; the word belongs to the reopened bank and,
+       if a set was in progress, is discarded
+   * - pending set
+     - commit, processing slot start in the same cycle
+     - the slot start acts first; the commit takes effect at the next one
+   * - STATUS bit
+     - write of 1, event in the same cycle
+     - the event wins
+   * - ring access
+     - any register, core reset
+     - DONE if performed before the reset, else ERROR with no effect
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect in its own domain
+     - What the other domains see
+   * - ``rst_n``
+     - 100 ns (three ``fe_clk`` cycles)
+     - everything in the core domain, including the read side of the sample
+       FIFO
+     - ``s_axis_tready`` low from assertion until at most four ``fe_clk``
+       cycles after release; ring accesses end with ERROR; the write side of
+       the sample FIFO is emptied
+   * - ``fe_rst_n``
+     - 100 ns (three ``fe_clk`` cycles)
+     - the write side of the sample FIFO
+     - the read side of the FIFO is emptied, the window being written is
+       abandoned, and processing of complete windows goes on
+   * - ``ring_rst_n``
+     - 150 ns (three ``ring_clk`` cycles)
+     - the ring node: frames inside it are lost and ``ring_out_valid`` is low
+     - nothing; an access already handed to the core completes there
+
+Each reset is asserted asynchronously. After its release, ports of the reset
+domain accept transfers again within four cycles of their own clock:
+``taps_ready`` rises at most four ``clk`` cycles after ``rst_n`` is released,
+``s_axis_tready`` at most four ``fe_clk`` cycles after both ``rst_n`` and
+``fe_rst_n`` are released, and the ring node forwards bytes that arrive from
+the fourth ``ring_clk`` cycle after ``ring_rst_n`` is released.
+
+
+Test
+----
+
+With ``test_mode`` high the reset synchronizers are bypassed, so the reset
+ports reach the flops directly. With ``scan_en`` high the scan flops shift
+and the SRAMs are disabled. Chains 0 to 5 are clocked by ``clk``, chain 6 by
+``fe_clk`` and chain 7 by ``ring_clk``; each holds at most 2,000 flops. The
+clock gates pass the clock while ``scan_en`` is high.

@@ -1,0 +1,382 @@
+ROCKPOOL-NCIC specification
+===========================
+
+ROCKPOOL-NCIC removes the signal of up to two neighbor WCDMA cells from the
+serving-cell sample stream of the handset modem. It sits between the cell
+searcher and the HS-DSCH despreader. For each neighbor it equalizes and
+despreads the cell, rebuilds its common and data channels from the soft
+symbols, passes them through that cell's channel and subtracts the result from
+the serving-cell samples. A final equalization pass then sends the cleaned
+serving-cell chips to the despreader. The block is called ``ncic``, runs at
+120 MHz in IHP SG13G2 and holds seven single-port SRAMs.
+
+The ports, the register ring and the register map are described in the
+Interface document. This document describes what the block computes and when.
+
+
+Normal operation
+----------------
+
+Samples arrive at two per chip (7.68 MS/s) on ``s_axis``. The sample after
+``s_axis_tuser`` starts a slot of 2,560 chips. A slot holds five windows of
+512 chips (1,024 samples), numbered 0 to 4 in the slot. A window lasts
+16,000 core cycles at the nominal sample rate.
+
+When the last sample of window *k* has been written, the block processes
+window *k* with up to five passes, one at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Cell
+     - Work
+   * - EQ(1)
+     - strongest neighbor
+     - equalize the cell's range, store the chips in E, estimate its CPICH
+   * - RC(1)
+     - strongest neighbor
+     - despread E, regenerate into R, reconvolve R with the channel and
+       subtract it from the serving samples
+   * - EQ(2), RC(2)
+     - second neighbor
+     - the same
+   * - EQ(0)
+     - serving cell
+     - equalize the cleaned serving window and send it on ``m_axis``
+
+The register NEIGHBORS enables zero, one or two neighbors. A disabled neighbor
+has no passes. The passes of one window always use one tap set and one
+configuration, both fixed at the processing slot start (see below).
+
+Chip and sample indices
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Within the processing of window *k*, chips are indexed relative to the first
+chip of window *k*: chip *n* is held in the buffer of window *k* for
+0 <= *n* < 512, in the buffer of window *k*+1 for 512 <= *n* < 1024, and in
+the buffer of window *k*-1 for *n* < 0. Sample 2*n* is the first (earlier)
+sample of chip *n* and sample 2*n*+1 the second.
+
+Ranges and leads
+~~~~~~~~~~~~~~~~
+
+A neighbor's SF16 symbols are not aligned to the serving window. Each
+neighbor *c* works on the chip range [*L_c*, *L_c* + 512) of every window,
+where the lead *L_c* places a symbol boundary of that cell at the range start:
+
+* *L_1* = 23 + ((-*P_1* - 23) mod 16), so 23 <= *L_1* <= 38
+* *L_2* = 4 + ((-*P_2* - 4) mod 16), so 4 <= *L_2* <= 19
+
+*P_c* is the cell's configured frame position (register CELLn_POSITION). The
+leads do not depend on each other or on the neighbor count, so a change of
+one neighbor never moves the range of the other. Window *k*+1 starts each
+range where window *k* ended, so every chip of every neighbor is regenerated
+exactly once.
+
+The equalizer of output chip *n* reads samples 2*n* - 6 to 2*n* + 9, that is
+chips *n* - 3 to *n* + 4. Its reach beyond the output chip is D = 4 chips. The
+channel is causal and 8 chips long, so the regeneration of chip *m* changes
+chips *m* to *m* + 7. A pass therefore reads only samples from which every
+earlier cell has been removed:
+
+* EQ(2) reads up to chip 512 + *L_2* + 3 <= 512 + 22, and RC(1) has removed
+  cell 1 from every chip below 512 + *L_1* >= 512 + 23.
+* EQ(0) reads chips -3 to 515, and both neighbors are removed below chip
+  512 + *L_2* >= 516.
+
+EQ(1) reads up to chip 512 + *L_1* + 3, that is chips 0 to 41 of window
+*k*+1 at most. RC(*c*) writes chips [*L_c*, *L_c* + 519), which ends at chip
+44 of window *k*+1 at most.
+
+Reads ahead of the samples
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass accesses a chip of window *k*+1 only after both its samples have been
+written. When a pass needs a chip that has not arrived, it waits. If window
+*k*+1 is abandoned before that chip arrives (a misplaced slot marker, a
+front-end reset, see below), the wait ends: missing chips read as zero, writes
+to them are discarded, and status bit RIGHT_SPAN_MISSING is set. A chip of a
+buffer that has not been written since the core reset also reads as zero, so
+the first window after a reset never reads an undefined word.
+
+Processing slot start and configuration
+---------------------------------------
+
+The processing slot start is the moment the block begins processing window 0
+of a slot. It also occurs when that window is dropped or sent as zeros. Taps,
+configuration and scrambling positions change only there, so all passes of a
+window use one set. The marker on ``s_axis_tuser`` is not used for this,
+because window 4 of a slot is processed after the next slot's marker has
+arrived.
+
+Slot numbers
+~~~~~~~~~~~~
+
+The block numbers slots modulo 15 (one radio frame is 15 slots). The first
+slot after a reset of the core or front end is slot 0, and each following
+slot adds one. Every window carries its slot number and window index. The
+number of the slot being processed is readable in register SLOT.
+
+Configuration commit
+~~~~~~~~~~~~~~~~~~~~
+
+Register writes over the ring change shadow registers. Writing 1 to
+CONTROL.COMMIT copies all shadows at once into a pending set and sets
+STATUS.COMMIT_PENDING. The pending set becomes active at the next processing
+slot start, and COMMIT_PENDING then clears. SLOT.COMMIT_SLOT records the slot
+number at which the last pending set became active, so you can tell exactly
+which slot used it. While a commit is pending, shadow writes are accepted but
+a further COMMIT is ignored and sets STATUS.COMMIT_IGNORED. A commit in the
+same cycle as a processing slot start becomes active at the following one.
+
+Scrambling code positions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scrambling code of neighbor *c* is the downlink code number CELLn_CODE
+(0 to 8191) of 3GPP TS 25.213, section 5.2.2. Its I and Q sequences are
+mapped 0 to +1 and 1 to -1, giving the complex chip value
+*s*(*i*) = *I*(*i*) + j *Q*(*i*) with *i* the chip index in the cell's radio
+frame (0 to 38,399). CELLn_POSITION (*P_c*, 0 to 38,399; larger values are
+reduced by 38,400) is the cell's frame chip index at the first chip of slot
+number 0. In window *w* of slot *s*, the range of cell *c* therefore starts at
+frame chip
+
+*T* = (*P_c* + 2560 *s* + 512 *w* + *L_c*) mod 38,400
+
+which is a multiple of 16. Before each window's passes, each enabled
+neighbor's code generator is positioned at *T* from the configuration of that
+window. The positioning takes at most 400 core cycles and is counted in the
+window's processing time. No cell is ever skipped for a late positioning. Because
+*T* follows from the slot number of the window that uses it, a commit that
+takes effect one slot later than software intended still gives the right code
+phase.
+
+Tap sets and banks
+~~~~~~~~~~~~~~~~~~
+
+A tap set is 80 words on the tap link, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Taps
+   * - 0 to 15
+     - serving-cell equalizer *w_0*\ [0..15]
+   * - 16 to 31
+     - neighbor 1 equalizer *w_1*\ [0..15]
+   * - 32 to 47
+     - neighbor 1 channel *h_1*\ [0..15]
+   * - 48 to 63
+     - neighbor 2 equalizer *w_2*\ [0..15]
+   * - 64 to 79
+     - neighbor 2 channel *h_2*\ [0..15]
+
+``taps_last`` marks word 79. The two tap banks alternate: the active bank
+serves the passes, and the link writes the other (inactive) one. A bank
+becomes valid when word 79 arrives with ``taps_last``. A ``taps_last`` on
+another word, or a word 79 without it, makes the set invalid and sets
+STATUS.TAP_SET_ERROR; the words up to and including the next ``taps_last``
+are then accepted and discarded.
+
+At each processing slot start, and once after a core reset:
+
+1. If the inactive bank is valid, the banks swap and the new set is active.
+   Otherwise the active set is kept, and STATUS.STALE_TAPS is set if a valid
+   set was active.
+2. The inactive bank is opened empty to the link, whether or not the banks
+   swapped. If a set was being received, its remaining words up to
+   ``taps_last`` are accepted and discarded, and STATUS.TAP_SET_ERROR is set.
+
+``taps_ready`` is high while the inactive bank is open and not yet valid, and
+during the discarding of an interrupted set. It is low while the inactive
+bank holds a valid set, and while the core is in reset. A late estimator
+therefore loses one slot, and the link recovers at the next slot start.
+
+Until a valid set is active no pass runs. Each window is then sent as 512 zero
+chips with its usual ``m_axis_tlast`` and ``m_axis_tuser``, and STATUS.NO_TAPS
+is set.
+
+Windows that fall behind
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three serving buffers rotate: the sample writer fills the buffer of window
+*k*+1 while window *k* is processed with the buffer of window *k*-1 serving the
+equalizer's left span. The writer never waits for the passes, apart from
+sharing each buffer's single port.
+
+* When the writer begins window *j* and window *j* - 2 has not started, window
+  *j* - 2 is dropped: none of its chips are sent, STATUS.WINDOW_DROPPED is
+  set and DROPPED.COUNT increases by one. A dropped window 0 still makes a
+  processing slot start.
+* When the writer begins window *j* and window *j* - 3 is still in EQ(0)
+  (only possible under long output backpressure), that window is aborted. The
+  chips already in the output FIFO are sent, its remaining chips and its
+  ``m_axis_tlast`` are not, STATUS.WINDOW_ABORTED is set and
+  DROPPED.ABORTED increases by one.
+
+Without backpressure and at the nominal sample rate no window is dropped.
+
+
+Arithmetic
+----------
+
+All values are two's complement integers. *x* >>> *s* is an arithmetic shift
+right (rounding towards minus infinity). sat16 limits a value to
+[-32768, 32767]. Complex products are exact: (a + jb)(c + jd) = (ac - bd) +
+j(ad + bc). Every formula below is exact at the widths given.
+
+Samples
+~~~~~~~
+
+A 12-bit input sample *u* is stored as *x* = *u* * 8, a 16-bit value, for I
+and Q alike.
+
+Equalizer
+~~~~~~~~~
+
+For cell *c* and output chip *n*:
+
+*e*\ [*n*] = sat16((sum over *t* = 0..15 of *w_c*\ [*t*] *x*\ [2*n* - 6 + *t*] + 8192) >>> 14)
+
+for I and Q separately after the complex sum. EQ(*c*) writes *e*\ [*n*] for
+*n* in [*L_c*, *L_c* + 512) to E at address *n* - *L_c*. EQ(0) sends *e*\ [*n*]
+for *n* in [0, 512) to ``m_axis``.
+
+Descrambling and the CPICH estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For chip *n* of the range, with code chip *s* = *s*\ (*T* + *n* - *L_c*):
+
+*d*\ [*n*] = *e*\ [*n*] conj(*s*)
+
+which needs 18 bits. The CPICH estimate *A* is taken over the first
+256-chip symbol of the cell's frame that lies wholly in the range. That
+symbol starts *j_0* = (256 - (*T* mod 256)) mod 256 chips into the range
+(0 <= *j_0* <= 240), and
+
+*A* = (sum over *j* = *j_0*..*j_0* + 255 of *d*\ [*L_c* + *j*] + 128) >>> 8
+
+Over an aligned 256-chip symbol the P-CCPCH (C256,1) sums to zero, so *A*
+holds only the CPICH.
+
+Despreading
+~~~~~~~~~~~
+
+The range holds 32 symbols of 16 chips. For symbol *m* and code *k*
+(OVSF code C16,k, 0 <= *k* < 16):
+
+*s_k* = sum over *i* = 0..15 of *d*\ [*L_c* + 16 *m* + *i*] *C*\ [*k*][*i*]
+
+with *C*\ [*k*][*i*] = (-1) to the power popcount(bitrev4(*k*) AND *i*), the
+OVSF code C16,k. *s_k* needs 22 bits.
+
+Regeneration
+~~~~~~~~~~~~
+
+With the cell's code mask *M* (CELLn_MASK, bit *k* for code *k*) and scale
+*g* (CELLn_SCALE, unsigned, 128 means 1.0):
+
+* *b_0* = *g* (*s_0* - 16 *A*) + 2048 *A* if *M*\ [0] is set, else
+  2048 *A*
+* *b_k* = *g* *s_k* if *M*\ [*k*] is set, else 0, for *k* = 1..15
+
+Code 0 carries the CPICH as well as the other common channels, so the CPICH
+is regenerated once at full strength (16 *A*, times 128 for the scale), and
+mask bit 0 covers only the other channels of code 0. The respread and
+rescrambled chip is
+
+*v*\ [*i*] = (sum over *k* of *b_k* *C*\ [*k*][*i*]) *s*
+
+*r*\ [*L_c* + 16 *m* + *i*] = sat16((*v*\ [*i*] + 2048) >>> 12)
+
+with *s* the code chip of that chip. RC(*c*) writes *r* to R at address
+*n* - *L_c*. With *g* = 128, all codes in the mask and an ideal channel, *r*
+equals *e*.
+
+Reconvolution and subtraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each sample *q* of chips [*L_c*, *L_c* + 519):
+
+*y*\ [*q*] = sum of *h_c*\ [*t*] *r*\ [(*q* - *t*) / 2] over *t* = 0..15 with
+*q* - *t* even and (*q* - *t*) / 2 in [*L_c*, *L_c* + 512)
+
+*x*\ [*q*] becomes sat16(*x*\ [*q*] - ((*y*\ [*q*] + 8192) >>> 14))
+
+for I and Q separately. The first and last seven chips of the span take only
+part of the sum, and the rest comes from the neighboring windows' passes, so
+the sum over windows is exact.
+
+Output chips
+~~~~~~~~~~~~
+
+``m_axis_tdata`` carries *e_0*\ [*n*] from EQ(0), I in [15:0] and Q in
+[31:16]. ``m_axis_tlast`` marks chip 511 and ``m_axis_tuser`` chip 0 of
+window 0 of a slot.
+
+
+Cycle budget
+------------
+
+The five passes take 41,184 complex MACs a window (3 x 8,192 + 2 x 8,304).
+The LANES MAC lanes follow one flat schedule over a pass (MAC index =
+cycle x LANES + lane), so a pass takes ceil(MACs / LANES) cycles plus its
+fill and drain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - MAC cycles
+     - Bound
+     - Left for five fills, seeks and the crossing
+   * - 3
+     - 13,729
+     - 15,999
+     - 2,270
+   * - 4
+     - 10,296
+     - 12,000
+     - 1,704
+   * - 5
+     - 8,239
+     - 15,999
+     - 7,760
+
+Latency is counted in core cycles from the ``s_axis`` handshake of a window's
+last sample to the ``m_axis`` handshake of that window's last chip, with
+``m_axis_tready`` held high and two neighbors enabled. EQ(1) starts as soon as
+the window's last chip is written and, at every lane count, reaches chips of
+window *k*+1 later than they arrive at the nominal rate. A pass starts only
+after the previous pass's last write has reached its SRAM.
+
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a two-stage synchronizer. ``test_mode`` bypasses the
+synchronizers. The minimum length of each reset is given in the Interface
+document, together with what the other domains see.
+
+* ``rst_n`` resets the whole core domain: serving buffers read as zero, no
+  tap bank is valid, the registers take their reset values, the slot number
+  restarts at 0 with the next slot marker, and the sample FIFO is emptied on
+  both sides.
+* ``fe_rst_n`` empties the sample FIFO on both sides. The window being
+  written is abandoned, and the stream is unaligned until the next slot
+  marker, whose slot becomes slot 0. Windows already complete are processed
+  as usual.
+* ``ring_rst_n`` resets only the ring node. Configuration is kept.
+
+
+Slot markers
+------------
+
+The first marker after a reset aligns the stream. Samples before it are
+discarded. A marker that arrives before the current slot has ended abandons
+the window being written, starts a new slot and sets STATUS.MARKER_MISPLACED.
+When a slot's 5,120 samples have arrived without a following marker, the block
+starts the next slot on its own count and sets STATUS.MARKER_MISSING.
