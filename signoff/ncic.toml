@@ -1,0 +1,70 @@
+# ROCKPOOL-NCIC sign-off configuration
+
+include = "signoff/ncic.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/ncic.v"
+def = "build/final/ncic.def"
+gds = "build/final/ncic.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ncic_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ncic_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, so the synthesized netlist has neither"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fe_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset is asserted asynchronously and released through an ncic_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "fe_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift the tester drives every reset pin directly"
+
+# Sample FIFO, fe_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_in.write_pointer_gray", "u_sample_in.read_pointer_gray"]
+reason = "Gray-coded FIFO pointers, each bit through an ncic_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_in.fifo_words"]
+reason = "FIFO words are read only behind the synchronized write pointer"
+
+# Register ring handshake, ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_registers.acknowledge_toggle"]
+reason = "toggle handshake between the ring node and the registers, each through an ncic_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_word", "u_registers.response_word"]
+reason = "held request and response words, captured only after the synchronized toggle"
+
+[power]
+workload = "test=workload"
