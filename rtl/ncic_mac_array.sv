@@ -1,0 +1,446 @@
+// MAC array
+
+module ncic_mac_array
+  import ncic_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        flush,
+
+  input  logic        tap_valid,
+  input  logic [2:0]  tap_index,
+  input  logic [63:0] tap_data,
+  input  logic        tap_reconvolution,
+
+  input  logic        pass_start,
+  input  logic        pass_reconvolution,
+  input  logic [9:0]  pass_units,
+
+  input  logic        word_valid,
+  input  logic [63:0] word_data,
+  output logic        word_taken,
+
+  input  logic        unit_allow,
+  output logic        unit_start,
+  output logic        issue_done,
+
+  output logic        result_valid,
+  output logic [22:0] result_i,
+  output logic [22:0] result_q,
+  output logic [31:0] result_saturated
+);
+
+  // The phase (MAC index within a 16-MAC unit) only takes multiples of the largest power of two
+  // that divides LANES, so it is kept in those steps and the lane multiplexers shrink with it.
+  localparam int PHASE_GRAIN = LANES & (~LANES + 1);
+  localparam int PHASES = 16 / PHASE_GRAIN;
+  localparam int STEP_WIDTH = $clog2(PHASES);
+  localparam int PHASE_ADVANCE = LANES / PHASE_GRAIN;
+  localparam int GRAIN_WIDTH = $clog2(PHASE_GRAIN);
+
+  // Lanes split between two outputs only when LANES does not divide 8
+  localparam bit SPLIT = (8 % LANES) != 0;
+
+  localparam int WORD_DEPTH = 4;
+  localparam int ACCUMULATOR_WIDTH = 37;
+
+  logic [31:0] ring [16];
+  logic [31:0] window [16];
+
+  logic [63:0] word_store [WORD_DEPTH];
+  logic [1:0]  word_head;
+  logic [1:0]  word_tail;
+  logic [2:0]  word_count;
+  logic        word_available;
+  logic [63:0] word_next;
+
+  logic        reconvolution;
+  logic [3:0]  priming_left;
+  logic        issuing;
+  logic [STEP_WIDTH-1:0] phase_step;
+  logic [3:0]  phase;
+  logic [9:0]  units_left;
+  logic        last_unit;
+
+  logic        span_end;
+  logic        wraps;
+  logic        starts;
+  logic        needs_word;
+  logic        fire;
+  logic        prime_shift;
+  logic        shift;
+  logic        close_output;
+  logic [4:0]  boundary;
+
+  logic [31:0] lane_operand [LANES];
+  logic [LANES-1:0] lane_second;
+
+  logic        valid_input;
+  logic        valid_partial;
+  logic        valid_product;
+  logic        valid_sum;
+  logic        close_input;
+  logic        close_partial;
+  logic        close_product;
+  logic        close_sum;
+  logic [LANES-1:0] second_input;
+  logic [LANES-1:0] second_partial;
+  logic [LANES-1:0] second_product;
+
+  logic signed [32:0] product_i [LANES];
+  logic signed [32:0] product_q [LANES];
+
+  logic signed [ACCUMULATOR_WIDTH-1:0] first_sum_i;
+  logic signed [ACCUMULATOR_WIDTH-1:0] first_sum_q;
+  logic signed [ACCUMULATOR_WIDTH-1:0] second_sum_i;
+  logic signed [ACCUMULATOR_WIDTH-1:0] second_sum_q;
+  logic signed [ACCUMULATOR_WIDTH-1:0] first_sum_i_q;
+  logic signed [ACCUMULATOR_WIDTH-1:0] first_sum_q_q;
+  logic signed [ACCUMULATOR_WIDTH-1:0] second_sum_i_q;
+  logic signed [ACCUMULATOR_WIDTH-1:0] second_sum_q_q;
+
+  logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_i;
+  logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_q;
+  logic signed [ACCUMULATOR_WIDTH-1:0] total_i;
+  logic signed [ACCUMULATOR_WIDTH-1:0] total_q;
+  logic signed [ACCUMULATOR_WIDTH-1:0] output_i;
+  logic signed [ACCUMULATOR_WIDTH-1:0] output_q;
+  logic        output_valid;
+  logic signed [ACCUMULATOR_WIDTH-1:0] rounded_i;
+  logic signed [ACCUMULATOR_WIDTH-1:0] rounded_q;
+
+  logic        ring_clk;
+  logic        window_clk;
+  logic        ring_enable;
+  logic        window_enable;
+  logic        window_clear;
+
+  // Select operand of a lane
+  function automatic logic [3:0] operand_index(input logic [4:0] position, input logic second_half_shift);
+    if (position < 5'd16) begin
+      return position[3:0];
+    end
+    return position[3:0] + (second_half_shift ? 4'd1 : 4'd2);
+  endfunction
+
+  // Saturate to 16 bits
+  function automatic logic [15:0] saturate(input logic signed [ACCUMULATOR_WIDTH-1:0] value);
+    if (value > 37'sd32767) begin
+      return 16'h7fff;
+    end
+    if (value < -37'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // Queue chip words
+  assign word_available = word_count != 3'd0;
+  assign word_next = word_store[word_head];
+
+  for (genvar entry = 0; entry < WORD_DEPTH; entry++) begin : g_word
+    logic        store_clk;
+    logic [63:0] stored;
+
+    ncic_clock_gate u_store_gate (
+      .clk(clk),
+      .enable(word_valid && word_tail == 2'(entry)),
+      .scan_en(scan_en),
+      .gated_clk(store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      stored <= word_data;
+    end
+
+    assign word_store[entry] = stored;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_head <= '0;
+      word_tail <= '0;
+      word_count <= '0;
+    end else if (flush) begin
+      word_head <= '0;
+      word_tail <= '0;
+      word_count <= '0;
+    end else begin
+      if (word_valid) begin
+        word_tail <= word_tail + 2'd1;
+      end
+      if (word_taken) begin
+        word_head <= word_head + 2'd1;
+      end
+      word_count <= word_count + 3'(word_valid) - 3'(word_taken);
+    end
+  end
+
+  // Decode issue cycle
+  if (GRAIN_WIDTH > 0) begin : g_phase_grain
+    assign phase = {phase_step, GRAIN_WIDTH'(0)};
+  end else begin : g_phase_plain
+    assign phase = phase_step;
+  end
+
+  assign boundary = (reconvolution && phase < 4'd8) ? 5'd8 : 5'd16;
+  assign span_end = ({1'b0, phase} + 5'(LANES)) >= 5'd16;
+  assign wraps = ({1'b0, phase} + 5'(LANES)) > 5'd16 && !last_unit;
+  assign starts = phase == 4'd0 || wraps;
+  assign needs_word = span_end && !last_unit;
+  assign close_output = ({1'b0, phase} + 5'(LANES)) >= boundary;
+  assign fire = issuing && (!needs_word || word_available) && (!starts || unit_allow);
+  assign prime_shift = priming_left != 4'd0 && word_available;
+  assign shift = prime_shift || (fire && needs_word);
+  assign word_taken = shift;
+  assign unit_start = fire && starts;
+  assign last_unit = units_left == 10'd1;
+
+  // Pick lane operands
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
+    logic [4:0] position;
+    logic       lane_valid;
+
+    assign position = {1'b0, phase} + 5'(lane);
+    assign lane_valid = position < 5'd16 || !last_unit;
+    assign lane_operand[lane] = lane_valid ? window[operand_index(position, reconvolution)] : 32'd0;
+    assign lane_second[lane] = position >= boundary;
+  end
+
+  // Track pass state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reconvolution <= 1'b0;
+      priming_left <= '0;
+      issuing <= 1'b0;
+      issue_done <= 1'b0;
+      phase_step <= '0;
+      units_left <= '0;
+    end else if (flush) begin
+      priming_left <= '0;
+      issuing <= 1'b0;
+      issue_done <= 1'b0;
+      phase_step <= '0;
+      units_left <= '0;
+    end else if (pass_start) begin
+      reconvolution <= pass_reconvolution;
+      priming_left <= pass_reconvolution ? 4'd1 : 4'd8;
+      issuing <= 1'b0;
+      issue_done <= 1'b0;
+      phase_step <= '0;
+      units_left <= pass_units;
+    end else begin
+      if (prime_shift) begin
+        priming_left <= priming_left - 4'd1;
+        issuing <= priming_left == 4'd1;
+      end
+      if (fire) begin
+        phase_step <= phase_step + STEP_WIDTH'(PHASE_ADVANCE);
+        if (span_end) begin
+          units_left <= units_left - 10'd1;
+        end
+        if (span_end && last_unit) begin
+          issuing <= 1'b0;
+          issue_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Load and rotate taps
+  assign ring_enable = tap_valid || fire;
+
+  ncic_clock_gate u_ring_gate (
+    .clk(clk),
+    .enable(ring_enable),
+    .scan_en(scan_en),
+    .gated_clk(ring_clk)
+  );
+
+  // Reconvolution taps go in reversed order so that the newest R word meets h[0] and h[1].
+  always_ff @(posedge ring_clk) begin
+    if (tap_valid) begin
+      if (tap_reconvolution) begin
+        ring[7 - 32'(tap_index)] <= tap_data[31:0];
+        ring[15 - 32'(tap_index)] <= tap_data[63:32];
+      end else begin
+        ring[2 * 32'(tap_index)] <= tap_data[31:0];
+        ring[2 * 32'(tap_index) + 1] <= tap_data[63:32];
+      end
+    end else begin
+      for (int position = 0; position < 16; position++) begin
+        ring[position] <= ring[(position + LANES) % 16];
+      end
+    end
+  end
+
+  // Slide the chip window
+  assign window_clear = pass_start && pass_reconvolution;
+  assign window_enable = shift || window_clear;
+
+  ncic_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(window_enable),
+    .scan_en(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (window_clear) begin
+      for (int position = 0; position < 16; position++) begin
+        window[position] <= 32'd0;
+      end
+    end else if (reconvolution) begin
+      for (int position = 0; position < 7; position++) begin
+        window[position] <= window[position + 1];
+        window[position + 8] <= window[position + 9];
+      end
+      window[7] <= word_next[31:0];
+      window[15] <= word_next[31:0];
+    end else begin
+      for (int position = 0; position < 14; position++) begin
+        window[position] <= window[position + 2];
+      end
+      window[14] <= word_next[31:0];
+      window[15] <= word_next[63:32];
+    end
+  end
+
+  // Carry cycle flags down the pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_input <= 1'b0;
+      valid_partial <= 1'b0;
+      valid_product <= 1'b0;
+      valid_sum <= 1'b0;
+    end else if (flush) begin
+      valid_input <= 1'b0;
+      valid_partial <= 1'b0;
+      valid_product <= 1'b0;
+      valid_sum <= 1'b0;
+    end else begin
+      valid_input <= fire;
+      valid_partial <= valid_input;
+      valid_product <= valid_partial;
+      valid_sum <= valid_product;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      close_input <= close_output;
+      second_input <= lane_second;
+    end
+    if (valid_input) begin
+      close_partial <= close_input;
+      second_partial <= second_input;
+    end
+    if (valid_partial) begin
+      close_product <= close_partial;
+      second_product <= second_partial;
+    end
+    if (valid_product) begin
+      close_sum <= close_product;
+    end
+  end
+
+  // Multiply in the lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    ncic_mac_lane u_lane (
+      .clk(clk),
+      .input_enable(fire),
+      .partial_enable(valid_input),
+      .product_enable(valid_partial),
+      .operand_i(lane_operand[lane][15:0]),
+      .operand_q(lane_operand[lane][31:16]),
+      .tap_i(ring[lane][15:0]),
+      .tap_q(ring[lane][31:16]),
+      .product_i(product_i[lane]),
+      .product_q(product_q[lane])
+    );
+  end
+
+  // Sum the lanes by output
+  always_comb begin
+    first_sum_i = '0;
+    first_sum_q = '0;
+    second_sum_i = '0;
+    second_sum_q = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (SPLIT && second_product[lane]) begin
+        second_sum_i = second_sum_i + ACCUMULATOR_WIDTH'(product_i[lane]);
+        second_sum_q = second_sum_q + ACCUMULATOR_WIDTH'(product_q[lane]);
+      end else begin
+        first_sum_i = first_sum_i + ACCUMULATOR_WIDTH'(product_i[lane]);
+        first_sum_q = first_sum_q + ACCUMULATOR_WIDTH'(product_q[lane]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_product) begin
+      first_sum_i_q <= first_sum_i;
+      first_sum_q_q <= first_sum_q;
+      second_sum_i_q <= second_sum_i;
+      second_sum_q_q <= second_sum_q;
+    end
+  end
+
+  // Accumulate and close outputs
+  assign total_i = accumulator_i + first_sum_i_q;
+  assign total_q = accumulator_q + first_sum_q_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator_i <= '0;
+      accumulator_q <= '0;
+      output_valid <= 1'b0;
+    end else if (flush) begin
+      accumulator_i <= '0;
+      accumulator_q <= '0;
+      output_valid <= 1'b0;
+    end else begin
+      output_valid <= valid_sum && close_sum;
+      if (valid_sum) begin
+        if (close_sum) begin
+          accumulator_i <= second_sum_i_q;
+          accumulator_q <= second_sum_q_q;
+        end else begin
+          accumulator_i <= total_i;
+          accumulator_q <= total_q;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_sum && close_sum) begin
+      output_i <= total_i;
+      output_q <= total_q;
+    end
+  end
+
+  // Round and saturate
+  assign rounded_i = (output_i + ACCUMULATOR_WIDTH'(8192)) >>> 14;
+  assign rounded_q = (output_q + ACCUMULATOR_WIDTH'(8192)) >>> 14;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else if (flush) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= output_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_valid) begin
+      result_i <= rounded_i[22:0];
+      result_q <= rounded_q[22:0];
+      result_saturated <= {saturate(rounded_q), saturate(rounded_i)};
+    end
+  end
+
+endmodule
