@@ -1,0 +1,358 @@
+// Sample input
+
+module ncic_sample_in
+  import ncic_pkg::*;
+(
+  input  logic        fe_clk,
+  input  logic        fe_rst_n,
+  input  logic        s_axis_tvalid,
+  output logic        s_axis_tready,
+  input  logic [23:0] s_axis_tdata,
+  input  logic        s_axis_tuser,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_rst_n_raw,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  output logic        chip_valid,
+  input  logic        chip_ready,
+  output logic [63:0] chip_data,
+  output logic [8:0]  chip_index,
+  output logic [3:0]  chip_slot,
+  output logic [2:0]  chip_window,
+  output logic        window_abandon,
+  output logic        marker_missing,
+  output logic        marker_misplaced,
+  output logic        sample_overflow
+);
+
+  localparam int FIFO_DEPTH = 16;
+  localparam int ADDRESS_BITS = $clog2(FIFO_DEPTH);
+  localparam int POINTER_BITS = ADDRESS_BITS + 1;
+
+  // FIFO resets, both sides from both reset ports
+  logic fifo_reset_raw_n;
+  logic write_rst_n;
+  logic read_rst_n;
+
+  assign fifo_reset_raw_n = core_rst_n_raw & fe_rst_n;
+
+  ncic_reset_sync u_write_reset_sync (
+    .clk       (fe_clk),
+    .rst_n_in  (fifo_reset_raw_n),
+    .test_mode (test_mode),
+    .rst_n_out (write_rst_n)
+  );
+
+  ncic_reset_sync u_read_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (fifo_reset_raw_n),
+    .test_mode (test_mode),
+    .rst_n_out (read_rst_n)
+  );
+
+  // Write side
+
+  logic                    write_ready_q;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [POINTER_BITS-1:0] write_pointer_gray;
+  logic [POINTER_BITS-1:0] read_pointer_gray;
+  logic [POINTER_BITS-1:0] read_pointer_at_write;
+  logic                    fifo_full;
+  logic                    fifo_full_q;
+  logic                    write_enable;
+  logic [24:0]             fifo_words [FIFO_DEPTH];
+
+  ncic_sync #(.WIDTH(POINTER_BITS)) u_read_pointer_sync (
+    .clk   (fe_clk),
+    .rst_n (write_rst_n),
+    .d     (read_pointer_gray),
+    .q     (read_pointer_at_write)
+  );
+
+  // compare Gray pointers for full
+  assign fifo_full = write_pointer_gray == {~read_pointer_at_write[POINTER_BITS-1 -: 2],
+                                            read_pointer_at_write[POINTER_BITS-3:0]};
+
+  assign s_axis_tready = write_ready_q & ~fifo_full;
+  assign write_enable = s_axis_tvalid & s_axis_tready;
+  assign write_pointer_next = write_pointer + 1'b1;
+
+  always_ff @(posedge fe_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_ready_q <= 1'b0;
+      write_pointer <= '0;
+      write_pointer_gray <= '0;
+      fifo_full_q <= 1'b0;
+    end else begin
+      write_ready_q <= 1'b1;
+      fifo_full_q <= write_ready_q & fifo_full;
+      if (write_enable) begin
+        write_pointer <= write_pointer_next;
+        write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+      end
+    end
+  end
+
+  // store samples under one clock gate per word
+  for (genvar word = 0; word < FIFO_DEPTH; word++) begin : g_word
+    logic        word_enable;
+    logic        word_clk;
+    logic [24:0] fifo_word;
+
+    assign word_enable = write_enable && (write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(word));
+
+    ncic_clock_gate u_gate (
+      .clk       (fe_clk),
+      .enable    (word_enable),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      fifo_word <= {s_axis_tuser, s_axis_tdata};
+    end
+
+    assign fifo_words[word] = fifo_word;
+  end
+
+  // Read side
+
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_pointer_next;
+  logic [POINTER_BITS-1:0] write_pointer_at_read;
+  logic                    read_running_q;
+  logic                    fifo_empty;
+  logic                    fifo_pop;
+  logic                    fifo_running;
+  logic [24:0]             sample_word_q;
+  logic                    sample_valid_q;
+  logic                    loss_seen;
+  logic                    output_free;
+  logic                    sample_take;
+
+  ncic_sync #(.WIDTH(POINTER_BITS)) u_write_pointer_sync (
+    .clk   (clk),
+    .rst_n (read_rst_n),
+    .d     (write_pointer_gray),
+    .q     (write_pointer_at_read)
+  );
+
+  assign fifo_empty = read_pointer_gray == write_pointer_at_read;
+  assign read_pointer_next = read_pointer + 1'b1;
+
+  assign fifo_pop = ~fifo_empty & ~loss_seen & (~sample_valid_q | sample_take);
+
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_running_q <= 1'b0;
+      read_pointer <= '0;
+      read_pointer_gray <= '0;
+    end else begin
+      read_running_q <= 1'b1;
+      if (fifo_pop) begin
+        read_pointer <= read_pointer_next;
+        read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      end
+    end
+  end
+
+  // A FIFO reset reaches the core logic through this synchronizer, so that the
+  // alignment state sees a front-end reset without being reset by it.
+  ncic_sync u_running_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (read_running_q),
+    .q     (fifo_running)
+  );
+
+  // capture the word behind the synchronized write pointer
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      sample_word_q <= fifo_words[read_pointer[ADDRESS_BITS-1:0]];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid_q <= 1'b0;
+    end else if (loss_seen) begin
+      sample_valid_q <= 1'b0;
+    end else if (fifo_pop) begin
+      sample_valid_q <= 1'b1;
+    end else if (sample_take) begin
+      sample_valid_q <= 1'b0;
+    end
+  end
+
+  // Slot and window alignment
+
+  logic        loss_pending_q;
+  logic        aligned_q;
+  logic        half_q;
+  logic [8:0]  chip_count_q;
+  logic [2:0]  window_count_q;
+  logic [3:0]  slot_count_q;
+  logic        window_open_q;
+  logic [23:0] first_sample_q;
+  logic        chip_valid_q;
+  logic [47:0] chip_samples_q;
+  logic [8:0]  chip_index_q;
+  logic [2:0]  chip_window_q;
+  logic [3:0]  chip_slot_q;
+  logic        window_abandon_q;
+  logic        marker_missing_q;
+  logic        marker_misplaced_q;
+
+  logic        sample_user;
+  logic        slot_boundary;
+  logic        slot_first;
+  logic        sample_accept;
+  logic        chip_complete;
+  logic        stream_lost;
+  logic        marker_early;
+  logic        marker_late;
+  logic        last_chip;
+  logic        last_window;
+  logic [3:0]  slot_next;
+
+  // Hold a FIFO reset until the output is free, so that a stalled output
+  // never lets the stream continue across it.
+  assign loss_seen = ~fifo_running | loss_pending_q;
+  assign output_free = ~chip_valid_q | chip_ready;
+  assign sample_take = sample_valid_q & ~loss_seen & output_free;
+  assign stream_lost = loss_seen & output_free;
+  assign sample_user = sample_word_q[24];
+
+  // classify the sample against the slot count
+  assign slot_boundary = ~half_q & (chip_count_q == '0) & (window_count_q == '0);
+  assign marker_early = sample_take & aligned_q & sample_user & ~slot_boundary;
+  assign marker_late = sample_take & aligned_q & ~sample_user & slot_boundary;
+  assign slot_first = sample_take & (sample_user | (aligned_q & slot_boundary));
+  assign sample_accept = sample_take & (aligned_q | sample_user);
+  assign chip_complete = sample_accept & ~slot_first & half_q;
+
+  assign last_chip = chip_count_q == 9'(WINDOW_CHIPS - 1);
+  assign last_window = window_count_q == 3'(WINDOWS_PER_SLOT - 1);
+  assign slot_next = !aligned_q ? 4'd0
+                   : (slot_count_q == 4'(SLOTS_PER_FRAME - 1)) ? 4'd0
+                   : slot_count_q + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loss_pending_q <= 1'b0;
+      aligned_q <= 1'b0;
+      half_q <= 1'b0;
+      chip_count_q <= '0;
+      window_count_q <= '0;
+      slot_count_q <= '0;
+      window_open_q <= 1'b0;
+    end else begin
+      loss_pending_q <= loss_seen & ~output_free;
+
+      if (stream_lost) begin
+        aligned_q <= 1'b0;
+        half_q <= 1'b0;
+        window_open_q <= 1'b0;
+      end
+
+      // start a slot on a marker or on the count
+      if (slot_first) begin
+        aligned_q <= 1'b1;
+        half_q <= 1'b1;
+        chip_count_q <= '0;
+        window_count_q <= '0;
+        slot_count_q <= slot_next;
+      end else if (sample_accept) begin
+        half_q <= ~half_q;
+      end
+
+      if (marker_early) begin
+        window_open_q <= 1'b0;
+      end
+
+      // advance chip and window after the second sample
+      if (chip_complete) begin
+        window_open_q <= ~last_chip;
+        chip_count_q <= chip_count_q + 9'd1;
+        if (last_chip) begin
+          window_count_q <= last_window ? 3'd0 : window_count_q + 3'd1;
+        end
+      end
+    end
+  end
+
+  // hold the first sample of a chip
+  always_ff @(posedge clk) begin
+    if (sample_accept && (slot_first || !half_q)) begin
+      first_sample_q <= sample_word_q[23:0];
+    end
+  end
+
+  // Chip output
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_valid_q <= 1'b0;
+    end else if (chip_complete) begin
+      chip_valid_q <= 1'b1;
+    end else if (chip_ready) begin
+      chip_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chip_complete) begin
+      chip_samples_q <= {sample_word_q[23:0], first_sample_q};
+      chip_index_q <= chip_count_q;
+      chip_window_q <= window_count_q;
+      chip_slot_q <= slot_count_q;
+    end
+  end
+
+  // scale each 12-bit component by 8
+  assign chip_data = {chip_samples_q[47], chip_samples_q[47:36], 3'b000,
+                      chip_samples_q[35], chip_samples_q[35:24], 3'b000,
+                      chip_samples_q[23], chip_samples_q[23:12], 3'b000,
+                      chip_samples_q[11], chip_samples_q[11:0], 3'b000};
+  assign chip_valid = chip_valid_q;
+  assign chip_index = chip_index_q;
+  assign chip_window = chip_window_q;
+  assign chip_slot = chip_slot_q;
+
+  // Status pulses
+
+  logic fifo_full_at_read;
+  logic fifo_full_seen_q;
+  logic sample_overflow_q;
+
+  ncic_sync u_full_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (fifo_full_q),
+    .q     (fifo_full_at_read)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_abandon_q <= 1'b0;
+      marker_missing_q <= 1'b0;
+      marker_misplaced_q <= 1'b0;
+      fifo_full_seen_q <= 1'b0;
+      sample_overflow_q <= 1'b0;
+    end else begin
+      window_abandon_q <= (marker_early | stream_lost) & window_open_q;
+      marker_missing_q <= marker_late;
+      marker_misplaced_q <= marker_early;
+      fifo_full_seen_q <= fifo_full_at_read;
+      sample_overflow_q <= fifo_full_at_read & ~fifo_full_seen_q;
+    end
+  end
+
+  assign window_abandon = window_abandon_q;
+  assign marker_missing = marker_missing_q;
+  assign marker_misplaced = marker_misplaced_q;
+  assign sample_overflow = sample_overflow_q;
+
+endmodule
