@@ -1,0 +1,18 @@
+# Tool invocations
+
+SYNTHESIS_TOOL := gatesyn
+ROUTER_TOOL := laypnr
+SIMULATOR_TOOL := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# Synthesis: run_synthesis,LOG
+run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl 2>&1 | tee $(1)
+
+# Place and route: run_router,SCRIPT,LOG
+run_router = $(ROUTER_TOOL) -no_init -no_splash -exit -threads $(THREADS) $(1) 2>&1 | tee $(2)
+
+# Simulation: run_simulator,FILELIST,TOP,SEED
+run_simulator = $(SIMULATOR_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# Equivalence: run_equivalence,NETLIST,STAGES,WORK
+run_equivalence = tools/equiv.sh $(1) $(2) $(3)
