@@ -1,0 +1,100 @@
+# ROCKPOOL-NCIC build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN_TOP := ncic
+THREADS ?= 8
+BUILD := build
+TECH_DIR := $(BUILD)/tech
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+STAMP_DIR := $(BUILD)/stamps
+LOG_DIR := $(BUILD)/logs
+
+RTL_FILES ?= $(shell jq -r '.files[]' design.json)
+SDC_FILE ?= $(shell jq -r '.flow.sdc[0]' design.json)
+MACROS ?= $(shell jq -r '.macros[]' design.json)
+SDC_HELPER_DIR ?= /opt/signoff
+CORE_CLOCK := clk
+STAGE_NS := 6.3
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+export DESIGN_TOP THREADS TECH_DIR SYNTH_DIR FLOW_DIR RTL_FILES SDC_FILE MACROS
+export SDC_HELPER_DIR CORE_CLOCK STAGE_NS NETLIST
+
+include tools/tools.mk
+CHECK_PLACED_DEF := $(FLOW_DIR)/5_scan_stitch.def
+include checks/checks.mk
+
+.PHONY: all tech synth floorplan place flow-ci picture ci clean FORCE
+all: place
+
+# Content stamps
+# A stamp holds the hash of a stage's inputs and settings, and is rewritten
+# only when that changes, so a stage reruns on new content, never on dates.
+# stamp_rule,NAME,FILES,SETTINGS
+define stamp_rule
+$(STAMP_DIR)/$(1).sha: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+# Time a stage: timed,NAME,COMMAND
+timed = @mkdir -p $(LOG_DIR) $(FLOW_DIR); start=$$(date +%s); echo "$(1): started"; \
+    $(2); echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$(1).time
+
+# Technology set-up
+KIT_FILES := $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+$(eval $(call stamp_rule,tech,flow/tech.tcl $(KIT_FILES),$(FLOW_HOME) $(PDK_ROOT)))
+$(TECH_DIR)/cells.tcl: $(STAMP_DIR)/tech.sha
+	$(call timed,tech,tclsh flow/tech.tcl $(TECH_DIR))
+tech: $(TECH_DIR)/cells.tcl
+
+# Synthesis
+$(eval $(call stamp_rule,synth,tools/synth.tcl $(RTL_FILES) $(SDC_FILE) $(TECH_DIR)/cells.tcl,$(MACROS) $(STAGE_NS) $(THREADS)))
+$(NETLIST): $(STAMP_DIR)/synth.sha
+	@rm -rf $(SYNTH_DIR)/stages
+	$(call timed,synth,$(call run_synthesis,$(LOG_DIR)/synth.log))
+synth: $(NETLIST)
+
+# Layout stages: layout_stage,NAME,CHECKPOINT,INPUTS
+define layout_stage
+$(eval $(call stamp_rule,$(1),flow/$(1).tcl flow/common.tcl flow/rc.tcl $(SDC_FILE) $(TECH_DIR)/cells.tcl $(3),$(THREADS)))
+$(FLOW_DIR)/$(2).odb: $(STAMP_DIR)/$(1).sha
+	$$(call timed,$(1),$$(call run_router,flow/$(1).tcl,$(LOG_DIR)/$(1).log))
+endef
+$(eval $(call layout_stage,floorplan,1_floorplan,$(NETLIST)))
+$(eval $(call layout_stage,scan_swap,2_scan_swap,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,pdn,3_pdn,$(FLOW_DIR)/2_scan_swap.odb))
+$(eval $(call layout_stage,place_global,4_place_global,$(FLOW_DIR)/3_pdn.odb))
+$(eval $(call layout_stage,scan_stitch,5_scan_stitch,$(FLOW_DIR)/4_place_global.odb))
+$(eval $(call layout_stage,place_detail,6_place,$(FLOW_DIR)/5_scan_stitch.odb))
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/6_place.odb
+
+# Flow in CI, through global placement with its checks
+flow-ci: $(FLOW_DIR)/5_scan_stitch.odb
+	$(call timed,flow_checks,$(call run_router,flow/flow_checks.tcl,$(LOG_DIR)/flow_checks.log))
+
+# Layout picture
+$(FLOW_DIR)/ncic_placed.png: $(FLOW_DIR)/6_place.odb flow/picture.tcl
+	$(call timed,picture,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log)
+doc/ncic_placed.png: $(FLOW_DIR)/ncic_placed.png
+	cp $< $@
+picture: doc/ncic_placed.png
+
+# Continuous integration
+ci:
+	signoff run signoff/ncic.toml --only lock,design,bench
+	$(MAKE) flow-ci
+	$(call run_equivalence,$(FLOW_DIR)/5_scan_stitch.v,$(SYNTH_DIR)/stages,$(BUILD)/equiv)
+	signoff run signoff/ncic.toml --early $(FLOW_DIR)/5_scan_stitch.def
+	$(MAKE) check-floorplan check-floorplan-bad
+
+clean:
+	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(LOG_DIR)

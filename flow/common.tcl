@@ -1,0 +1,56 @@
+# Shared stage set-up
+
+source $env(TECH_DIR)/views.tcl
+source $env(TECH_DIR)/cells.tcl
+set flow_dir $env(FLOW_DIR)
+set rc_file [file join [file dirname [file normalize [info script]]] rc.tcl]
+set_thread_count $env(THREADS)
+
+proc stage_log {stage text} {
+    puts "$stage: $text"
+}
+
+# Read the slow corner views
+proc read_libraries {} {
+    global slow_lib sram_dir
+    read_liberty $slow_lib
+    foreach macro $::env(MACROS) {
+        read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+    }
+}
+
+proc read_physical_libraries {} {
+    global tech_lef cell_lef sram_dir
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach macro $::env(MACROS) {
+        read_lef $sram_dir/lef/$macro.lef
+    }
+}
+
+# Open a checkpoint with its timing set-up
+proc open_stage {checkpoint} {
+    global dont_use_cells rc_file
+    read_libraries
+    read_db $checkpoint
+    read_sdc $::env(SDC_FILE)
+    source $rc_file
+    set_dont_use $dont_use_cells
+}
+
+proc save_stage {name {def 0}} {
+    global flow_dir
+    write_db $flow_dir/$name.odb
+    if {$def} { write_def $flow_dir/$name.def }
+    stage_log $name "wrote $flow_dir/$name.odb"
+}
+
+# Report setup timing at the slow corner
+proc report_stage_timing {stage} {
+    global flow_dir
+    estimate_parasitics -placement
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $flow_dir/$stage.timing.rpt
+    report_tns >> $flow_dir/$stage.timing.rpt
+    report_wns >> $flow_dir/$stage.timing.rpt
+    stage_log $stage "worst slack [format %.3f [sta::worst_slack -max]] ns, total negative slack [format %.3f [sta::total_negative_slack -max]] ns"
+}

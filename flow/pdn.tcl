@@ -1,0 +1,57 @@
+# Power grid
+#
+# Sizing. The block draws about 60 mW at 1.2 V (50 mA), or about 25 mA/mm2
+# over a 2.3 mm2 core, with the SRAMs counted at full access rate. The
+# chip feeds the block along its TopMetal1 straps, so the drop builds up in
+# the stacked vias and rails below them. A Metal1 rail (0.44 um, 0.31 ohm/um)
+# between TopMetal1 straps of one net 100.8 um apart carries 8 uA and drops
+# under 0.1 mV, and each stack of about nine cuts a level adds as much again.
+# The Metal5 straps only spread current along rows and over the SRAMs. The
+# grid so drops well under 0.1% of the supply, far inside the 2% a rail
+# that the specification allows, and the pitch is set by routing: TopMetal1
+# carries no signals, and Metal5 straps take 4% of the tracks that signals
+# need over the macros. Currents stay under a tenth of the LEF's DC limits.
+
+source [file join [file dirname [info script]] common.tcl]
+set stage pdn
+open_stage $flow_dir/2_scan_swap.odb
+
+# Connect the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid
+# Metal1 rails join the TopMetal1 straps through stacked vias. The stacks
+# cannot pass a Metal5 strap, so each Metal5 strap lies on a rail of its own
+# net and is joined to it by single cuts every 4.8 um, which leave room for
+# Metal2 to Metal4 to cross under it.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 1.78 -pitch 105.84 -offset 2.78 -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 100.8 -offset 50.4
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 4.8 Metal3 4.8 Metal4 4.8}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# Build the SRAM grid
+# The SRAM supply pins run upright on Metal4. VDD! covers only the 38.8 um
+# next to the pin edge, so Metal5 straps every 25.2 um cross it at least once.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $env(MACROS) -halo {20 20 20 20}
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 25.2 -offset 6.3
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# Check the grid
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+    stage_log $stage "$net grid is connected"
+}
+
+save_stage 3_pdn

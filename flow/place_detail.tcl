@@ -1,0 +1,31 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+set stage place_detail
+open_stage $flow_dir/5_scan_stitch.odb
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Legalize
+detailed_placement
+check_placement
+
+# Repair slew, capacitance and fanout
+# This also builds the buffer tree of scan_en, which reaches every flop.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_tie_fanout -separation 5 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
+repair_tie_fanout -separation 5 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
+
+# Legalize the new buffers
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+report_design_area
+
+# Report timing at the slow corner
+report_stage_timing 6_place
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/6_place.electrical.rpt
+
+save_stage 6_place 1
+write_verilog $flow_dir/6_place.v

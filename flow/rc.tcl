@@ -1,0 +1,24 @@
+# Wire parasitics for estimates
+#
+# First table, in kilohm and picofarad per micron. Resistance follows the
+# kit's correlation to extraction. Metal1 capacitance comes from its own
+# area and fringe figures in the technology LEF, because the kit's
+# correlation leaves it at zero. The whole table is to be refitted to
+# OpenRCX extraction of this block.
+
+set_layer_rc -layer Metal1 -resistance 8.54576e-03 -capacitance 6.88e-05
+set_layer_rc -layer Metal2 -resistance 2.53519e-03 -capacitance 1.69121e-04
+set_layer_rc -layer Metal3 -resistance 1.54329e-03 -capacitance 1.82832e-04
+set_layer_rc -layer Metal4 -resistance 6.31424e-04 -capacitance 1.66454e-04
+set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
+
+set_layer_rc -via Via1 -resistance 2.0e-03
+set_layer_rc -via Via2 -resistance 2.0e-03
+set_layer_rc -via Via3 -resistance 2.0e-03
+set_layer_rc -via Via4 -resistance 2.0e-03
+set_layer_rc -via TopVia1 -resistance 0.4e-03
+set_layer_rc -via TopVia2 -resistance 0.22e-03
+
+# Signal and clock wires before routing
+set_wire_rc -signal -resistance 2.07259e-03 -capacitance 1.73072e-04
+set_wire_rc -clock -resistance 2.48603e-03 -capacitance 1.44812e-04
