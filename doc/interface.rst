@@ -183,12 +183,19 @@ specification under Tap sets and banks. ``taps_valid`` may stay high while
 Chip output
 -----------
 
-``m_axis`` is an AXI4-Stream master on ``clk``. ``m_axis_tvalid`` stays high
+``m_axis`` is an AXI4-Stream master on ``clk``. It is fed from a 16-chip
+FIFO. ``m_axis_tvalid`` stays high
 until the chip is accepted and ``m_axis_tdata``, ``m_axis_tlast`` and
 ``m_axis_tuser`` do not change meanwhile. A window is sent as 512 chips, chip
 0 first, the last with ``m_axis_tlast``. Chip 0 of window 0 of a slot carries
 ``m_axis_tuser``. Backpressure stops the final pass and, if it lasts long
-enough, drops or aborts windows as the specification describes.
+enough, drops or aborts windows as the specification describes. Every window
+that is sent has 512 chips.
+
+The port budgets of the tap and chip links count from the mean clock arrival
+at this block's registers, because the cell searcher and the despreader are
+built to the same insertion cap. The sample and ring budgets count from the
+same reference in their own clocks.
 
 
 Register ring
@@ -219,8 +226,11 @@ cycles. Frames may follow each other without a gap.
    * - 7
      - response, sent as 0x00: bit 0 DONE, bit 1 ERROR
 
-A frame whose byte 0 matches the node's address is executed once all eight
-bytes have arrived. A write changes the register. A read replaces bytes 3 to
+A frame whose byte 0 matches the node's address and whose command byte has
+bits 7:1 clear is executed once all eight bytes have arrived. After its own
+reset the node forwards bytes but executes and changes none until
+``ring_in_valid`` has been low for at least one cycle, so it never starts in
+the middle of a frame. A write changes the register. A read replaces bytes 3 to
 6 with the register's value as it leaves the node. In both cases byte 7
 leaves with DONE set, or with ERROR set if the core was in reset or entered
 it during the access. A read that ends with ERROR returns zero data. An
@@ -230,7 +240,9 @@ a gap in ``ring_in_valid``, pass unchanged and are not executed.
 
 Accesses are carried to the core domain by a four-phase request and
 acknowledge handshake and are performed in one core cycle, so a ring access
-and a change made by the core never tear a register. Where both set a status
+and a change made by the core never tear a register. The core performs a
+request only after it has seen the request low since its own reset ended, so
+a request raised before a core reset is never performed after it. Where both set a status
 bit in the same cycle the event wins and the bit stays set.
 
 
@@ -300,7 +312,7 @@ still return DONE.
    * - 0x14
      - CELL1_SCALE
      - RW shadow
-     - 0x80
+     - 0
      - [7:0] regeneration scale *g*, 0x80 is 1.0
    * - 0x15 to 0x18
      - CELL2_CODE, CELL2_POSITION, CELL2_MASK, CELL2_SCALE
@@ -333,7 +345,7 @@ by writing 1 to them.
      - a processing slot start found no new valid set and kept the old one
    * - 3
      - TAP_SET_ERROR
-     - a set ended on the wrong word or was cut by a processing slot start
+     - a set ended on a word other than word 79
    * - 4
      - WINDOW_DROPPED
      - a window was dropped
@@ -382,8 +394,8 @@ Where requests meet
      - never the same bank: the link writes only the inactive bank
    * - inactive tap bank
      - link word, processing slot start in the same cycle
-     - the slot start acts first; the word belongs to the reopened bank and,
-       if a set was in progress, is discarded
+     - the slot start acts first; a word 79 that completes a set in that
+       cycle makes the bank valid for the next slot start
    * - pending set
      - commit, processing slot start in the same cycle
      - the slot start acts first; the commit takes effect at the next one

@@ -17,8 +17,8 @@ Interface document. This document describes what the block computes and when.
 Normal operation
 ----------------
 
-Samples arrive at two per chip (7.68 MS/s) on ``s_axis``. The sample after
-``s_axis_tuser`` starts a slot of 2,560 chips. A slot holds five windows of
+Samples arrive at two per chip (7.68 MS/s) on ``s_axis``. The sample that
+carries ``s_axis_tuser`` is the first sample of a slot of 2,560 chips. A slot holds five windows of
 512 chips (1,024 samples), numbered 0 to 4 in the slot. A window lasts
 16,000 core cycles at the nominal sample rate.
 
@@ -46,7 +46,9 @@ window *k* with up to five passes, one at a time:
      - equalize the cleaned serving window and send it on ``m_axis``
 
 The register NEIGHBORS enables zero, one or two neighbors. A disabled neighbor
-has no passes. The passes of one window always use one tap set and one
+has no passes. After a front-end reset the neighbors stay disabled until the
+next commit becomes active, because the configured frame positions refer to
+the slot numbering from before the reset. The passes of one window always use one tap set and one
 configuration, both fixed at the processing slot start (see below).
 
 Chip and sample indices
@@ -72,7 +74,10 @@ where the lead *L_c* places a symbol boundary of that cell at the range start:
 leads do not depend on each other or on the neighbor count, so a change of
 one neighbor never moves the range of the other. Window *k*+1 starts each
 range where window *k* ended, so every chip of every neighbor is regenerated
-exactly once.
+exactly once while its position is unchanged. A commit that changes *P_c*
+starts that cell's ranges afresh: up to 15 chips at the seam are then
+regenerated twice or not at all, which is correct when the commit replaces
+the cell with another one.
 
 The equalizer of output chip *n* reads samples 2*n* - 6 to 2*n* + 9, that is
 chips *n* - 3 to *n* + 4. Its reach beyond the output chip is D = 4 chips. The
@@ -96,9 +101,14 @@ A pass accesses a chip of window *k*+1 only after both its samples have been
 written. When a pass needs a chip that has not arrived, it waits. If window
 *k*+1 is abandoned before that chip arrives (a misplaced slot marker, a
 front-end reset, see below), the wait ends: missing chips read as zero, writes
-to them are discarded, and status bit RIGHT_SPAN_MISSING is set. A chip of a
-buffer that has not been written since the core reset also reads as zero, so
+to them are discarded, and status bit RIGHT_SPAN_MISSING is set. If the
+stream simply stops, the window waits until it resumes or is reset. A chip of
+a buffer that has not been written since the core reset also reads as zero, so
 the first window after a reset never reads an undefined word.
+
+EQ(0) reads chips -3 to -1 from the buffer of window *k*-1 only if that
+window was complete and directly precedes window *k* in the stream, with no
+reset or realignment between them. Otherwise they read as zero.
 
 Processing slot start and configuration
 ---------------------------------------
@@ -175,24 +185,26 @@ A tap set is 80 words on the tap link, in this order:
 
 ``taps_last`` marks word 79. The two tap banks alternate: the active bank
 serves the passes, and the link writes the other (inactive) one. A bank
-becomes valid when word 79 arrives with ``taps_last``. A ``taps_last`` on
-another word, or a word 79 without it, makes the set invalid and sets
-STATUS.TAP_SET_ERROR; the words up to and including the next ``taps_last``
-are then accepted and discarded.
+becomes valid when word 79 arrives with ``taps_last``. A ``taps_last`` on any
+word ends a set, and the next word is word 0 of a new set. A set that ends on
+another word is invalid and sets STATUS.TAP_SET_ERROR. After word 79 without
+``taps_last`` the set is invalid, TAP_SET_ERROR is set, and the words up to
+and including the next ``taps_last`` are accepted and discarded.
 
-At each processing slot start, and once after a core reset:
+After a core reset both banks are invalid and bank 0 is open to the link. At
+each processing slot start:
 
 1. If the inactive bank is valid, the banks swap and the new set is active.
-   Otherwise the active set is kept, and STATUS.STALE_TAPS is set if a valid
-   set was active.
-2. The inactive bank is opened empty to the link, whether or not the banks
-   swapped. If a set was being received, its remaining words up to
-   ``taps_last`` are accepted and discarded, and STATUS.TAP_SET_ERROR is set.
+   The bank that stopped being active is opened empty to the link.
+2. Otherwise the active set is kept and STATUS.STALE_TAPS is set if a valid
+   set was active. The inactive bank stays open, and a set in progress goes
+   on into it. It becomes active at the next processing slot start after it
+   is complete.
 
-``taps_ready`` is high while the inactive bank is open and not yet valid, and
-during the discarding of an interrupted set. It is low while the inactive
-bank holds a valid set, and while the core is in reset. A late estimator
-therefore loses one slot, and the link recovers at the next slot start.
+``taps_ready`` is high while the inactive bank is open and not yet valid. It
+is low while the inactive bank holds a valid set, and while the core is in
+reset. A late set is therefore used one slot later, and the link never closes
+for good.
 
 Until a valid set is active no pass runs. Each window is then sent as 512 zero
 chips with its usual ``m_axis_tlast`` and ``m_axis_tuser``, and STATUS.NO_TAPS
@@ -206,17 +218,24 @@ The three serving buffers rotate: the sample writer fills the buffer of window
 equalizer's left span. The writer never waits for the passes, apart from
 sharing each buffer's single port.
 
-* When the writer begins window *j* and window *j* - 2 has not started, window
-  *j* - 2 is dropped: none of its chips are sent, STATUS.WINDOW_DROPPED is
-  set and DROPPED.COUNT increases by one. A dropped window 0 still makes a
-  processing slot start.
-* When the writer begins window *j* and window *j* - 3 is still in EQ(0)
-  (only possible under long output backpressure), that window is aborted. The
-  chips already in the output FIFO are sent, its remaining chips and its
-  ``m_axis_tlast`` are not, STATUS.WINDOW_ABORTED is set and
-  DROPPED.ABORTED increases by one.
+Window *k* uses the buffers of windows *k*-1, *k* and *k*+1. When the writer
+begins window *j*, it takes the buffer of window *j*-3, which window *j*-2
+still reads for its left span. So, in the cycle the writer begins window *j*:
 
-Without backpressure and at the nominal sample rate no window is dropped.
+* If window *j* - 2 has not started, it is dropped: none of its chips are
+  sent, STATUS.WINDOW_DROPPED is set and DROPPED.COUNT increases by one. A
+  dropped window 0 still makes a processing slot start.
+* If window *j* - 2 has started but has not issued its last chip to the
+  output FIFO, it is aborted. Its passes stop, its chips not yet issued are
+  sent as zeros (the last with ``m_axis_tlast``), STATUS.WINDOW_ABORTED is set
+  and DROPPED.ABORTED increases by one.
+
+A window that would start in that same cycle counts as not started. Every
+window that is sent is therefore 512 chips long with ``m_axis_tlast`` on the
+last, and a dropped window sends nothing. The output FIFO holds 16 chips.
+Window numbers count abandoned windows too, so the buffer rotation never
+reuses an abandoned window's buffer for the next window. Without backpressure
+and at the nominal sample rate no window is dropped or aborted.
 
 
 Arithmetic
@@ -291,9 +310,13 @@ rescrambled chip is
 
 *r*\ [*L_c* + 16 *m* + *i*] = sat16((*v*\ [*i*] + 2048) >>> 12)
 
-with *s* the code chip of that chip. RC(*c*) writes *r* to R at address
+with *s* the code chip of that chip. *b_k* needs 32 bits, the sum over *k*
+36 and *v* 37. RC(*c*) writes *r* to R at address
 *n* - *L_c*. With *g* = 128, all codes in the mask and an ideal channel, *r*
-equals *e*.
+equals *e*. The mask should list only the codes the neighbor uses and *g*
+should weight them below 1.0: regenerating every code at full scale
+rebuilds the whole equalizer output, the serving cell's share included. For
+that reason CELLn_SCALE resets to 0, which regenerates the CPICH alone.
 
 Reconvolution and subtraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,8 +329,9 @@ For each sample *q* of chips [*L_c*, *L_c* + 519):
 *x*\ [*q*] becomes sat16(*x*\ [*q*] - ((*y*\ [*q*] + 8192) >>> 14))
 
 for I and Q separately. The first and last seven chips of the span take only
-part of the sum, and the rest comes from the neighboring windows' passes, so
-the sum over windows is exact.
+part of the sum, and the rest comes from the neighboring windows' passes.
+Each pass rounds and saturates its own part, so a sample at a seam is rounded
+twice.
 
 Output chips
 ~~~~~~~~~~~~
@@ -368,7 +392,8 @@ document, together with what the other domains see.
 * ``fe_rst_n`` empties the sample FIFO on both sides. The window being
   written is abandoned, and the stream is unaligned until the next slot
   marker, whose slot becomes slot 0. Windows already complete are processed
-  as usual.
+  as usual. The neighbors stay disabled until the next commit becomes
+  active.
 * ``ring_rst_n`` resets only the ring node. Configuration is kept.
 
 
@@ -376,7 +401,16 @@ Slot markers
 ------------
 
 The first marker after a reset aligns the stream. Samples before it are
-discarded. A marker that arrives before the current slot has ended abandons
-the window being written, starts a new slot and sets STATUS.MARKER_MISPLACED.
-When a slot's 5,120 samples have arrived without a following marker, the block
-starts the next slot on its own count and sets STATUS.MARKER_MISSING.
+discarded. After that the block expects a marker on every 5,121st sample,
+that is one every 5,120 samples.
+
+* When a slot's 5,120 samples have arrived and the next sample has no marker,
+  the block starts the next slot on its own count and sets
+  STATUS.MARKER_MISSING.
+* A marker on sample *p* of a slot (0 < *p* < 5,120, counted from 0 at the
+  slot's first sample) sets STATUS.MARKER_MISPLACED and starts a new slot
+  with that sample. If *p* >= 5,104, the slot's last window is completed
+  with zero samples in place of the missing ones. Otherwise the window being
+  written is abandoned. The new slot's number is the current one plus one if
+  *p* >= 2,560, and the current one if *p* < 2,560, so a marker that moves by
+  a few samples keeps the slot numbering, and with it the code positions.

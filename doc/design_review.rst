@@ -1,0 +1,233 @@
+Design review
+=============
+
+The plan and the specification were reviewed by working concrete cases
+through them. Each row below is a fault that was shown with a failing case,
+together with its severity, the fix now in the specification, and the test or
+run that covers it. Rows R1 to R7 come from the review of the plan, rows N1 to
+N5 from a second review of the plan, and rows S1 onwards from the review of
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Taps and configuration switched at the ``s_axis_tuser`` sample.
+       Window 4 of a slot is processed after that sample, so EQ(1) used one
+       slot's taps and code and the later passes the next slot's.
+     - high
+     - Taps, configuration and code positions change only at the processing
+       slot start. A bank is open to the link only while it is inactive.
+     - bench run with a new tap set and scrambling code in every slot,
+       compared window by window
+   * - R2
+     - A cell's range ended where the next cell's equalizer still read
+       uncancelled chips. With offsets 0 and 15, EQ(2) equalized 19 chips
+       that still held cell 1.
+     - high
+     - Leads *L_c* place each range so that every chip a later pass reads has
+       all earlier cells removed.
+     - model assertion on every sample read by EQ(2) and EQ(0); bench runs
+       with offsets (0, 15), (15, 0), (0, 0)
+   * - R3
+     - FHT bin 0 holds 16 times the CPICH plus the other C16,0 channels.
+       Mask bit 0 plus a separate CPICH rebuild subtracted the CPICH twice.
+     - medium
+     - Bin 0 is regenerated as *g* (*s_0* - 16 *A*) + 16 *A* (times 128 for
+       the scale); mask bit 0 covers only the other channels.
+     - bench run with a neighbor carrying only CPICH and P-CCPCH, scales 1.0
+       and 0.5
+   * - R4
+     - After a reset the first window read SRAM words that were never
+       written, and the unknown values spread through the RC tail.
+     - high
+     - An unwritten buffer reads as zero. No pass runs until a valid tap set
+       is active, and such windows are sent as zeros with STATUS.NO_TAPS.
+     - bench runs with power-up and mid-traffic resets compared from the
+       first window; four-state simulation of the control outputs
+   * - R5
+     - One shadow stage copied at the slot start could catch half of a
+       cell's settings, and software could not tell when a commit took
+       effect.
+     - medium
+     - A commit copies the shadows into a pending set at once.
+       COMMIT_PENDING clears and COMMIT_SLOT records the slot when it takes
+       effect.
+     - bench run with commits just before and after a processing slot start,
+       and a second commit while one is pending
+   * - R6
+     - A stage budget of 7.3 ns left out OCV and local skew and missed
+       slow-corner setup by 0.4 to 1.1 ns.
+     - medium
+     - Stages are cut for about 6.3 ns of logic and wire.
+     - placed slow-corner timing of the trial netlist
+   * - R7
+     - Macro E sat over the core centre where the clock trunk must run,
+       adding up to 0.95 ns of imbalance.
+     - medium
+     - The middle row leaves a gap of at least 150 um on the vertical centre
+       line, with E and R abutted east of it.
+     - insertion and skew measured on the first clock tree
+   * - N1
+     - A tap set cut by a slot start left its bank closed, and a bank
+       reopened only when it stopped being active, so ``taps_ready`` stayed
+       low for good. After reset no bank was ever open.
+     - high
+     - At reset and at every processing slot start the inactive bank is
+       opened empty, swap or not. The rest of an interrupted set is
+       accepted and discarded.
+     - bench run with a late tap set that recovers at the next slot
+   * - N2
+     - The code phase had no frame reference, so a commit that arrived just
+       after a slot start was used one slot late with a code 2,560 chips
+       off, for good.
+     - high
+     - Slots are numbered modulo 15. The configured frame position is the
+       one at the first chip of slot 0, and each window's code position
+       follows from its own slot number.
+     - bench run with commits around the processing slot start, checked
+       through COMMIT_SLOT
+   * - N3
+     - The CPICH estimate summed a 512-chip range not aligned to 256-chip
+       symbols, so up to half of the P-CCPCH amplitude entered it and was
+       subtracted as a false pilot.
+     - medium
+     - The estimate uses the first whole 256-chip symbol of the cell's frame
+       in the range.
+     - bench run with CPICH and P-CCPCH only, the symbol boundary 128 chips
+       into the range
+   * - N4
+     - With ``s_axis_tvalid`` low for 5,000 cycles, EQ(1) read stale words
+       from the buffer of window *k*\ +1 and RC(1) lost its subtraction when
+       the real samples overwrote them.
+     - high
+     - A pass waits for each chip of window *k*\ +1. If that window is
+       abandoned first, missing chips read as zero and RIGHT_SPAN_MISSING is
+       set.
+     - bench run with the input stopped after a window's last sample; bench
+       runs with a front-end reset and a misplaced marker
+   * - N5
+     - Leads chained from the last neighbor, so changing neighbor 2 moved
+       neighbor 1's range and cancelled 16 chips twice or not at all.
+     - medium
+     - *L_2* is chosen in [4, 19] and *L_1* in [23, 38], independently and
+       also with one neighbor.
+     - bench run that replaces neighbor 2 while neighbor 1 stays
+   * - S1
+     - The plan positioned a changed code after the commit and skipped a cell
+       whose positioning was late. A commit shortly before the slot start
+       left that neighbor uncancelled for a whole slot, and at one step a
+       chip a positioning could take 46,000 cycles.
+     - medium
+     - Each neighbor's code generator is positioned before every window from
+       that window's configuration, in at most 400 cycles. No cell is
+       skipped.
+     - bench runs with a code that changes every slot and commits around the
+       slot start; latency figure of the workload run
+   * - S2
+     - A second commit while one was pending had no defined outcome.
+     - low
+     - It is ignored and sets COMMIT_IGNORED.
+     - bench run with a second commit while one is pending
+   * - S3
+     - Under long output backpressure the writer reached a buffer still in
+       use, with no rule for what was lost.
+     - medium
+     - A window that has not started when the writer is two windows ahead is
+       dropped; one still in EQ(0) when the writer is three ahead is aborted.
+       Both are counted.
+     - bench run with output backpressure and overrun
+   * - S4
+     - The overrun rules covered only a window in EQ(0). With windows arriving
+       faster than nominal, or two misplaced markers close together, the
+       writer reached a buffer that a window in RC(2) still read, with no
+       status.
+     - high
+     - The rule follows buffer ownership: when the writer begins window *j*,
+       window *j*-2 is dropped if not started and aborted otherwise. Window
+       numbers count abandoned windows, so the rotation never reuses an
+       abandoned buffer.
+     - bench run with output backpressure and overrun
+   * - S5
+     - A marker one sample late first started a slot by count and then
+       counted as misplaced, so the slot count ran one ahead and every code
+       position was 2,560 chips off. One sample early lost window 4.
+     - high
+     - A misplaced marker keeps the slot number when it comes in the first
+       half of a slot. One in the last 16 samples completes window 4 with
+       zeros.
+     - bench run with markers one sample early and late
+   * - S6
+     - Reset values of mask 0xFFFF and scale 1.0 rebuild the whole equalizer
+       output, so enabling a neighbor with default settings removed part of
+       the serving cell.
+     - medium
+     - CELLn_SCALE resets to 0, which regenerates the CPICH alone. The
+       specification explains how to set mask and scale.
+     - bench run of the register reset values
+   * - S7
+     - An aborted window's chips ran into the next window's without
+       ``m_axis_tlast``.
+     - medium
+     - An aborted window's remaining chips are sent as zeros, so every sent
+       window has 512 chips.
+     - bench run with output backpressure and overrun
+   * - S8
+     - After its own reset in the middle of back-to-back frames, the ring
+       node could take a data byte for a frame start and execute a write
+       meant for another node.
+     - medium
+     - After reset the node executes nothing until ``ring_in_valid`` has been
+       low for a cycle. A command byte with bits 7:1 set is not executed.
+     - bench run with a ring reset in mid-traffic
+   * - S9
+     - A ring request raised before a short core reset was seen high after
+       the reset and performed, while the frame reported ERROR.
+     - medium
+     - The core performs a request only after seeing it low since its reset
+       ended.
+     - bench runs with a core reset during a ring access, at the minimum
+       length
+   * - S10
+     - A set that the estimator began shortly before each processing slot
+       start was cut every slot, so no set ever became valid.
+     - medium
+     - A set in progress at a slot start without a swap goes on into the open
+       bank and is used one slot later.
+     - bench run with a late tap set
+   * - S11
+     - After an abandoned window, EQ(0) read the left span from a buffer
+       holding older or pre-reset samples.
+     - low
+     - The left span reads as zero unless window *k*-1 is complete and
+       directly precedes window *k*.
+     - bench runs with a misplaced marker and a front-end reset
+   * - S12
+     - After a front-end reset the slot count restarted at 0 while the
+       configured positions referred to the old slot 0.
+     - medium
+     - The neighbors stay disabled after a front-end reset until the next
+       commit becomes active.
+     - bench run with a front-end reset in mid-traffic
+   * - S13
+     - The text said the slot starts with the sample after the marker, the
+       interface that it starts with the marked sample: a half-chip shift
+       between two readings.
+     - low
+     - The marked sample is the first of the slot, in both documents.
+     - every bench run
+   * - S14
+     - A tap set and a commit that replace a neighbor take effect at slot
+       starts of their own, so a new cell can run one slot with the old
+       cell's taps.
+     - low
+     - Not fixed in the block. The integration notes ask software and the
+       channel estimator to deliver both for the same slot, using
+       COMMIT_SLOT and STALE_TAPS.
+     - none
