@@ -16,7 +16,7 @@ check-floorplan-bad:
 	@mkdir -p $(CHECK_DIR)
 	@echo "check-floorplan-bad: expecting failures on tests/cases/turned_macro.def"
 	@PLACED_DEF=tests/cases/turned_macro.def openroad -exit -no_init checks/floorplan.tcl \
-	    > $(CHECK_DIR)/turned_macro.log 2>&1; status=$$?; \
+	    > $(CHECK_DIR)/turned_macro.log 2>&1 && status=0 || status=$$?; \
 	    grep -E '^(PASS|FAIL)|CHECK' $(CHECK_DIR)/turned_macro.log; \
 	    if [ $$status -eq 0 ]; then echo "check-floorplan-bad: FAIL, the check passed a bad layout"; exit 1; fi; \
 	    for item in orientation pin_sides; do \

@@ -223,26 +223,52 @@ report trunk_gap [expr {![llength $blocking] && [llength [dict keys $found]] == 
     [expr {[llength $blocking] ? "in the centre gap: [join $blocking {, }]" : "$trunk_gap um clear on the centre line"}]
 
 # Check the keep-outs
+# The rows are cut around every macro and its halo, which keeps the detailed placer out. Cells are
+# held to the halo only once they sit on rows, because global placement still overlaps it.
+proc within_halo {box macros margin} {
+    lassign $box x0 y0 x1 y1
+    foreach macro $macros {
+        lassign [box_of $macro] mx0 my0 mx1 my1
+        if {$x0 < $mx1 + $margin && $mx0 - $margin < $x1 && $y0 < $my1 + $margin && $my0 - $margin < $y1} {
+            return $macro
+        }
+    }
+    return ""
+}
+
 set margin [expr {round($halo * $dbu_per_micron)}]
+set row_faults 0
+set row_heights {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set row_heights [$box yMin] 1
+    if {[within_halo [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $macros $margin] ne ""} {
+        incr row_faults
+    }
+}
 set intruders 0
+set off_rows 0
 set example ""
 set cells 0
 foreach inst [$block getInsts] {
     if {[is_macro $inst] || [[$inst getMaster] getType] ne "CORE"} continue
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
     incr cells
-    lassign [box_of $inst] cx0 cy0 cx1 cy1
-    foreach macro $macros {
-        lassign [box_of $macro] mx0 my0 mx1 my1
-        if {$cx0 < $mx1 + $margin && $mx0 - $margin < $cx1 && $cy0 < $my1 + $margin && $my0 - $margin < $cy1} {
-            incr intruders
-            if {$example eq ""} { set example " ([$inst getName] by [$macro getName])" }
-            break
-        }
+    set box [box_of $inst]
+    if {![dict exists $row_heights [lindex $box 1]]} { incr off_rows }
+    set macro [within_halo $box $macros $margin]
+    if {$macro ne ""} {
+        incr intruders
+        if {$example eq ""} { set example " ([$inst getName] by [$macro getName])" }
     }
 }
-report keep_outs [expr {$intruders == 0 && $cells > 0}] \
-    "$intruders of $cells placed cells within $halo um of a macro$example"
+if {$off_rows} {
+    report keep_outs [expr {$row_faults == 0}] \
+        "$row_faults rows within $halo um of a macro; cells not legalized yet ($off_rows of $cells off the rows)"
+} else {
+    report keep_outs [expr {$row_faults == 0 && $intruders == 0 && $cells > 0}] \
+        "$row_faults rows and $intruders of $cells placed cells within $halo um of a macro$example"
+}
 
 # Check the pin sides
 proc side_of {bterm} {
@@ -448,7 +474,9 @@ proc special_layers {net} {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} {
-                foreach layer [list [[$box getTechVia] getTopLayer] [[$box getTechVia] getBottomLayer]] {
+                set via [$box getTechVia]
+                if {$via eq "NULL" || $via eq ""} { set via [$box getBlockVia] }
+                foreach layer [list [$via getTopLayer] [$via getBottomLayer]] {
                     if {$layer ne "NULL" && $layer ne ""} { dict set layers [$layer getName] 1 }
                 }
             } else {
