@@ -3,10 +3,11 @@
 include = "signoff/ncic.limits.toml"
 design = "design.json"
 
+# The flow ends at detailed placement for now, so its last DEF stands in for the routed layout.
 [files]
 synth = "build/synth/ncic.v"
-def = "build/final/ncic.def"
-gds = "build/final/ncic.gds"
+def = "build/flow/6_place.def"
+gds = "build/flow/ncic.gds"
 
 [[mode]]
 name = "func"
