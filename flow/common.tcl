@@ -49,7 +49,8 @@ proc save_stage {name {def 0}} {
 proc report_stage_timing {stage} {
     global flow_dir
     estimate_parasitics -placement
-    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $flow_dir/$stage.timing.rpt
+    report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $flow_dir/$stage.timing.rpt
+    report_checks -path_delay max -group_path_count 20 -format end >> $flow_dir/$stage.timing.rpt
     report_tns >> $flow_dir/$stage.timing.rpt
     report_wns >> $flow_dir/$stage.timing.rpt
     stage_log $stage "worst slack [format %.3f [sta::worst_slack -max]] ns, total negative slack [format %.3f [sta::total_negative_slack -max]] ns"

@@ -1,16 +1,8 @@
 # Power grid
 #
-# Sizing. The block draws about 60 mW at 1.2 V (50 mA), or about 25 mA/mm2
-# over a 2.3 mm2 core, with the SRAMs counted at full access rate. The
-# chip feeds the block along its TopMetal1 straps, so the drop builds up in
-# the stacked vias and rails below them. A Metal1 rail (0.44 um, 0.31 ohm/um)
-# between TopMetal1 straps of one net 100.8 um apart carries 8 uA and drops
-# under 0.1 mV, and each stack of about nine cuts a level adds as much again.
-# The Metal5 straps only spread current along rows and over the SRAMs. The
-# grid so drops well under 0.1% of the supply, far inside the 2% a rail
-# that the specification allows, and the pitch is set by routing: TopMetal1
-# carries no signals, and Metal5 straps take 4% of the tracks that signals
-# need over the macros. Currents stay under a tenth of the LEF's DC limits.
+# The grid is sized for an estimated 60 mW (50 mA at 1.2 V). Fed along the
+# TopMetal1 straps, a rail between two straps of its net drops under 0.1 mV,
+# far inside the 2% a rail may lose, so the pitches are set by routing.
 
 source [file join [file dirname [info script]] common.tcl]
 set stage pdn

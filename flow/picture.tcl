@@ -10,12 +10,10 @@ foreach macro $env(MACROS) {
 }
 read_def $flow_dir/6_place.def
 
-# Show cells, macros and pins, and leave out the grid
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Pins/*" visible true
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1600 $flow_dir/ncic_placed.png
+# Draw cells, macros and pins without the supply nets
+set hidden {}
+foreach option {{Nets/Power false} {Nets/Ground false}} {
+    lappend hidden -display_option $option
+}
+save_image -width 1600 {*}$hidden $flow_dir/ncic_placed.png
 puts "picture: wrote $flow_dir/ncic_placed.png"

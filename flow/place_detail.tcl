@@ -13,7 +13,7 @@ check_placement
 # This also builds the buffer tree of scan_en, which reaches every flop.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -case_ports
 repair_tie_fanout -separation 5 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
 repair_tie_fanout -separation 5 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
 

@@ -1,0 +1,308 @@
+Physical flow
+=============
+
+The block ``ncic`` is built from RTL to a detailed placement by make, with
+one Tcl script a stage. Each stage reads the checkpoint of the stage before
+it and writes its own under ``build/flow``, so a change reruns only the
+stage that it touches and those after it. The tools behind each step are
+listed in ``tools/README.rst``.
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make synth``
+     - netlist ``build/synth/ncic.v`` and cell count ``build/synth/cells.rpt``
+   * - ``make floorplan``
+     - ``build/flow/1_floorplan.odb`` and ``.def``
+   * - ``make place``
+     - ``build/flow/6_place.odb``, ``.def`` and ``.v``, with the timing
+       report ``6_place.timing.rpt``
+   * - ``make flow-ci``
+     - the flow through global placement and scan stitching, then the flow
+       checks
+   * - ``make picture``
+     - ``doc/ncic_placed.png`` from the placed DEF
+
+Logs are written to ``build/logs``, one a stage, with the stage's run time
+in a ``.time`` file beside it. ``THREADS`` (8 by default) sets the thread
+count of every step, and it is pinned so that two runs of the same inputs
+give the same layout.
+
+A stage reruns when the content of one of its inputs changes: its script,
+the shared scripts, the constraints, the generated cell lists or the
+checkpoint before it. Dates do not count. Each stage keeps the hash of its
+inputs in ``build/stamps``, and ``make clean`` removes all of it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Checkpoint
+     - Work
+   * - technology set-up
+     - ``flow/tech.tcl``
+     - ``build/tech``
+     - cell lists, routing tracks and paths of the kit's views
+   * - synthesis
+     - ``tools/synth.tcl``
+     - ``build/synth/ncic.v``
+     - netlist at the slow corner, aimed at 6.3 ns a stage
+   * - floorplan
+     - ``flow/floorplan.tcl``
+     - ``1_floorplan``
+     - core, rows, tracks, macros, halos, soft blockages and pins
+   * - scan swap
+     - ``flow/scan_swap.tcl``
+     - ``2_scan_swap``
+     - every flop replaced by the scan flop of the same reset type
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``3_pdn``
+     - Metal1 rails, Metal5 and TopMetal1 straps, SRAM grid
+   * - global placement
+     - ``flow/place_global.tcl``
+     - ``4_place_global``
+     - cells spread over the free core
+   * - scan stitching
+     - ``flow/scan_stitch.tcl``
+     - ``5_scan_stitch``
+     - chains by clock domain, ordered by location
+   * - detailed placement
+     - ``flow/place_detail.tcl``
+     - ``6_place``
+     - legal placement, port buffers, design repair, timing report
+
+``flow/flow_checks.tcl`` runs after scan stitching in ``make flow-ci``. It
+fails when a query of the constraints matches nothing, when the timer finds
+an unconstrained endpoint, an unclocked register or a loop, when a macro is
+turned, off the manufacturing grid, outside the core or overlapping another
+one, and when a supply pin or the grid is not connected.
+
+Technology set-up
+-----------------
+
+``flow/tech.tcl`` reads the installed platform and writes the cell lists to
+``build/tech/cells.tcl``. It starts from the kit's own lists and only bars
+more cells, so every list stays within what the PDK supports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Cells
+   * - don't use (layout)
+     - the platform's list, tri-state drivers, latches, ``sg13g2_buf_16``,
+       ``sg13g2_inv_16``, ``sg13g2_sdfbbp_1``
+   * - don't use (synthesis)
+     - the layout list, scan flops, delay cells, fill and antenna cells
+   * - clock tree
+     - ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` (root)
+   * - hold
+     - ``sg13g2_dlygate4sd1_1`` to ``sd3_1``, ``sg13g2_buf_1``
+   * - tie
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+   * - fill
+     - the platform's fill without decap cells (``sg13g2_fill_1``,
+       ``sg13g2_fill_2``)
+   * - antenna
+     - ``sg13g2_antennanp``
+
+The 16x buffer and inverter are barred because the Liberty fanout limit of
+8 leaves them nothing to drive. Decap cells are left out of fill because
+they break rule M1.b next to routed Metal1. Routing tracks on Metal1 to
+Metal5 have a pitch of 0.48 um in x (the site width) and 0.42 um in y (the
+Metal1 pitch), which puts them on the cell pins.
+
+``flow/rc.tcl`` holds the first per-layer resistance and capacitance for
+the estimates before routing. It is to be refitted to OpenRCX extraction of
+this block.
+
+Floorplan
+---------
+
+The core area is the standard-cell area of the netlist plus the 796,100 um2
+of the seven SRAMs, over the starting utilization of 0.52. The core is 1.6
+times as wide as it is tall. Its height is rounded to whole rows (3.78 um)
+and its width to whole sites (0.48 um). The die leaves 10.08 um on the left
+and right and 11.34 um at the bottom and top for the pins.
+
+The SRAMs are found by their masters (``RM_IHPSG13_1P_*``) and told apart
+by their instance names. Every SRAM pin lies on the bottom edge, so each one
+is placed in R0 (pins down) or MX (pins up) to face the logic that uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Instance
+     - Orientation
+     - Position
+   * - T0
+     - ``u_tap_store/u_bank0``
+     - R0
+     - north-west corner
+   * - T1
+     - ``u_tap_store/u_bank1``
+     - R0
+     - north-east corner
+   * - S0
+     - ``u_window_buffers/u_serving0``
+     - MX
+     - south-west corner
+   * - S1
+     - ``u_window_buffers/u_serving1``
+     - MX
+     - south edge, abutting S0
+   * - S2
+     - ``u_window_buffers/u_serving2``
+     - R0
+     - middle row, west of the centre gap
+   * - E
+     - ``u_equalized``
+     - MX
+     - middle row, east of the centre gap
+   * - R
+     - ``u_regenerated``
+     - MX
+     - middle row, abutting E
+
+The middle row sits 60% of the way up the free height between the south
+and north rows, which makes the datapath band below it larger than the
+control band above. Its gap is centred on the core's vertical centre line,
+so the clock trunk runs straight down from the north edge. E and R together
+are 48.8 um wider than S2, so S2 stands 48.8 um further from the west edge
+than R stands from the east edge. Both edge channels are 60 um or more where
+the core leaves a gap of at least 150 um, else R goes flush with the east
+edge. Every macro has a 20 um halo in which no row is left. Channels under
+100 um between a macro and the core edge get a soft placement blockage, to
+avoid packing cells where the routes leave the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Stretch
+   * - ``s_axis_*``, ``fe_clk``, ``fe_rst_n``
+     - west
+     - datapath band
+   * - ``test_mode``, ``scan_*``
+     - west
+     - beside S2
+   * - ``ring_*``
+     - west
+     - control band
+   * - ``taps_*``
+     - north
+     - between T0 and T1
+   * - ``clk``, ``rst_n``
+     - north
+     - 20 um about the centre line
+   * - ``m_axis_*``
+     - east
+     - datapath band
+
+Pins on the west and east edges use Metal3 and Metal5, those on the north
+edge Metal2 and Metal4.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - Metal1
+     - rails along the rows
+     - 0.44 um
+     - 3.78 um
+   * - Metal5
+     - horizontal straps across the core, each on a rail of its own net
+     - 2.0 um
+     - 105.84 um
+   * - Metal5
+     - horizontal straps over each SRAM and its halo
+     - 2.0 um
+     - 25.2 um
+   * - TopMetal1
+     - vertical straps, the block's supply pins
+     - 4.0 um
+     - 100.8 um
+
+TopMetal2 is left to the chip. The rails join the TopMetal1 straps through
+stacked vias. A stack cannot pass a Metal5 strap, so each core strap lies on
+a rail of its own net and joins it with single cuts every 4.8 um, which
+leave Metal2 to Metal4 free to cross under the strap. Over the SRAMs the
+Metal5 straps join the upright Metal4 pins ``VDD!``, ``VDDARRAY!`` and
+``VSS!``. ``VDD!`` covers only the 38.8 um next to the pin edge, so the
+25.2 um pitch crosses it at least once.
+
+The widths follow from a rough estimate of 60 mW at 1.2 V (50 mA), or about
+25 mA/mm2 of core, with the SRAMs counted at a full access rate. The chip
+feeds the block along its TopMetal1 straps. A Metal1 rail (0.31 ohm/um)
+that runs 100.8 um between two straps of its net carries about 8 uA and
+drops under 0.1 mV, and its stacked via adds about as much. The static drop
+is therefore far below the 2% of the supply that each rail may lose, and
+the pitch is set by routing instead. TopMetal1 carries no signals. The
+Metal5 core straps take 4% of that layer, and those over the SRAMs take a
+sixth of it, since Metal5 is the only layer on which signals cross them.
+
+Scan
+----
+
+The scan swap runs right after the floorplan because the router's own scan
+replacement crashes on this kit once the power grid exists. Each flop is
+rebuilt as ``sg13g2_sdfrbp`` or ``sg13g2_sdfrbpq`` of the same drive, its
+scan enable on ``scan_en`` and its scan input on its own output until
+stitching. The clock gates are ``sg13g2_slgcp_1`` instances of the RTL,
+which drives their test enable from ``scan_en``.
+
+Stitching follows global placement. Each flop's clock is traced back
+through buffers and clock gates to its port, and the chains are kept apart
+by clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+   * - 0 to 5
+     - ``clk``
+     - ``scan_in[0:5]``, ``scan_out[0:5]``
+   * - 6
+     - ``fe_clk``
+     - ``scan_in[6]``, ``scan_out[6]``
+   * - 7
+     - ``ring_clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+
+A domain's flops are ordered in horizontal bands of 40 um, alternating in
+direction, and cut into chains of equal length. A chain holds at most 2,000
+flops, and the stage stops if a domain needs more. No chain ends on the
+first stage of a synchronizer: the last flop of a chain is one whose data
+comes from logic of its own domain, not from another domain, a port or a
+tie cell. ``scan_en`` reaches every flop through a buffer tree that design
+repair builds within the fanout limit of 8.
+
+Timing
+------
+
+Synthesis builds the core clock for 6.3 ns of logic and wire a stage, which
+is what the 8.333 ns period leaves at the slow corner after 5% derates on
+data and clock, 0.25 ns of uncertainty, 0.3 ns of local skew and a scan flop
+at each end. After detailed placement the constraints of the functional
+mode are read, with their derates, and setup is reported at the slow corner
+(1.08 V, 125 C) with ideal clocks and placement parasitics.
