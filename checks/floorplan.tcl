@@ -25,7 +25,7 @@ proc microns {dbu} {
 
 # Targets
 set target_utilization 52.0
-set utilization_tolerance 1.5
+set utilization_tolerance 1.0
 set target_aspect 1.6
 set aspect_tolerance 0.02
 set halo 20.0
