@@ -23,7 +23,8 @@ module ncic_sample_in
   output logic        window_abandon,
   output logic        marker_missing,
   output logic        marker_misplaced,
-  output logic        sample_overflow
+  output logic        sample_overflow,
+  output logic        front_end_reset
 );
 
   localparam int FIFO_DEPTH = 16;
@@ -205,37 +206,63 @@ module ncic_sample_in
   logic        marker_missing_q;
   logic        marker_misplaced_q;
 
+  logic        padding_q;
   logic        sample_user;
   logic        slot_boundary;
+  logic        position_late;
+  logic        position_second_half;
+  logic        stream_ready;
+  logic        stream_lost;
+  logic        padding_active;
+  logic        marker_early;
+  logic        padding_start;
+  logic        padding_step;
+  logic        marker_cut;
+  logic        marker_late;
   logic        slot_first;
   logic        sample_accept;
   logic        chip_complete;
-  logic        stream_lost;
-  logic        marker_early;
-  logic        marker_late;
+  logic [23:0] step_sample;
   logic        last_chip;
   logic        last_window;
+  logic        slot_increment;
   logic [3:0]  slot_next;
 
   // Hold a FIFO reset until the output is free, so that a stalled output
   // never lets the stream continue across it.
   assign loss_seen = ~fifo_running | loss_pending_q;
   assign output_free = ~chip_valid_q | chip_ready;
-  assign sample_take = sample_valid_q & ~loss_seen & output_free;
+  assign stream_ready = ~loss_seen & output_free;
   assign stream_lost = loss_seen & output_free;
   assign sample_user = sample_word_q[24];
 
-  // classify the sample against the slot count
+  // place the sample in the slot
   assign slot_boundary = ~half_q & (chip_count_q == '0) & (window_count_q == '0);
-  assign marker_early = sample_take & aligned_q & sample_user & ~slot_boundary;
+  assign position_late = (window_count_q == 3'(WINDOWS_PER_SLOT - 1)) & (chip_count_q >= 9'(WINDOW_CHIPS - 8));
+  assign position_second_half = (window_count_q > 3'd2) | ((window_count_q == 3'd2) & chip_count_q[8]);
+
+  // A marker in the last 16 samples of a slot waits while zero samples
+  // complete window 4, and then starts the next slot as an ordinary marker.
+  assign padding_active = padding_q & ~slot_boundary;
+  assign marker_early = sample_valid_q & aligned_q & sample_user & ~slot_boundary;
+  assign padding_start = stream_ready & ~padding_q & marker_early & position_late;
+  assign padding_step = stream_ready & padding_active;
+  assign sample_take = stream_ready & sample_valid_q & ~padding_active & ~padding_start;
+
+  // classify the sample against the slot count
+  assign marker_cut = sample_take & marker_early;
   assign marker_late = sample_take & aligned_q & ~sample_user & slot_boundary;
   assign slot_first = sample_take & (sample_user | (aligned_q & slot_boundary));
-  assign sample_accept = sample_take & (aligned_q | sample_user);
+  assign sample_accept = (sample_take & (aligned_q | sample_user)) | padding_step;
   assign chip_complete = sample_accept & ~slot_first & half_q;
+  assign step_sample = padding_active ? 24'd0 : sample_word_q[23:0];
 
+  // number the slot, keeping it for a marker early in the slot
   assign last_chip = chip_count_q == 9'(WINDOW_CHIPS - 1);
   assign last_window = window_count_q == 3'(WINDOWS_PER_SLOT - 1);
+  assign slot_increment = aligned_q & ~(marker_cut & ~position_second_half);
   assign slot_next = !aligned_q ? 4'd0
+                   : !slot_increment ? slot_count_q
                    : (slot_count_q == 4'(SLOTS_PER_FRAME - 1)) ? 4'd0
                    : slot_count_q + 4'd1;
 
@@ -243,6 +270,7 @@ module ncic_sample_in
     if (!rst_n) begin
       loss_pending_q <= 1'b0;
       aligned_q <= 1'b0;
+      padding_q <= 1'b0;
       half_q <= 1'b0;
       chip_count_q <= '0;
       window_count_q <= '0;
@@ -253,8 +281,15 @@ module ncic_sample_in
 
       if (stream_lost) begin
         aligned_q <= 1'b0;
+        padding_q <= 1'b0;
         half_q <= 1'b0;
         window_open_q <= 1'b0;
+      end
+
+      if (padding_start) begin
+        padding_q <= 1'b1;
+      end else if (padding_q && slot_boundary) begin
+        padding_q <= 1'b0;
       end
 
       // start a slot on a marker or on the count
@@ -268,7 +303,7 @@ module ncic_sample_in
         half_q <= ~half_q;
       end
 
-      if (marker_early) begin
+      if (marker_cut) begin
         window_open_q <= 1'b0;
       end
 
@@ -286,7 +321,7 @@ module ncic_sample_in
   // hold the first sample of a chip
   always_ff @(posedge clk) begin
     if (sample_accept && (slot_first || !half_q)) begin
-      first_sample_q <= sample_word_q[23:0];
+      first_sample_q <= step_sample;
     end
   end
 
@@ -304,7 +339,7 @@ module ncic_sample_in
 
   always_ff @(posedge clk) begin
     if (chip_complete) begin
-      chip_samples_q <= {sample_word_q[23:0], first_sample_q};
+      chip_samples_q <= {step_sample, first_sample_q};
       chip_index_q <= chip_count_q;
       chip_window_q <= window_count_q;
       chip_slot_q <= slot_count_q;
@@ -326,6 +361,8 @@ module ncic_sample_in
   logic fifo_full_at_read;
   logic fifo_full_seen_q;
   logic sample_overflow_q;
+  logic fifo_running_q;
+  logic front_end_reset_q;
 
   ncic_sync u_full_sync (
     .clk   (clk),
@@ -341,12 +378,16 @@ module ncic_sample_in
       marker_misplaced_q <= 1'b0;
       fifo_full_seen_q <= 1'b0;
       sample_overflow_q <= 1'b0;
+      fifo_running_q <= 1'b0;
+      front_end_reset_q <= 1'b0;
     end else begin
-      window_abandon_q <= (marker_early | stream_lost) & window_open_q;
+      window_abandon_q <= (marker_cut | stream_lost) & window_open_q;
       marker_missing_q <= marker_late;
-      marker_misplaced_q <= marker_early;
+      marker_misplaced_q <= marker_cut | padding_start;
       fifo_full_seen_q <= fifo_full_at_read;
       sample_overflow_q <= fifo_full_at_read & ~fifo_full_seen_q;
+      fifo_running_q <= fifo_running;
+      front_end_reset_q <= fifo_running_q & ~fifo_running;
     end
   end
 
@@ -354,5 +395,6 @@ module ncic_sample_in
   assign marker_missing = marker_missing_q;
   assign marker_misplaced = marker_misplaced_q;
   assign sample_overflow = sample_overflow_q;
+  assign front_end_reset = front_end_reset_q;
 
 endmodule

@@ -29,6 +29,7 @@ module ncic_sample_in_tb;
   logic        marker_missing;
   logic        marker_misplaced;
   logic        sample_overflow;
+  logic        front_end_reset;
 
   ncic_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -58,7 +59,8 @@ module ncic_sample_in_tb;
     .window_abandon   (window_abandon),
     .marker_missing   (marker_missing),
     .marker_misplaced (marker_misplaced),
-    .sample_overflow  (sample_overflow)
+    .sample_overflow  (sample_overflow),
+    .front_end_reset  (front_end_reset)
   );
 
   int passed = 0;
@@ -90,6 +92,7 @@ module ncic_sample_in_tb;
   int          observed_missing = 0;
   int          observed_misplaced = 0;
   int          observed_overflow = 0;
+  int          observed_front_end_resets = 0;
   bit          overflow_allowed = 1'b0;
 
   function automatic logic [15:0] scale(input logic [11:0] value);
@@ -125,13 +128,33 @@ module ncic_sample_in_tb;
         aligned = 1'b1;
         slot = 0;
         position = 0;
+      end else if (user && position >= 5104) begin
+        // complete window 4 with zero samples
+        chips_before_misplaced.push_back(expected.size());
+        while (position != 5120) begin
+          if (position % 2 == 0) begin
+            first = '0;
+          end else begin
+            chip.data = {32'd0, scale(first[23:12]), scale(first[11:0])};
+            chip.index = 9'((position / 2) % 512);
+            chip.window = 3'(position / 1024);
+            chip.slot = 4'(slot);
+            expected.push_back(chip);
+          end
+          position++;
+        end
+        open = 1'b0;
+        slot = (slot + 1) % 15;
+        position = 0;
       end else if (user && position != 0) begin
         chips_before_misplaced.push_back(expected.size());
         if (open) begin
           chips_before_abandon.push_back(expected.size());
         end
         open = 1'b0;
-        slot = (slot + 1) % 15;
+        if (position >= 2560) begin
+          slot = (slot + 1) % 15;
+        end
         position = 0;
       end else if (position == 0) begin
         if (!user) begin
@@ -226,6 +249,7 @@ module ncic_sample_in_tb;
       observed_missing += int'(marker_missing);
       observed_misplaced += int'(marker_misplaced);
       observed_overflow += int'(sample_overflow);
+      observed_front_end_resets += int'(front_end_reset);
       if (sample_overflow && !overflow_allowed) begin
         check("sample overflow only under stall", 1'b0);
       end
@@ -291,10 +315,18 @@ module ncic_sample_in_tb;
     fe_rst_n = 1'b1;
     release_check("power-up");
 
-    // junk, a full slot, a misplaced marker, a missing marker
+    // Junk, then markers at samples 2500, 3000, 5119, 5110, a missing one
+    // answered at sample 1, and markers at 5104 and 5103 of their slots.
     send(301, 1'b0);
     send(5120, 1'b1);
     send(2500, 1'b1);
+    send(3000, 1'b1);
+    send(5119, 1'b1);
+    send(5110, 1'b1);
+    send(5121, 1'b1);
+    send(5120, 1'b1);
+    send(5104, 1'b1);
+    send(5103, 1'b1);
     send(5120, 1'b1);
     send(700, 1'b0);
     $display("alignment stream sent");
@@ -308,6 +340,7 @@ module ncic_sample_in_tb;
     release_check("front-end reset");
     drain();
     check_epoch("epoch 1", 1'b1, 1'b1);
+    check("front-end reset reported", observed_front_end_resets == 1);
 
     // realign, then a long output stall that fills the FIFO
     send(100, 1'b0);
@@ -374,6 +407,7 @@ module ncic_sample_in_tb;
     send(5120 + 1030, 1'b1);
     drain();
     check_epoch("epoch 5", 1'b0, 1'b0);
+    check($sformatf("front-end resets reported (%0d)", observed_front_end_resets), observed_front_end_resets == 3);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
