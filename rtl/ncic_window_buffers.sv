@@ -1,0 +1,382 @@
+// Serving window buffers
+
+module ncic_window_buffers (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        flush,
+
+  input  logic        chip_valid,
+  output logic        chip_ready,
+  input  logic [63:0] chip_data,
+  input  logic [8:0]  chip_index,
+  input  logic [3:0]  chip_slot,
+  input  logic [2:0]  chip_window,
+  input  logic        window_abandon,
+
+  output logic        begin_request,
+  output logic [7:0]  begin_number,
+  input  logic        begin_accept,
+
+  input  logic [7:0]  query_number,
+  output logic        query_complete,
+  output logic        query_skip,
+  output logic [3:0]  query_slot,
+  output logic [2:0]  query_index,
+
+  input  logic [7:0]  process_number,
+  input  logic        read_request,
+  input  logic [10:0] read_chip,
+  output logic        read_grant,
+  output logic        read_valid,
+  output logic [63:0] read_data,
+
+  input  logic        write_request,
+  input  logic [10:0] write_chip,
+  input  logic [63:0] write_data,
+
+  output logic        right_span_missing
+);
+
+  typedef enum logic [1:0] {
+    EMPTY,
+    WRITING,
+    COMPLETE,
+    ABANDONED
+  } buffer_state_t;
+
+  buffer_state_t buffer_state [3];
+  logic [7:0]    buffer_tag [3];
+  logic [9:0]    buffer_count [3];
+  logic [9:0]    previous_count [3];
+  logic [3:0]    buffer_slot [3];
+  logic [2:0]    buffer_index [3];
+
+  logic [1:0]  write_buffer;
+  logic [1:0]  new_buffer;
+  logic [7:0]  write_number;
+
+  logic        skid_valid;
+  logic        skid_begun;
+  logic [63:0] skid_data;
+  logic [8:0]  skid_index;
+  logic [3:0]  skid_slot;
+  logic [2:0]  skid_window;
+  logic        abandon_pending;
+  logic        abandon_now;
+  logic        writer_grant;
+  logic        writer_last;
+
+  logic [7:0]  read_number;
+  logic [8:0]  read_address;
+  logic        read_right;
+  logic [2:0]  read_current;
+  logic [2:0]  read_previous;
+  logic        read_go;
+  logic        read_wait;
+  logic        read_zero;
+  logic [1:0]  read_buffer;
+  logic        read_missing;
+
+  logic [7:0]  write_number_target;
+  logic [8:0]  write_address;
+  logic [2:0]  write_current;
+  logic        write_go;
+  logic [1:0]  write_target;
+
+  logic [2:0]  pass_write_hit;
+  logic [2:0]  pass_read_hit;
+  logic [2:0]  writer_hit;
+
+  logic [2:0]  query_current;
+
+  logic [2:0]  sram_enable;
+  logic [2:0]  sram_write;
+  logic [8:0]  sram_address [3];
+  logic [63:0] sram_write_data [3];
+  logic [63:0] sram_read_data [3];
+
+  logic [2:0]  response_valid;
+  logic [2:0]  response_zero;
+  logic [1:0]  response_buffer [3];
+
+  // Take chips into a skid register
+  assign chip_ready = !skid_valid;
+  assign begin_request = skid_valid && !skid_begun;
+  assign begin_number = write_number + 8'd1;
+  assign new_buffer = (write_buffer == 2'd2) ? 2'd0 : write_buffer + 2'd1;
+  assign writer_last = skid_index == 9'd511;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_begun <= 1'b0;
+    end else begin
+      if (chip_valid && chip_ready) begin
+        skid_valid <= 1'b1;
+        skid_begun <= chip_index != 9'd0;
+      end else if (writer_grant) begin
+        skid_valid <= 1'b0;
+      end
+      if (begin_accept) begin
+        skid_begun <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chip_valid && chip_ready) begin
+      skid_data <= chip_data;
+      skid_index <= chip_index;
+      skid_slot <= chip_slot;
+      skid_window <= chip_window;
+    end
+  end
+
+  // Abandon after any chip already taken
+  assign abandon_now = (window_abandon && !(skid_valid && skid_begun)) || (abandon_pending && writer_grant);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abandon_pending <= 1'b0;
+    end else if (window_abandon && skid_valid && skid_begun && !writer_grant) begin
+      abandon_pending <= 1'b1;
+    end else if (writer_grant || begin_accept) begin
+      abandon_pending <= 1'b0;
+    end
+  end
+
+  // Track buffer contents
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_buffer <= 2'd2;
+      write_number <= 8'hff;
+      for (int b = 0; b < 3; b++) begin
+        buffer_state[b] <= EMPTY;
+        buffer_tag[b] <= '0;
+        buffer_count[b] <= '0;
+        previous_count[b] <= '0;
+        buffer_slot[b] <= '0;
+        buffer_index[b] <= '0;
+      end
+    end else begin
+      if (begin_accept) begin
+        // A window cut without an abandon pulse is closed here
+        if (buffer_state[write_buffer] == WRITING) begin
+          buffer_state[write_buffer] <= ABANDONED;
+        end
+        buffer_state[new_buffer] <= WRITING;
+        buffer_tag[new_buffer] <= begin_number;
+        buffer_count[new_buffer] <= '0;
+        previous_count[new_buffer] <= (buffer_state[new_buffer] == EMPTY) ? 10'd0 : buffer_count[new_buffer];
+        buffer_slot[new_buffer] <= skid_slot;
+        buffer_index[new_buffer] <= skid_window;
+        write_buffer <= new_buffer;
+        write_number <= begin_number;
+      end else begin
+        if (writer_grant) begin
+          buffer_count[write_buffer] <= {1'b0, skid_index} + 10'd1;
+          if (writer_last && buffer_state[write_buffer] == WRITING) begin
+            buffer_state[write_buffer] <= COMPLETE;
+          end
+        end
+        if (abandon_now && buffer_state[write_buffer] == WRITING && !(writer_grant && writer_last)) begin
+          buffer_state[write_buffer] <= ABANDONED;
+        end
+      end
+    end
+  end
+
+  // Find the buffers of a window
+  function automatic logic [2:0] holding(input logic [7:0] number, input logic [1:0] distance);
+    logic [2:0] found;
+    for (int b = 0; b < 3; b++) begin
+      found[b] = buffer_state[b] != EMPTY && buffer_tag[b] - number == 8'(distance);
+    end
+    return found;
+  endfunction
+
+  function automatic logic [1:0] buffer_number(input logic [2:1] found);
+    if (found[1]) begin
+      return 2'd1;
+    end
+    if (found[2]) begin
+      return 2'd2;
+    end
+    return 2'd0;
+  endfunction
+
+  // Answer window queries
+  assign query_current = holding(query_number, 2'd0);
+  assign query_complete = query_current != 3'd0 && buffer_state[buffer_number(query_current[2:1])] == COMPLETE;
+  assign query_skip = (query_current != 3'd0 && buffer_state[buffer_number(query_current[2:1])] == ABANDONED)
+                   || (query_current == 3'd0 && $signed(query_number - write_number) <= 0);
+  assign query_slot = buffer_slot[buffer_number(query_current[2:1])];
+  assign query_index = buffer_index[buffer_number(query_current[2:1])];
+
+  // Decide a pass read
+  // Chips are counted from the processed window, so the left span is negative and the right span
+  // starts at 512. A buffer that took a newer window still holds the older chips above its count.
+  assign read_number = $signed(read_chip) < 0 ? process_number - 8'd1
+                     : (read_chip[9] ? process_number + 8'd1 : process_number);
+  assign read_address = read_chip[8:0];
+  assign read_right = !read_chip[10] && read_chip[9];
+  assign read_current = holding(read_number, 2'd0);
+  assign read_previous = holding(read_number, 2'd3);
+
+  always_comb begin
+    read_go = 1'b0;
+    read_wait = 1'b0;
+    read_buffer = 2'd0;
+    read_missing = 1'b0;
+    if (read_current != 3'd0) begin
+      read_buffer = buffer_number(read_current[2:1]);
+      if ({1'b0, read_address} < buffer_count[read_buffer]) begin
+        read_go = 1'b1;
+      end else if (buffer_state[read_buffer] == WRITING) begin
+        read_wait = 1'b1;
+      end else begin
+        read_missing = read_right;
+      end
+    end else if (read_previous != 3'd0) begin
+      read_buffer = buffer_number(read_previous[2:1]);
+      read_go = {1'b0, read_address} >= buffer_count[read_buffer]
+             && {1'b0, read_address} < previous_count[read_buffer];
+    end else if ($signed(read_number - write_number) > 0) begin
+      read_wait = 1'b1;
+    end
+  end
+
+  assign read_zero = !read_go && !read_wait;
+  assign read_grant = read_request && !read_wait && !(read_go && write_go && write_target == read_buffer);
+
+  // Decide a pass write
+  assign write_number_target = $signed(write_chip) < 0 ? process_number - 8'd1
+                             : (write_chip[9] ? process_number + 8'd1 : process_number);
+  assign write_address = write_chip[8:0];
+  assign write_current = holding(write_number_target, 2'd0);
+  assign write_target = buffer_number(write_current[2:1]);
+  assign write_go = write_request && write_current != 3'd0
+                 && {1'b0, write_address} < buffer_count[write_target];
+
+  // Arbitrate each buffer port
+  // Pass writes come first, then pass reads, and the sample writer takes what is left.
+  for (genvar b = 0; b < 3; b++) begin : g_port
+    assign pass_write_hit[b] = write_go && write_target == 2'(b);
+    assign pass_read_hit[b] = read_request && read_go && read_buffer == 2'(b) && !pass_write_hit[b];
+    assign writer_hit[b] = skid_valid && skid_begun && write_buffer == 2'(b)
+                        && !pass_write_hit[b] && !pass_read_hit[b];
+  end
+
+  assign writer_grant = writer_hit != 3'd0;
+
+  // Register the macro inputs
+  for (genvar b = 0; b < 3; b++) begin : g_request
+    logic        request_clk;
+    logic        load;
+    logic [8:0]  address;
+    logic [63:0] data;
+
+    assign load = pass_write_hit[b] || pass_read_hit[b] || writer_hit[b];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sram_enable[b] <= 1'b0;
+        sram_write[b] <= 1'b0;
+      end else begin
+        sram_enable[b] <= load;
+        sram_write[b] <= pass_write_hit[b] || writer_hit[b];
+      end
+    end
+
+    ncic_clock_gate u_request_gate (
+      .clk(clk),
+      .enable(load),
+      .scan_en(scan_en),
+      .gated_clk(request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      if (pass_write_hit[b]) begin
+        address <= write_address;
+        data <= write_data;
+      end else if (pass_read_hit[b]) begin
+        address <= read_address;
+      end else begin
+        address <= skid_index;
+        data <= skid_data;
+      end
+    end
+
+    assign sram_address[b] = address;
+    assign sram_write_data[b] = data;
+  end
+
+  // Serving SRAMs
+  ncic_sram_512x64 u_serving0 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(sram_enable[0]),
+    .write(sram_write[0]),
+    .address(sram_address[0]),
+    .write_data(sram_write_data[0]),
+    .read_data(sram_read_data[0])
+  );
+
+  ncic_sram_512x64 u_serving1 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(sram_enable[1]),
+    .write(sram_write[1]),
+    .address(sram_address[1]),
+    .write_data(sram_write_data[1]),
+    .read_data(sram_read_data[1])
+  );
+
+  ncic_sram_512x64 u_serving2 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(sram_enable[2]),
+    .write(sram_write[2]),
+    .address(sram_address[2]),
+    .write_data(sram_write_data[2]),
+    .read_data(sram_read_data[2])
+  );
+
+  // Follow reads to their data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid <= '0;
+      read_valid <= 1'b0;
+    end else if (flush) begin
+      response_valid <= '0;
+      read_valid <= 1'b0;
+    end else begin
+      response_valid <= {response_valid[1:0], read_request && read_grant};
+      read_valid <= response_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_zero <= {response_zero[1:0], read_zero};
+    response_buffer[0] <= read_buffer;
+    response_buffer[1] <= response_buffer[0];
+    response_buffer[2] <= response_buffer[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_valid[2]) begin
+      read_data <= response_zero[2] ? 64'd0 : sram_read_data[response_buffer[2]];
+    end
+  end
+
+  // Flag chips lost with an abandoned window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      right_span_missing <= 1'b0;
+    end else begin
+      right_span_missing <= (read_request && read_grant && read_missing) || (write_request && !write_go);
+    end
+  end
+
+endmodule
