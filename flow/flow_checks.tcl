@@ -1,7 +1,4 @@
-# Flow checks after global placement
-#
-# Fails on an unconstrained endpoint, a constraint that matches nothing, an
-# illegal macro and an unconnected supply pin.
+# Flow checks
 
 source [file join [file dirname [info script]] common.tcl]
 set stage flow_checks

@@ -1,8 +1,4 @@
 # Power grid
-#
-# The grid is sized for an estimated 60 mW (50 mA at 1.2 V). Fed along the
-# TopMetal1 straps, a rail between two straps of its net drops under 0.1 mV,
-# far inside the 2% a rail may lose, so the pitches are set by routing.
 
 source [file join [file dirname [info script]] common.tcl]
 set stage pdn
@@ -18,6 +14,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
+# At an estimated 60 mW (50 mA at 1.2 V), fed along the TopMetal1 straps, a
+# rail between two straps of its net drops under 0.1 mV, far inside the 2% a
+# rail may lose, so the pitches are set by routing rather than by drop.
 # Metal1 rails join the TopMetal1 straps through stacked vias. The stacks
 # cannot pass a Metal5 strap, so each Metal5 strap lies on a rail of its own
 # net and is joined to it by single cuts every 4.8 um, which leave room for

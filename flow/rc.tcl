@@ -1,5 +1,6 @@
 # Wire parasitics for estimates
-#
+
+# Layers and vias
 # First table, in kilohm and picofarad per micron. Resistance follows the
 # kit's correlation to extraction. Metal1 capacitance comes from its own
 # area and fringe figures in the technology LEF, because the kit's

@@ -1,8 +1,4 @@
 # Technology set-up
-#
-# Run with tclsh: tech.tcl OUTPUT_DIR. Every list starts from the installed
-# kit and only removes cells or adds bars, so the set-up stays within what
-# the PDK supports.
 
 set out_dir [lindex $argv 0]
 file mkdir $out_dir
