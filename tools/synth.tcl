@@ -1,6 +1,4 @@
 # Synthesis script
-#
-# Run as: gatesyn tools/synth.tcl, with the variables that tools.mk exports.
 
 set top $env(DESIGN_TOP)
 set out_dir $env(SYNTH_DIR)
