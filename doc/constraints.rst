@@ -144,8 +144,7 @@ and prints one line per item:
      - core width over height, 1.6 within 0.02
    * - ``orientation``
      - serving buffers 0 and 1 and the equalized and regenerated chip buffers
-       in MX, serving buffer 2 and the tap
-       banks in R0
+       in MX, serving buffer 2 and the tap banks in R0
    * - ``channels``, ``core``
      - macros inside the core, abutted or at least 60 um apart
    * - ``trunk_gap``
