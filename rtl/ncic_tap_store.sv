@@ -35,9 +35,6 @@ module ncic_tap_store
   logic        next_active_bank;
   logic        link_bank;
   logic [1:0]  valid_after_swap;
-  logic        set_in_progress;
-  logic        discarding_after_start;
-  logic [6:0]  count_after_start;
   logic        accept;
   logic        last_word;
   logic        set_complete;
@@ -65,12 +62,10 @@ module ncic_tap_store
   logic [2:0]  response_bank;
 
   // Apply the processing slot start before the link word of the same cycle
+  // A set in progress is not disturbed by the slot start: it goes on into the same bank.
   assign swap = slot_start && bank_valid[!active_bank];
   assign next_active_bank = swap ? !active_bank : active_bank;
   assign link_bank = !next_active_bank;
-  assign set_in_progress = word_count != 7'd0 && !discarding;
-  assign discarding_after_start = discarding || (slot_start && set_in_progress);
-  assign count_after_start = slot_start ? 7'd0 : word_count;
 
   always_comb begin
     valid_after_swap = bank_valid;
@@ -80,17 +75,17 @@ module ncic_tap_store
   end
 
   // Classify a link word
+  // Any taps_last ends a set. After word 79 without it, words are discarded up to the next one.
   assign accept = taps_valid && taps_ready_q;
-  assign last_word = count_after_start == 7'(TAP_SET_WORDS - 1);
-  assign set_complete = accept && !discarding_after_start && last_word && taps_last;
-  assign set_broken_late = accept && !discarding_after_start && last_word && !taps_last;
-  assign set_broken_early = accept && !discarding_after_start && !last_word && taps_last;
-  assign pair_write = accept && !discarding_after_start && count_after_start[0]
-                   && !set_broken_late && !set_broken_early;
+  assign last_word = word_count == 7'(TAP_SET_WORDS - 1);
+  assign set_complete = accept && !discarding && last_word && taps_last;
+  assign set_broken_late = accept && !discarding && last_word && !taps_last;
+  assign set_broken_early = accept && !discarding && !last_word && taps_last;
+  assign pair_write = accept && !discarding && word_count[0] && !set_broken_late && !set_broken_early;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_bank <= 1'b0;
+      active_bank <= 1'b1;
       bank_valid <= '0;
       word_count <= '0;
       discarding <= 1'b0;
@@ -99,7 +94,7 @@ module ncic_tap_store
       stale_taps <= 1'b0;
     end else begin
       active_bank <= next_active_bank;
-      tap_set_error <= (slot_start && set_in_progress) || set_broken_late || set_broken_early;
+      tap_set_error <= set_broken_late || set_broken_early;
       stale_taps <= slot_start && !swap && bank_valid[active_bank];
 
       bank_valid <= valid_after_swap;
@@ -107,10 +102,8 @@ module ncic_tap_store
         bank_valid[link_bank] <= 1'b1;
       end
 
-      word_count <= count_after_start;
-      discarding <= discarding_after_start;
       if (accept) begin
-        if (discarding_after_start) begin
+        if (discarding) begin
           discarding <= !taps_last;
         end else if (set_complete || set_broken_early) begin
           word_count <= '0;
@@ -118,7 +111,7 @@ module ncic_tap_store
           word_count <= '0;
           discarding <= 1'b1;
         end else begin
-          word_count <= count_after_start + 7'd1;
+          word_count <= word_count + 7'd1;
         end
       end
 
@@ -132,7 +125,7 @@ module ncic_tap_store
   // Hold the even word of a pair
   ncic_clock_gate u_even_gate (
     .clk(clk),
-    .enable(accept && !count_after_start[0]),
+    .enable(accept && !word_count[0]),
     .scan_en(scan_en),
     .gated_clk(even_clk)
   );
@@ -175,7 +168,7 @@ module ncic_tap_store
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (pair_write && link_bank == 1'(b)) begin
-        bank_address[b] <= {2'b00, count_after_start[6:1]};
+        bank_address[b] <= {2'b00, word_count[6:1]};
       end else if (load_read && active_bank == 1'(b)) begin
         bank_address[b] <= {2'b00, load_set_q, load_count};
       end

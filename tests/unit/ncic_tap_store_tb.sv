@@ -127,22 +127,22 @@ module ncic_tap_store_tb;
     check(stale_seen == 1, "stale taps flagged");
     check_loads();
 
-    // Cut a set at a slot start, then send a good one
+    // A set in progress goes on across a slot start
     send(0, 30, 79, 2);
     pulse_slot_start();
-    check(errors_seen == 1, "cut set flagged");
-    check(taps_ready, "ready while discarding");
+    check(errors_seen == 0, "no error across a slot start");
+    check(stale_seen == 2, "stale taps while the set is incomplete");
+    check(taps_ready, "link stays open");
     send(31, 79, 79, 2);
-    send(0, 79, 79, 3);
     pulse_slot_start();
     active_set = sent_set;
     check_loads();
-    $display("cut set recovered, %0d passed, %0d failed", passed, failed);
+    $display("set across a slot start, %0d passed, %0d failed", passed, failed);
 
     // Early taps_last, then a good set
     send(0, 50, 50, 4);
     repeat (2) @(negedge clk);
-    check(errors_seen == 2, "early last flagged");
+    check(errors_seen == 1, "early last flagged");
     send(0, 79, 79, 5);
     pulse_slot_start();
     active_set = sent_set;
@@ -151,7 +151,7 @@ module ncic_tap_store_tb;
     // Word 79 without taps_last discards up to the next taps_last
     send(0, 79, 200, 6);
     repeat (2) @(negedge clk);
-    check(errors_seen == 3, "missing last flagged");
+    check(errors_seen == 2, "missing last flagged");
     send(0, 9, 9, 6);
     send(0, 79, 79, 7);
     pulse_slot_start();
@@ -159,19 +159,24 @@ module ncic_tap_store_tb;
     check_loads();
     $display("link errors recovered, %0d passed, %0d failed", passed, failed);
 
-    // Word 0 in the same cycle as the slot start belongs to the reopened bank
+    // Word 79 in the same cycle as a slot start counts from the next one
+    send(0, 78, 79, 8);
     taps_valid = 1'b1;
     taps_data = 32'h0800_0000;
+    taps_last = 1'b1;
     slot_start = 1'b1;
-    sent_set[0] = taps_data;
+    sent_set[79] = taps_data;
     @(negedge clk);
     slot_start = 1'b0;
     taps_valid = 1'b0;
-    check(errors_seen == 3, "no error without a set in progress");
-    send(1, 79, 79, 8);
+    taps_last = 1'b0;
+    repeat (2) @(negedge clk);
+    check(stale_seen == 3, "set completed with the slot start waits");
+    check_loads();
     pulse_slot_start();
     active_set = sent_set;
     check_loads();
+    check(errors_seen == 2, "no further errors");
 
     // Reset keeps nothing
     rst_n = 1'b0;
