@@ -1,0 +1,321 @@
+// Register unit test
+
+`timescale 1ns / 1ps
+
+module ncic_registers_tb;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        access_request = 1'b0;
+  logic        access_write = 1'b0;
+  logic [7:0]  access_address = '0;
+  logic [15:0] access_write_data = '0;
+  logic        access_acknowledge;
+  logic [31:0] access_read_data;
+  logic [1:0]  active_neighbors;
+  logic [12:0] active_code [2];
+  logic [15:0] active_position [2];
+  logic [15:0] active_mask [2];
+  logic [7:0]  active_scale [2];
+  logic        slot_start = 1'b0;
+  logic [3:0]  processing_slot = '0;
+  logic [2:0]  processing_window = '0;
+  logic [9:0]  events = '0;
+  logic        front_end_reset = 1'b0;
+
+  always #4.1665 clk = ~clk;
+
+  ncic_registers dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .access_request     (access_request),
+    .access_write       (access_write),
+    .access_address     (access_address),
+    .access_write_data  (access_write_data),
+    .access_acknowledge (access_acknowledge),
+    .access_read_data   (access_read_data),
+    .active_neighbors   (active_neighbors),
+    .active_code        (active_code),
+    .active_position    (active_position),
+    .active_mask        (active_mask),
+    .active_scale       (active_scale),
+    .slot_start         (slot_start),
+    .processing_slot    (processing_slot),
+    .processing_window  (processing_window),
+    .no_taps            (events[0]),
+    .stale_taps         (events[1]),
+    .tap_set_error      (events[2]),
+    .window_dropped     (events[3]),
+    .window_aborted     (events[4]),
+    .marker_missing     (events[5]),
+    .marker_misplaced   (events[6]),
+    .right_span_missing (events[7]),
+    .sample_overflow    (events[9]),
+    .front_end_reset    (front_end_reset)
+  );
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input string what, input bit ok);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s at %0t", what, $time);
+    end
+  endtask
+
+  // Inputs change at the falling edge, away from the rising edge where the
+  // block samples them.
+  task automatic step(input int cycles = 1);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Four-phase access as the ring node makes it. The request is seen after
+  // two edges and performed at the third, so a pulse given by the caller
+  // "during" lands in the cycle of the access.
+  task automatic access(input logic write, input logic [7:0] address, input logic [15:0] data,
+                        output logic [31:0] read_data, input int during = 0);
+    access_write = write;
+    access_address = address;
+    access_write_data = data;
+    access_request = 1'b1;
+    step(2);
+    if (during == 1) begin
+      slot_start = 1'b1;
+    end else if (during >= 2) begin
+      events[during - 2] = 1'b1;
+    end
+    step();
+    slot_start = 1'b0;
+    events = '0;
+    check("acknowledge in the cycle after the access", access_acknowledge);
+    read_data = access_read_data;
+    access_request = 1'b0;
+    step();
+    check("acknowledge held until the request falls", access_acknowledge);
+    step(2);
+    check("acknowledge released", !access_acknowledge);
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [15:0] data, input int during = 0);
+    logic [31:0] unused;
+    access(1'b1, address, data, unused, during);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    access(1'b0, address, '0, value);
+    check($sformatf("%s: 0x%02h reads %h, expected %h", what, address, value, expected), value == expected);
+  endtask
+
+  task automatic pulse_slot_start(input logic [3:0] slot);
+    processing_slot = slot;
+    slot_start = 1'b1;
+    step();
+    slot_start = 1'b0;
+    step();
+  endtask
+
+  logic [31:0] shadow_reset [9] = '{32'd0, 32'd0, 32'd0, 32'hFFFF, 32'd0, 32'd0, 32'd0, 32'hFFFF, 32'd0};
+  logic [31:0] value;
+
+  initial begin
+    $display("register test");
+    step(3);
+    rst_n = 1'b1;
+    step(3);
+
+    // reset values and unlisted addresses
+    expect_register(8'h00, 32'h4E434943, "identification");
+    expect_register(8'h01, 32'h0, "control");
+    expect_register(8'h02, 32'h0, "status");
+    expect_register(8'h03, 32'h0, "slot");
+    expect_register(8'h04, 32'h0, "dropped");
+    for (int i = 0; i < 9; i++) begin
+      expect_register(8'h10 + 8'(i), shadow_reset[i], "shadow reset");
+      expect_register(8'h20 + 8'(i), shadow_reset[i], "active reset");
+    end
+    foreach (active_mask[i]) begin
+      check("active outputs at reset", active_mask[i] == 16'hFFFF && active_scale[i] == 8'd0 && active_code[i] == '0);
+    end
+    expect_register(8'h05, 32'h0, "unlisted");
+    expect_register(8'h19, 32'h0, "unlisted");
+    expect_register(8'h29, 32'h0, "unlisted");
+    expect_register(8'hFF, 32'h0, "unlisted");
+    $display("reset values done");
+
+    // shadow writes, unused bits and read-only registers
+    write_register(8'h10, 16'hFFFF);
+    write_register(8'h11, 16'hFFFF);
+    write_register(8'h12, 16'd40000);
+    write_register(8'h13, 16'h00F3);
+    write_register(8'h14, 16'hFF40);
+    write_register(8'h15, 16'h1234);
+    write_register(8'h16, 16'd38399);
+    write_register(8'h17, 16'h8001);
+    write_register(8'h18, 16'h0080);
+    write_register(8'h00, 16'h0);
+    write_register(8'h03, 16'hFFFF);
+    write_register(8'h04, 16'hFFFF);
+    write_register(8'h21, 16'h0555);
+    write_register(8'h1F, 16'hFFFF);
+    expect_register(8'h10, 32'h3, "neighbors");
+    expect_register(8'h11, 32'h1FFF, "code 1");
+    expect_register(8'h12, 32'd40000, "position 1");
+    expect_register(8'h13, 32'h00F3, "mask 1");
+    expect_register(8'h14, 32'h40, "scale 1");
+    expect_register(8'h15, 32'h1234, "code 2");
+    expect_register(8'h16, 32'd38399, "position 2");
+    expect_register(8'h17, 32'h8001, "mask 2");
+    expect_register(8'h18, 32'h80, "scale 2");
+    expect_register(8'h00, 32'h4E434943, "identification kept");
+    expect_register(8'h03, 32'h0, "slot kept");
+    expect_register(8'h04, 32'h0, "dropped kept");
+    expect_register(8'h21, 32'h0, "active kept");
+    check("active unchanged by shadow writes", active_neighbors == 2'd0 && active_code[0] == '0);
+    $display("shadow writes done");
+
+    // commit, then the slot start makes the set active
+    write_register(8'h01, 16'h1);
+    expect_register(8'h02, 32'h1, "commit pending");
+    write_register(8'h11, 16'h0AAA);
+    step(5);
+    check("active waits for the slot start", active_neighbors == 2'd0 && active_code[0] == '0);
+    processing_slot = 4'd9;
+    processing_window = 3'd0;
+    slot_start = 1'b1;
+    step();
+    slot_start = 1'b0;
+    check("active in the cycle after the slot start", active_neighbors == 2'd2 && active_code[0] == 13'h1FFF);
+    check("position 1 reduced", active_position[0] == 16'd1600);
+    check("position 2 kept", active_position[1] == 16'd38399);
+    check("cell 2 active", active_code[1] == 13'h1234 && active_mask[1] == 16'h8001 && active_scale[1] == 8'h80);
+    check("cell 1 active", active_mask[0] == 16'h00F3 && active_scale[0] == 8'h40);
+    processing_slot = 4'd10;
+    processing_window = 3'd3;
+    expect_register(8'h02, 32'h0, "commit no longer pending");
+    expect_register(8'h03, 32'h93A, "slot and commit slot");
+    expect_register(8'h20, 32'h3, "active neighbors");
+    expect_register(8'h21, 32'h1FFF, "active code 1");
+    expect_register(8'h22, 32'd40000, "active position 1");
+    expect_register(8'h11, 32'h0AAA, "shadow after commit");
+    $display("commit done");
+
+    // a second commit while one is pending is ignored
+    write_register(8'h01, 16'h1);
+    write_register(8'h11, 16'h0555);
+    write_register(8'h01, 16'h1);
+    expect_register(8'h02, 32'h201, "commit ignored and pending");
+    pulse_slot_start(4'd11);
+    check("first commit active", active_code[0] == 13'h0AAA);
+    expect_register(8'h03, 32'hB3B, "commit slot 11");
+    write_register(8'h02, 16'h0200);
+    expect_register(8'h02, 32'h0, "commit ignored cleared");
+    pulse_slot_start(4'd12);
+    check("ignored commit never active", active_code[0] == 13'h0AAA);
+    write_register(8'h01, 16'h0);
+    expect_register(8'h02, 32'h0, "commit bit clear does nothing");
+
+    // a commit in the cycle of a slot start with a set pending
+    write_register(8'h01, 16'h1);
+    write_register(8'h11, 16'h0777);
+    write_register(8'h01, 16'h1, 1);
+    check("pending set active at that slot start", active_code[0] == 13'h0555);
+    expect_register(8'h02, 32'h1, "new commit pending, not ignored");
+    pulse_slot_start(4'd13);
+    check("new commit active at the next slot start", active_code[0] == 13'h0777);
+
+    // a commit in the cycle of a slot start with nothing pending
+    write_register(8'h11, 16'h0123);
+    write_register(8'h01, 16'h1, 1);
+    check("commit not active at its own slot start", active_code[0] == 13'h0777);
+    expect_register(8'h02, 32'h1, "commit pending after its slot start");
+    pulse_slot_start(4'd14);
+    check("commit active at the following slot start", active_code[0] == 13'h0123);
+    $display("commit timing done");
+
+    // sticky status bits, cleared by writing 1, the event winning
+    for (int bit_index = 1; bit_index <= 10; bit_index++) begin
+      if (bit_index == 9) begin
+        continue;
+      end
+      events[bit_index - 1] = 1'b1;
+      step();
+      events = '0;
+      expect_register(8'h02, 32'(1) << bit_index, $sformatf("status bit %0d set", bit_index));
+      write_register(8'h02, 16'(1) << bit_index, bit_index + 1);
+      expect_register(8'h02, 32'(1) << bit_index, $sformatf("status bit %0d kept by its event", bit_index));
+      write_register(8'h02, 16'hFFFF);
+      expect_register(8'h02, 32'h0, $sformatf("status bit %0d cleared", bit_index));
+    end
+    $display("status done");
+
+    // counters stop at 65,535
+    for (int i = 0; i < 65537; i++) begin
+      events[3] = 1'b1;
+      events[4] = i < 3;
+      step();
+    end
+    events = '0;
+    expect_register(8'h04, 32'h0005FFFF, "dropped saturates, two aborts from the status test");
+    $display("counters done");
+
+    // a front-end reset stops the neighbors at the next slot start
+    check("neighbors enabled", active_neighbors == 2'd2);
+    front_end_reset = 1'b1;
+    step();
+    front_end_reset = 1'b0;
+    step(3);
+    check("neighbors kept until the slot start", active_neighbors == 2'd2);
+    pulse_slot_start(4'd0);
+    check("neighbors stopped", active_neighbors == 2'd0);
+    expect_register(8'h20, 32'h0, "active neighbors stopped");
+    expect_register(8'h21, 32'h0123, "active code kept");
+    pulse_slot_start(4'd1);
+    check("neighbors stay stopped", active_neighbors == 2'd0);
+    write_register(8'h10, 16'h1);
+    write_register(8'h01, 16'h1);
+    pulse_slot_start(4'd2);
+    check("commit enables again", active_neighbors == 2'd1);
+    write_register(8'h10, 16'h2);
+    write_register(8'h01, 16'h1);
+    front_end_reset = 1'b1;
+    step();
+    front_end_reset = 1'b0;
+    pulse_slot_start(4'd0);
+    check("pending commit wins over the front-end reset", active_neighbors == 2'd2);
+    $display("front-end reset done");
+
+    // a request raised before a core reset is not performed after it
+    access_write = 1'b1;
+    access_address = 8'h11;
+    access_write_data = 16'h0BAD;
+    access_request = 1'b1;
+    step();
+    #1;
+    rst_n = 1'b0;
+    step(3);
+    rst_n = 1'b1;
+    step(20);
+    check("stale request not acknowledged", !access_acknowledge);
+    access_request = 1'b0;
+    step(4);
+    expect_register(8'h11, 32'h0, "stale request not performed");
+    check("reset clears the active set", active_neighbors == 2'd0 && active_mask[0] == 16'hFFFF);
+
+    // a request raised in the first cycle after reset is performed
+    rst_n = 1'b0;
+    step(3);
+    rst_n = 1'b1;
+    step();
+    write_register(8'h11, 16'h0ACE);
+    expect_register(8'h11, 32'h0ACE, "request right after reset");
+    $display("core reset done");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
