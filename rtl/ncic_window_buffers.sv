@@ -13,6 +13,7 @@ module ncic_window_buffers (
   input  logic [3:0]  chip_slot,
   input  logic [2:0]  chip_window,
   input  logic        window_abandon,
+  input  logic        stream_break,
 
   output logic        begin_request,
   output logic [7:0]  begin_number,
@@ -48,7 +49,7 @@ module ncic_window_buffers (
   buffer_state_t buffer_state [3];
   logic [7:0]    buffer_tag [3];
   logic [9:0]    buffer_count [3];
-  logic [9:0]    previous_count [3];
+  logic [2:0]    buffer_follows;
   logic [3:0]    buffer_slot [3];
   logic [2:0]    buffer_index [3];
 
@@ -63,6 +64,7 @@ module ncic_window_buffers (
   logic [3:0]  skid_slot;
   logic [2:0]  skid_window;
   logic        abandon_pending;
+  logic        break_pending;
   logic        abandon_now;
   logic        writer_grant;
   logic        writer_last;
@@ -71,7 +73,8 @@ module ncic_window_buffers (
   logic [8:0]  read_address;
   logic        read_right;
   logic [2:0]  read_current;
-  logic [2:0]  read_previous;
+  logic        read_left;
+  logic [2:0]  process_current;
   logic        read_go;
   logic        read_wait;
   logic        read_zero;
@@ -146,6 +149,17 @@ module ncic_window_buffers (
     end
   end
 
+  // Note realignments between windows
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      break_pending <= 1'b0;
+    end else if (stream_break) begin
+      break_pending <= 1'b1;
+    end else if (begin_accept) begin
+      break_pending <= 1'b0;
+    end
+  end
+
   // Track buffer contents
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,7 +169,7 @@ module ncic_window_buffers (
         buffer_state[b] <= EMPTY;
         buffer_tag[b] <= '0;
         buffer_count[b] <= '0;
-        previous_count[b] <= '0;
+        buffer_follows[b] <= 1'b0;
         buffer_slot[b] <= '0;
         buffer_index[b] <= '0;
       end
@@ -168,7 +182,7 @@ module ncic_window_buffers (
         buffer_state[new_buffer] <= WRITING;
         buffer_tag[new_buffer] <= begin_number;
         buffer_count[new_buffer] <= '0;
-        previous_count[new_buffer] <= (buffer_state[new_buffer] == EMPTY) ? 10'd0 : buffer_count[new_buffer];
+        buffer_follows[new_buffer] <= !break_pending;
         buffer_slot[new_buffer] <= skid_slot;
         buffer_index[new_buffer] <= skid_window;
         write_buffer <= new_buffer;
@@ -188,10 +202,10 @@ module ncic_window_buffers (
   end
 
   // Find the buffers of a window
-  function automatic logic [2:0] holding(input logic [7:0] number, input logic [1:0] distance);
+  function automatic logic [2:0] holding(input logic [7:0] number);
     logic [2:0] found;
     for (int b = 0; b < 3; b++) begin
-      found[b] = buffer_state[b] != EMPTY && buffer_tag[b] - number == 8'(distance);
+      found[b] = buffer_state[b] != EMPTY && buffer_tag[b] == number;
     end
     return found;
   endfunction
@@ -207,7 +221,7 @@ module ncic_window_buffers (
   endfunction
 
   // Answer window queries
-  assign query_current = holding(query_number, 2'd0);
+  assign query_current = holding(query_number);
   assign query_complete = query_current != 3'd0 && buffer_state[buffer_number(query_current[2:1])] == COMPLETE;
   assign query_skip = (query_current != 3'd0 && buffer_state[buffer_number(query_current[2:1])] == ABANDONED)
                    || (query_current == 3'd0 && $signed(query_number - write_number) <= 0);
@@ -216,21 +230,25 @@ module ncic_window_buffers (
 
   // Decide a pass read
   // Chips are counted from the processed window, so the left span is negative and the right span
-  // starts at 512. A buffer that took a newer window still holds the older chips above its count.
+  // starts at 512. The left span is read only from a complete window that the stream continues
+  // into the processed one without a realignment.
   assign read_number = $signed(read_chip) < 0 ? process_number - 8'd1
                      : (read_chip[9] ? process_number + 8'd1 : process_number);
   assign read_address = read_chip[8:0];
+  assign read_left = read_chip[10];
   assign read_right = !read_chip[10] && read_chip[9];
-  assign read_current = holding(read_number, 2'd0);
-  assign read_previous = holding(read_number, 2'd3);
+  assign read_current = holding(read_number);
+  assign process_current = holding(process_number);
 
   always_comb begin
     read_go = 1'b0;
     read_wait = 1'b0;
-    read_buffer = 2'd0;
+    read_buffer = buffer_number(read_current[2:1]);
     read_missing = 1'b0;
-    if (read_current != 3'd0) begin
-      read_buffer = buffer_number(read_current[2:1]);
+    if (read_left) begin
+      read_go = read_current != 3'd0 && buffer_state[read_buffer] == COMPLETE
+             && (process_current & buffer_follows) != 3'd0;
+    end else if (read_current != 3'd0) begin
       if ({1'b0, read_address} < buffer_count[read_buffer]) begin
         read_go = 1'b1;
       end else if (buffer_state[read_buffer] == WRITING) begin
@@ -238,10 +256,6 @@ module ncic_window_buffers (
       end else begin
         read_missing = read_right;
       end
-    end else if (read_previous != 3'd0) begin
-      read_buffer = buffer_number(read_previous[2:1]);
-      read_go = {1'b0, read_address} >= buffer_count[read_buffer]
-             && {1'b0, read_address} < previous_count[read_buffer];
     end else if ($signed(read_number - write_number) > 0) begin
       read_wait = 1'b1;
     end
@@ -254,7 +268,7 @@ module ncic_window_buffers (
   assign write_number_target = $signed(write_chip) < 0 ? process_number - 8'd1
                              : (write_chip[9] ? process_number + 8'd1 : process_number);
   assign write_address = write_chip[8:0];
-  assign write_current = holding(write_number_target, 2'd0);
+  assign write_current = holding(write_number_target);
   assign write_target = buffer_number(write_current[2:1]);
   assign write_go = write_request && write_current != 3'd0
                  && {1'b0, write_address} < buffer_count[write_target];

@@ -12,6 +12,7 @@ module ncic_window_buffers_tb;
   logic [3:0]  chip_slot = '0;
   logic [2:0]  chip_window = '0;
   logic        window_abandon = 1'b0;
+  logic        stream_break = 1'b0;
   logic        begin_request;
   logic [7:0]  begin_number;
   logic        begin_accept;
@@ -38,12 +39,14 @@ module ncic_window_buffers_tb;
   // Chips as the testbench expects them, by window number
   logic [63:0] memory [16][512];
   int          written [16];
+  bit          follows [16];
+  int          break_before = -1;
   int          begun = -1;
 
   logic [63:0] expected [$];
   int          abandon_window = -1;
   int          abandon_at = 0;
-  int          writer_windows = 8;
+  int          writer_windows = 9;
   bit          writer_done = 1'b0;
 
   ncic_window_buffers dut (
@@ -58,6 +61,7 @@ module ncic_window_buffers_tb;
     .chip_slot(chip_slot),
     .chip_window(chip_window),
     .window_abandon(window_abandon),
+    .stream_break(stream_break),
     .begin_request(begin_request),
     .begin_number(begin_number),
     .begin_accept(begin_accept),
@@ -86,12 +90,12 @@ module ncic_window_buffers_tb;
     return {16'(window), 16'(chip), 32'($urandom)};
   endfunction
 
-  // Readable when written and not yet overwritten by the window three later
-  function automatic bit readable(int window, int chip);
+  // Readable when written and its buffer not yet taken by the window three later
+  function automatic bit readable(int window, int chip, bit left);
     if (window < 0 || window > begun) return 1'b0;
-    if (chip >= written[window]) return 1'b0;
-    if (window + 3 <= begun && chip < written[window + 3]) return 1'b0;
-    return 1'b1;
+    if (window + 3 <= begun) return 1'b0;
+    if (left) return written[window] == 512 && window != abandon_window && follows[window + 1];
+    return chip < written[window];
   endfunction
 
   function automatic bit pending(int window, int chip);
@@ -105,7 +109,7 @@ module ncic_window_buffers_tb;
       int last;
       last = (w == abandon_window) ? abandon_at : 512;
       for (int i = 0; i < last; i++) begin
-        repeat ($urandom % 4) @(negedge clk);
+        repeat ($urandom % 8) @(negedge clk);
         chip_valid = 1'b1;
         chip_index = 9'(i);
         chip_slot = 4'(w / 5);
@@ -121,13 +125,21 @@ module ncic_window_buffers_tb;
         @(negedge clk);
         window_abandon = 1'b0;
       end
+      if (w + 1 == break_before) begin
+        stream_break = 1'b1;
+        @(negedge clk);
+        stream_break = 1'b0;
+      end
     end
     writer_done = 1'b1;
   end
 
   // Mirror what the buffers accept
   always @(posedge clk) begin
-    if (begin_request && begin_accept) begun <= begun + 1;
+    if (begin_request && begin_accept) begin
+      begun <= begun + 1;
+      follows[begun + 1] <= begun + 1 != break_before;
+    end
     if (dut.writer_grant) begin
       memory[begun][dut.skid_index] <= dut.skid_data;
       written[begun] <= int'(dut.skid_index) + 1;
@@ -163,14 +175,14 @@ module ncic_window_buffers_tb;
       read_chip = 11'(n);
       #1;
       while (!read_grant) begin
-        if (!pending(target, chip) && !readable(target, chip)) begin
+        if (!pending(target, chip) && !readable(target, chip, n < 0)) begin
           failed++;
           $display("window %0d chip %0d waits although it is lost", window, n);
         end
         @(negedge clk);
         #1;
       end
-      expected.push_back(readable(target, chip) ? memory[target][chip] : 64'd0);
+      expected.push_back(readable(target, chip, n < 0) ? memory[target][chip] : 64'd0);
       @(negedge clk);
       read_request = 1'b0;
     end
@@ -184,7 +196,7 @@ module ncic_window_buffers_tb;
       write_request = 1'b1;
       write_chip = 11'(n);
       write_data = value;
-      if (readable(target, chip) && target + 3 > begun) memory[target][chip] = value;
+      if (readable(target, chip, 1'b0)) memory[target][chip] = value;
       @(negedge clk);
     end
     write_request = 1'b0;
@@ -214,13 +226,14 @@ module ncic_window_buffers_tb;
   initial begin
     abandon_window = 4;
     abandon_at = 30;
+    break_before = 7;
     for (int w = 0; w < 16; w++) written[w] = 0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     for (int w = 0; w < 3; w++) process(w);
 
-    // Start late so that the left span comes from a reused buffer
-    while (!(begun == 5 && written[5] > 200)) @(negedge clk);
+    // Start late so that the left span sits in a reused buffer
+    while (!(begun >= 5 && written[5] > 200)) @(negedge clk);
     process(3);
     if (missing_count == 0) begin
       failed++;
@@ -229,6 +242,7 @@ module ncic_window_buffers_tb;
     process(4);
     process(5);
     process(6);
+    process(7);
     while (!writer_done) @(negedge clk);
     repeat (10) @(negedge clk);
     $display("%0d passed, %0d failed", passed, failed);
