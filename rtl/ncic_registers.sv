@@ -28,7 +28,7 @@ module ncic_registers
   input  logic        marker_misplaced,
   input  logic        right_span_missing,
   input  logic        sample_overflow,
-  input  logic        front_end_reset
+  output logic        commit_activated
 );
 
   localparam logic [31:0] IDENTIFICATION = 32'h4E43_4943;
@@ -148,7 +148,7 @@ module ncic_registers
   logic [1:0] active_neighbors_q;
   cell_t      active_q [2];
   logic [3:0] commit_slot_q;
-  logic       neighbors_stop_q;
+  logic       commit_activated_q;
 
   // let the slot start act first on a commit in the same cycle
   assign commit_write = perform_write & (access_address == ADDRESS_CONTROL) & access_write_data[0];
@@ -171,42 +171,32 @@ module ncic_registers
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      active_neighbors_q <= '0;
       active_q[0] <= CELL_RESET;
       active_q[1] <= CELL_RESET;
       commit_slot_q <= '0;
     end else if (activate) begin
+      active_neighbors_q <= pending_neighbors_q;
       active_q <= pending_q;
       commit_slot_q <= processing_slot;
     end
   end
 
-  // After a front-end reset the positions refer to the old slot numbering, so
-  // the neighbors stop at the next slot start unless a commit takes effect.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid_q <= 1'b0;
-      active_neighbors_q <= '0;
-      neighbors_stop_q <= 1'b0;
+      commit_activated_q <= 1'b0;
     end else begin
       if (commit_accept) begin
         pending_valid_q <= 1'b1;
       end else if (slot_start) begin
         pending_valid_q <= 1'b0;
       end
-
-      if (activate) begin
-        active_neighbors_q <= pending_neighbors_q;
-      end else if (slot_start && neighbors_stop_q) begin
-        active_neighbors_q <= '0;
-      end
-
-      if (front_end_reset) begin
-        neighbors_stop_q <= 1'b1;
-      end else if (slot_start) begin
-        neighbors_stop_q <= 1'b0;
-      end
+      commit_activated_q <= activate;
     end
   end
+
+  assign commit_activated = commit_activated_q;
 
   // drive the active set, 3 neighbors acting as 2 and positions within a frame
   assign active_neighbors = {active_neighbors_q[1], active_neighbors_q[0] & ~active_neighbors_q[1]};

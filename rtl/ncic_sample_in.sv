@@ -24,7 +24,7 @@ module ncic_sample_in
   output logic        marker_missing,
   output logic        marker_misplaced,
   output logic        sample_overflow,
-  output logic        front_end_reset
+  output logic        stream_reset
 );
 
   localparam int FIFO_DEPTH = 16;
@@ -362,7 +362,7 @@ module ncic_sample_in
   logic fifo_full_seen_q;
   logic sample_overflow_q;
   logic fifo_running_q;
-  logic front_end_reset_q;
+  logic stream_reset_q;
 
   ncic_sync u_full_sync (
     .clk   (clk),
@@ -379,7 +379,7 @@ module ncic_sample_in
       fifo_full_seen_q <= 1'b0;
       sample_overflow_q <= 1'b0;
       fifo_running_q <= 1'b0;
-      front_end_reset_q <= 1'b0;
+      stream_reset_q <= 1'b0;
     end else begin
       window_abandon_q <= (marker_cut | stream_lost) & window_open_q;
       marker_missing_q <= marker_late;
@@ -387,7 +387,7 @@ module ncic_sample_in
       fifo_full_seen_q <= fifo_full_at_read;
       sample_overflow_q <= fifo_full_at_read & ~fifo_full_seen_q;
       fifo_running_q <= fifo_running;
-      front_end_reset_q <= fifo_running_q & ~fifo_running;
+      stream_reset_q <= fifo_running_q & ~fifo_running;
     end
   end
 
@@ -395,6 +395,6 @@ module ncic_sample_in
   assign marker_missing = marker_missing_q;
   assign marker_misplaced = marker_misplaced_q;
   assign sample_overflow = sample_overflow_q;
-  assign front_end_reset = front_end_reset_q;
+  assign stream_reset = stream_reset_q;
 
 endmodule

@@ -21,7 +21,8 @@ module ncic_registers_tb;
   logic [3:0]  processing_slot = '0;
   logic [2:0]  processing_window = '0;
   logic [9:0]  events = '0;
-  logic        front_end_reset = 1'b0;
+  logic        commit_activated;
+  int          activations = 0;
 
   always #4.1665 clk = ~clk;
 
@@ -51,7 +52,7 @@ module ncic_registers_tb;
     .marker_misplaced   (events[6]),
     .right_span_missing (events[7]),
     .sample_overflow    (events[9]),
-    .front_end_reset    (front_end_reset)
+    .commit_activated   (commit_activated)
   );
 
   int passed = 0;
@@ -117,6 +118,20 @@ module ncic_registers_tb;
     slot_start = 1'b0;
     step();
   endtask
+
+  // count activations, each in the cycle after its slot start
+  logic slot_start_before = 1'b0;
+
+  always @(posedge clk) begin
+    slot_start_before <= slot_start;
+  end
+
+  always @(negedge clk) begin
+    if (commit_activated) begin
+      activations++;
+      check("activation pulse in the cycle after the slot start", slot_start_before);
+    end
+  end
 
   logic [31:0] shadow_reset [9] = '{32'd0, 32'd0, 32'd0, 32'hFFFF, 32'd0, 32'd0, 32'd0, 32'hFFFF, 32'd0};
   logic [31:0] value;
@@ -262,31 +277,16 @@ module ncic_registers_tb;
     expect_register(8'h04, 32'h0005FFFF, "dropped saturates, two aborts from the status test");
     $display("counters done");
 
-    // a front-end reset stops the neighbors at the next slot start
-    check("neighbors enabled", active_neighbors == 2'd2);
-    front_end_reset = 1'b1;
-    step();
-    front_end_reset = 1'b0;
-    step(3);
-    check("neighbors kept until the slot start", active_neighbors == 2'd2);
+    // one activation pulse per pending set, with the new set
+    activations = 0;
     pulse_slot_start(4'd0);
-    check("neighbors stopped", active_neighbors == 2'd0);
-    expect_register(8'h20, 32'h0, "active neighbors stopped");
-    expect_register(8'h21, 32'h0123, "active code kept");
-    pulse_slot_start(4'd1);
-    check("neighbors stay stopped", active_neighbors == 2'd0);
+    check("no activation without a pending set", activations == 0);
     write_register(8'h10, 16'h1);
     write_register(8'h01, 16'h1);
-    pulse_slot_start(4'd2);
-    check("commit enables again", active_neighbors == 2'd1);
-    write_register(8'h10, 16'h2);
-    write_register(8'h01, 16'h1);
-    front_end_reset = 1'b1;
-    step();
-    front_end_reset = 1'b0;
-    pulse_slot_start(4'd0);
-    check("pending commit wins over the front-end reset", active_neighbors == 2'd2);
-    $display("front-end reset done");
+    pulse_slot_start(4'd1);
+    check("one activation", activations == 1);
+    check("activation with the new set", active_neighbors == 2'd1);
+    $display("activation done");
 
     // a request raised before a core reset is not performed after it
     access_write = 1'b1;

@@ -81,7 +81,7 @@ module ncic_ring_node_tb;
     .marker_misplaced   (1'b0),
     .right_span_missing (1'b0),
     .sample_overflow    (1'b0),
-    .front_end_reset    (1'b0)
+    .commit_activated   ()
   );
 
   int passed = 0;

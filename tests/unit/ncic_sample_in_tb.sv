@@ -29,7 +29,7 @@ module ncic_sample_in_tb;
   logic        marker_missing;
   logic        marker_misplaced;
   logic        sample_overflow;
-  logic        front_end_reset;
+  logic        stream_reset;
 
   ncic_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -60,7 +60,7 @@ module ncic_sample_in_tb;
     .marker_missing   (marker_missing),
     .marker_misplaced (marker_misplaced),
     .sample_overflow  (sample_overflow),
-    .front_end_reset  (front_end_reset)
+    .stream_reset     (stream_reset)
   );
 
   int passed = 0;
@@ -249,7 +249,7 @@ module ncic_sample_in_tb;
       observed_missing += int'(marker_missing);
       observed_misplaced += int'(marker_misplaced);
       observed_overflow += int'(sample_overflow);
-      observed_front_end_resets += int'(front_end_reset);
+      observed_front_end_resets += int'(stream_reset);
       if (sample_overflow && !overflow_allowed) begin
         check("sample overflow only under stall", 1'b0);
       end
