@@ -18,24 +18,28 @@ module ncic_chip_out #(
   output logic                  m_axis_tuser
 );
 
-  localparam int ADDRESS_BITS = $clog2(DEPTH);
+  // The output register is the FIFO's head, so storage holds one chip less.
+  localparam int STORE_DEPTH = DEPTH - 1;
+  localparam int ADDRESS_BITS = $clog2(STORE_DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH) + 1;
 
   logic [ADDRESS_BITS-1:0] write_address_q;
   logic [ADDRESS_BITS-1:0] read_address_q;
-  logic [ADDRESS_BITS:0]   free_q;
-  logic                    stored;
+  logic [COUNT_BITS-1:0]   stored_q;
+  logic [COUNT_BITS-1:0]   free_q;
   logic                    pop;
-  logic [33:0]             entries [DEPTH];
+  logic                    sent;
+  logic [33:0]             entries [STORE_DEPTH];
   logic                    out_valid_q;
   logic [31:0]             out_data_q;
   logic                    out_last_q;
   logic                    out_user_q;
 
-  assign stored = free_q != (ADDRESS_BITS + 1)'(DEPTH);
-  assign pop = stored & (~out_valid_q | m_axis_tready);
+  assign pop = (stored_q != '0) & (~out_valid_q | m_axis_tready);
+  assign sent = out_valid_q & m_axis_tready;
 
   // store chips under one clock gate per entry
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_entry
     logic        entry_enable;
     logic        entry_clk;
     logic [33:0] entry_word;
@@ -56,25 +60,31 @@ module ncic_chip_out #(
     assign entries[entry] = entry_word;
   end
 
-  // count free entries and move the head to the port
+  // count stored and free entries and move the head to the port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_address_q <= '0;
       read_address_q <= '0;
-      free_q <= (ADDRESS_BITS + 1)'(DEPTH);
+      stored_q <= '0;
+      free_q <= COUNT_BITS'(DEPTH);
       out_valid_q <= 1'b0;
       out_last_q <= 1'b0;
       out_user_q <= 1'b0;
     end else begin
       if (in_valid) begin
-        write_address_q <= write_address_q + 1'b1;
+        write_address_q <= (write_address_q == ADDRESS_BITS'(STORE_DEPTH - 1)) ? '0 : write_address_q + 1'b1;
       end
       if (pop) begin
-        read_address_q <= read_address_q + 1'b1;
+        read_address_q <= (read_address_q == ADDRESS_BITS'(STORE_DEPTH - 1)) ? '0 : read_address_q + 1'b1;
       end
       if (in_valid && !pop) begin
-        free_q <= free_q - 1'b1;
+        stored_q <= stored_q + 1'b1;
       end else if (pop && !in_valid) begin
+        stored_q <= stored_q - 1'b1;
+      end
+      if (in_valid && !sent) begin
+        free_q <= free_q - 1'b1;
+      end else if (sent && !in_valid) begin
         free_q <= free_q + 1'b1;
       end
 

@@ -71,9 +71,9 @@ module ncic_chip_out_tb;
       m_axis_tready = 1'b0;
       expected.delete();
     end else begin
-      // entries held, counted from the pushes and pops seen so far
-      check($sformatf("free entries %0d with %0d held", free_entries, expected.size() - int'(m_axis_tvalid)),
-            int'(free_entries) == DEPTH - (expected.size() - int'(m_axis_tvalid)));
+      // entries held, the output register included
+      check($sformatf("free entries %0d with %0d held", free_entries, expected.size()),
+            int'(free_entries) == DEPTH - expected.size());
 
       if (held) begin
         check("word held while not ready", m_axis_tvalid && {m_axis_tuser, m_axis_tlast, m_axis_tdata} == held_word);
