@@ -21,10 +21,10 @@ module ncic_ring_node
 
   localparam int LATENCY = 12;
 
-  // Response bytes are loaded into the pipeline at this many cycles after the
-  // request rises, the latest that still puts data byte 0 in place. The core
-  // acknowledges within about three ring cycles, so a missing acknowledge
-  // there means the core was in reset.
+  // The response is loaded into the pipeline when this count, started as the
+  // request rises, has run out: five cycles later, the latest that still puts
+  // data byte 0 in place. The core acknowledges within three ring cycles, so a
+  // missing acknowledge there means the core was in reset.
   localparam logic [2:0] RESPONSE_WAIT = 3'd4;
 
   logic node_rst_n;
