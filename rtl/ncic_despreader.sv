@@ -65,10 +65,10 @@ module ncic_despreader (
   logic [1:0]         symbol_code;
 
   // Select the chip of either stream
-  assign chip_i = (eq_valid ? eq_i : 16'sd0) | (e_valid ? e_i : 16'sd0);
-  assign chip_q = (eq_valid ? eq_q : 16'sd0) | (e_valid ? e_q : 16'sd0);
-  assign chip_code_i = (eq_valid & eq_code_i) | (e_valid & e_code_i);
-  assign chip_code_q = (eq_valid & eq_code_q) | (e_valid & e_code_q);
+  assign chip_i = eq_valid ? eq_i : e_i;
+  assign chip_q = eq_valid ? eq_q : e_q;
+  assign chip_code_i = eq_valid ? eq_code_i : e_code_i;
+  assign chip_code_q = eq_valid ? eq_code_q : e_code_q;
 
   // Multiply by the conjugate code chip
   assign real_part = (chip_code_i ? -18'(chip_i) : 18'(chip_i))
