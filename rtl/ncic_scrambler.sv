@@ -110,7 +110,6 @@ module ncic_scrambler (
   logic        phase_done;
   logic        engine_start;
   logic        start_cell;
-  logic [1:0]  engine_abort;
   logic [1:0]  store_start;
   logic [1:0]  store_positioned;
   state_t      jumped_x;
@@ -160,11 +159,6 @@ module ncic_scrambler (
   // Pick the next request, neighbor 1 first
   assign engine_start = ~engine_active & (|pending);
   assign start_cell = ~pending[0];
-
-  // Restart a seek that is asked for again
-  for (genvar c = 0; c < 2; c++) begin : g_abort
-    assign engine_abort[c] = seek_start[c] & engine_active & (engine_cell == 1'(c));
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,8 +210,6 @@ module ncic_scrambler (
       engine_active <= 1'b1;
       engine_phase <= 1'b0;
       engine_cell <= start_cell;
-    end else if (|engine_abort) begin
-      engine_active <= 1'b0;
     end else if (engine_active && phase_done) begin
       engine_phase <= 1'b1;
       engine_active <= ~engine_phase;
