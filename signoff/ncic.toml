@@ -45,27 +45,27 @@ from = ["rst_n", "fe_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so in shift the tester drives every reset pin directly"
 
-# Sample FIFO, fe_clk and clk
+# Sample FIFO between fe_clk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_in.write_pointer_gray", "u_sample_in.read_pointer_gray"]
-reason = "Gray-coded FIFO pointers, each bit through an ncic_sync"
+from = ["u_sample_in.write_pointer_gray", "u_sample_in.read_pointer_gray", "u_sample_in.fifo_full_q"]
+reason = "Gray-coded FIFO pointers and the full flag, each bit into an ncic_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sample_in.fifo_words"]
-reason = "FIFO words are read only behind the synchronized write pointer"
+from = ["u_sample_in.g_word*"]
+reason = "FIFO words are read only at addresses behind the synchronized write pointer"
 
-# Register ring handshake, ring_clk and clk
+# Register access between ring_clk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request_toggle", "u_registers.acknowledge_toggle"]
-reason = "toggle handshake between the ring node and the registers, each through an ncic_sync"
+from = ["u_ring_node.request_q", "u_registers.acknowledge_q"]
+reason = "request and acknowledge of the access handshake, each into an ncic_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_word", "u_registers.response_word"]
-reason = "held request and response words, captured only after the synchronized toggle"
+reason = "access and response words held while the handshake is up, captured only behind the synchronized request or acknowledge"
 
 [power]
 workload = "test=workload"
