@@ -43,7 +43,7 @@
     "plusargs": []
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/ncic_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
