@@ -57,17 +57,32 @@ foreach inst [$block getInsts] {
 }
 
 # Tell a safe chain end
-# A chain must not end on the first stage of a synchronizer, whose data
-# comes from another domain, from a port or from a constant.
+# A chain must not end on a synchronizer. Its first stage takes data from
+# another domain, a port or a constant, and its second stage reads the
+# first stage straight, so neither may drive a scan output.
+proc data_source {inst} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"} { return NULL }
+        set source [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]]} { return $source }
+        set net [[$source findITerm A] getNet]
+    }
+    return NULL
+}
+proc first_stage {inst domain} {
+    upvar domain_of domain_of
+    set source [data_source $inst]
+    if {$source eq "NULL"} { return 1 }
+    if {[string match sg13g2_tie* [[$source getMaster] getName]]} { return 1 }
+    expr {[info exists domain_of($source)] && $domain_of($source) ne $domain}
+}
 proc safe_end {inst domain} {
     upvar domain_of domain_of
-    set driver [driver_of [[$inst findITerm D] getNet]]
-    if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"} { return 0 }
-    set source [$driver getInst]
-    set master [[$source getMaster] getName]
-    if {[string match sg13g2_tie* $master]} { return 0 }
-    if {[info exists domain_of($source)] && $domain_of($source) ne $domain} { return 0 }
-    return 1
+    if {[first_stage $inst $domain]} { return 0 }
+    set source [data_source $inst]
+    expr {!([info exists domain_of($source)] && [first_stage $source $domain])}
 }
 dict for {domain members} $flops {
     foreach inst $members { set domain_of($inst) $domain }
