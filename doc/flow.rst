@@ -34,7 +34,7 @@ count of every step, and it is pinned so that two runs of the same inputs
 give the same layout.
 
 A stage reruns when the content of one of its inputs changes: its script,
-the shared scripts, the constraints, the generated cell lists or the
+the common scripts, the constraints, the generated cell lists or the
 checkpoint before it. Dates do not count. Each stage keeps the hash of its
 inputs in ``build/stamps``, and ``make clean`` removes all of it.
 

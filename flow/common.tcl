@@ -1,4 +1,4 @@
-# Shared stage set-up
+# Common stage set-up
 
 source $env(TECH_DIR)/views.tcl
 source $env(TECH_DIR)/cells.tcl
