@@ -25,22 +25,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "fe_clk", "period_ns": 32.552, "target_ns": 32.552},
-    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "fe_clk",
+      "period_ns": 32.552,
+      "target_ns": 32.552
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fe_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fe_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ncic_tb",
-    "files": [],
+    "files": [
+      "model/ncic_model.sv",
+      "tb/ncic_tb_pkg.sv",
+      "tb/ncic_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=slots",
+      "+test=leads",
+      "+test=cpich",
+      "+test=commit",
+      "+test=taps",
+      "+test=backpressure",
+      "+test=markers",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=ring"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ncic_model.sv",
@@ -50,7 +90,18 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/ncic_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/ncic_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
