@@ -71,7 +71,7 @@ Stages
    * - global placement
      - ``flow/place_global.tcl``
      - ``4_place_global``
-     - cells spread over the free core
+     - timing-driven spread of the cells over the free core
    * - scan stitching
      - ``flow/scan_stitch.tcl``
      - ``5_scan_stitch``
@@ -305,4 +305,5 @@ is what the 8.333 ns period leaves at the slow corner after 5% derates on
 data and clock, 0.25 ns of uncertainty, 0.3 ns of local skew and a scan flop
 at each end. After detailed placement the constraints of the functional
 mode are read, with their derates, and setup is reported at the slow corner
-(1.08 V, 125 C) with ideal clocks and placement parasitics.
+(1.08 V, 125 C) with ideal clocks and placement parasitics. The figures of
+each run are kept in ``runs/runs.rst``.
