@@ -23,6 +23,12 @@ optimize_mirroring
 check_placement -verbose
 report_design_area
 
+# Connect and check the supplies of the new cells
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
 # Report timing at the slow corner
 report_stage_timing 6_place
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/6_place.electrical.rpt
