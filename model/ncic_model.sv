@@ -104,7 +104,7 @@ package ncic_model;
 
   bit gold_x[GOLD_LENGTH];
   bit gold_y[GOLD_LENGTH];
-  bit gold_built;
+  bit gold_built = 1'b0;
 
   // Build x and y by their recursions
   function automatic void build_gold();
@@ -286,12 +286,12 @@ package ncic_model;
     int slot;
     int slot_number;
     int index;
-    int samples;
-    bit complete;
-    bit abandoned;
-    bit processed;
-    bit left_linked;
-    fate_t fate;
+    int samples = 0;
+    bit complete = 1'b0;
+    bit abandoned = 1'b0;
+    bit processed = 1'b0;
+    bit left_linked = 1'b0;
+    fate_t fate = FATE_NORMAL;
     cint_t sample[WINDOW_SAMPLES];
     cint_t original[WINDOW_SAMPLES];
 
@@ -319,10 +319,10 @@ package ncic_model;
     int slot;
     int slot_number;
     int index;
-    bit zeros;
-    fate_t fate;
+    bit zeros = 1'b0;
+    fate_t fate = FATE_NORMAL;
     logic [31:0] chip[WINDOW_CHIPS];
-    int cpich_residual_ppm;
+    int cpich_residual_ppm[2] = '{-1, -1};
   endclass
 
   // ---------------------------------------------------------------------------
@@ -331,55 +331,53 @@ package ncic_model;
   class ncic_reference;
 
     // stream alignment
-    bit aligned;
-    int samples_in_slot;
-    int slot_count;
-    int slot_number;
-    bit numbering_restart;
-    int next_order;
+    bit aligned = 1'b0;
+    int samples_in_slot = 0;
+    int slot_count = -1;
+    int slot_number = 0;
+    bit numbering_restart = 1'b1;
+    int next_order = 0;
     window_data windows[$];
-    window_data writing;
-    window_data last_completed;
-    bit linked;
+    window_data writing = null;
+    window_data last_completed = null;
+    bit linked = 1'b0;
 
     // processing
-    int next_window;
-    int first_sequence;
+    int next_window = 0;
+    int first_sequence = 0;
     expected_window expected[$];
     configuration slot_config[int];
     tap_set slot_taps[int];
     fate_t declared_fate[int];
-    int config_final_below;
-    int taps_final_below;
+    int config_final_below = 1 << 30;
+    int taps_final_below = 1 << 30;
 
     // observable events
-    int marker_misplaced;
-    int marker_missing;
-    int right_span_missing;
-    int zero_windows;
-    int assertion_errors;
-    int windows_done;
+    int marker_misplaced = 0;
+    int marker_missing = 0;
+    int right_span_missing = 0;
+    int zero_windows = 0;
+    int assertion_errors = 0;
+    int windows_done = 0;
 
     // highest absolute chip already read by a pass that needs neighbor 1 or 2 removed
     longint read_after_neighbor[2];
 
     // state before the last processed window
-    int undo_position;
+    int undo_position = -1;
     cint_t undo_window[WINDOW_SAMPLES];
     cint_t undo_next[2 * RIGHT_SPAN_CHIPS];
     longint undo_reads[2];
 
     // CPICH residual measurement
-    int measure_cell;
-    longint residual_worst_ppm;
+    bit [1:0] measure_cells = 2'b00;
+    longint residual_worst_ppm[2] = '{0, 0};
 
     function new();
       slot_count = -1;
       config_final_below = 1 << 30;
       taps_final_below = 1 << 30;
-      measure_cell = -1;
       undo_position = -1;
-      residual_worst_ppm = 0;
       core_reset();
     endfunction
 
@@ -842,8 +840,7 @@ package ncic_model;
       result.index = window.index;
       result.fate = window.fate;
       result.zeros = (taps == null);
-      result.cpich_residual_ppm = -1;
-
+  
       if (taps == null) begin
         zero_windows++;
         for (int n = 0; n < WINDOW_CHIPS; n++)
@@ -852,9 +849,10 @@ package ncic_model;
         save_undo(position);
         for (int neighbor = 0; neighbor < cfg.enabled(); neighbor++)
           cancel_neighbor(position, window, cfg, taps, neighbor);
-        if (measure_cell >= 0 && measure_cell < cfg.enabled() && position > 0)
-          if (windows[position - 1].processed)
-            result.cpich_residual_ppm = cpich_residual(window, cfg, measure_cell);
+        for (int neighbor = 0; neighbor < cfg.enabled(); neighbor++)
+          if (measure_cells[neighbor] && position > 0)
+            if (windows[position - 1].processed)
+              result.cpich_residual_ppm[neighbor] = cpich_residual(window, cfg, neighbor);
         for (int n = 0; n < WINDOW_CHIPS; n++)
           result.chip[n] = cint_to_word(equalize(position, n, taps, 0));
         note_read(position, WINDOW_CHIPS - 1 + EQUALIZER_RIGHT, cfg.enabled());
@@ -895,8 +893,8 @@ package ncic_model;
       level_before = $sqrt(real'(in_re) * real'(in_re) + real'(in_im) * real'(in_im));
       level_after = $sqrt(real'(out_re) * real'(out_re) + real'(out_im) * real'(out_im));
       ppm = level_before > 0.0 ? int'(1.0e6 * level_after / level_before) : 0;
-      if (ppm > residual_worst_ppm)
-        residual_worst_ppm = ppm;
+      if (ppm > residual_worst_ppm[neighbor])
+        residual_worst_ppm[neighbor] = ppm;
       return ppm;
     endfunction
 

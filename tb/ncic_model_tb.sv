@@ -121,14 +121,14 @@ module ncic_model_tb;
     cfg.scale[0] = scale;
     model.schedule_config(0, cfg);
     model.schedule_taps(0, make_taps(serving, neighbor, null));
-    model.measure_cell = 0;
+    model.measure_cells = 2'b01;
     feed(model, generator, 7);
 
     worst = 0;
     foreach (results[i]) begin
       result = results[i];
-      if (result.cpich_residual_ppm > worst)
-        worst = result.cpich_residual_ppm;
+      if (result.cpich_residual_ppm[0] > worst)
+        worst = result.cpich_residual_ppm[0];
     end
     $display("        scale %0d mask %04h: worst CPICH residual %0d ppm over %0d windows", scale, mask, worst, results.size());
     expect_true(worst >= 0 && worst < bound_ppm, $sformatf("CPICH residual at scale %0d, mask %04h below %0d ppm", scale, mask, bound_ppm));

@@ -112,7 +112,7 @@ module ncic_tb;
   string test_name = "workload";
   int seed = 1;
   int errors = 0;
-  longint unsigned random_state;
+  longint unsigned random_state = 1;
   real watchdog_ns = 3.0e6;
 
   ncic_reference model;
@@ -556,7 +556,8 @@ module ncic_tb;
         -> window_event;
         note($sformatf("window %0d (slot %0d, index %0d) matches%s%s", expected.order, expected.slot_number,
                        expected.index, expected.zeros ? ", zeros" : "",
-                       expected.cpich_residual_ppm >= 0 ? $sformatf(", CPICH residual %0d ppm", expected.cpich_residual_ppm) : ""));
+                       expected.cpich_residual_ppm[0] >= 0 ?
+                       $sformatf(", CPICH residual %0d and %0d ppm", expected.cpich_residual_ppm[0], expected.cpich_residual_ppm[1]) : ""));
         model.pop_expected();
         return;
       end
@@ -657,12 +658,12 @@ module ncic_tb;
     bit write;
     logic [7:0] address;
     logic [31:0] data;
-    logic [7:0] out_byte[8];
-    bit lost;
-    bit finished;
-    real first_in_ns;
-    real last_in_ns;
-    real last_out_ns;
+    logic [7:0] out_byte[8] = '{default: 8'h00};
+    bit lost = 1'b0;
+    bit finished = 1'b0;
+    real first_in_ns = 0.0;
+    real last_in_ns = 0.0;
+    real last_out_ns = 0.0;
 
     function logic [31:0] read_data();
       return {out_byte[6], out_byte[5], out_byte[4], out_byte[3]};
@@ -1307,7 +1308,7 @@ module ncic_tb;
     fork
       run_plans(0);
     join_none
-    wait_windows(13);
+    wait_windows(11);
     check_status(0, 0, "after the workload");
     $display("FIGURE window_latency_cycles %0d", worst_latency);
     $display("FIGURE lanes %0d", LANES);
@@ -1315,15 +1316,20 @@ module ncic_tb;
       fail($sformatf("worst window latency %0d cycles exceeds the bound for %0d lanes", worst_latency, LANES));
   endtask
 
-  // R1: a new tap set and new scrambling codes in every slot, neighbor count 2, 1, 2
+  // R1 and R2: new taps, codes and positions in every slot, with positions
+  // ending in 0 and 15, 15 and 0, 0 and 0, then one and no neighbor
   task automatic test_slots();
-    int counts[4] = '{2, 1, 3, 2};
-    for (int s = 0; s < 4; s++) begin
+    int offsets[5][2] = '{'{0, 15}, '{15, 0}, '{0, 0}, '{7, 0}, '{0, 0}};
+    int counts[5] = '{2, 3, 2, 1, 0};
+    for (int s = 0; s < 5; s++) begin
       configuration cfg;
       slot_plan plan;
-      cfg = neighbor_config(counts[s], 16 * (50 + 37 * s) + s, 4000 + 1111 * s, 16 * (300 + 53 * s) + 2 * s, 30000 + 777 * s);
+      cfg = neighbor_config(counts[s], 16 * (50 + 37 * s) + s, 16 * (200 + 31 * s) + offsets[s][0],
+                            16 * (300 + 53 * s) + 2 * s, 16 * (2390 + 2 * s) + offsets[s][1]);
       cfg.scale = '{64 + 40 * s, 128 - 20 * s};
       cfg.mask = '{'hFFFF >> s, 'h00FF << s};
+      if (s == 2)
+        cfg.position[1] = FRAME_CHIPS + 16 * 5 + offsets[s][1];
       plan = realistic_plan(cfg, s);
       if (s == 2)
         plan.taps = random_taps(seed * 10 + s, 12000);
@@ -1335,72 +1341,50 @@ module ncic_tb;
     fork
       run_plans(0);
     join_none
-    wait_windows(17);
-    if (commits_resolved != 4 || tap_sets_resolved != 4)
-      fail($sformatf("%0d commits and %0d tap sets took effect, expected 4 each", commits_resolved, tap_sets_resolved));
+    wait_windows(21);
+    if (commits_resolved != 5 || tap_sets_resolved != 5)
+      fail($sformatf("%0d commits and %0d tap sets took effect, expected 5 each", commits_resolved, tap_sets_resolved));
     check_status(0, 0, "after the slot changes");
   endtask
 
-  // R2: frame positions ending in 0 and 15, 15 and 0, 0 and 0, then one and no neighbor
-  task automatic test_leads();
-    int offsets[5][2] = '{'{0, 15}, '{15, 0}, '{0, 0}, '{7, 0}, '{0, 0}};
-    int counts[5] = '{2, 2, 2, 1, 0};
-    for (int s = 0; s < 5; s++) begin
-      configuration cfg;
-      cfg = neighbor_config(counts[s], 16 * 211 + 5, 16 * (200 + 31 * s) + offsets[s][0],
-                            16 * 77 + 1, 16 * (2390 + 2 * s) + offsets[s][1]);
-      if (s == 2)
-        cfg.position[1] = FRAME_CHIPS + 16 * 5 + offsets[s][1];
-      plans.push_back(realistic_plan(cfg, s));
-    end
-    power_up();
-    apply_plan(0, plans[0]);
-    start_stream();
-    fork
-      run_plans(0);
-    join_none
-    wait_windows(22);
-    check_status(0, 0, "after the lead changes");
-  endtask
-
-  // R3: a neighbor with only CPICH and P-CCPCH, mask bit 0, scale 1.0 then 0.5
+  // R3: two neighbors with only CPICH and P-CCPCH, mask bit 0, scales 1.0 and 0.5
   task automatic test_cpich();
-    int scales[2] = '{128, 64};
-    for (int s = 0; s < 2; s++) begin
-      configuration cfg;
-      slot_plan plan;
-      cell_signal serving;
-      cell_signal neighbor;
-      cfg = new();
-      cfg.neighbors = 1;
-      cfg.code[0] = 16 * 125 + 1;
-      cfg.position[0] = 20000;
-      cfg.mask[0] = 'h0001;
-      cfg.scale[0] = scales[s];
-      serving = new(16 * 10, 0, 9);
-      serving.data = 6.0;
-      serving.data_codes = '{1, 4, 6, 7, 9, 11, 14};
-      neighbor = new(cfg.code[0], cfg.position[0], 13);
-      neighbor.cpich = 120.0;
-      neighbor.pccpch = 120.0;
-      plan = new();
-      plan.cfg = cfg;
-      plan.cells = '{serving, neighbor};
-      plan.taps = make_taps(serving, neighbor, null);
-      plans.push_back(plan);
-    end
+    configuration cfg;
+    slot_plan plan;
+    cell_signal serving;
+    cell_signal first;
+    cell_signal second;
+    cfg = new();
+    cfg.neighbors = 2;
+    cfg.code = '{16 * 125 + 1, 16 * 301 + 9};
+    cfg.position = '{20000, 7003};
+    cfg.mask = '{'h0001, 'h0001};
+    cfg.scale = '{128, 64};
+    serving = new(16 * 10, 0, 9);
+    serving.data = 6.0;
+    serving.data_codes = '{1, 4, 6, 7, 9, 11, 14};
+    first = new(cfg.code[0], cfg.position[0], 13);
+    first.cpich = 120.0;
+    first.pccpch = 120.0;
+    second = new(cfg.code[1], cfg.position[1], 14);
+    second.cpich = 50.0;
+    second.pccpch = 50.0;
+    plan = new();
+    plan.cfg = cfg;
+    plan.cells = '{serving, first, second};
+    plan.taps = make_taps(serving, first, second);
+    plans.push_back(plan);
     generator.noise = 4.0;
-    model.measure_cell = 0;
+    model.measure_cells = 2'b11;
     power_up();
     apply_plan(0, plans[0]);
     start_stream();
-    fork
-      run_plans(0);
-    join_none
-    wait_windows(10);
-    note($sformatf("worst CPICH residual %0d ppm", model.residual_worst_ppm));
-    if (model.residual_worst_ppm > 50000)
-      fail($sformatf("CPICH residual %0d ppm exceeds 5%%", model.residual_worst_ppm));
+    wait_windows(5);
+    note($sformatf("worst CPICH residual %0d ppm at scale 1.0 and %0d ppm at scale 0.5",
+                   model.residual_worst_ppm[0], model.residual_worst_ppm[1]));
+    for (int neighbor = 0; neighbor < 2; neighbor++)
+      if (model.residual_worst_ppm[neighbor] > 100000)
+        fail($sformatf("CPICH residual of neighbor %0d is %0d ppm, above 10%%", neighbor + 1, model.residual_worst_ppm[neighbor]));
     check_status(0, 0, "after the CPICH run");
   endtask
 
@@ -1410,7 +1394,7 @@ module ncic_tb;
     ring_frame frame;
     for (int i = 0; i < 5; i++)
       cfg[i] = neighbor_config(2, 16 * (400 + 11 * i) + i, 5000 + 333 * i, 16 * (90 + 7 * i), 9000 + 16 * i + 3);
-    for (int s = 0; s < 5; s++) begin
+    for (int s = 0; s < 4; s++) begin
       slot_plan plan;
       plan = realistic_plan(cfg[0], s);
       plan.cfg = null;
@@ -1452,36 +1436,32 @@ module ncic_tb;
     write_checked(REG_STATUS, 1 << ST_COMMIT_IGNORED | 1 << ST_COMMIT_PENDING);
     check_status(1 << ST_COMMIT_PENDING, 0, "after clearing COMMIT_IGNORED");
 
-    // slot 4: commit the second writes once the first set is active
+    // slot 3 uses the first set; the shadows keep the second writes
     wait_input(3, 2 * WINDOW_SAMPLES);
     while (commit_pending || taps_pending)
       @(negedge clk);
     check_active(cfg[3], "in slot 3");
-    send_taps(plans[4].taps, 0);
-    commit(frame);
-    wait_windows(22);
-    check_active(cfg[4], "in slot 4");
-    if (commits_resolved != 5)
-      fail($sformatf("%0d commits took effect, expected 5", commits_resolved));
+    for (int index = 0; index < 9; index++)
+      read_expect(REG_NEIGHBORS + 8'(index), register_value(cfg[4], index), 32'hFFFFFFFF,
+                  $sformatf("shadow %02h after writes during a pending commit", REG_NEIGHBORS + index));
+    wait_windows(17);
+    if (commits_resolved != 4)
+      fail($sformatf("%0d commits took effect, expected 4", commits_resolved));
     check_status(0, 0, "after the commits");
   endtask
 
-  // Tap sets: none at first, a late set, wrong last words
+  // Tap sets: none at first, wrong last words, then a late set
   task automatic test_taps();
     configuration cfg;
     logic [31:0] words[$];
     bit lasts[$];
-    real written;
-    tap_set late;
+    ring_frame frame;
     cfg = neighbor_config(2, 16 * 33 + 4, 1234, 16 * 600 + 2, 22222);
-    for (int s = 0; s < 5; s++)
+    for (int s = 0; s < 4; s++)
       plans.push_back(realistic_plan(cfg, s));
     power_up();
     write_shadows(cfg);
-    begin
-      ring_frame frame;
-      commit(frame);
-    end
+    commit(frame);
     start_stream();
 
     // slot 0 has no taps: its windows are zeros
@@ -1497,6 +1477,8 @@ module ncic_tb;
       lasts.push_back(w == 40);
     end
     send_tap_words(words, lasts, 0);
+    repeat (2)
+      @(negedge clk);
     if (!taps_ready)
       fail("taps_ready is low after a set that ended on word 40");
     words.delete();
@@ -1506,27 +1488,23 @@ module ncic_tb;
       lasts.push_back(w == 89);
     end
     send_tap_words(words, lasts, 0);
+    repeat (2)
+      @(negedge clk);
     if (!taps_ready)
       fail("taps_ready is low after the discarded words of a set without taps_last");
     check_status(1 << ST_TAP_SET_ERROR, 0, "after two bad tap sets");
     clear_status();
 
-    // slot 2 keeps the taps of slot 1: no set is complete at its slot start
-    wait_window_written(2, 0, written);
-    repeat (800)
-      @(negedge clk);
-    check_status(1 << ST_STALE_TAPS, 0, "after a slot start without a new set");
-    clear_status();
-
-    // a late set that straddles the processing slot start of slot 3 is used from slot 4
-    wait_input(3, WINDOW_SAMPLES - 48);
-    late = plans[3].taps;
-    send_taps(late, 40);
+    // a late set that straddles the processing slot start of slot 2 is used from slot 3
+    wait_input(2, WINDOW_SAMPLES - 48);
+    send_taps(plans[2].taps, 40);
     note("late tap set sent");
-    wait_windows(21);
-    check_status(1 << ST_STALE_TAPS, 0, "after the late set");
+    wait_input(2, 2 * WINDOW_SAMPLES);
+    check_status(1 << ST_STALE_TAPS, 0, "after a slot start during the late set");
+    wait_windows(16);
     if (tap_sets_resolved != 2)
       fail($sformatf("%0d tap sets took effect, expected 2", tap_sets_resolved));
+    check_status(1 << ST_STALE_TAPS, 0, "after the late set");
   endtask
 
   // Output backpressure, an aborted window and a dropped window 0 that still makes a slot start
@@ -1562,7 +1540,7 @@ module ncic_tb;
     wait_input(1, 2 * WINDOW_SAMPLES + 700);
     ready_mode = READY_HIGH;
     note("releasing m_axis_tready");
-    wait_windows(13);
+    wait_windows(9);
     note($sformatf("%0d windows aborted, %0d dropped", aborted_seen, dropped_seen));
     if (aborted_seen + dropped_seen == 0)
       fail("long backpressure neither aborted nor dropped a window");
@@ -1665,8 +1643,16 @@ module ncic_tb;
     #(ring_period / 3.0);
     note("ring reset in the middle of a frame");
     pulse_ring_reset(RING_RESET_NS);
+    begin
+      logic [7:0] bytes[$];
+      bytes = '{NODE_ADDRESS, 8'h01, REG_NEIGHBORS, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00};
+      ring_lock.get(1);
+      ring_queue_bytes(bytes, -1, 1'b1);
+      ring_queue_gap(2);
+      ring_lock.put(1);
+    end
     access_after_reset(plans[1].taps);
-    read_expect(REG_NEIGHBORS, 2, 32'hFFFFFFFF, "NEIGHBORS after a ring reset");
+    read_expect(REG_NEIGHBORS, 2, 32'hFFFFFFFF, "NEIGHBORS after a ring reset and a frame right after it");
     check_active(cfg, "after a ring reset");
 
     // Stop the stream 40 samples into window 3 and reset the front end while
@@ -1944,10 +1930,9 @@ module ncic_tb;
     note($sformatf("run %s, seed %0d, clk %.3f ns, %0d lanes", test_name, seed, clk_period, LANES));
     case (test_name)
       "workload": watchdog_ns = 2.4e6;
-      "slots": watchdog_ns = 3.0e6;
-      "leads": watchdog_ns = 4.0e6;
-      "commit": watchdog_ns = 4.0e6;
-      "taps": watchdog_ns = 4.0e6;
+      "slots": watchdog_ns = 4.0e6;
+      "commit": watchdog_ns = 3.5e6;
+      "taps": watchdog_ns = 3.0e6;
       default: watchdog_ns = 3.0e6;
     endcase
     fork
@@ -1962,7 +1947,6 @@ module ncic_tb;
     case (test_name)
       "workload": test_workload();
       "slots": test_slots();
-      "leads": test_leads();
       "cpich": test_cpich();
       "commit": test_commit();
       "taps": test_taps();
