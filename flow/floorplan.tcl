@@ -109,7 +109,7 @@ set place($serving1) [list [expr {$cx0 + $serving_width}] $cy0 MX]
 # clock trunk runs straight down the middle, which ties the west channel
 # beside S2 to the east channel beside R. Both channels are kept at least
 # 60 um wide where the core allows it, else R goes flush with the east edge.
-set free_height [expr {$core_height - $serving_height - $serving_height - $bank_height}]
+set free_height [expr {$core_height - 2 * $serving_height - $bank_height}]
 set middle_y [snap_down [expr {$cy0 + $serving_height + 0.6 * $free_height}] $row_height $cy0]
 set centre_x [expr {$cx0 + $core_width / 2.0}]
 set min_gap 150.0
