@@ -419,9 +419,14 @@ package ncic_model;
       slot_config[slot_count + 1] = disabled;
     endfunction
 
+    // A window cut before its first chip was written never took a buffer
     function void abandon_writing();
-      if (writing != null)
-        writing.abandoned = 1'b1;
+      if (writing != null) begin
+        if (writing.samples < 2)
+          void'(windows.pop_back());
+        else
+          writing.abandoned = 1'b1;
+      end
       writing = null;
       linked = 1'b0;
     endfunction

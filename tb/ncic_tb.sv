@@ -1316,22 +1316,19 @@ module ncic_tb;
       fail($sformatf("worst window latency %0d cycles exceeds the bound for %0d lanes", worst_latency, LANES));
   endtask
 
-  // R1 and R2: new taps, codes and positions in every slot, with positions
-  // ending in 0 and 15, 15 and 0, 0 and 0, then one and no neighbor
+  // R1: a new tap set and new scrambling codes in every slot, with two, two
+  // (NEIGHBORS 3), one and no neighbor; slot 1 replaces neighbor 2 alone
   task automatic test_slots();
-    int offsets[5][2] = '{'{0, 15}, '{15, 0}, '{0, 0}, '{7, 0}, '{0, 0}};
-    int counts[5] = '{2, 3, 2, 1, 0};
-    for (int s = 0; s < 5; s++) begin
+    int counts[4] = '{2, 3, 1, 0};
+    for (int s = 0; s < 4; s++) begin
       configuration cfg;
       slot_plan plan;
-      cfg = neighbor_config(counts[s], 16 * (50 + 37 * s) + s, 16 * (200 + 31 * s) + offsets[s][0],
-                            16 * (300 + 53 * s) + 2 * s, 16 * (2390 + 2 * s) + offsets[s][1]);
+      cfg = neighbor_config(counts[s], 16 * (50 + 37 * (s == 1 ? 0 : s)), 4000 + 1111 * (s == 1 ? 0 : s),
+                            16 * (300 + 53 * s) + 2 * s, 30000 + 777 * s);
       cfg.scale = '{64 + 40 * s, 128 - 20 * s};
       cfg.mask = '{'hFFFF >> s, 'h00FF << s};
-      if (s == 2)
-        cfg.position[1] = FRAME_CHIPS + 16 * 5 + offsets[s][1];
       plan = realistic_plan(cfg, s);
-      if (s == 2)
+      if (s == 1)
         plan.taps = random_taps(seed * 10 + s, 12000);
       plans.push_back(plan);
     end
@@ -1341,13 +1338,35 @@ module ncic_tb;
     fork
       run_plans(0);
     join_none
-    wait_windows(21);
-    if (commits_resolved != 5 || tap_sets_resolved != 5)
-      fail($sformatf("%0d commits and %0d tap sets took effect, expected 5 each", commits_resolved, tap_sets_resolved));
+    wait_windows(16);
+    if (commits_resolved != 4 || tap_sets_resolved != 4)
+      fail($sformatf("%0d commits and %0d tap sets took effect, expected 4 each", commits_resolved, tap_sets_resolved));
     check_status(0, 0, "after the slot changes");
   endtask
 
-  // R3: two neighbors with only CPICH and P-CCPCH, mask bit 0, scales 1.0 and 0.5
+  // R2: frame positions ending in 0 and 15, 15 and 0, 0 and 0
+  task automatic test_leads();
+    int offsets[3][2] = '{'{0, 15}, '{15, 0}, '{0, 0}};
+    for (int s = 0; s < 3; s++) begin
+      configuration cfg;
+      cfg = neighbor_config(2, 16 * 211 + 5 + 16 * s, 16 * (200 + 31 * s) + offsets[s][0],
+                            16 * 77 + 1 + 32 * s, 16 * (2390 + 2 * s) + offsets[s][1]);
+      if (s == 2)
+        cfg.position[1] = FRAME_CHIPS + 16 * 5 + offsets[s][1];
+      plans.push_back(realistic_plan(cfg, s));
+    end
+    power_up();
+    apply_plan(0, plans[0]);
+    start_stream();
+    fork
+      run_plans(0);
+    join_none
+    wait_windows(12);
+    check_status(0, 0, "after the lead changes");
+  endtask
+
+  // R3: two neighbors with only CPICH and P-CCPCH, mask bit 0, scales 1.0 and
+  // 0.5; neighbor 1's first whole 256-chip symbol starts 128 chips into its range
   task automatic test_cpich();
     configuration cfg;
     slot_plan plan;
@@ -1357,7 +1376,7 @@ module ncic_tb;
     cfg = new();
     cfg.neighbors = 2;
     cfg.code = '{16 * 125 + 1, 16 * 301 + 9};
-    cfg.position = '{20000, 7003};
+    cfg.position = '{20064, 7003};
     cfg.mask = '{'h0001, 'h0001};
     cfg.scale = '{128, 64};
     serving = new(16 * 10, 0, 9);
@@ -1568,7 +1587,7 @@ module ncic_tb;
     end
   endtask
 
-  // Misplaced, late and missing markers, and a stream that stops after a window
+  // Misplaced markers, one sample early and late, and a stream that stops after a window
   task automatic test_markers();
     configuration cfg;
     cfg = neighbor_config(2, 16 * 17 + 3, 700, 16 * 801 + 5, 19000);
@@ -1596,22 +1615,28 @@ module ncic_tb;
     clear_status();
     send_taps(plans[1].taps, 0);
 
-    // a marker 10 samples before the end of the next slot completes window 4 with zeros
-    force_marker_q = force_marker_q + SLOT_SAMPLES - 10;
+    // a marker one sample early completes window 4 with one zero sample
+    force_marker_q = force_marker_q + SLOT_SAMPLES - 1;
     wait_input(2, 100);
-    note("late marker sent");
-    check_status(1 << ST_MARKER_MISPLACED, 0, "after a late marker");
+    note("marker one sample early");
+    check_status(1 << ST_MARKER_MISPLACED, 0, "after a marker one sample early");
     clear_status();
     send_taps(plans[2].taps, 0);
 
-    // omit the marker of the slot after
+    // A marker one sample late starts a slot by count, then a new one with
+    // the same number. Whether the one-sample fragment takes a window number,
+    // and so aborts window 4 of the slot before, is left open: both are taken.
     skip_marker_q = next_marker_q;
-    wait_input(3, 300);
-    note("slot started without its marker");
-    check_status(1 << ST_MARKER_MISSING, 0, "after a missing marker");
-    wait_windows(13);
-    if (model.marker_misplaced != 2 || model.marker_missing != 1)
-      fail("the stream did not carry two misplaced markers and one missing marker");
+    force_marker_q = next_marker_q + 1;
+    wait_input(2, 5 * WINDOW_SAMPLES - 100);
+    allow_overrun = 1'b1;
+    wait_input(4, 300);
+    note("marker one sample late");
+    check_status(1 << ST_MARKER_MISSING | 1 << ST_MARKER_MISPLACED, 1 << ST_WINDOW_ABORTED, "after a marker one sample late");
+    wait_windows(14);
+    check_dropped("after the markers");
+    if (model.marker_misplaced != 3 || model.marker_missing != 1)
+      fail("the stream did not carry three misplaced markers and one missing marker");
   endtask
 
   // Each reset alone in mid-traffic, with an access on every port in the first cycle after it
@@ -1630,29 +1655,37 @@ module ncic_tb;
     start_stream();
     wait_windows(1);
 
-    // ring reset in the middle of a frame, then taps and a read right after it
-    fork
-      begin
-        logic [31:0] value;
-        bit ok;
-        ring_read(REG_ID, value, ok);
-      end
-    join_none
-    repeat (4)
-      @(negedge ring_clk);
-    #(ring_period / 3.0);
-    note("ring reset in the middle of a frame");
-    pulse_ring_reset(RING_RESET_NS);
+    // Ring reset in the middle of back-to-back frames for node 2. Read from
+    // byte 3 on, each frame and the next look like a write of 3 to
+    // NEIGHBORS, so a node that starts mid-frame after its reset shows it.
     begin
       logic [7:0] bytes[$];
-      bytes = '{NODE_ADDRESS, 8'h01, REG_NEIGHBORS, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00};
+      bytes = '{8'h02, 8'h01, REG_NEIGHBORS, NODE_ADDRESS, 8'h01, REG_NEIGHBORS, 8'h03, 8'h00};
       ring_lock.get(1);
-      ring_queue_bytes(bytes, -1, 1'b1);
+      repeat (6)
+        ring_queue_bytes(bytes, -1, 1'b1);
+      ring_queue_gap(2);
+      ring_lock.put(1);
+    end
+    repeat (12)
+      @(negedge ring_clk);
+    #(ring_period / 3.0);
+    note("ring reset in the middle of back-to-back frames");
+    ring_rst_n = 1'b0;
+    ring_epoch++;
+    #(RING_RESET_NS);
+    release_ring_reset();
+    begin
+      logic [7:0] bytes[$];
+      bytes = '{8'h02, 8'h01, REG_NEIGHBORS, NODE_ADDRESS, 8'h01, REG_NEIGHBORS, 8'h03, 8'h00};
+      ring_lock.get(1);
+      repeat (3)
+        ring_queue_bytes(bytes, -1, 1'b1);
       ring_queue_gap(2);
       ring_lock.put(1);
     end
     access_after_reset(plans[1].taps);
-    read_expect(REG_NEIGHBORS, 2, 32'hFFFFFFFF, "NEIGHBORS after a ring reset and a frame right after it");
+    read_expect(REG_NEIGHBORS, 2, 32'hFFFFFFFF, "NEIGHBORS after a ring reset in back-to-back frames");
     check_active(cfg, "after a ring reset");
 
     // Stop the stream 40 samples into window 3 and reset the front end while
@@ -1930,7 +1963,8 @@ module ncic_tb;
     note($sformatf("run %s, seed %0d, clk %.3f ns, %0d lanes", test_name, seed, clk_period, LANES));
     case (test_name)
       "workload": watchdog_ns = 2.4e6;
-      "slots": watchdog_ns = 4.0e6;
+      "slots": watchdog_ns = 3.0e6;
+      "leads": watchdog_ns = 2.5e6;
       "commit": watchdog_ns = 3.5e6;
       "taps": watchdog_ns = 3.0e6;
       default: watchdog_ns = 3.0e6;
@@ -1947,6 +1981,7 @@ module ncic_tb;
     case (test_name)
       "workload": test_workload();
       "slots": test_slots();
+      "leads": test_leads();
       "cpich": test_cpich();
       "commit": test_commit();
       "taps": test_taps();
