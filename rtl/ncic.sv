@@ -111,7 +111,7 @@ module ncic
   logic        code_q;
 
   logic        cpich_clear;
-  logic [15:0] range_start_position;
+  logic [7:0]  range_start_position;
   logic        eq_valid;
   logic [8:0]  eq_offset;
   logic [17:0] cpich_i;
@@ -120,10 +120,10 @@ module ncic
   logic        e_valid;
   logic [31:0] e_data;
   logic        symbol_valid;
-  logic [21:0] symbol_i [16];
-  logic [21:0] symbol_q [16];
-  logic [15:0] symbol_code_i;
-  logic [15:0] symbol_code_q;
+  logic signed [21:0] symbol_i;
+  logic signed [21:0] symbol_q;
+  logic        symbol_code_i;
+  logic        symbol_code_q;
   logic        symbol_ready;
 
   logic        regenerator_start;

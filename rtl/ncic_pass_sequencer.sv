@@ -51,7 +51,7 @@ module ncic_pass_sequencer
   output logic        replay_step,
 
   output logic        cpich_clear,
-  output logic [15:0] range_start_position,
+  output logic [7:0]  range_start_position,
   input  logic        cpich_done,
   output logic        eq_valid,
   output logic [8:0]  eq_offset,
@@ -486,7 +486,7 @@ module ncic_pass_sequencer
     end
   end
 
-  assign range_start_position = target[step_cell];
+  assign range_start_position = target[step_cell][7:0];
   assign regenerator_mask = active_mask[step_cell];
   assign regenerator_scale = active_scale[step_cell];
 
