@@ -3,7 +3,7 @@
 package ncic_pkg;
 
   // MAC lanes, 3 to 5
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // scan chains: 0 to 5 on clk, 6 on fe_clk, 7 on ring_clk
   localparam int SCAN_CHAINS = 8;
