@@ -32,9 +32,10 @@ taken. The RTL of commit 14a86f1 was synthesized three times with only
      - 1.01
 
 All three lie far above the estimate of 33,000, so the nearest is three
-lanes. Each lane costs about 4,000 cells. At five lanes the flat schedule
-mixes three outputs' worth of operands in the sequencer's selection logic,
-which adds 12,800 cells and a path that misses the clock by 1 ns.
+lanes. The fourth lane costs 3,827 cells and the fifth 12,804. At five lanes
+the synthesis also reports its latest path from the sequencer's step counter
+into a window-buffer request gate, missing the clock by 1.01 ns; the cause of
+the larger step was not analysed, since five lanes was not chosen.
 
 ``LANES`` is therefore set to 3. With three lanes the testbench passes all
 its runs, and the workload's worst window takes 14,036 cycles from its last
