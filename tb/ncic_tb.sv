@@ -895,11 +895,14 @@ module ncic_tb;
   endfunction
 
   // Lowest slot a commit or tap set made now can take effect in
-  // Once the writer has begun window 2 of a slot, that slot has started
+  // Once the writer has begun window 2 of a slot, or the stream has lost its
+  // alignment after a reset, the start of the current slot lies behind
   function automatic int activation_floor();
     if (model.slot_count < 0)
       return 0;
-    return model.slot_count + (model.aligned && model.samples_in_slot > 2 * WINDOW_SAMPLES ? 1 : 0);
+    if (!model.aligned)
+      return model.slot_count + 1;
+    return model.slot_count + (model.samples_in_slot > 2 * WINDOW_SAMPLES ? 1 : 0);
   endfunction
 
   // Latest slot with this number whose window 0 was written before an observation
@@ -1697,6 +1700,9 @@ module ncic_tb;
     #(cycles_ns(1000));
     note("front-end reset while window 2 waits for window 3");
     pulse_front_end_reset(FRONT_END_RESET_NS);
+    fork
+      send_taps(plans[2].taps, 0);
+    join_none
     access_after_reset(null);
     wait_windows(3);
     check_status(1 << ST_RIGHT_SPAN_MISSING, 0, "after the front-end reset");
