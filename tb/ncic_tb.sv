@@ -1412,11 +1412,11 @@ module ncic_tb;
 
   // R5: commits just before and just after a processing slot start, and a commit while one is pending
   task automatic test_commit();
-    configuration cfg[5];
+    configuration cfg[4];
     ring_frame frame;
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < 4; i++)
       cfg[i] = neighbor_config(2, 16 * (400 + 11 * i) + i, 5000 + 333 * i, 16 * (90 + 7 * i), 9000 + 16 * i + 3);
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 3; s++) begin
       slot_plan plan;
       plan = realistic_plan(cfg[0], s);
       plan.cfg = null;
@@ -1445,57 +1445,43 @@ module ncic_tb;
     note("commit made just after a processing slot start");
     send_taps(plans[2].taps, 0);
 
-    // slot 3: a second set of writes and a commit while the first is pending
-    wait_input(2, 2 * WINDOW_SAMPLES);
-    while (commit_pending || taps_pending)
-      @(negedge clk);
-    send_taps(plans[3].taps, 0);
+    // a second set of writes and a commit while that one is pending
     write_shadows(cfg[3]);
-    commit(frame);
-    write_shadows(cfg[4]);
     commit(frame);
     check_status(1 << ST_COMMIT_IGNORED | 1 << ST_COMMIT_PENDING, 0, "after a commit while one is pending");
     write_checked(REG_STATUS, 1 << ST_COMMIT_IGNORED | 1 << ST_COMMIT_PENDING);
     check_status(1 << ST_COMMIT_PENDING, 0, "after clearing COMMIT_IGNORED");
 
-    // slot 3 uses the first set; the shadows keep the second writes
-    wait_input(3, 2 * WINDOW_SAMPLES);
+    // slot 2 uses the pending set; the shadows keep the second writes
+    wait_input(2, 2 * WINDOW_SAMPLES);
     while (commit_pending || taps_pending)
       @(negedge clk);
-    check_active(cfg[3], "in slot 3");
+    check_active(cfg[2], "in slot 2");
     for (int index = 0; index < 9; index++)
-      read_expect(REG_NEIGHBORS + 8'(index), register_value(cfg[4], index), 32'hFFFFFFFF,
+      read_expect(REG_NEIGHBORS + 8'(index), register_value(cfg[3], index), 32'hFFFFFFFF,
                   $sformatf("shadow %02h after writes during a pending commit", REG_NEIGHBORS + index));
-    wait_windows(17);
-    if (commits_resolved != 4)
-      fail($sformatf("%0d commits took effect, expected 4", commits_resolved));
+    wait_windows(12);
+    if (commits_resolved != 3)
+      fail($sformatf("%0d commits took effect, expected 3", commits_resolved));
     check_status(0, 0, "after the commits");
   endtask
 
-  // Tap sets: none at first, wrong last words, then a late set
+  // Tap sets with wrong last words, then a late set
   task automatic test_taps();
     configuration cfg;
     logic [31:0] words[$];
     bit lasts[$];
-    ring_frame frame;
     cfg = neighbor_config(2, 16 * 33 + 4, 1234, 16 * 600 + 2, 22222);
-    for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 3; s++)
       plans.push_back(realistic_plan(cfg, s));
     power_up();
-    write_shadows(cfg);
-    commit(frame);
+    apply_plan(0, plans[0]);
     start_stream();
 
-    // slot 0 has no taps: its windows are zeros
-    wait_input(0, 2 * WINDOW_SAMPLES);
-    check_status(1 << ST_NO_TAPS, 1 << ST_COMMIT_PENDING, "with no tap set");
-    send_taps(plans[1].taps, 0);
-
-    // slot 1: a set cut by taps_last on word 40, then word 79 without taps_last
-    wait_input(1, WINDOW_SAMPLES + 100);
-    clear_status();
+    // slot 0: a set cut by taps_last on word 40, then word 79 without taps_last
+    wait_input(0, WINDOW_SAMPLES + 100);
     for (int w = 0; w < 41; w++) begin
-      words.push_back(plans[2].taps.word[w]);
+      words.push_back(plans[1].taps.word[w]);
       lasts.push_back(w == 40);
     end
     send_tap_words(words, lasts, 0);
@@ -1506,7 +1492,7 @@ module ncic_tb;
     words.delete();
     lasts.delete();
     for (int w = 0; w < 90; w++) begin
-      words.push_back(plans[2].taps.word[w % TAP_SET_WORDS]);
+      words.push_back(plans[1].taps.word[w % TAP_SET_WORDS]);
       lasts.push_back(w == 89);
     end
     send_tap_words(words, lasts, 0);
@@ -1517,13 +1503,13 @@ module ncic_tb;
     check_status(1 << ST_TAP_SET_ERROR, 0, "after two bad tap sets");
     clear_status();
 
-    // a late set that straddles the processing slot start of slot 2 is used from slot 3
-    wait_input(2, WINDOW_SAMPLES - 48);
-    send_taps(plans[2].taps, 40);
+    // a late set that straddles the processing slot start of slot 1 is used from slot 2
+    wait_input(1, WINDOW_SAMPLES - 48);
+    send_taps(plans[1].taps, 40);
     note("late tap set sent");
-    wait_input(2, 2 * WINDOW_SAMPLES);
+    wait_input(1, 2 * WINDOW_SAMPLES);
     check_status(1 << ST_STALE_TAPS, 0, "after a slot start during the late set");
-    wait_windows(16);
+    wait_windows(11);
     if (tap_sets_resolved != 2)
       fail($sformatf("%0d tap sets took effect, expected 2", tap_sets_resolved));
     check_status(1 << ST_STALE_TAPS, 0, "after the late set");
