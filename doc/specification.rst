@@ -414,3 +414,68 @@ that is one every 5,120 samples.
   written is abandoned. The new slot's number is the current one plus one if
   *p* >= 2,560, and the current one if *p* < 2,560, so a marker that moves by
   a few samples keeps the slot numbering, and with it the code positions.
+
+
+Floorplan and clocking
+----------------------
+
+The core is 1.6 times as wide as it is tall, and its area is the
+standard-cell area of the synthesized netlist plus the 796,108 um2 of the
+seven macros, divided by the starting utilization of 0.52. With three lanes
+the netlist holds 865,578 um2 of cells, which gives a core of
+2,261.76 x 1,413.72 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros, west to east
+     - Orientation
+     - Faces
+   * - north edge
+     - tap bank 0, gap for ``taps_*``, ``clk`` and ``rst_n``, tap bank 1
+     - R0, pins down
+     - the upper band
+   * - middle
+     - serving buffer 2, clock trunk gap, E and R abutted
+     - serving 2 R0, E and R MX
+     - serving 2 the datapath band, E and R the upper band
+   * - south edge
+     - serving buffers 0 and 1 abutted
+     - MX, pins up
+     - the datapath band
+
+Every macro pin lies on one long edge, so each macro faces the logic that
+uses it and none is turned by 90 degrees. The serving buffers line both long
+edges of the datapath band, with the MAC array, the subtractor and the
+capture registers between them. The upper band holds the ring node, the
+registers, the tap store, the scrambler, the despreader and the regenerator.
+The middle-row gap (475 um, centred on the core's vertical centre line)
+carries the clock trunk and the vertical traffic between the bands, since the
+macros block Metal1 to Metal4. Samples, ring and test ports are on the west
+edge, taps and the core clock on the north edge, chips on the east edge.
+
+The core clock enters at the middle of the north edge and runs down the
+middle-row gap to the centre of the core, about 700 um, then to the
+quadrants and leaf clusters of at most eight sinks. Insertion delay is
+limited to 2.7 ns and skew to 0.6 ns at the slow corner, counted over every
+register and macro clock pin of ``clk``. ``fe_clk`` and ``ring_clk`` feed small
+trees near the west edge.
+
+Stage budget
+~~~~~~~~~~~~
+
+A register-to-register path at the slow corner has 8.333 ns, from which come
+0.25 ns of setup uncertainty, up to 0.30 ns of local skew, 0.18 ns for a scan
+flop in place of a plain one, about 0.27 ns of OCV on the launch and capture
+clock paths (5% of 2.7 ns each way), 5% of the data path itself and about
+0.6 ns of clock-to-output and setup. That leaves about 6.3 ns of logic and
+wire, which is what synthesis is given.
+
+Latency margin
+~~~~~~~~~~~~~~
+
+With three lanes the passes take 13,729 MAC cycles. The workload run
+measures 14,036 cycles from a window's last sample to its last chip, so
+fills, drains, the positioning of neighbor 1's code and the crossings cost
+307 cycles, and the margin against 15,999 is 1,963 cycles.
