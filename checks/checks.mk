@@ -4,7 +4,7 @@ CHECK_FLOORPLAN_DEF ?= build/flow/1_floorplan.def
 CHECK_PLACED_DEF ?= build/flow/3_place.def
 CHECK_DIR := build/checks
 
-.PHONY: check-floorplan check-floorplan-bad
+.PHONY: check-floorplan check-floorplan-bad check-clock-tree check-clock-tree-bad
 
 check-floorplan:
 	FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) \
@@ -24,3 +24,27 @@ check-floorplan-bad:
 	            { echo "check-floorplan-bad: FAIL, $$item was not caught"; exit 1; }; \
 	    done
 	@echo "check-floorplan-bad: PASS, the turned macro and the misplaced pin were caught"
+
+# Clock tree check
+CHECK_CLOCK_DB ?= build/flow/7_cts.odb
+CHECK_CLOCK_PARASITICS ?= -placement
+CLOCK_TREE_LIMITS ?= MAX_INSERTION_NS=2.7 MAX_SKEW_NS=0.6 MAX_PORT_OFFSET_NS=0.3
+CLOCK_CHECK_ENV = CHECK_DB=$(CHECK_CLOCK_DB) CHECK_PARASITICS=$(CHECK_CLOCK_PARASITICS) \
+    CHECK_PORT_SKIP="rst_n fe_rst_n ring_rst_n scan_en test_mode"
+
+check-clock-tree:
+	@mkdir -p $(CHECK_DIR)
+	$(CLOCK_CHECK_ENV) $(CLOCK_TREE_LIMITS) $(call run_router,checks/clock_tree.tcl,$(CHECK_DIR)/clock_tree.log)
+
+# Run the check with an insertion limit of 0.5 ns, which no tree on this
+# outline meets. It passes only when the check fails on insertion.
+check-clock-tree-bad:
+	@mkdir -p $(CHECK_DIR)
+	@echo "check-clock-tree-bad: expecting an insertion failure against a 0.5 ns limit"
+	@$(CLOCK_CHECK_ENV) MAX_INSERTION_NS=0.5 MAX_SKEW_NS=0.6 MAX_PORT_OFFSET_NS=0.3 \
+	    $(call run_router,checks/clock_tree.tcl,$(CHECK_DIR)/clock_tree_bad.log) > /dev/null && status=0 || status=$$?; \
+	    grep -E '^(PASS|FAIL|INFO)|CHECK' $(CHECK_DIR)/clock_tree_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "check-clock-tree-bad: FAIL, the check passed a tree over the limit"; exit 1; fi; \
+	    grep -q "^FAIL  insertion " $(CHECK_DIR)/clock_tree_bad.log || \
+	        { echo "check-clock-tree-bad: FAIL, the insertion delay was not caught"; exit 1; }
+	@echo "check-clock-tree-bad: PASS, the tree over the limit was caught"

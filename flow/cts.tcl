@@ -1,0 +1,174 @@
+# Clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set stage cts
+read_corner_libraries
+read_db $flow_dir/6_place.odb
+source $rc_file
+read_sdc $env(SDC_FILE)
+set_dont_use $dont_use_cells
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {$value / double($::dbu)}
+}
+
+proc net_of_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    error "cts: [$inst getName] has no output net"
+}
+
+# Find the trunk line
+# The trunk runs from the clock pin down the centre line of the core, which
+# passes through the gap of the middle row, to the core centre.
+set core [$block getCoreArea]
+set centre_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+set centre_y [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+set top_y [microns [$core yMax]]
+set clock_pin [$block findBTerm $env(CORE_CLOCK)]
+set pin_box [$clock_pin getBBox]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+stage_log $stage [format "clock pin at x %.2f, core centre %.2f %.2f" $pin_x $centre_x $centre_y]
+
+# Place the trunk buffers
+# Each trunk stage is a root buffer placed on the centre line, about 240 um
+# apart, which keeps every trunk wire within one strong buffer's reach.
+set trunk_step 240.0
+set stages [expr {max(1, int(ceil(($top_y - $centre_y) / $trunk_step)))}]
+set clock_net [$block findNet $env(CORE_CLOCK)]
+set trunk {}
+for {set index 0} {$index <= $stages} {incr index} {
+    set y [expr {$top_y - 20.0 - $index * ($top_y - 20.0 - $centre_y) / $stages}]
+    set x [expr {$index == 0 ? $pin_x : $centre_x}]
+    set buffer [insert_buffer -buffer_cell $clock_root_buffer -net [$clock_net getName] \
+        -location [list $x $y] -buffer_name clk_trunk_$index -net_name clk_trunk_$index]
+    set clock_net [net_of_output $buffer]
+    lappend trunk [get_cells [$buffer getName]]
+    stage_log $stage [format "trunk buffer %s at %.2f %.2f" [$buffer getName] $x $y]
+}
+
+# Keep the trunk
+# The tree builder rebuilds every buffer on a clock net that it may touch, so
+# the trunk is held as placed and the tree grows below the centre buffer.
+set_dont_touch $trunk
+
+# Take the SRAM clock pins off the clock
+# The builder gives macros a short branch of their own, which clocked the
+# SRAMs 0.6 ns before the registers. They are hung on leaf nets after the
+# tree is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm A_CLK]
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq [$clock_net getName]} {
+        lappend macro_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+stage_log $stage "[llength $macro_clock_pins] SRAM clock pins held back"
+
+# Build the trees
+# Leaves drive at most eight sinks because the kit limits fanout to 8, on
+# clock nets too.
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffer_cells \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 100 \
+    -max_skew 0.3 \
+    -apply_ndr none
+
+# Hang each SRAM on the nearest leaf
+# A leaf net of the core tree with room for one more pin takes the SRAM
+# clock pin nearest to its buffer, so the SRAMs see the registers' latency.
+# Leaves that drive a clock gate are passed over, because gates sit on
+# shallow branches that end up to 0.6 ns early.
+proc leaf_nets_with_room {block root} {
+    set found {}
+    foreach net [$block getNets] {
+        if {![string match clknet_leaf_*_$root [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} { set loads 8 }
+            incr loads
+        }
+        if {$loads < 8} { lappend found [list $net [[$driver getInst] getLocation]] }
+    }
+    return $found
+}
+set leaves [leaf_nets_with_room $block [$clock_net getName]]
+stage_log $stage "[llength $leaves] leaf nets below [$clock_net getName] with room"
+foreach iterm $macro_clock_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+        lassign $leaf net location
+        lassign $location x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "$stage: no leaf net for [[$iterm getInst] getName]" }
+    $iterm connect $best
+    set leaves [lsearch -all -inline -not -index 0 $leaves $best]
+    stage_log $stage [format "%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
+}
+
+# Buffer clocks left without a tree
+# The builder can leave a clock of ten registers or fewer unbuffered, which
+# sign-off counts as no tree.
+foreach clock_port [list $env(CORE_CLOCK) fe_clk ring_clk] {
+    set net [$block findNet $clock_port]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] in $clock_buffer_cells} { set buffered 1 }
+    }
+    if {!$buffered} {
+        insert_buffer -buffer_cell [lindex $clock_buffer_cells end] -net $clock_port \
+            -buffer_name ${clock_port}_root -net_name ${clock_port}_root
+        stage_log $stage "$clock_port had no tree, root buffer added"
+    }
+}
+
+# Legalize the tree
+detailed_placement
+check_placement
+
+# Time against the tree
+estimate_parasitics -placement
+read_clocked_constraints
+report_clock_latency -clock $env(CORE_CLOCK) -digits 3 > $flow_dir/7_cts.clock.rpt
+report_clock_skew -clock $env(CORE_CLOCK) -digits 3 >> $flow_dir/7_cts.clock.rpt
+report_corner_timing 7_cts_tree -placement
+
+# Repair setup, then hold at both corners
+# The SRAM inputs ask about 1.0 ns of hold at the slow corner and 0.4 ns at
+# the fast one, which delay cells on their nets supply. Hold keeps a margin
+# of 0.1 ns for the routes and extraction to come.
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.1
+
+# Legalize the repairs
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+report_design_area
+global_connect
+
+# Report timing at both corners
+report_corner_timing 7_cts -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/7_cts.electrical.rpt
+
+save_stage 7_cts
