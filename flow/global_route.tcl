@@ -1,0 +1,49 @@
+# Global route
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set stage global_route
+open_clocked_stage $flow_dir/7_cts.odb -placement
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Reserve routing capacity
+# Crowded Metal2 slows detailed routing most, so it keeps the largest share
+# free. At 0.65 and 0.60, one to three gcell edges at the mouth of the
+# middle-row gap beside macro E stayed a track over, so Metal2 keeps half.
+# TopMetal1 carries only the supply and TopMetal2 is left to the chip.
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Route
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/8_global_route.congestion.rpt -verbose
+report_corner_timing 8_global_route_first -global_routing
+
+# Repair on the routes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+
+# Route again
+# An incremental route after the repairs left edges over capacity that a
+# full route, which takes seconds here, clears.
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/8_global_route.rerouted.rpt
+
+# Repair antennas
+# The margin keeps every net 30% under the ratio limit, so the detailed
+# routes that follow do not cross it again.
+check_antennas -report_file $flow_dir/8_global_route.antenna_before.rpt
+repair_antennas [lindex $antenna_cell 0] -ratio_margin 30
+check_placement -verbose
+global_connect
+set antenna_count [check_antennas -report_file $flow_dir/8_global_route.antenna.rpt]
+stage_log $stage "$antenna_count nets break the antenna rules after repair"
+
+# Report timing at both corners
+report_corner_timing 8_global_route -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/8_global_route.electrical.rpt
+report_design_area
+
+save_stage 8_global_route
