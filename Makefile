@@ -29,7 +29,7 @@ include tools/tools.mk
 CHECK_PLACED_DEF := $(FLOW_DIR)/5_scan_stitch.def
 include checks/checks.mk
 
-.PHONY: all tech synth floorplan place cts global_route flow-ci picture ci clean FORCE
+.PHONY: all tech synth floorplan place cts global_route detailed_route flow-ci picture ci clean FORCE
 all: place
 
 # Content stamps
@@ -75,11 +75,13 @@ $(eval $(call layout_stage,scan_stitch,5_scan_stitch,$(FLOW_DIR)/4_place_global.
 $(eval $(call layout_stage,place_detail,6_place,$(FLOW_DIR)/5_scan_stitch.odb))
 $(eval $(call layout_stage,cts,7_cts,$(FLOW_DIR)/6_place.odb flow/corners.tcl))
 $(eval $(call layout_stage,global_route,8_global_route,$(FLOW_DIR)/7_cts.odb flow/corners.tcl))
+$(eval $(call layout_stage,detailed_route,9_route,$(FLOW_DIR)/8_global_route.odb flow/corners.tcl))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/6_place.odb
 cts: $(FLOW_DIR)/7_cts.odb
 global_route: $(FLOW_DIR)/8_global_route.odb
+detailed_route: $(FLOW_DIR)/9_route.odb
 
 # Flow in CI, through global placement with its checks
 flow-ci: $(FLOW_DIR)/5_scan_stitch.odb

@@ -230,7 +230,7 @@ Power grid
      - 3.78 um
    * - Metal5
      - horizontal straps across the core, each on a rail of its own net
-     - 2.0 um
+     - 1.2 um
      - 105.84 um
    * - Metal5
      - horizontal straps over each SRAM and its halo
@@ -244,7 +244,10 @@ Power grid
 TopMetal2 is left to the chip. The rails join the TopMetal1 straps through
 stacked vias. A stack cannot pass a Metal5 strap, so each core strap lies on
 a rail of its own net and joins it with single cuts every 4.8 um, which
-leave Metal2 to Metal4 free to cross under the strap. Over the SRAMs the
+leave Metal2 to Metal4 free to cross under the strap. The core straps are
+kept under 1.4 um wide, because a wider Metal5 wire needs two cuts on each
+via from below (the LEF's MINIMUMCUT rule), and a single split cut breaks
+it. Over the SRAMs the
 Metal5 straps join the upright Metal4 pins ``VDD!``, ``VDDARRAY!`` and
 ``VSS!``. ``VDD!`` covers only the 38.8 um next to the pin edge, so the
 25.2 um pitch crosses it at least once.
@@ -256,7 +259,7 @@ that runs 100.8 um between two straps of its net carries about 8 uA and
 drops under 0.1 mV, and its stacked via adds about as much. The static drop
 is therefore far below the 2% of the supply that each rail may lose, and
 the pitch is set by routing instead. TopMetal1 carries no signals. The
-Metal5 core straps take 4% of that layer, and those over the SRAMs take a
+Metal5 core straps take 2.3% of that layer, and those over the SRAMs take a
 sixth of it, since Metal5 is the only layer on which signals cross them.
 
 Scan

@@ -20,10 +20,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rails join the TopMetal1 straps through stacked vias. The stacks
 # cannot pass a Metal5 strap, so each Metal5 strap lies on a rail of its own
 # net and is joined to it by single cuts every 4.8 um, which leave room for
-# Metal2 to Metal4 to cross under it.
+# Metal2 to Metal4 to cross under it. The straps stay under 1.4 um wide,
+# because a wider Metal5 wire needs two cuts on every via from below
+# (MINIMUMCUT), which a single split cut breaks.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 1.78 -pitch 105.84 -offset 2.78 -starts_with POWER
+add_pdn_stripe -grid core -layer Metal5 -width 1.2 -spacing 2.58 -pitch 105.84 -offset 3.18 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 100.8 -offset 50.4
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 4.8 Metal3 4.8 Metal4 4.8}
