@@ -1320,9 +1320,10 @@ module ncic_tb;
   endtask
 
   // R1: a new tap set and new scrambling codes in every slot, with two, two
-  // (NEIGHBORS 3), one and no neighbor; slot 1 replaces neighbor 2 alone
+  // (NEIGHBORS 3), no neighbor and one; slot 1 replaces neighbor 2 alone, and
+  // slot 3 positions a code generator that was idle for a slot
   task automatic test_slots();
-    int counts[4] = '{2, 3, 1, 0};
+    int counts[4] = '{2, 3, 0, 1};
     for (int s = 0; s < 4; s++) begin
       configuration cfg;
       slot_plan plan;
@@ -1489,11 +1490,13 @@ module ncic_tb;
       @(negedge clk);
     if (!taps_ready)
       fail("taps_ready is low after a set that ended on word 40");
+    // After word 79 without taps_last every word up to the next taps_last is
+    // discarded, also when 128 words later a full set seems to begin.
     words.delete();
     lasts.delete();
-    for (int w = 0; w < 90; w++) begin
+    for (int w = 0; w < 128 + TAP_SET_WORDS; w++) begin
       words.push_back(plans[1].taps.word[w % TAP_SET_WORDS]);
-      lasts.push_back(w == 89);
+      lasts.push_back(w == 128 + TAP_SET_WORDS - 1);
     end
     send_tap_words(words, lasts, 0);
     repeat (2)
@@ -1576,7 +1579,8 @@ module ncic_tb;
     end
   endtask
 
-  // Misplaced markers, one sample early and late, and a stream that stops after a window
+  // Misplaced markers, one on the last sample of a window, one sample early
+  // and one sample late, and a stream that stops after a window
   task automatic test_markers();
     configuration cfg;
     cfg = neighbor_config(2, 16 * 17 + 3, 700, 16 * 801 + 5, 19000);
@@ -1592,11 +1596,11 @@ module ncic_tb;
     pause_after_q = next_marker_q + WINDOW_SAMPLES - 1;
     pause_ns = cycles_ns(5000);
 
-    // A marker 40 samples into window 2 abandons it, and the writer taking
-    // the next buffer aborts window 1, which still waits for its right span.
-    force_marker_q = next_marker_q + 2 * WINDOW_SAMPLES + 40;
+    // A marker 40 samples into window 3 abandons it, and the writer taking
+    // the next buffer aborts window 2, which still waits for its right span.
+    force_marker_q = next_marker_q + 3 * WINDOW_SAMPLES + 40;
     allow_overrun = 1'b1;
-    wait_windows(2);
+    wait_windows(3);
     allow_overrun = 1'b0;
     note("misplaced marker sent");
     check_status(1 << ST_MARKER_MISPLACED | 1 << ST_WINDOW_ABORTED, 0, "after a misplaced marker");
@@ -1604,28 +1608,37 @@ module ncic_tb;
     clear_status();
     send_taps(plans[1].taps, 0);
 
+    // A marker on the last sample of window 3 abandons it with 511 chips
+    // written; the new window must still read its left span as zero.
+    force_marker_q = force_marker_q + 4 * WINDOW_SAMPLES - 1;
+    wait_input(2, 100);
+    note("marker on the last sample of a window");
+    check_status(1 << ST_MARKER_MISPLACED, 0, "after a marker on the last sample of a window");
+    clear_status();
+    send_taps(plans[2].taps, 0);
+
     // a marker one sample early completes window 4 with one zero sample
     force_marker_q = force_marker_q + SLOT_SAMPLES - 1;
-    wait_input(2, 100);
+    wait_input(3, 100);
     note("marker one sample early");
     check_status(1 << ST_MARKER_MISPLACED, 0, "after a marker one sample early");
     clear_status();
-    send_taps(plans[2].taps, 0);
+    send_taps(plans[3].taps, 0);
 
     // A marker one sample late starts a slot by count, then a new one with
     // the same number. Whether the one-sample fragment takes a window number,
     // and so aborts window 4 of the slot before, is left open: both are taken.
     skip_marker_q = next_marker_q;
     force_marker_q = next_marker_q + 1;
-    wait_input(2, 5 * WINDOW_SAMPLES - 100);
+    wait_input(3, 5 * WINDOW_SAMPLES - 100);
     allow_overrun = 1'b1;
-    wait_input(4, 300);
+    wait_input(5, 300);
     note("marker one sample late");
     check_status(1 << ST_MARKER_MISSING | 1 << ST_MARKER_MISPLACED, 1 << ST_WINDOW_ABORTED, "after a marker one sample late");
-    wait_windows(14);
+    wait_windows(18);
     check_dropped("after the markers");
-    if (model.marker_misplaced != 3 || model.marker_missing != 1)
-      fail("the stream did not carry three misplaced markers and one missing marker");
+    if (model.marker_misplaced != 4 || model.marker_missing != 1)
+      fail("the stream did not carry four misplaced markers and one missing marker");
   endtask
 
   // Each reset alone in mid-traffic, with an access on every port in the first cycle after it
