@@ -29,7 +29,7 @@ include tools/tools.mk
 CHECK_PLACED_DEF := $(FLOW_DIR)/5_scan_stitch.def
 include checks/checks.mk
 
-.PHONY: all tech synth floorplan place cts global_route detailed_route flow-ci picture ci clean FORCE
+.PHONY: all tech synth floorplan place cts global_route detailed_route final gds flow-ci picture ci clean FORCE
 all: place
 
 # Content stamps
@@ -76,23 +76,38 @@ $(eval $(call layout_stage,place_detail,6_place,$(FLOW_DIR)/5_scan_stitch.odb))
 $(eval $(call layout_stage,cts,7_cts,$(FLOW_DIR)/6_place.odb flow/corners.tcl))
 $(eval $(call layout_stage,global_route,8_global_route,$(FLOW_DIR)/7_cts.odb flow/corners.tcl))
 $(eval $(call layout_stage,detailed_route,9_route,$(FLOW_DIR)/8_global_route.odb flow/corners.tcl))
+$(eval $(call layout_stage,finish,10_final,$(FLOW_DIR)/9_route.odb flow/corners.tcl))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/6_place.odb
 cts: $(FLOW_DIR)/7_cts.odb
 global_route: $(FLOW_DIR)/8_global_route.odb
 detailed_route: $(FLOW_DIR)/9_route.odb
+final: $(FLOW_DIR)/10_final.odb
+
+# Layout stream
+# The routed DEF is merged with the cells' and SRAMs' own layouts.
+$(FLOW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/10_final.odb flow/gds.py
+	$(call timed,gds,klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/10_final.def -rd output=$@ \
+	    -rd platform=$(PLATFORM_DIR) -rd sram_dir=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram -rd macros="$(MACROS)" \
+	    2>&1 | tee $(LOG_DIR)/gds.log)
+gds: $(FLOW_DIR)/$(DESIGN_TOP).gds
 
 # Flow in CI, through global placement with its checks
 flow-ci: $(FLOW_DIR)/5_scan_stitch.odb
 	$(call timed,flow_checks,$(call run_router,flow/flow_checks.tcl,$(LOG_DIR)/flow_checks.log))
 
-# Layout picture
+# Layout pictures
+# picture draws the placed layout, and the routed one too once it exists.
+draw = $(call timed,picture,PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
+    openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log)
 $(FLOW_DIR)/ncic_placed.png: $(FLOW_DIR)/6_place.odb flow/picture.tcl
-	$(call timed,picture,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log)
-doc/ncic_placed.png: $(FLOW_DIR)/ncic_placed.png
+	$(call draw,$(FLOW_DIR)/6_place.def,$@)
+$(FLOW_DIR)/ncic_routed.png: $(FLOW_DIR)/10_final.odb flow/picture.tcl
+	$(call draw,$(FLOW_DIR)/10_final.def,$@)
+doc/%.png: $(FLOW_DIR)/%.png
 	cp $< $@
-picture: doc/ncic_placed.png
+picture: doc/ncic_placed.png $(if $(wildcard $(FLOW_DIR)/10_final.odb),doc/ncic_routed.png)
 
 # Continuous integration
 ci:

@@ -3,10 +3,9 @@
 include = "signoff/ncic.limits.toml"
 design = "design.json"
 
-# The flow ends at detailed placement for now, so its last DEF stands in for the routed layout.
 [files]
 synth = "build/synth/ncic.v"
-def = "build/flow/6_place.def"
+def = "build/flow/10_final.def"
 gds = "build/flow/ncic.gds"
 
 [[mode]]

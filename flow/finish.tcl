@@ -1,0 +1,24 @@
+# Final views
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set stage finish
+read_corner_libraries
+read_db $flow_dir/9_route.odb
+source $rc_file
+set_dont_use $dont_use_cells
+
+# Write the layout
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches from the wires.
+save_stage 10_final 1
+write_verilog $flow_dir/10_final.v
+
+# Time the extracted layout at both corners
+extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $flow_dir/10_final.spef
+read_spef $flow_dir/10_final.spef
+read_clocked_constraints
+report_corner_timing 10_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/10_final.electrical.rpt
+report_design_area
