@@ -17,7 +17,6 @@ package ncic_model;
   localparam int SYMBOLS = 32;
 
   // reach of the passes, in chips
-  localparam int EQUALIZER_LEFT = 3;
   localparam int EQUALIZER_RIGHT = 4;
   localparam int CHANNEL_TAIL = 7;
   localparam int RIGHT_SPAN_CHIPS = 45;
@@ -35,12 +34,6 @@ package ncic_model;
     int re;
     int im;
   } cint_t;
-
-  typedef enum int {
-    FATE_NORMAL,
-    FATE_DROPPED,
-    FATE_ABORTED
-  } fate_t;
 
   // ---------------------------------------------------------------------------
   // Arithmetic
@@ -291,7 +284,6 @@ package ncic_model;
     bit abandoned = 1'b0;
     bit processed = 1'b0;
     bit left_linked = 1'b0;
-    fate_t fate = FATE_NORMAL;
     cint_t sample[WINDOW_SAMPLES];
     cint_t original[WINDOW_SAMPLES];
 
@@ -301,7 +293,6 @@ package ncic_model;
       slot_number = number;
       index = window_index;
       samples = 0;
-      fate = FATE_NORMAL;
       for (int q = 0; q < WINDOW_SAMPLES; q++) begin
         sample[q] = '0;
         original[q] = '0;
@@ -320,7 +311,6 @@ package ncic_model;
     int slot_number;
     int index;
     bit zeros = 1'b0;
-    fate_t fate = FATE_NORMAL;
     logic [31:0] chip[WINDOW_CHIPS];
     int cpich_residual_ppm[2] = '{-1, -1};
   endclass
@@ -344,11 +334,9 @@ package ncic_model;
 
     // processing
     int next_window = 0;
-    int first_sequence = 0;
     expected_window expected[$];
     configuration slot_config[int];
     tap_set slot_taps[int];
-    fate_t declared_fate[int];
     int config_final_below = 1 << 30;
     int taps_final_below = 1 << 30;
 
@@ -356,7 +344,6 @@ package ncic_model;
     int marker_misplaced = 0;
     int marker_missing = 0;
     int right_span_missing = 0;
-    int zero_windows = 0;
     int assertion_errors = 0;
     int windows_done = 0;
 
@@ -389,7 +376,6 @@ package ncic_model;
       windows.delete();
       writing = null;
       next_window = 0;
-      first_sequence = next_order;
       expected.delete();
       read_after_neighbor[0] = -(longint'(1) << 40);
       read_after_neighbor[1] = -(longint'(1) << 40);
@@ -498,20 +484,7 @@ package ncic_model;
       store_sample(cmake(longint'($signed(data[11:0])) * 8, longint'($signed(data[23:12])) * 8));
     endfunction
 
-    // Slot and window index of the window being written
-    function int input_slot();
-      return slot_count;
-    endfunction
-
-    // Slot number of an absolute slot count, or -1 if it has not started
-    function int number_of_slot(int slot);
-      foreach (windows[i])
-        if (windows[i].slot == slot)
-          return windows[i].slot_number;
-      return -1;
-    endfunction
-
-    // ---- schedule of configuration, taps and window fates ----
+    // ---- schedule of configuration and taps ----
 
     function void schedule_config(int slot, configuration value);
       slot_config[slot] = value.copy();
@@ -519,14 +492,6 @@ package ncic_model;
 
     function void schedule_taps(int slot, tap_set value);
       slot_taps[slot] = value;
-    endfunction
-
-    function void clear_taps_from(int slot);
-      slot_taps[slot] = null;
-    endfunction
-
-    function void declare_fate(int slot, int index, fate_t fate);
-      declared_fate[slot * WINDOWS_PER_SLOT + index] = fate;
     endfunction
 
     function configuration config_of(int slot);
@@ -764,9 +729,6 @@ package ncic_model;
         return 1'b0;
       if (window.slot >= config_final_below || window.slot >= taps_final_below)
         return 1'b0;
-      if (declared_fate.exists(window.slot * WINDOWS_PER_SLOT + window.index) &&
-          declared_fate[window.slot * WINDOWS_PER_SLOT + window.index] == FATE_DROPPED)
-        return 1'b1;
       if (position + 1 >= windows.size())
         return 1'b0;
       next = windows[position + 1];
@@ -799,7 +761,6 @@ package ncic_model;
           next.sample[q] = undo_next[q];
       end
       read_after_neighbor = undo_reads;
-      window.fate = FATE_DROPPED;
       void'(expected.pop_back());
       windows_done--;
       undo_position = -1;
@@ -821,16 +782,10 @@ package ncic_model;
       configuration cfg;
       tap_set taps;
       expected_window result;
-      int key;
 
       window = windows[position];
       window.processed = 1'b1;
       if (window.abandoned)
-        return;
-      key = window.slot * WINDOWS_PER_SLOT + window.index;
-      if (declared_fate.exists(key))
-        window.fate = declared_fate[key];
-      if (window.fate == FATE_DROPPED)
         return;
 
       cfg = config_of(window.slot);
@@ -843,11 +798,9 @@ package ncic_model;
       result.slot = window.slot;
       result.slot_number = window.slot_number;
       result.index = window.index;
-      result.fate = window.fate;
       result.zeros = (taps == null);
-  
+
       if (taps == null) begin
-        zero_windows++;
         for (int n = 0; n < WINDOW_CHIPS; n++)
           result.chip[n] = '0;
       end else begin
@@ -915,23 +868,6 @@ package ncic_model;
       void'(expected.pop_front());
     endfunction
 
-    // Windows written but not yet output or dropped
-    function int windows_pending();
-      int count;
-      count = 0;
-      for (int i = next_window; i < windows.size(); i++)
-        if (windows[i].complete)
-          count++;
-      return count + expected.size();
-    endfunction
-
-    // Find the window of a slot count and index
-    function window_data find_window(int slot, int index);
-      foreach (windows[i])
-        if (windows[i].slot == slot && windows[i].index == index)
-          return windows[i];
-      return null;
-    endfunction
   endclass
 
 endpackage

@@ -186,10 +186,7 @@ module ncic_tb;
   // Resets
 
   int core_epoch = 0;
-  int front_end_epoch = 0;
   int ring_epoch = 0;
-  real core_release_time = 0.0;
-  real front_end_release_time = 0.0;
   real core_assert_time = 0.0;
   real front_end_assert_time = 0.0;
   int ring_edges_since_release = 0;
@@ -228,20 +225,17 @@ module ncic_tb;
 
   task automatic release_core_reset();
     rst_n = 1'b1;
-    core_release_time = $realtime;
   endtask
 
   task automatic assert_front_end_reset();
     fe_rst_n = 1'b0;
     front_end_assert_time = $realtime;
-    front_end_epoch++;
     model.front_end_reset();
     stream_realign();
   endtask
 
   task automatic release_front_end_reset();
     fe_rst_n = 1'b1;
-    front_end_release_time = $realtime;
   endtask
 
   task automatic assert_ring_reset();
@@ -305,7 +299,6 @@ module ncic_tb;
   longint pause_after_q = -1;
   real pause_ns = 0.0;
   real last_sample_time[int];
-  int samples_accepted = 0;
   bit tready_low_outside_reset = 1'b0;
   cell_signal slot_cells[int][$];
 
@@ -393,7 +386,6 @@ module ncic_tb;
   end
 
   function automatic void sample_accepted(logic [23:0] data, logic user, real time_ns);
-    samples_accepted++;
     model.push_sample(data, user);
     if (model.last_completed != null)
       last_sample_time[model.last_completed.slot * WINDOWS_PER_SLOT + model.last_completed.index] = time_ns;
@@ -661,7 +653,6 @@ module ncic_tb;
     logic [7:0] out_byte[8] = '{default: 8'h00};
     bit lost = 1'b0;
     bit finished = 1'b0;
-    real first_in_ns = 0.0;
     real last_in_ns = 0.0;
     real last_out_ns = 0.0;
 
@@ -760,8 +751,6 @@ module ncic_tb;
       ring_in_valid = entry.valid;
       ring_in_data = entry.valid ? entry.data : 8'(random_below(256));
       if (entry.frame >= 0 && frames.exists(entry.frame)) begin
-        if (entry.index == 0)
-          frames[entry.frame].first_in_ns = $realtime + ring_period / 2.0;
         if (entry.index == 7)
           frames[entry.frame].last_in_ns = $realtime + ring_period / 2.0;
       end
@@ -1188,7 +1177,6 @@ module ncic_tb;
   endclass
 
   slot_plan plans[$];
-  bit plan_running = 1'b0;
 
   // Configuration and taps for slot 0 go in before the first marker, later ones in the middle of the slot before
   task automatic apply_plan(int slot, slot_plan plan);
@@ -1211,7 +1199,6 @@ module ncic_tb;
   endtask
 
   task automatic run_plans(int first_slot);
-    plan_running = 1'b1;
     for (int s = 1; s < plans.size(); s++) begin
       wait_input(first_slot + s - 1, 2 * WINDOW_SAMPLES + 300);
       note($sformatf("preparing slot count %0d", first_slot + s));
@@ -1219,7 +1206,6 @@ module ncic_tb;
         @(negedge clk);
       apply_plan(s, plans[s]);
     end
-    plan_running = 1'b0;
   endtask
 
   // Power up, configure slot 0 and start the stream
@@ -1704,6 +1690,8 @@ module ncic_tb;
     join_none
     access_after_reset(null);
     wait_windows(3);
+    if (model.right_span_missing == 0)
+      fail("window 2 read no missing chip of window 3");
     check_status(1 << ST_RIGHT_SPAN_MISSING, 0, "after the front-end reset");
     clear_status();
     write_shadows(moved);

@@ -147,12 +147,10 @@ package ncic_tb_pkg;
     cell_signal cells[$];
     real noise;
     longint unsigned seed;
-    int clipped;
 
     function new(longint unsigned seed_value);
       seed = seed_value;
       noise = 0.0;
-      clipped = 0;
     endfunction
 
     function logic [23:0] sample(longint q);
@@ -171,8 +169,6 @@ package ncic_tb_pkg;
       end
       value_re = $rtoi(re >= 0.0 ? re + 0.5 : re - 0.5);
       value_im = $rtoi(im >= 0.0 ? im + 0.5 : im - 0.5);
-      if (value_re > 2047 || value_re < -2048 || value_im > 2047 || value_im < -2048)
-        clipped++;
       value_re = value_re > 2047 ? 2047 : (value_re < -2048 ? -2048 : value_re);
       value_im = value_im > 2047 ? 2047 : (value_im < -2048 ? -2048 : value_im);
       return {value_im[11:0], value_re[11:0]};
