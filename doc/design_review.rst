@@ -111,7 +111,8 @@ the specification.
        abandoned first, missing chips read as zero and RIGHT_SPAN_MISSING is
        set.
      - bench run with the input stopped after a window's last sample; bench
-       runs with a front-end reset and a misplaced marker
+       run with a front-end reset. A misplaced marker instead aborts the
+       waiting window under row S4, so it does not reach the zeros
    * - N5
      - Leads chained from the last neighbor, so changing neighbor 2 moved
        neighbor 1's range and cancelled 16 chips twice or not at all.

@@ -1,8 +1,8 @@
 Physical flow
 =============
 
-The block ``ncic`` is built from RTL to a detailed placement by make, with
-one Tcl script a stage. Each stage reads the checkpoint of the stage before
+The block ``ncic`` is built from RTL to a routed layout and its GDS by make,
+with one Tcl script a stage. Each stage reads the checkpoint of the stage before
 it and writes its own under ``build/flow``, so a change reruns only the
 stage that it touches and those after it. The tools behind each step are
 listed in ``tools/README.rst``.
@@ -22,11 +22,28 @@ Running the flow
    * - ``make place``
      - ``build/flow/6_place.odb``, ``.def`` and ``.v``, with the timing
        report ``6_place.timing.rpt``
+   * - ``make cts``
+     - ``build/flow/7_cts.odb``, the clock tree with setup and hold repaired
+   * - ``make global_route``
+     - ``build/flow/8_global_route.odb``, with the congestion and antenna
+       reports
+   * - ``make detailed_route``
+     - ``build/flow/9_route.odb`` and the router's marker report
+       ``9_route.drc.rpt``
+   * - ``make final``
+     - ``build/flow/10_final.odb``, ``.def``, ``.v`` and ``.spef``, with the
+       extracted timing report ``10_final.timing.rpt``
+   * - ``make gds``
+     - ``build/flow/ncic.gds``
+   * - ``make check-clock-tree``
+     - insertion delay, skew and port-register arrival of ``clk``, measured
+       on ``7_cts.odb`` or on the database that ``CHECK_CLOCK_DB`` names
    * - ``make flow-ci``
      - the flow through global placement and scan stitching, then the flow
        checks
    * - ``make picture``
-     - ``doc/ncic_placed.png`` from the placed DEF
+     - ``doc/ncic_placed.png`` from the placed DEF, and
+       ``doc/ncic_routed.png`` once the final DEF exists
 
 Logs are written to ``build/logs``, one a stage, with the stage's run time
 in a ``.time`` file beside it. ``THREADS`` (8 by default) sets the thread
@@ -80,6 +97,27 @@ Stages
      - ``flow/place_detail.tcl``
      - ``6_place``
      - legal placement, port buffers, design repair, timing report
+   * - clock tree
+     - ``flow/cts.tcl``
+     - ``7_cts``
+     - trunk, tree, SRAM clock pins on leaf nets, setup and hold repair at
+       both corners
+   * - global route
+     - ``flow/global_route.tcl``
+     - ``8_global_route``
+     - routes, repair on them, antenna diodes
+   * - detailed route
+     - ``flow/detailed_route.tcl``
+     - ``9_route``
+     - fill cells, routes on Metal1 to Metal5, antenna and wiring checks
+   * - final views
+     - ``flow/finish.tcl``
+     - ``10_final``
+     - database, DEF, netlist, extracted parasitics and timing
+   * - GDS
+     - ``flow/gds.py``
+     - ``ncic.gds``
+     - the final DEF merged with the layouts of the cells and SRAMs
 
 ``flow/flow_checks.tcl`` runs after scan stitching in ``make flow-ci``. It
 fails when a query of the constraints matches nothing, when the timer finds

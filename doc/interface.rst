@@ -270,7 +270,8 @@ still return DONE.
      - CONTROL
      - WO
      - 0
-     - [0] COMMIT: 1 copies the shadows into the pending set
+     - [0] COMMIT: 1 copies the shadows into the pending set; reads as
+       zero
    * - 0x02
      - STATUS
      - RO, W1C
