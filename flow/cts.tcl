@@ -52,9 +52,33 @@ for {set index 0} {$index <= $stages} {incr index} {
     stage_log $stage [format "trunk buffer %s at %.2f %.2f" [$buffer getName] $x $y]
 }
 
+# Split the sinks into quadrants
+# One buffer beside the centre drives each quadrant, and the tree builder
+# grows the leaf clusters below it. The SRAMs stay on the centre net until
+# they are taken off below.
+set quadrant_loads {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    set side [expr {[microns $y] < $centre_y ? "south" : "north"}]_[expr {[microns $x] < $centre_x ? "west" : "east"}]
+    dict lappend quadrant_loads $side "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set offset 20.0
+foreach quadrant {south_west south_east north_west north_east} {
+    set dx [expr {[string match *west $quadrant] ? -$offset : $offset}]
+    set dy [expr {[string match south* $quadrant] ? -$offset : $offset}]
+    set location [list [expr {$centre_x + $dx}] [expr {$centre_y + $dy}]]
+    set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [dict get $quadrant_loads $quadrant] \
+        -location $location -buffer_name clk_$quadrant -net_name clk_$quadrant]
+    lappend trunk [get_cells [$buffer getName]]
+    stage_log $stage [format "quadrant %-10s %5d sinks" $quadrant [llength [dict get $quadrant_loads $quadrant]]]
+}
+
 # Keep the trunk
 # The tree builder rebuilds every buffer on a clock net that it may touch, so
-# the trunk is held as placed and the tree grows below the centre buffer.
+# the trunk and quadrant buffers are held as placed. The builder still
+# balances the four quadrants and every gated branch against each other,
+# because it builds the whole clock at once.
 set_dont_touch $trunk
 
 # Take the SRAM clock pins off the clock
@@ -88,10 +112,10 @@ clock_tree_synthesis \
 # clock pin nearest to its buffer, so the SRAMs see the registers' latency.
 # Leaves that drive a clock gate are passed over, because gates sit on
 # shallow branches that end up to 0.6 ns early.
-proc leaf_nets_with_room {block root} {
+proc leaf_nets_with_room {block} {
     set found {}
     foreach net [$block getNets] {
-        if {![string match clknet_leaf_*_$root [$net getName]]} continue
+        if {![regexp {^clknet_leaf_[0-9]+_clk_(south|north)_(west|east)} [$net getName]]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set loads 0
@@ -104,8 +128,8 @@ proc leaf_nets_with_room {block root} {
     }
     return $found
 }
-set leaves [leaf_nets_with_room $block [$clock_net getName]]
-stage_log $stage "[llength $leaves] leaf nets below [$clock_net getName] with room"
+set leaves [leaf_nets_with_room $block]
+stage_log $stage "[llength $leaves] leaf nets of the quadrants with room"
 foreach iterm $macro_clock_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
@@ -140,6 +164,31 @@ foreach clock_port [list $env(CORE_CLOCK) fe_clk ring_clk] {
         stage_log $stage "$clock_port had no tree, root buffer added"
     }
 }
+
+# Hold the input buffers
+# Setup repair takes out buffers that gain it nothing, and once took the
+# buffer of rst_n, whose hold checks the functional constraints cut.
+# Sign-off wants a buffer at every input, and in shift mode the reset's
+# removal check at its synchronizer needs that buffer's delay.
+set clock_ports [list $env(CORE_CLOCK) fe_clk ring_clk]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    set buffer ""
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set buffer [[$iterm getInst] getName] }
+    }
+    if {$buffer eq ""} {
+        set name [string map {[ _ ] _} [$bterm getName]]_input
+        set buffer [[insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+            -buffer_name $name -net_name $name] getName]
+        stage_log $stage "[$bterm getName] had no input buffer, $buffer added"
+    }
+    lappend port_buffers [get_cells $buffer]
+}
+set_dont_touch $port_buffers
+stage_log $stage "[llength $port_buffers] input buffers held"
 
 # Legalize the tree
 detailed_placement

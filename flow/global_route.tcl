@@ -31,6 +31,15 @@ detailed_placement
 # full route, which takes seconds here, clears.
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/8_global_route.rerouted.rpt
 
+# Repair hold on the new routes
+# The new routes took up to 0.1 ns of hold slack at the fast corner, so hold
+# is repaired once more, with only the few delay cells rerouted.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/8_global_route.incremental.rpt
+
 # Repair antennas
 # The margin keeps every net 30% under the ratio limit, so the detailed
 # routes that follow do not cross it again.
