@@ -44,6 +44,7 @@ module ncic_mac_array
 
   localparam int WORD_DEPTH = 4;
   localparam int ACCUMULATOR_WIDTH = 37;
+  localparam int SUM_WIDTH = 35;
 
   logic [31:0] ring [16];
   logic [31:0] window [16];
@@ -91,14 +92,14 @@ module ncic_mac_array
   logic signed [32:0] product_i [LANES];
   logic signed [32:0] product_q [LANES];
 
-  logic signed [ACCUMULATOR_WIDTH-1:0] first_sum_i;
-  logic signed [ACCUMULATOR_WIDTH-1:0] first_sum_q;
-  logic signed [ACCUMULATOR_WIDTH-1:0] second_sum_i;
-  logic signed [ACCUMULATOR_WIDTH-1:0] second_sum_q;
-  logic signed [ACCUMULATOR_WIDTH-1:0] first_sum_i_q;
-  logic signed [ACCUMULATOR_WIDTH-1:0] first_sum_q_q;
-  logic signed [ACCUMULATOR_WIDTH-1:0] second_sum_i_q;
-  logic signed [ACCUMULATOR_WIDTH-1:0] second_sum_q_q;
+  logic signed [SUM_WIDTH-1:0] first_sum_i;
+  logic signed [SUM_WIDTH-1:0] first_sum_q;
+  logic signed [SUM_WIDTH-1:0] second_sum_i;
+  logic signed [SUM_WIDTH-1:0] second_sum_q;
+  logic signed [SUM_WIDTH-1:0] first_sum_i_q;
+  logic signed [SUM_WIDTH-1:0] first_sum_q_q;
+  logic signed [SUM_WIDTH-1:0] second_sum_i_q;
+  logic signed [SUM_WIDTH-1:0] second_sum_q_q;
 
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_i;
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_q;
@@ -112,6 +113,9 @@ module ncic_mac_array
 
   logic        ring_clk;
   logic        window_clk;
+  logic        sum_clk;
+  logic        output_clk;
+  logic        result_clk;
   logic        ring_enable;
   logic        window_enable;
   logic        window_clear;
@@ -349,6 +353,7 @@ module ncic_mac_array
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     ncic_mac_lane u_lane (
       .clk(clk),
+      .scan_en(scan_en),
       .input_enable(fire),
       .partial_enable(valid_input),
       .product_enable(valid_partial),
@@ -362,6 +367,7 @@ module ncic_mac_array
   end
 
   // Sum the lanes by output
+  // Five products of at most 2^31 fit in 35 bits, and sixteen in the 37-bit accumulator.
   always_comb begin
     first_sum_i = '0;
     first_sum_q = '0;
@@ -369,27 +375,32 @@ module ncic_mac_array
     second_sum_q = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (SPLIT && second_product[lane]) begin
-        second_sum_i = second_sum_i + ACCUMULATOR_WIDTH'(product_i[lane]);
-        second_sum_q = second_sum_q + ACCUMULATOR_WIDTH'(product_q[lane]);
+        second_sum_i = second_sum_i + SUM_WIDTH'(product_i[lane]);
+        second_sum_q = second_sum_q + SUM_WIDTH'(product_q[lane]);
       end else begin
-        first_sum_i = first_sum_i + ACCUMULATOR_WIDTH'(product_i[lane]);
-        first_sum_q = first_sum_q + ACCUMULATOR_WIDTH'(product_q[lane]);
+        first_sum_i = first_sum_i + SUM_WIDTH'(product_i[lane]);
+        first_sum_q = first_sum_q + SUM_WIDTH'(product_q[lane]);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_product) begin
-      first_sum_i_q <= first_sum_i;
-      first_sum_q_q <= first_sum_q;
-      second_sum_i_q <= second_sum_i;
-      second_sum_q_q <= second_sum_q;
-    end
+  ncic_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(valid_product),
+    .scan_en(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    first_sum_i_q <= first_sum_i;
+    first_sum_q_q <= first_sum_q;
+    second_sum_i_q <= second_sum_i;
+    second_sum_q_q <= second_sum_q;
   end
 
   // Accumulate and close outputs
-  assign total_i = accumulator_i + first_sum_i_q;
-  assign total_q = accumulator_q + first_sum_q_q;
+  assign total_i = accumulator_i + ACCUMULATOR_WIDTH'(first_sum_i_q);
+  assign total_q = accumulator_q + ACCUMULATOR_WIDTH'(first_sum_q_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -404,8 +415,8 @@ module ncic_mac_array
       output_valid <= valid_sum && close_sum;
       if (valid_sum) begin
         if (close_sum) begin
-          accumulator_i <= second_sum_i_q;
-          accumulator_q <= second_sum_q_q;
+          accumulator_i <= ACCUMULATOR_WIDTH'(second_sum_i_q);
+          accumulator_q <= ACCUMULATOR_WIDTH'(second_sum_q_q);
         end else begin
           accumulator_i <= total_i;
           accumulator_q <= total_q;
@@ -414,11 +425,16 @@ module ncic_mac_array
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_sum && close_sum) begin
-      output_i <= total_i;
-      output_q <= total_q;
-    end
+  ncic_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(valid_sum && close_sum),
+    .scan_en(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_i <= total_i;
+    output_q <= total_q;
   end
 
   // Round and saturate
@@ -435,12 +451,17 @@ module ncic_mac_array
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_valid) begin
-      result_i <= rounded_i[22:0];
-      result_q <= rounded_q[22:0];
-      result_saturated <= {saturate(rounded_q), saturate(rounded_i)};
-    end
+  ncic_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(output_valid),
+    .scan_en(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_i <= rounded_i[22:0];
+    result_q <= rounded_q[22:0];
+    result_saturated <= {saturate(rounded_q), saturate(rounded_i)};
   end
 
 endmodule

@@ -2,6 +2,7 @@
 
 module ncic_mac_lane (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               input_enable,
   input  logic               partial_enable,
   input  logic               product_enable,
@@ -15,60 +16,80 @@ module ncic_mac_lane (
 
   logic signed [15:0] operand_i_q;
   logic signed [15:0] operand_q_q;
+  logic signed [16:0] operand_sum_q;
   logic signed [15:0] tap_i_q;
-  logic signed [15:0] tap_q_q;
+  logic signed [16:0] tap_difference_q;
+  logic signed [16:0] tap_sum_q;
 
-  logic signed [23:0] ii_low;
-  logic signed [23:0] ii_high;
-  logic signed [23:0] qq_low;
-  logic signed [23:0] qq_high;
-  logic signed [23:0] iq_low;
-  logic signed [23:0] iq_high;
-  logic signed [23:0] qi_low;
-  logic signed [23:0] qi_high;
+  logic signed [25:0] common_low;
+  logic signed [25:0] common_high;
+  logic signed [25:0] difference_low;
+  logic signed [25:0] difference_high;
+  logic signed [25:0] sum_low;
+  logic signed [25:0] sum_high;
 
-  logic signed [32:0] ii_full;
-  logic signed [32:0] qq_full;
-  logic signed [32:0] iq_full;
-  logic signed [32:0] qi_full;
+  logic signed [33:0] common;
+  logic signed [33:0] difference;
+  logic signed [33:0] sum;
 
-  // Register lane inputs
-  always_ff @(posedge clk) begin
-    if (input_enable) begin
-      operand_i_q <= operand_i;
-      operand_q_q <= operand_q;
-      tap_i_q <= tap_i;
-      tap_q_q <= tap_q;
-    end
+  logic               input_clk;
+  logic               partial_clk;
+  logic               product_clk;
+
+  // Gate each stage with its valid flag
+  ncic_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(input_enable),
+    .scan_en(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  ncic_clock_gate u_partial_gate (
+    .clk(clk),
+    .enable(partial_enable),
+    .scan_en(scan_en),
+    .gated_clk(partial_clk)
+  );
+
+  ncic_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(product_enable),
+    .scan_en(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  // Form the terms of a three-product complex multiply
+  // With operand a + jb and tap c + jd the product is c(a + b) - b(c + d) + j(c(a + b) + a(d - c)).
+  always_ff @(posedge input_clk) begin
+    operand_i_q <= operand_i;
+    operand_q_q <= operand_q;
+    operand_sum_q <= 17'(operand_i) + 17'(operand_q);
+    tap_i_q <= tap_i;
+    tap_difference_q <= 17'(tap_q) - 17'(tap_i);
+    tap_sum_q <= 17'(tap_q) + 17'(tap_i);
   end
 
   // Form partial products
-  // Each 16 x 16 product is split at bit 8 of the tap: an unsigned low byte and a signed high byte.
-  always_ff @(posedge clk) begin
-    if (partial_enable) begin
-      ii_low <= operand_i_q * $signed({1'b0, tap_i_q[7:0]});
-      ii_high <= operand_i_q * $signed(tap_i_q[15:8]);
-      qq_low <= operand_q_q * $signed({1'b0, tap_q_q[7:0]});
-      qq_high <= operand_q_q * $signed(tap_q_q[15:8]);
-      iq_low <= operand_i_q * $signed({1'b0, tap_q_q[7:0]});
-      iq_high <= operand_i_q * $signed(tap_q_q[15:8]);
-      qi_low <= operand_q_q * $signed({1'b0, tap_i_q[7:0]});
-      qi_high <= operand_q_q * $signed(tap_i_q[15:8]);
-    end
+  // Each product is split at bit 8 of its 16-bit factor: an unsigned low byte and a signed high
+  // byte, so every half has eight rows.
+  always_ff @(posedge partial_clk) begin
+    common_low <= operand_sum_q * $signed({1'b0, tap_i_q[7:0]});
+    common_high <= operand_sum_q * $signed(tap_i_q[15:8]);
+    difference_low <= tap_difference_q * $signed({1'b0, operand_i_q[7:0]});
+    difference_high <= tap_difference_q * $signed(operand_i_q[15:8]);
+    sum_low <= tap_sum_q * $signed({1'b0, operand_q_q[7:0]});
+    sum_high <= tap_sum_q * $signed(operand_q_q[15:8]);
   end
 
   // Join the halves
-  assign ii_full = (33'(ii_high) <<< 8) + 33'(ii_low);
-  assign qq_full = (33'(qq_high) <<< 8) + 33'(qq_low);
-  assign iq_full = (33'(iq_high) <<< 8) + 33'(iq_low);
-  assign qi_full = (33'(qi_high) <<< 8) + 33'(qi_low);
+  assign common = (34'(common_high) <<< 8) + 34'(common_low);
+  assign difference = (34'(difference_high) <<< 8) + 34'(difference_low);
+  assign sum = (34'(sum_high) <<< 8) + 34'(sum_low);
 
   // Combine the complex product
-  always_ff @(posedge clk) begin
-    if (product_enable) begin
-      product_i <= ii_full - qq_full;
-      product_q <= iq_full + qi_full;
-    end
+  always_ff @(posedge product_clk) begin
+    product_i <= 33'(common - sum);
+    product_q <= 33'(common + difference);
   end
 
 endmodule
