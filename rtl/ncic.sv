@@ -316,6 +316,7 @@ module ncic
   ncic_pass_sequencer u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .begin_request(begin_request),
     .begin_number(begin_number),
     .begin_accept(begin_accept),

@@ -5,6 +5,7 @@ module ncic_pass_sequencer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        begin_request,
   input  logic [7:0]  begin_number,
@@ -164,7 +165,7 @@ module ncic_pass_sequencer
   logic [9:0]  regenerated_count;
   logic        pass_complete;
 
-  logic [10:0] feed_first_chip;
+  logic [10:0] read_chip;
   logic        feed_serving_request;
   logic        subtract_request;
   logic        feed_regenerated_request;
@@ -177,6 +178,8 @@ module ncic_pass_sequencer
   logic [2:0]  regenerated_return;
   logic [2:0]  regenerated_return_zero;
   logic [2:0]  equalized_return;
+  logic        equalized_clk;
+  logic        regenerated_clk;
 
   logic [31:0] equalized_store [EQUALIZED_DEPTH];
   logic [1:0]  equalized_head;
@@ -219,7 +222,7 @@ module ncic_pass_sequencer
   assign begin_accept = begin_request;
   assign begin_drop = begin_request && begin_number - next_number == 8'd2 && query_complete;
   assign begin_abort = begin_request && busy && begin_number - current_number == 8'd2
-                    && chips_pushed != 10'd512;
+                    && chips_pushed != 10'd512 && !(out_valid && out_last);
   assign flush = begin_abort;
 
   assign query_number = next_number;
@@ -464,7 +467,6 @@ module ncic_pass_sequencer
       cpich_clear <= 1'b0;
       replay_load <= 1'b0;
       replay_cell <= 1'b0;
-      feed_first_chip <= '0;
     end else begin
       mac_pass_start <= 1'b0;
       subtract_start <= 1'b0;
@@ -481,7 +483,6 @@ module ncic_pass_sequencer
         cpich_clear <= !step_reconvolution && !step_serving;
         replay_load <= !step_serving;
         replay_cell <= step_cell;
-        feed_first_chip <= step_serving ? -11'sd3 : {5'd0, lead[step_cell]} - 11'd3;
       end
     end
   end
@@ -498,8 +499,24 @@ module ncic_pass_sequencer
   assign subtract_request = running && step_reconvolution && subtract_issued != 10'd519
                          && subtract_outstanding != 3'(SUBTRACT_DEPTH);
   assign serving_read_request = feed_serving_request || subtract_request;
-  assign serving_read_chip = step_reconvolution ? subtract_first_chip + 11'(subtract_issued)
-                                                : feed_first_chip + 11'(feed_issued);
+  assign serving_read_chip = read_chip;
+
+  // Equalizer reads start three chips before the first output, subtractor reads at the lead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_chip <= '0;
+    end else if (state == READY && prerequisites) begin
+      if (step_reconvolution) begin
+        read_chip <= {5'd0, lead[step_cell]};
+      end else if (step_serving) begin
+        read_chip <= -11'sd3;
+      end else begin
+        read_chip <= {5'd0, lead[step_cell]} - 11'd3;
+      end
+    end else if (serving_read_request && serving_read_grant) begin
+      read_chip <= read_chip + 11'd1;
+    end
+  end
 
   assign mac_word_valid = step_reconvolution ? regenerated_return[2] : serving_read_valid;
   assign mac_word_data = step_reconvolution
@@ -616,11 +633,18 @@ module ncic_pass_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  ncic_clock_gate u_equalized_gate (
+    .clk(clk),
+    .enable(equalized_result_write || equalized_request),
+    .scan_en(scan_en),
+    .gated_clk(equalized_clk)
+  );
+
+  always_ff @(posedge equalized_clk) begin
     if (equalized_result_write) begin
       equalized_address <= results[8:0];
       equalized_write_data <= result_saturated;
-    end else if (equalized_request) begin
+    end else begin
       equalized_address <= equalized_issued[8:0];
     end
   end
@@ -652,10 +676,22 @@ module ncic_pass_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (equalized_return[2]) begin
-      equalized_store[equalized_tail] <= equalized_read_data;
+  for (genvar entry = 0; entry < EQUALIZED_DEPTH; entry++) begin : g_equalized
+    logic        store_clk;
+    logic [31:0] stored;
+
+    ncic_clock_gate u_store_gate (
+      .clk(clk),
+      .enable(equalized_return[2] && equalized_tail == 2'(entry)),
+      .scan_en(scan_en),
+      .gated_clk(store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      stored <= equalized_read_data;
     end
+
+    assign equalized_store[entry] = stored;
   end
 
   assign e_valid = equalized_count != 3'd0 && symbol_ready;
@@ -681,9 +717,19 @@ module ncic_pass_sequencer
 
   always_ff @(posedge clk) begin
     regenerated_return_zero <= {regenerated_return_zero[1:0], feed_zero_request};
+  end
+
+  ncic_clock_gate u_regenerated_gate (
+    .clk(clk),
+    .enable(feed_regenerated_request || regenerated_accept),
+    .scan_en(scan_en),
+    .gated_clk(regenerated_clk)
+  );
+
+  always_ff @(posedge regenerated_clk) begin
     if (feed_regenerated_request) begin
       regenerated_address <= feed_issued[8:0];
-    end else if (regenerated_accept) begin
+    end else begin
       regenerated_address <= r_address;
       regenerated_write_data <= r_data;
     end

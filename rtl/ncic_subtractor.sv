@@ -33,6 +33,8 @@ module ncic_subtractor (
   logic [22:0] first_i;
   logic [22:0] first_q;
   logic [10:0] next_chip;
+  logic        first_clk;
+  logic        write_clk;
 
   // Saturate the difference of a sample and its reconvolution
   function automatic logic [15:0] subtract(input logic [15:0] sample, input logic [22:0] reconvolved);
@@ -66,7 +68,13 @@ module ncic_subtractor (
     assign word_store[entry] = stored;
   end
 
-  assign word_next = word_store[word_head];
+  always_comb begin
+    word_next = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      word_next = word_next | ((word_head == 3'(entry)) ? word_store[entry] : 64'd0);
+    end
+  end
+
   assign word_taken = result_valid && second_sample;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,20 +117,30 @@ module ncic_subtractor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid && !second_sample) begin
-      first_i <= result_i;
-      first_q <= result_q;
-    end
+  ncic_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(result_valid && !second_sample),
+    .scan_en(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_i <= result_i;
+    first_q <= result_q;
   end
 
   // Subtract and write back
-  always_ff @(posedge clk) begin
-    if (word_taken) begin
-      write_chip <= next_chip;
-      write_data <= {subtract(word_next[63:48], result_q), subtract(word_next[47:32], result_i),
-                     subtract(word_next[31:16], first_q), subtract(word_next[15:0], first_i)};
-    end
+  ncic_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(word_taken),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_chip <= next_chip;
+    write_data <= {subtract(word_next[63:48], result_q), subtract(word_next[47:32], result_i),
+                   subtract(word_next[31:16], first_q), subtract(word_next[15:0], first_i)};
   end
 
 endmodule

@@ -56,6 +56,7 @@ module ncic_tap_store
   logic [63:0] bank_write_data;
   logic [63:0] bank_read_data [2];
   logic        write_clk;
+  logic        load_clk;
 
   logic [2:0]  response_valid;
   logic [2:0]  response_index [3];
@@ -223,10 +224,18 @@ module ncic_tap_store
     response_index[1] <= response_index[0];
     response_index[2] <= response_index[1];
     response_bank <= {response_bank[1:0], active_bank};
-    if (response_valid[2]) begin
-      load_index <= response_index[2];
-      load_data <= bank_read_data[response_bank[2]];
-    end
+  end
+
+  ncic_clock_gate u_load_gate (
+    .clk(clk),
+    .enable(response_valid[2]),
+    .scan_en(scan_en),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_index <= response_index[2];
+    load_data <= response_bank[2] ? bank_read_data[1] : bank_read_data[0];
   end
 
 endmodule

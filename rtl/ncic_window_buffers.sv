@@ -52,10 +52,14 @@ module ncic_window_buffers (
   logic [2:0]    buffer_follows;
   logic [3:0]    buffer_slot [3];
   logic [2:0]    buffer_index [3];
+  logic [2:0]    buffer_writing;
+  logic [2:0]    buffer_complete;
+  logic [2:0]    buffer_abandoned;
 
-  logic [1:0]  write_buffer;
-  logic [1:0]  new_buffer;
+  logic [2:0]  writer_select;
+  logic [2:0]  new_select;
   logic [7:0]  write_number;
+  logic [9:0]  writer_count;
 
   logic        skid_valid;
   logic        skid_begun;
@@ -66,26 +70,29 @@ module ncic_window_buffers (
   logic        abandon_pending;
   logic        break_pending;
   logic        abandon_now;
+  logic        writer_blocked;
   logic        writer_grant;
   logic        writer_last;
 
+  logic [7:0]  left_number;
+  logic [7:0]  right_number;
   logic [7:0]  read_number;
   logic [8:0]  read_address;
+  logic        read_left;
   logic        read_right;
   logic [2:0]  read_current;
-  logic        read_left;
+  logic [9:0]  read_count;
   logic [2:0]  process_current;
   logic        read_go;
   logic        read_wait;
   logic        read_zero;
-  logic [1:0]  read_buffer;
   logic        read_missing;
 
   logic [7:0]  write_number_target;
   logic [8:0]  write_address;
   logic [2:0]  write_current;
+  logic [9:0]  write_count;
   logic        write_go;
-  logic [1:0]  write_target;
 
   logic [2:0]  pass_write_hit;
   logic [2:0]  pass_read_hit;
@@ -98,16 +105,19 @@ module ncic_window_buffers (
   logic [8:0]  sram_address [3];
   logic [63:0] sram_write_data [3];
   logic [63:0] sram_read_data [3];
+  logic [63:0] selected_read_data;
+  logic        skid_clk;
+  logic        read_data_clk;
 
   logic [2:0]  response_valid;
   logic [2:0]  response_zero;
-  logic [1:0]  response_buffer [3];
+  logic [2:0]  response_buffer [3];
 
   // Take chips into a skid register
   assign chip_ready = !skid_valid;
   assign begin_request = skid_valid && !skid_begun;
   assign begin_number = write_number + 8'd1;
-  assign new_buffer = (write_buffer == 2'd2) ? 2'd0 : write_buffer + 2'd1;
+  assign new_select = {writer_select[1:0], writer_select[2]};
   assign writer_last = skid_index == 9'd511;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -127,13 +137,18 @@ module ncic_window_buffers (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (chip_valid && chip_ready) begin
-      skid_data <= chip_data;
-      skid_index <= chip_index;
-      skid_slot <= chip_slot;
-      skid_window <= chip_window;
-    end
+  ncic_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(chip_valid && chip_ready),
+    .scan_en(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= chip_data;
+    skid_index <= chip_index;
+    skid_slot <= chip_slot;
+    skid_window <= chip_window;
   end
 
   // Abandon after any chip already taken
@@ -161,97 +176,113 @@ module ncic_window_buffers (
   end
 
   // Track buffer contents
+  // Buffers are chosen by one-hot selects, and window w goes to the buffer after that of w - 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_buffer <= 2'd2;
+      writer_select <= 3'b100;
       write_number <= 8'hff;
+      buffer_follows <= '0;
       for (int b = 0; b < 3; b++) begin
         buffer_state[b] <= EMPTY;
         buffer_tag[b] <= '0;
         buffer_count[b] <= '0;
-        buffer_follows[b] <= 1'b0;
         buffer_slot[b] <= '0;
         buffer_index[b] <= '0;
       end
     end else begin
       if (begin_accept) begin
-        // A window cut without an abandon pulse is closed here
-        if (buffer_state[write_buffer] == WRITING) begin
-          buffer_state[write_buffer] <= ABANDONED;
-        end
-        buffer_state[new_buffer] <= WRITING;
-        buffer_tag[new_buffer] <= begin_number;
-        buffer_count[new_buffer] <= '0;
-        buffer_follows[new_buffer] <= !break_pending;
-        buffer_slot[new_buffer] <= skid_slot;
-        buffer_index[new_buffer] <= skid_window;
-        write_buffer <= new_buffer;
+        writer_select <= new_select;
         write_number <= begin_number;
-      end else begin
-        if (writer_grant) begin
-          buffer_count[write_buffer] <= {1'b0, skid_index} + 10'd1;
-          if (writer_last && buffer_state[write_buffer] == WRITING) begin
-            buffer_state[write_buffer] <= COMPLETE;
+      end
+      for (int b = 0; b < 3; b++) begin
+        if (begin_accept) begin
+          // A window cut without an abandon pulse is closed here
+          if (writer_select[b] && buffer_state[b] == WRITING) begin
+            buffer_state[b] <= ABANDONED;
           end
-        end
-        if (abandon_now && buffer_state[write_buffer] == WRITING && !(writer_grant && writer_last)) begin
-          buffer_state[write_buffer] <= ABANDONED;
+          if (new_select[b]) begin
+            buffer_state[b] <= WRITING;
+            buffer_tag[b] <= begin_number;
+            buffer_count[b] <= '0;
+            buffer_follows[b] <= !break_pending;
+            buffer_slot[b] <= skid_slot;
+            buffer_index[b] <= skid_window;
+          end
+        end else if (writer_select[b]) begin
+          if (writer_grant) begin
+            buffer_count[b] <= {1'b0, skid_index} + 10'd1;
+            if (writer_last && buffer_state[b] == WRITING) begin
+              buffer_state[b] <= COMPLETE;
+            end
+          end
+          if (abandon_now && buffer_state[b] == WRITING && !(writer_grant && writer_last)) begin
+            buffer_state[b] <= ABANDONED;
+          end
         end
       end
     end
   end
 
-  // Find the buffers of a window
-  function automatic logic [2:0] holding(input logic [7:0] number);
-    logic [2:0] found;
+  // Find the buffers of the windows asked for
+  always_comb begin
     for (int b = 0; b < 3; b++) begin
-      found[b] = buffer_state[b] != EMPTY && buffer_tag[b] == number;
+      buffer_writing[b] = buffer_state[b] == WRITING;
+      buffer_complete[b] = buffer_state[b] == COMPLETE;
+      buffer_abandoned[b] = buffer_state[b] == ABANDONED;
+      query_current[b] = buffer_state[b] != EMPTY && buffer_tag[b] == query_number;
+      read_current[b] = buffer_state[b] != EMPTY && buffer_tag[b] == read_number;
+      process_current[b] = buffer_state[b] != EMPTY && buffer_tag[b] == process_number;
+      write_current[b] = buffer_state[b] != EMPTY && buffer_tag[b] == write_number_target;
     end
-    return found;
-  endfunction
+  end
 
-  function automatic logic [1:0] buffer_number(input logic [2:1] found);
-    if (found[1]) begin
-      return 2'd1;
+  always_comb begin
+    query_slot = '0;
+    query_index = '0;
+    read_count = '0;
+    write_count = '0;
+    writer_count = '0;
+    for (int b = 0; b < 3; b++) begin
+      query_slot = query_slot | (query_current[b] ? buffer_slot[b] : 4'd0);
+      query_index = query_index | (query_current[b] ? buffer_index[b] : 3'd0);
+      read_count = read_count | (read_current[b] ? buffer_count[b] : 10'd0);
+      write_count = write_count | (write_current[b] ? buffer_count[b] : 10'd0);
+      writer_count = writer_count | (writer_select[b] ? buffer_count[b] : 10'd0);
     end
-    if (found[2]) begin
-      return 2'd2;
-    end
-    return 2'd0;
-  endfunction
+  end
 
   // Answer window queries
-  assign query_current = holding(query_number);
-  assign query_complete = query_current != 3'd0 && buffer_state[buffer_number(query_current[2:1])] == COMPLETE;
-  assign query_skip = (query_current != 3'd0 && buffer_state[buffer_number(query_current[2:1])] == ABANDONED)
+  assign query_complete = (query_current & buffer_complete) != 3'd0;
+  assign query_skip = (query_current & buffer_abandoned) != 3'd0
                    || (query_current == 3'd0 && $signed(query_number - write_number) <= 0);
-  assign query_slot = buffer_slot[buffer_number(query_current[2:1])];
-  assign query_index = buffer_index[buffer_number(query_current[2:1])];
+
+  // Name the neighbors of the processed window
+  // The processed window changes at least a few cycles before its first access, so the
+  // registered numbers keep adders out of the request path.
+  always_ff @(posedge clk) begin
+    left_number <= process_number - 8'd1;
+    right_number <= process_number + 8'd1;
+  end
 
   // Decide a pass read
   // Chips are counted from the processed window, so the left span is negative and the right span
   // starts at 512. The left span is read only from a complete window that the stream continues
   // into the processed one without a realignment.
-  assign read_number = $signed(read_chip) < 0 ? process_number - 8'd1
-                     : (read_chip[9] ? process_number + 8'd1 : process_number);
+  assign read_number = read_chip[10] ? left_number : (read_chip[9] ? right_number : process_number);
   assign read_address = read_chip[8:0];
   assign read_left = read_chip[10];
   assign read_right = !read_chip[10] && read_chip[9];
-  assign read_current = holding(read_number);
-  assign process_current = holding(process_number);
 
   always_comb begin
     read_go = 1'b0;
     read_wait = 1'b0;
-    read_buffer = buffer_number(read_current[2:1]);
     read_missing = 1'b0;
     if (read_left) begin
-      read_go = read_current != 3'd0 && buffer_state[read_buffer] == COMPLETE
-             && (process_current & buffer_follows) != 3'd0;
+      read_go = (read_current & buffer_complete) != 3'd0 && (process_current & buffer_follows) != 3'd0;
     end else if (read_current != 3'd0) begin
-      if ({1'b0, read_address} < buffer_count[read_buffer]) begin
+      if ({1'b0, read_address} < read_count) begin
         read_go = 1'b1;
-      end else if (buffer_state[read_buffer] == WRITING) begin
+      end else if ((read_current & buffer_writing) != 3'd0) begin
         read_wait = 1'b1;
       end else begin
         read_missing = read_right;
@@ -262,27 +293,25 @@ module ncic_window_buffers (
   end
 
   assign read_zero = !read_go && !read_wait;
-  assign read_grant = read_request && !read_wait && !(read_go && write_go && write_target == read_buffer);
+  assign read_grant = read_request && !read_wait && !(read_go && (pass_write_hit & read_current) != 3'd0);
 
   // Decide a pass write
-  assign write_number_target = $signed(write_chip) < 0 ? process_number - 8'd1
-                             : (write_chip[9] ? process_number + 8'd1 : process_number);
+  assign write_number_target = write_chip[10] ? left_number : (write_chip[9] ? right_number : process_number);
   assign write_address = write_chip[8:0];
-  assign write_current = holding(write_number_target);
-  assign write_target = buffer_number(write_current[2:1]);
-  assign write_go = write_request && write_current != 3'd0
-                 && {1'b0, write_address} < buffer_count[write_target];
+  assign write_go = write_request && write_current != 3'd0 && {1'b0, write_address} < write_count;
 
   // Arbitrate each buffer port
-  // Pass writes come first, then pass reads, and the sample writer takes what is left.
-  for (genvar b = 0; b < 3; b++) begin : g_port
-    assign pass_write_hit[b] = write_go && write_target == 2'(b);
-    assign pass_read_hit[b] = read_request && read_go && read_buffer == 2'(b) && !pass_write_hit[b];
-    assign writer_hit[b] = skid_valid && skid_begun && write_buffer == 2'(b)
-                        && !pass_write_hit[b] && !pass_read_hit[b];
-  end
-
-  assign writer_grant = writer_hit != 3'd0;
+  // Pass writes come first, then pass reads, and the sample writer takes what is left. The
+  // writer's own test repeats the pass decisions for its buffer alone, which keeps the read
+  // decision out of the buffer state updates.
+  assign pass_write_hit = write_go ? write_current : 3'd0;
+  assign pass_read_hit = (read_request && read_go) ? (read_current & ~pass_write_hit) : 3'd0;
+  assign writer_blocked = (read_request && !read_left && read_number == write_number
+                           && {1'b0, read_address} < writer_count)
+                       || (write_request && write_number_target == write_number
+                           && {1'b0, write_address} < writer_count);
+  assign writer_grant = skid_valid && skid_begun && !writer_blocked;
+  assign writer_hit = writer_grant ? writer_select : 3'd0;
 
   // Register the macro inputs
   for (genvar b = 0; b < 3; b++) begin : g_request
@@ -373,15 +402,27 @@ module ncic_window_buffers (
 
   always_ff @(posedge clk) begin
     response_zero <= {response_zero[1:0], read_zero};
-    response_buffer[0] <= read_buffer;
+    response_buffer[0] <= read_current;
     response_buffer[1] <= response_buffer[0];
     response_buffer[2] <= response_buffer[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (response_valid[2]) begin
-      read_data <= response_zero[2] ? 64'd0 : sram_read_data[response_buffer[2]];
+  always_comb begin
+    selected_read_data = '0;
+    for (int b = 0; b < 3; b++) begin
+      selected_read_data = selected_read_data | (response_buffer[2][b] ? sram_read_data[b] : 64'd0);
     end
+  end
+
+  ncic_clock_gate u_read_data_gate (
+    .clk(clk),
+    .enable(response_valid[2]),
+    .scan_en(scan_en),
+    .gated_clk(read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= response_zero[2] ? 64'd0 : selected_read_data;
   end
 
   // Flag chips lost with an abandoned window
