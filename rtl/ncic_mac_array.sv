@@ -34,7 +34,7 @@ module ncic_mac_array
   // The phase (MAC index within a 16-MAC unit) only takes multiples of the largest power of two
   // that divides LANES, so it is kept in those steps and the lane multiplexers shrink with it.
   localparam int PHASE_GRAIN = LANES & (~LANES + 1);
-  localparam int PHASES = 16 / PHASE_GRAIN;
+  localparam int PHASES = TAPS_PER_FILTER / PHASE_GRAIN;
   localparam int STEP_WIDTH = $clog2(PHASES);
   localparam int PHASE_ADVANCE = LANES / PHASE_GRAIN;
   localparam int GRAIN_WIDTH = $clog2(PHASE_GRAIN);
@@ -46,8 +46,8 @@ module ncic_mac_array
   localparam int ACCUMULATOR_WIDTH = 37;
   localparam int SUM_WIDTH = 35;
 
-  logic [31:0] ring [16];
-  logic [31:0] window [16];
+  logic [31:0] ring [TAPS_PER_FILTER];
+  logic [31:0] window [TAPS_PER_FILTER];
 
   logic [63:0] word_store [WORD_DEPTH];
   logic [1:0]  word_head;
