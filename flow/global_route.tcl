@@ -7,15 +7,23 @@ open_clocked_stage $flow_dir/7_cts.odb -placement
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Reserve routing capacity
-# Crowded Metal2 slows detailed routing most, so it keeps the largest share
-# free. At 0.65 and 0.60, one to three gcell edges at the mouth of the
-# middle-row gap beside macro E stayed a track over, so Metal2 keeps half.
+# Crowded Metal2 slows detailed routing, but here the router closes in
+# seconds and the channels bind instead. The mouth of the middle-row gap
+# beside macro E and the channel east of macro R overflowed with Metal2 at
+# 0.5, and at 0.4 while Metal4 kept back 0.15. Metal4 is the only other
+# layer that runs upright through the macro rows, so it keeps back little.
 # TopMetal1 carries only the supply and TopMetal2 is left to the chip.
-set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal2 0.30
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.15
 
 # Route
+# Each report is written only where an edge is over capacity, so old ones
+# are removed first.
+foreach report {congestion rerouted incremental} {
+    file delete -force $flow_dir/8_global_route.$report.rpt
+}
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/8_global_route.congestion.rpt -verbose
 report_corner_timing 8_global_route_first -global_routing
 
@@ -39,6 +47,15 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/8_global_route.incremental.rpt
+
+# Stop on overflow
+# Detailed routing must not start on a route with an edge over capacity.
+if {[file exists $flow_dir/8_global_route.incremental.rpt]} {
+    set channel [open $flow_dir/8_global_route.incremental.rpt]
+    set overflow [regexp -all {violation type} [read $channel]]
+    close $channel
+    if {$overflow} { error "global_route: $overflow gcell edges over capacity" }
+}
 
 # Repair antennas
 # The margin keeps every net 30% under the ratio limit, so the detailed
