@@ -46,7 +46,9 @@ Running the flow
        ``doc/ncic_routed.png`` once the final DEF exists
 
 Logs are written to ``build/logs``, one a stage, with the stage's run time
-in a ``.time`` file beside it. ``THREADS`` (8 by default) sets the thread
+in a ``.time`` file beside it. From a clean checkout the flow reaches the
+GDS in about three minutes on eight threads, of which the clock tree takes
+one and routing about one. ``THREADS`` (8 by default) sets the thread
 count of every step, and it is pinned so that two runs of the same inputs
 give the same layout.
 
@@ -338,6 +340,105 @@ comes from logic of its own domain, not from another domain, a port or a
 tie cell. ``scan_en`` reaches every flop through a buffer tree that design
 repair builds within the fanout limit of 8.
 
+Clock tree
+----------
+
+The core clock enters at the middle of the north edge. Four trunk buffers
+(``sg13g2_buf_8``) carry it down the core's vertical centre line, one below
+the pin and three about 229 um apart, the last at the core centre. The
+centre line passes through the gap of the middle row, so the trunk meets no
+macro. Beside the centre buffer four more drive one quadrant each, and every
+register and clock gate goes to the quadrant on its side of the centre. The
+trunk and quadrant buffers are held as placed, and the tree builder grows
+the rest of the clock below them in one pass, so it balances the quadrants
+and the gated branches against each other. Its leaves drive at most eight
+sinks, because the kit's fanout limit of 8 binds clock nets too, and span
+at most 100 um.
+
+The builder gives a macro a short branch of its own, which clocked the SRAMs
+up to 0.6 ns early. The seven SRAM clock pins are therefore taken off the
+clock before the tree is built, and each is then hung on the nearest leaf
+net that drives registers only and has room for one more pin. ``fe_clk``
+and ``ring_clk`` get trees of their own from their pins on the west edge.
+
+After the tree the constraints are read again, with ``clock_tree_built``
+set, so that the port budgets count from the mean clock arrival at the
+registers. Setup is then repaired with 0.2 ns in hand and hold with 0.1 ns,
+at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners together.
+Delay cells on the SRAM input nets cover the hold that the SRAMs ask, about
+1.0 ns at the slow corner and 0.4 ns at the fast one. The buffer of every
+input is held from here on, because setup repair would otherwise take out
+the buffer of ``rst_n``, whose removal check counts only in shift mode.
+
+You can measure the tree on any checkpoint with ``make check-clock-tree``,
+naming the database in ``CHECK_CLOCK_DB`` and, for a routed one, its SPEF
+file in ``CHECK_CLOCK_PARASITICS``. The check reads the late arrival of the
+rising edge at every register and SRAM clock pin of ``clk`` and fails when
+a limit is missed or a figure cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit at the slow corner
+   * - insertion delay, the latest arrival
+     - 2.7 ns
+   * - skew, latest less earliest arrival
+     - 0.6 ns
+   * - registers on port paths, from the mean arrival
+     - 0.3 ns
+
+The fast corner is reported beside them. ``make check-clock-tree-bad``
+runs the check against an insertion limit of 0.5 ns and passes only when
+the check fails.
+
+Routing
+-------
+
+Signals and clocks are routed on Metal2 to Metal5 globally and on Metal1
+to Metal5 in detail. TopMetal1 carries only the supply and TopMetal2 is
+left to the chip. Global routing keeps back part of each layer's capacity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Capacity kept back
+   * - Metal2
+     - 30%
+   * - Metal3
+     - 50%
+   * - Metal4
+     - 5%
+   * - Metal5
+     - 15%
+
+Vertical traffic between the bands can pass the middle row only in its gap
+and in the channels beside it, on Metal2 and Metal4, so those two layers
+keep back less than the others. After the first route the design is
+repaired on the routes and routed again in full, and hold is repaired once
+more on an incremental route. The stage stops with an error if an edge is
+then over capacity, because detailed routing must not start on such a
+route. If it stops, read the congestion reports ``8_global_route.*.rpt``
+and the placed picture before you change the adjustments. Antennas are
+then repaired with diodes, keeping every net 30% under the ratio limit.
+
+Plain fill cells go into the rows before detailed routing, since decap
+cells break rule M1.b beside routed Metal1. The router's own checks of
+markers, antennas and wiring follow, and the final stage writes the
+database, DEF and netlist before it extracts the parasitics, because
+extraction drops the router's patches from the wires. It then times the
+extracted layout at both corners with the platform's rules file.
+
+GDS
+---
+
+``flow/gds.py`` reads the final DEF in KLayout with the technology and cell
+LEF and the platform's layer map, and takes every cell from the layouts of
+the standard cells and SRAMs. It stops if a placed cell has no layout. The
+map puts each pin shape on datatype 2 over its drawing on datatype 0, with
+its label on datatype 25, so the pins need no copy to another datatype.
+
 Timing
 ------
 
@@ -346,5 +447,9 @@ is what the 8.333 ns period leaves at the slow corner after 5% derates on
 data and clock, 0.25 ns of uncertainty, 0.3 ns of local skew and a scan flop
 at each end. After detailed placement the constraints of the functional
 mode are read, with their derates, and setup is reported at the slow corner
-(1.08 V, 125 C) with ideal clocks and placement parasitics. The figures of
-each run are kept in ``runs/runs.rst``.
+(1.08 V, 125 C) with ideal clocks and placement parasitics. From the clock
+tree on, clocks are propagated and each stage reports setup and hold at
+both corners, with placement estimates, global routes or, in the final
+stage, extracted parasitics. Only the functional mode is timed in the flow,
+and sign-off times the shift mode as well. The figures of each run are kept
+in ``runs/runs.rst``.

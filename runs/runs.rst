@@ -1,11 +1,17 @@
 Runs
 ====
 
-Each row is one run of the flow on the full netlist. Slack is at the slow
-corner (1.08 V, 125 C) with the functional constraints and their 5% derates,
-ideal clocks and placement parasitics. Hold is not repaired before the clock
-tree, so its figure only shows what repair will face. Overflow and DRC
-count wait for routing.
+Each row is one run of the flow on the full netlist. Setup slack is at the
+slow corner (1.08 V, 125 C) with the functional constraints and their 5%
+derates. Up to detailed placement it is read with ideal clocks and
+placement parasitics, and hold is not yet repaired, so its figure only
+shows what repair will face. From the clock tree on, clocks are propagated,
+hold is the worse of the slow and fast (1.32 V, -40 C) corners, and the
+figures are those of the last stage reached: global-route parasitics, or
+the flow's own extraction once routed. Overflow counts gcell edges over
+their adjusted capacity after the last global route, and DRC the router's
+markers after detailed routing. Cell area leaves out the 796,108 um2 of
+the SRAMs and the fill.
 
 .. list-table::
    :header-rows: 1
@@ -37,3 +43,118 @@ count wait for routing.
      - not run
      - 1,107,472
      - ``placement_timing.rst``
+   * - clock tree, quadrant nets as separate roots (a6a93ab)
+     - clock tree, not repaired
+     - -1.000 (estimate)
+     - not read
+     - -2.189 (estimate)
+     - not run
+     - not run
+     - not read
+     - ``clock_tree.rst``
+   * - trunk tree, 2.0 um core straps, Metal2 at 0.60 (a6a93ab)
+     - detailed route, timed at global route
+     - 0.896
+     - 0.00
+     - 0.096
+     - 1
+     - 9,100
+     - 1,085,026
+     - ``power_strap_cuts.rst``, ``global_route_overflow.rst``
+   * - 1.2 um core straps, Metal2 at 0.50 (a6a93ab)
+     - GDS
+     - 0.925
+     - 0.00
+     - 0.085
+     - 0
+     - 0
+     - 1,084,757
+     - ``global_route_overflow.rst``
+   * - clean checkout of b66583d
+     - GDS
+     - 0.911
+     - 0.00
+     - -0.000
+     - 0
+     - 0
+     - 1,087,709
+     - ``input_buffers_hold.rst``
+   * - quadrant buffers, held input buffers (b66583d)
+     - GDS
+     - 0.901
+     - 0.00
+     - 0.084
+     - 0
+     - 0
+     - 1,084,714
+     - ``clock_tree.rst``
+   * - 925eac8, Metal2 at 0.50
+     - GDS
+     - 0.820
+     - 0.00
+     - 0.087
+     - 10
+     - 0
+     - 1,036,812
+     - ``global_route_overflow.rst``
+   * - 925eac8, Metal2 at 0.30 and Metal4 at 0.05
+     - GDS
+     - 0.823
+     - 0.00
+     - 0.083
+     - 0
+     - 0
+     - 1,033,266
+     - ``global_route_overflow.rst``
+
+Sign-off
+--------
+
+The routed runs were checked with ``signoff run --only`` on their final
+DEF. Sign-off extracts the layout afresh for each corner and times both
+modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks run
+     - Result
+     - Setup (ns)
+     - Hold (ns)
+     - Clock latency, skew, port skew (ns)
+     - Clock slew (ps)
+   * - 1.2 um core straps, Metal2 at 0.50
+     - slack, electrical, clocks
+     - pass
+     - 0.919
+     - 0.053
+     - 2.260, 0.177, 0.064
+     - 63
+   * - clean checkout of b66583d
+     - slack, electrical, clocks, routing, antenna, placement, macros, grid
+     - electrical fails (no buffer at ``rst_n``), slack fails (shift-mode
+       removal at the core reset synchronizer, -0.036)
+     - not recorded
+     - -0.041 (removal)
+     - not recorded
+     - not recorded
+   * - quadrant buffers, held input buffers (b66583d)
+     - slack, electrical, clocks, routing, antenna, placement, macros, grid
+     - pass
+     - 0.833
+     - 0.049
+     - 1.980, 0.190, 0.093
+     - 64
+   * - 925eac8, Metal2 at 0.30 and Metal4 at 0.05
+     - slack, electrical, clocks, routing, antenna, placement, macros, grid
+     - pass
+     - 0.807
+     - 0.062
+     - 2.148, 0.295, 0.153
+     - 77
+
+Setup is the functional mode at the slow corner and hold the worst of both
+modes and all three corners, which was the shift mode at the fast corner
+in each run that passed. DRC, LVS, power, IR drop and the parasitics check
+have not been run on any routed layout.
