@@ -99,5 +99,9 @@ After routing
 On the routed and extracted layout the check reads 2.113 ns of insertion
 and 0.180 ns of skew at the slow corner, and 0.899 ns and 0.074 ns at the
 fast corner. The registers on port paths lie within 0.051 ns of the mean.
+On the RTL of commit 925eac8 the same flow gives 2.309 ns and 0.296 ns at
+the slow corner and 0.983 ns and 0.119 ns at the fast one, and sign-off's
+clocks check passes with a mean arrival of 2.148 ns, 0.295 ns of skew,
+0.153 ns of port skew and a clock slew of 77 ps.
 The flow's extraction uses the platform's one rules file for both corners,
 so only sign-off's own extraction gives each corner its own RC.
