@@ -16,7 +16,7 @@ Cause
 -----
 
 Placement left ``rst_n`` on a single buffer. Setup repair after the clock
-tree takes out buffers that gain it nothing (1,388 in that run), and it
+tree takes out buffers that gain it nothing (1,605 in that run), and it
 took this one, so the raw reset reached its synchronizers and the reset
 gates straight from the pin. In the functional mode the hold and removal
 checks from ``rst_n`` are cut, so no repair in the flow saw the loss. In
