@@ -29,8 +29,8 @@ include tools/tools.mk
 CHECK_PLACED_DEF := $(FLOW_DIR)/5_scan_stitch.def
 include checks/checks.mk
 
-.PHONY: all tech synth floorplan place cts global_route detailed_route final gds flow-ci picture ci clean FORCE
-all: place
+.PHONY: all tech synth floorplan place cts global_route detailed_route final gds flow-ci picture ci signoff clean FORCE
+all: gds picture
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten
@@ -116,6 +116,15 @@ ci:
 	$(call run_equivalence,$(FLOW_DIR)/5_scan_stitch.v,$(SYNTH_DIR)/stages,$(BUILD)/equiv)
 	signoff run signoff/ncic.toml --early $(FLOW_DIR)/5_scan_stitch.def
 	$(MAKE) check-floorplan check-floorplan-bad
+
+# Whole sign-off from a clean checkout
+# The layout is rebuilt to GDS first, then the project's own checks run, and
+# the sign-off command last, so that its verdict closes the log.
+signoff: gds picture
+	$(MAKE) check-floorplan CHECK_PLACED_DEF=$(FLOW_DIR)/10_final.def check-floorplan-bad
+	$(MAKE) check-clock-tree check-clock-tree-bad
+	tools/four_state.sh
+	signoff run signoff/ncic.toml -j $(THREADS)
 
 clean:
 	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(LOG_DIR)
