@@ -1299,6 +1299,7 @@ module ncic_tb;
     join_none
     wait_windows(11);
     check_status(0, 0, "after the workload");
+    check_dropped("after the workload");
     $display("FIGURE window_latency_cycles %0d", worst_latency);
     $display("FIGURE lanes %0d", LANES);
     if (worst_latency > (LANES == 4 ? 12000 : 15999))
@@ -1565,8 +1566,9 @@ module ncic_tb;
     end
   endtask
 
-  // Misplaced markers, one on the last sample of a window, one sample early
-  // and one sample late, and a stream that stops after a window
+  // Misplaced markers, one on the last sample of a window, one on the first
+  // sample of a window, one sample early and one sample late, and a stream
+  // that stops after a window
   task automatic test_markers();
     configuration cfg;
     cfg = neighbor_config(2, 16 * 17 + 3, 700, 16 * 801 + 5, 19000);
@@ -1611,20 +1613,32 @@ module ncic_tb;
     clear_status();
     send_taps(plans[3].taps, 0);
 
+    // A marker on the first sample of window 2 abandons nothing, but the
+    // realignment must still cut the new window 0 from the window before it.
+    // The new slot takes random taps, because the matched filters have no
+    // taps on chips -3 to -1 and would not show the left span.
+    force_marker_q = force_marker_q + 2 * WINDOW_SAMPLES;
+    send_taps(random_taps(seed * 10 + 4, 9000), 0);
+    wait_input(4, 100);
+    note("marker on the first sample of a window");
+    check_status(1 << ST_MARKER_MISPLACED, 0, "after a marker on the first sample of a window");
+    check_dropped("after a marker on the first sample of a window");
+    clear_status();
+
     // A marker one sample late starts a slot by count, then a new one with
     // the same number. Whether the one-sample fragment takes a window number,
     // and so aborts window 4 of the slot before, is left open: both are taken.
     skip_marker_q = next_marker_q;
     force_marker_q = next_marker_q + 1;
-    wait_input(3, 5 * WINDOW_SAMPLES - 100);
+    wait_input(4, 5 * WINDOW_SAMPLES - 100);
     allow_overrun = 1'b1;
-    wait_input(5, 300);
+    wait_input(6, 300);
     note("marker one sample late");
     check_status(1 << ST_MARKER_MISSING | 1 << ST_MARKER_MISPLACED, 1 << ST_WINDOW_ABORTED, "after a marker one sample late");
-    wait_windows(18);
+    wait_windows(20);
     check_dropped("after the markers");
-    if (model.marker_misplaced != 4 || model.marker_missing != 1)
-      fail("the stream did not carry four misplaced markers and one missing marker");
+    if (model.marker_misplaced != 5 || model.marker_missing != 1)
+      fail("the stream did not carry five misplaced markers and one missing marker");
   endtask
 
   // Each reset alone in mid-traffic, with an access on every port in the first cycle after it
@@ -1960,6 +1974,7 @@ module ncic_tb;
       "leads": watchdog_ns = 2.5e6;
       "commit": watchdog_ns = 3.5e6;
       "taps": watchdog_ns = 3.0e6;
+      "markers": watchdog_ns = 3.5e6;
       default: watchdog_ns = 3.0e6;
     endcase
     fork
