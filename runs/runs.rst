@@ -156,5 +156,13 @@ modes.
 
 Setup is the functional mode at the slow corner and hold the worst of both
 modes and all three corners, which was the shift mode at the fast corner
-in each run that passed. DRC, LVS, power, IR drop and the parasitics check
-have not been run on any routed layout.
+in each run that passed.
+
+The GDS of the last run was also checked with ``--only drc`` in a scratch
+copy of the configuration with ``[decks] extra_rules = false``. The GDS
+matched the database in every wire and cell, and the kit's 590 main rules
+left no marker outside the SRAMs, in 1,303 s. The deck did mark M1.b 403
+times and NW.b1 4 times inside the SRAM black boxes, all along the two
+edges where SRAMs abut (S0 with S1, E with R), which sign-off does not
+count. The extra rules, density, LVS, power, IR drop and the parasitics
+check have not been run on any routed layout.
