@@ -9,8 +9,11 @@ complex MAC lanes and seven single-port SRAMs.
 
 ![Routed layout](doc/ncic_routed.png)
 
-**Status: not signed off.** The design is routed to GDS with the checks
-listed below passing; the open items are in `signoff/pending`.
+**Status: not signed off.** The design is routed to GDS. The first whole
+sign-off run passed every check but two: the netlist-against-RTL check
+(`rtl`) on the ring node's byte pipeline and the kit's DRC deck where two
+SRAMs abut. Both, and the project's own checks not yet written, stand in
+`signoff/pending` (record: `runs/signoff_first.rst`).
 
 ## Targets and results
 
@@ -33,9 +36,12 @@ otherwise. Each names the run that measured it.
 | Global-route overflow | 0 | 0 | flow, `8_global_route.congestion.rpt` |
 | Router DRC markers | 0 | 0 | flow, `9_route.drc.rpt` |
 | Coverage (lines, branches) | >= 90% | passed | sign-off `--only coverage,mutants` on 925eac8 |
-| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30 (open), control met | same run |
-| Static IR drop | <= 2% per rail | not yet measured | |
-| DRC and LVS of the GDS | no marker | not yet run | |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 control | sign-off `--only design,bench,mutants` on 53845e7 |
+| Static IR drop | <= 2% per rail | 0.09% VDD, 0.19% VSS | whole sign-off on 5e6fae4 |
+| LVS of the GDS | no mismatch | pass (SRAMs as black boxes) | same run |
+| DRC of the GDS | no marker | main rules clean outside the SRAMs; M1.b and NW.b1 where SRAMs abut (open) | sign-off `--only drc` on the GDS of 041208e |
+| Netlist against RTL | equal | 12 registers and `ring_out_valid` differ (open) | same run |
+| RC fit, checkpoint margins, scan shift | 90% of nets over 50 um within 10%; margins predict routed slack; every chain shifts | not yet written (open) | |
 
 The run records are in `runs/`, with the table of all runs in
 `runs/runs.rst`.
