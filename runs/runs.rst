@@ -153,6 +153,14 @@ modes.
      - 0.062
      - 2.148, 0.295, 0.153
      - 77
+   * - whole sign-off on 5e6fae4 (layout of 041208e, RTL 925eac8)
+     - every check
+     - rtl fails (12 ring-node registers), drc open, the rest pass;
+       ``signoff_first.rst``
+     - 0.807
+     - 0.062
+     - passed; figures not read from this run
+     - passed
 
 Setup is the functional mode at the slow corner and hold the worst of both
 modes and all three corners, which was the shift mode at the fast corner

@@ -56,7 +56,9 @@ Figures
    * - static IR drop, VDD and VSS
      - 0.09% and 0.19% (limit 2%)
    * - setup slack, functional, slow corner
-     - 0.807 ns, as the layout's earlier ``--only`` run gave
+     - 0.807 ns (fast corner 2.632 ns)
+   * - hold slack, worst mode and corner
+     - 0.062 ns, shift mode at the fast corner (functional 0.079 ns)
    * - LVS
      - 12 of 13 items, the thirteenth the stale row; the SRAMs are black
        boxes
