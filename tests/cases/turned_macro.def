@@ -1,3 +1,4 @@
+# Hand-written bad layout for the floorplan check: tap bank 0 turned 90 degrees and m_axis_tready on the north edge
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -17,8 +17,9 @@ SRAMs abut. Both, and the project's own checks not yet written, stand in
 
 ## Targets and results
 
-Figures come from commit 925eac8 (the RTL freeze) unless the row says
-otherwise. Each names the run that measured it.
+Figures come from the RTL of commit 925eac8 (the RTL freeze), laid out by
+the flow of commit 041208e, unless the row says otherwise. Each names the
+run that measured it; the layout runs are recorded in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
