@@ -119,3 +119,9 @@ max = 15999
 figure = "four_lane_latency_excess_cycles"
 value = "(bench_window_latency_cycles - 12000) * (1 - min(1, abs(bench_lanes - 4)))"
 max = 0
+
+# Outline fixed at RTL freeze: the 1.6:1 core at 52% starting utilization
+# of the frozen netlist, with its margin to the die edge (3,175,100 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 3180000
