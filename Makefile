@@ -28,6 +28,7 @@ export SDC_HELPER_DIR CORE_CLOCK STAGE_NS NETLIST
 include tools/tools.mk
 CHECK_PLACED_DEF := $(FLOW_DIR)/5_scan_stitch.def
 include $(sort $(wildcard checks/*.mk))
+include $(sort $(wildcard flow/*.mk))
 
 .DEFAULT_GOAL := all
 .PHONY: all tech synth floorplan place cts global_route detailed_route final gds flow-ci picture ci signoff clean FORCE
