@@ -1,0 +1,663 @@
+Chip integration
+================
+
+The block ``ncic`` is a hard macro for the modem chip in IHP SG13G2. It sits
+between the cell searcher and the HS-DSCH despreader, takes receive samples
+on the front-end clock, taps on the core clock and configuration over the
+register ring, and sends cleaned chips on the core clock. It is one flat
+layout with seven SRAMs, its own power grid up to TopMetal1, and eight scan
+chains. TopMetal2 is left to the chip.
+
+Figures in this document come from the routed layout of flow commit
+be8d018 (RTL 3aaa1bc), kept as ``build/flow_be8d018``, and from the whole
+sign-off run on commit 79e48ed, which gave SIGNOFF PASS on that layout.
+Each figure names the run that gave it.
+
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 2,245.92 x 1,413.72 um (3,175,102 um2), origin at the lower left
+   * - core
+     - 2,225.76 x 1,391.04 um, from (10.08, 11.34) um
+   * - rows
+     - ``CoreSite``, 0.48 x 3.78 um
+   * - macros
+     - seven SRAMs, see Keep-outs
+   * - placed cells, utilization after routing
+     - 56,539, 58.9% (whole sign-off)
+
+The die leaves 21 sites (10.08 um) on the west and east sides of the core
+and three rows (11.34 um) on the south and north sides.
+
+
+Pins
+----
+
+Every signal pin is a rectangle of 0.2 x 0.72 um that reaches the die edge,
+its centre 0.36 um inside it. Pins on the west and east edges are on Metal3
+or Metal5, pins on the north edge on Metal2 or Metal4, and the south edge
+has none. The floorplan places them by interface with these constraints,
+and the pin placer then spreads each group at least two tracks apart and
+20 um from the corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Allowed stretch (um)
+     - Placed on be8d018 (um)
+   * - ``s_axis_*``, ``fe_clk``, ``fe_rst_n``
+     - west
+     - y 222.68 to 733.32 (datapath band)
+     - y 251.58 to 658.14
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - y 733.32 to 924.66 (beside S2)
+     - y 733.74 to 741.30
+   * - ``ring_*``
+     - west
+     - y 924.66 to 1,261.42 (control band)
+     - y 1,172.22 to 1,213.38
+   * - ``taps_*``
+     - north
+     - x 814.56 to 1,431.36 (between T0 and T1)
+     - x 956.64 to 1,140.00
+   * - ``clk``, ``rst_n``
+     - north
+     - x 1,112.96 to 1,132.96 (the core's centre line)
+     - x 1,130.40 and 1,113.12
+   * - ``m_axis_*``
+     - east
+     - y 31.34 to 713.32 (datapath band)
+     - y 265.86 to 444.78
+
+The routed DEF of be8d018 (``build/flow_be8d018/10_final.def``) holds 140
+signal pins. Counted by edge and layer from its PINS section:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - Total
+   * - west
+     -
+     - 50
+     - 
+     - 17
+     - 67
+   * - north
+     - 32
+     -
+     - 5
+     -
+     - 37
+   * - east
+     -
+     - 36
+     -
+     -
+     - 36
+   * - south
+     -
+     -
+     -
+     -
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge and layers on be8d018
+   * - ``s_axis_tdata``, ``_tvalid``, ``_tready``, ``_tuser``
+     - 27
+     - west, all Metal3
+   * - ``fe_clk``, ``fe_rst_n``
+     - 2
+     - west, Metal3 (y 460.74) and Metal5 (y 658.14)
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+     - west, 10 Metal3 and 8 Metal5
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - 20
+     - west, 12 Metal3 and 8 Metal5; ``ring_clk`` Metal3 (y 1,194.90),
+       ``ring_rst_n`` Metal5 (y 1,173.90)
+   * - ``taps_data``, ``_valid``, ``_ready``, ``_last``
+     - 35
+     - north, 31 Metal2 and 4 Metal4
+   * - ``clk``, ``rst_n``
+     - 2
+     - north, ``clk`` Metal2 (x 1,130.40), ``rst_n`` Metal4 (x 1,113.12)
+   * - ``m_axis_tdata``, ``_tvalid``, ``_tready``, ``_tlast``, ``_tuser``
+     - 36
+     - east, all Metal3
+
+The counts were made with a short script over the PINS section of the DEF,
+which assigns each pin to the die edge nearest its position. The supply
+pins ``VDD`` and ``VSS`` are described under Power.
+
+
+Views
+-----
+
+``make views`` writes the hand-off views of a routed layout
+(``VIEWS_FLOW_DIR``, ``build/flow`` by default) into ``build/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``ncic.gds``
+     - the layout, with the cells and SRAMs merged in, as the flow streamed
+       it
+   * - ``ncic.lef``
+     - the abstract: outline, signal and supply pins, and every layer that
+       the block uses blocked over the whole outline
+   * - ``ncic_slow.lib``, ``ncic_fast.lib``
+     - timing models of the functional mode at the slow (1.08 V, 125 C) and
+       fast (1.32 V, -40 C) corners, each written in a session with that
+       corner alone
+   * - ``ncic.v``
+     - the routed netlist without supply pins and without fill cells
+   * - ``ncic_pg.v``
+     - the routed netlist with supply pins, fill cells included, for layout
+       versus schematic
+   * - ``ncic_slow.spef``, ``ncic_fast.spef``
+     - parasitics of one extraction with the technology LEF's cut
+       resistances, with the capacitance taken 12% high at the slow corner
+       and 12% low at the fast one, as sign-off's corners take it
+   * - ``ncic_func.sdc``, ``ncic_shift.sdc``
+     - the constraints of the two modes as the timer read them behind the
+       clock tree, with each port delay's reference pin written out
+
+The timing models are written from the functional constraints with no
+driving cell on the clock ports, which would otherwise count into every
+arc. The LEF and the two Liberty models are also committed under
+``views/``. Note that the RTL ties ``scan_out`` low, and the chains exist
+only in the netlists. A chip-level simulation of the RTL therefore sees no
+scan chain, and one of ``ncic.v`` sees the chains of this layout.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Pin
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - north, Metal2
+   * - ``fe_clk``
+     - 32.552 ns (30.72 MHz)
+     - 40 ns
+     - west, Metal3
+   * - ``ring_clk``
+     - 50 ns (20 MHz)
+     - 40 ns
+     - west, Metal3
+
+The three clocks are asynchronous to each other. Every crossing between
+them ends in a synchronizer of the block or is read behind one, so the chip
+needs no relation between their phases.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The core clock enters at the middle of the north edge and runs down a trunk
+on the core's vertical centre line to four quadrant buffers at the core
+centre, which drive leaf clusters of at most eight sinks. The seven SRAM
+clock pins hang on leaf nets of the register tree. ``fe_clk`` and
+``ring_clk`` have small trees of their own near the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+     - Run
+   * - ``clk`` insertion delay, latest arrival
+     - 2.263 ns
+     - 0.979 ns
+     - own check
+   * - ``clk`` earliest and mean arrival
+     - 2.053 ns, 2.164 ns
+     - 0.875 ns, 0.922 ns
+     - own check
+   * - ``clk`` skew
+     - 0.209 ns
+     - 0.104 ns
+     - own check
+   * - ``clk`` mean arrival (latency)
+     - 2.133 ns
+     - 0.881 ns
+     - whole sign-off
+   * - ``clk`` skew
+     - 0.195 ns
+     -
+     - whole sign-off
+   * - ``fe_clk`` and ``ring_clk`` mean arrival
+     - 1.012 ns, 0.698 ns
+     - 0.413 ns, 0.294 ns
+     - whole sign-off
+   * - clock slew, worst
+     - 102 ps (typical corner)
+     -
+     - whole sign-off
+
+The own check is ``make check-clock-tree`` on the routed database of
+be8d018 with the flow's own extraction (``10_final.spef``), as ``make
+signoff`` ran it on commit 79e48ed. It reads the late arrival of the rising
+edge at the 8,532 register and 7 SRAM clock pins of ``clk``. Sign-off
+extracts the layout again for each corner, and its latency is the mean
+arrival at the registers. The limits are 2.7 ns of insertion and 0.6 ns of
+skew at the slow corner.
+
+Balancing with the searcher and the despreader
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of the tap link and the chip link count from the mean
+clock arrival at this block's registers, and not from the clock pin. The
+cell searcher and the despreader are built to the same insertion cap of
+2.7 ns, so the budgets hold when the chip's clock tree delivers ``clk`` to
+the registers at both ends of a link at the same moment. At the slow
+corner that moment lies 2.133 ns after the edge at the ``clk`` pin of this
+block (whole sign-off). If the block at the far end of a link has another
+mean arrival, balance the difference in the chip's tree, at the clock pin
+of the earlier block. Any difference that is left is skew between the two
+ends, which comes off the link's budget for setup in one direction and for
+hold in the other.
+
+The registers on port paths lie close to the mean, which the budgets take
+as their reference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - port registers of ``clk`` from the mean, slow and fast
+     - 0.065 ns and 0.031 ns (limit 0.3 ns)
+     - own check
+   * - port skew of ``clk``, functional mode, slow corner
+     - 0.069 ns over 157 port registers (limit 0.5 ns)
+     - whole sign-off
+   * - port skew of ``clk``, shift mode, slow corner
+     - 0.099 ns over 1,168 port registers
+     - whole sign-off
+   * - port skew of ``fe_clk`` and ``ring_clk``, functional, slow
+     - 0.026 ns over 417 registers, 0.006 ns over 24
+     - whole sign-off
+
+
+Port budgets
+------------
+
+Each SDC in ``constraints/`` creates the
+three clocks on their ports, derates cell and net delays by 5% early and
+late, drives every input with ``sg13g2_buf_4`` and loads every output with
+20 fF. Once the clock tree exists, each port delay takes as its reference
+pin the register nearest the mean arrival of its clock.
+
+.. list-table:: Functional mode (``ncic_func.sdc``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Maximum delay outside the block
+     - Minimum
+   * - ``s_axis_*``, both ways
+     - ``fe_clk``
+     - 13 ns
+     - 0 ns
+   * - ``taps_*``, both ways
+     - ``clk``
+     - 3.3 ns
+     - 0 ns
+   * - ``m_axis_*``, both ways
+     - ``clk``
+     - 4.6 ns
+     - 0 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 22.5 ns
+     - 0 ns
+   * - ``scan_in[0:5]``, ``scan_out[0:5]``
+     - ``clk``
+     - 3.333 ns (40%)
+     - 0 ns
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``fe_clk``
+     - 13.021 ns (40%)
+     - 0 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 20 ns (40%)
+     - 0 ns
+   * - ``rst_n``, ``fe_rst_n``, ``ring_rst_n``
+     - own clock
+     - into the synchronizers within one period of it, hold cut
+     -
+   * - ``scan_en``, ``test_mode``
+     -
+     - held at 0
+     -
+
+The budget of an interface holds for its handshake signal in the other
+direction too (``s_axis_tready``, ``taps_ready``, ``m_axis_tready``). A
+budget is the time that the chip may take outside the block, from the
+reference edge to the pin for an input and from the pin to the capturing
+edge for an output. Clock uncertainty is 0.25 ns on ``clk``, 1.0 ns on
+``fe_clk`` and 1.5 ns on ``ring_clk`` for setup, and 0.05 ns on each for
+hold.
+
+In the shift mode (``ncic_shift.sdc``) all three clocks run at 25 MHz.
+``scan_en`` and ``test_mode`` are held at 1, and every other port has 16 ns
+(40% of 40 ns) each way, with a minimum of 0 ns, in the domain of its clock.
+The resets belong to their own domain there (``rst_n`` to ``clk``,
+``fe_rst_n`` to ``fe_clk``, ``ring_rst_n`` to ``ring_clk``), because
+``test_mode`` bypasses the reset synchronizers.
+
+At the whole sign-off, the outputs had this much slack beyond their
+budgets: 2.290 ns for setup at the slow corner (``m_axis_tdata[13]``) and
+0.152 ns for hold at the fast corner (``ring_out_data[2]``), both in the
+functional mode.
+
+
+Resets
+------
+
+Each clock domain has its own active-low reset. It is asserted
+asynchronously and released through a two-stage synchronizer, which
+``test_mode`` bypasses. The chip may release it at any time relative to the
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - What the other domains see
+   * - ``rst_n``
+     - 100 ns (three ``fe_clk`` cycles)
+     - the whole core domain: serving buffers read as zero, no tap bank is
+       valid, registers take their reset values, the slot number restarts
+       at 0 with the next slot marker, and the sample FIFO is emptied on
+       both sides
+     - ``s_axis_tready`` low from assertion until at most four ``fe_clk``
+       cycles after release; ring accesses end with ERROR
+   * - ``fe_rst_n``
+     - 100 ns (three ``fe_clk`` cycles)
+     - the write side of the sample FIFO
+     - the read side of the FIFO is emptied, the window being written is
+       abandoned, the stream waits for the next slot marker, and complete
+       windows are processed as usual; the neighbors stay disabled until
+       the next commit becomes active
+   * - ``ring_rst_n``
+     - 150 ns (three ``ring_clk`` cycles)
+     - the ring node: frames inside it are lost and ``ring_out_valid`` is
+       low; configuration is kept
+     - nothing; an access already handed to the core completes there
+
+After release, ``taps_ready`` rises at most four ``clk`` cycles after
+``rst_n``, ``s_axis_tready`` at most four ``fe_clk`` cycles after both
+``rst_n`` and ``fe_rst_n``, and the ring node forwards bytes that arrive
+from the fourth ``ring_clk`` cycle after ``ring_rst_n``. The Interface
+document gives the full behaviour.
+
+
+Test
+----
+
+``test_mode`` high bypasses the reset synchronizers, so the reset pins reach
+the flops directly. ``scan_en`` high makes the scan flops shift, disables
+the SRAMs and opens every clock gate. Both must be held low in functional
+operation. ``scan_en`` reaches every flop through a buffer tree that design
+repair built, within the fanout limit of 8.
+
+Every flop of the layout is a scan flop on one of eight chains, kept apart
+by clock. Scan stitching orders each domain's flops in horizontal bands of
+40 um and cuts them into chains of equal length, and no chain ends on the
+first stage of a synchronizer. The counts below are those of
+``5_scan_stitch.chains`` of be8d018, which the scan shift simulation in
+``make signoff`` on 79e48ed passed (8 chains, 21,315 shifts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Ports
+     - Flops
+   * - 0
+     - ``clk``
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,420
+   * - 1 to 5
+     - ``clk``
+     - ``scan_in[1:5]``, ``scan_out[1:5]``
+     - 1,421 each
+   * - 6
+     - ``fe_clk``
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 424
+   * - 7
+     - ``ring_clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 180
+
+That is 9,129 flops, at most 2,000 a chain. The order of each chain, from
+``scan_in`` to ``scan_out``, is written by scan stitching to
+``5_scan_stitch.chains`` in the layout folder, one chain a line. It is not
+among the views. The simulation shifted all three clocks together at
+25 MHz, with ``test_mode`` and ``scan_en`` high and the resets released.
+Capture was not simulated.
+
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V, and one ground, ``VSS``. Each is
+a single pin of 23 TopMetal1 shapes, 4.0 um wide, in the routed DEF of
+be8d018:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Straps across the die
+     - Short strap
+   * - ``VDD``
+     - 22, at x 68.48 to 2,185.28 um, pitch 100.8 um, y 11.12 to
+       1,402.60 um
+     - x 2,210.78 um, y 648.93 to 971.46 um
+   * - ``VSS``
+     - 22, at x 60.48 to 2,177.28 um, pitch 100.8 um, y 10.71 to
+       1,403.01 um
+     - x 2,219.90 um, y 648.96 to 971.49 um
+
+The chip connects its grid to these straps from TopMetal2. The block's grid
+below them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - Metal1
+     - rails along the rows
+     - 0.44 um
+     - 3.78 um
+   * - Metal5
+     - horizontal straps across the core, each on a rail of its own net
+     - 1.2 um
+     - 105.84 um
+   * - Metal5
+     - horizontal straps over each SRAM and its halo
+     - 2.0 um
+     - 25.2 um
+   * - TopMetal1
+     - vertical straps, the supply pins
+     - 4.0 um
+     - 100.8 um
+
+The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to the
+Metal5 straps over them. No signal is routed on TopMetal1 or TopMetal2
+(whole sign-off: no net above Metal5, no wire on TopMetal2).
+
+IR drop
+~~~~~~~
+
+The static IR drop limit is 2% of the supply on each rail, and in a
+hierarchy the drops of the levels add. The whole sign-off measured the
+block's own drop with ideal supplies on its 23 pin shapes of each net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Where
+   * - ``VDD``
+     - 0.068% (0.81 mV)
+     - ``u_sequencer.step[1]`` at (507.5, 945.5) um
+   * - ``VSS``
+     - 0.172% (2.07 mV)
+     - ``u_window_buffers.u_serving0.read_data_q[0]`` at (22.0, 223.3) um
+
+The block therefore takes 0.17% of the 2%, and the chip's grid down to the
+TopMetal1 straps may drop the remaining 1.83% on each rail. The drop was
+computed from each cell's power in the workload run, 36.9 mW in total at
+the typical corner (whole sign-off), which is about 31 mA at 1.2 V. The
+block holds no decap cells, because they break rule M1.b beside routed
+Metal1.
+
+
+Keep-outs
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Instance
+     - Macro
+     - Lower left (um)
+     - Size (um)
+     - Orientation
+   * - S0
+     - ``u_window_buffers.u_serving0.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 10.08, 11.34
+     - 784.48 x 191.34
+     - MX
+   * - S1
+     - ``u_window_buffers.u_serving1.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 798.40, 11.34
+     - 784.48 x 191.34
+     - MX
+   * - S2
+     - ``u_window_buffers.u_serving2.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 122.72, 733.32
+     - 784.48 x 191.34
+     - R0
+   * - E
+     - ``u_equalized.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 1,338.72, 733.32
+     - 416.64 x 191.34
+     - MX
+   * - R
+     - ``u_regenerated.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 1,759.20, 733.32
+     - 416.64 x 191.34
+     - MX
+   * - T0
+     - ``u_tap_store.u_bank0.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 10.08, 1,281.42
+     - 784.48 x 118.78
+     - R0
+   * - T1
+     - ``u_tap_store.u_bank1.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1,451.36, 1,281.42
+     - 784.48 x 118.78
+     - R0
+
+Inside the block:
+
+* Every SRAM has a 20 um halo in which no row is left, so no cell stands
+  within 20 um of a macro.
+* The two gaps between abutted SRAMs, 3.84 um wide, are blocked on Metal1
+  to Metal4 (x 794.56 to 798.40 um, y 11.34 to 202.68 um between S0 and
+  S1; x 1,755.36 to 1,759.20 um, y 733.32 to 924.66 um between E and R).
+  No wire runs there, and the gap keeps the SRAMs' wells and buried
+  n-layers apart.
+* The 60 um channel east of R (x 2,175.84 to 2,235.84 um, y 733.32 to
+  924.66 um) has a soft placement blockage, because a packed channel
+  overflows at its mouth in global routing.
+* The middle row leaves a 431.52 um gap (x 907.20 to 1,338.72 um) on the
+  core's centre line for the clock trunk and the upright traffic between
+  the bands, since the SRAMs block Metal1 to Metal4.
+
+For the chip, the block uses every layer from Metal1 to Metal5 for signals
+and TopMetal1 for its supply straps, and its abstract blocks each of them
+over the whole outline. Chip wires may therefore cross the block only on
+TopMetal2, and reach it only at its pins. The keep-outs above lie inside
+the outline and need nothing from the chip.
+
+
+What was not checked
+--------------------
+
+* The inside of the SRAMs. DRC and LVS take them as black boxes, and the
+  deck marked M1.b and NW.b1 inside them along the edges where two SRAMs
+  abut, which sign-off does not count (run record *Gap between abutted
+  SRAMs*).
+* The kit's extra DRC rules and its density rules. The whole sign-off ran
+  the 590 main rules only, because three of the six parts of the extra
+  rules had not ended after 70 minutes on this die.
+* Electromigration of the grid and dynamic IR drop. Sign-off judged the
+  static drop only. It also wrote the current of every grid segment
+  (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of its run folder, at
+  most 44.3 uA on ``VDD`` and 45.7 uA on ``VSS``), but these were not
+  compared with the kit's DC limits.
+* Flat timing of the block in the chip. The block is signed off alone, with
+  the port budgets above.
+* Capture in the scan shift simulation, and the timing of a shift other
+  than by sign-off's shift-mode analysis.
+
+Two of the block's own targets stay open in the sign-off configuration: the
+RC table of the flow's wire estimates brings 55.0% of the nets over 50 um
+within 10% of extraction, against 90%, and the checkpoint margin table does
+not yet predict the 200 worst routed endpoints at every checkpoint. Both
+concern the flow's estimates before routing, and the layout of be8d018
+passed sign-off with both open. The Technology set-up document describes
+them.
