@@ -76,6 +76,10 @@ module ncic_mac_array
 
   logic [31:0] lane_operand [LANES];
   logic [LANES-1:0] lane_second;
+  logic [15:0] select_i [LANES];
+  logic [15:0] select_q [LANES];
+  logic [STEP_WIDTH-1:0] phase_step_fired;
+  logic [9:0]  units_left_fired;
 
   logic        valid_input;
   logic        valid_partial;
@@ -126,6 +130,24 @@ module ncic_mac_array
       return position[3:0];
     end
     return position[3:0] + (second_half_shift ? 4'd1 : 4'd2);
+  endfunction
+
+  // Phase of a phase step
+  function automatic logic [3:0] phase_of(input logic [STEP_WIDTH-1:0] step);
+    return 4'(step) << GRAIN_WIDTH;
+  endfunction
+
+  // One-hot window select of a lane, all zero where the lane reads past the last unit
+  function automatic logic [15:0] lane_select(input logic [3:0] phase_value, input int lane,
+                                              input logic reconvolution_value, input logic last_unit_value);
+    logic [4:0]  position;
+    logic [15:0] select;
+    position = {1'b0, phase_value} + 5'(lane);
+    select = '0;
+    if (position < 5'd16 || !last_unit_value) begin
+      select[operand_index(position, reconvolution_value)] = 1'b1;
+    end
+    return select;
   endfunction
 
   // Saturate to 16 bits
@@ -202,14 +224,51 @@ module ncic_mac_array
   assign last_unit = units_left == 10'd1;
 
   // Pick lane operands
+  // Each lane keeps its own one-hot select for each operand half, loaded with
+  // the pass state it decodes, so the select of a 16-word multiplexer comes
+  // from registers at the lane rather than from one decoder for all lanes.
+  assign phase_step_fired = phase_step + STEP_WIDTH'(PHASE_ADVANCE);
+  assign units_left_fired = span_end ? units_left - 10'd1 : units_left;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
-    logic [4:0] position;
-    logic       lane_valid;
+    logic [4:0]  position;
+    logic [15:0] select_next;
+    logic [15:0] operand_i;
+    logic [15:0] operand_q;
 
     assign position = {1'b0, phase} + 5'(lane);
-    assign lane_valid = position < 5'd16 || !last_unit;
-    assign lane_operand[lane] = lane_valid ? window[operand_index(position, reconvolution)] : 32'd0;
     assign lane_second[lane] = position >= boundary;
+
+    always_comb begin
+      if (flush) begin
+        select_next = lane_select(4'd0, lane, reconvolution, 1'b0);
+      end else if (pass_start) begin
+        select_next = lane_select(4'd0, lane, pass_reconvolution, pass_units == 10'd1);
+      end else begin
+        select_next = lane_select(phase_of(phase_step_fired), lane, reconvolution, units_left_fired == 10'd1);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select_i[lane] <= lane_select(4'd0, lane, 1'b0, 1'b0);
+        select_q[lane] <= lane_select(4'd0, lane, 1'b0, 1'b0);
+      end else if (flush || pass_start || fire) begin
+        select_i[lane] <= select_next;
+        select_q[lane] <= select_next;
+      end
+    end
+
+    always_comb begin
+      operand_i = '0;
+      operand_q = '0;
+      for (int word = 0; word < 16; word++) begin
+        operand_i = operand_i | ({16{select_i[lane][word]}} & window[word][15:0]);
+        operand_q = operand_q | ({16{select_q[lane][word]}} & window[word][31:16]);
+      end
+    end
+
+    assign lane_operand[lane] = {operand_q, operand_i};
   end
 
   // Track pass state
