@@ -419,11 +419,15 @@ that is one every 5,120 samples.
 Floorplan and clocking
 ----------------------
 
-The core is 1.6 times as wide as it is tall, and its area is the
-standard-cell area of the synthesized netlist plus the 796,108 um2 of the
-seven macros, divided by the starting utilization of 0.52. With three lanes
-the netlist holds 865,578 um2 of cells, which gives a core of
-2,261.76 x 1,413.72 um.
+The outline is fixed. It was derived once, from the netlist frozen with the
+RTL (commit 3aaa1bc, three lanes): 810,244 um2 of standard cells plus the
+796,108 um2 of the seven macros, divided by the starting utilization of 0.52,
+1.6 times as wide as it is tall, in whole rows (3.78 um) and sites (0.48 um).
+That gives a core of 2,225.76 x 1,391.04 um (3,096,121 um2). The die adds
+21 sites (10.08 um) at the west and east and three rows (11.34 um) at the
+south and north: 2,245.92 x 1,413.72 um, or 3,175,100 um2, within the
+specification's die area of at most 3,180,000 um2. A later netlist has to fit
+inside this outline; its starting utilization is reported at the floorplan.
 
 .. list-table::
    :header-rows: 1

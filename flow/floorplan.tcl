@@ -31,15 +31,14 @@ foreach inst [$block getInsts] {
 stage_log $stage [format "cells %.0f um2, %d macros %.0f um2" $cell_area [llength $macros] $macro_area]
 
 # Size the core
-# The core holds the cells and macros at 52% utilization, 1.6 times as wide
-# as it is tall. Height snaps to whole rows and width to whole sites.
+# The outline is fixed: the specification derived it once, at the RTL freeze,
+# from the frozen netlist's cells and the macros at 52% utilization, 1.6 times
+# as wide as it is tall, in whole rows and sites. A later netlist has to fit.
 set row_height 3.78
 set site_width 0.48
-set utilization 0.52
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
+set core_width 2225.76
+set core_height 1391.04
+stage_log $stage [format "starting utilization %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set cx0 $margin_x
