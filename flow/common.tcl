@@ -28,6 +28,33 @@ proc read_physical_libraries {} {
     }
 }
 
+# Give the database the technology's own resistances
+# The RC table sets each layer's resistance in the database for the
+# estimates, and the databases keep it. Extraction reads the database, so the
+# technology LEF's values (ohm per square, ohm per cut) are set back first.
+proc restore_technology_resistance {} {
+    global tech_lef
+    set tech [ord::get_db_tech]
+    set lef [open $tech_lef]
+    set layer ""
+    set restored {}
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> - value]} {
+            set object [$tech findLayer $layer]
+            if {$object eq "NULL"} { error "restore_technology_resistance: no layer $layer in the database" }
+            $object setResistance $value
+            lappend restored $layer $value
+        }
+    }
+    close $lef
+    if {[llength $restored] == 0} { error "restore_technology_resistance: no resistance read from $tech_lef" }
+    return $restored
+}
+
 # Open a checkpoint with its timing set-up
 proc open_stage {checkpoint} {
     global dont_use_cells rc_file

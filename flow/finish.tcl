@@ -15,6 +15,7 @@ save_stage 10_final 1
 write_verilog $flow_dir/10_final.v
 
 # Time the extracted layout at both corners
+stage_log $stage "extraction resistances [restore_technology_resistance]"
 extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $flow_dir/10_final.spef
 read_spef $flow_dir/10_final.spef
