@@ -72,9 +72,9 @@ endef
 $(eval $(call layout_stage,floorplan,1_floorplan,$(NETLIST)))
 $(eval $(call layout_stage,scan_swap,2_scan_swap,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,pdn,3_pdn,$(FLOW_DIR)/2_scan_swap.odb))
-$(eval $(call layout_stage,place_global,4_place_global,$(FLOW_DIR)/3_pdn.odb))
+$(eval $(call layout_stage,place_global,4_place_global,$(FLOW_DIR)/3_pdn.odb flow/fanout_tree.tcl))
 $(eval $(call layout_stage,scan_stitch,5_scan_stitch,$(FLOW_DIR)/4_place_global.odb))
-$(eval $(call layout_stage,place_detail,6_place,$(FLOW_DIR)/5_scan_stitch.odb))
+$(eval $(call layout_stage,place_detail,6_place,$(FLOW_DIR)/5_scan_stitch.odb flow/fanout_tree.tcl))
 $(eval $(call layout_stage,cts,7_cts,$(FLOW_DIR)/6_place.odb flow/corners.tcl))
 $(eval $(call layout_stage,global_route,8_global_route,$(FLOW_DIR)/7_cts.odb flow/corners.tcl))
 $(eval $(call layout_stage,detailed_route,9_route,$(FLOW_DIR)/8_global_route.odb flow/corners.tcl))
@@ -121,20 +121,25 @@ ci:
 
 # Whole sign-off from a clean checkout
 # The layout is rebuilt to GDS first, then the project's own checks run, each
-# with its bad case, and the sign-off command last, so that its verdict closes
-# the log. A failing own check does not stop the others or the sign-off, but
-# fails the target at the end. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# with its bad case, and the sign-off command after them. The checks that read
+# the sign-off command's output (electromigration) follow it. A failing check
+# does not stop the others, but fails the target at the end.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 OWN_CHECKS := \
     "check-floorplan CHECK_PLACED_DEF=$(FLOW_DIR)/10_final.def" check-floorplan-bad \
     "check-clock-tree CHECK_CLOCK_DB=$(FLOW_DIR)/10_final.odb CHECK_CLOCK_PARASITICS=$(FLOW_DIR)/10_final.spef" \
     check-clock-tree-bad check-four-state check-four-state-bad check-scan-shift check-scan-shift-bad \
     check-rc-fit check-rc-fit-bad check-margins check-margins-bad
+OWN_CHECKS_AFTER := check-em check-em-bad
 signoff: gds picture
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
 	done; \
 	signoff run signoff/ncic.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS_AFTER); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:

@@ -13,17 +13,19 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # 0.5, and at 0.4 while Metal4 kept back 0.15, and one edge there stayed a
 # track over at 0.3 once the abutted macros stood apart. Metal4 is the only
 # other layer that runs upright through the macro rows, so it keeps back
-# little.
+# little. With balanced trees on the resets and scan enables, single
+# horizontal edges at the SRAMs' pin rows went a track over with Metal3 at
+# 0.5, while the real tracks there were free; Metal3 keeps back 0.4.
 # TopMetal1 carries only the supply and TopMetal2 is left to the chip.
 set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.15
 
 # Route
 # Each report is written only where an edge is over capacity, so old ones
 # are removed first.
-foreach report {congestion rerouted incremental} {
+foreach report {congestion rerouted incremental final} {
     file delete -force $flow_dir/8_global_route.$report.rpt
 }
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/8_global_route.congestion.rpt -verbose
@@ -51,13 +53,24 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/8_global_route.incremental.rpt
 
 # Stop on overflow
-# Detailed routing must not start on a route with an edge over capacity.
-if {[file exists $flow_dir/8_global_route.incremental.rpt]} {
-    set channel [open $flow_dir/8_global_route.incremental.rpt]
-    set overflow [regexp -all {violation type} [read $channel]]
+# Detailed routing must not start on a route with an edge over capacity. An
+# incremental route that leaves one is replaced by a full route of the
+# repaired netlist, which keeps the delay cells' places.
+proc overflow_edges {report} {
+    if {![file exists $report]} { return 0 }
+    set channel [open $report]
+    set count [regexp -all {violation type} [read $channel]]
     close $channel
-    if {$overflow} { error "global_route: $overflow gcell edges over capacity" }
+    return $count
 }
+set overflow [overflow_edges $flow_dir/8_global_route.incremental.rpt]
+if {$overflow} {
+    stage_log $stage "$overflow gcell edges over capacity after the incremental route; routing again in full"
+    file delete -force $flow_dir/8_global_route.final.rpt
+    global_route -congestion_iterations 50 -congestion_report_file $flow_dir/8_global_route.final.rpt
+    set overflow [overflow_edges $flow_dir/8_global_route.final.rpt]
+}
+if {$overflow} { error "global_route: $overflow gcell edges over capacity" }
 
 # Repair antennas
 # The margin keeps every net 30% under the ratio limit, so the detailed

@@ -9,8 +9,14 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_placement
 check_placement
 
+# Give the resets and scan enables balanced trees
+source [file join [file dirname [info script]] fanout_tree.tcl]
+foreach name [control_nets $stage] {
+    lassign [build_fanout_tree $name 8 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}] levels buffers
+    stage_log $stage "control net $name: tree of $levels levels, [llength $buffers] buffers"
+}
+
 # Repair slew, capacitance and fanout
-# This also builds the buffer tree of scan_en, which reaches every flop.
 estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
