@@ -1,7 +1,7 @@
 # RC table fit and check
 
-RC_FIT_FLOW ?= build/flow_041208e
-RC_FIT_RUN ?= $(if $(filter build/flow_041208e,$(RC_FIT_FLOW)),the layout of flow commit 041208e with RTL 925eac8)
+RC_FIT_FLOW ?= build/flow_77b1e00
+RC_FIT_RUN ?= $(if $(filter build/flow_77b1e00,$(RC_FIT_FLOW)),the layout of flow commit 77b1e00 with RTL cb73ea7)
 RC_FIT_DIR ?= build/rc_fit
 CHECK_RC_FLOW ?= $(FLOW_DIR)
 RC_FIT_LENGTH := --min-length 50 --tolerance 0.1
@@ -18,7 +18,7 @@ rc_data = mkdir -p $(3) && \
 rc-fit:
 	$(call rc_data,$(RC_FIT_FLOW),flow/rc.tcl,$(RC_FIT_DIR)/fit)
 	python3 flow/rc_fit.py fit --data $(RC_FIT_DIR)/fit --flow $(RC_FIT_FLOW) --table flow/rc.tcl \
-	    --output flow/rc.tcl --run "$(RC_FIT_RUN)" $(RC_FIT_LENGTH) | tee $(RC_FIT_DIR)/fit/fit.log
+	    --output flow/rc.tcl --run "$(RC_FIT_RUN)" --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(RC_FIT_LENGTH) | tee $(RC_FIT_DIR)/fit/fit.log
 
 check-rc-fit:
 	$(call rc_data,$(CHECK_RC_FLOW),flow/rc.tcl,$(RC_FIT_DIR)/check)

@@ -312,7 +312,11 @@ def fit(arguments):
             resistance_value = old_resistance
             notes[metal] = notes.get(metal, "keeps its resistance, which no route uses enough to fit")
         layers[metal] = (resistance_value, capacitance)
-    vias = {cut: via_resistance[cut] * 1e-3 if cut in via_resistance else value for cut, value in old_vias.items()}
+    lef_vias = lef_cut_resistance(arguments.tech_lef)
+    missing = [cut for cut in old_vias if cut not in via_resistance and cut not in lef_vias]
+    if missing:
+        raise InputError(f"no fit and no LEF resistance for {', '.join(missing)}")
+    vias = {cut: via_resistance[cut] * 1e-3 if cut in via_resistance else lef_vias[cut] * 1e-3 for cut in old_vias}
 
     # Weight the layers by the global routes of each kind of net
     everything = [name for name in estimate if name in routed]
@@ -360,7 +364,7 @@ def fit(arguments):
     kept = [cut for cut in vias if cut not in via_resistance]
     if kept:
         lines += [f"# {text}" for text in textwrap.wrap(
-            f"{' and '.join(kept)} keep the resistance of the table before, because too few routes use them to fit.", 74)]
+            f"{' and '.join(kept)} take the technology LEF's resistance, because too few routes use them to fit.", 74)]
     for cut, value in vias.items():
         lines.append(f"set_layer_rc -via {cut} -resistance {value:.5e}")
     lines += ["", "# Signal and clock wires before routing"]
@@ -379,6 +383,30 @@ def histogram(error):
         label = f"under {high:+.0%}" if low == -np.inf else f"over {low:+.0%}" if high == np.inf \
             else f"{low:+.0%} to {high:+.0%}"
         print(f"  {label:14s} {count:6d} {'#' * int(round(40 * count / largest))}")
+
+
+# Resistance per cut of each cut layer in the technology LEF, in ohm
+def lef_cut_resistance(path):
+    found = {}
+    layer = None
+    cut = False
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if len(words) == 2 and words[0] == "LAYER":
+                layer, cut = words[1], False
+            elif words[:2] == ["TYPE", "CUT"] and layer:
+                cut = True
+            elif words[:1] == ["END"] and layer and words[1:2] == [layer]:
+                layer = None
+            elif layer and cut and words[:1] == ["RESISTANCE"]:
+                try:
+                    found[layer] = float(words[1].rstrip(";"))
+                except (IndexError, ValueError):
+                    raise InputError(f"{path}: cannot read {line.strip()!r}")
+    if not found:
+        raise InputError(f"{path}: no cut resistance")
+    return found
 
 
 def check(arguments):
@@ -459,6 +487,7 @@ def main():
     commands.choices["fit"].add_argument("--table", required=True, help="current table")
     commands.choices["fit"].add_argument("--output", required=True)
     commands.choices["fit"].add_argument("--run", default="", help="what made the layout")
+    commands.choices["fit"].add_argument("--tech-lef", required=True, help="technology LEF, for cuts too few routes use")
     commands.choices["check"].add_argument("--share", type=float, default=0.9)
     commands.choices["check"].add_argument("--worst", type=int, default=10)
     arguments = parser.parse_args()
