@@ -1,19 +1,21 @@
 # Checkpoint margins
 
-MARGIN_CALIBRATION ?= build/flow_db8f8da
-MARGIN_CALIBRATION_NAME ?= flow commit db8f8da, RTL 3aaa1bc
+# Calibration layouts: copies of earlier layouts whose flow or RTL differ,
+# named build/flow_COMMIT. The layout that is checked must not be one of them.
+MARGIN_CALIBRATION ?= build/flow_CAL1 build/flow_CAL2
+MARGIN_GUARD ?= 0.05
 MARGIN_RUN ?= $(FLOW_DIR)
 MARGIN_TABLE := flow/margins.csv
 MARGIN_WORK := build/margins
 
-.PHONY: margins check-margins check-margins-bad
+.PHONY: margins check-margins check-margins-bad trace-endpoints
 
 # Time the checkpoints of a run: margin_slacks,RUN,DIR
 # The routed layout goes first, since it picks the endpoints that the
 # earlier checkpoints are timed on.
 define margin_slacks
-	@rm -rf $(2) && mkdir -p $(2)
-	@for checkpoint in routed synthesis placement clock_tree global_route; do \
+rm -rf $(2) && mkdir -p $(2); \
+	for checkpoint in routed synthesis placement clock_tree global_route; do \
 	    echo "margins: timing $$checkpoint of $(1)"; \
 	    FLOW_DIR=$(1) MARGIN_DIR=$(2) MARGIN_CHECKPOINT=$$checkpoint \
 	        $(call run_router,flow/margins.tcl,$(2)/$$checkpoint.log) | grep -E '^(margins|Error|\[ERROR)'; \
@@ -21,19 +23,19 @@ define margin_slacks
 endef
 
 margins:
-	$(call margin_slacks,$(MARGIN_CALIBRATION),$(MARGIN_WORK)/$(notdir $(MARGIN_CALIBRATION)))
-	python3 flow/margins.py derive $(MARGIN_WORK)/$(notdir $(MARGIN_CALIBRATION)) $(MARGIN_TABLE) \
-	    --run-dir $(MARGIN_CALIBRATION) --run "$(MARGIN_CALIBRATION_NAME)"
+	@$(foreach run,$(MARGIN_CALIBRATION),$(call margin_slacks,$(run),$(MARGIN_WORK)/$(notdir $(run)));)
+	python3 flow/margins.py derive $(MARGIN_TABLE) $(foreach run,$(MARGIN_CALIBRATION),$(MARGIN_WORK)/$(notdir $(run))) \
+	    $(foreach run,$(MARGIN_CALIBRATION),--run-dir $(run)) --guard $(MARGIN_GUARD)
 
 check-margins:
-	$(call margin_slacks,$(MARGIN_RUN),$(MARGIN_WORK)/$(notdir $(MARGIN_RUN)))
+	@$(call margin_slacks,$(MARGIN_RUN),$(MARGIN_WORK)/$(notdir $(MARGIN_RUN)))
 	python3 flow/margins.py check $(MARGIN_WORK)/$(notdir $(MARGIN_RUN)) $(MARGIN_TABLE) --run-dir $(MARGIN_RUN) \
 	    | tee $(MARGIN_WORK)/$(notdir $(MARGIN_RUN))/check.log
 
 # Run the check on a copy of the table with every margin at zero. It passes
 # only when the check fails at every checkpoint.
 check-margins-bad:
-	$(call margin_slacks,$(MARGIN_RUN),$(MARGIN_WORK)/$(notdir $(MARGIN_RUN))_bad)
+	@$(call margin_slacks,$(MARGIN_RUN),$(MARGIN_WORK)/$(notdir $(MARGIN_RUN))_bad)
 	@echo "check-margins-bad: expecting failures with every margin at zero"
 	@python3 flow/margins.py scale $(MARGIN_TABLE) 0 $(MARGIN_WORK)/margins_zero.csv
 	@python3 flow/margins.py check $(MARGIN_WORK)/$(notdir $(MARGIN_RUN))_bad $(MARGIN_WORK)/margins_zero.csv \
@@ -47,3 +49,23 @@ check-margins-bad:
 	            { echo "check-margins-bad: FAIL, $$row was not caught"; exit 1; }; \
 	    done
 	@echo "check-margins-bad: PASS, every checkpoint failed with zero margins"
+
+# Trace named endpoints through the checkpoints of a run:
+# make trace-endpoints TRACE_ENDPOINTS=FILE [MARGIN_RUN=DIR]
+TRACE_ENDPOINTS ?= tests/cases/operand_sum_endpoints.txt
+trace-endpoints:
+	@rm -rf $(MARGIN_WORK)/trace_$(notdir $(MARGIN_RUN)) && mkdir -p $(MARGIN_WORK)/trace_$(notdir $(MARGIN_RUN))
+	@for checkpoint in synthesis placement clock_tree global_route routed; do \
+	    FLOW_DIR=$(MARGIN_RUN) MARGIN_DIR=$(MARGIN_WORK)/trace_$(notdir $(MARGIN_RUN)) MARGIN_CHECKPOINT=$$checkpoint \
+	    MARGIN_ENDPOINTS=$(TRACE_ENDPOINTS) \
+	        $(call run_router,flow/margins.tcl,$(MARGIN_WORK)/trace_$(notdir $(MARGIN_RUN))/$$checkpoint.log) > /dev/null \
+	        || { echo "trace-endpoints: timing $$checkpoint failed"; exit 1; }; \
+	done
+	@cd $(MARGIN_WORK)/trace_$(notdir $(MARGIN_RUN)) && for file in synthesis placement clock_tree global_route routed; do \
+	    test -s $$file.slack || { echo "trace-endpoints: no $$file.slack"; exit 1; }; done && \
+	    awk 'FNR == 1 { file++; names[file] = FILENAME; next } \
+	         { key = $$1 " " $$2; if (!(key in seen)) { seen[key] = 1; order[++count] = key } slack[key, file] = $$3 } \
+	         END { print "# endpoint: synthesis placement clock_tree global_route routed (ns)"; \
+	               for (i = 1; i <= count; i++) { line = order[i] ":"; \
+	                   for (f = 1; f <= file; f++) line = line " " ((order[i], f) in slack ? slack[order[i], f] : "-"); \
+	                   print line } }' synthesis.slack placement.slack clock_tree.slack global_route.slack routed.slack

@@ -78,7 +78,10 @@ puts $output "# $checkpoint of $flow_dir"
 # Pick the worst routed endpoints
 # Each path group gives its worst endpoints, and the lists are merged, so
 # the worst of the whole design are among them.
-if {$checkpoint eq "routed"} {
+# MARGIN_ENDPOINTS names endpoints to trace instead, one "check name" a line,
+# and then every checkpoint, the routed one too, times those.
+if {[info exists env(MARGIN_ENDPOINTS)]} { set routed_file $env(MARGIN_ENDPOINTS) }
+if {$checkpoint eq "routed" && ![info exists env(MARGIN_ENDPOINTS)]} {
     foreach {check path_delay corner scene} $checks {
         with_output_to_variable text {
             report_checks -path_delay $path_delay {*}$scene -group_path_count $endpoint_count \
@@ -102,7 +105,7 @@ if {$checkpoint eq "routed"} {
     set endpoints {}
     foreach line [split [read $channel] \n] {
         if {$line eq "" || [string index $line 0] eq "#"} continue
-        if {![regexp {^(\S+) (\S+) \S+$} $line -> check name]} { error "margins: cannot read $routed_file line: $line" }
+        if {![regexp {^(\S+) (\S+)( \S+)?$} $line -> check name]} { error "margins: cannot read $routed_file line: $line" }
         dict lappend endpoints $check $name
     }
     close $channel
