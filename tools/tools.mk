@@ -22,3 +22,6 @@ run_four_state = tools/four_state.sh $(1) $(2)
 
 # Scan shift simulation: run_scan_shift,NETLIST,WORK
 run_scan_shift = tools/scan_shift.sh $(1) $(2)
+
+# Liberty model read-back: run_liberty_read,LIBERTY,WRAPPER,TOP
+run_liberty_read = $(SYNTHESIS_TOOL) -e "read_liberty $(1)" "read_verilog $(2)" "link_design -as_written $(3)"
