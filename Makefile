@@ -72,7 +72,7 @@ endef
 $(eval $(call layout_stage,floorplan,1_floorplan,$(NETLIST)))
 $(eval $(call layout_stage,scan_swap,2_scan_swap,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,pdn,3_pdn,$(FLOW_DIR)/2_scan_swap.odb))
-$(eval $(call layout_stage,place_global,4_place_global,$(FLOW_DIR)/3_pdn.odb flow/fanout_tree.tcl))
+$(eval $(call layout_stage,place_global,4_place_global,$(FLOW_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,scan_stitch,5_scan_stitch,$(FLOW_DIR)/4_place_global.odb))
 $(eval $(call layout_stage,place_detail,6_place,$(FLOW_DIR)/5_scan_stitch.odb flow/fanout_tree.tcl))
 $(eval $(call layout_stage,cts,7_cts,$(FLOW_DIR)/6_place.odb flow/corners.tcl))

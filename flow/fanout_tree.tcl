@@ -30,6 +30,44 @@ proc control_nets {stage {least 9}} {
     return $found
 }
 
+# Nets of many sinks
+# Signal nets with at least least sinks, other than clocks (a sink on a clock
+# pin) and tie nets.
+proc wide_nets {least} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} { continue }
+        set sinks 0
+        set skip 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                if {[string match *tie* [[[$iterm getInst] getMaster] getName]]} { set skip 1 }
+            } else {
+                incr sinks
+                if {[string match *CLK* [[$iterm getMTerm] getName]]} { set skip 1 }
+            }
+        }
+        if {!$skip && $sinks >= $least} { lappend found [$net getName] }
+    }
+    return $found
+}
+
+# Buffers of the synthesized netlist on signal nets
+proc synthesis_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { continue }
+        if {![regexp {^_[0-9]+_$} [$inst getName]]} { continue }
+        set clocked 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clocked 1 }
+        }
+        if {!$clocked} { lappend found [$inst getName] }
+    }
+    return $found
+}
+
 # Sinks of a net with their places
 proc tree_loads {net} {
     set loads {}

@@ -9,12 +9,22 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_placement
 check_placement
 
-# Give the resets and scan enables balanced trees
+# Give every wide net a balanced tree
+# The synthesized netlist's own buffers come out first. Each net of nine or
+# more sinks, the resets, scan enables and decoded selects among them, is then
+# cut by place into groups of eight, a buffer for each, level by level.
 source [file join [file dirname [info script]] fanout_tree.tcl]
-foreach name [control_nets $stage] {
+set removed [synthesis_buffers]
+if {[llength $removed]} { remove_buffers [get_cells $removed] }
+stage_log $stage "[llength $removed] synthesis buffers removed"
+set tree_buffers 0
+set deepest 0
+foreach name [wide_nets 9] {
     lassign [build_fanout_tree $name 8 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}] levels buffers
-    stage_log $stage "control net $name: tree of $levels levels, [llength $buffers] buffers"
+    incr tree_buffers [llength $buffers]
+    set deepest [expr {max($deepest, $levels)}]
 }
+stage_log $stage "wide nets: $tree_buffers tree buffers, at most $deepest levels"
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
