@@ -23,22 +23,22 @@ rm -rf $(2) && mkdir -p $(2); \
 endef
 
 margins:
-	@$(foreach run,$(MARGIN_CALIBRATION),$(call margin_slacks,$(run),$(MARGIN_WORK)/$(notdir $(run)));)
-	python3 flow/margins.py derive $(MARGIN_TABLE) $(foreach run,$(MARGIN_CALIBRATION),$(MARGIN_WORK)/$(notdir $(run))) \
+	@$(foreach run,$(MARGIN_CALIBRATION),$(call margin_slacks,$(run),$(MARGIN_WORK)/$(subst /,_,$(run)));)
+	python3 flow/margins.py derive $(MARGIN_TABLE) $(foreach run,$(MARGIN_CALIBRATION),$(MARGIN_WORK)/$(subst /,_,$(run))) \
 	    $(foreach run,$(MARGIN_CALIBRATION),--run-dir $(run)) --guard $(MARGIN_GUARD)
 
 check-margins:
-	@$(call margin_slacks,$(MARGIN_RUN),$(MARGIN_WORK)/$(notdir $(MARGIN_RUN)))
-	python3 flow/margins.py check $(MARGIN_WORK)/$(notdir $(MARGIN_RUN)) $(MARGIN_TABLE) --run-dir $(MARGIN_RUN) \
-	    | tee $(MARGIN_WORK)/$(notdir $(MARGIN_RUN))/check.log
+	@$(call margin_slacks,$(MARGIN_RUN),$(MARGIN_WORK)/$(subst /,_,$(MARGIN_RUN)))
+	python3 flow/margins.py check $(MARGIN_WORK)/$(subst /,_,$(MARGIN_RUN)) $(MARGIN_TABLE) --run-dir $(MARGIN_RUN) \
+	    | tee $(MARGIN_WORK)/$(subst /,_,$(MARGIN_RUN))/check.log
 
 # Run the check on a copy of the table with every margin at zero. It passes
 # only when the check fails at every checkpoint.
 check-margins-bad:
-	@$(call margin_slacks,$(MARGIN_RUN),$(MARGIN_WORK)/$(notdir $(MARGIN_RUN))_bad)
+	@$(call margin_slacks,$(MARGIN_RUN),$(MARGIN_WORK)/$(subst /,_,$(MARGIN_RUN))_bad)
 	@echo "check-margins-bad: expecting failures with every margin at zero"
 	@python3 flow/margins.py scale $(MARGIN_TABLE) 0 $(MARGIN_WORK)/margins_zero.csv
-	@python3 flow/margins.py check $(MARGIN_WORK)/$(notdir $(MARGIN_RUN))_bad $(MARGIN_WORK)/margins_zero.csv \
+	@python3 flow/margins.py check $(MARGIN_WORK)/$(subst /,_,$(MARGIN_RUN))_bad $(MARGIN_WORK)/margins_zero.csv \
 	    --run-dir $(MARGIN_RUN) > $(MARGIN_WORK)/check_bad.log && status=0 || status=$$?; \
 	    cat $(MARGIN_WORK)/check_bad.log; \
 	    if [ $$status -ne 1 ]; then echo "check-margins-bad: FAIL, the check gave status $$status, not a failure"; exit 1; fi; \
@@ -54,14 +54,14 @@ check-margins-bad:
 # make trace-endpoints TRACE_ENDPOINTS=FILE [MARGIN_RUN=DIR]
 TRACE_ENDPOINTS ?= tests/cases/operand_sum_endpoints.txt
 trace-endpoints:
-	@rm -rf $(MARGIN_WORK)/trace_$(notdir $(MARGIN_RUN)) && mkdir -p $(MARGIN_WORK)/trace_$(notdir $(MARGIN_RUN))
+	@rm -rf $(MARGIN_WORK)/trace_$(subst /,_,$(MARGIN_RUN)) && mkdir -p $(MARGIN_WORK)/trace_$(subst /,_,$(MARGIN_RUN))
 	@for checkpoint in synthesis placement clock_tree global_route routed; do \
-	    FLOW_DIR=$(MARGIN_RUN) MARGIN_DIR=$(MARGIN_WORK)/trace_$(notdir $(MARGIN_RUN)) MARGIN_CHECKPOINT=$$checkpoint \
+	    FLOW_DIR=$(MARGIN_RUN) MARGIN_DIR=$(MARGIN_WORK)/trace_$(subst /,_,$(MARGIN_RUN)) MARGIN_CHECKPOINT=$$checkpoint \
 	    MARGIN_ENDPOINTS=$(TRACE_ENDPOINTS) \
-	        $(call run_router,flow/margins.tcl,$(MARGIN_WORK)/trace_$(notdir $(MARGIN_RUN))/$$checkpoint.log) > /dev/null \
+	        $(call run_router,flow/margins.tcl,$(MARGIN_WORK)/trace_$(subst /,_,$(MARGIN_RUN))/$$checkpoint.log) > /dev/null \
 	        || { echo "trace-endpoints: timing $$checkpoint failed"; exit 1; }; \
 	done
-	@cd $(MARGIN_WORK)/trace_$(notdir $(MARGIN_RUN)) && for file in synthesis placement clock_tree global_route routed; do \
+	@cd $(MARGIN_WORK)/trace_$(subst /,_,$(MARGIN_RUN)) && for file in synthesis placement clock_tree global_route routed; do \
 	    test -s $$file.slack || { echo "trace-endpoints: no $$file.slack"; exit 1; }; done && \
 	    awk 'FNR == 1 { file++; names[file] = FILENAME; next } \
 	         { key = $$1 " " $$2; if (!(key in seen)) { seen[key] = 1; order[++count] = key } slack[key, file] = $$3 } \
