@@ -17,10 +17,10 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # horizontal edges at the SRAMs' pin rows went a track over with Metal3 at
 # 0.5, while the real tracks there were free; Metal3 keeps back 0.4.
 # TopMetal1 carries only the supply and TopMetal2 is left to the chip.
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.15
+set layer_adjustments {Metal2 0.25 Metal3 0.4 Metal4 0.05 Metal5 0.15}
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route
 # Each report is written only where an edge is over capacity, so old ones
@@ -64,8 +64,20 @@ proc overflow_edges {report} {
     return $count
 }
 set overflow [overflow_edges $flow_dir/8_global_route.incremental.rpt]
+# Where the full route still leaves an edge a track over the capacity kept
+# free, with the real tracks there free (GRT-9010), one more full route holds
+# back a fifth less on every layer.
 if {$overflow} {
     stage_log $stage "$overflow gcell edges over capacity after the incremental route; routing again in full"
+    file delete -force $flow_dir/8_global_route.final.rpt
+    global_route -congestion_iterations 50 -congestion_report_file $flow_dir/8_global_route.final.rpt
+    set overflow [overflow_edges $flow_dir/8_global_route.final.rpt]
+}
+if {$overflow} {
+    stage_log $stage "$overflow gcell edges over capacity after the full route; routing again with 0.8 of each adjustment"
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer [expr {0.8 * $adjustment}]
+    }
     file delete -force $flow_dir/8_global_route.final.rpt
     global_route -congestion_iterations 50 -congestion_report_file $flow_dir/8_global_route.final.rpt
     set overflow [overflow_edges $flow_dir/8_global_route.final.rpt]
