@@ -222,7 +222,26 @@ module ncic_regenerator_tb;
     check($sformatf("chip values, mask %h scale %0d", mask, scale), mismatches == 0);
   endtask
 
+  // Present values after the pass's last one, without a pass start, and
+  // count the R writes that follow
+  task automatic run_extra_values(input int values, output int writes);
+    written_count = 0;
+    for (int n = 0; n < values; n++) begin
+      @(negedge clk);
+      symbol_valid = 1'b1;
+      symbol_i = 22'($urandom);
+      symbol_q = 22'($urandom);
+      symbol_code_i = 1'($urandom);
+      symbol_code_q = 1'($urandom);
+    end
+    @(negedge clk);
+    symbol_valid = 1'b0;
+    repeat (50) @(negedge clk);
+    writes = written_count;
+  endtask
+
   int cycles;
+  int extra_writes;
 
   initial begin
     repeat (3) @(negedge clk);
@@ -267,6 +286,16 @@ module ncic_regenerator_tb;
       r_ready_percent = (round < 5) ? 75 : 30;
       run_pass((round % 3) * 20, cycles);
     end
+
+    $display("values after the end of a pass write nothing");
+    make_symbols(2);
+    mask = '1;
+    scale = 8'd128;
+    run_pass(0, cycles);
+    run_extra_values(32, extra_writes);
+    $display("  %0d R writes from 32 values after the pass", extra_writes);
+    check("no R write after the pass's 512 chips", extra_writes == 0);
+    run_pass(0, cycles);
 
     $display("R port held off for long stretches");
     r_ready_percent = 5;
