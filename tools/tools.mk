@@ -25,3 +25,6 @@ run_scan_shift = tools/scan_shift.sh $(1) $(2)
 
 # Liberty model read-back: run_liberty_read,LIBERTY,WRAPPER,TOP
 run_liberty_read = $(SYNTHESIS_TOOL) -e "read_liberty $(1)" "read_verilog $(2)" "link_design -as_written $(3)"
+
+# Mutant equivalence proof: run_mutant_proof,PATCH,UNIT,WORK
+run_mutant_proof = tools/mutant_equiv.sh $(1) $(2) $(3)
