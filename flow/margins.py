@@ -40,21 +40,21 @@ def rows():
 
 
 # Check the run's files
-# A run that is being rebuilt has its checkpoints out of order, and a file
-# written after the measurement means the figures are stale.
+# The flow reruns a stage whose inputs changed in content and may rewrite a
+# checkpoint unchanged, so the files' order says nothing; but a file written
+# after the measurement means the figures are stale.
 def check_run(run_dir, data_dir):
-    previous = None
+    latest = None
     for name in CHECKPOINT_FILES.values():
         path = os.path.join(run_dir, name)
         if not os.path.exists(path):
             raise CannotRun(f"no {path}")
         stamp = os.path.getmtime(path)
-        if previous and stamp < previous[1]:
-            raise CannotRun(f"{path} is older than {previous[0]}, so the run is being rebuilt")
-        previous = (path, stamp)
+        if latest is None or stamp > latest[1]:
+            latest = (path, stamp)
     measured = os.path.getmtime(os.path.join(data_dir, "routed.slack"))
-    if previous[1] > measured:
-        raise CannotRun(f"{previous[0]} was written after the slacks in {data_dir} were measured")
+    if latest[1] > measured:
+        raise CannotRun(f"{latest[0]} was written after the slacks in {data_dir} were measured")
 
 
 def spef_digest(run_dir):
