@@ -1,0 +1,123 @@
+Surviving mutants
+=================
+
+The whole sign-off run on commit 79e48ed caught 26 of 30 mutants and 18 of
+20 in control logic, above both bars. Six survived. Each was answered with a
+test, a proof or a reason, and the mutant check was then run again.
+
+Survivors of the whole run
+--------------------------
+
+The sign-off's ``mutants.csv`` of that run lists them with their draw
+numbers::
+
+    4,all,survived,,"rtl/ncic_scrambler.sv:271: u_sequencer.seek_start[0] stuck at 0 in 'seek_start[c] | pending[c]', in the logic of u_scrambler.seek_busy"
+    15,all,survived,,rtl/ncic_reset_sync.sv:14: u_sample_in.u_read_reset_sync.meta_q stuck at 1
+    16,all,survived,,rtl/ncic_clock_gate.sv:10: u_mac_array.g_lane[0].u_lane.u_input_gate.clk inverted at pin CLK of u_subtractor.g_word[1].u_store_gate.u_cell
+    32,all,survived,,"rtl/ncic_pass_sequencer.sv:322: u_sequencer.pass_complete stuck at 0 as the condition of 'if (last_step) begin', in the logic of u_sequencer.busy"
+    109,control,survived,,"rtl/ncic_regenerator.sv:100: 'slot_count < 10'(LAST_SLOT)' stuck at 1, in the logic of u_regenerator.chip_out"
+    110,control,survived,,rtl/ncic_scrambler.sv:204: u_scrambler.engine_cell is never reset
+
+Each was written as an RTL patch and answered as the table shows. The
+proofs compare the mutated RTL with the RTL at the ports of one module, from
+reset and with every input of that module free (``tools/mutant_equiv.sh``).
+The patches of the proofs that failed are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Answer
+     - Command (commit)
+     - Result
+   * - 110, ``engine_cell`` without reset
+     - Proven equal at the scrambler's ports
+     - ``make check-mutant-proofs`` (d68ae0e)
+     - exit 0 in 8 s, the proof itself 6 s
+   * - 109, ``chip_out`` without ``LAST_SLOT``
+     - Caught by ``ncic_regenerator_tb``
+     - unit test on the RTL and on a copy with
+       ``tests/cases/mutant_regenerator_last_slot.patch`` (9f63ce5)
+     - RTL: 0 R writes after the pass, 38 passed, 0 failed; mutant: 16 R
+       writes, 37 passed, 1 failed
+   * - 32, ``busy`` kept set
+     - Survivor
+     - ``tools/mutant_equiv.sh`` on ``ncic_pass_sequencer`` (caa80aa)
+     - not equal, exit 1 in 7 s
+   * - 15, read reset synchronizer
+     - Survivor
+     - ``tools/mutant_equiv.sh`` on ``ncic_sample_in`` (caa80aa)
+     - not equal, exit 1 in 1 s
+   * - 16, store clock of entry 1
+     - Survivor
+     - ``tools/mutant_equiv.sh`` on ``ncic_subtractor`` (caa80aa)
+     - not equal, exit 1 in 1 s
+   * - 4, ``seek_busy`` of neighbor 1
+     - Survivor
+     - a variant of the proof over ``ncic`` with every unit but the
+       sequencer and the scrambler as black boxes (not committed)
+     - no answer, exit 2 after 364 s
+
+The unit test presents 32 values after a pass has written its 512 chips.
+The mutant's ``chip_out`` passes 16 of them to R::
+
+    values after the end of a pass write nothing
+      16 R writes from 32 values after the pass
+    FAIL no R write after the pass's 512 chips at 163988000
+
+The failed proofs are the expected result at a unit's ports, where the
+inputs are free: a MAC result after the 512th chip moves the sequencer's
+chip count past 512, a FIFO reset that returns within two core cycles of its
+release gives the sample input a second ``stream_reset`` pulse, and the
+subtractor's entry 1 is clocked on the other edge. In the block, the MAC
+array, the reset timing and the sequencer's limit on serving reads keep
+these from the ports, as the testbench guide argues for each in its
+section on mutants. A proof over the
+whole block was tried once, on draw 110 before the unit proof, and gave no
+answer after 744 s, so the other survivors were not taken to the block.
+
+Bad case
+--------
+
+``make check-mutant-proofs-bad`` (d68ae0e) runs the same proof on
+``tests/cases/mutant_bad_mac_array_word_head.patch``, which takes
+``word_head`` of the MAC array out of reset. The testbench catches that
+mutant (draw 101 of the whole run, in the ``reset_sweep`` run). The proof
+came out as not equal in 6 s, and the target passed (exit 0 in 29 s)::
+
+    Verdict: NOT-EQUIVALENT (exit 1)
+    check-mutant-proofs-bad: PASS, the mutant that changes the ports came out as not equal
+
+Mutant check again
+------------------
+
+``signoff run signoff/ncic.toml --only mutants --out build/mut_survivors/signoff_run -j 3``
+on commit 5e6ee35, with the working tree's uncommitted sign-off
+configuration of that moment, drew the same mutants and gave the same
+result, since its benches are the top-level runs alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - Whole sign-off, 79e48ed
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90.0%)
+     - 4, 15, 16, 32, 109, 110
+   * - ``--only mutants``, 5e6ee35
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90.0%)
+     - 4, 15, 16, 32, 109, 110
+
+The check took 938 s. The sign-off still lists draws 109 and 110 as
+survivors, because it does not run the unit tests or the project's proofs.
+
+Not done
+--------
+
+Draws 4, 15, 16 and 32 stay survivors on arguments from the RTL. No proof at
+the block's ports was reached for them, and the checker cannot be given the
+ratio of the front-end to the core clock on which draw 15 rests.
