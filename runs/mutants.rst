@@ -85,7 +85,7 @@ Bad case
 mutant (draw 101 of the whole run, in the ``reset_sweep`` run). The proof
 came out as not equal in 6 s, and the target passed (exit 0 in 29 s)::
 
-    Verdict: NOT-EQUIVALENT (exit 1)
+    MUTANT PROOF FAIL: tests/cases/mutant_bad_mac_array_word_head.patch differs from the RTL at the ports of ncic_mac_array (6 s, see build/mutant_proofs/bad/report.json)
     check-mutant-proofs-bad: PASS, the mutant that changes the ports came out as not equal
 
 Mutant check again
