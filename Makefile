@@ -118,10 +118,12 @@ ci:
 	$(call run_equivalence,$(FLOW_DIR)/5_scan_stitch.v,$(SYNTH_DIR)/stages,$(BUILD)/equiv)
 	signoff run signoff/ncic.toml --early $(FLOW_DIR)/5_scan_stitch.def
 	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) check-mutant-proofs check-mutant-proofs-bad
 
 # Whole sign-off from a clean checkout
-# The layout is rebuilt to GDS first, then the project's own checks run, each
-# with its bad case, and the sign-off command after them. The checks that read
+# The layout is rebuilt to GDS and the hand-off views are written first, then
+# the project's own checks run, each with its bad case, and the sign-off
+# command after them. The checks that read
 # the sign-off command's output (electromigration) follow it. A failing check
 # does not stop the others, but fails the target at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -129,9 +131,10 @@ OWN_CHECKS := \
     "check-floorplan CHECK_PLACED_DEF=$(FLOW_DIR)/10_final.def" check-floorplan-bad \
     "check-clock-tree CHECK_CLOCK_DB=$(FLOW_DIR)/10_final.odb CHECK_CLOCK_PARASITICS=$(FLOW_DIR)/10_final.spef" \
     check-clock-tree-bad check-four-state check-four-state-bad check-scan-shift check-scan-shift-bad \
-    check-rc-fit check-rc-fit-bad check-margins check-margins-bad
+    check-rc-fit check-rc-fit-bad check-margins check-margins-bad \
+    check-views check-views-timing check-views-timing-bad check-mutant-proofs check-mutant-proofs-bad
 OWN_CHECKS_AFTER := check-em check-em-bad
-signoff: gds picture
+signoff: gds picture views
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \

@@ -69,6 +69,7 @@ foreach inst [$block getInsts] {
     incr buffers
     regsub {[0-9]+$} [$inst getName] {} prefix
     regsub {^_[0-9]+_$} $prefix {(synthesis)} prefix
+    regsub {^tree_.*$} $prefix {tree} prefix
     dict incr by_prefix $prefix
 }
 
@@ -81,6 +82,7 @@ foreach name [array names depth] {
     set string_depth($net) [expr {max([info exists string_depth($net)] ? $string_depth($net) : 0, $depth($name))}]
     incr string_count($net)
     regsub {[0-9]+$} $name {} prefix
+    regsub {^tree_.*$} $prefix {tree} prefix
     dict incr string_prefixes($net) $prefix
 }
 

@@ -14,7 +14,7 @@ VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).lef \
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
     $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 
-.PHONY: views check-views check-views-timing check-views-timing-bad
+.PHONY: views check-views check-views-timing check-views-timing-bad update-views
 views: $(VIEWS_FILES)
 	@$(foreach file,$(VIEWS_FILES),echo "views: $(file)";)
 
@@ -151,3 +151,7 @@ check-views-timing-bad: $(VIEWS_CHECK_DIR)/block_slow.tsv $(VIEWS_CHECK_DIR)/bad
 	        ! grep -q '^FAIL  taps_valid setup: ' $(VIEWS_CHECK_DIR)/bad_edited.txt; then \
 	        echo "check-views-timing-bad: FAIL, the edited setup arc of taps_valid was not caught alone"; exit 1; fi
 	@echo "check-views-timing-bad: PASS, the wrong corner and the edited arc were caught"
+
+# Refresh the committed abstract and models from build/views
+update-views: views
+	cp $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(VIEWS_DIR)/$(DESIGN_TOP)_fast.lib views/

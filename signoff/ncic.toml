@@ -66,6 +66,19 @@ scheme = "qualified"
 from = ["u_ring_node.request_word", "u_registers.response_word"]
 reason = "access and response words held while the handshake is up, captured only behind the synchronized request or acknowledge"
 
+# Hand-off views, written by make views from the final database
+[[rebuilt]]
+committed = "views/ncic.lef"
+built = "build/views/ncic.lef"
+
+[[rebuilt]]
+committed = "views/ncic_slow.lib"
+built = "build/views/ncic_slow.lib"
+
+[[rebuilt]]
+committed = "views/ncic_fast.lib"
+built = "build/views/ncic_fast.lib"
+
 [power]
 workload = "test=workload"
 
