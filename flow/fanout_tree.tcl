@@ -105,6 +105,9 @@ proc build_fanout_tree {net_name max_fanout cells} {
     set dbu [$block getDbUnitsPerMicron]
     set added {}
     set level 0
+    # Names made of the net's letters and digits only, so that every
+    # netlist and parasitics reader takes them
+    regsub -all {[^A-Za-z0-9_]} $net_name _ base
     while {1} {
         set loads [tree_loads $net]
         if {[llength $loads] <= $max_fanout} { break }
@@ -125,7 +128,7 @@ proc build_fanout_tree {net_name max_fanout cells} {
             set count [llength $group]
             set location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
             lappend added [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-                               -buffer_name tree_${net_name}_$level -net_name tree_${net_name}_$level]
+                               -buffer_name tree_${base}_$level -net_name tree_${base}_$level]
         }
         incr level
     }
