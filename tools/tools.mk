@@ -28,3 +28,7 @@ run_liberty_read = $(SYNTHESIS_TOOL) -e "read_liberty $(1)" "read_verilog $(2)" 
 
 # Mutant equivalence proof: run_mutant_proof,PATCH,UNIT,WORK
 run_mutant_proof = tools/mutant_equiv.sh $(1) $(2) $(3)
+
+# Unit testbench build: run_unit_build,TOP,WORK,FILES
+run_unit_build = $(SIMULATOR_TOOL) verilate --binary --timing -Wno-fatal -DFUNCTIONAL -Irtl -j 2 \
+    --Mdir $(2) --top-module $(1) $(3)
