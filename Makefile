@@ -118,7 +118,7 @@ ci:
 	$(call run_equivalence,$(FLOW_DIR)/5_scan_stitch.v,$(SYNTH_DIR)/stages,$(BUILD)/equiv)
 	signoff run signoff/ncic.toml --early $(FLOW_DIR)/5_scan_stitch.def
 	$(MAKE) check-floorplan check-floorplan-bad
-	$(MAKE) check-mutant-proofs check-mutant-proofs-bad
+	$(MAKE) check-mutant-proofs check-mutant-proofs-bad unit-tests unit-tests-bad
 
 # Whole sign-off from a clean checkout
 # The layout is rebuilt to GDS and the hand-off views are written first, then
@@ -132,7 +132,8 @@ OWN_CHECKS := \
     "check-clock-tree CHECK_CLOCK_DB=$(FLOW_DIR)/10_final.odb CHECK_CLOCK_PARASITICS=$(FLOW_DIR)/10_final.spef" \
     check-clock-tree-bad check-four-state check-four-state-bad check-scan-shift check-scan-shift-bad \
     check-rc-fit check-rc-fit-bad check-margins check-margins-bad \
-    check-views check-views-timing check-views-timing-bad check-mutant-proofs check-mutant-proofs-bad
+    check-views check-views-timing check-views-timing-bad check-mutant-proofs check-mutant-proofs-bad \
+    unit-tests unit-tests-bad
 OWN_CHECKS_AFTER := check-em check-em-bad
 signoff: gds picture views
 	@failed=""; \
