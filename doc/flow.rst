@@ -90,7 +90,8 @@ Stages
    * - global placement
      - ``flow/place_global.tcl``
      - ``4_place_global``
-     - timing-driven spread of the cells over the free core
+     - timing-driven spread of the cells over the free core, netlist left
+       as synthesized
    * - scan stitching
      - ``flow/scan_stitch.tcl``
      - ``5_scan_stitch``
@@ -98,7 +99,8 @@ Stages
    * - detailed placement
      - ``flow/place_detail.tcl``
      - ``6_place``
-     - legal placement, port buffers, design repair, timing report
+     - legal placement, balanced trees on wide nets, port buffers, design
+       repair, timing report
    * - clock tree
      - ``flow/cts.tcl``
      - ``7_cts``
@@ -115,7 +117,8 @@ Stages
    * - final views
      - ``flow/finish.tcl``
      - ``10_final``
-     - database, DEF, netlist, extracted parasitics and timing
+     - database, DEF, netlist, extraction with the technology's
+       resistances, timing
    * - GDS
      - ``flow/gds.py``
      - ``ncic.gds``
@@ -169,11 +172,13 @@ section on the RC table describes.
 Floorplan
 ---------
 
-The core area is the standard-cell area of the netlist plus the 796,100 um2
-of the seven SRAMs, over the starting utilization of 0.52. The core is 1.6
-times as wide as it is tall. Its height is rounded to whole rows (3.78 um)
-and its width to whole sites (0.48 um). The die leaves 10.08 um on the left
-and right and 11.34 um at the bottom and top for the pins.
+The outline is fixed: a core of 2,225.76 x 1,391.04 um, which the
+specification derived once from the netlist frozen with the RTL (its
+standard cells plus the 796,108 um2 of the seven SRAMs at a starting
+utilization of 0.52, 1.6 times as wide as tall, in whole rows of 3.78 um
+and sites of 0.48 um). The die leaves 10.08 um on the left and right and
+11.34 um at the bottom and top for the pins: 2,245.92 x 1,413.72 um. The
+floorplan stage reports the starting utilization of the netlist it gets.
 
 The SRAMs are found by their masters (``RM_IHPSG13_1P_*``) and told apart
 by their instance names. Every SRAM pin lies on the bottom edge, so each one
@@ -253,6 +258,31 @@ avoid packing cells where the routes leave the channel.
 
 Pins on the west and east edges use Metal3 and Metal5, those on the north
 edge Metal2 and Metal4.
+
+Placement and wide nets
+-----------------------
+
+Global placement is timing-driven, but leaves the netlist as synthesis wrote
+it (``-keep_resize_below_overflow 0``). Its own buffering strings the loads
+of a wide net behind one buffer after another, each at a fanout of eight:
+on the layout of be8d018 a decoded select of the MAC lanes reached its
+loads through six ``sg13g2_buf_1`` in a row, the core reset through 17 and
+``scan_en`` through 12.
+
+After scan stitching and legalization, detailed placement first takes out
+the synthesized netlist's buffers, then gives every signal net of nine or
+more sinks, other than clocks and tie nets, a balanced tree
+(``flow/fanout_tree.tcl``): the sinks are cut by place into groups of at
+most eight by halving along the longer side, each group gets a buffer at its
+centre (``sg13g2_buf_2``, then ``buf_4`` and ``buf_8`` at the higher
+levels), and the same is done to the buffers until the driver has eight
+loads or fewer. Repair then sizes the tree and adds repeaters where a branch
+is long. Every flop without a reset gets its own tie cell on the reset pin.
+
+``make buffer-strings`` lists, at each checkpoint of a layout, the signal
+nets behind which buffers drive buffers three or more deep, with the buffers
+by name and the largest groups of loads. ``runs/buffer_strings.rst`` records
+the lists before and after.
 
 Power grid
 ----------
@@ -405,9 +435,9 @@ left to the chip. Global routing keeps back part of each layer's capacity:
    * - Layer
      - Capacity kept back
    * - Metal2
-     - 30%
+     - 25%
    * - Metal3
-     - 50%
+     - 40%
    * - Metal4
      - 5%
    * - Metal5
@@ -417,9 +447,13 @@ Vertical traffic between the bands can pass the middle row only in its gap
 and in the channels beside it, on Metal2 and Metal4, so those two layers
 keep back less than the others. After the first route the design is
 repaired on the routes and routed again in full, and hold is repaired once
-more on an incremental route. The stage stops with an error if an edge is
-then over capacity, because detailed routing must not start on such a
-route. If it stops, read the congestion reports ``8_global_route.*.rpt``
+more on an incremental route. If that leaves an edge over the kept
+capacity, the whole design is routed again. An edge may then stay one track
+over the kept capacity only where the router reports the real tracks free
+(GRT-9010) and ends without error; the stage says so in its log, and
+detailed routing with its marker check follows. The stage stops with an
+error on any edge further over, because detailed routing must not start on
+such a route. If it stops, read the congestion reports ``8_global_route.*.rpt``
 and the placed picture before you change the adjustments. Antennas are
 then repaired with diodes, keeping every net 30% under the ratio limit.
 
@@ -427,8 +461,12 @@ Plain fill cells go into the rows before detailed routing, since decap
 cells break rule M1.b beside routed Metal1. The router's own checks of
 markers, antennas and wiring follow, and the final stage writes the
 database, DEF and netlist before it extracts the parasitics, because
-extraction drops the router's patches from the wires. It then times the
-extracted layout at both corners with the platform's rules file.
+extraction drops the router's patches from the wires. The RC table of the
+estimates sets each layer's resistance in the database, and every
+checkpoint keeps it, so the final stage sets the technology LEF's
+resistances back (20 ohm a cut on Via1 to Via4, 0.103 ohm a square on
+Metal2 to Metal5) before it extracts with the platform's rules file. It then
+times the extracted layout at both corners.
 
 GDS
 ---
@@ -438,6 +476,65 @@ LEF and the platform's layer map, and takes every cell from the layouts of
 the standard cells and SRAMs. It stops if a placed cell has no layout. The
 map puts each pin shape on datatype 2 over its drawing on datatype 0, with
 its label on datatype 25, so the pins need no copy to another datatype.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that chip integration reads into
+``build/views``, from the final database of ``VIEWS_FLOW_DIR`` (by default
+``build/flow``). The router writes all of them except the GDS, which is a
+copy of the layout's own stream. ``make update-views`` copies the abstract
+and both models into ``views/``, where sign-off holds them to the layout
+(``[[rebuilt]]`` in the configuration).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``ncic.gds``
+     - Layout stream
+   * - ``ncic.lef``
+     - Abstract with the pins on their layers and every used layer
+       blocked over the outline, so the top routes over the block on
+       TopMetal2 only
+   * - ``ncic.v``, ``ncic_pg.v``
+     - Netlist without fill cells and supplies, and with both
+   * - ``ncic_slow.spef``, ``ncic_fast.spef``
+     - Extracted parasitics of each corner
+   * - ``ncic_slow.lib``, ``ncic_fast.lib``
+     - Liberty timing models
+   * - ``ncic_func.sdc``, ``ncic_shift.sdc``
+     - Constraints of each mode, written with the port budgets resolved
+
+The wires are extracted once with the platform's rules and the technology
+LEF's cut resistances. The slow SPEF takes the capacitance 12% high and the
+fast one 12% low, with nominal resistance, as the sign-off corners do.
+
+Each model is written in a session with its own corner alone, because with
+both loaded the fast model gets the slow clock-to-output. Its constraints
+are the functional ones with no driving cell on the clock ports, which
+would otherwise count into every arc. The setup and hold arcs carry the
+block's 5% derates and the clock-to-output arcs carry none, so the top
+derates those as any cell. The raw resets' arcs credit the clock insertion
+delay, so the top must keep its own bound on them. The mode constraints are
+written with both corners loaded, so that each port budget refers to a
+register near the mean clock arrival at every corner.
+
+``make check-views`` reads each view back: the abstract, netlist, SPEF and
+each mode's constraints in OpenROAD; the netlist with supplies in netgen;
+each model in OpenSTA and in synthesis, linked in a one-instance wrapper;
+the stream in KLayout. It fails on any error or missing figure.
+``make check-views-timing`` times the routed block flat with each corner's
+SPEF, and the model in the wrapper, on the model constraints with the
+clocks at the ports, and compares each port's worst setup and hold slack
+and each output's late and early slack. A difference over 20 ps fails:
+that is under half the 50 ps hold uncertainty, so a top closed on the
+models keeps most of that margin. The raw resets are left out.
+``make check-views-timing-bad`` passes only when the fast model fails at
+the slow corner and a copy of the slow model with one setup arc 50 ps late
+fails on that arc alone. The figures of the released layout are in
+``views/README.rst``.
 
 Timing
 ------
@@ -494,7 +591,7 @@ hold at the fast one, each checkpoint timed as its own stage times it:
    * - routed
      - ``10_final``
      - propagated
-     - ``10_final.spef`` from OpenRCX
+     - ``10_final.spef`` from OpenRCX, with the technology's resistances
 
 Synthesis is timed on the floorplan database because it holds the
 synthesized netlist unchanged and each layout folder keeps its own. The
@@ -506,17 +603,27 @@ the earlier checkpoints by name, since registers keep their instance
 names through the flow. An endpoint that a checkpoint lacks counts as
 outside its margin.
 
-A margin is the largest deviation, either way, between a checkpoint's
-slack and the routed slack over the 200 endpoints of a calibration run,
-rounded up to the next 50 ps. It is symmetric because a checkpoint must
-predict the routed slack, and a pessimistic estimate misleads repair as
-much as an optimistic one. The largest deviation is taken because the
-200 endpoints are the whole population the margin speaks for, and the
-rounding leaves room for the change that a rebuilt layout brings. The
-table also records the lowest and highest signed deviation, which show
-the direction of each estimate.
+Rule of derivation. The table is derived from at least two calibration
+layouts whose inputs differ, and checked on a layout that is none of them.
+For each checkpoint and check, the margin is the largest deviation, either
+way, between the checkpoint's slack and the routed slack over the 200
+endpoints of every calibration layout, plus a guard of 0.05 ns, rounded up
+to the next 50 ps. It is symmetric because a checkpoint must predict the
+routed slack, and a pessimistic estimate misleads repair as much as an
+optimistic one. The largest deviation is taken because the 200 endpoints
+are the whole population the margin speaks for; the guard stands for what
+a layout outside the calibration set brings, which one calibration layout
+alone underestimated (the run record *Checkpoint margins*). The table also
+records the lowest and highest signed deviation, which show the direction
+of each estimate.
 
-.. list-table:: Margins from the layout of flow commit db8f8da (RTL 3aaa1bc)
+The calibration layouts are the RTL built at two and at four lanes by the
+same flow (``make variant VARIANT_LANES=2`` and ``4``), so their netlists,
+placements and worst paths differ from the three-lane block, while the
+estimates are made the same way. The table holds their routed SPEF digests,
+and the check refuses either of them.
+
+.. list-table:: Margins from the 2- and 4-lane layouts of flow commit a884539 (RTL cb73ea7)
    :header-rows: 1
 
    * - Checkpoint
@@ -525,33 +632,38 @@ the direction of each estimate.
      - Margin (ns)
    * - synthesis
      - setup
-     - +0.163 to +0.291
-     - 0.30
+     - +0.181 to +1.604
+     - 1.70
    * - placement
      - setup
-     - -0.071 to +0.141
-     - 0.15
+     - +0.028 to +0.222
+     - 0.30
    * - clock tree
      - setup
-     - -0.045 to +0.009
-     - 0.05
+     - -0.048 to -0.000
+     - 0.10
    * - clock tree
      - hold
-     - -0.023 to +0.044
-     - 0.05
+     - -0.010 to +0.102
+     - 0.20
    * - global route
      - setup
-     - -0.018 to +0.010
-     - 0.05
+     - -0.025 to +0.034
+     - 0.10
    * - global route
      - hold
-     - -0.013 to +0.018
-     - 0.05
+     - -0.014 to +0.114
+     - 0.20
 
-These margins come from the first layout built with the fitted RC table.
-On the layout of be8d018 they hold for only part of the endpoints, as the
-run record *Checkpoint margins* shows, so the table is not yet fit for the
-other blocks to use.
+The synthesis checkpoint has no wires, and its deviation grows with the
+number of logic stages on a path: the MAC lanes' operand sums, 30 stages
+of multiplexer and ripple-carry adder, read up to 2.7 ns better at
+synthesis than routed, against about 0.2 ns on the SRAM read paths that
+make up most of the 200. The synthesis margin is therefore wide, and an
+endpoint of that kind outside the calibration set can still miss it. The
+library's wire-load models (``5k``, ``30k``) were tried on that checkpoint
+and spread the deviations no less (-1.06 to +1.01 ns and -2.35 to
++0.80 ns over the three layouts), so the checkpoint keeps no wires.
 
 A deviation is the checkpoint's slack less the routed slack, so a
 positive one is optimistic.
@@ -562,8 +674,12 @@ positive one is optimistic.
    * - Command
      - Result
    * - ``make margins``
-     - times the checkpoints of ``MARGIN_CALIBRATION``, a copy of an
-       earlier layout under ``build/``, and writes ``flow/margins.csv``
+     - times the checkpoints of every layout in ``MARGIN_CALIBRATION``
+       (``build/lanes2/flow build/lanes4/flow``) and writes
+       ``flow/margins.csv``
+   * - ``make trace-endpoints``
+     - times the endpoints named in ``TRACE_ENDPOINTS`` at every
+       checkpoint of ``MARGIN_RUN``
    * - ``make check-margins``
      - times the checkpoints of ``MARGIN_RUN`` (``build/flow`` by default)
        and counts, for each row of the table, the endpoints within the
@@ -573,9 +689,9 @@ positive one is optimistic.
        zero, and passes only when every row fails
 
 The check passes only when all 200 endpoints lie within the margin at
-every checkpoint. It refuses the calibration run itself, which it knows
-by the digest of the routed SPEF in the table's header, and a run whose
-checkpoints are out of build order, as they are while it is rebuilt. The
+every checkpoint. It refuses the calibration layouts, which it knows by
+the digests of the routed SPEF in the table's header, and a run with a
+checkpoint written after its slacks were measured. The
 slacks and each endpoint's deviation are written to ``build/margins``.
 The figures of each check are kept in the run record *Checkpoint margins*.
 
