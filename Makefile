@@ -135,7 +135,7 @@ OWN_CHECKS := \
     check-views check-views-timing check-views-timing-bad check-mutant-proofs check-mutant-proofs-bad \
     unit-tests unit-tests-bad
 OWN_CHECKS_AFTER := check-em check-em-bad
-signoff: gds picture views
+signoff: gds picture doc/ncic_routed.png views
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \

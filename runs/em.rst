@@ -160,3 +160,16 @@ What was not checked
 * The lifetime is the kit's 11 years. With a current exponent of 1 instead
   of 2 the factor would be 0.250 and the worst ratio 0.388, still within
   the limit.
+
+Release run
+-----------
+
+``make check-em`` in the release run (``make signoff`` on a clean checkout
+of 5656c17), on the currents that its sign-off command wrote for the
+release layout: 712,817 segments and vias within the limits, worst ratio
+0.1887 on a Metal1 cell supply pin of VSS (0.034 mA against 0.180 mA),
+0.0239 on Via1 to Via4, 0.0148 on Metal5, 0.0051 on the SRAMs' Metal4
+supply pins, 0.0171 on TopVia1, and 0.0936 for a TopMetal1 strap fed from
+one end. ``make check-em-bad`` in the same run caught both bad cases (5,630
+segments over the limit with every current times 20; 8 segments not matched
+with one strap narrowed).

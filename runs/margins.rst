@@ -194,3 +194,69 @@ of hold, but the check on it was no better::
 It was not adopted. The miss is open. A balanced buffer tree for the
 ``phase_step`` select, and a table derived from more than one run, are the
 next steps.
+
+Margins from two calibration layouts
+------------------------------------
+
+After the registered operand selects (RTL cb73ea7), the balanced trees on
+wide nets and the refitted RC table, the table was derived again by the
+rule that the physical flow guide now states: the largest deviation over
+the 200 worst routed endpoints of at least two calibration layouts, plus a
+guard of 0.05 ns, rounded up to 50 ps. The calibration layouts are the RTL
+at two and at four lanes built by the flow of a884539 (``make variant
+VARIANT_LANES=2`` and ``4``); the layout checked is the three-lane block.
+
+A first derivation on the same variants, built by the flow of 267584e that
+still used placement's own buffering, gave a synthesis margin of 3.15 ns
+and a placement margin of 1.20 ns. The 4-lane layout's worst deviations
+were ``u_subtractor.write_data[*]`` (+3.083 ns at synthesis, +1.123 ns at
+placement), behind ``u_subtractor.word_head[2]`` and six ``sg13g2_buf_1``
+in a row, and the three-lane layout's was ``u_despreader.descrambled_q[16]``
+(+2.336 ns) behind ``u_mac_array.result_valid``: decoded selects strung as
+the operand select had been. That led to the balanced trees of flow
+f70131f (run record *Operand selects and buffer strings*), after which:
+
+``make margins MARGIN_CALIBRATION="build/lanes2/flow build/lanes4/flow"``
+(flow a884539, RTL cb73ea7)::
+
+    synthesis    setup  2 lanes +0.221 to +1.604 ns, 4 lanes +0.181 to +0.285 ns, margin 1.70 ns
+    placement    setup  2 lanes +0.069 to +0.222 ns, 4 lanes +0.028 to +0.134 ns, margin 0.30 ns
+    clock_tree   setup  2 lanes -0.048 to -0.008 ns, 4 lanes -0.039 to -0.000 ns, margin 0.10 ns
+    clock_tree   hold   2 lanes -0.009 to +0.045 ns, 4 lanes -0.010 to +0.102 ns, margin 0.20 ns
+    global_route setup  2 lanes -0.024 to +0.003 ns, 4 lanes -0.025 to +0.034 ns, margin 0.10 ns
+    global_route hold   2 lanes -0.014 to +0.114 ns, 4 lanes -0.010 to +0.083 ns, margin 0.20 ns
+
+``make check-margins`` in the release run (``make signoff`` on a clean
+checkout of 5656c17), on the three-lane layout::
+
+    FAIL  synthesis    setup 198 of 200 within 1.70 ns, deviation +0.145 to +2.696 ns
+          u_mac_array.g_lane[2].u_lane.operand_sum_q[16]$_DFF_P_/D: +2.696 ns
+          u_mac_array.g_lane[2].u_lane.operand_sum_q[15]$_DFF_P_/D: +2.687 ns
+    PASS  placement    setup 200 of 200 within 0.30 ns, deviation -0.265 to +0.138 ns
+    PASS  clock_tree   setup 200 of 200 within 0.10 ns, deviation -0.039 to +0.090 ns
+    PASS  clock_tree   hold  200 of 200 within 0.20 ns, deviation -0.019 to +0.045 ns
+    PASS  global_route setup 200 of 200 within 0.10 ns, deviation -0.028 to +0.076 ns
+    PASS  global_route hold  200 of 200 within 0.20 ns, deviation -0.019 to +0.083 ns
+    MARGIN CHECK FAIL
+
+``make check-margins-bad`` in the same run failed every row with zero
+margins, as it must.
+
+Placement, clock tree and global route now predict every one of the 200
+worst routed endpoints within 0.30, 0.10 and 0.10 ns for setup and 0.20 ns
+for hold. Synthesis misses two endpoints: the operand sums of lane 2, whose
+paths run from the lane's select register through the 16-word AND-OR and a
+17-bit ripple-carry adder, about 30 logic stages, and read 3.68 ns at
+synthesis against 0.98 ns routed. Synthesis is timed without wires, and
+over a path that deep the wires and repairs add up to 2.7 ns; on the
+calibration layouts the deepest such paths reached +1.604 ns. The
+library's wire-load models were tried at that checkpoint, ``5k`` and
+``30k`` in ``top`` mode: the deviations over the three layouts spread from
+-1.063 to +1.010 ns and from -2.350 to +0.796 ns, no narrower, since a
+model that slows the deep paths enough slows the shallow ones too much. The
+synthesis checkpoint therefore keeps no wires, and the miss stays open in
+``signoff/pending``.
+
+The three-lane layout of the release run is not a calibration layout: the
+check compares the routed SPEF digests in the table's header and refuses
+either calibration layout.

@@ -131,9 +131,48 @@ layout, with coupling that varies from net to net as the cause. The
 margins were derived again with the fitted table (run record *Checkpoint
 margins*).
 
+Refit with the technology's via resistance
+------------------------------------------
+
+The fits above were made to SPEF files that the flow extracted with the
+table's own resistances, because the table sets each layer's resistance in
+the database and the checkpoints keep it: 1.9 ohm a cut where the
+technology LEF gives 20, and 0.088 for 0.103 ohm a square on Metal2. The
+flow's SPEF of the select layout summed to 2.39 Mohm against 9.88 Mohm in
+the sign-off's typical SPEF of be8d018. From flow commit 6e096d6 the final
+stage sets the LEF's values back before extraction (9.60 Mohm on the next
+layout), and ``make rc-fit`` was run again on the layout of 77b1e00
+(RTL cb73ea7)::
+
+    rc_fit: 16626 nets longer than 50 um, coupling 48.6% of their capacitance
+    rc_fit: resistance on routed lengths: 99.9% of nets within 10%
+    rc_fit: capacitance on routed lengths: 51.4% of nets within 10%
+    rc_fit: capacitance on global routes: 51.8% of nets within 10% (old table 50.5%), median error -3.0%
+    rc_fit: median error by fifth of coupling share: 0% to 30% +9.7%, 30% to 39% +1.3%, 39% to 47% -4.2%, 47% to 56% -9.3%, 56% to 86% -13.8%
+
+Via1 to Via4 now come out at 19.9 to 20.0 ohm, and TopVia1 and TopVia2,
+which too few routes use, take the LEF's 4.0 and 2.2 ohm
+(``flow/rc_fit.py --tech-lef``). The capacitance per micron moved by under
+5% on every layer.
+
+``make check-rc-fit`` in the release run (clean checkout of 5656c17), on
+the release layout::
+
+    INFO  resistance       33.4% within 10%, median error +14.9%
+    INFO  with pin loads   77.9% within 10%
+    FAIL  share            54.1% (8968 of 16563 nets) within 10% of extracted, limit 90%
+
+The worst nets of that check have global routes 1.3 to 1.6 times their
+routed length (``_024559_``: 160.4 um globally, 107.0 um routed, +100.6%),
+and the resistance, which fits the routed lengths to 99.9%, reads +14.9%
+on the global routes for the same reason. Two causes are therefore named:
+the spread of coupling from net to net, and the detours of the global
+routes. A per-layer table can follow neither, and no fourth approach was
+tried. The target stays open at 54.1% in ``signoff/pending``.
+
 Not checked
 -----------
 
 Resistance is compared as the sum of each net's resistors, not as a delay.
-One table serves both timing corners, and TopVia1 and TopVia2 keep the
-kit's resistance because too few routes use them.
+One table serves both timing corners, and TopVia1 and TopVia2 take the
+technology LEF's resistance because too few routes use them.

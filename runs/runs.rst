@@ -133,6 +133,60 @@ the SRAMs and the fill.
      - 0
      - 1,028,438
      - ``macro_gap.rst``, ``signoff_whole.rst``
+   * - registered operand selects, RTL cb73ea7 (df20dee)
+     - GDS
+     - 0.801 (via resistance a tenth of the LEF's)
+     - 0.00
+     - 0.085
+     - 0
+     - 0
+     - not kept
+     - ``buffer_strings.rst``
+   * - extraction with the LEF's resistances, trees on resets and scan enables, Metal3 at 0.40 (77b1e00)
+     - GDS
+     - 0.647
+     - 0.00
+     - 0.087
+     - 0
+     - 0
+     - 1,037,554
+     - ``buffer_strings.rst``, ``rc_fit.rst``
+   * - RC table refitted to 77b1e00 (267584e)
+     - GDS
+     - 0.598
+     - 0.00
+     - 0.091
+     - 0
+     - 0
+     - not kept
+     - ``rc_fit.rst``
+   * - balanced trees on every wide net, placement without buffering (f70131f to 58d09da; release layout)
+     - GDS
+     - 0.850
+     - 0.00
+     - 0.083
+     - 0
+     - 0
+     - 1,089,135
+     - ``buffer_strings.rst``, ``release_1_0.rst``
+   * - 2-lane variant, calibration (a884539)
+     - GDS
+     - 0.816
+     - 0.00
+     - 0.085
+     - 0 (one edge a track over the kept capacity, real tracks free)
+     - 0
+     - 1,001,567
+     - ``margins.rst``
+   * - 4-lane variant, calibration (a884539)
+     - GDS
+     - 0.855
+     - 0.00
+     - 0.069
+     - 0
+     - 0
+     - 1,156,023
+     - ``margins.rst``
 
 Sign-off
 --------
@@ -195,6 +249,13 @@ modes.
      - 0.067
      - 2.133, 0.195, 0.099
      - 102
+   * - release run, clean checkout of 5656c17 (layout of 58d09da, RTL cb73ea7)
+     - every check, extra DRC rules run on their own
+     - SIGNOFF PASS; ``release_1_0.rst``
+     - 0.787
+     - 0.053
+     - 2.096, 0.178, 0.059
+     - 74
 
 Setup is the functional mode at the slow corner and hold the worst of both
 modes and all three corners, which was the shift mode at the fast corner
@@ -206,5 +267,7 @@ matched the database in every wire and cell, and the kit's 590 main rules
 left no marker outside the SRAMs, in 1,303 s. The deck did mark M1.b 403
 times and NW.b1 4 times inside the SRAM black boxes, all along the two
 edges where SRAMs abut (S0 with S1, E with R), which sign-off does not
-count. The extra rules, density, LVS, power, IR drop and the parasitics
-check have not been run on any routed layout.
+count. That paragraph describes a run before the whole sign-off runs that
+follow: LVS, power, IR drop and the parasitics check ran in each whole run,
+and the kit's extra rules on their own (``drc_extra_rules.rst``). The
+density rules have not been run on any routed layout.

@@ -1,17 +1,17 @@
 name,figure,value
 ncic,bench_lanes,3
 ncic,bench_window_latency_cycles,14036
-ncic,cell_area_um2,1.02844e+06
+ncic,cell_area_um2,1.08914e+06
 ncic,core_area_um2,3.09612e+06
 ncic,die_area_um2,3.1751e+06
 ncic,excepted_endpoints,1446
 ncic,exceptions,18
 ncic,four_lane_latency_excess_cycles,0
-ncic,hold_slack_ns,0.066772
+ncic,hold_slack_ns,0.053202
 ncic,max_delays_ns,130.885
 ncic,period_ns,8.333
-ncic,power_mw,36.9499
-ncic,setup_slack_ns,0.625953
-ncic,synth_cells,47207
-ncic,timed_endpoints,39411
-ncic,wire_length_um,3.53676e+06
+ncic,power_mw,37.9446
+ncic,setup_slack_ns,0.787221
+ncic,synth_cells,47818
+ncic,timed_endpoints,39987
+ncic,wire_length_um,3.58938e+06

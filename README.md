@@ -7,56 +7,82 @@ removes up to two neighbor cells from the serving-cell sample stream in
 The block `ncic` is one flat layout in IHP SG13G2 at 120 MHz, with three
 complex MAC lanes and seven single-port SRAMs.
 
-![Routed layout](doc/ncic_routed.png)
+![Routed layout of release 1.0](doc/ncic_routed.png)
 
-**Status: not signed off.** The sign-off command passes: the whole run on
-commit 79e48ed gave SIGNOFF PASS on the layout of be8d018
-(`runs/signoff_whole.rst`, figures in `runs/signoff.csv`). Two of the
-project's own checks still fail, the RC fit of the flow's wire estimates and
-the checkpoint margin table, and both stand in `signoff/pending` with their
-figures. The kit's extra DRC rules were left out of that run, as at a
-release of over 10,000 cells, because three of their six parts had not
-ended after 70 minutes on this die.
+**Release 1.0 is commit 5656c17.** The release run, `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of that commit, gave
+**SIGNOFF PASS** (30 checks passed; `runs/release_1_0.rst`, figures in
+`runs/signoff.csv`). Two of the project's own targets are still missed, the
+RC fit of the flow's wire estimates and the synthesis row of the checkpoint
+margin table; both stand in `signoff/pending` with their figures, so the
+block is handed over with those two items open. Later commits change
+records and documents only.
 
 ## Targets and results
 
-Figures come from the RTL of commit 3aaa1bc, laid out by the flow of commit
-be8d018, unless the row says otherwise. "Whole sign-off" is the run of
-`make signoff SIGNOFF_FLAGS=--record` on commit 79e48ed, and "own checks"
-are the project's scripts that the same `make signoff` ran. The layout runs
-are recorded in `runs/runs.rst`.
+Every figure comes from the release run unless its row says otherwise:
+"sign-off" is the sign-off command in that run, and "own check" a project
+check that the same `make signoff` ran. The release layout is that of flow
+commit 58d09da with RTL cb73ea7; all layout runs are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 120 MHz (8.333 ns) | 8.333 ns | every run |
-| Setup slack, functional, slow corner, extracted | >= 0 | 0.626 ns (typical 2.186, fast 2.642) | whole sign-off |
-| Hold slack, all modes and corners | >= 0 | 0.067 ns (shift, fast corner) | whole sign-off |
-| Core clock insertion delay | <= 2.7 ns | 2.133 ns; own check 2.263 ns slow, 0.979 ns fast | whole sign-off; own checks on the routed layout |
-| Core clock skew | <= 0.6 ns | 0.195 ns; own check 0.209 ns slow, 0.104 ns fast | same |
-| Window latency, 3 lanes | <= 15,999 cycles | 14,036 cycles | whole sign-off, workload run |
-| Window latency at 4 lanes (only binding at 4) | <= 12,000 cycles | 10,602 cycles (trial at 4 lanes) | sign-off `--only design,bench` on 14a86f1 |
-| Cells at synthesis | 33,000 planned, 66,000 ceiling | 47,207 | whole sign-off |
-| Placed cells, utilization after routing | | 56,539, 58.9% | whole sign-off |
-| Starting utilization | 52% | 51.9% | own checks (floorplan check on the final DEF) |
-| Core aspect | 1.6:1 | 1.600:1 | same |
-| Scan chains | <= 2,000 flops, by clock | 1,420 to 1,421 (clk), 424 (fe_clk), 180 (ring_clk) | same |
-| Scan shift through every chain | every flop and scan-out bit as loaded | 8 chains pass, 21,315 shifts | own checks (`make check-scan-shift`) |
-| Control outputs after reset, four states | never unknown | 0 unknown in 12,832 cycles | own checks (`make check-four-state`) |
-| Global-route overflow | 0 | 0 | flow, `8_global_route` |
-| Router DRC markers | 0 | 0 | flow, `9_route.drc.rpt` |
-| DRC of the GDS (main rules) | no marker | 0 | whole sign-off |
-| Antenna | no violation | pass | whole sign-off |
-| LVS of the GDS | no mismatch | pass (SRAMs as black boxes) | whole sign-off |
-| Static IR drop | <= 2% per rail | 0.17% (2.07 mV) | whole sign-off |
-| Power, workload run | | 36.9 mW | whole sign-off |
-| Coverage (lines, branches) | >= 90% | 99.4%, 98.6% | whole sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 18 of 20 control (90.0%) | whole sign-off |
-| Netlist against RTL | equal | equal | whole sign-off |
-| RC fit: global-route capacitance of nets over 50 um within 10% of extraction | >= 90% of nets | 55.0% (open) | own checks (`make check-rc-fit`) |
-| Checkpoint margins: 200 worst endpoints predicted within margin | all 200 at every checkpoint | setup 161, 161, 103, 195 of 200 at synthesis, placement, clock tree, global route; hold 198 and 200 (open) | `make check-margins` on the layout of be8d018, `runs/margins.rst` |
+| Setup slack, functional, extracted | >= 0 | 0.787 ns slow (typical 2.097, fast 2.604) | sign-off |
+| Hold slack, all modes and corners | >= 0 | 0.053 ns (shift, fast corner); functional 0.062 ns | sign-off |
+| Core clock insertion delay | <= 2.7 ns | 2.096 ns; own check 2.236 ns slow, 0.988 ns fast | sign-off; own check (`check-clock-tree`) |
+| Core clock skew | <= 0.6 ns | 0.178 ns; own check 0.178 ns slow, 0.106 ns fast | same |
+| Window latency, 3 lanes | <= 15,999 cycles | 14,036 cycles | sign-off, workload run |
+| Window latency at 4 lanes (only binding at 4) | <= 12,000 cycles | 10,602 cycles | trial at 4 lanes, sign-off `--only design,bench` on 14a86f1 |
+| Cells at synthesis | 47,000 planned at three lanes (corrected at the first synthesis from the requirements' estimate of 33,000), 66,000 ceiling | 47,818 | sign-off |
+| Placed cells, utilization after routing | | 63,797 (9,315 of them tie cells), 60.9% | sign-off |
+| Die area | <= 3,180,000 um2 | 3,175,102 um2 (fixed outline) | sign-off |
+| Starting utilization, core aspect | 52%, 1.6:1 | 52.2%, 1.600:1 | own check (`check-floorplan`) |
+| Scan chains | <= 2,000 flops, by clock | 1,436 to 1,437 (clk), 424 (fe_clk), 180 (ring_clk) | own check (`check-floorplan`) |
+| Scan shift through every chain | every flop and scan-out bit as loaded | 8 chains pass, 21,555 shifts | own check (`check-scan-shift`) |
+| Control outputs after reset, four states | never unknown | 0 unknown in 12,832 cycles | own check (`check-four-state`) |
+| Global-route overflow, router markers | 0, 0 | 0, 0 | flow of the release run |
+| DRC of the GDS, main rules | no marker | 0 | sign-off |
+| DRC, the kit's extra rules | no marker | 0 in the four of six parts that ended; two still running when this was written | `--only drc` with the extra rules on the same layout, `runs/drc_extra_rules.rst` |
+| Antenna | no violation | pass | sign-off |
+| LVS of the GDS | no mismatch | pass (SRAMs as black boxes) | sign-off |
+| Static IR drop | <= 2% per rail | 0.166% (1.99 mV) | sign-off |
+| DC electromigration of the grid at 125 C | every segment within the kit's limit | worst ratio 0.189 (Metal1), 0.024 (vias), 0.015 (Metal5) | own check (`check-em`) on the sign-off's currents |
+| Power, workload run | | 37.9 mW | sign-off |
+| Coverage (lines, branches) | >= 90% | 99.4%, 98.6% | sign-off |
+| Mutants caught | | 26 of 30 (86.7%), 18 of 20 control (90.0%) | sign-off |
+| Surviving mutants | each caught, proven or explained | 1 proven equal, 1 caught by a unit test, 4 explained | own checks (`check-mutant-proofs`, `unit-tests`), `tb/README.rst` |
+| Netlist against RTL | equal | equal | sign-off |
+| Hand-off views: Liberty against the routed block | within 20 ps | within 5.3 ps at both corners | own check (`check-views-timing`) |
+| RC fit: global-route capacitance of nets over 50 um within 10% of extraction | >= 90% of nets | 54.1% (open) | own check (`check-rc-fit`) |
+| Checkpoint margins: 200 worst endpoints predicted within margin | all 200 at every checkpoint | 198 at synthesis (open); 200 at placement, clock tree and global route, setup and hold | own check (`check-margins`) |
 
-The run records are in `runs/`, with the table of all runs in
-`runs/runs.rst`.
+## What is closed and what is open
+
+Closed in this release: the MAC lanes' operand select is registered at each
+lane; every wide net gets a balanced buffer tree after placement; the final
+extraction uses the technology's resistances and the RC table was refitted;
+the outline is fixed; the margin table is derived from two calibration
+layouts by a stated rule; the grid's DC electromigration is checked; the
+hand-off views are written, read back and timed against the block
+(`views/`, `doc/integration.rst`); the technology set-up is described for
+the next blocks (`doc/technology.rst`).
+
+Open, each in `signoff/pending` with its figure:
+
+- RC fit: 54.1% of the 16,563 nets over 50 um come within 10%, against 90%.
+  The error follows each net's share of coupling and the detours of the
+  global routes, which a per-layer table cannot follow (`runs/rc_fit.rst`).
+- Margin table: at synthesis, the operand sums of MAC lane 2 read 2.7 ns
+  better than routed, over the 1.70 ns margin; synthesis is timed without
+  wires on a path of about 30 logic stages (`runs/margins.rst`).
+
+Not checked: the kit's density rules; the inside of the SRAMs, which DRC and
+LVS take as black boxes; the two parts of the kit's extra DRC rules that had
+not ended (`runs/drc_extra_rules.rst`). Four surviving mutants rest on
+arguments from the RTL, not proofs (`tb/README.rst`). The sign-off's
+netlist-against-RTL check notes that 520 of its 29,660 compare points, the
+MAC array's sum registers, rest on 20,000 random cycles rather than a proof.
 
 ## Building and testing
 
@@ -67,13 +93,17 @@ which is the project's sign-off. `jq` reads `design.json`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, testbench, coverage and mutants; the flow through global placement and scan stitching with its checks; equivalence of that netlist with the RTL; the early sign-off of the placed DEF; the floorplan and scan check and its bad case |
+| `make ci` | the test command: sign-off of the lock, design, testbench, coverage and mutants; the flow through global placement and scan stitching with its checks; equivalence of that netlist with the RTL; the early sign-off of the placed DEF; the floorplan and scan check, the mutant proofs and the unit testbenches, each with its bad case |
 | `make` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS, and the layout pictures |
-| `make signoff` | everything above from a clean checkout, the project's own checks with their bad cases (floorplan and scan, clock tree on the routed layout, four-state reset, scan shift, RC fit, checkpoint margins) and the whole sign-off; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | the hand-off views in `build/views`: GDS, LEF abstract, netlists with and without supplies, SPEF and Liberty at the slow and fast corners, the SDC of each mode; `make update-views` renews the committed abstract and models in `views/` |
+| `make signoff` | everything above from a clean checkout, the project's own checks with their bad cases (`checks/README.rst`) and the whole sign-off, then the electromigration check on its output; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make margins`, `make variant VARIANT_LANES=N` | the margin table from the calibration layouts, and the RTL at another lane count for them |
+| `make buffer-strings` | the buffer strings at each checkpoint of a layout |
 | `make picture` | `doc/ncic_placed.png` and `doc/ncic_routed.png` |
 
 Every result is written under `build/`. The testbench can also be run by
-hand, as `tb/README.rst` describes.
+hand, as `tb/README.rst` describes. The tools and their versions are in
+`tools/README.rst`.
 
 ## Documents
 
@@ -84,28 +114,20 @@ hand, as `tb/README.rst` describes.
 - `doc/design_review.rst`: the review table
 - `doc/constraints.rst` and `doc/flow.rst`: constraints by mode and the
   physical flow
+- `doc/technology.rst`: the technology set-up for the next blocks: cell
+  lists, tracks, layer adjustments, RC table and margin table
+- `doc/integration.rst`: what chip integration needs: pins, views, clocks
+  and port budgets, resets, scan chains, supplies, IR share and keep-outs
+- `views/README.rst`: the committed abstract and timing models
 - `checks/README.rst`: the project's own checks and their bad cases
 - `tools/README.rst`: which tool runs each step, with versions
 
 ## RTL freeze
 
 The RTL was frozen at commit 925eac8. A later RTL change needs a reason from
-a report, a review or a failing test, stated in its commit message. One such
-change followed: commit 3aaa1bc holds the ring node's valid bits in a packed
-vector, because the netlist-against-RTL check paired them in reverse order.
-
-## What is open
-
-The items still open stand in `signoff/pending`, each with its figure:
-
-- The RC table fitted to extraction brings 55.0% of the nets over 50 um
-  within 10%, against 90%. Coupling is about half of the extracted
-  capacitance and varies from net to net, which a per-layer table cannot
-  follow (`runs/rc_fit.rst`).
-- The margin table does not yet predict the 200 worst routed endpoints at
-  every checkpoint. The worst misses are MAC-lane paths behind a string of
-  rebuffers that repair built after placement (`runs/margins.rst`).
-
-Also not checked: the kit's extra DRC rules and its density rules, and the
-inside of the SRAMs, which DRC and LVS take as black boxes. Six mutants
-survive, each explained in `tb/README.rst`.
+a report, a review or a failing test, stated in its commit message. Two
+such changes followed: commit 3aaa1bc holds the ring node's valid bits in a
+packed vector, because the netlist-against-RTL check paired them in reverse
+order, and commit cb73ea7 registers each MAC lane's operand select, because
+the routed timing report put the lanes' operand sums last behind a string of
+six rebuffers.
