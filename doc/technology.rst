@@ -7,9 +7,14 @@ from the installed kit, the global-route layer adjustments, an RC table for
 wire estimates before routing, and a table of timing margins for each
 checkpoint of the flow. The cell lists, tracks and adjustments apply to any
 block as they are. The RC table and the margin table were measured on
-``ncic`` (one flat layout, 120 MHz, 47,207 cells at synthesis, seven SRAMs),
+``ncic`` (one flat layout, 120 MHz, 47,818 cells at synthesis, seven SRAMs),
 so you should derive them again on your own block's layouts with the make
 targets below before you rely on them.
+
+Figures of the current layout come from the release run on 5656c17
+(``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
+that commit), whose layout is that of flow commit 58d09da with RTL cb73ea7.
+Figures of earlier layouts name their own run.
 
 
 Files and make targets
@@ -34,6 +39,9 @@ Files and make targets
    * - ``make check-rc-fit-bad``
      - the same
      - ``build/rc_fit/bad/check.log``
+   * - ``make variant VARIANT_LANES=N``
+     - ``flow/variant.mk``
+     - a layout of the RTL at N lanes in ``build/lanesN/flow``
    * - ``make margins``
      - ``flow/margins.tcl``, ``flow/margins.py``
      - ``flow/margins.csv``, with each endpoint's deviation in
@@ -45,8 +53,8 @@ Files and make targets
      - the same
      - ``build/margins/check_bad.log``
 
-``RUN`` is the name of the layout folder that was timed. The files under
-``build/tech`` are not committed. Every stage of the flow depends on
+``RUN`` is the path of the layout folder that was timed, with each ``/``
+written as ``_``. The files under ``build/tech`` are not committed. Every stage of the flow depends on
 ``build/tech/cells.tcl``, so a plain ``make`` writes them first.
 ``flow/rc.tcl`` and ``flow/margins.csv`` are generated too, but they are
 committed, with a header that names the layout they were derived from.
@@ -101,17 +109,16 @@ The standard-cell LEF and Liberty are the platform's copies, at the slow
 corner (``sg13g2_stdcell_slow_1p08V_125C.lib``) and the fast one
 (``sg13g2_stdcell_fast_1p32V_m40C.lib``). The SRAM views come from the
 kit's ``libs.ref/sg13g2_sram``, at 1.08 V and 125 C and at 1.32 V and
--55 C, because the platform has no view of the 512x32 macro. Sign-off of
-the layout of be8d018 read the same standard-cell Liberty. Note that the
+-55 C, because the platform has no view of the 512x32 macro. Sign-off in
+the release run read the same standard-cell Liberty. Note that the
 kit's own ``libs.ref/sg13g2_stdcell`` holds a later revision of the
 library (0.1.4, against 0.1.3 in the platform), whose Liberty differs in
 footprints, pin capacitances and timing tables, and whose LEF files differ
 too. Its don't-use marks are the same. Keep to the platform's copies if you
 want figures that compare with this block's.
 
-Run into a scratch folder at commit 0f39126, the script wrote the same four
-files, byte for byte, as those in ``build/tech`` from which the layout of
-be8d018 was built.
+Run into a scratch folder at commit 5656c17, the script wrote the same four
+files, byte for byte, as those in ``build/tech`` of the release run.
 
 
 Cell lists
@@ -192,9 +199,9 @@ Liberty with this list.
 ``sg13g2_slgcp_1`` stays barred although every clock gate of the design is
 one. The RTL instantiates it in its clock-gate wrapper, synthesis holds
 those instances, and a bar only keeps the tools from inserting the cell or
-sizing another cell to it. The layout of be8d018 holds 93 of them. If your
-block infers clock gates in synthesis instead, it must name a gate that no
-list bars.
+sizing another cell to it. The layout of the release run holds 93 of them.
+If your block infers clock gates in synthesis instead, it must name a gate
+that no list bars.
 
 Clock tree
 ~~~~~~~~~~
@@ -210,19 +217,26 @@ Hold
 ~~~~
 
 The hold list names the three delay cells and the smallest buffer. Note that
-the flow does not pass it on: the ``repair_timing -hold`` calls of the
-clock-tree and global-route stages take no cell list, so repair chooses
-from every cell that the layout list leaves. The delay cells in the routed
-layout of be8d018 are all from the list (480 ``sg13g2_dlygate4sd3_1``, 171
-``sd2_1`` and 86 ``sd1_1``, counted in the COMPONENTS of its final DEF).
+the flow still does not pass it on: no stage reads ``hold_cells``, and the
+``repair_timing -hold`` calls of the clock-tree and global-route stages take
+no cell list, so repair chooses from every cell that the layout list leaves.
+The routed layout of the release run holds 448 ``sg13g2_dlygate4sd3_1``, 156
+``sd2_1`` and 59 ``sd1_1``, counted in the COMPONENTS of its final DEF. Of
+the 841 cells that hold repair inserted there (instances named ``hold*``),
+602 are delay cells, 237 are ``sg13g2_buf_1`` and two are ``sg13g2_buf_2``
+and ``sg13g2_buf_4``, which the list does not name.
 
 Tie
 ~~~
 
 Synthesis maps constants to the two tie cells, and detailed placement
 gives each load of a tie net a tie cell of its own beside it
-(``repair_tie_fanout -separation 5``). The layout of be8d018 holds 865
-``sg13g2_tielo`` and 397 ``sg13g2_tiehi``.
+(``repair_tie_fanout -separation 5``). Synthesis maps every flop to
+``sg13g2_dfrbpq``, so a flop that the RTL does not reset has its reset pin
+tied high. The balanced trees of detailed placement leave tie nets alone,
+and each of these unused reset pins gets a tie cell of its own too: 8,031
+of the 9,225 reset pins in the layout of the release run, which holds
+8,429 ``sg13g2_tiehi`` and 886 ``sg13g2_tielo`` in all.
 
 Fill
 ~~~~
@@ -231,18 +245,20 @@ The rows are filled before detailed routing with ``sg13g2_fill_1`` and
 ``sg13g2_fill_2`` only. The decap cells are taken out because they break
 rule M1.b next to routed Metal1. ``sg13g2_fill_4`` and ``_8`` exist in the
 library but are not in the platform's list, so the set-up does not use
-them. The layout of be8d018 holds 294,329 ``sg13g2_fill_2`` and 17,846
-``sg13g2_fill_1``, and no decap cell.
+them. The layout of the release run holds 276,507 ``sg13g2_fill_2`` and
+20,037 ``sg13g2_fill_1``, and no decap cell.
 
 Antenna
 ~~~~~~~
 
 Antennas are repaired with ``sg13g2_antennanp`` after global routing, with
 ``repair_antennas -ratio_margin 30``, which keeps every net 30% under the
-ratio limit so that detailed routing does not cross it again. On the layout
-of be8d018 the check before repair found no net to mend, no diode was
-placed, and the router's antenna check and sign-off's antenna check both
-passed.
+ratio limit so that detailed routing does not cross it again. In the
+release run the check before repair found one net over the limit, and
+repair placed 15 diodes to keep the margin. Detailed routing then mended
+230 nets of its own with 236 layer jumps and 5 more diodes, so the layout
+holds 20 ``sg13g2_antennanp``. The router's antenna check after detailed
+routing and sign-off's antenna check both found no net over the limit.
 
 
 Routing tracks and layers
@@ -318,7 +334,7 @@ of each layer's capacity, where the platform's ``fastroute.tcl`` keeps back
    * - Metal2
      - 0.25
    * - Metal3
-     - 0.5
+     - 0.4
    * - Metal4
      - 0.05
    * - Metal5
@@ -331,13 +347,21 @@ layers, so Metal2 and Metal4 keep back less than the others. Metal2 came
 down in steps: the mouth of the gap beside macro E and the channel east of
 macro R overflowed with Metal2 at 0.5, and at 0.4 while Metal4 kept back
 0.15, and one edge there stayed a track over at 0.3 once abutted macros
-stood apart. The values are tuned to the seven macros of ``ncic``, whose Metal1 to Metal4
+stood apart. Metal3 came down from 0.5 to 0.4 once the resets and scan
+enables got balanced trees: single horizontal edges at the SRAMs' pin rows
+then went a track over, while the real tracks there were free. The values
+are tuned to the seven macros of ``ncic``, whose Metal1 to Metal4
 obstructions leave the middle-row gap and the edge channels as the only
-upright paths. With them the layout of be8d018 routed with no gcell edge
-over capacity after the last global route and no marker after detailed
-routing. A block with another floorplan should judge them at global route
-first. The global-route stage stops with an error when an edge is over
-capacity, so detailed routing never starts on such a route.
+upright paths. A block with another floorplan should judge them at global
+route first.
+
+After its repairs the global-route stage routes once more, and in full if
+an edge is still over the kept capacity. An edge may then stay one track
+over only where the router reports the real tracks free, and the stage
+says so in its log. The stage stops with an error on any edge further
+over, so detailed routing never starts on such a route. In the release run
+every global route ended with no edge over the kept capacity, so the
+one-track rule was not needed, and detailed routing ended with no marker.
 
 
 RC table
@@ -348,13 +372,14 @@ capacitance per micron in ``flow/rc.tcl``, which every stage sources.
 Placement and the clock tree use its ``set_wire_rc`` values for signal and
 clock nets, global routes use the value of each layer and via. The table was
 fitted to the OpenRCX extraction of this block, which the final stage runs
-with the platform's rules file ``rcx_patterns.rules``.
+with the platform's rules file ``rcx_patterns.rules`` and the technology
+LEF's resistances.
 
 Fit
 ~~~
 
 ``make rc-fit`` fits the table to a complete layout, named by
-``RC_FIT_FLOW`` (``build/flow_041208e`` by default), and writes
+``RC_FIT_FLOW`` (``build/flow_77b1e00`` by default), and writes
 ``flow/rc.tcl``. For every net it reads the extracted resistance and total
 capacitance from ``10_final.spef``, the routed length on each layer and the
 via counts from ``10_final.odb``, and the global-route length on each layer
@@ -378,13 +403,14 @@ length of the signal nets and of the clock nets. The fit stops if the layer
 passes do not add up to the estimate of the table in force (more than 1% of
 the nets off by more than 0.5%), or if a value comes out at zero or less.
 
-The table in ``flow/rc.tcl`` was fitted on the layout of flow commit 041208e
-(RTL 925eac8), over its 17,762 nets with more than 50 um of routed wire,
-whose extracted capacitance is 48.2% coupling. The table before it was the
-platform's correlation table (``setRC.tcl``), with the Metal1 capacitance
-taken from the technology LEF, and the fit's log gives both:
+The table in ``flow/rc.tcl`` was fitted on the layout of flow commit 77b1e00
+(RTL cb73ea7), over its 16,626 nets with more than 50 um of routed wire,
+whose extracted capacitance is 48.6% coupling (``make rc-fit``, run record
+*RC table fit*). The first table of the flow was the platform's correlation
+table (``setRC.tcl``), with the Metal1 capacitance taken from the technology
+LEF:
 
-.. list-table:: RC table fitted on the layout of flow commit 041208e
+.. list-table:: RC table fitted on the layout of flow commit 77b1e00
    :header-rows: 1
 
    * - Layer
@@ -394,48 +420,50 @@ taken from the technology LEF, and the fit's log gives both:
      - Fitted C (fF/um)
    * - Metal1
      - 8.546
-     - 0.678
+     - 0.684
      - 0.069
-     - 0.122
+     - 0.114
    * - Metal2
      - 2.535
      - 0.438
      - 0.169
-     - 0.150
+     - 0.156
    * - Metal3
      - 1.543
      - 0.440
      - 0.183
-     - 0.161
+     - 0.155
    * - Metal4
      - 0.631
      - 0.440
      - 0.166
-     - 0.138
+     - 0.141
    * - Metal5
      - 0.684
-     - 0.441
+     - 0.440
      - 0.086
-     - 0.131
+     - 0.136
    * - signal wires
      - 2.073
      - 0.440
      - 0.173
-     - 0.144
+     - 0.147
    * - clock wires
      - 2.486
      - 0.440
      - 0.145
-     - 0.141
+     - 0.148
 
-Via1 to Via4 fit to 1.94, 1.97, 1.93 and 1.85 ohm, against the platform's
-2.0 ohm and the technology LEF's 20 ohm. TopVia1 and TopVia2 keep the
-platform's 0.40 and 0.22 ohm, because too few routes use them to fit. The
-via values are not a measurement of the vias, as the next section shows. On the same layout, signal nets ran 20%,
-26%, 23% and 30% of their global-route length on Metal2 to Metal5, and clock
-nets 20%, 15%, 28% and 37%. These shares set the ``set_wire_rc`` values, so
-a block that routes differently gets different ones from the same layer
-values.
+Via1 to Via4 fit to 19.90, 19.99, 19.90 and 19.90 ohm, against the
+technology LEF's 20 ohm and the platform's 2.0 ohm. TopVia1 and TopVia2 take
+the LEF's 4.0 and 2.2 ohm, because too few routes use them to fit. Against
+the table fitted before it on the layout of 041208e, the capacitance of
+Metal2 to Metal5 moved by less than 5%, that of Metal1 by 6.5%, and every
+layer resistance by less than 1%. On the layout of
+77b1e00, signal nets ran 20%, 30%, 20% and 29% of their global-route length
+on Metal2 to Metal5, and clock nets 25%, 31%, 23% and 21%. These shares set
+the ``set_wire_rc`` values, so a block that routes differently gets
+different ones from the same layer values.
 
 Fit figures
 ~~~~~~~~~~~
@@ -455,60 +483,67 @@ counts those nets. The table misses the target:
      - Capacitance within 10%
      - Median error
      - Run
-   * - platform
-     - 041208e
-     - 17,762
-     - 38.7%
-     - +5.2%
-     - ``make rc-fit`` on 041208e, run record *RC table fit*
-   * - fitted
-     - 041208e
-     - 17,762
-     - 55.4%
-     - -2.4%
-     - ``make check-rc-fit CHECK_RC_FLOW=build/flow_041208e``, the same
-       record
-   * - fitted
-     - be8d018, built with the fitted table
-     - 17,400
-     - 55.0% (9,577)
-     - -1.8%
-     - ``make check-rc-fit`` in ``make signoff`` on 79e48ed
+   * - fitted on 041208e
+     - 77b1e00
+     - 16,626
+     - 50.5%
+     -
+     - ``make rc-fit`` on 77b1e00, run record *RC table fit*
+   * - fitted on 77b1e00
+     - 77b1e00
+     - 16,626
+     - 51.8%
+     - -3.0%
+     - the same
+   * - fitted on 77b1e00
+     - 58d09da, built with that table
+     - 16,563
+     - 54.1% (8,968)
+     - -1.6%
+     - ``make check-rc-fit`` in the release run on 5656c17
 
-On be8d018 the same check put 60.7% of the nets within 10% on resistance,
-and 80.7% within 10% on capacitance once the pin capacitance is added to
-both sides. The run record *RC table fit* gives the histograms and
-the worst nets.
+In the release run the same check put 77.9% of the nets within 10% once the
+pin capacitance is added to both sides, and 33.4% within 10% on resistance
+(median error +14.9%). Its worst nets have global routes 1.3 to 1.6 times
+as long as their detailed routes (``_024559_``: 160.4 um globally against
+107.0 um routed, +100.6% in capacitance). The run record *RC table fit*
+gives the histograms, the worst nets and the earlier fit on 041208e, which
+raised the share on that layout from 38.7% with the platform's table to
+55.4%.
 
 What the table leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Coupling is the limit. A per-layer value is an average over the neighbours
-that a wire happens to have, while the extracted coupling of one net depends
-on what is routed beside it. Over the nets of the fit, the median error ran
-from +9.1% on the fifth with the least coupling (under 29% of their
-capacitance) to -12.5% on the fifth with the most (55% to 85%). Fitted to
-the exact routed lengths instead of the global routes, the best per-layer
-capacitance still put only 50.0% of the nets within 10%, and the router's
-own estimate from the kit's extraction rules gave 55.4%. The target stays
-open with these three attempts, and the sign-off configuration lists it as
-pending.
+Coupling is the first limit. A per-layer value is an average over the
+neighbours that a wire happens to have, while the extracted coupling of one
+net depends on what is routed beside it. Over the nets of the fit on
+77b1e00, the median error ran from +9.7% on the fifth with the least
+coupling (under 30% of their capacitance) to -13.8% on the fifth with the
+most (56% to 86%). Fitted to the exact routed lengths instead of the global
+routes, the best per-layer capacitance still put only 51.4% of the nets
+within 10% on that layout. The second limit is the detours of the global
+routes, which a per-layer value cannot follow either. On 041208e the
+router's own estimate from the kit's extraction rules gave 55.4%, no better
+than the fit. The target stays open, and the sign-off configuration lists
+it as pending.
 
-The resistance side has a fault of its own. Sourcing ``flow/rc.tcl``
-writes its values into the technology layers of the database: in
-``openroad``, with the technology LEF read, Via1 went from 20.0 to 1.94 ohm
-and the Metal2 sheet resistance from 0.103 to 0.088 ohm. The final stage
-sources the table before it extracts, so ``10_final.spef`` carries the
-table's via resistance, about a tenth of the LEF's 20 ohm that sign-off
-uses. Summed over every net of be8d018, ``10_final.spef`` holds 2.38 Mohm
-of resistance and sign-off's typical-corner SPEF of the same layout
-9.88 Mohm, while their capacitance agrees within 2.3% (503.3 against
-492.2 pF). The difference is about what 412,787 vias at 18 ohm more each
-would add. The fitted via values therefore only return the table's own, and
-the resistance share and the routed slacks of the margin table rest on that
-extraction. The capacitance fit is not affected. Read the resistance figures
-of this section with that in mind until the final stage extracts with the
-LEF's cut resistances.
+The flow's own extraction had a fault of its own, which is now fixed.
+Sourcing ``flow/rc.tcl`` writes its values into the technology layers of
+the database, and every checkpoint keeps them. Until flow commit 6e096d6
+the final stage extracted with those values, so ``10_final.spef`` carried
+the table's via resistance of about 1.9 ohm, a tenth of the LEF's 20 ohm
+that sign-off uses. Summed over every net of be8d018, ``10_final.spef``
+held 2.38 Mohm of resistance against 9.88 Mohm in sign-off's typical-corner
+SPEF of the same layout. From 6e096d6 on, the final stage sets the
+technology LEF's resistances back before it extracts
+(``restore_technology_resistance`` in ``flow/common.tcl``), which gave
+9.60 Mohm on the next layout, and the table was fitted again on 77b1e00,
+with the vias at about 20 ohm as above. In the release run on 5656c17,
+``10_final.spef`` sums to 9.94 Mohm and sign-off's typical-corner SPEF of
+the same layout to 9.99 Mohm, while their capacitance agrees within 2.3%
+(518.1 against 506.5 pF). These two sums were taken over the SPEF files
+with a short script. The earlier table's resistance figures, and the
+margins derived before 6e096d6, rest on the old extraction.
 
 Also left out:
 
@@ -516,9 +551,8 @@ Also left out:
 * corners: one table serves both, and the flow's extraction uses the one
   nominal rules file, while sign-off takes the slow corner's wire
   capacitance as that of the rules times 1.12 and the fast one's times 0.88
-  (sign-off's note on the layout of be8d018, 551.2 pF of wire at slow
-  against 433.1 pF at fast)
-* TopVia1 and TopVia2, which keep the platform's resistance
+  (567.3 pF of wire at slow against 445.7 pF at fast in the release run)
+* TopVia1 and TopVia2, which take the LEF's resistance
 * resistance as delay: it is compared as the sum of each net's resistors
 
 To fit the table to your own block, build one layout, then run
@@ -548,21 +582,22 @@ routed and extracted, within the population that the table was derived on.
    * - ``margin_ns``
      - the margin
    * - ``lowest_deviation_ns``, ``highest_deviation_ns``
-     - the signed spread of the deviations it came from
+     - the signed spread of the deviations it came from, over every
+       calibration layout
 
-Two header lines name the calibration layout and the first 16 hex digits of
-the SHA-256 of its routed SPEF file.
+Four header lines give the rule with its guard and name each calibration
+layout with the first 16 hex digits of the SHA-256 of its routed SPEF file.
 
 Derivation
 ~~~~~~~~~~
 
-``make margins`` times the layout named by ``MARGIN_CALIBRATION``
-(``build/flow_db8f8da`` by default) with ``flow/margins.tcl``, one router
-session a checkpoint. The routed layout comes first: with ``10_final.spef``
-read and the functional constraints behind the clock tree, it picks the 200
-worst setup endpoints at the slow corner and the 200 worst hold endpoints
-at the fast corner, merged over every path group. Each earlier checkpoint
-then times those endpoints by name, set up as its own stage times it:
+``make margins`` times each layout named in ``MARGIN_CALIBRATION`` with
+``flow/margins.tcl``, one router session a checkpoint. The routed layout
+comes first: with ``10_final.spef`` read and the functional constraints
+behind the clock tree, it picks the 200 worst setup endpoints at the slow
+corner and the 200 worst hold endpoints at the fast corner, merged over
+every path group. Each earlier checkpoint then times those endpoints by
+name, set up as its own stage times it:
 
 .. list-table::
    :header-rows: 1
@@ -590,57 +625,82 @@ then times those endpoints by name, set up as its own stage times it:
    * - routed
      - ``10_final``
      - propagated
-     - ``10_final.spef``
+     - ``10_final.spef``, with the technology LEF's resistances
 
 Synthesis is timed on the floorplan database, which holds the synthesized
 netlist unchanged, so its margin also covers the scan flops that the swap
-puts in afterwards. An endpoint is found at an earlier checkpoint by its
-name, which registers keep through the flow. ``flow/margins.py`` takes each
+puts in afterwards. On the earlier calibration layout of 041208e, timed on
+``2_scan_swap`` with the scan flops in place, the largest synthesis
+deviation fell from 0.316 to 0.186 ns, so about 0.13 ns of that margin is
+the scan flops. An endpoint is found at an earlier checkpoint by its name,
+which registers keep through the flow. ``flow/margins.py`` takes each
 deviation as the checkpoint's slack less the routed slack, so a positive one
-is optimistic. A margin is the largest deviation either way over the 200
-endpoints, rounded up to the next 50 ps. It is symmetric because a
-pessimistic estimate misleads repair as much as an optimistic one.
+is optimistic.
 
-The table now in ``flow/margins.csv`` was derived on the layout of flow
-commit db8f8da (RTL 3aaa1bc, the first layout built with the fitted RC
-table):
+The rule is the one that the Physical flow guide gives under Timing
+margins. The table is derived from at least two calibration layouts whose
+inputs differ, and checked on a layout that is none of them. A margin is
+the largest deviation either way over the 200 endpoints of every
+calibration layout, plus a guard of 0.05 ns (``MARGIN_GUARD``), rounded up
+to the next 50 ps. It is symmetric because a pessimistic estimate misleads
+repair as much as an optimistic one. The guard stands for what a layout
+outside the calibration set brings, which one calibration layout alone
+underestimated.
 
-.. list-table:: Margins from the layout of flow commit db8f8da
+The calibration layouts of the table now in ``flow/margins.csv`` are the RTL
+built at two and at four lanes by the flow of commit a884539 (RTL cb73ea7),
+so their netlists, placements and worst paths differ from the three-lane
+block while the estimates are made the same way. It was derived with
+``make variant VARIANT_LANES=2``, ``make variant VARIANT_LANES=4`` and
+``make margins MARGIN_CALIBRATION="build/lanes2/flow build/lanes4/flow"``
+(run record *Checkpoint margins*):
+
+.. list-table:: Margins from the 2- and 4-lane layouts of flow commit a884539
    :header-rows: 1
 
    * - Checkpoint
      - Check
-     - Deviation (ns)
+     - Deviation, 2 lanes (ns)
+     - Deviation, 4 lanes (ns)
      - Margin (ns)
    * - synthesis
      - setup
-     - +0.163 to +0.291
-     - 0.30
+     - +0.221 to +1.604
+     - +0.181 to +0.285
+     - 1.70
    * - placement
      - setup
-     - -0.071 to +0.141
-     - 0.15
+     - +0.069 to +0.222
+     - +0.028 to +0.134
+     - 0.30
    * - clock tree
      - setup
-     - -0.045 to +0.009
-     - 0.05
+     - -0.048 to -0.008
+     - -0.039 to -0.000
+     - 0.10
    * - clock tree
      - hold
-     - -0.023 to +0.044
-     - 0.05
+     - -0.009 to +0.045
+     - -0.010 to +0.102
+     - 0.20
    * - global route
      - setup
-     - -0.018 to +0.010
-     - 0.05
+     - -0.024 to +0.003
+     - -0.025 to +0.034
+     - 0.10
    * - global route
      - hold
-     - -0.013 to +0.018
-     - 0.05
+     - -0.014 to +0.114
+     - -0.010 to +0.083
+     - 0.20
 
-Synthesis is optimistic on every endpoint. On the earlier calibration
-layout of 041208e, timed on ``2_scan_swap`` with the scan flops in place,
-the largest synthesis deviation fell from 0.316 to 0.186 ns, so about
-0.13 ns of the synthesis margin is the scan flops.
+Synthesis is optimistic on every endpoint. It is timed without wires, and
+its deviation grows with the number of logic stages on a path, so its
+margin is wide. The library's wire-load models (``5k`` and ``30k``) were
+tried on that checkpoint and spread the deviations no less (-1.06 to
++1.01 ns and -2.35 to +0.80 ns over the 2-lane, 4-lane and three-lane
+layouts, run record *Checkpoint margins*), so the checkpoint keeps no
+wires.
 
 Check
 ~~~~~
@@ -649,46 +709,48 @@ Check
 by default) the same way and counts, for each row, the endpoints within the
 margin. It passes only when all 200 lie within it at every checkpoint. An
 endpoint that a checkpoint lacks counts as a miss. The check refuses the
-calibration layout itself, which it knows by the SPEF digest, and a layout
-whose checkpoint files are out of build order, as they are while it is
-rebuilt.
+calibration layouts, which it knows by the SPEF digests in the table's
+header, and a layout with a checkpoint written after its slacks were
+measured, as happens while it is rebuilt. ``make check-margins-bad`` runs the check against
+a copy of the table with every margin at zero and passes only when every
+row fails.
 
-On the layout of be8d018, the one that the whole sign-off run passed, the
-table of db8f8da fails (``make check-margins`` with the table as derived
-in commit 7914eed, figures recorded in commit 79e48ed)::
+On the release layout the table holds at every checkpoint but synthesis
+(``make check-margins`` in the release run on 5656c17)::
 
-    FAIL  synthesis    setup 161 of 200 within 0.30 ns, deviation +0.146 to +2.661 ns
-    FAIL  placement    setup 161 of 200 within 0.15 ns, deviation -0.008 to +0.988 ns
-    FAIL  clock_tree   setup 103 of 200 within 0.05 ns, deviation -0.096 to +0.134 ns
-    FAIL  clock_tree   hold  198 of 200 within 0.05 ns, deviation -0.024 to +0.053 ns
-    FAIL  global_route setup 195 of 200 within 0.05 ns, deviation -0.082 to +0.126 ns
-    PASS  global_route hold  200 of 200 within 0.05 ns, deviation -0.014 to +0.024 ns
+    FAIL  synthesis    setup 198 of 200 within 1.70 ns, deviation +0.145 to +2.696 ns
+    PASS  placement    setup 200 of 200 within 0.30 ns, deviation -0.265 to +0.138 ns
+    PASS  clock_tree   setup 200 of 200 within 0.10 ns, deviation -0.039 to +0.090 ns
+    PASS  clock_tree   hold  200 of 200 within 0.20 ns, deviation -0.019 to +0.045 ns
+    PASS  global_route setup 200 of 200 within 0.10 ns, deviation -0.028 to +0.076 ns
+    PASS  global_route hold  200 of 200 within 0.20 ns, deviation -0.019 to +0.083 ns
 
-The worst misses are the MAC lanes' operand sums, whose paths start at
-``u_mac_array.phase_step[1]`` and run through a string of six
-``sg13g2_buf_1`` rebuffers that repair built after placement. They were not
-among the 200 worst endpoints of db8f8da, so no margin derived there covers
-them. The second cause is that one calibration layout gives a thin basis:
-on the clock-tree setup row the deviations spread by 0.23 ns on be8d018
-against 0.05 ns on db8f8da. The target stays open, and the sign-off
-configuration lists it as pending. The run record *Checkpoint margins*
-gives the paths and the earlier tables.
+The two misses are the operand sums of MAC lane 2
+(``u_mac_array.g_lane[2].u_lane.operand_sum_q[16]`` and ``[15]``, +2.696 and
++2.687 ns). Their paths run from the lane's select register through a
+16-word AND-OR and a 17-bit ripple-carry adder, about 30 logic stages,
+where the wires and repairs that synthesis does not see add up to 2.7 ns.
+The deepest such paths of the calibration layouts reached +1.604 ns. The
+target stays open at synthesis, and the sign-off configuration lists it as
+pending. ``make check-margins-bad`` in the same run failed every row, as it
+must.
 
 What the table covers
 ~~~~~~~~~~~~~~~~~~~~~
 
-The 200 worst setup endpoints of these layouts are mostly registers that
-capture SRAM read data, whose paths are mostly the SRAM's access time, so
-the setup margins rest on one kind of path. A logic path that repair still
-works on after a checkpoint is not bounded by its margin. The table does not
-cover the shift mode, setup at the fast corner, hold at the slow corner,
-endpoints beyond the 200 worst, or the synthesis tool's own slack with its
-wire estimate, since synthesis is timed here by the router without wires.
-The routed slack that the margins predict is that of the flow's own
-extraction, with the table's via resistance described above, not
-sign-off's. On be8d018 the flow read 0.752 ns of worst setup slack at the
-slow corner and sign-off 0.626 ns, so keep the difference in mind when you
-read a margin as a bound on the signed-off slack. The margins also hold only
-with the RC table and the repair margins of this flow (setup 0.2 and 0.1 ns, hold 0.1 ns at the clock tree, setup 0.05 ns and
-hold 0.1 ns at global route). Derive the table on your own layouts, and
-check it on one that it was not derived on.
+Of the 200 worst setup endpoints of the release layout, 198 are registers
+that capture SRAM read data, whose paths are mostly the SRAM's access time,
+so the setup margins rest mainly on one kind of path. A logic path that
+repair still works on after a checkpoint is not bounded by its margin. The
+table does not cover the shift mode, setup at the fast corner, hold at the
+slow corner, endpoints beyond the 200 worst, or the synthesis tool's own
+slack with its wire estimate, since synthesis is timed here by the router
+without wires. The routed slack that the margins predict is that of the
+flow's own extraction, with nominal capacitance at both corners, not
+sign-off's. In the release run the flow read 0.850 ns of worst setup slack
+at the slow corner and sign-off 0.787 ns, so keep the difference in mind
+when you read a margin as a bound on the signed-off slack. The margins also
+hold only with the RC table and the repair margins of this flow (setup 0.2
+and 0.1 ns and hold 0.1 ns at the clock tree, setup 0.05 ns and hold 0.1 ns
+at global route). Derive the table on your own layouts, and check it on one
+that it was not derived on.
