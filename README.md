@@ -16,7 +16,8 @@ SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of that commit, gave
 RC fit of the flow's wire estimates and the synthesis row of the checkpoint
 margin table; both stand in `signoff/pending` with their figures, so the
 block is handed over with those two items open. Later commits change
-records and documents only.
+records, documents and the tools guide only, and let a clean `make signoff`
+draw the routed picture too.
 
 ## Targets and results
 
