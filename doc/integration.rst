@@ -8,10 +8,14 @@ register ring, and sends cleaned chips on the core clock. It is one flat
 layout with seven SRAMs, its own power grid up to TopMetal1, and eight scan
 chains. TopMetal2 is left to the chip.
 
-Figures in this document come from the routed layout of flow commit
-be8d018 (RTL 3aaa1bc), kept as ``build/flow_be8d018``, and from the whole
-sign-off run on commit 79e48ed, which gave SIGNOFF PASS on that layout.
-Each figure names the run that gave it.
+Figures in this document come from the release run on 5656c17
+(``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
+that commit), whose layout is that of flow commit 58d09da with RTL cb73ea7.
+Its sign-off gave SIGNOFF PASS, while two of the project's own checks
+failed on open targets (see What was not checked). Figures marked
+"sign-off" come from the sign-off report of that run, "own check" from the
+project's checks that ``make signoff`` ran around it, and the rest from the
+final DEF of its layout, as each section says.
 
 
 Outline
@@ -30,8 +34,10 @@ Outline
      - ``CoreSite``, 0.48 x 3.78 um
    * - macros
      - seven SRAMs, see Keep-outs
+   * - utilization at the floorplan
+     - 52.2% (own check)
    * - placed cells, utilization after routing
-     - 56,539, 58.9% (whole sign-off)
+     - 63,797, 60.9% (sign-off)
 
 The die leaves 21 sites (10.08 um) on the west and east sides of the core
 and three rows (11.34 um) on the south and north sides.
@@ -53,33 +59,33 @@ and the pin placer then spreads each group at least two tracks apart and
    * - Ports
      - Edge
      - Allowed stretch (um)
-     - Placed on be8d018 (um)
+     - Placed in the release run (um)
    * - ``s_axis_*``, ``fe_clk``, ``fe_rst_n``
      - west
      - y 222.68 to 733.32 (datapath band)
-     - y 251.58 to 658.14
+     - y 280.14 to 540.54
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - west
      - y 733.32 to 924.66 (beside S2)
-     - y 733.74 to 741.30
+     - y 733.74 to 744.66
    * - ``ring_*``
      - west
      - y 924.66 to 1,261.42 (control band)
-     - y 1,172.22 to 1,213.38
+     - y 925.26 to 932.82
    * - ``taps_*``
      - north
      - x 814.56 to 1,431.36 (between T0 and T1)
-     - x 956.64 to 1,140.00
+     - x 1,266.72 to 1,400.16
    * - ``clk``, ``rst_n``
      - north
      - x 1,112.96 to 1,132.96 (the core's centre line)
-     - x 1,130.40 and 1,113.12
+     - x 1,113.12, both
    * - ``m_axis_*``
      - east
      - y 31.34 to 713.32 (datapath band)
-     - y 265.86 to 444.78
+     - y 328.86 to 532.14
 
-The routed DEF of be8d018 (``build/flow_be8d018/10_final.def``) holds 140
+The routed DEF of the release run (``build/flow/10_final.def``) holds 140
 signal pins. Counted by edge and layer from its PINS section:
 
 .. list-table::
@@ -93,21 +99,21 @@ signal pins. Counted by edge and layer from its PINS section:
      - Total
    * - west
      -
-     - 50
-     - 
-     - 17
+     - 48
+     -
+     - 19
      - 67
    * - north
-     - 32
+     - 30
      -
-     - 5
+     - 7
      -
      - 37
    * - east
      -
-     - 36
+     - 35
      -
-     -
+     - 1
      - 36
    * - south
      -
@@ -121,29 +127,29 @@ signal pins. Counted by edge and layer from its PINS section:
 
    * - Ports
      - Pins
-     - Edge and layers on be8d018
+     - Edge and layers in the release run
    * - ``s_axis_tdata``, ``_tvalid``, ``_tready``, ``_tuser``
      - 27
-     - west, all Metal3
+     - west, 26 Metal3 and 1 Metal5
    * - ``fe_clk``, ``fe_rst_n``
      - 2
-     - west, Metal3 (y 460.74) and Metal5 (y 658.14)
+     - west, ``fe_clk`` Metal3 (y 472.50), ``fe_rst_n`` Metal5 (y 540.54)
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
-     - west, 10 Metal3 and 8 Metal5
+     - west, 11 Metal3 and 7 Metal5
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - 20
-     - west, 12 Metal3 and 8 Metal5; ``ring_clk`` Metal3 (y 1,194.90),
-       ``ring_rst_n`` Metal5 (y 1,173.90)
+     - west, 10 Metal3 and 10 Metal5, with ``ring_clk`` on Metal3
+       (y 925.26) and ``ring_rst_n`` on Metal5 (y 932.82)
    * - ``taps_data``, ``_valid``, ``_ready``, ``_last``
      - 35
-     - north, 31 Metal2 and 4 Metal4
+     - north, 29 Metal2 and 6 Metal4
    * - ``clk``, ``rst_n``
      - 2
-     - north, ``clk`` Metal2 (x 1,130.40), ``rst_n`` Metal4 (x 1,113.12)
+     - north, ``clk`` Metal4 and ``rst_n`` Metal2, both at x 1,113.12
    * - ``m_axis_tdata``, ``_tvalid``, ``_tready``, ``_tlast``, ``_tuser``
      - 36
-     - east, all Metal3
+     - east, 35 Metal3 and 1 Metal5
 
 The counts were made with a short script over the PINS section of the DEF,
 which assigns each pin to the die edge nearest its position. The supply
@@ -186,10 +192,25 @@ Views
 
 The timing models are written from the functional constraints with no
 driving cell on the clock ports, which would otherwise count into every
-arc. The LEF and the two Liberty models are also committed under
-``views/``. Note that the RTL ties ``scan_out`` low, and the chains exist
-only in the netlists. A chip-level simulation of the RTL therefore sees no
-scan chain, and one of ``ncic.v`` sees the chains of this layout.
+arc. Their arcs for the raw resets (``rst_n``, ``fe_rst_n`` and
+``ring_rst_n``) credit the clock insertion delay, so the chip must keep its
+own bound on those inputs.
+
+``make update-views`` copies the LEF and the two Liberty models into
+``views/``, where they are committed with a note of the layout they were
+written from, so that chip integration can start without a build of the
+block. The committed copies come from the release layout (flow commit
+58d09da, RTL cb73ea7), and sign-off holds them to it: in the release run
+the LEF was equal to the one that ``make views`` wrote and neither model
+differed in any entry. In the same run ``make check-views-timing`` timed
+the routed block flat and each model in a one-instance wrapper, and every
+port arc of the model other than the raw resets' lay within 5.3 ps of the
+block at both corners, against a tolerance of 20 ps (own check, worst on
+the setup of ``s_axis_tdata[8]`` at the slow corner).
+
+Note that the RTL ties ``scan_out`` low, and the chains exist only in the
+netlists. A chip-level simulation of the RTL therefore sees no scan chain,
+and one of ``ncic.v`` sees the chains of this layout.
 
 
 Clocks
@@ -205,7 +226,7 @@ Clocks
    * - ``clk``
      - 8.333 ns (120 MHz)
      - 40 ns
-     - north, Metal2
+     - north, Metal4
    * - ``fe_clk``
      - 32.552 ns (30.72 MHz)
      - 40 ns
@@ -236,38 +257,38 @@ clock pins hang on leaf nets of the register tree. ``fe_clk`` and
      - Fast corner
      - Run
    * - ``clk`` insertion delay, latest arrival
-     - 2.263 ns
-     - 0.979 ns
+     - 2.236 ns
+     - 0.988 ns
      - own check
    * - ``clk`` earliest and mean arrival
-     - 2.053 ns, 2.164 ns
-     - 0.875 ns, 0.922 ns
+     - 2.058 ns, 2.149 ns
+     - 0.882 ns, 0.930 ns
      - own check
    * - ``clk`` skew
-     - 0.209 ns
-     - 0.104 ns
+     - 0.178 ns
+     - 0.106 ns
      - own check
    * - ``clk`` mean arrival (latency)
-     - 2.133 ns
-     - 0.881 ns
-     - whole sign-off
+     - 2.096 ns
+     - 0.859 ns
+     - sign-off
    * - ``clk`` skew
-     - 0.195 ns
+     - 0.178 ns
      -
-     - whole sign-off
+     - sign-off
    * - ``fe_clk`` and ``ring_clk`` mean arrival
-     - 1.012 ns, 0.698 ns
-     - 0.413 ns, 0.294 ns
-     - whole sign-off
+     - 1.153 ns, 1.094 ns
+     - 0.469 ns, 0.435 ns
+     - sign-off
    * - clock slew, worst
-     - 102 ps (typical corner)
+     - 74 ps (typical corner)
      -
-     - whole sign-off
+     - sign-off
 
-The own check is ``make check-clock-tree`` on the routed database of
-be8d018 with the flow's own extraction (``10_final.spef``), as ``make
-signoff`` ran it on commit 79e48ed. It reads the late arrival of the rising
-edge at the 8,532 register and 7 SRAM clock pins of ``clk``. Sign-off
+The own check is ``make check-clock-tree`` on the routed database with the
+flow's own extraction (``10_final.spef``), as ``make signoff`` ran it in the
+release run. It reads the late arrival of the rising edge at the 8,628
+register and 7 SRAM clock pins of ``clk``. Sign-off
 extracts the layout again for each corner, and its latency is the mean
 arrival at the registers. The limits are 2.7 ns of insertion and 0.6 ns of
 skew at the slow corner.
@@ -280,8 +301,8 @@ clock arrival at this block's registers, and not from the clock pin. The
 cell searcher and the despreader are built to the same insertion cap of
 2.7 ns, so the budgets hold when the chip's clock tree delivers ``clk`` to
 the registers at both ends of a link at the same moment. At the slow
-corner that moment lies 2.133 ns after the edge at the ``clk`` pin of this
-block (whole sign-off). If the block at the far end of a link has another
+corner that moment lies 2.096 ns after the edge at the ``clk`` pin of this
+block (sign-off). If the block at the far end of a link has another
 mean arrival, balance the difference in the chip's tree, at the clock pin
 of the earlier block. Any difference that is left is skew between the two
 ends, which comes off the link's budget for setup in one direction and for
@@ -297,17 +318,17 @@ as their reference:
      - Value
      - Run
    * - port registers of ``clk`` from the mean, slow and fast
-     - 0.065 ns and 0.031 ns (limit 0.3 ns)
+     - 0.069 ns and 0.037 ns (limit 0.3 ns)
      - own check
    * - port skew of ``clk``, functional mode, slow corner
-     - 0.069 ns over 157 port registers (limit 0.5 ns)
-     - whole sign-off
+     - 0.053 ns over 157 port registers (limit 0.5 ns)
+     - sign-off
    * - port skew of ``clk``, shift mode, slow corner
-     - 0.099 ns over 1,168 port registers
-     - whole sign-off
+     - 0.059 ns over 1,267 port registers (limit 1.2 ns)
+     - sign-off
    * - port skew of ``fe_clk`` and ``ring_clk``, functional, slow
-     - 0.026 ns over 417 registers, 0.006 ns over 24
-     - whole sign-off
+     - 0.028 ns over 417 registers, 0.032 ns over 25
+     - sign-off
 
 
 Port budgets
@@ -378,9 +399,9 @@ The resets belong to their own domain there (``rst_n`` to ``clk``,
 ``fe_rst_n`` to ``fe_clk``, ``ring_rst_n`` to ``ring_clk``), because
 ``test_mode`` bypasses the reset synchronizers.
 
-At the whole sign-off, the outputs had this much slack beyond their
-budgets: 2.290 ns for setup at the slow corner (``m_axis_tdata[13]``) and
-0.152 ns for hold at the fast corner (``ring_out_data[2]``), both in the
+In the release run's sign-off, the outputs had this much slack beyond their
+budgets: 2.340 ns for setup at the slow corner (``m_axis_tdata[29]``) and
+0.171 ns for hold at the fast corner (``ring_out_valid``), both in the
 functional mode.
 
 
@@ -433,15 +454,16 @@ Test
 ``test_mode`` high bypasses the reset synchronizers, so the reset pins reach
 the flops directly. ``scan_en`` high makes the scan flops shift, disables
 the SRAMs and opens every clock gate. Both must be held low in functional
-operation. ``scan_en`` reaches every flop through a buffer tree that design
-repair built, within the fanout limit of 8.
+operation. ``scan_en`` reaches every flop through the balanced buffer tree
+that detailed placement builds on every net of nine or more sinks, within
+the fanout limit of 8.
 
 Every flop of the layout is a scan flop on one of eight chains, kept apart
 by clock. Scan stitching orders each domain's flops in horizontal bands of
 40 um and cuts them into chains of equal length, and no chain ends on the
 first stage of a synchronizer. The counts below are those of
-``5_scan_stitch.chains`` of be8d018, which the scan shift simulation in
-``make signoff`` on 79e48ed passed (8 chains, 21,315 shifts).
+``5_scan_stitch.chains`` of the release layout, which the scan shift
+simulation in the release run passed (8 chains, 21,555 shifts, own check).
 
 .. list-table::
    :header-rows: 1
@@ -453,11 +475,11 @@ first stage of a synchronizer. The counts below are those of
    * - 0
      - ``clk``
      - ``scan_in[0]``, ``scan_out[0]``
-     - 1,420
+     - 1,436
    * - 1 to 5
      - ``clk``
      - ``scan_in[1:5]``, ``scan_out[1:5]``
-     - 1,421 each
+     - 1,437 each
    * - 6
      - ``fe_clk``
      - ``scan_in[6]``, ``scan_out[6]``
@@ -467,7 +489,7 @@ first stage of a synchronizer. The counts below are those of
      - ``scan_in[7]``, ``scan_out[7]``
      - 180
 
-That is 9,129 flops, at most 2,000 a chain. The order of each chain, from
+That is 9,225 flops, at most 2,000 a chain. The order of each chain, from
 ``scan_in`` to ``scan_out``, is written by scan stitching to
 ``5_scan_stitch.chains`` in the layout folder, one chain a line. It is not
 among the views. The simulation shifted all three clocks together at
@@ -479,8 +501,8 @@ Power
 -----
 
 The block has one supply, ``VDD`` at 1.2 V, and one ground, ``VSS``. Each is
-a single pin of 23 TopMetal1 shapes, 4.0 um wide, in the routed DEF of
-be8d018:
+a single pin of 23 TopMetal1 shapes, 4.0 um wide, in the routed DEF of the
+release run:
 
 .. list-table::
    :header-rows: 1
@@ -526,14 +548,15 @@ below them:
 
 The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to the
 Metal5 straps over them. No signal is routed on TopMetal1 or TopMetal2
-(whole sign-off: no net above Metal5, no wire on TopMetal2).
+(sign-off: no net above Metal5, no wire on TopMetal1 or TopMetal2).
 
 IR drop
 ~~~~~~~
 
 The static IR drop limit is 2% of the supply on each rail, and in a
-hierarchy the drops of the levels add. The whole sign-off measured the
-block's own drop with ideal supplies on its 23 pin shapes of each net:
+hierarchy the drops of the levels add. Sign-off in the release run
+measured the block's own drop with ideal supplies on its 23 pin shapes of
+each net:
 
 .. list-table::
    :header-rows: 1
@@ -543,17 +566,53 @@ block's own drop with ideal supplies on its 23 pin shapes of each net:
      - Where
    * - ``VDD``
      - 0.068% (0.81 mV)
-     - ``u_sequencer.step[1]`` at (507.5, 945.5) um
+     - ``clkbuf_4_2__f_fe_clk`` at (561.6, 945.5) um
    * - ``VSS``
-     - 0.172% (2.07 mV)
-     - ``u_window_buffers.u_serving0.read_data_q[0]`` at (22.0, 223.3) um
+     - 0.166% (1.99 mV)
+     - ``u_window_buffers.u_serving0.read_data_q[0]`` at (23.9, 223.3) um
 
 The block therefore takes 0.17% of the 2%, and the chip's grid down to the
 TopMetal1 straps may drop the remaining 1.83% on each rail. The drop was
-computed from each cell's power in the workload run, 36.9 mW in total at
-the typical corner (whole sign-off), which is about 31 mA at 1.2 V. The
-block holds no decap cells, because they break rule M1.b beside routed
-Metal1.
+computed from each cell's power in the workload run, 37.9 mW in total at
+the typical corner (sign-off), which is about 32 mA at 1.2 V. The block
+holds no decap cells, because they break rule M1.b beside routed Metal1.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+``make check-em`` compares the current of every grid segment and via in
+sign-off's static solution with the DC limits of the SG13G2 Process
+Specification (section 2.15, Maximum Current Densities), derated from
+105 C to 125 C by a factor of 0.5. In the release run all 712,817 segments
+and vias lay within their limits (own check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Worst current
+     - Limit
+     - Ratio
+   * - Metal1
+     - 0.034 mA
+     - 0.180 mA
+     - 0.189
+   * - Via1 to Via4
+     - 0.048 mA
+     - 2.00 mA
+     - 0.024
+   * - Metal5
+     - 0.018 mA
+     - 1.20 mA
+     - 0.015
+   * - TopMetal1 strap, fed from one end
+     - 2.81 mA
+     - 30.0 mA
+     - 0.094
+
+The worst segment is a ``VSS`` cell supply pin on Metal1 at
+(1,149.2, 729.5) um. The currents are the workload's average at the
+typical corner.
 
 
 Keep-outs
@@ -641,23 +700,23 @@ What was not checked
   deck marked M1.b and NW.b1 inside them along the edges where two SRAMs
   abut, which sign-off does not count (run record *Gap between abutted
   SRAMs*).
-* The kit's extra DRC rules and its density rules. The whole sign-off ran
-  the 590 main rules only, because three of the six parts of the extra
-  rules had not ended after 70 minutes on this die.
-* Electromigration of the grid and dynamic IR drop. Sign-off judged the
-  static drop only. It also wrote the current of every grid segment
-  (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of its run folder, at
-  most 44.3 uA on ``VDD`` and 45.7 uA on ``VSS``), but these were not
-  compared with the kit's DC limits.
+* The kit's extra DRC rules and its density rules. Sign-off in the release
+  run ran the 590 main rules only. The configuration leaves the extra rules
+  out, because three of their six parts had not ended after 70 minutes on
+  this die in an earlier run.
+* Dynamic IR drop, and peak or RMS currents in the grid. Sign-off judged
+  the static drop only, and the electromigration check judged the average
+  currents only.
 * Flat timing of the block in the chip. The block is signed off alone, with
   the port budgets above.
 * Capture in the scan shift simulation, and the timing of a shift other
   than by sign-off's shift-mode analysis.
 
-Two of the block's own targets stay open in the sign-off configuration: the
-RC table of the flow's wire estimates brings 55.0% of the nets over 50 um
-within 10% of extraction, against 90%, and the checkpoint margin table does
-not yet predict the 200 worst routed endpoints at every checkpoint. Both
-concern the flow's estimates before routing, and the layout of be8d018
-passed sign-off with both open. The Technology set-up document describes
-them.
+Two of the block's own targets stay open in the sign-off configuration,
+and ``make signoff`` failed on their checks in the release run. The RC
+table of the flow's wire estimates brings 54.1% of the nets over 50 um
+within 10% of extraction, against 90%. The checkpoint margin table predicts
+every one of the 200 worst routed endpoints at placement, clock tree and
+global route, but 198 of them at synthesis. Both concern the flow's
+estimates before routing, and the release layout passed sign-off with both
+open. The Technology set-up document describes them.
