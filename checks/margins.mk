@@ -1,8 +1,8 @@
 # Checkpoint margins
 
-# Calibration layouts: copies of earlier layouts whose flow or RTL differ,
-# named build/flow_COMMIT. The layout that is checked must not be one of them.
-MARGIN_CALIBRATION ?= build/flow_CAL1 build/flow_CAL2
+# Calibration layouts: layouts whose flow or RTL differ from the checked one,
+# here the lane-count variants (make variant). The checked layout must not be one of them.
+MARGIN_CALIBRATION ?= build/lanes2/flow build/lanes4/flow
 MARGIN_GUARD ?= 0.05
 MARGIN_RUN ?= $(FLOW_DIR)
 MARGIN_TABLE := flow/margins.csv

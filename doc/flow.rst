@@ -707,7 +707,7 @@ global-route wire capacitance of at least 90% of the nets with more than
 50 um of routed wire lies within 10% of the extracted capacitance.
 
 ``make rc-fit`` writes the table from a complete layout (``RC_FIT_FLOW``,
-``build/flow_041208e`` by default). For every net it reads the extracted
+``build/flow_77b1e00`` by default). For every net it reads the extracted
 resistance and capacitance from ``10_final.spef``, the routed length on
 each layer and the via count from ``10_final.odb``, and the global-route
 length on each layer from ``8_global_route.odb``. The router reports no
@@ -727,60 +727,63 @@ relative error, over the nets with more than 50 um of routed wire:
 The capacitance counts the coupling capacitance of the extraction as well
 as the capacitance to ground, because the timer grounds the coupling
 capacitors of a SPEF file. Pin capacitance is left out on both sides.
-TopVia1 and TopVia2 are too rare to fit and keep the kit's resistance. The
+TopVia1 and TopVia2 are too rare to fit and take the technology LEF's
+resistance (``--tech-lef``). The fit needs a layout extracted with the
+technology's own resistances, which the final stage has done since commit
+6e096d6. The
 ``set_wire_rc`` values are the layer values weighted by the global-route
 length of the signal nets and of the clock nets respectively.
 
-.. list-table:: RC table fitted on the layout of flow commit 041208e (RTL 925eac8)
+.. list-table:: RC table fitted on the layout of flow commit 77b1e00 (RTL cb73ea7)
    :header-rows: 1
 
    * - Layer
-     - Kit R (ohm/um)
+     - Platform R (ohm/um)
      - Fitted R (ohm/um)
-     - Kit C (fF/um)
+     - Platform C (fF/um)
      - Fitted C (fF/um)
    * - Metal1
      - 8.546
-     - 0.678
+     - 0.684
      - 0.069
-     - 0.122
+     - 0.114
    * - Metal2
      - 2.535
      - 0.438
      - 0.169
-     - 0.150
+     - 0.156
    * - Metal3
      - 1.543
      - 0.440
      - 0.183
-     - 0.161
+     - 0.155
    * - Metal4
      - 0.631
      - 0.440
      - 0.166
-     - 0.138
+     - 0.141
    * - Metal5
      - 0.684
-     - 0.441
+     - 0.440
      - 0.086
-     - 0.131
+     - 0.136
    * - signal wires
      - 2.073
      - 0.440
      - 0.173
-     - 0.144
+     - 0.147
    * - clock wires
      - 2.486
      - 0.440
      - 0.145
-     - 0.141
+     - 0.148
 
-Via1 to Via4 fit to between 1.85 and 1.97 ohm a via, against the kit's
-2.0 ohm. The extracted resistance follows the routed lengths and vias to
-within 10% on all but one of the nets fitted, while a per-layer capacitance leaves a spread of
-about 13% from net to net, because nearly half of the extracted
-capacitance is coupling to whatever runs beside the wire. The figures are
-in the run record *RC table fit*.
+Via1 to Via4 fit to between 19.90 and 19.99 ohm a via, against the
+technology LEF's 20 ohm. The extracted resistance follows the routed lengths
+and vias to within 10% on 99.9% of the nets fitted, while a per-layer
+capacitance leaves a spread of about 13% from net to net, because nearly
+half of the extracted capacitance is coupling to whatever runs beside the
+wire, and the global routes' detours add to it. The figures are in the run record *RC table fit*.
 
 .. list-table::
    :header-rows: 1

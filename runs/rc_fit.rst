@@ -152,8 +152,8 @@ layout), and ``make rc-fit`` was run again on the layout of 77b1e00
 
 Via1 to Via4 now come out at 19.9 to 20.0 ohm, and TopVia1 and TopVia2,
 which too few routes use, take the LEF's 4.0 and 2.2 ohm
-(``flow/rc_fit.py --tech-lef``). The capacitance per micron moved by under
-5% on every layer.
+(``flow/rc_fit.py --tech-lef``). The capacitance per micron moved by 2 to
+4% on Metal2 to Metal5 and by 6.5% on Metal1.
 
 ``make check-rc-fit`` in the release run (clean checkout of 5656c17), on
 the release layout::
