@@ -1,0 +1,116 @@
+The kit's extra DRC rules
+=========================
+
+The sign-off configuration leaves the kit's extra DRC rules out
+(``[decks] extra_rules = false``), which the sign-off command allows at a
+release of over 10,000 cells: in an earlier session three of their six
+parts had not ended after 70 minutes on this die. They were run here on
+their own, each time as ``signoff run --only drc`` with a copy of
+``signoff/ncic.toml`` under ``build/`` that sets ``extra_rules = true`` and
+``patience = 8``, and its own ``--out``. The deck runs the main rules
+(front end, back end, wells) in tiles, and the extra rules in six parts
+(``extra0`` to ``extra5``), each on one core.
+
+On the layout of be8d018
+------------------------
+
+Started at 15:53 with ``-j 4`` on the GDS of the layout that the last
+whole sign-off passed (flow be8d018, RTL 3aaa1bc), output in
+``build/so_drc_extra``. It ended after 3 h 07 min (11,200 s in the drc
+check)::
+
+    PASS  drc          3 of 3 items passed, 11200 s
+            pass gds/wires: 0 shapes of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 862 KLayout rules; markers in /var/cache/ncic/build/so_drc_extra/drc
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rules
+     - Time (s)
+     - Markers
+   * - extra0
+     - 194 rules, NW.a to LBE.f (wells, seal ring, MIM, LBE and more)
+     - 8,666
+     - 0
+   * - extra1
+     - LU.a
+     - 1,252
+     - 0
+   * - extra2
+     - LU.d
+     - 1,580
+     - 0
+   * - extra3
+     - LU.d1
+     - 1,227
+     - 0
+   * - extra4
+     - LU.c, LU.c1
+     - 10,597
+     - 0
+   * - extra5
+     - slits (Slt.*)
+     - 716
+     - 0
+
+With four cores the six parts queue, and ``extra0`` and ``extra4`` take
+most of the time.
+
+On the release layout
+---------------------
+
+Started at 17:38 with ``-j 6`` on the GDS of ``build/flow_rc``, the layout
+of flow commit a884539 with RTL cb73ea7, output in
+``build/so_drc_extra_rc``. Its DEF holds the same cell placements and wire
+segments as the release run's (run record *Release 1.0*); commit 58d09da
+renamed tree buffers and nets only. The GDS was streamed by the flow's own
+script from that DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time (s)
+     - Markers
+   * - front end, back end, wells (main rules)
+     - ended by 18:28
+     - 0 (as in the release run's own drc check)
+   * - extra1
+     - 1,285
+     - 0
+   * - extra2
+     - 1,589
+     - 0
+   * - extra3
+     - 1,232
+     - 0
+   * - extra5
+     - 635
+     - 0
+   * - extra0
+     - 8,674
+     - 0
+   * - extra4
+     - 9,668
+     - 0
+
+The run ended at 20:28, after 2 h 50 min (10,168 s in the drc check)::
+
+    PASS  drc          3 of 3 items passed, 10168 s
+            pass gds/wires: 0 shapes of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 862 KLayout rules; markers in /var/cache/ncic/build/so_drc_extra_rc/drc
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+All 862 rules, the main and the extra ones, left no marker on the release
+layout. With six cores every part starts at once, and ``extra4`` (9,668 s)
+and ``extra0`` (8,674 s) set the run time; a whole sign-off with the extra
+rules would take about three hours on this die.
+
+Nothing was found to fix. The density rules were not run in either run.

@@ -44,7 +44,7 @@ commit 58d09da with RTL cb73ea7; all layout runs are in `runs/runs.rst`.
 | Control outputs after reset, four states | never unknown | 0 unknown in 12,832 cycles | own check (`check-four-state`) |
 | Global-route overflow, router markers | 0, 0 | 0, 0 | flow of the release run |
 | DRC of the GDS, main rules | no marker | 0 | sign-off |
-| DRC, the kit's extra rules | no marker | 0 in the four of six parts that ended; two still running when this was written | `--only drc` with the extra rules on the same layout, `runs/drc_extra_rules.rst` |
+| DRC, the kit's extra rules | no marker | 0 (862 rules, 10,168 s) | `--only drc` with the extra rules on the same layout geometry, `runs/drc_extra_rules.rst` |
 | Antenna | no violation | pass | sign-off |
 | LVS of the GDS | no mismatch | pass (SRAMs as black boxes) | sign-off |
 | Static IR drop | <= 2% per rail | 0.166% (1.99 mV) | sign-off |
@@ -79,8 +79,9 @@ Open, each in `signoff/pending` with its figure:
   wires on a path of about 30 logic stages (`runs/margins.rst`).
 
 Not checked: the kit's density rules; the inside of the SRAMs, which DRC and
-LVS take as black boxes; the two parts of the kit's extra DRC rules that had
-not ended (`runs/drc_extra_rules.rst`). Four surviving mutants rest on
+LVS take as black boxes. The kit's extra DRC rules were left out of the
+release run, as at a release of over 10,000 cells, and run on their own on
+the same layout geometry: no marker (`runs/drc_extra_rules.rst`). Four surviving mutants rest on
 arguments from the RTL, not proofs (`tb/README.rst`). The sign-off's
 netlist-against-RTL check notes that 520 of its 29,660 compare points, the
 MAC array's sum registers, rest on 20,000 random cycles rather than a proof.
