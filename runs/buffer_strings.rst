@@ -111,8 +111,11 @@ Signal buffers (clock tree aside) by the name their maker gives them, from
      - 5,831: 4,370 rebuffers, 347 fanout, 76 slew, 866 hold
      - 5,166: 2,246 tree, 904 fanout, 580 slew, 432 rebuffers, 841 hold
 
-Placed cells against synthesized cells, counted in the final database
-(fill cells and macros aside):
+Placed cells against synthesized cells, both as the sign-off command
+counts them (``synth_cells`` and ``placed_cells``): for be8d018 from the
+whole sign-off on 79e48ed, for the release layout from the release run.
+Tie cells were counted in the final database with the router (script run
+on ``build/flow_be8d018`` and on the release layout's geometry).
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +129,7 @@ Placed cells against synthesized cells, counted in the final database
      - 56,539
      - 1,262
    * - release
-     - 47,825
+     - 47,818
      - 63,797
      - 9,315
 
