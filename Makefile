@@ -25,15 +25,6 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export DESIGN_TOP THREADS TECH_DIR SYNTH_DIR FLOW_DIR RTL_FILES SDC_FILE MACROS
 export SDC_HELPER_DIR CORE_CLOCK STAGE_NS NETLIST
 
-include tools/tools.mk
-CHECK_PLACED_DEF := $(FLOW_DIR)/5_scan_stitch.def
-include $(sort $(wildcard checks/*.mk))
-include $(sort $(wildcard flow/*.mk))
-
-.DEFAULT_GOAL := all
-.PHONY: all tech synth floorplan place cts global_route detailed_route final gds flow-ci picture ci signoff clean FORCE
-all: gds picture
-
 # Content stamps
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten
 # only when that changes, so a stage reruns on new content, never on dates.
@@ -44,6 +35,15 @@ $(STAMP_DIR)/$(1).sha: FORCE $(2)
 	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
+
+include tools/tools.mk
+CHECK_PLACED_DEF := $(FLOW_DIR)/5_scan_stitch.def
+include $(sort $(wildcard checks/*.mk))
+include $(sort $(wildcard flow/*.mk))
+
+.DEFAULT_GOAL := all
+.PHONY: all tech synth floorplan place cts global_route detailed_route final gds flow-ci picture ci signoff clean FORCE
+all: gds picture
 
 # Time a stage: timed,NAME,COMMAND
 timed = @mkdir -p $(LOG_DIR) $(FLOW_DIR); start=$$(date +%s); echo "$(1): started"; \

@@ -6,16 +6,18 @@ UNIT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 UNIT_MODELS := $(foreach macro,$(MACROS),$(UNIT_KIT)/sg13g2_sram/verilog/$(macro).v) \
     $(UNIT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-UNIT_TESTS := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
-UNIT_DIR := $(BUILD)/unit
+UNIT_SOURCE ?= tests/unit
+UNIT_RTL ?= $(RTL_FILES)
+UNIT_TESTS = $(basename $(notdir $(wildcard $(UNIT_SOURCE)/*_tb.sv)))
+UNIT_DIR ?= $(BUILD)/unit
 
 .PHONY: unit-tests
 unit-tests:
-	@test -n "$(UNIT_TESTS)" || { echo "unit-tests: no bench in tests/unit"; exit 1; }
+	@test -n "$(UNIT_TESTS)" || { echo "unit-tests: no bench in $(UNIT_SOURCE)"; exit 1; }
 	@mkdir -p $(UNIT_DIR); failed=""; \
 	for test in $(UNIT_TESTS); do \
 	    rm -rf $(UNIT_DIR)/$$test; \
-	    if ! $(call run_unit_build,$$test,$(UNIT_DIR)/$$test,$(RTL_FILES) $(UNIT_MODELS) tests/unit/$$test.sv) \
+	    if ! $(call run_unit_build,$$test,$(UNIT_DIR)/$$test,$(UNIT_RTL) $(UNIT_MODELS) $(UNIT_SOURCE)/$$test.sv) \
 	        > $(UNIT_DIR)/$$test.build.log 2>&1; then echo "FAIL  $$test: build"; failed="$$failed $$test"; continue; fi; \
 	    $(UNIT_DIR)/$$test/V$$test > $(UNIT_DIR)/$$test.log 2>&1; status=$$?; \
 	    result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(UNIT_DIR)/$$test.log | tail -1); \

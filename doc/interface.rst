@@ -290,6 +290,12 @@ still return DONE.
      - 0
      - [15:0] COUNT of dropped windows, [31:16] ABORTED windows; both stop
        at 65,535
+   * - 0x05
+     - SATURATED
+     - RO
+     - 0
+     - [15:0] COUNT of written-back words with a limited value, stops at
+       65,535
    * - 0x10
      - NEIGHBORS
      - RW shadow
@@ -326,7 +332,7 @@ still return DONE.
      - as the shadows
      - the active set, in the order of 0x10 to 0x18
 
-STATUS bits 1 to 10 are sticky. They are set by the event named and cleared
+STATUS bits 1 to 11 are sticky. They are set by the event named and cleared
 by writing 1 to them.
 
 .. list-table::
@@ -369,6 +375,49 @@ by writing 1 to them.
      - SAMPLE_OVERFLOW
      - the sample FIFO was full, so ``s_axis_tready`` was low outside reset
        (never at the nominal rate)
+   * - 11
+     - SUBTRACT_SATURATED
+     - the subtractor limited a value of a word that it wrote back (see
+       *Subtraction saturation*)
+
+
+Subtraction saturation
+~~~~~~~~~~~~~~~~~~~~~~
+
+A reconvolution pass RC(*c*) writes each chip of its span back to the
+serving buffer as one word, which holds both samples of the chip, I and Q
+each. For each of the four values the subtractor forms the difference given
+in the specification (*Reconvolution and subtraction*), and sat16 limits it
+when it lies outside [-32768, 32767]. A CELLn_SCALE set too high makes
+regeneration over-cancel, so the differences reach the limits. A word
+counts as saturated when at least one of its four values was limited. A
+limited value and an exact -32768 or 32767 look the same in the buffer, so
+only these two registers show the difference.
+
+Each saturated word that the subtractor writes back sets
+STATUS.SUBTRACT_SATURATED and increases SATURATED.COUNT by one, in the core
+cycle after the write-back. These rules decide which words count:
+
+* Every write-back counts, also one whose chip lies in a window that has been
+  abandoned, which the buffers discard while they set
+  STATUS.RIGHT_SPAN_MISSING.
+* An aborted window's passes stop at the abort. The words written back up to
+  and including the cycle of the abort count. A word that the subtractor
+  holds but has not yet written back in that cycle is dropped, so it is
+  neither written nor counted.
+* A dropped window never starts, so it writes nothing back and counts
+  nothing.
+* EQ passes and the final pass write nothing back and never count.
+
+SATURATED.COUNT stops at 65,535. Further saturated words still set the status
+bit. Writes to SATURATED are ignored and return DONE. Only ``rst_n`` clears
+the bit and the count, to zero. ``fe_rst_n`` and ``ring_rst_n`` leave both
+unchanged. A write of 1 to STATUS bit 11 in the same core cycle as a
+saturated word leaves the bit set, as for every status bit, and the count
+increases as usual.
+
+Release 1.0 lacks both. There STATUS bit 11 reads as zero and ignores
+writes, and address 0x05 is unlisted, so it reads as zero.
 
 
 Where requests meet
@@ -403,6 +452,9 @@ Where requests meet
    * - STATUS bit
      - write of 1, event in the same cycle
      - the event wins
+   * - SATURATED
+     - saturated word, core reset
+     - the reset wins; the count restarts at zero
    * - ring access
      - any register, core reset
      - DONE if performed before the reset, else ERROR with no effect

@@ -333,6 +333,11 @@ part of the sum, and the rest comes from the neighboring windows' passes.
 Each pass rounds and saturates its own part, so a sample at a seam is rounded
 twice.
 
+A word written back with at least one value limited by sat16 sets
+STATUS.SUBTRACT_SATURATED and increases the SATURATED count. The Interface
+document gives the exact rule (*Subtraction saturation*). Release 1.0 lacks
+both registers.
+
 Output chips
 ~~~~~~~~~~~~
 

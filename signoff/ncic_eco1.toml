@@ -1,0 +1,88 @@
+# ROCKPOOL-NCIC sign-off configuration of the first ECO
+
+include = "signoff/ncic_eco1.limits.toml"
+design = "build/eco1/src/design.json"
+
+[files]
+synth = "build/eco1/synth/ncic.v"
+def = "build/eco1/flow/10_final.def"
+gds = "build/eco1/flow/ncic.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ncic_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ncic_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, so the synthesized netlist has neither"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fe_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset is asserted asynchronously and released through an ncic_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "fe_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift the tester drives every reset pin directly"
+
+# Sample FIFO between fe_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_in.write_pointer_gray", "u_sample_in.read_pointer_gray", "u_sample_in.fifo_full_q"]
+reason = "Gray-coded FIFO pointers and the full flag, each bit into an ncic_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_in.g_word*"]
+reason = "FIFO words are read only at addresses behind the synchronized write pointer"
+
+# Register access between ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_q", "u_registers.acknowledge_q"]
+reason = "request and acknowledge of the access handshake, each into an ncic_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_word", "u_registers.response_word"]
+reason = "access and response words held while the handshake is up, captured only behind the synchronized request or acknowledge"
+
+# Hand-off views, written by make views from the final database
+[[rebuilt]]
+committed = "views/ncic.lef"
+built = "build/views/ncic.lef"
+
+[[rebuilt]]
+committed = "views/ncic_slow.lib"
+built = "build/views/ncic_slow.lib"
+
+[[rebuilt]]
+committed = "views/ncic_fast.lib"
+built = "build/views/ncic_fast.lib"
+
+[power]
+workload = "test=workload"
+
+# The kit's extra rules are left out, as at a release of over 10,000 cells:
+# three of their six parts had not ended after 70 minutes on this die.
+[decks]
+extra_rules = false
