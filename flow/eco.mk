@@ -42,3 +42,43 @@ eco-synth: $(ECO_NETLIST)
 eco-unit-tests: $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory unit-tests UNIT_SOURCE=$(ECO_SOURCE)/tests/unit UNIT_RTL="$(ECO_RTL_FILES)" \
 	    UNIT_DIR=$(ECO_DIR)/unit
+
+# Change list
+# The new netlist is compared with the routed 1.0 netlist, and the changed
+# cones, the gates left without loads and the scan chain order are written.
+ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+ECO_CHANGES := $(ECO_FLOW_DIR)/eco_changes.tcl
+ECO_CHAINS := $(ECO_FLOW_DIR)/eco.chains
+$(eval $(call stamp_rule,eco_patch,flow/eco_patch.py $(ECO_NETLIST) $(NETLIST) $(FLOW_DIR)/10_final.v \
+    $(FLOW_DIR)/10_final.def $(FLOW_DIR)/5_scan_stitch.chains,$(ECO_LIBERTY)))
+$(ECO_CHANGES) $(ECO_CHAINS) &: $(STAMP_DIR)/eco_patch.sha
+	@mkdir -p $(ECO_FLOW_DIR)
+	$(call timed,eco_patch,python3 flow/eco_patch.py $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	    --old-netlist $(NETLIST) --new-netlist $(ECO_NETLIST) \
+	    --layout-netlist $(FLOW_DIR)/10_final.v --layout-def $(FLOW_DIR)/10_final.def \
+	    --chains $(FLOW_DIR)/5_scan_stitch.chains --scan-port 'scan_out*' \
+	    --output $(ECO_CHANGES) --chains-output $(ECO_CHAINS) --report $(ECO_FLOW_DIR)/eco_changes.rpt \
+	    2>&1 | tee $(LOG_DIR)/eco_patch.log)
+
+# Layout stages of the ECO: eco_stage,NAME,CHECKPOINT,INPUTS
+ECO_ENV = FLOW_DIR=$(ECO_FLOW_DIR) ECO_START_DB=$(FLOW_DIR)/10_final.odb ECO_CHANGES=$(ECO_CHANGES)
+define eco_stage
+$(eval $(call stamp_rule,$(1),flow/$(1).tcl flow/common.tcl flow/corners.tcl flow/rc.tcl $(SDC_FILE) $(TECH_DIR)/cells.tcl $(3),$(THREADS)))
+$(ECO_FLOW_DIR)/$(2).odb: $(STAMP_DIR)/$(1).sha
+	$$(call timed,$(1),$(ECO_ENV) $$(call run_router,flow/$(1).tcl,$(LOG_DIR)/$(1).log))
+endef
+$(eval $(call eco_stage,eco_edit,eco1_2_repair,$(FLOW_DIR)/10_final.odb $(ECO_CHANGES)))
+$(eval $(call eco_stage,eco_route,eco1_3_route,$(ECO_FLOW_DIR)/eco1_2_repair.odb))
+$(eval $(call eco_stage,eco_finish,10_final,$(ECO_FLOW_DIR)/eco1_3_route.odb))
+
+# Layout stream of the ECO
+$(ECO_FLOW_DIR)/$(DESIGN_TOP).gds: $(ECO_FLOW_DIR)/10_final.odb flow/gds.py
+	$(call timed,eco_gds,klayout -zz -r flow/gds.py -rd def_file=$(ECO_FLOW_DIR)/10_final.def -rd output=$@ \
+	    -rd platform=$(PLATFORM_DIR) -rd sram_dir=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram -rd macros="$(MACROS)" \
+	    2>&1 | tee $(LOG_DIR)/eco_gds.log)
+
+# Views of the ECO layout
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+eco: $(ECO_FLOW_DIR)/$(DESIGN_TOP).gds
+	$(MAKE) --no-print-directory views VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)

@@ -86,3 +86,156 @@ workload = "test=workload"
 # three of their six parts had not ended after 70 minutes on this die.
 [decks]
 extra_rules = false
+
+# The ECO's start and what it keeps
+# The layers key names what must stay exactly as it was: the supply straps
+# and their vias. The ECO may change Metal1 to Metal5 and Via1 to Via4.
+[frozen]
+start = "build/flow/10_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopVia1", "TopMetal1"]
+reason = "release 1.1 adds the subtraction saturation status to the routed release 1.0 block as a functional ECO"
+except = [
+    # Flops that the change adds: the subtractor's saturation flag, STATUS
+    # bit 11 and the SATURATED count
+    "u_subtractor.write_saturated$_DFF_P_",
+    "u_registers.status_q[11]$_DFF_PP0_",
+    "u_registers.saturated_count_q[*]$_DFFE_PP0P_",
+    # Gates that the change removes: the release 1.0 read multiplexer of
+    # response_word[15:0] with the repair buffers in it, left without loads
+    # once the copied cones drive those flops (the change list of make eco)
+    "_052190_",
+    "_052192_",
+    "_052226_",
+    "_052227_",
+    "_052228_",
+    "_052231_",
+    "_052232_",
+    "_052233_",
+    "_052237_",
+    "_052238_",
+    "_052253_",
+    "_052254_",
+    "_052255_",
+    "_052256_",
+    "_052257_",
+    "_052258_",
+    "_052261_",
+    "_052262_",
+    "_052263_",
+    "_052286_",
+    "_052309_",
+    "_052310_",
+    "_052312_",
+    "_052313_",
+    "_052314_",
+    "_052322_",
+    "_052329_",
+    "_052330_",
+    "_052331_",
+    "_052332_",
+    "_052333_",
+    "_052334_",
+    "_052335_",
+    "_052343_",
+    "_052348_",
+    "_052349_",
+    "_052350_",
+    "_052351_",
+    "_052352_",
+    "_052354_",
+    "_052355_",
+    "_052356_",
+    "_052363_",
+    "_052370_",
+    "_052371_",
+    "_052372_",
+    "_052373_",
+    "_052375_",
+    "_052380_",
+    "_052389_",
+    "_052390_",
+    "_052392_",
+    "_052393_",
+    "_052394_",
+    "_052395_",
+    "_052396_",
+    "_052399_",
+    "_052403_",
+    "_052407_",
+    "_052408_",
+    "_052414_",
+    "_052415_",
+    "_052416_",
+    "_052417_",
+    "_052422_",
+    "_052424_",
+    "_052426_",
+    "_052429_",
+    "_052432_",
+    "_052433_",
+    "_052439_",
+    "_052440_",
+    "_052441_",
+    "_052447_",
+    "_052448_",
+    "_052459_",
+    "_052460_",
+    "_052461_",
+    "_052463_",
+    "_052464_",
+    "_052470_",
+    "_052471_",
+    "_052473_",
+    "_052476_",
+    "_052477_",
+    "_052478_",
+    "_052484_",
+    "_052485_",
+    "_052489_",
+    "_052490_",
+    "_052491_",
+    "_052493_",
+    "_052494_",
+    "_052496_",
+    "_052497_",
+    "_052498_",
+    "_052501_",
+    "_052502_",
+    "_052503_",
+    "_052505_",
+    "_052506_",
+    "_052510_",
+    "_052512_",
+    "_052513_",
+    "_052517_",
+    "_052519_",
+    "_052522_",
+    "_052523_",
+    "_052526_",
+    "_052527_",
+    "_052528_",
+    "fanout37956",
+    "rebuffer48014",
+    "rebuffer48335",
+    "rebuffer48360",
+]
+
+# The ECO's own targets
+# Estimated before the first ECO run, in the release 1.1 change document
+# (Estimate).
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1300
