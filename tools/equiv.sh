@@ -12,7 +12,8 @@ sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 std_lib=$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 macros="RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-for input in "$netlist" "$stages" design.json; do
+design=${DESIGN_JSON:-design.json}
+for input in "$netlist" "$stages" "$design"; do
     [ -e "$input" ] || { echo "equiv: $input is missing"; echo "EQUIV FAIL"; exit 1; }
 done
 
@@ -34,7 +35,7 @@ done
 
 # Write the reference without the scan outputs
 # The RTL ties scan_out low and stitching drives it, so it is compared in neither design.
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 echo "equiv: writing the reference from ${#rtl[@]} RTL files"
 gatesyn ref --top "$top" "${libs[@]}" --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl[@]}"
