@@ -2,7 +2,7 @@
 
 CHECK_FLOORPLAN_DEF ?= build/flow/1_floorplan.def
 CHECK_PLACED_DEF ?= build/flow/3_place.def
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks
 
 .PHONY: check-floorplan check-floorplan-bad check-clock-tree check-clock-tree-bad
 

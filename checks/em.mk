@@ -2,7 +2,7 @@
 
 EM_IR_DIR ?= build/signoff/ncic/ir
 EM_DEF ?= build/flow/10_final.def
-EM_DIR := build/em
+EM_DIR ?= build/em
 EM_BAD_SCALE := 20
 EM_LEFS = --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     --sram-lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef

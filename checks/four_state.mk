@@ -1,6 +1,7 @@
 # Four-state reset check
 
-FOUR_STATE_DIR := $(BUILD)/four_state
+FOUR_STATE_RTL ?= rtl
+FOUR_STATE_DIR ?= $(BUILD)/four_state
 FOUR_STATE_BAD_DIR := $(BUILD)/four_state_bad
 FOUR_STATE_BAD_PATCH := tests/cases/four_state_unreset_tlast.patch
 
@@ -8,7 +9,7 @@ FOUR_STATE_BAD_PATCH := tests/cases/four_state_unreset_tlast.patch
 
 check-four-state:
 	@mkdir -p $(FOUR_STATE_DIR)
-	$(call run_four_state,rtl,$(FOUR_STATE_DIR)) 2>&1 | tee $(FOUR_STATE_DIR)/four_state.log
+	$(call run_four_state,$(FOUR_STATE_RTL),$(FOUR_STATE_DIR)) 2>&1 | tee $(FOUR_STATE_DIR)/four_state.log
 	@grep -q '^four-state check passed' $(FOUR_STATE_DIR)/four_state.log
 
 # Run the check on a copy of the RTL whose m_axis_tlast register has no

@@ -2,7 +2,7 @@
 
 SCAN_NETLIST ?= $(FLOW_DIR)/10_final.v
 SCAN_CHAIN_ORDER ?= $(FLOW_DIR)/5_scan_stitch.chains
-SCAN_DIR := $(BUILD)/scan_shift
+SCAN_DIR ?= $(BUILD)/scan_shift
 
 .PHONY: check-scan-shift check-scan-shift-bad
 

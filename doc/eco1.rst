@@ -57,9 +57,13 @@ step's database, as the flow's stages do.
    with the same value, and the layout's gates that are then left without
    loads are listed for removal. New flops become scan flops, take the clock
    net of the nearest flop on the same clock or clock gate, and are stitched
-   into the nearest ``clk`` chain. A value match is not a proof. The sign-off
-   equivalence check of the final netlist against the new synthesized
-   netlist is.
+   into the nearest ``clk`` chain, on a clock net that stays within the
+   fanout limit of 8. A value match is not a proof, so a net is matched
+   only when its value holds at least 32 ones and 32 zeros. Two functions
+   that differ only inside so few samples then pass with a chance of about
+   2^-32, and nearly constant nets, such as an address decode, are copied
+   down to nets that pass. The sign-off equivalence check of the final
+   netlist against the new synthesized netlist is the proof.
 2. ``flow/eco_edit.tcl`` removes and adds the cells, reconnects the changed
    pins, and legalizes the new cells with every release 1.0 cell locked.
    The changed nets lose their wires and are routed again by the global
@@ -113,7 +117,7 @@ configuration unchanged after it.
 
 The [frozen] table of the configuration keeps ports, pins, pin order,
 outline, placement and clock tree. Its ``except`` list names the 18 new
-flops and the 115 gates that the change removes, each group with its reason.
+flops and the 123 gates that the change removes, each group with its reason.
 Its ``layers`` key names the layers that must stay exactly as they were,
 the supply straps on TopMetal1 and TopVia1. The ECO may change Metal1 to
 Metal5 and Via1 to Via4.

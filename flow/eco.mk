@@ -82,3 +82,15 @@ $(ECO_FLOW_DIR)/$(DESIGN_TOP).gds: $(ECO_FLOW_DIR)/10_final.odb flow/gds.py
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 eco: $(ECO_FLOW_DIR)/$(DESIGN_TOP).gds
 	$(MAKE) --no-print-directory views VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+# Equivalence of the ECO's synthesized netlist with the patched RTL
+.PHONY: eco-equiv
+eco-equiv: $(ECO_NETLIST)
+	DESIGN_JSON=$(ECO_SOURCE)/design.json $(call run_equivalence,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_DIR)/equiv)
+
+# Refresh the committed models of release 1.1 from build/eco1/views
+.PHONY: eco-update-views
+eco-update-views: eco
+	cp $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_slow.lib views/$(DESIGN_TOP)_$(ECO_NAME)_slow.lib
+	cp $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_fast.lib views/$(DESIGN_TOP)_$(ECO_NAME)_fast.lib
+	cmp $(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef views/$(DESIGN_TOP).lef

@@ -99,9 +99,8 @@ global_connect
 # database's cells take the new cells near their estimated places.
 remove_fillers
 
-# Legalize only the new cells
-# Every cell of the start database is locked, so only new cells move.
-proc place_new_cells {} {
+# Lock the start database's cells in place
+proc lock_start_cells {} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [info exists ::start_names([$inst getName])]} {
@@ -109,13 +108,19 @@ proc place_new_cells {} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    return $locked
+}
+
+proc unlock_cells {locked} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    check_placement
 }
-place_new_cells
+
+# Legalize only the new cells
+set locked [lock_start_cells]
+detailed_placement
+check_placement
 
 # Route the changed nets
 # Their old wires are taken off, and the global router routes them again
@@ -155,7 +160,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
-place_new_cells
+detailed_placement
+check_placement
+unlock_cells $locked
 foreach inst [$block getInsts] {
     if {![info exists start_names([$inst getName])] && ![info exists placed_names([$inst getName])]} {
         foreach iterm [$inst getITerms] { touch [$iterm getNet] }

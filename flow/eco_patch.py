@@ -26,6 +26,7 @@ from collections import defaultdict
 
 WIDTH = 16384
 MASK = (1 << WIDTH) - 1
+MATCH_SUPPORT = 32
 
 SCAN_TWINS = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
@@ -351,6 +352,8 @@ def main():
     parser.add_argument("--layout-def", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--scan-clock", default="clk")
+    parser.add_argument("--clock-fanout", type=int, default=8,
+                        help="most sinks that a clock net may drive once the new flops are on it")
     parser.add_argument("--scan-port", action="append", default=[],
                         help="a port pattern that scan rewires after synthesis, left out of the comparison")
     parser.add_argument("--prefix", default="eco1")
@@ -447,6 +450,13 @@ def main():
         report.append(f"removed register {instance}")
 
     # Index the layout's nets by value
+    # A value that is almost constant says little, so a match needs at least
+    # MATCH_SUPPORT ones and as many zeros. A nearly constant net is copied
+    # down to nets that pass.
+    def distinct(value):
+        ones = value.bit_count()
+        return MATCH_SUPPORT <= ones <= WIDTH - MATCH_SUPPORT
+
     by_value = defaultdict(list)
     clock_nets = set()
     for instance, (master, connections) in layout.instances.items():
@@ -461,7 +471,7 @@ def main():
         if driver and layout.instances[driver[0]][0] in ANTENNA_CELLS:
             continue
         value = layout_sim.value(net)
-        if value in (0, MASK):
+        if not distinct(value):
             continue
         by_value[value].append(net)
     progress(f"{len(by_value)} distinct values among the layout's nets")
@@ -507,7 +517,7 @@ def main():
         value = new_sim.value(net)
         if driver is not None and driver[0] in added_registers:
             result = ("register", driver[0], driver[1])
-        elif value not in (0, MASK) and value in by_value and not depends_on_added(net):
+        elif distinct(value) and value in by_value and not depends_on_added(net):
             result = ("layout", by_value[value])
         elif net in new.inputs:
             raise SystemExit(f"eco_patch: input {net} has no net in the layout")
@@ -654,11 +664,24 @@ def main():
         for pin, target in list(data["pins"].items()):
             if isinstance(target, tuple):
                 data["pins"][pin] = choose(target, estimate[name])
+    # Put each new flop on the nearest clock net that has room
+    clock_load = {}
     for (instance, pin), siblings in clock_siblings.items():
         here = estimate[instance]
-        nearest = min(siblings, key=lambda other: math.dist(places.get(other, (1e9, 1e9)), here))
-        new_cells[instance]["pins"][pin] = layout.instances[nearest][1][pin]
-        report.append(f"clock of {instance} from the net of {nearest}/{pin}")
+        nets = {}
+        for other in siblings:
+            net = layout.instances[other][1][pin]
+            if other in places:
+                nets[net] = min(nets.get(net, 1e9), math.dist(places[other], here))
+        for net in sorted(nets, key=nets.get):
+            load = clock_load.setdefault(net, len(layout.sinks.get(net, [])))
+            if load < arguments.clock_fanout:
+                clock_load[net] = load + 1
+                new_cells[instance]["pins"][pin] = net
+                report.append(f"clock of {instance} from {net}, {nets[net]:.0f} um away, now {load + 1} sinks")
+                break
+        else:
+            raise SystemExit(f"eco_patch: no clock net of {instance} has room for another sink")
     reconnections = []
     for instance, pin, target in reconnect:
         here = places.get(instance)

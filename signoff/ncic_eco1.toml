@@ -66,18 +66,21 @@ scheme = "qualified"
 from = ["u_ring_node.request_word", "u_registers.response_word"]
 reason = "access and response words held while the handshake is up, captured only behind the synchronized request or acknowledge"
 
-# Hand-off views, written by make views from the final database
+# Hand-off views, written by make eco from the ECO's final database
+# The abstract is release 1.0's, since pins and outline are kept. The
+# Liberty models are renewed, because the port arcs moved by up to 7 ps and
+# the clock's arcs by up to 82 ps.
 [[rebuilt]]
 committed = "views/ncic.lef"
-built = "build/views/ncic.lef"
+built = "build/eco1/views/ncic.lef"
 
 [[rebuilt]]
-committed = "views/ncic_slow.lib"
-built = "build/views/ncic_slow.lib"
+committed = "views/ncic_eco1_slow.lib"
+built = "build/eco1/views/ncic_slow.lib"
 
 [[rebuilt]]
-committed = "views/ncic_fast.lib"
-built = "build/views/ncic_fast.lib"
+committed = "views/ncic_eco1_fast.lib"
+built = "build/eco1/views/ncic_fast.lib"
 
 [power]
 workload = "test=workload"
@@ -138,6 +141,7 @@ except = [
     "_052334_",
     "_052335_",
     "_052343_",
+    "_052346_",
     "_052348_",
     "_052349_",
     "_052350_",
@@ -146,6 +150,8 @@ except = [
     "_052354_",
     "_052355_",
     "_052356_",
+    "_052357_",
+    "_052360_",
     "_052363_",
     "_052370_",
     "_052371_",
@@ -153,6 +159,7 @@ except = [
     "_052373_",
     "_052375_",
     "_052380_",
+    "_052385_",
     "_052389_",
     "_052390_",
     "_052392_",
@@ -169,8 +176,10 @@ except = [
     "_052416_",
     "_052417_",
     "_052422_",
+    "_052423_",
     "_052424_",
     "_052426_",
+    "_052427_",
     "_052429_",
     "_052432_",
     "_052433_",
@@ -192,6 +201,7 @@ except = [
     "_052478_",
     "_052484_",
     "_052485_",
+    "_052488_",
     "_052489_",
     "_052490_",
     "_052491_",
@@ -209,6 +219,7 @@ except = [
     "_052512_",
     "_052513_",
     "_052517_",
+    "_052518_",
     "_052519_",
     "_052522_",
     "_052523_",
