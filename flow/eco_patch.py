@@ -665,20 +665,39 @@ def main():
             if isinstance(target, tuple):
                 data["pins"][pin] = choose(target, estimate[name])
     # Put each new flop on the nearest clock net that has room
+    # Only nets as many cells deep in the tree as most of the flops' own are
+    # used, since a short branch of the tree reaches its sinks far earlier.
+    def clock_depth(net):
+        depth = 0
+        while net in layout.drivers:
+            instance, _ = layout.drivers[net]
+            master, connections = layout.instances[instance]
+            inputs = [other for pin, other in connections.items() if pin not in cells[master].outputs]
+            if not inputs:
+                break
+            net = inputs[0] if len(inputs) == 1 else connections.get("CLK", inputs[0])
+            depth += 1
+        return depth
+
     clock_load = {}
     for (instance, pin), siblings in clock_siblings.items():
         here = estimate[instance]
         nets = {}
+        depths = defaultdict(int)
         for other in siblings:
             net = layout.instances[other][1][pin]
+            depths[clock_depth(net)] += 1
             if other in places:
                 nets[net] = min(nets.get(net, 1e9), math.dist(places[other], here))
+        usual = max(depths, key=depths.get)
+        nets = {net: distance for net, distance in nets.items() if clock_depth(net) == usual}
         for net in sorted(nets, key=nets.get):
             load = clock_load.setdefault(net, len(layout.sinks.get(net, [])))
             if load < arguments.clock_fanout:
                 clock_load[net] = load + 1
                 new_cells[instance]["pins"][pin] = net
-                report.append(f"clock of {instance} from {net}, {nets[net]:.0f} um away, now {load + 1} sinks")
+                report.append(f"clock of {instance} from {net}, {nets[net]:.0f} um away, {usual} cells deep, "
+                              f"now {load + 1} sinks")
                 break
         else:
             raise SystemExit(f"eco_patch: no clock net of {instance} has room for another sink")
