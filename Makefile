@@ -151,7 +151,7 @@ ECO_OWN_CHECKS := \
     eco-unit-tests eco-equiv
 ECO_OWN_CHECKS_AFTER := \
     "check-em EM_IR_DIR=$(BUILD)/signoff/ncic_eco1/ir EM_DEF=$(ECO_FLOW_DIR)/10_final.def EM_DIR=$(ECO_DIR)/em"
-signoff: gds picture doc/ncic_routed.png views eco
+signoff: gds picture doc/ncic_routed.png views eco eco-picture
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \

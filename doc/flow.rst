@@ -536,6 +536,43 @@ the slow corner and a copy of the slow model with one setup arc 50 ps late
 fails on that arc alone. The figures of the released layout are in
 ``views/README.rst``.
 
+Functional ECO
+--------------
+
+A change after release is made on the routed database of the release
+before it, never by running the flow again. The release 1.1 change document
+describes the first one and how its steps work. Its make targets are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make eco-source``
+     - ``build/eco1/src``, a copy of the RTL, model, testbenches and
+       ``design.json`` with ``eco/ncic_eco1.patch`` applied
+   * - ``make eco-synth``
+     - ``build/eco1/synth/ncic.v``, the copy synthesized with the frozen
+       script and settings
+   * - ``make eco-equiv``
+     - the equivalence of that netlist with the patched RTL
+   * - ``make eco-unit-tests``
+     - the unit testbenches of the patched copy
+   * - ``make eco``
+     - the change list, ``eco1_1_edit.odb``, ``eco1_2_repair.odb``,
+       ``eco1_3_route.odb``, ``10_final.odb`` and the GDS in
+       ``build/eco1/flow``, the scan chain order ``eco.chains``, and the
+       views in ``build/eco1/views``
+   * - ``make eco-update-views``
+     - copies the ECO's models into ``views/ncic_eco1_slow.lib`` and
+       ``views/ncic_eco1_fast.lib``, and checks that the abstract is
+       unchanged
+
+``signoff/ncic_eco1.toml`` signs the ECO off with the block's limits, a
+[frozen] table against ``build/flow/10_final.def`` and the ECO's own
+targets. ``make signoff`` runs it after the release 1.0 configuration.
+
+
 Timing
 ------
 

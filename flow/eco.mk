@@ -94,3 +94,14 @@ eco-update-views: eco
 	cp $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_slow.lib views/$(DESIGN_TOP)_$(ECO_NAME)_slow.lib
 	cp $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_fast.lib views/$(DESIGN_TOP)_$(ECO_NAME)_fast.lib
 	cmp $(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef views/$(DESIGN_TOP).lef
+
+# Picture of the ECO layout, with the added cells in red
+ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+$(ECO_FLOW_DIR)/ncic_eco1_routed.png: $(ECO_FLOW_DIR)/10_final.odb flow/eco_picture.py
+	$(call timed,eco_picture,$(PYTHON_EXE) flow/eco_picture.py --def $(ECO_FLOW_DIR)/10_final.def \
+	    --start-def $(FLOW_DIR)/10_final.def $(addprefix --lef ,$(ECO_LEFS)) --output $@)
+.PHONY: eco-picture
+eco-picture: doc/ncic_eco1_routed.png
+doc/ncic_eco1_routed.png: $(ECO_FLOW_DIR)/ncic_eco1_routed.png
+	cp $< $@
