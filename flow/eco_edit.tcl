@@ -12,6 +12,11 @@ foreach {layer adjustment} {Metal2 0.25 Metal3 0.4 Metal4 0.05 Metal5 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Write names as the database keeps flattened ones, with escaped brackets
+proc database_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_net {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} { error "eco_edit: no net $name" }
@@ -51,14 +56,14 @@ stage_log $stage "[llength $eco_removed] cells removed"
 
 # Add the new nets and cells
 foreach name $eco_nets {
-    odb::dbNet_create $block $name
+    odb::dbNet_create $block [database_name $name]
 }
 set new_insts {}
 foreach entry $eco_cells {
     lassign $entry name master_name x y pins
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "$stage: no master $master_name" }
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [database_name $name]]
     $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
     $inst setPlacementStatus PLACED
     foreach {pin net_name} $pins {
