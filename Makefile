@@ -148,7 +148,7 @@ ECO_OWN_CHECKS := \
     "check-scan-shift SCAN_NETLIST=$(ECO_FLOW_DIR)/10_final.v SCAN_CHAIN_ORDER=$(ECO_CHAINS) SCAN_DIR=$(ECO_DIR)/scan_shift" \
     "check-views VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)" \
     "check-views-timing VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)" \
-    eco-unit-tests eco-equiv
+    eco-unit-tests eco-unit-tests-bad eco-equiv
 ECO_OWN_CHECKS_AFTER := \
     "check-em EM_IR_DIR=$(BUILD)/signoff/ncic_eco1/ir EM_DEF=$(ECO_FLOW_DIR)/10_final.def EM_DIR=$(ECO_DIR)/em"
 signoff: gds picture doc/ncic_routed.png views eco eco-picture

@@ -399,8 +399,9 @@ STATUS.SUBTRACT_SATURATED and increases SATURATED.COUNT by one, in the core
 cycle after the write-back. These rules decide which words count:
 
 * Every write-back counts, also one whose chip lies in a window that has been
-  abandoned, which the buffers discard while they set
-  STATUS.RIGHT_SPAN_MISSING.
+  abandoned. The buffers keep the chips of that window that the sample
+  writer had already written, and discard a write-back to any other chip
+  of it while they set STATUS.RIGHT_SPAN_MISSING.
 * An aborted window's passes stop at the abort. The words written back up to
   and including the cycle of the abort count. A word that the subtractor
   holds but has not yet written back in that cycle is dropped, so it is

@@ -105,3 +105,18 @@ $(ECO_FLOW_DIR)/ncic_eco1_routed.png: $(ECO_FLOW_DIR)/10_final.odb flow/eco_pict
 eco-picture: doc/ncic_eco1_routed.png
 doc/ncic_eco1_routed.png: $(ECO_FLOW_DIR)/ncic_eco1_routed.png
 	cp $< $@
+
+# The register bench of the patched copy on RTL whose SATURATED count wraps
+# past 65,535 must fail.
+ECO_UNIT_BAD_PATCH := tests/cases/mutant_eco1_saturated_count_wraps.patch
+.PHONY: eco-unit-tests-bad
+eco-unit-tests-bad: $(ECO_SOURCE)/design.json
+	@rm -rf $(ECO_DIR)/unit_bad && mkdir -p $(ECO_DIR)/unit_bad && cp -r $(ECO_SOURCE)/rtl $(ECO_DIR)/unit_bad/rtl
+	@cd $(ECO_DIR)/unit_bad && patch -p1 -s < $(CURDIR)/$(ECO_UNIT_BAD_PATCH)
+	@$(call run_unit_build,ncic_registers_tb,$(ECO_DIR)/unit_bad/obj,$(addprefix $(ECO_DIR)/unit_bad/,$(RTL_FILES)) \
+	    $(UNIT_MODELS) $(ECO_SOURCE)/tests/unit/ncic_registers_tb.sv) > $(ECO_DIR)/unit_bad/build.log 2>&1
+	@$(ECO_DIR)/unit_bad/obj/Vncic_registers_tb > $(ECO_DIR)/unit_bad/run.log 2>&1 && status=0 || status=$$?; \
+	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(ECO_DIR)/unit_bad/run.log | tail -1); \
+	echo "eco-unit-tests-bad: register bench on the wrapping count: exit $$status, $${result:-no result line}"; \
+	if [ $$status -ne 0 ] || { [ -n "$$result" ] && ! echo "$$result" | grep -q ', 0 failed$$'; }; then \
+	    echo "eco-unit-tests-bad: PASS, the bench failed"; else echo "eco-unit-tests-bad: FAIL, the bench passed"; exit 1; fi
