@@ -15,3 +15,19 @@ ncic,setup_slack_ns,0.787221
 ncic,synth_cells,47818
 ncic,timed_endpoints,39987
 ncic,wire_length_um,3.58938e+06
+ncic_eco1,bench_lanes,3
+ncic_eco1,bench_window_latency_cycles,14036
+ncic_eco1,cell_area_um2,1.09133e+06
+ncic_eco1,core_area_um2,3.09612e+06
+ncic_eco1,die_area_um2,3.1751e+06
+ncic_eco1,excepted_endpoints,1450
+ncic_eco1,exceptions,18
+ncic_eco1,four_lane_latency_excess_cycles,0
+ncic_eco1,hold_slack_ns,0.05277
+ncic_eco1,max_delays_ns,130.885
+ncic_eco1,period_ns,8.333
+ncic_eco1,power_mw,38.0344
+ncic_eco1,setup_slack_ns,0.787184
+ncic_eco1,synth_cells,47443
+ncic_eco1,timed_endpoints,40093
+ncic_eco1,wire_length_um,3.6093e+06
