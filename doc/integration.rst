@@ -18,6 +18,29 @@ project's checks that ``make signoff`` ran around it, and the rest from the
 final DEF of its layout, as each section says.
 
 
+Release 1.1
+-----------
+
+Release 1.1 adds STATUS bit 11 (SUBTRACT_SATURATED) and the read-only
+register 0x05 (SATURATED) to the register map, as the Interface document
+describes. Nothing else changes for chip integration. The pins, the outline
+and the abstract ``views/ncic.lef`` are those of release 1.0, and the
+supplies, keep-outs and port budgets stay as this document gives them. The
+change was made as a functional ECO on the routed 1.0 layout, so the GDS,
+the netlists and the SPEF of release 1.1 come from ``make eco``
+(``build/eco1/views``), and its timing models are ``views/ncic_eco1_slow.lib``
+and ``views/ncic_eco1_fast.lib``. They differ from the 1.0 models by up to
+14 ps on the port arcs (the clock-to-output of ``scan_out[7]``) and by up
+to 52 ps on the pulse-width arc of ``clk``.
+
+In release 1.1 the ``clk`` chains 3 and 4 hold 1,438 and 1,454 flops, the
+others as in release 1.0. The figures of this document are release 1.0's.
+The release 1.1 run record gives those of the ECO layout. Its clock
+insertion and skew at the registers moved by under 10 ps, its setup slack
+by under 2 ps and its hold slack not at all.
+
+
+
 Outline
 -------
 

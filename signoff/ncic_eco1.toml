@@ -68,8 +68,8 @@ reason = "access and response words held while the handshake is up, captured onl
 
 # Hand-off views, written by make eco from the ECO's final database
 # The abstract is release 1.0's, since pins and outline are kept. The
-# Liberty models are renewed, because the port arcs moved by up to 7 ps and
-# the clock's arcs by up to 82 ps.
+# Liberty models are renewed, because the port arcs moved by up to 14 ps and
+# the clock's arcs by up to 52 ps.
 [[rebuilt]]
 committed = "views/ncic.lef"
 built = "build/eco1/views/ncic.lef"
