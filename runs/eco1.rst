@@ -106,7 +106,9 @@ Run time
      - 11 s
      - 14 s
 
-The times are those of ``build/logs/*.time`` with eight threads. The flow
+The times are those of ``build/logs/*.time`` of the working build that
+the figures above come from, with eight threads. The release 1.1 run
+gave 9 s for the ECO's layout stages against 46 s. The flow
 of this block is quick, so the ECO saves little time here. What it saves is
 the layout: no 1.0 cell moved, and 804 of about 64,000 nets were routed
 again.

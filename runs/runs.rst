@@ -187,6 +187,15 @@ the SRAMs and the fill.
      - 0
      - 1,156,023
      - ``margins.rst``
+   * - ECO of release 1.1 on the release 1.0 database (5cea679)
+     - GDS
+     - 0.850
+     - 0.00
+     - 0.086
+     - 0
+     - 0
+     - 1,091,331
+     - ``eco1.rst``
 
 Sign-off
 --------
@@ -256,6 +265,27 @@ modes.
      - 0.053
      - 2.096, 0.178, 0.059
      - 74
+   * - ECO configuration, whole sign-off with ``--record`` (layout of 5cea679)
+     - every check, extra DRC rules left out
+     - SIGNOFF PASS; ``eco1.rst``
+     - 0.787
+     - 0.053
+     - 2.098, 0.178, 0.074
+     - 103
+   * - release run, clean checkout of 32fa188, release 1.0 configuration
+     - every check, extra DRC rules left out
+     - SIGNOFF PASS; ``release_1_1.rst``
+     - 0.787
+     - 0.053
+     - 2.096, 0.178, 0.059
+     - 74
+   * - the same run, ECO configuration
+     - every check, extra DRC rules left out
+     - SIGNOFF PASS; ``release_1_1.rst``
+     - 0.787
+     - 0.053
+     - 2.098, 0.178, 0.074
+     - 103
 
 Setup is the functional mode at the slow corner and hold the worst of both
 modes and all three corners, which was the shift mode at the fast corner

@@ -9,22 +9,29 @@ complex MAC lanes and seven single-port SRAMs.
 
 ![Routed layout of release 1.0](doc/ncic_routed.png)
 
-**Release 1.0 is commit 5656c17.** The release run, `make signoff
-SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of that commit, gave
-**SIGNOFF PASS** (30 checks passed; `runs/release_1_0.rst`, figures in
-`runs/signoff.csv`). Two of the project's own targets are still missed, the
-RC fit of the flow's wire estimates and the synthesis row of the checkpoint
+**Release 1.1 is commit 32fa188.** It adds a subtraction saturation status
+(STATUS bit 11 and register 0x05, `doc/interface.rst`) to release 1.0 as a
+functional ECO on the routed 1.0 database (`doc/eco1.rst`;
+`doc/ncic_eco1_routed.png` shows the 250 added cells in red). The release
+run, `make signoff THREADS=8` on a clean checkout of that commit, rebuilt
+release 1.0 and the ECO and gave **SIGNOFF PASS** for both configurations:
+`ncic` 31 checks passed, `ncic_eco1` 32 passed (`runs/release_1_1.rst`),
+each compared with `runs/signoff.csv`. Release 1.0 is commit 5656c17
+(`runs/release_1_0.rst`).
+
+Two of the project's own targets are still missed on the 1.0 layout, the RC
+fit of the flow's wire estimates and the synthesis row of the checkpoint
 margin table; both stand in `signoff/pending` with their figures, so the
-block is handed over with those two items open. Later commits change
-records, documents and the tools guide only, and let a clean `make signoff`
-draw the routed picture too.
+block is handed over with those two items open.
 
 ## Targets and results
 
-Every figure comes from the release run unless its row says otherwise:
-"sign-off" is the sign-off command in that run, and "own check" a project
-check that the same `make signoff` ran. The release layout is that of flow
-commit 58d09da with RTL cb73ea7; all layout runs are in `runs/runs.rst`.
+The release 1.0 rows come from the release 1.0 run on 5656c17, whose
+layout is that of flow commit 58d09da with RTL cb73ea7: "sign-off" is the
+sign-off command in that run, and "own check" a project check that the same
+`make signoff` ran. The release 1.1 run rebuilt that layout and gave the
+same figures. The ECO rows come from the release 1.1 run on 32fa188. All
+layout runs are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,10 +64,33 @@ commit 58d09da with RTL cb73ea7; all layout runs are in `runs/runs.rst`.
 | Hand-off views: Liberty against the routed block | within 20 ps | within 5.3 ps at both corners | own check (`check-views-timing`) |
 | RC fit: global-route capacitance of nets over 50 um within 10% of extraction | >= 90% of nets | 54.1% (open) | own check (`check-rc-fit`) |
 | Checkpoint margins: 200 worst endpoints predicted within margin | all 200 at every checkpoint | 198 at synthesis (open); 200 at placement, clock tree and global route, setup and hold | own check (`check-margins`) |
+| **Release 1.1 (ECO)** | | | |
+| Sign-off, both configurations | SIGNOFF PASS | `ncic` 31 passed, `ncic_eco1` 32 passed | release 1.1 run |
+| Cells added by the ECO | <= 300 (estimated before the first ECO run) | 250 | sign-off of `ncic_eco1`, frozen |
+| Cells removed, resized, moved | <= 150, -, 0 | 123, 0, 0 | same |
+| Nets rerouted | <= 1,300 | 804 of about 64,000 | same |
+| Frozen ports, pins, pin order, outline, placement, clock tree, TopMetal1 and TopVia1 | unchanged but the listed cells | pass (18 flops and 123 gates listed) | same |
+| Setup slack after the ECO | >= 0 | 0.787 ns slow (typical 2.096, fast 2.603) | sign-off of `ncic_eco1` |
+| Hold slack after the ECO | >= 0 | 0.053 ns (shift, fast); functional 0.064 ns | same |
+| Clock skew, insertion after the ECO | <= 0.6 ns, <= 2.7 ns | 0.186 ns, 2.244 ns slow | own check (`check-clock-tree`) |
+| ECO netlist against the patched synthesized netlist and RTL | equal | equal, equal | sign-off of `ncic_eco1` (equiv, rtl) |
+| Patched synthesized netlist against the patched RTL | equal | equal | own check (`eco-equiv`) |
+| Scan shift after the ECO | every flop as loaded | 8 chains pass, 21,810 shifts; chains 3 and 4 hold 1,438 and 1,454 | own check (`check-scan-shift`) |
+| Power, IR drop, EM after the ECO | <= 2% IR drop | 38.0 mW, 0.166%, worst EM ratio 0.191 | sign-off; own check (`check-em`) |
+| Coverage, mutants of the patched RTL | >= 90% | 99.4%, 98.6%; 27 of 30, 18 of 20 control | sign-off of `ncic_eco1` |
+| ECO views against the ECO block | within 20 ps | within 5.3 ps | own check (`check-views-timing`) |
 
 ## What is closed and what is open
 
-Closed in this release: the MAC lanes' operand select is registered at each
+Release 1.1 adds the saturation status. The change is a patch in `eco/`
+that `make eco-source` applies to a copy of the frozen RTL, model and
+testbenches; `make eco` copies the changed logic into the routed 1.0
+database, places and routes only the change, and writes its views
+(`views/ncic_eco1_slow.lib`, `views/ncic_eco1_fast.lib`; the abstract is
+unchanged). `runs/eco1.rst` records the estimate, the figures and what
+failed on the way.
+
+Closed in release 1.0: the MAC lanes' operand select is registered at each
 lane; every wide net gets a balanced buffer tree after placement; the final
 extraction uses the technology's resistances and the RC table was refitted;
 the outline is fixed; the margin table is derived from two calibration
@@ -85,6 +115,11 @@ the same layout geometry: no marker (`runs/drc_extra_rules.rst`). Four surviving
 arguments from the RTL, not proofs (`tb/README.rst`). The sign-off's
 netlist-against-RTL check notes that 520 of its 29,660 compare points, the
 MAC array's sum registers, rest on 20,000 random cycles rather than a proof.
+The ECO matches nets by simulated values before copying, which proves
+nothing; the sign-off equivalence check of the ECO layout is the proof. The
+testbench's bounds for a ring access that meets the end of a core reset are
+its own choice, because the interface does not fix that cycle, and the
+65,535 stop of the count is reached only in the unit testbench.
 
 ## Building and testing
 
@@ -95,10 +130,11 @@ which is the project's sign-off. `jq` reads `design.json`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, testbench, coverage and mutants; the flow through global placement and scan stitching with its checks; equivalence of that netlist with the RTL; the early sign-off of the placed DEF; the floorplan and scan check, the mutant proofs and the unit testbenches, each with its bad case |
+| `make ci` | the test command: sign-off of the lock, design, testbench, coverage and mutants; the flow through global placement and scan stitching with its checks; equivalence of that netlist with the RTL; the early sign-off of the placed DEF; the floorplan and scan check, the mutant proofs and the unit testbenches, each with its bad case; the ECO configuration's lock, design and testbench, and the equivalence of the ECO's synthesized netlist with the patched RTL |
 | `make` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS, and the layout pictures |
 | `make views` | the hand-off views in `build/views`: GDS, LEF abstract, netlists with and without supplies, SPEF and Liberty at the slow and fast corners, the SDC of each mode; `make update-views` renews the committed abstract and models in `views/` |
-| `make signoff` | everything above from a clean checkout, the project's own checks with their bad cases (`checks/README.rst`) and the whole sign-off, then the electromigration check on its output; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco` | the release 1.1 ECO on the routed 1.0 database, with its GDS and views in `build/eco1`; `make eco-source`, `eco-synth`, `eco-equiv`, `eco-unit-tests` make and check the patched copy |
+| `make signoff` | everything above from a clean checkout, the project's own checks with their bad cases (`checks/README.rst`) and the whole sign-off, then the electromigration check on its output, for release 1.0 and then for the ECO; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make margins`, `make variant VARIANT_LANES=N` | the margin table from the calibration layouts, and the RTL at another lane count for them |
 | `make buffer-strings` | the buffer strings at each checkpoint of a layout |
 | `make picture` | `doc/ncic_placed.png` and `doc/ncic_routed.png` |
@@ -118,6 +154,7 @@ hand, as `tb/README.rst` describes. The tools and their versions are in
   physical flow
 - `doc/technology.rst`: the technology set-up for the next blocks: cell
   lists, tracks, layer adjustments, RC table and margin table
+- `doc/eco1.rst`: the release 1.1 change and how its ECO is made
 - `doc/integration.rst`: what chip integration needs: pins, views, clocks
   and port budgets, resets, scan chains, supplies, IR share and keep-outs
 - `views/README.rst`: the committed abstract and timing models
@@ -133,3 +170,7 @@ packed vector, because the netlist-against-RTL check paired them in reverse
 order, and commit cb73ea7 registers each MAC lane's operand select, because
 the routed timing report put the lanes' operand sums last behind a string of
 six rebuffers.
+
+Since release 1.0 the RTL, model, testbenches, constraints, synthesis script
+and layout scripts of that release stay as they are, so `make` rebuilds the
+1.0 database. Release 1.1 changes them only through `eco/ncic_eco1.patch`.
