@@ -33,6 +33,35 @@ the items of ``signoff/pending``, as in release 1.0. Every other own check
 and every bad case passed, on both layouts where it runs.
 
 
+The ECO's frozen and goal items, from ``build/signoff/ncic_eco1/report.json``
+of the run::
+
+    frozen   ports 0 changes, pins 0, pin_order 0, outline 0, placement 0,
+             clock_tree 0, layer/TopVia1 0, layer/TopMetal1 0,
+             listed: 0 frozen.except names that match no change
+             note: placement: frozen.except allows 123 changes
+             note: clock_tree: frozen.except allows 18 changes
+             cells_added=250 cells_removed=123 cells_resized=0
+             cells_moved=0 nets_rerouted=804
+    goals    bench_window_latency_cycles 14036 (at most 15999)
+             four_lane_latency_excess_cycles 0 (at most 0)
+             die_area_um2 3.1751e+06 (at most 3.18e+06)
+             cells_added 250 (at most 300)
+             cells_removed 123 (at most 150)
+             cells_moved 0 (at most 0)
+             nets_rerouted 804 (at most 1300)
+
+and the head of the ECO's change list (``build/eco1/flow/eco_changes.rpt``)::
+
+    end points compared: 20339
+    end points changed: 52
+    registers added: 18
+    registers removed: 0
+    cells added: 228
+    cells removed: 123
+    pins reconnected: 34
+
+
 Figures
 -------
 
