@@ -79,7 +79,8 @@
       "+test=markers",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=ring"
+      "+test=ring",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

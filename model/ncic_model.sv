@@ -28,6 +28,7 @@ package ncic_model;
   // register reset values
   localparam int RESET_MASK = 'hFFFF;
   localparam int RESET_SCALE = 0;
+  localparam int COUNT_LIMIT = 65535;
 
   // Stored values are at most 22 bits, so 32-bit parts keep the struct in one 64-bit word
   typedef struct packed {
@@ -44,6 +45,11 @@ package ncic_model;
     if (value < -32768)
       return -32768;
     return value;
+  endfunction
+
+  // Whether sat16 changes a value
+  function automatic bit limited16(longint value);
+    return value > 32767 || value < -32768;
   endfunction
 
   function automatic cint_t cmake(longint re, longint im);
@@ -313,6 +319,7 @@ package ncic_model;
     bit zeros = 1'b0;
     logic [31:0] chip[WINDOW_CHIPS];
     int cpich_residual_ppm[2] = '{-1, -1};
+    int saturated_words = 0;
   endclass
 
   // ---------------------------------------------------------------------------
@@ -347,6 +354,9 @@ package ncic_model;
     int assertion_errors = 0;
     int windows_done = 0;
 
+    // saturated write-backs since the last core reset, without the register's limit
+    longint saturated_words = 0;
+
     // highest absolute chip already read by a pass that needs neighbor 1 or 2 removed
     longint read_after_neighbor[2];
 
@@ -355,6 +365,7 @@ package ncic_model;
     cint_t undo_window[WINDOW_SAMPLES];
     cint_t undo_next[2 * RIGHT_SPAN_CHIPS];
     longint undo_reads[2];
+    longint undo_saturated = 0;
 
     // CPICH residual measurement
     bit [1:0] measure_cells = 2'b00;
@@ -380,6 +391,7 @@ package ncic_model;
       read_after_neighbor[0] = -(longint'(1) << 40);
       read_after_neighbor[1] = -(longint'(1) << 40);
       linked = 1'b0;
+      saturated_words = 0;
       begin
         configuration initial_config;
         initial_config = new();
@@ -550,21 +562,27 @@ package ncic_model;
       return target.sample[local_q];
     endfunction
 
-    function void subtract_sample(int position, int q, cint_t value);
+    // Subtract from one sample and tell whether sat16 limited I or Q. A chip
+    // that the buffers discard is still written back, from a read of zero.
+    function bit subtract_sample(int position, int q, cint_t value);
       window_data target;
       int offset;
       int local_q;
+      longint difference_re;
+      longint difference_im;
       offset = q >= WINDOW_SAMPLES ? 1 : 0;
       local_q = q - offset * WINDOW_SAMPLES;
       target = neighbor_window(position, offset);
       if (target == null)
-        return;
+        return limited16(-longint'(value.re)) || limited16(-longint'(value.im));
       if (offset != 0 && !target.chip_written(local_q / 2)) begin
         right_span_missing++;
-        return;
+        return limited16(-longint'(value.re)) || limited16(-longint'(value.im));
       end
-      target.sample[local_q] = cmake(sat16(longint'(target.sample[local_q].re) - value.re),
-                                     sat16(longint'(target.sample[local_q].im) - value.im));
+      difference_re = longint'(target.sample[local_q].re) - value.re;
+      difference_im = longint'(target.sample[local_q].im) - value.im;
+      target.sample[local_q] = cmake(sat16(difference_re), sat16(difference_im));
+      return limited16(difference_re) || limited16(difference_im);
     endfunction
 
     // ---- passes ----
@@ -600,7 +618,8 @@ package ncic_model;
     endfunction
 
     // EQ(c) and RC(c) of one neighbor
-    function void cancel_neighbor(int position, window_data window, configuration cfg, tap_set taps, int neighbor);
+    function void cancel_neighbor(int position, window_data window, configuration cfg, tap_set taps, int neighbor,
+                                  expected_window result);
       int lead;
       int start;
       int j0;
@@ -616,6 +635,7 @@ package ncic_model;
       longint sum_re;
       longint sum_im;
       longint gain;
+      bit word_limited;
 
       lead = cfg.lead(neighbor);
       code_number = cfg.code[neighbor] & 'h1FFF;
@@ -688,7 +708,9 @@ package ncic_model;
       end
 
       // RC(c): reconvolve and subtract, including the seven-chip tail
+      // A word holds both samples of a chip, so it is counted after its odd sample.
       check_write(position, lead, neighbor);
+      word_limited = 1'b0;
       for (int q = 2 * lead; q < 2 * (lead + WINDOW_CHIPS + CHANNEL_TAIL); q++) begin
         sum_re = 0;
         sum_im = 0;
@@ -701,7 +723,15 @@ package ncic_model;
             continue;
           mac(sum_re, sum_im, taps.channel(neighbor + 1, t), regenerated[m]);
         end
-        subtract_sample(position, q, cmake((sum_re + 8192) >>> 14, (sum_im + 8192) >>> 14));
+        if (subtract_sample(position, q, cmake((sum_re + 8192) >>> 14, (sum_im + 8192) >>> 14)))
+          word_limited = 1'b1;
+        if (q % 2 == 1) begin
+          if (word_limited) begin
+            saturated_words++;
+            result.saturated_words++;
+          end
+          word_limited = 1'b0;
+        end
       end
     endfunction
 
@@ -761,6 +791,7 @@ package ncic_model;
           next.sample[q] = undo_next[q];
       end
       read_after_neighbor = undo_reads;
+      saturated_words = undo_saturated;
       void'(expected.pop_back());
       windows_done--;
       undo_position = -1;
@@ -775,6 +806,7 @@ package ncic_model;
         for (int q = 0; q < 2 * RIGHT_SPAN_CHIPS; q++)
           undo_next[q] = windows[position + 1].sample[q];
       undo_reads = read_after_neighbor;
+      undo_saturated = saturated_words;
     endfunction
 
     function void process_window(int position);
@@ -806,7 +838,7 @@ package ncic_model;
       end else begin
         save_undo(position);
         for (int neighbor = 0; neighbor < cfg.enabled(); neighbor++)
-          cancel_neighbor(position, window, cfg, taps, neighbor);
+          cancel_neighbor(position, window, cfg, taps, neighbor, result);
         for (int neighbor = 0; neighbor < cfg.enabled(); neighbor++)
           if (measure_cells[neighbor] && position > 0)
             if (windows[position - 1].processed)
@@ -866,6 +898,11 @@ package ncic_model;
 
     function void pop_expected();
       void'(expected.pop_front());
+    endfunction
+
+    // SATURATED.COUNT as the register holds it
+    function int saturated_count();
+      return saturated_words > COUNT_LIMIT ? COUNT_LIMIT : int'(saturated_words);
     endfunction
 
   endclass

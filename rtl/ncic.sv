@@ -167,6 +167,8 @@ module ncic
   logic        subtract_write;
   logic [10:0] subtract_write_chip;
   logic [63:0] subtract_write_data;
+  logic        subtract_write_saturated;
+  logic        subtract_saturated;
 
   logic        out_valid;
   logic [31:0] out_data;
@@ -289,6 +291,7 @@ module ncic
     .marker_misplaced(marker_misplaced),
     .right_span_missing(right_span_missing),
     .sample_overflow(sample_overflow),
+    .subtract_saturated(subtract_saturated),
     .commit_activated(commit_activated)
   );
 
@@ -447,8 +450,11 @@ module ncic
     .result_q(result_q),
     .write_request(subtract_write),
     .write_chip(subtract_write_chip),
-    .write_data(subtract_write_data)
+    .write_data(subtract_write_data),
+    .write_saturated(subtract_write_saturated)
   );
+
+  assign subtract_saturated = subtract_write && subtract_write_saturated;
 
   // Scrambling codes
   ncic_scrambler u_scrambler (

@@ -28,6 +28,7 @@ module ncic_registers
   input  logic        marker_misplaced,
   input  logic        right_span_missing,
   input  logic        sample_overflow,
+  input  logic        subtract_saturated,
   output logic        commit_activated
 );
 
@@ -38,6 +39,7 @@ module ncic_registers
   localparam logic [7:0] ADDRESS_STATUS = 8'h02;
   localparam logic [7:0] ADDRESS_SLOT = 8'h03;
   localparam logic [7:0] ADDRESS_DROPPED = 8'h04;
+  localparam logic [7:0] ADDRESS_SATURATED = 8'h05;
   localparam logic [7:0] ADDRESS_SHADOW = 8'h10;
   localparam logic [7:0] ADDRESS_ACTIVE = 8'h20;
 
@@ -212,15 +214,17 @@ module ncic_registers
 
   // Status and counters
 
-  logic [10:1] status_q;
-  logic [10:1] status_events;
-  logic [10:1] status_clear;
+  logic [11:1] status_q;
+  logic [11:1] status_events;
+  logic [11:1] status_clear;
   logic [15:0] dropped_count_q;
   logic [15:0] aborted_count_q;
+  logic [15:0] saturated_count_q;
 
-  assign status_events = {sample_overflow, commit_write & pending_held, right_span_missing, marker_misplaced,
-                          marker_missing, window_aborted, window_dropped, tap_set_error, stale_taps, no_taps};
-  assign status_clear = (perform_write && access_address == ADDRESS_STATUS) ? access_write_data[10:1] : '0;
+  assign status_events = {subtract_saturated, sample_overflow, commit_write & pending_held, right_span_missing,
+                          marker_misplaced, marker_missing, window_aborted, window_dropped, tap_set_error, stale_taps,
+                          no_taps};
+  assign status_clear = (perform_write && access_address == ADDRESS_STATUS) ? access_write_data[11:1] : '0;
 
   // let an event win over a clear in the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -228,6 +232,7 @@ module ncic_registers
       status_q <= '0;
       dropped_count_q <= '0;
       aborted_count_q <= '0;
+      saturated_count_q <= '0;
     end else begin
       status_q <= status_events | (status_q & ~status_clear);
       if (window_dropped && dropped_count_q != '1) begin
@@ -235,6 +240,9 @@ module ncic_registers
       end
       if (window_aborted && aborted_count_q != '1) begin
         aborted_count_q <= aborted_count_q + 16'd1;
+      end
+      if (subtract_saturated && saturated_count_q != '1) begin
+        saturated_count_q <= saturated_count_q + 16'd1;
       end
     end
   end
@@ -266,9 +274,10 @@ module ncic_registers
     read_value = '0;
     case (access_address)
       ADDRESS_ID: read_value = IDENTIFICATION;
-      ADDRESS_STATUS: read_value = {21'd0, status_q, pending_valid_q};
+      ADDRESS_STATUS: read_value = {20'd0, status_q, pending_valid_q};
       ADDRESS_SLOT: read_value = {20'd0, commit_slot_q, 1'b0, processing_window, processing_slot};
       ADDRESS_DROPPED: read_value = {aborted_count_q, dropped_count_q};
+      ADDRESS_SATURATED: read_value = {16'd0, saturated_count_q};
       default: begin
         if (access_address[7:4] == ADDRESS_SHADOW[7:4]) begin
           read_value = set_field(shadow_neighbors_q, shadow_q, access_address[3:0]);

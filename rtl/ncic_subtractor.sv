@@ -19,7 +19,8 @@ module ncic_subtractor (
 
   output logic        write_request,
   output logic [10:0] write_chip,
-  output logic [63:0] write_data
+  output logic [63:0] write_data,
+  output logic        write_saturated
 );
 
   localparam int DEPTH = 6;
@@ -47,6 +48,13 @@ module ncic_subtractor (
       return 16'h8000;
     end
     return difference[15:0];
+  endfunction
+
+  // Tell whether sat16 limits that difference
+  function automatic logic limited(input logic [15:0] sample, input logic [22:0] reconvolved);
+    logic signed [23:0] difference;
+    difference = 24'($signed(sample)) - 24'($signed(reconvolved));
+    return difference > 24'sd32767 || difference < -24'sd32768;
   endfunction
 
   // Queue serving words
@@ -141,6 +149,8 @@ module ncic_subtractor (
     write_chip <= next_chip;
     write_data <= {subtract(word_next[63:48], result_q), subtract(word_next[47:32], result_i),
                    subtract(word_next[31:16], first_q), subtract(word_next[15:0], first_i)};
+    write_saturated <= limited(word_next[63:48], result_q) || limited(word_next[47:32], result_i)
+                    || limited(word_next[31:16], first_q) || limited(word_next[15:0], first_i);
   end
 
 endmodule

@@ -14,6 +14,7 @@ module ncic_tb;
   localparam logic [7:0] REG_STATUS = 8'h02;
   localparam logic [7:0] REG_SLOT = 8'h03;
   localparam logic [7:0] REG_DROPPED = 8'h04;
+  localparam logic [7:0] REG_SATURATED = 8'h05;
   localparam logic [7:0] REG_NEIGHBORS = 8'h10;
   localparam logic [7:0] REG_ACTIVE = 8'h20;
   localparam logic [31:0] ID_VALUE = 32'h4E434943;
@@ -31,7 +32,8 @@ module ncic_tb;
   localparam int ST_RIGHT_SPAN_MISSING = 8;
   localparam int ST_COMMIT_IGNORED = 9;
   localparam int ST_SAMPLE_OVERFLOW = 10;
-  localparam int STICKY_BITS = 'h7FE;
+  localparam int ST_SUBTRACT_SATURATED = 11;
+  localparam int STICKY_BITS = 'hFFE;
 
   // minimum reset lengths and port recovery, from the Interface document
   localparam real CORE_RESET_NS = 100.0;
@@ -140,7 +142,8 @@ module ncic_tb;
   task automatic finish_bench();
     if (model.assertion_errors != 0)
       fail($sformatf("%0d model assertions failed", model.assertion_errors));
-    note($sformatf("%0d windows compared, %0d errors", windows_checked, errors));
+    note($sformatf("%0d windows compared, %0d saturated words in the model, %0d errors", windows_checked,
+                   model.saturated_words, errors));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -301,6 +304,7 @@ module ncic_tb;
   real last_sample_time[int];
   bit tready_low_outside_reset = 1'b0;
   cell_signal slot_cells[int][$];
+  logic [23:0] typed_samples[longint];
 
   // After a reset the stream sends some junk, then the next marker realigns it
   function automatic void stream_realign();
@@ -323,7 +327,7 @@ module ncic_tb;
       user = 1'b1;
       next_marker_q = stream_q + SLOT_SAMPLES;
     end
-    data = generator.sample(stream_q);
+    data = typed_samples.exists(stream_q) ? typed_samples[stream_q] : generator.sample(stream_q);
     q = stream_q;
     stream_q++;
   endfunction
@@ -546,10 +550,11 @@ module ncic_tb;
           zero_windows_seen++;
         windows_checked++;
         -> window_event;
-        note($sformatf("window %0d (slot %0d, index %0d) matches%s%s", expected.order, expected.slot_number,
+        note($sformatf("window %0d (slot %0d, index %0d) matches%s%s%s", expected.order, expected.slot_number,
                        expected.index, expected.zeros ? ", zeros" : "",
                        expected.cpich_residual_ppm[0] >= 0 ?
-                       $sformatf(", CPICH residual %0d and %0d ppm", expected.cpich_residual_ppm[0], expected.cpich_residual_ppm[1]) : ""));
+                       $sformatf(", CPICH residual %0d and %0d ppm", expected.cpich_residual_ppm[0], expected.cpich_residual_ppm[1]) : "",
+                       expected.saturated_words > 0 ? $sformatf(", %0d saturated words", expected.saturated_words) : ""));
         model.pop_expected();
         return;
       end
@@ -1144,6 +1149,8 @@ module ncic_tb;
   // ---------------------------------------------------------------------------
   // Status
 
+  // Every bit outside must and may has to read zero, SUBTRACT_SATURATED
+  // included, so a run where no subtraction may saturate leaves bit 11 out.
   task automatic check_status(int must, int may, string when);
     logic [31:0] value;
     bit ok;
@@ -1165,6 +1172,20 @@ module ncic_tb;
 
   task automatic check_dropped(string when);
     read_expect(REG_DROPPED, {16'(aborted_seen), 16'(dropped_seen)}, 32'hFFFFFFFF, $sformatf("DROPPED %s", when));
+  endtask
+
+  // SATURATED against the model; only valid while no saturated word can be in flight
+  task automatic check_saturated(string when);
+    logic [31:0] value;
+    bit ok;
+    ring_read(REG_SATURATED, value, ok);
+    if (!ok) begin
+      fail($sformatf("SATURATED read %s did not return DONE", when));
+      return;
+    end
+    note($sformatf("SATURATED %s: %0d, model %0d", when, value, model.saturated_count()));
+    if (value != 32'(model.saturated_count()))
+      fail($sformatf("SATURATED %s is %08h, the model counts %0d", when, value, model.saturated_count()));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1300,6 +1321,18 @@ module ncic_tb;
     wait_windows(11);
     check_status(0, 0, "after the workload");
     check_dropped("after the workload");
+
+    // no subtraction saturates at the usual scales
+    if (model.saturated_words != 0)
+      fail($sformatf("the model saturates %0d words at the usual scales", model.saturated_words));
+    begin
+      logic [31:0] status;
+      bit ok;
+      ring_read(REG_STATUS, status, ok);
+      if (status[ST_SUBTRACT_SATURATED])
+        fail("SUBTRACT_SATURATED is set after the workload");
+    end
+    check_saturated("after the workload");
     $display("FIGURE window_latency_cycles %0d", worst_latency);
     $display("FIGURE lanes %0d", LANES);
     if (worst_latency > (LANES == 4 ? 12000 : 15999))
@@ -1332,7 +1365,11 @@ module ncic_tb;
     wait_windows(16);
     if (commits_resolved != 4 || tap_sets_resolved != 4)
       fail($sformatf("%0d commits and %0d tap sets took effect, expected 4 each", commits_resolved, tap_sets_resolved));
-    check_status(0, 0, "after the slot changes");
+
+    // The large random taps of slot 1 over-cancel, and the model says which
+    // words saturate. Window 16 has the taps of a real channel and adds none.
+    check_status(model.saturated_words > 0 ? 1 << ST_SUBTRACT_SATURATED : 0, 0, "after the slot changes");
+    check_saturated("after the slot changes");
   endtask
 
   // R2: frame positions ending in 0 and 15, 15 and 0, 0 and 0
@@ -1849,11 +1886,12 @@ module ncic_tb;
     read_expect(REG_STATUS, 0, 32'hFFFFFFFF, "STATUS");
     read_expect(REG_SLOT, 0, 32'hFFFFFFFF, "SLOT");
     read_expect(REG_DROPPED, 0, 32'hFFFFFFFF, "DROPPED");
+    read_expect(REG_SATURATED, 0, 32'hFFFFFFFF, "SATURATED");
     for (int index = 0; index < 9; index++) begin
       read_expect(REG_NEIGHBORS + 8'(index), register_value(shadow, index), 32'hFFFFFFFF, $sformatf("shadow %0d reset value", index));
       read_expect(REG_ACTIVE + 8'(index), register_value(shadow, index), 32'hFFFFFFFF, $sformatf("active %0d reset value", index));
     end
-    read_expect(8'h05, 0, 32'hFFFFFFFF, "unlisted address 05");
+    read_expect(8'h06, 0, 32'hFFFFFFFF, "unlisted address 06");
     read_expect(8'h30, 0, 32'hFFFFFFFF, "unlisted address 30");
     read_expect(8'hFF, 0, 32'hFFFFFFFF, "unlisted address FF");
 
@@ -1866,8 +1904,10 @@ module ncic_tb;
       set_register(shadow, index, 32'h5A5A_A5A5 ^ (32'h1111 * index));
       read_expect(REG_NEIGHBORS + 8'(index), register_value(shadow, index), 32'hFFFFFFFF, $sformatf("shadow %0d after a pattern", index));
     end
-    write_checked(8'h05, 32'hFFFFFFFF);
-    read_expect(8'h05, 0, 32'hFFFFFFFF, "unlisted address 05 after a write");
+    write_checked(REG_SATURATED, 32'hFFFFFFFF);
+    read_expect(REG_SATURATED, 0, 32'hFFFFFFFF, "SATURATED after a write");
+    write_checked(8'h06, 32'hFFFFFFFF);
+    read_expect(8'h06, 0, 32'hFFFFFFFF, "unlisted address 06 after a write");
     write_checked(REG_ID, 0);
     read_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write");
     for (int index = 0; index < 9; index++)
@@ -1953,6 +1993,281 @@ module ncic_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Typed chips
+
+  // Window in the slot (5 is window 0 of the next slot), chip, the even and
+  // odd samples as 12-bit I and Q, and whether RC(1) limits the word
+  typedef struct {
+    int window;
+    int chip;
+    int even_re;
+    int even_im;
+    int odd_re;
+    int odd_im;
+    bit limited;
+  } typed_chip_t;
+
+  // Case saturation_words, first slot
+  typed_chip_t first_typed[$] = '{
+    '{1, 100, 2047, 0, 2047, 0, 1'b1},
+    '{1, 200, 0, -2048, 0, -2048, 1'b1},
+    '{1, 300, 1250, 0, 1250, 0, 1'b0},
+    '{1, 400, 0, 0, 2047, 0, 1'b0},
+    '{3, 30, 1500, 1500, 1500, 1500, 1'b1},
+    '{3, 480, -1800, 0, -1800, 0, 1'b1},
+    '{3, 511, 0, 2047, 0, 2047, 1'b1},
+    '{4, 250, -2048, 0, -2048, 0, 1'b1},
+    '{5, 10, 2047, 0, 2047, 0, 1'b1}
+  };
+
+  // Case saturation_words, slot cut by the core reset
+  typed_chip_t second_typed[$] = '{
+    '{0, 40, 2047, 0, 2047, 0, 1'b1},
+    '{0, 140, 2047, 0, 2047, 0, 1'b1},
+    '{0, 240, 2047, 0, 2047, 0, 1'b1},
+    '{0, 340, 2047, 0, 2047, 0, 1'b1},
+    '{0, 440, 2047, 0, 2047, 0, 1'b1}
+  };
+
+  // Case saturation_words, slot after the core reset
+  typed_chip_t third_typed[$] = '{
+    '{0, 64, 2047, 0, 2047, 0, 1'b1},
+    '{0, 300, 0, -1900, 0, -1900, 1'b1},
+    '{0, 350, 1250, 0, 1250, 0, 1'b0}
+  };
+
+  // Place typed chips in the slot that starts with sample slot_q
+  function automatic void type_chips(longint slot_q, typed_chip_t chips[$]);
+    typed_samples.delete();
+    foreach (chips[i]) begin
+      longint q;
+      q = slot_q + longint'(chips[i].window) * WINDOW_SAMPLES + 2 * chips[i].chip;
+      typed_samples[q] = {12'(chips[i].even_im), 12'(chips[i].even_re)};
+      typed_samples[q + 1] = {12'(chips[i].odd_im), 12'(chips[i].odd_re)};
+    end
+  endfunction
+
+  // The model must count exactly the typed chips marked limited up to a window
+  function automatic void check_typed(string when, typed_chip_t chips[$], int last_window);
+    int limited;
+    limited = 0;
+    foreach (chips[i])
+      if (chips[i].window <= last_window && chips[i].limited)
+        limited++;
+    if (model.saturated_words != limited)
+      fail($sformatf("%s the model counts %0d saturated words, the typed chips give %0d", when, model.saturated_words,
+                     limited));
+  endfunction
+
+  // Subtraction saturation: a neighbor that over-cancels typed chips, the
+  // status bit and count over the ring, their clear, each reset alone and
+  // a read of SATURATED across the end of a core reset
+  task automatic test_saturation();
+    configuration cfg;
+    slot_plan plan;
+    ring_frame frame;
+    longint slot_q;
+    real pause_start;
+    int checked;
+    int slot;
+    int outcomes[$];
+
+    // Case saturation_words: neighbor 1 at mask FFFF and scale 255 (1.99),
+    // with an equalizer of 1.0 on tap 6 and a channel of 2.0 on taps 0 and
+    // 1, so RC(1) takes about 3.98 times the even sample of a chip from both
+    // of its samples. A chip is limited once that sample exceeds 1,372.
+    cfg = new();
+    cfg.neighbors = 1;
+    cfg.code = '{16 * 120 + 5, 0};
+    cfg.position = '{3000, 0};
+    cfg.mask = '{'hFFFF, 'hFFFF};
+    cfg.scale = '{255, 0};
+    plan = new();
+    plan.cfg = cfg;
+    plan.cells = '{serving_cell(0)};
+    plan.taps = make_taps(plan.cells[0], null, null);
+    plan.taps.word[16 + 6] = cint_to_word(cmake(16384, 0));
+    plan.taps.word[32] = cint_to_word(cmake(32767, 0));
+    plan.taps.word[33] = cint_to_word(cmake(32767, 0));
+    generator.cells = plan.cells;
+    note($sformatf("saturation case: lead %0d, %s", cfg.lead(0), cfg.image()));
+
+    power_up();
+    apply_plan(0, plan);
+    start_stream();
+    slot_q = next_marker_q;
+    type_chips(slot_q, first_typed);
+
+    // pause the stream 20 chips into window 5, which lies in the span of window 4
+    pause_after_q = slot_q + 5 * WINDOW_SAMPLES + 39;
+    pause_ns = cycles_ns(4000);
+
+    // window 1 saturates; window 2 has no typed chip, so the count holds
+    wait_windows(2);
+    check_status(1 << ST_SUBTRACT_SATURATED, 0, "after window 1");
+    check_typed("after window 1", first_typed, 1);
+    check_saturated("after window 1");
+
+    // clear the bit; neither the clear nor writes to SATURATED touch the count
+    write_checked(REG_STATUS, 1 << ST_SUBTRACT_SATURATED);
+    check_status(0, 0, "after clearing SUBTRACT_SATURATED");
+    check_saturated("after clearing SUBTRACT_SATURATED");
+    write_checked(REG_SATURATED, 32'hFFFFFFFF);
+    check_saturated("after writing all ones to SATURATED");
+    write_checked(REG_SATURATED, 32'h0);
+    check_saturated("after writing zero to SATURATED");
+
+    // window 3 sets the bit again; window 4 waits for the right span
+    wait_windows(4);
+    wait_input(1, 40);
+    pause_start = $realtime;
+    check_status(1 << ST_SUBTRACT_SATURATED, 0, "after window 3");
+    check_typed("after window 3", first_typed, 3);
+    check_saturated("after window 3");
+
+    // ring reset alone
+    note("ring reset with SUBTRACT_SATURATED set");
+    pulse_ring_reset(RING_RESET_NS);
+    check_status(1 << ST_SUBTRACT_SATURATED, 0, "after the ring reset");
+    check_saturated("after the ring reset");
+
+    // Front-end reset alone. Window 4 starts when it abandons window 5, and
+    // its RC(1) writes back only after EQ(1), over 2,000 core cycles later,
+    // so the reads right after the reset still see the count of window 3.
+    note("front-end reset while window 4 waits for window 5");
+    if ($realtime - pause_start > cycles_ns(3000))
+      fail("the stream pause ended before the front-end reset");
+    pulse_front_end_reset(FRONT_END_RESET_NS);
+    check_status(1 << ST_SUBTRACT_SATURATED, 1 << ST_RIGHT_SPAN_MISSING, "after the front-end reset");
+    check_saturated("after the front-end reset");
+
+    // enable the neighbor again for the next slot
+    commit(frame);
+
+    // Window 4 counts its own chip and the written chip of abandoned window 5.
+    // The stream realigns only after it, because a window begun earlier would
+    // take the buffer of window 3 and abort window 4.
+    wait_windows(5);
+    check_status(1 << ST_SUBTRACT_SATURATED | 1 << ST_RIGHT_SPAN_MISSING, 1 << ST_COMMIT_PENDING, "after window 4");
+    check_typed("after window 4", first_typed, 5);
+    check_saturated("after window 4");
+    if (model.right_span_missing == 0)
+      fail("window 4 read no missing chip of window 5");
+    start_stream();
+    slot_q = next_marker_q;
+    slot = model.slot_count + 1;
+    type_chips(slot_q, second_typed);
+
+    // Core reset alone while window 0 of the new slot is in its passes
+    wait_input(slot, WINDOW_SAMPLES + 200);
+    if (model.config_of(slot).enabled() != 1)
+      fail("the new slot did not start with neighbor 1 enabled");
+    begin
+      logic [31:0] value;
+      bit ok;
+      ring_read(REG_SATURATED, value, ok);
+      note($sformatf("SATURATED before the core reset: %0d", value));
+    end
+    note("core reset while window 0 of the slot is processed");
+    pulse_core_reset(CORE_RESET_NS);
+    fork
+      begin
+        logic [31:0] value;
+        bit ok;
+        ring_read(REG_SATURATED, value, ok);
+        if (value != 32'h0)
+          fail($sformatf("SATURATED right after the core reset reads %08h", value));
+      end
+      begin
+        logic [31:0] value;
+        bit ok;
+        ring_read(REG_STATUS, value, ok);
+        if (value[ST_SUBTRACT_SATURATED])
+          fail("SUBTRACT_SATURATED is set right after the core reset");
+      end
+    join
+    check_status(0, 1 << ST_MARKER_MISSING | 1 << ST_MARKER_MISPLACED, "after the core reset");
+    check_saturated("after the core reset");
+
+    // reads of SATURATED whose last byte arrives from 30 core cycles after the release to 30 before it
+    #(cycles_ns(200));
+    for (int step = 9; step >= -15; step--) begin
+      int outcome;
+      read_across_release(step == 9 ? 30 : (step == -15 ? -30 : step), outcome);
+      outcomes.push_back(outcome);
+    end
+    begin
+      string line;
+      bit seen_error;
+      line = "";
+      seen_error = 1'b0;
+      foreach (outcomes[i]) begin
+        line = {line, outcomes[i] == 1 ? "D" : (outcomes[i] == 2 ? "E" : "?")};
+        if (outcomes[i] == 2)
+          seen_error = 1'b1;
+        else if (seen_error)
+          fail("a later release gave DONE where an earlier one gave ERROR");
+      end
+      note($sformatf("reads across the core reset release, byte 7 at 30, 8 to -14 and -30 core cycles after it: %s", line));
+    end
+    check_status(0, 1 << ST_MARKER_MISSING | 1 << ST_MARKER_MISPLACED, "after the reads across the release");
+    check_saturated("after the reads across the release");
+
+    // the count starts again from zero
+    send_taps(plan.taps, 0);
+    write_shadows(cfg);
+    commit(frame);
+    start_stream();
+    slot_q = next_marker_q;
+    type_chips(slot_q, third_typed);
+    checked = windows_checked;
+    wait_windows(checked + 1);
+    check_status(1 << ST_SUBTRACT_SATURATED, 1 << ST_MARKER_MISSING | 1 << ST_MARKER_MISPLACED, "after the restart");
+    check_typed("after the restart", third_typed, 0);
+    check_saturated("after the restart");
+  endtask
+
+  // One read of SATURATED with rst_n low from before its first byte until
+  // offset core cycles before its last byte reaches the node. Returns 1 for
+  // DONE and 2 for ERROR, and both must carry zero. DONE is required once the
+  // port has had its four cycles of recovery, and ERROR once the node has
+  // held the whole frame for two ring cycles with the core still in reset.
+  function automatic int response_code(ring_frame frame);
+    return frame.done() ? 1 : (frame.error() ? 2 : 0);
+  endfunction
+
+  task automatic read_across_release(int offset, output int outcome);
+    ring_frame frame;
+    real last_byte_ns;
+    wait_ring_up();
+    @(negedge ring_clk);
+    #1;
+    last_byte_ns = $realtime - 1.0 + 8.5 * ring_period;
+    fork
+      ring_access(1'b0, REG_SATURATED, 32'h0, frame);
+      begin
+        assert_core_reset();
+        #(last_byte_ns - real'(offset) * clk_period - $realtime);
+        release_core_reset();
+      end
+    join
+    outcome = response_code(frame);
+    if (frame.last_in_ns != last_byte_ns)
+      fail($sformatf("read across the release: last byte at %.1f ns, planned %.1f ns", frame.last_in_ns, last_byte_ns));
+    if (outcome == 0)
+      fail($sformatf("read across the release (%0d cycles): response byte %02h", offset, frame.out_byte[7]));
+    else if (frame.read_data() != 32'h0)
+      fail($sformatf("read across the release (%0d cycles) returned %08h with %s", offset, frame.read_data(),
+                     outcome == 1 ? "DONE" : "ERROR"));
+    if (offset >= RECOVERY_CYCLES && outcome != 1)
+      fail($sformatf("a read whose last byte came %0d core cycles after the release ended with ERROR", offset));
+    if (real'(-offset) * clk_period >= 2.0 * ring_period && outcome != 2)
+      fail($sformatf("a read whose last byte came %0d core cycles before the release ended with DONE", -offset));
+    repeat (RECOVERY_CYCLES + 2)
+      @(negedge ring_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Start
 
   initial begin
@@ -1975,6 +2290,7 @@ module ncic_tb;
       "commit": watchdog_ns = 3.5e6;
       "taps": watchdog_ns = 3.0e6;
       "markers": watchdog_ns = 3.5e6;
+      "saturation": watchdog_ns = 2.0e6;
       default: watchdog_ns = 3.0e6;
     endcase
     fork
@@ -1998,6 +2314,7 @@ module ncic_tb;
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "ring": test_ring();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();

@@ -20,7 +20,7 @@ module ncic_registers_tb;
   logic        slot_start = 1'b0;
   logic [3:0]  processing_slot = '0;
   logic [2:0]  processing_window = '0;
-  logic [9:0]  events = '0;
+  logic [10:0] events = '0;
   logic        commit_activated;
   int          activations = 0;
 
@@ -52,6 +52,7 @@ module ncic_registers_tb;
     .marker_misplaced   (events[6]),
     .right_span_missing (events[7]),
     .sample_overflow    (events[9]),
+    .subtract_saturated (events[10]),
     .commit_activated   (commit_activated)
   );
 
@@ -148,6 +149,7 @@ module ncic_registers_tb;
     expect_register(8'h02, 32'h0, "status");
     expect_register(8'h03, 32'h0, "slot");
     expect_register(8'h04, 32'h0, "dropped");
+    expect_register(8'h05, 32'h0, "saturated");
     for (int i = 0; i < 9; i++) begin
       expect_register(8'h10 + 8'(i), shadow_reset[i], "shadow reset");
       expect_register(8'h20 + 8'(i), shadow_reset[i], "active reset");
@@ -155,7 +157,7 @@ module ncic_registers_tb;
     foreach (active_mask[i]) begin
       check("active outputs at reset", active_mask[i] == 16'hFFFF && active_scale[i] == 8'd0 && active_code[i] == '0);
     end
-    expect_register(8'h05, 32'h0, "unlisted");
+    expect_register(8'h06, 32'h0, "unlisted");
     expect_register(8'h19, 32'h0, "unlisted");
     expect_register(8'h29, 32'h0, "unlisted");
     expect_register(8'hFF, 32'h0, "unlisted");
@@ -252,7 +254,7 @@ module ncic_registers_tb;
     $display("commit timing done");
 
     // sticky status bits, cleared by writing 1, the event winning
-    for (int bit_index = 1; bit_index <= 10; bit_index++) begin
+    for (int bit_index = 1; bit_index <= 11; bit_index++) begin
       if (bit_index == 9) begin
         continue;
       end
@@ -267,6 +269,26 @@ module ncic_registers_tb;
     end
     $display("status done");
 
+    // SUBTRACT_SATURATED: its two events above counted, also the one that met a clear
+    expect_register(8'h05, 32'd2, "saturated words of the status test");
+    events[10] = 1'b1;
+    step(3);
+    events[10] = 1'b0;
+    step();
+    expect_register(8'h05, 32'd5, "three saturated words in a row");
+    expect_register(8'h02, 32'h800, "subtract saturated set by them");
+    write_register(8'h02, 16'h0800);
+    expect_register(8'h02, 32'h0, "subtract saturated cleared");
+    expect_register(8'h05, 32'd5, "count kept by the clear");
+    write_register(8'h05, 16'hFFFF);
+    expect_register(8'h05, 32'd5, "count kept by a write of ones");
+    write_register(8'h05, 16'h0000);
+    expect_register(8'h05, 32'd5, "count kept by a write of zeros");
+    expect_register(8'h04, 32'h00020002, "dropped untouched by saturated words");
+    write_register(8'h05, 16'h0000, 12);
+    expect_register(8'h05, 32'd6, "count of a saturated word in the cycle of a write to 0x05");
+    $display("saturation count done");
+
     // counters stop at 65,535
     for (int i = 0; i < 65537; i++) begin
       events[3] = 1'b1;
@@ -275,6 +297,21 @@ module ncic_registers_tb;
     end
     events = '0;
     expect_register(8'h04, 32'h0005FFFF, "dropped saturates, two aborts from the status test");
+
+    // saturated words stop at 65,535, and more still set the status bit
+    for (int i = 0; i < 65535; i++) begin
+      events[10] = 1'b1;
+      step();
+    end
+    events = '0;
+    expect_register(8'h05, 32'h0000FFFF, "saturated count stops at 65,535, upper half zero");
+    write_register(8'h02, 16'hFFFF);
+    expect_register(8'h02, 32'h0, "status cleared at the limit");
+    events[10] = 1'b1;
+    step();
+    events = '0;
+    expect_register(8'h02, 32'h800, "subtract saturated set at the limit");
+    expect_register(8'h05, 32'h0000FFFF, "saturated count held at the limit");
     $display("counters done");
 
     // one activation pulse per pending set, with the new set
@@ -304,6 +341,21 @@ module ncic_registers_tb;
     step(4);
     expect_register(8'h11, 32'h0, "stale request not performed");
     check("reset clears the active set", active_neighbors == 2'd0 && active_mask[0] == 16'hFFFF);
+    expect_register(8'h05, 32'h0, "reset clears the saturated count");
+    expect_register(8'h02, 32'h0, "reset clears subtract saturated");
+
+    // a saturated word against the core reset: the reset wins
+    events[10] = 1'b1;
+    step();
+    #1;
+    rst_n = 1'b0;
+    step(3);
+    rst_n = 1'b1;
+    step();
+    events[10] = 1'b0;
+    step(3);
+    expect_register(8'h05, 32'h1, "count restarts after a reset met by saturated words");
+    expect_register(8'h02, 32'h800, "subtract saturated from the word after the reset");
 
     // a request raised in the first cycle after reset is performed
     rst_n = 1'b0;

@@ -81,6 +81,7 @@ module ncic_ring_node_tb;
     .marker_misplaced   (1'b0),
     .right_span_missing (1'b0),
     .sample_overflow    (1'b0),
+    .subtract_saturated (1'b0),
     .commit_activated   ()
   );
 
