@@ -119,19 +119,15 @@ ci:
 	signoff run signoff/ncic.toml --early $(FLOW_DIR)/5_scan_stitch.def
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) check-mutant-proofs check-mutant-proofs-bad unit-tests unit-tests-bad
-	$(MAKE) eco-source eco-synth
-	signoff run signoff/ncic_eco1.toml --only lock,design,bench -j 8
-	$(MAKE) eco-equiv
 
 # Whole sign-off from a clean checkout
-# The release 1.0 layout is rebuilt to GDS, the ECO of release 1.1 is made
-# on it, and the hand-off views of both are written first. Then, for each
-# layout in turn, the project's own checks run and the sign-off command after
-# them, and the checks that read the sign-off command's output
-# (electromigration) follow it. The bad cases run with the 1.0 checks, and the
-# flow's own estimates (RC fit, margins) are judged on the 1.0 layout only. A
-# failing check does not stop the others, but fails the target at the end.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, the ECO's row included.
+# The layout is rebuilt to GDS and the hand-off views are written first. The
+# project's own checks run next, then the sign-off command, then the checks
+# that read its output (electromigration). A failing check does not stop the
+# others, but fails the target at the end. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv. Release 1.1's ECO configuration is no longer run here: it
+# starts from the 1.0 database, which this RTL no longer builds (README,
+# Releases).
 OWN_CHECKS := \
     "check-floorplan CHECK_PLACED_DEF=$(FLOW_DIR)/10_final.def" check-floorplan-bad \
     "check-clock-tree CHECK_CLOCK_DB=$(FLOW_DIR)/10_final.odb CHECK_CLOCK_PARASITICS=$(FLOW_DIR)/10_final.spef" \
@@ -140,18 +136,7 @@ OWN_CHECKS := \
     check-views check-views-timing check-views-timing-bad check-mutant-proofs check-mutant-proofs-bad \
     unit-tests unit-tests-bad
 OWN_CHECKS_AFTER := check-em check-em-bad
-ECO_OWN_CHECKS := \
-    "check-floorplan CHECK_PLACED_DEF=$(ECO_FLOW_DIR)/10_final.def CHECK_DIR=$(ECO_DIR)/checks" \
-    "check-clock-tree CHECK_CLOCK_DB=$(ECO_FLOW_DIR)/10_final.odb CHECK_CLOCK_PARASITICS=$(ECO_FLOW_DIR)/10_final.spef \
-        CHECK_DIR=$(ECO_DIR)/checks" \
-    "check-four-state FOUR_STATE_RTL=$(ECO_SOURCE)/rtl FOUR_STATE_DIR=$(ECO_DIR)/four_state" \
-    "check-scan-shift SCAN_NETLIST=$(ECO_FLOW_DIR)/10_final.v SCAN_CHAIN_ORDER=$(ECO_CHAINS) SCAN_DIR=$(ECO_DIR)/scan_shift" \
-    "check-views VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)" \
-    "check-views-timing VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)" \
-    eco-unit-tests eco-unit-tests-bad eco-equiv
-ECO_OWN_CHECKS_AFTER := \
-    "check-em EM_IR_DIR=$(BUILD)/signoff/ncic_eco1/ir EM_DEF=$(ECO_FLOW_DIR)/10_final.def EM_DIR=$(ECO_DIR)/em"
-signoff: gds picture doc/ncic_routed.png views eco eco-picture
+signoff: gds picture doc/ncic_routed.png views
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
@@ -159,13 +144,6 @@ signoff: gds picture doc/ncic_routed.png views eco eco-picture
 	signoff run signoff/ncic.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS_AFTER); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
-	done; \
-	for check in $(ECO_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed eco:$${check%% *}"; \
-	done; \
-	signoff run signoff/ncic_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco:signoff"; \
-	for check in $(ECO_OWN_CHECKS_AFTER); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed eco:$${check%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 

@@ -26,17 +26,24 @@ unit-tests:
 	done; \
 	if [ -n "$$failed" ]; then echo "unit-tests: FAIL:$$failed"; exit 1; fi; echo "unit-tests: PASS"
 
-# The regenerator's bench on a copy of the RTL that loses the LAST_SLOT
-# bound must fail.
-UNIT_BAD_PATCH := tests/cases/mutant_regenerator_last_slot.patch
+# Bad cases: each bench on a copy of the RTL with its mutant must fail.
+UNIT_BAD_CASES := \
+    ncic_regenerator_tb:tests/cases/mutant_regenerator_last_slot.patch \
+    ncic_registers_tb:tests/cases/mutant_eco1_saturated_count_wraps.patch
 .PHONY: unit-tests-bad
 unit-tests-bad:
-	@rm -rf $(UNIT_DIR)/bad && mkdir -p $(UNIT_DIR)/bad && cp -r rtl $(UNIT_DIR)/bad/rtl
-	@cd $(UNIT_DIR)/bad && patch -p1 -s < $(CURDIR)/$(UNIT_BAD_PATCH)
-	@$(call run_unit_build,ncic_regenerator_tb,$(UNIT_DIR)/bad/obj,$(addprefix $(UNIT_DIR)/bad/,$(RTL_FILES)) $(UNIT_MODELS) tests/unit/ncic_regenerator_tb.sv) \
-	    > $(UNIT_DIR)/bad/build.log 2>&1
-	@$(UNIT_DIR)/bad/obj/Vncic_regenerator_tb > $(UNIT_DIR)/bad/run.log 2>&1 && status=0 || status=$$?; \
-	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(UNIT_DIR)/bad/run.log | tail -1); \
-	echo "unit-tests-bad: regenerator bench on the patched RTL: exit $$status, $${result:-no result line}"; \
-	if [ $$status -ne 0 ] || { [ -n "$$result" ] && ! echo "$$result" | grep -q ', 0 failed$$'; }; then \
-	    echo "unit-tests-bad: PASS, the bench failed"; else echo "unit-tests-bad: FAIL, the bench passed"; exit 1; fi
+	@failed=""; \
+	for case in $(UNIT_BAD_CASES); do \
+	    bench=$${case%%:*}; patch=$${case#*:}; work=$(UNIT_DIR)/bad/$$bench; \
+	    rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/rtl; \
+	    (cd $$work && patch -p1 -s < $(CURDIR)/$$patch) || { echo "unit-tests-bad: $$patch does not apply"; failed="$$failed $$bench"; continue; }; \
+	    $(call run_unit_build,$$bench,$$work/obj,$(addprefix $$work/,$(RTL_FILES)) $(UNIT_MODELS) tests/unit/$$bench.sv) \
+	        > $$work/build.log 2>&1 || { echo "unit-tests-bad: $$bench does not build"; failed="$$failed $$bench"; continue; }; \
+	    $$work/obj/V$$bench > $$work/run.log 2>&1 && status=0 || status=$$?; \
+	    result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$work/run.log | tail -1); \
+	    echo "unit-tests-bad: $$bench on $$patch: exit $$status, $${result:-no result line}"; \
+	    if [ $$status -ne 0 ] || { [ -n "$$result" ] && ! echo "$$result" | grep -q ', 0 failed$$'; }; then \
+	        echo "unit-tests-bad: caught"; else echo "unit-tests-bad: missed"; failed="$$failed $$bench"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit-tests-bad: FAIL, a bench passed or did not run:$$failed"; exit 1; fi; \
+	echo "unit-tests-bad: PASS, every bench failed on its mutant"

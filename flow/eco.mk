@@ -1,6 +1,9 @@
-# First functional ECO
+# Functional ECO on the routed database
+# Release 1.1 (eco1) was made with these rules at its own commit, and its
+# change is now part of the RTL. A further change goes into
+# eco/ncic_ECO_NAME.patch and runs on the routed database of the mainline.
 
-ECO_NAME := eco1
+ECO_NAME ?= eco2
 ECO_PATCH := eco/ncic_$(ECO_NAME).patch
 ECO_DIR := $(BUILD)/$(ECO_NAME)
 ECO_SOURCE := $(ECO_DIR)/src
@@ -57,20 +60,20 @@ $(ECO_CHANGES) $(ECO_CHAINS) &: $(STAMP_DIR)/eco_patch.sha
 	$(call timed,eco_patch,python3 flow/eco_patch.py $(addprefix --liberty ,$(ECO_LIBERTY)) \
 	    --old-netlist $(NETLIST) --new-netlist $(ECO_NETLIST) \
 	    --layout-netlist $(FLOW_DIR)/10_final.v --layout-def $(FLOW_DIR)/10_final.def \
-	    --chains $(FLOW_DIR)/5_scan_stitch.chains --scan-port 'scan_out*' \
+	    --chains $(FLOW_DIR)/5_scan_stitch.chains --scan-port 'scan_out*' --prefix $(ECO_NAME) \
 	    --output $(ECO_CHANGES) --chains-output $(ECO_CHAINS) --report $(ECO_FLOW_DIR)/eco_changes.rpt \
 	    2>&1 | tee $(LOG_DIR)/eco_patch.log)
 
 # Layout stages of the ECO: eco_stage,NAME,CHECKPOINT,INPUTS
-ECO_ENV = FLOW_DIR=$(ECO_FLOW_DIR) ECO_START_DB=$(FLOW_DIR)/10_final.odb ECO_CHANGES=$(ECO_CHANGES)
+ECO_ENV = ECO_NAME=$(ECO_NAME) FLOW_DIR=$(ECO_FLOW_DIR) ECO_START_DB=$(FLOW_DIR)/10_final.odb ECO_CHANGES=$(ECO_CHANGES)
 define eco_stage
 $(eval $(call stamp_rule,$(1),flow/$(1).tcl flow/common.tcl flow/corners.tcl flow/rc.tcl $(SDC_FILE) $(TECH_DIR)/cells.tcl $(3),$(THREADS)))
 $(ECO_FLOW_DIR)/$(2).odb: $(STAMP_DIR)/$(1).sha
 	$$(call timed,$(1),$(ECO_ENV) $$(call run_router,flow/$(1).tcl,$(LOG_DIR)/$(1).log))
 endef
-$(eval $(call eco_stage,eco_edit,eco1_2_repair,$(FLOW_DIR)/10_final.odb $(ECO_CHANGES)))
-$(eval $(call eco_stage,eco_route,eco1_3_route,$(ECO_FLOW_DIR)/eco1_2_repair.odb))
-$(eval $(call eco_stage,eco_finish,10_final,$(ECO_FLOW_DIR)/eco1_3_route.odb))
+$(eval $(call eco_stage,eco_edit,$(ECO_NAME)_2_repair,$(FLOW_DIR)/10_final.odb $(ECO_CHANGES)))
+$(eval $(call eco_stage,eco_route,$(ECO_NAME)_3_route,$(ECO_FLOW_DIR)/$(ECO_NAME)_2_repair.odb))
+$(eval $(call eco_stage,eco_finish,10_final,$(ECO_FLOW_DIR)/$(ECO_NAME)_3_route.odb))
 
 # Layout stream of the ECO
 $(ECO_FLOW_DIR)/$(DESIGN_TOP).gds: $(ECO_FLOW_DIR)/10_final.odb flow/gds.py
@@ -88,7 +91,7 @@ eco: $(ECO_FLOW_DIR)/$(DESIGN_TOP).gds
 eco-equiv: $(ECO_NETLIST)
 	DESIGN_JSON=$(ECO_SOURCE)/design.json $(call run_equivalence,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_DIR)/equiv)
 
-# Refresh the committed models of release 1.1 from build/eco1/views
+# Refresh the committed models of the ECO's release
 .PHONY: eco-update-views
 eco-update-views: eco
 	cp $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_slow.lib views/$(DESIGN_TOP)_$(ECO_NAME)_slow.lib
@@ -98,25 +101,26 @@ eco-update-views: eco
 # Picture of the ECO layout, with the added cells in red
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
-$(ECO_FLOW_DIR)/ncic_eco1_routed.png: $(ECO_FLOW_DIR)/10_final.odb flow/eco_picture.py
+$(ECO_FLOW_DIR)/ncic_$(ECO_NAME)_routed.png: $(ECO_FLOW_DIR)/10_final.odb flow/eco_picture.py
 	$(call timed,eco_picture,$(PYTHON_EXE) flow/eco_picture.py --def $(ECO_FLOW_DIR)/10_final.def \
 	    --start-def $(FLOW_DIR)/10_final.def $(addprefix --lef ,$(ECO_LEFS)) --output $@)
 .PHONY: eco-picture
-eco-picture: doc/ncic_eco1_routed.png
-doc/ncic_eco1_routed.png: $(ECO_FLOW_DIR)/ncic_eco1_routed.png
+eco-picture: doc/ncic_$(ECO_NAME)_routed.png
+doc/ncic_$(ECO_NAME)_routed.png: $(ECO_FLOW_DIR)/ncic_$(ECO_NAME)_routed.png
 	cp $< $@
 
-# The register bench of the patched copy on RTL whose SATURATED count wraps
-# past 65,535 must fail.
-ECO_UNIT_BAD_PATCH := tests/cases/mutant_eco1_saturated_count_wraps.patch
+# Bad case of the patched unit benches: ECO_UNIT_BAD_PATCH on the patched
+# RTL must fail ECO_UNIT_BAD_BENCH.
+ECO_UNIT_BAD_BENCH ?= ncic_registers_tb
 .PHONY: eco-unit-tests-bad
 eco-unit-tests-bad: $(ECO_SOURCE)/design.json
+	@test -n "$(ECO_UNIT_BAD_PATCH)" || { echo "eco-unit-tests-bad: no ECO_UNIT_BAD_PATCH given"; exit 1; }
 	@rm -rf $(ECO_DIR)/unit_bad && mkdir -p $(ECO_DIR)/unit_bad && cp -r $(ECO_SOURCE)/rtl $(ECO_DIR)/unit_bad/rtl
 	@cd $(ECO_DIR)/unit_bad && patch -p1 -s < $(CURDIR)/$(ECO_UNIT_BAD_PATCH)
-	@$(call run_unit_build,ncic_registers_tb,$(ECO_DIR)/unit_bad/obj,$(addprefix $(ECO_DIR)/unit_bad/,$(RTL_FILES)) \
-	    $(UNIT_MODELS) $(ECO_SOURCE)/tests/unit/ncic_registers_tb.sv) > $(ECO_DIR)/unit_bad/build.log 2>&1
-	@$(ECO_DIR)/unit_bad/obj/Vncic_registers_tb > $(ECO_DIR)/unit_bad/run.log 2>&1 && status=0 || status=$$?; \
+	@$(call run_unit_build,$(ECO_UNIT_BAD_BENCH),$(ECO_DIR)/unit_bad/obj,$(addprefix $(ECO_DIR)/unit_bad/,$(RTL_FILES)) \
+	    $(UNIT_MODELS) $(ECO_SOURCE)/tests/unit/$(ECO_UNIT_BAD_BENCH).sv) > $(ECO_DIR)/unit_bad/build.log 2>&1
+	@$(ECO_DIR)/unit_bad/obj/V$(ECO_UNIT_BAD_BENCH) > $(ECO_DIR)/unit_bad/run.log 2>&1 && status=0 || status=$$?; \
 	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(ECO_DIR)/unit_bad/run.log | tail -1); \
-	echo "eco-unit-tests-bad: register bench on the wrapping count: exit $$status, $${result:-no result line}"; \
+	echo "eco-unit-tests-bad: $(ECO_UNIT_BAD_BENCH) on $(ECO_UNIT_BAD_PATCH): exit $$status, $${result:-no result line}"; \
 	if [ $$status -ne 0 ] || { [ -n "$$result" ] && ! echo "$$result" | grep -q ', 0 failed$$'; }; then \
 	    echo "eco-unit-tests-bad: PASS, the bench failed"; else echo "eco-unit-tests-bad: FAIL, the bench passed"; exit 1; fi

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set stage eco_edit
+set eco $env(ECO_NAME)
 open_clocked_stage $env(ECO_START_DB) -placement
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -144,9 +145,9 @@ proc unroute {names} {
     return $count
 }
 stage_log $stage "[dict size $touched] nets changed, [unroute [dict keys $touched]] of them unrouted"
-global_route -end_incremental -congestion_report_file $flow_dir/eco1_1_edit.congestion.rpt
-save_stage eco1_1_edit
-report_corner_timing eco1_1_edit -global_routing
+global_route -end_incremental -congestion_report_file $flow_dir/${eco}_1_edit.congestion.rpt
+save_stage ${eco}_1_edit
+report_corner_timing ${eco}_1_edit -global_routing
 
 # Repair what the change broke
 # Every cell and net of the start database is held, so only the new logic
@@ -175,6 +176,6 @@ foreach inst [$block getInsts] {
 }
 hold_start_database 0
 stage_log $stage "[unroute [dict keys $touched]] changed nets unrouted after repair"
-global_route -end_incremental -congestion_report_file $flow_dir/eco1_2_repair.congestion.rpt
-save_stage eco1_2_repair
-report_corner_timing eco1_2_repair -global_routing
+global_route -end_incremental -congestion_report_file $flow_dir/${eco}_2_repair.congestion.rpt
+save_stage ${eco}_2_repair
+report_corner_timing ${eco}_2_repair -global_routing

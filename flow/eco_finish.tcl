@@ -3,8 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set stage eco_finish
+set eco $env(ECO_NAME)
 read_corner_libraries
-read_db $flow_dir/eco1_3_route.odb
+read_db $flow_dir/${eco}_3_route.odb
 source $rc_file
 set_dont_use $dont_use_cells
 

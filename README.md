@@ -130,11 +130,11 @@ which is the project's sign-off. `jq` reads `design.json`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, testbench, coverage and mutants; the flow through global placement and scan stitching with its checks; equivalence of that netlist with the RTL; the early sign-off of the placed DEF; the floorplan and scan check, the mutant proofs and the unit testbenches, each with its bad case; the ECO configuration's lock, design and testbench, and the equivalence of the ECO's synthesized netlist with the patched RTL |
+| `make ci` | the test command: sign-off of the lock, design, testbench, coverage and mutants; the flow through global placement and scan stitching with its checks; equivalence of that netlist with the RTL; the early sign-off of the placed DEF; the floorplan and scan check, the mutant proofs and the unit testbenches, each with its bad case |
 | `make` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS, and the layout pictures |
 | `make views` | the hand-off views in `build/views`: GDS, LEF abstract, netlists with and without supplies, SPEF and Liberty at the slow and fast corners, the SDC of each mode; `make update-views` renews the committed abstract and models in `views/` |
-| `make eco` | the release 1.1 ECO on the routed 1.0 database, with its GDS and views in `build/eco1`; `make eco-source`, `eco-synth`, `eco-equiv`, `eco-unit-tests` make and check the patched copy |
-| `make signoff` | everything above from a clean checkout, the project's own checks with their bad cases (`checks/README.rst`) and the whole sign-off, then the electromigration check on its output, for release 1.0 and then for the ECO; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco ECO_NAME=NAME` | a functional ECO from `eco/ncic_NAME.patch` on the routed database, with its GDS and views in `build/NAME`; `make eco-source`, `eco-synth`, `eco-equiv`, `eco-unit-tests` make and check the patched copy (`doc/eco1.rst`) |
+| `make signoff` | everything above from a clean checkout, the project's own checks with their bad cases (`checks/README.rst`) and the whole sign-off, then the electromigration check on its output; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make margins`, `make variant VARIANT_LANES=N` | the margin table from the calibration layouts, and the RTL at another lane count for them |
 | `make buffer-strings` | the buffer strings at each checkpoint of a layout |
 | `make picture` | `doc/ncic_placed.png` and `doc/ncic_routed.png` |
@@ -142,6 +142,26 @@ which is the project's sign-off. `jq` reads `design.json`.
 Every result is written under `build/`. The testbench can also be run by
 hand, as `tb/README.rst` describes. The tools and their versions are in
 `tools/README.rst`.
+
+## Releases
+
+| Release | Commit | What it is | Record |
+|---|---|---|---|
+| 1.0 | 5656c17 | first sign-off of the block | `runs/release_1_0.rst` |
+| 1.1 | 32fa188 | 1.0 plus the subtraction saturation status, as a functional ECO on the routed 1.0 database | `runs/release_1_1.rst` |
+
+To rebuild a release, check out its commit in a clean clone, point `build`
+at an empty folder and run `make signoff THREADS=8`. At 32fa188 that target
+rebuilds the 1.0 layout, makes the ECO on it (`make eco`, with the source
+change in `eco/ncic_eco1.patch`) and signs off both, with the configurations
+`signoff/ncic.toml` and `signoff/ncic_eco1.toml` of that commit.
+
+Since 32fa188 the source change of release 1.1 is part of `rtl/`, `model/`,
+`tb/` and `tests/unit/`, so the mainline no longer builds the 1.0 database,
+and the ECO configuration has left `make signoff` and `make ci`. Its locked
+limits, `signoff/ncic_eco1.limits.toml`, the ECO scripts in `flow/` and the
+records `doc/eco1.rst` and `runs/eco1.rst` stay for the next functional
+change.
 
 ## Documents
 
