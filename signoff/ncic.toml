@@ -79,6 +79,15 @@ built = "build/views/ncic_slow.lib"
 committed = "views/ncic_fast.lib"
 built = "build/views/ncic_fast.lib"
 
+# Release 2.0 recovery, from the estimate in the Release 2.0 change document
+[[goal]]
+figure = "power_mw"
+max = 33.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1000000
+
 [power]
 workload = "test=workload"
 
