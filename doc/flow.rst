@@ -541,7 +541,9 @@ Functional ECO
 
 A change after release is made on the routed database of the release
 before it, never by running the flow again. The release 1.1 change document
-describes the first one and how its steps work. Its make targets are these.
+describes the first one and how its steps work. Its change has since moved
+into the RTL, so the targets below take the name of the next change, and
+you give it as ``ECO_NAME`` (the patch is ``eco/ncic_ECO_NAME.patch``).
 
 .. list-table::
    :header-rows: 1
@@ -549,28 +551,31 @@ describes the first one and how its steps work. Its make targets are these.
    * - Command
      - Result
    * - ``make eco-source``
-     - ``build/eco1/src``, a copy of the RTL, model, testbenches and
-       ``design.json`` with ``eco/ncic_eco1.patch`` applied
+     - ``build/ECO_NAME/src``, a copy of the RTL, model, testbenches and
+       ``design.json`` with the patch applied
    * - ``make eco-synth``
-     - ``build/eco1/synth/ncic.v``, the copy synthesized with the frozen
-       script and settings
+     - ``build/ECO_NAME/synth/ncic.v``, the copy synthesized with the
+       block's script and settings
    * - ``make eco-equiv``
      - the equivalence of that netlist with the patched RTL
-   * - ``make eco-unit-tests``
-     - the unit testbenches of the patched copy
+   * - ``make eco-unit-tests``, ``make eco-unit-tests-bad``
+     - the unit testbenches of the patched copy, and one of them on the
+       copy with the mutant ``ECO_UNIT_BAD_PATCH``, which must fail
    * - ``make eco``
-     - the change list, ``eco1_1_edit.odb``, ``eco1_2_repair.odb``,
-       ``eco1_3_route.odb``, ``10_final.odb`` and the GDS in
-       ``build/eco1/flow``, the scan chain order ``eco.chains``, and the
-       views in ``build/eco1/views``
+     - the change list, ``ECO_NAME_1_edit.odb``, ``ECO_NAME_2_repair.odb``,
+       ``ECO_NAME_3_route.odb``, ``10_final.odb`` and the GDS in
+       ``build/ECO_NAME/flow``, the scan chain order ``eco.chains``, and the
+       views in ``build/ECO_NAME/views``
    * - ``make eco-update-views``
-     - copies the ECO's models into ``views/ncic_eco1_slow.lib`` and
-       ``views/ncic_eco1_fast.lib``, and checks that the abstract is
+     - copies the ECO's models into ``views/ncic_ECO_NAME_slow.lib`` and
+       ``views/ncic_ECO_NAME_fast.lib``, and checks that the abstract is
        unchanged
 
-``signoff/ncic_eco1.toml`` signs the ECO off with the block's limits, a
-[frozen] table against ``build/flow/10_final.def`` and the ECO's own
-targets. ``make signoff`` runs it after the release 1.0 configuration.
+The ECO needs a sign-off configuration of its own with the block's limits,
+a [frozen] table against ``build/flow/10_final.def`` and the ECO's own
+targets; release 1.1's ``signoff/ncic_eco1.toml`` (at commit 32fa188) is
+the pattern, and its locked limits ``signoff/ncic_eco1.limits.toml`` stay
+in the project.
 
 
 Timing

@@ -61,10 +61,63 @@ def group_of(name, cell):
     return "logic"
 
 
-def unit_of(name):
-    if "." not in name:
-        return "(flow)"
-    return name.split(".")[0]
+def unit_of(name, owners=None):
+    if "." in name:
+        return name.split(".")[0]
+    if owners and name in owners:
+        return owners[name]
+    return "(unattributed)"
+
+
+def read_owners(path):
+    # Give each cell without a hierarchical name the unit of the first named
+    # cell that its output reaches, so that flat logic counts with its unit.
+    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    connection = re.compile(r"\.(\w+)\(([^()]*)\)")
+    outputs = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
+    with open(path) as netlist:
+        text = netlist.read()
+    drives = collections.defaultdict(list)
+    sinks = collections.defaultdict(list)
+    for match in instance.finditer(text):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        name = name.lstrip("\\").replace("\\", "")
+        for pin, net in connection.findall(body):
+            net = net.strip()
+            if not net:
+                continue
+            if pin in outputs:
+                drives[name].append(net)
+            else:
+                sinks[net].append(name)
+    owners = {}
+    for start in drives:
+        if "." in start:
+            continue
+        seen = {start}
+        frontier = [start]
+        found = None
+        while frontier and found is None:
+            following = []
+            for cell in frontier:
+                for net in drives.get(cell, ()):
+                    for sink in sinks.get(net, ()):
+                        if "." in sink:
+                            found = sink.split(".")[0]
+                            break
+                        if sink not in seen:
+                            seen.add(sink)
+                            following.append(sink)
+                    if found:
+                        break
+                if found:
+                    break
+            frontier = following[:2000]
+        if found:
+            owners[start] = found
+    return owners
 
 
 def register_base(name):
@@ -78,12 +131,14 @@ def main():
     parser = argparse.ArgumentParser(description="power by group, unit and register group")
     parser.add_argument("--instances", required=True)
     parser.add_argument("--activity", required=True)
+    parser.add_argument("--netlist", help="final netlist, to give unnamed cells a unit")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--groups", type=int, default=25)
     arguments = parser.parse_args()
 
     rows = read_instances(arguments.instances)
     activity = read_activity(arguments.activity)
+    owners = read_owners(arguments.netlist) if arguments.netlist else None
     if arguments.clock not in activity:
         sys.exit(f"power_groups: no activity for the clock {arguments.clock}")
     clock_density = activity[arguments.clock][0]
@@ -95,7 +150,7 @@ def main():
     by_unit = collections.defaultdict(lambda: [0, 0.0, 0.0])
     for name, cell, internal, switching, leak, power in rows:
         group = group_of(name, cell)
-        for table, key in ((by_group, group), (by_unit, unit_of(name) if group not in ("clock tree buffers",) else "(clock tree)")):
+        for table, key in ((by_group, group), (by_unit, unit_of(name, owners) if group not in ("clock tree buffers", "clock gates") else "(clock tree and gates)")):
             table[key][0] += 1
             table[key][1] += power
             table[key][2] += leak
