@@ -276,13 +276,89 @@ more sinks, other than clocks and tie nets, a balanced tree
 most eight by halving along the longer side, each group gets a buffer at its
 centre (``sg13g2_buf_2``, then ``buf_4`` and ``buf_8`` at the higher
 levels), and the same is done to the buffers until the driver has eight
-loads or fewer. Repair then sizes the tree and adds repeaters where a branch
-is long. Every flop without a reset gets its own tie cell on the reset pin.
+loads or fewer. A group of one load gets no buffer: the load stays on the
+net and is counted with the buffers at the next level. Repair then sizes
+the tree and adds repeaters where a branch is long.
 
 ``make buffer-strings`` lists, at each checkpoint of a layout, the signal
 nets behind which buffers drive buffers three or more deep, with the buffers
 by name and the largest groups of loads. ``runs/buffer_strings.rst`` records
 the lists before and after.
+
+Tie cells
+---------
+
+Every flop of the kit has a reset pin, so synthesis ties the reset pin of
+each flop without a reset high, and it ties the SRAMs' mask, BIST and delay
+pins and a few flop data inputs as well. It leaves one ``sg13g2_tiehi`` and
+one ``sg13g2_tielo`` driving all of them. Detailed placement
+(``flow/tie_cells.tcl``) gathers these pins by place into groups of at most
+eight, the kit's fanout limit, and gives each group a tie cell on the row
+nearest to its centre. The pins are taken from west to east, each free pin
+starting a group with its nearest free neighbours, and a member is dropped
+while it lies out of reach of the group's tie.
+
+The reach follows from noise on an unused reset pin. A tie cell holds its
+net through one transistor of about the size of the output of an
+``sg13g2_inv_1``, and ``RESET_B`` is asynchronous, so a glitch deep enough
+clears the flop at any time. In the worst case the neighbours that couple to
+the net switch together and faster than the tie cell restores it, and the
+net then moves by the coupled share of its capacitance. About half of the
+extracted wire capacitance of this block is coupling (RC table), so a net of
+n pins with L of wire moves by
+
+::
+
+    dV / VDD = 0.5 c L / (c L + n C_pin)
+
+with c = 0.147 fF/um for signal wires and C_pin = 4.83 fF for ``RESET_B`` of
+``sg13g2_sdfrbpq``. Holding the glitch to a quarter of the supply, half the
+way to the input's switching point, needs c L <= n C_pin, or at most 33 um
+of wire for each pin of the net. A route is never longer than a star from
+the tie to every pin, so a tie with each of its pins within 30 um meets the
+bound at any fanout, and the 3 um left over take up the small moves of
+the loads in later repairs. Distances are Manhattan, from the tie's centre
+to the pin.
+
+The rows stop at the 20 um halo of each SRAM, so no tie can come nearer to
+an SRAM pin than that. The SRAM pins are sampled at the SRAM's clock edge,
+where a reset pin acts at any time, and they may lie 50 um from their tie,
+the halo and the 30 um.
+
+Legalization moves a tie by up to about 15 um in a packed register bank, so
+the plan is followed by up to three rounds: the placed ties take the pins
+nearest first, up to eight each and within reach, and the pins left over
+get new ties planned 15 um inside their reach, which are then legalized.
+In the third round each pin still left gets a tie of its own. The ties
+are then fixed in place and held from repair, which would otherwise merge
+them, buffer them or move them, and the stage stops if a tie is left without
+a load or with more than eight. Global routing checks them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One tie a pin
+     - Shared ties
+   * - tie cells
+     - 9,316
+     - 1,564
+   * - tie cell area
+     - 67,612 um2
+     - 11,351 um2
+   * - farthest flop pin from its tie
+     - 26.7 um
+     - 33.6 um
+   * - largest mean distance of a flop tie's pins
+     - 26.7 um
+     - 27.8 um
+   * - farthest SRAM pin from its tie
+     - 39.0 um
+     - 49.8 um
+
+The figures are read at global route, on the release 1.1 RTL, from the
+flow before and after the change (run record *Tie cells, buffers and hold
+cells*).
 
 Power grid
 ----------

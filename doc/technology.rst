@@ -229,14 +229,18 @@ and ``sg13g2_buf_4``, which the list does not name.
 Tie
 ~~~
 
-Synthesis maps constants to the two tie cells, and detailed placement
-gives each load of a tie net a tie cell of its own beside it
-(``repair_tie_fanout -separation 5``). Synthesis maps every flop to
+Synthesis maps constants to the two tie cells. Synthesis maps every flop to
 ``sg13g2_dfrbpq``, so a flop that the RTL does not reset has its reset pin
-tied high. The balanced trees of detailed placement leave tie nets alone,
-and each of these unused reset pins gets a tie cell of its own too: 8,031
-of the 9,225 reset pins in the layout of the release run, which holds
-8,429 ``sg13g2_tiehi`` and 886 ``sg13g2_tielo`` in all.
+tied high, and the SRAMs' mask, BIST and delay pins are tied too. The
+balanced trees of detailed placement leave tie nets alone. Detailed
+placement shares the tie cells: each drives at most eight pins, the
+Liberty fanout limit, each within 30 um of it, or 50 um for an SRAM pin.
+The Physical flow guide derives that reach (section Tie cells) from the
+coupled noise that an asynchronous reset pin can take, so a block whose
+reset pins, wires or halos differ should derive it again. The layout of the
+release 1.0 run gave each pin a tie cell of its own: 8,429
+``sg13g2_tiehi`` and 886 ``sg13g2_tielo``, for 8,031 of its 9,225 reset
+pins and the SRAM pins.
 
 Fill
 ~~~~

@@ -113,6 +113,8 @@ proc build_fanout_tree {net_name max_fanout cells} {
         if {[llength $loads] <= $max_fanout} { break }
         set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
         foreach group [tree_groups $loads $max_fanout] {
+            # Leave a lone load on the net for the next level to take
+            if {[llength $group] == 1} { continue }
             set pins {}
             set x 0
             set y 0

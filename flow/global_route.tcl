@@ -97,6 +97,10 @@ global_connect
 set antenna_count [check_antennas -report_file $flow_dir/8_global_route.antenna.rpt]
 stage_log $stage "$antenna_count nets break the antenna rules after repair"
 
+# Check the tie cells after the repairs
+source [file join [file dirname [info script]] tie_cells.tcl]
+check_tie_cells $stage 8
+
 # Report timing at both corners
 report_corner_timing 8_global_route -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/8_global_route.electrical.rpt

@@ -26,18 +26,62 @@ foreach name [wide_nets 9] {
 }
 stage_log $stage "wide nets: $tree_buffers tree buffers, at most $deepest levels"
 
+# Share the tie cells
+# Each tie cell drives at most the kit's fanout limit of 8 pins, each within
+# 30 um, or 50 um for an SRAM pin beyond its halo (Physical flow guide, Tie
+# cells). Legalization can push a tie out of reach in a packed register bank,
+# so the loads are then handed to the nearest placed tie with room, and the
+# rest get new ties planned 15 um closer.
+source [file join [file dirname [info script]] tie_cells.tcl]
+set tie_reach 30.0
+set macro_tie_reach 50.0
+set tie_kinds [list $tie_high_cell $tie_low_cell]
+foreach tie $tie_kinds {
+    share_tie_cells {*}$tie 8 $tie_reach $macro_tie_reach
+}
+detailed_placement
+foreach round {1 2 3} {
+    set left 0
+    set sram_pins 0
+    foreach tie $tie_kinds {
+        set loads [assign_tie_loads {*}$tie 8 $tie_reach $macro_tie_reach]
+        incr left [llength $loads]
+        foreach load $loads {
+            incr sram_pins [[[[lindex $load 0] getInst] getMaster] isBlock]
+        }
+        if {[llength $loads] == 0} continue
+        set size [expr {$round < 3 ? 8 : 1}]
+        place_tie_groups {*}$tie [tie_groups $loads $size [expr {$tie_reach / 2}] [row_boxes]]
+        remove_unloaded_ties {*}$tie
+    }
+    stage_log $stage "round $round: $left tie loads out of reach, $sram_pins of them SRAM pins"
+    if {$left == 0} break
+    detailed_placement
+}
+
+# Hold the ties
+# Repair would otherwise merge the ties, buffer them or move them out of
+# reach of their loads.
+set ties [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match sg13g2_tie* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+foreach tie $ties {
+    $tie setPlacementStatus FIRM
+}
+set_dont_touch [get_cells [lmap tie $ties { $tie getName }]]
+stage_log $stage "[llength $ties] tie cells held"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
-repair_tie_fanout -separation 5 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
-repair_tie_fanout -separation 5 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
 
 # Legalize the new buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 report_design_area
+check_tie_cells $stage 8
 
 # Connect and check the supplies of the new cells
 global_connect

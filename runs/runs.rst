@@ -196,6 +196,24 @@ the SRAMs and the fill.
      - 0
      - 1,091,331
      - ``eco1.rst``
+   * - release 1.1 RTL, flow of 77f8cf1 unchanged
+     - GDS
+     - 0.873
+     - 0.00
+     - 0.096
+     - 0
+     - 0
+     - 1,085,737
+     - ``buffers_hold.rst``
+   * - release 1.1 RTL, shared tie cells
+     - GDS
+     - 0.845
+     - 0.00
+     - 0.091
+     - 0
+     - 0
+     - 1,029,895
+     - ``buffers_hold.rst``
 
 Sign-off
 --------
