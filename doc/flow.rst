@@ -104,7 +104,7 @@ Stages
    * - clock tree
      - ``flow/cts.tcl``
      - ``7_cts``
-     - trunk, tree, SRAM clock pins on leaf nets, setup and hold repair at
+     - trunk, tree, SRAM clock pins ahead of the leaves, setup and hold repair at
        both corners
    * - global route
      - ``flow/global_route.tcl``
@@ -459,20 +459,31 @@ trunk and quadrant buffers are held as placed, and the tree builder grows
 the rest of the clock below them in one pass, so it balances the quadrants
 and the gated branches against each other. Its leaves drive at most eight
 sinks, because the kit's fanout limit of 8 binds clock nets too, and span
-at most 100 um.
+at most 100 um. A leaf is an ``sg13g2_buf_2``: eight clock pins within
+100 um are well within its drive, and the builder's own choice of
+``buf_4`` and ``buf_8`` for the leaves cost 5,200 um2 of cell area and
+their clock power for no gain in skew.
 
 The builder gives a macro a short branch of its own, which clocked the SRAMs
 up to 0.6 ns early. The seven SRAM clock pins are therefore taken off the
-clock before the tree is built, and each is then hung on the nearest leaf
-net that drives registers only and has room for one more pin. ``fe_clk``
-and ``ring_clk`` get trees of their own from their pins on the west edge.
+clock before the tree is built and hung back on it afterwards. The SRAMs
+ask for about 1.0 ns of hold on their inputs at the slow corner, so each
+is clocked somewhat ahead of the registers, which takes the place of delay
+cells on their data and address pins. With placement parasitics, each SRAM
+goes on the nearest clock net with room for one more pin whose driver the
+clock reaches no earlier than the latest register less 0.45 ns and no
+later than the registers' mean less 0.1 ns, and never on a net that drives
+a clock gate. Routed, that puts the SRAMs 0.1 to 0.5 ns ahead of the
+latest register, with the skew over registers and SRAMs within the 0.6 ns
+limit. ``fe_clk`` and ``ring_clk`` get trees of their own from their pins
+on the west edge.
 
 After the tree the constraints are read again, with ``clock_tree_built``
 set, so that the port budgets count from the mean clock arrival at the
 registers. Setup is then repaired with 0.2 ns in hand and hold with 0.1 ns,
 at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners together.
-Delay cells on the SRAM input nets cover the hold that the SRAMs ask, about
-1.0 ns at the slow corner and 0.4 ns at the fast one. The buffer of every
+Delay cells on the SRAM input nets cover what is left of the hold that the
+SRAMs ask, about 1.0 ns at the slow corner and 0.4 ns at the fast one. The buffer of every
 input is held from here on, because setup repair would otherwise take out
 the buffer of ``rst_n``, whose removal check counts only in shift mode.
 

@@ -103,19 +103,35 @@ clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffer_cells \
     -sink_clustering_size 8 \
+    -sink_clustering_buffer sg13g2_buf_2 \
     -sink_clustering_max_diameter 100 \
     -max_skew 0.3 \
     -apply_ndr none
 
-# Hang each SRAM on the nearest leaf
-# A leaf net of the core tree with room for one more pin takes the SRAM
-# clock pin nearest to its buffer, so the SRAMs see the registers' latency.
-# Leaves that drive a clock gate are passed over, because gates sit on
-# shallow branches that end up to 0.6 ns early.
-proc leaf_nets_with_room {block} {
+# Hang each SRAM ahead of the registers
+# The SRAMs ask about 1.0 ns of hold on their inputs at the slow corner,
+# which delay cells on every data and address pin would otherwise supply.
+# Each SRAM is therefore clocked early, on the nearest clock net with room
+# for one more pin whose arrival lies between the latest register's less
+# 0.45 ns and the registers' mean less 0.1 ns, at the slow corner with
+# placement parasitics. That keeps the skew over registers and SRAMs well
+# within 0.6 ns. Nets that drive a clock gate are passed over, because gates
+# sit on shallow branches.
+estimate_parasitics -placement
+read_clocked_constraints
+set arrivals [lmap pin [all_registers -rise_clock $env(CORE_CLOCK) -edge_triggered -clock_pins] {
+    get_property $pin arrival_max_rise
+}]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set earliest_allowed [expr {$latest - 0.45}]
+set latest_allowed [expr {$mean - 0.1}]
+stage_log $stage [format "registers: latest %.3f ns, mean %.3f ns; SRAM clocks between %.3f and %.3f ns" \
+    $latest $mean $earliest_allowed $latest_allowed]
+proc early_nets_with_room {block low high} {
     set found {}
     foreach net [$block getNets] {
-        if {![regexp {^clknet_leaf_[0-9]+_clk_(south|north)_(west|east)} [$net getName]]} continue
+        if {![regexp {^clknet_.*clk_(south|north)_(west|east)} [$net getName]]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set loads 0
@@ -124,29 +140,34 @@ proc leaf_nets_with_room {block} {
             if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} { set loads 8 }
             incr loads
         }
-        if {$loads < 8} { lappend found [list $net [[$driver getInst] getLocation]] }
+        if {$loads >= 8} continue
+        set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival >= $low && $arrival <= $high} { lappend found [list $net [[$driver getInst] getLocation] $arrival] }
     }
     return $found
 }
-set leaves [leaf_nets_with_room $block]
-stage_log $stage "[llength $leaves] leaf nets of the quadrants with room"
+set candidates [early_nets_with_room $block $earliest_allowed $latest_allowed]
+stage_log $stage "[llength $candidates] clock nets with room in that window"
 foreach iterm $macro_clock_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 1e30
-    foreach leaf $leaves {
-        lassign $leaf net location
+    foreach candidate $candidates {
+        lassign $candidate net location arrival
         lassign $location x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $candidate
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "$stage: no leaf net for [[$iterm getInst] getName]" }
-    $iterm connect $best
-    set leaves [lsearch -all -inline -not -index 0 $leaves $best]
-    stage_log $stage [format "%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
+    if {$best eq ""} { error "$stage: no clock net for [[$iterm getInst] getName]" }
+    lassign $best net location arrival
+    $iterm connect $net
+    set candidates [lsearch -all -inline -not -index 0 $candidates $net]
+    stage_log $stage [format "%s on %s, %.1f um from its buffer, which the clock reaches at %.3f ns" \
+        [[$iterm getInst] getName] [$net getName] [microns $best_distance] $arrival]
 }
 
 # Buffer clocks left without a tree
