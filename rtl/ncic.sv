@@ -268,6 +268,7 @@ module ncic
   ncic_registers u_registers (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .access_request(access_request),
     .access_write(access_write),
     .access_address(access_address),

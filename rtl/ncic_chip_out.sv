@@ -34,6 +34,7 @@ module ncic_chip_out #(
   logic [31:0]             out_data_q;
   logic                    out_last_q;
   logic                    out_user_q;
+  logic                    out_clk;
 
   assign pop = (stored_q != '0) & (~out_valid_q | m_axis_tready);
   assign sent = out_valid_q & m_axis_tready;
@@ -98,7 +99,17 @@ module ncic_chip_out #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the output data only while a chip is stored
+  // pop follows m_axis_tready straight from the port, so the gate takes the
+  // registered count instead and the enable stays on the data.
+  ncic_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (stored_q != '0),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (pop) begin
       out_data_q <= entries[read_address_q][31:0];
     end

@@ -53,6 +53,7 @@ module ncic_despreader (
 
   logic signed [25:0] cpich_sum_i;
   logic signed [25:0] cpich_sum_q;
+  logic               cpich_clock;
 
   logic [9:0]         slot_count;
   logic               flushing;
@@ -101,13 +102,20 @@ module ncic_despreader (
   end
 
   // Accumulate the CPICH symbol, starting from the rounding half
-  always_ff @(posedge clk) begin
+  ncic_clock_gate u_cpich_gate (
+    .clk       (clk),
+    .enable    (cpich_clear || cpich_chip),
+    .scan_en   (scan_en),
+    .gated_clk (cpich_clock)
+  );
+
+  always_ff @(posedge cpich_clock) begin
     if (cpich_clear) begin
       cpich_sum_i <= 26'sd128;
       cpich_sum_q <= 26'sd128;
     end else begin
-      cpich_sum_i <= cpich_sum_i + (cpich_chip ? 26'(descrambled_i) : 26'sd0);
-      cpich_sum_q <= cpich_sum_q + (cpich_chip ? 26'(descrambled_q) : 26'sd0);
+      cpich_sum_i <= cpich_sum_i + 26'(descrambled_i);
+      cpich_sum_q <= cpich_sum_q + 26'(descrambled_q);
     end
   end
 

@@ -117,7 +117,10 @@ module ncic_mac_array
 
   logic        ring_clk;
   logic        window_clk;
+  logic        select_clk;
   logic        sum_clk;
+  logic        second_sum_clk;
+  logic        accumulator_clk;
   logic        output_clk;
   logic        result_clk;
   logic        ring_enable;
@@ -230,6 +233,15 @@ module ncic_mac_array
   assign phase_step_fired = phase_step + STEP_WIDTH'(PHASE_ADVANCE);
   assign units_left_fired = span_end ? units_left - 10'd1 : units_left;
 
+  // The gate also opens while rst_n is low, so that a simulator that starts
+  // with the reset already low still clocks in the reset selects.
+  ncic_clock_gate u_select_gate (
+    .clk(clk),
+    .enable(!rst_n || flush || pass_start || fire),
+    .scan_en(scan_en),
+    .gated_clk(select_clk)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
     logic [4:0]  position;
     logic [15:0] select_next;
@@ -249,11 +261,11 @@ module ncic_mac_array
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge select_clk or negedge rst_n) begin
       if (!rst_n) begin
         select_i[lane] <= lane_select(4'd0, lane, 1'b0, 1'b0);
         select_q[lane] <= lane_select(4'd0, lane, 1'b0, 1'b0);
-      end else if (flush || pass_start || fire) begin
+      end else begin
         select_i[lane] <= select_next;
         select_q[lane] <= select_next;
       end
@@ -453,6 +465,19 @@ module ncic_mac_array
   always_ff @(posedge sum_clk) begin
     first_sum_i_q <= first_sum_i;
     first_sum_q_q <= first_sum_q;
+  end
+
+  // Load the second sums only for a closing output
+  // They are read only when the accumulator restarts, and a lane counts in
+  // the second sum only in a cycle that closes an output.
+  ncic_clock_gate u_second_sum_gate (
+    .clk(clk),
+    .enable(valid_product && close_product),
+    .scan_en(scan_en),
+    .gated_clk(second_sum_clk)
+  );
+
+  always_ff @(posedge second_sum_clk) begin
     second_sum_i_q <= second_sum_i;
     second_sum_q_q <= second_sum_q;
   end
@@ -463,24 +488,34 @@ module ncic_mac_array
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator_i <= '0;
-      accumulator_q <= '0;
       output_valid <= 1'b0;
     end else if (flush) begin
-      accumulator_i <= '0;
-      accumulator_q <= '0;
       output_valid <= 1'b0;
     end else begin
       output_valid <= valid_sum && close_sum;
-      if (valid_sum) begin
-        if (close_sum) begin
-          accumulator_i <= ACCUMULATOR_WIDTH'(second_sum_i_q);
-          accumulator_q <= ACCUMULATOR_WIDTH'(second_sum_q_q);
-        end else begin
-          accumulator_i <= total_i;
-          accumulator_q <= total_q;
-        end
-      end
+    end
+  end
+
+  ncic_clock_gate u_accumulator_gate (
+    .clk(clk),
+    .enable(!rst_n || flush || valid_sum),
+    .scan_en(scan_en),
+    .gated_clk(accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator_i <= '0;
+      accumulator_q <= '0;
+    end else if (flush) begin
+      accumulator_i <= '0;
+      accumulator_q <= '0;
+    end else if (close_sum) begin
+      accumulator_i <= ACCUMULATOR_WIDTH'(second_sum_i_q);
+      accumulator_q <= ACCUMULATOR_WIDTH'(second_sum_q_q);
+    end else begin
+      accumulator_i <= total_i;
+      accumulator_q <= total_q;
     end
   end
 

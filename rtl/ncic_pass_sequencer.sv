@@ -180,6 +180,10 @@ module ncic_pass_sequencer
   logic [2:0]  equalized_return;
   logic        equalized_clk;
   logic        regenerated_clk;
+  logic        lead_clk;
+  logic        target_sum_clk;
+  logic        target_clk;
+  logic        pass_clk;
 
   logic [31:0] equalized_store [EQUALIZED_DEPTH];
   logic [1:0]  equalized_head;
@@ -365,32 +369,61 @@ module ncic_pass_sequencer
 
   // Derive leads and range starts
   // L1 = 23 + ((-P1 - 23) mod 16) and L2 = 4 + ((-P2 - 4) mod 16), so both ranges start on a
-  // symbol boundary of their cell.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // symbol boundary of their cell. Each step has its own clock gate, which also opens while
+  // rst_n is low so that a simulator that starts with the reset already low still clocks in
+  // the reset values.
+  ncic_clock_gate u_lead_gate (
+    .clk(clk),
+    .enable(!rst_n || state == CONFIG),
+    .scan_en(scan_en),
+    .gated_clk(lead_clk)
+  );
+
+  ncic_clock_gate u_target_sum_gate (
+    .clk(clk),
+    .enable(!rst_n || state == TARGET),
+    .scan_en(scan_en),
+    .gated_clk(target_sum_clk)
+  );
+
+  ncic_clock_gate u_target_gate (
+    .clk(clk),
+    .enable(!rst_n || state == SEEK),
+    .scan_en(scan_en),
+    .gated_clk(target_clk)
+  );
+
+  always_ff @(posedge lead_clk or negedge rst_n) begin
     if (!rst_n) begin
       lead[0] <= '0;
       lead[1] <= '0;
+    end else begin
+      lead[0] <= 6'd23 + {2'b00, 4'(-(active_position[0][3:0] + 4'd7))};
+      lead[1] <= 6'd4 + {2'b00, 4'(-(active_position[1][3:0] + 4'd4))};
+    end
+  end
+
+  always_ff @(posedge target_sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       target_sum[0] <= '0;
       target_sum[1] <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        target_sum[c] <= {1'b0, active_position[c]} + {2'b00, processing_slot, 11'd0}
+                       + {4'b0000, processing_slot, 9'd0} + {5'b00000, processing_window, 9'd0}
+                       + {11'd0, lead[c]};
+      end
+    end
+  end
+
+  always_ff @(posedge target_clk or negedge rst_n) begin
+    if (!rst_n) begin
       target[0] <= '0;
       target[1] <= '0;
     end else begin
-      if (state == CONFIG) begin
-        lead[0] <= 6'd23 + {2'b00, 4'(-(active_position[0][3:0] + 4'd7))};
-        lead[1] <= 6'd4 + {2'b00, 4'(-(active_position[1][3:0] + 4'd4))};
-      end
-      if (state == TARGET) begin
-        for (int c = 0; c < 2; c++) begin
-          target_sum[c] <= {1'b0, active_position[c]} + {2'b00, processing_slot, 11'd0}
-                         + {4'b0000, processing_slot, 9'd0} + {5'b00000, processing_window, 9'd0}
-                         + {11'd0, lead[c]};
-        end
-      end
-      if (state == SEEK) begin
-        for (int c = 0; c < 2; c++) begin
-          target[c] <= (target_sum[c] >= 17'(FRAME_CHIPS)) ? 16'(target_sum[c] - 17'(FRAME_CHIPS))
-                                                            : target_sum[c][15:0];
-        end
+      for (int c = 0; c < 2; c++) begin
+        target[c] <= (target_sum[c] >= 17'(FRAME_CHIPS)) ? 16'(target_sum[c] - 17'(FRAME_CHIPS))
+                                                          : target_sum[c][15:0];
       end
     end
   end
@@ -459,14 +492,10 @@ module ncic_pass_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mac_pass_start <= 1'b0;
-      mac_reconvolution <= 1'b0;
-      mac_units <= '0;
       subtract_start <= 1'b0;
-      subtract_first_chip <= '0;
       regenerator_start <= 1'b0;
       cpich_clear <= 1'b0;
       replay_load <= 1'b0;
-      replay_cell <= 1'b0;
     end else begin
       mac_pass_start <= 1'b0;
       subtract_start <= 1'b0;
@@ -475,15 +504,33 @@ module ncic_pass_sequencer
       replay_load <= 1'b0;
       if (state == READY && prerequisites) begin
         mac_pass_start <= 1'b1;
-        mac_reconvolution <= step_reconvolution;
-        mac_units <= step_reconvolution ? 10'd519 : 10'd512;
         subtract_start <= step_reconvolution;
-        subtract_first_chip <= {5'd0, lead[step_cell]};
         regenerator_start <= step_reconvolution;
         cpich_clear <= !step_reconvolution && !step_serving;
         replay_load <= !step_serving;
-        replay_cell <= step_cell;
       end
+    end
+  end
+
+  // Hold the pass settings under a gate of their own
+  ncic_clock_gate u_pass_gate (
+    .clk(clk),
+    .enable(!rst_n || (state == READY && prerequisites)),
+    .scan_en(scan_en),
+    .gated_clk(pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_reconvolution <= 1'b0;
+      mac_units <= '0;
+      subtract_first_chip <= '0;
+      replay_cell <= 1'b0;
+    end else begin
+      mac_reconvolution <= step_reconvolution;
+      mac_units <= step_reconvolution ? 10'd519 : 10'd512;
+      subtract_first_chip <= {5'd0, lead[step_cell]};
+      replay_cell <= step_cell;
     end
   end
 

@@ -5,6 +5,7 @@ module ncic_registers
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        access_request,
   input  logic        access_write,
   input  logic [7:0]  access_address,
@@ -61,6 +62,7 @@ module ncic_registers
   logic        request_seen_q;
   logic        acknowledge_q;
   logic [31:0] response_word;
+  logic        response_clk;
   logic        perform;
   logic        perform_write;
   logic [31:0] read_value;
@@ -98,10 +100,15 @@ module ncic_registers
   end
 
   // hold the read value while acknowledged
-  always_ff @(posedge clk) begin
-    if (perform) begin
-      response_word <= read_value;
-    end
+  ncic_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(perform),
+    .scan_en(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_word <= read_value;
   end
 
   assign access_acknowledge = acknowledge_q;
@@ -113,16 +120,24 @@ module ncic_registers
   cell_t      shadow_q [2];
   logic       write_shadow;
   logic [3:0] shadow_index;
+  logic       shadow_clk;
 
   assign write_shadow = perform_write & (access_address[7:4] == ADDRESS_SHADOW[7:4]);
   assign shadow_index = access_address[3:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ncic_clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(!rst_n || write_shadow),
+    .scan_en(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_neighbors_q <= '0;
       shadow_q[0] <= CELL_RESET;
       shadow_q[1] <= CELL_RESET;
-    end else if (write_shadow) begin
+    end else begin
       case (shadow_index)
         4'h0: shadow_neighbors_q <= access_write_data[1:0];
         4'h1: shadow_q[0].code <= access_write_data[12:0];
@@ -151,6 +166,8 @@ module ncic_registers
   cell_t      active_q [2];
   logic [3:0] commit_slot_q;
   logic       commit_activated_q;
+  logic       pending_clk;
+  logic       active_clk;
 
   // let the slot start act first on a commit in the same cycle
   assign commit_write = perform_write & (access_address == ADDRESS_CONTROL) & access_write_data[0];
@@ -158,26 +175,41 @@ module ncic_registers
   assign commit_accept = commit_write & ~pending_held;
   assign activate = slot_start & pending_valid_q;
 
-  // Plain enables keep the reset values of both sets visible to a simulator
-  // that starts with the reset already low.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate both sets with their loads
+  // The gates also open while rst_n is low, so that a simulator that starts
+  // with the reset already low still clocks in the reset values.
+  ncic_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(!rst_n || commit_accept),
+    .scan_en(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  ncic_clock_gate u_active_gate (
+    .clk(clk),
+    .enable(!rst_n || activate),
+    .scan_en(scan_en),
+    .gated_clk(active_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_neighbors_q <= '0;
       pending_q[0] <= CELL_RESET;
       pending_q[1] <= CELL_RESET;
-    end else if (commit_accept) begin
+    end else begin
       pending_neighbors_q <= shadow_neighbors_q;
       pending_q <= shadow_q;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_neighbors_q <= '0;
       active_q[0] <= CELL_RESET;
       active_q[1] <= CELL_RESET;
       commit_slot_q <= '0;
-    end else if (activate) begin
+    end else begin
       active_neighbors_q <= pending_neighbors_q;
       active_q <= pending_q;
       commit_slot_q <= processing_slot;
@@ -214,6 +246,7 @@ module ncic_registers
 
   // Status and counters
 
+  logic        status_clk;
   logic [11:1] status_q;
   logic [11:1] status_events;
   logic [11:1] status_clear;
@@ -226,8 +259,17 @@ module ncic_registers
                           no_taps};
   assign status_clear = (perform_write && access_address == ADDRESS_STATUS) ? access_write_data[11:1] : '0;
 
+  // Clock status and counts only on an event or an access
+  // Every count steps on one of the events, and a clear needs an access.
+  ncic_clock_gate u_status_gate (
+    .clk(clk),
+    .enable(!rst_n || perform || status_events != '0),
+    .scan_en(scan_en),
+    .gated_clk(status_clk)
+  );
+
   // let an event win over a clear in the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_q <= '0;
       dropped_count_q <= '0;

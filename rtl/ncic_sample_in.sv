@@ -132,6 +132,7 @@ module ncic_sample_in
   logic                    loss_seen;
   logic                    output_free;
   logic                    sample_take;
+  logic                    sample_clk;
 
   ncic_sync #(.WIDTH(POINTER_BITS)) u_write_pointer_sync (
     .clk   (clk),
@@ -169,10 +170,15 @@ module ncic_sample_in
   );
 
   // capture the word behind the synchronized write pointer
-  always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      sample_word_q <= fifo_words[read_pointer[ADDRESS_BITS-1:0]];
-    end
+  ncic_clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (fifo_pop),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample_word_q <= fifo_words[read_pointer[ADDRESS_BITS-1:0]];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -227,6 +233,8 @@ module ncic_sample_in
   logic        last_window;
   logic        slot_increment;
   logic [3:0]  slot_next;
+  logic        first_clk;
+  logic        chip_clk;
 
   // Hold a FIFO reset until the output is free, so that a stalled output
   // never lets the stream continue across it.
@@ -319,10 +327,15 @@ module ncic_sample_in
   end
 
   // hold the first sample of a chip
-  always_ff @(posedge clk) begin
-    if (sample_accept && (slot_first || !half_q)) begin
-      first_sample_q <= step_sample;
-    end
+  ncic_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (sample_accept && (slot_first || !half_q)),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_sample_q <= step_sample;
   end
 
   // Chip output
@@ -337,13 +350,18 @@ module ncic_sample_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (chip_complete) begin
-      chip_samples_q <= {step_sample, first_sample_q};
-      chip_index_q <= chip_count_q;
-      chip_window_q <= window_count_q;
-      chip_slot_q <= slot_count_q;
-    end
+  ncic_clock_gate u_chip_gate (
+    .clk       (clk),
+    .enable    (chip_complete),
+    .scan_en   (scan_en),
+    .gated_clk (chip_clk)
+  );
+
+  always_ff @(posedge chip_clk) begin
+    chip_samples_q <= {step_sample, first_sample_q};
+    chip_index_q <= chip_count_q;
+    chip_window_q <= window_count_q;
+    chip_slot_q <= slot_count_q;
   end
 
   // scale each 12-bit component by 8

@@ -134,6 +134,7 @@ module ncic_scrambler (
   logic [1:0]  start_clock;
   logic [1:0]  positioned_clock;
   logic        replay_clock;
+  logic        engine_clock;
 
   // Capture each request
   for (genvar c = 0; c < 2; c++) begin : g_request
@@ -216,7 +217,17 @@ module ncic_scrambler (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the engine's work registers only while it runs
+  // An idle engine has no jump left, and a start loads all three, so nothing that is read
+  // changes when their clock stops between seeks.
+  ncic_clock_gate u_engine_gate (
+    .clk       (clk),
+    .enable    (engine_start || engine_active),
+    .scan_en   (scan_en),
+    .gated_clk (engine_clock)
+  );
+
+  always_ff @(posedge engine_clock) begin
     if (engine_start) begin
       work_x <= X_START;
       work_y <= Y_START;

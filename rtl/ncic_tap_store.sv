@@ -57,6 +57,7 @@ module ncic_tap_store
   logic [63:0] bank_read_data [2];
   logic        write_clk;
   logic        load_clk;
+  logic        address_clk;
 
   logic [2:0]  response_valid;
   logic [2:0]  response_index [3];
@@ -166,7 +167,17 @@ module ncic_tap_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the bank addresses only around a pair or a load
+  // pair_write follows taps_valid straight from the port, so the gate takes
+  // the registered half of it and the enables stay on the addresses.
+  ncic_clock_gate u_address_gate (
+    .clk(clk),
+    .enable((taps_ready_q && !discarding && word_count[0]) || loading),
+    .scan_en(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     for (int b = 0; b < 2; b++) begin
       if (pair_write && link_bank == 1'(b)) begin
         bank_address[b] <= {2'b00, word_count[6:1]};

@@ -181,13 +181,8 @@ module ncic_window_buffers (
     if (!rst_n) begin
       writer_select <= 3'b100;
       write_number <= 8'hff;
-      buffer_follows <= '0;
       for (int b = 0; b < 3; b++) begin
         buffer_state[b] <= EMPTY;
-        buffer_tag[b] <= '0;
-        buffer_count[b] <= '0;
-        buffer_slot[b] <= '0;
-        buffer_index[b] <= '0;
       end
     end else begin
       if (begin_accept) begin
@@ -202,23 +197,65 @@ module ncic_window_buffers (
           end
           if (new_select[b]) begin
             buffer_state[b] <= WRITING;
-            buffer_tag[b] <= begin_number;
-            buffer_count[b] <= '0;
-            buffer_follows[b] <= !break_pending;
-            buffer_slot[b] <= skid_slot;
-            buffer_index[b] <= skid_window;
           end
         end else if (writer_select[b]) begin
-          if (writer_grant) begin
-            buffer_count[b] <= {1'b0, skid_index} + 10'd1;
-            if (writer_last && buffer_state[b] == WRITING) begin
-              buffer_state[b] <= COMPLETE;
-            end
+          if (writer_grant && writer_last && buffer_state[b] == WRITING) begin
+            buffer_state[b] <= COMPLETE;
           end
           if (abandon_now && buffer_state[b] == WRITING && !(writer_grant && writer_last)) begin
             buffer_state[b] <= ABANDONED;
           end
         end
+      end
+    end
+  end
+
+  // Gate each buffer's tag and count
+  // The tag loads only when its buffer is begun. The count gate opens for every chip in the
+  // skid register that its buffer may take, which covers both loads without the grant's
+  // arbitration in the enable. Both gates also open while rst_n is low, so that a simulator
+  // that starts with the reset already low still clocks in the reset values.
+  for (genvar b = 0; b < 3; b++) begin : g_buffer
+    logic tag_clk;
+    logic count_clk;
+
+    ncic_clock_gate u_tag_gate (
+      .clk(clk),
+      .enable(!rst_n || (begin_accept && new_select[b])),
+      .scan_en(scan_en),
+      .gated_clk(tag_clk)
+    );
+
+    ncic_clock_gate u_count_gate (
+      .clk(clk),
+      .enable(!rst_n || (skid_valid && (skid_begun ? writer_select[b] : new_select[b]))),
+      .scan_en(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer_tag[b] <= '0;
+        buffer_follows[b] <= 1'b0;
+        buffer_slot[b] <= '0;
+        buffer_index[b] <= '0;
+      end else begin
+        buffer_tag[b] <= begin_number;
+        buffer_follows[b] <= !break_pending;
+        buffer_slot[b] <= skid_slot;
+        buffer_index[b] <= skid_window;
+      end
+    end
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer_count[b] <= '0;
+      end else if (begin_accept) begin
+        if (new_select[b]) begin
+          buffer_count[b] <= '0;
+        end
+      end else if (writer_select[b] && writer_grant) begin
+        buffer_count[b] <= {1'b0, skid_index} + 10'd1;
       end
     end
   end

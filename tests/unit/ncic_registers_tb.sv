@@ -29,6 +29,7 @@ module ncic_registers_tb;
   ncic_registers dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .access_request     (access_request),
     .access_write       (access_write),
     .access_address     (access_address),

@@ -58,6 +58,7 @@ module ncic_ring_node_tb;
   ncic_registers u_registers (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .access_request     (access_request),
     .access_write       (access_write),
     .access_address     (access_address),
