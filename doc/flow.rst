@@ -459,10 +459,12 @@ trunk and quadrant buffers are held as placed, and the tree builder grows
 the rest of the clock below them in one pass, so it balances the quadrants
 and the gated branches against each other. Its leaves drive at most eight
 sinks, because the kit's fanout limit of 8 binds clock nets too, and span
-at most 100 um. A leaf is an ``sg13g2_buf_2``: eight clock pins within
-100 um are well within its drive, and the builder's own choice of
-``buf_4`` and ``buf_8`` for the leaves cost 5,200 um2 of cell area and
-their clock power for no gain in skew.
+at most 200 um. A leaf is an ``sg13g2_buf_2``, which drives eight clock pins
+over 200 um with a slew well within the limit. The builder's own choice of
+``buf_4`` and ``buf_8`` for the leaves cost 5,200 um2 of cell area and their
+clock power for no gain in skew, and with a span of 100 um, 893 of the 1,950
+leaves drove only two to four pins, mostly registers behind a gate spread
+wider than that (run record *SRAM clock ahead of the registers*).
 
 The builder gives a macro a short branch of its own, which clocked the SRAMs
 up to 0.6 ns early. The seven SRAM clock pins are therefore taken off the

@@ -474,6 +474,110 @@ limited to 2.7 ns and skew to 0.6 ns at the slow corner, counted over every
 register and macro clock pin of ``clk``. ``fe_clk`` and ``ring_clk`` feed small
 trees near the west edge.
 
+The SRAMs ask for about 1.0 ns of hold on their inputs at the slow corner.
+Each SRAM clock pin is therefore hung on the tree ahead of the registers,
+about 0.1 to 0.5 ns before the latest register, which takes the place of
+most delay cells on the SRAM inputs and stays within the skew limit. The
+SRAMs' setup had several nanoseconds to spare, and their read paths gain
+what the inputs give up.
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers that load seldom, or that share one load enable over many bits,
+sit behind clock gates. Every gate is an ``ncic_clock_gate``, the wrapper of
+the kit's ``sg13g2_slgcp_1``, and takes its enable from the load condition
+that the RTL already has. There is a single level of gating: each gate
+takes ``clk``, ``fe_clk`` or ``ring_clk`` straight from the root of its
+tree, never a gated clock, so a gated register sees one gate more than a
+plain one and the core clock stays within the 2.7 ns insertion limit.
+
+The block holds 118 gates: 100 on ``clk``, 16 on ``fe_clk`` (the words of
+the sample FIFO) and 2 on ``ring_clk`` (the ring node). Most of those on
+``clk`` serve the datapath pipelines, the queue words and the SRAM input
+registers. The 25 below hold configuration, status and the state that a
+pass or a window sets once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gate opens on
+   * - registers
+     - shadow set
+     - a write to a shadow address
+   * - registers
+     - pending set
+     - a commit that is accepted
+   * - registers
+     - active set and the commit slot
+     - the processing slot start that activates a pending set
+   * - registers
+     - STATUS and the three counts
+     - an access or any status event
+   * - registers
+     - the read value of an access
+     - the access being performed
+   * - sequencer
+     - leads, target sums and targets
+     - the CONFIG, TARGET and SEEK states, one gate each
+   * - sequencer
+     - pass settings (MAC units, reconvolution flag, first subtracted chip,
+       replay cell)
+     - the start of a pass
+   * - MAC array
+     - lane operand selects
+     - flush, pass start or a MAC issue
+   * - MAC array
+     - accumulators
+     - flush or a valid lane sum
+   * - MAC array
+     - second lane sums
+     - a valid product that closes an output
+   * - sample input
+     - sample word, first sample of a chip, chip samples with their index,
+       window and slot
+     - a FIFO read, the first sample of a chip, a complete chip
+   * - window buffers
+     - tag, slot, index and continuity flag of each buffer
+     - the window that begins in that buffer
+   * - window buffers
+     - chip count of each buffer
+     - a chip in the skid register that the buffer can take
+   * - scrambler
+     - work registers of the seek engine
+     - a seek that starts or runs
+   * - despreader
+     - CPICH sums
+     - a CPICH clear or a CPICH chip
+   * - tap store
+     - bank addresses
+     - a link word that can complete a pair, or a tap load
+   * - chip output
+     - output data
+     - a stored chip
+
+The enables are timed to the clock pin of the gate, which the tree reaches
+ahead of the registers, so each comes from registers of its own clock
+through a few gates. The enables of the register sets also decode the
+access address, which the ring node holds steady while the request is up.
+No enable comes straight from an input port. Where a load follows
+``m_axis_tready`` or ``taps_valid``, the gate opens on the registered part
+of the condition and the register keeps its own enable.
+
+With ``scan_en`` high every gate passes the clock, so the gated registers
+shift with the rest of their chain. Scan stitching traces each register's
+clock through its gate to the clock port.
+
+A gate in front of registers with an asynchronous reset also opens while
+the core reset is asserted. The registers still take their reset values at
+once when ``rst_n`` falls, and a simulation that starts with the reset
+already low, and so sees no falling edge, clocks the reset values in by the
+second ``clk`` edge. From the first cycle after the release each gate
+follows its load condition alone, so the registers load in exactly the
+cycles in which they loaded without the gate.
+
 Stage budget
 ~~~~~~~~~~~~
 

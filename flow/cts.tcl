@@ -104,7 +104,7 @@ clock_tree_synthesis \
     -buf_list $clock_buffer_cells \
     -sink_clustering_size 8 \
     -sink_clustering_buffer sg13g2_buf_2 \
-    -sink_clustering_max_diameter 100 \
+    -sink_clustering_max_diameter 200 \
     -max_skew 0.3 \
     -apply_ndr none
 

@@ -116,7 +116,7 @@ proc place_tie_groups {cell pin groups} {
         while {[$block findInst ${cell}_shared_$index] ne "NULL"} { incr index }
         set name ${cell}_shared_$index
         set tie [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         [$tie findITerm $pin] connect $net
         foreach load $members {
             set iterm [lindex $load 0]
