@@ -89,9 +89,10 @@ module ncic_mac_array
   logic        close_partial;
   logic        close_product;
   logic        close_sum;
-  logic [LANES-1:0] second_input;
-  logic [LANES-1:0] second_partial;
-  logic [LANES-1:0] second_product;
+  logic [LANES-1:1] second_input;
+  logic [LANES-1:1] second_partial;
+  logic [LANES-1:1] second_product;
+  logic [LANES-1:0] second_lanes;
 
   logic signed [32:0] product_i [LANES];
   logic signed [32:0] product_q [LANES];
@@ -115,7 +116,8 @@ module ncic_mac_array
   logic signed [ACCUMULATOR_WIDTH-1:0] rounded_i;
   logic signed [ACCUMULATOR_WIDTH-1:0] rounded_q;
 
-  logic        ring_clk;
+  logic [31:0] tap_straight;
+  logic [31:0] tap_crossed;
   logic        window_clk;
   logic        select_clk;
   logic        sum_clk;
@@ -123,7 +125,6 @@ module ncic_mac_array
   logic        accumulator_clk;
   logic        output_clk;
   logic        result_clk;
-  logic        ring_enable;
   logic        window_enable;
   logic        window_clear;
 
@@ -261,13 +262,30 @@ module ncic_mac_array
       end
     end
 
-    always_ff @(posedge select_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        select_i[lane] <= lane_select(4'd0, lane, 1'b0, 1'b0);
-        select_q[lane] <= lane_select(4'd0, lane, 1'b0, 1'b0);
-      end else begin
-        select_i[lane] <= select_next;
-        select_q[lane] <= select_next;
+    // Store the word selects
+    // Only the first lane can read word 0, so the other lanes keep no select for it.
+    if (lane == 0) begin : g_first
+      always_ff @(posedge select_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          select_i[lane] <= lane_select(4'd0, lane, 1'b0, 1'b0);
+          select_q[lane] <= lane_select(4'd0, lane, 1'b0, 1'b0);
+        end else begin
+          select_i[lane] <= select_next;
+          select_q[lane] <= select_next;
+        end
+      end
+    end else begin : g_later
+      assign select_i[lane][0] = 1'b0;
+      assign select_q[lane][0] = 1'b0;
+
+      always_ff @(posedge select_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          select_i[lane][15:1] <= 15'(lane_select(4'd0, lane, 1'b0, 1'b0) >> 1);
+          select_q[lane][15:1] <= 15'(lane_select(4'd0, lane, 1'b0, 1'b0) >> 1);
+        end else begin
+          select_i[lane][15:1] <= select_next[15:1];
+          select_q[lane][15:1] <= select_next[15:1];
+        end
       end
     end
 
@@ -324,28 +342,43 @@ module ncic_mac_array
   end
 
   // Load and rotate taps
-  assign ring_enable = tap_valid || fire;
-
-  ncic_clock_gate u_ring_gate (
-    .clk(clk),
-    .enable(ring_enable),
-    .scan_en(scan_en),
-    .gated_clk(ring_clk)
-  );
-
+  // Each word has a gate of its own, open while that word is loaded or the ring turns, so a
+  // word never needs a hold path. A load takes priority over a turn in the same cycle.
   // Reconvolution taps go in reversed order so that the newest R word meets h[0] and h[1].
-  always_ff @(posedge ring_clk) begin
-    if (tap_valid) begin
-      if (tap_reconvolution) begin
-        ring[7 - 32'(tap_index)] <= tap_data[31:0];
-        ring[15 - 32'(tap_index)] <= tap_data[63:32];
+  assign tap_straight = tap_reconvolution ? tap_data[31:0] : tap_data[63:32];
+  assign tap_crossed = tap_reconvolution ? tap_data[63:32] : tap_data[31:0];
+
+  for (genvar word = 0; word < TAPS_PER_FILTER; word++) begin : g_ring
+    logic        written;
+    logic        word_clk;
+    logic [31:0] load_word;
+
+    // Decode the words of a tap pair
+    assign written = tap_reconvolution ? tap_index == 3'(7 - word % 8) : tap_index == 3'(word / 2);
+
+    // Pick the half of the pair
+    if (word % 2 == 0 && word < 8) begin : g_low
+      assign load_word = tap_data[31:0];
+    end else if (word % 2 == 1 && word >= 8) begin : g_high
+      assign load_word = tap_data[63:32];
+    end else if (word < 8) begin : g_straight
+      assign load_word = tap_straight;
+    end else begin : g_crossed
+      assign load_word = tap_crossed;
+    end
+
+    ncic_clock_gate u_ring_gate (
+      .clk(clk),
+      .enable(tap_valid ? written : fire),
+      .scan_en(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (tap_valid) begin
+        ring[word] <= load_word;
       end else begin
-        ring[2 * 32'(tap_index)] <= tap_data[31:0];
-        ring[2 * 32'(tap_index) + 1] <= tap_data[63:32];
-      end
-    end else begin
-      for (int position = 0; position < 16; position++) begin
-        ring[position] <= ring[(position + LANES) % 16];
+        ring[word] <= ring[(word + LANES) % TAPS_PER_FILTER];
       end
     end
   end
@@ -405,7 +438,7 @@ module ncic_mac_array
   always_ff @(posedge clk) begin
     if (fire) begin
       close_input <= close_output;
-      second_input <= lane_second;
+      second_input <= lane_second[LANES-1:1];
     end
     if (valid_input) begin
       close_partial <= close_input;
@@ -438,14 +471,17 @@ module ncic_mac_array
   end
 
   // Sum the lanes by output
-  // Five products of at most 2^31 fit in 35 bits, and sixteen in the 37-bit accumulator.
+  // Five products of at most 2^31 fit in 35 bits, and sixteen in the 37-bit accumulator. The
+  // first lane always reads below the boundary, so it never counts in the second sum.
+  assign second_lanes = {second_product, 1'b0};
+
   always_comb begin
     first_sum_i = '0;
     first_sum_q = '0;
     second_sum_i = '0;
     second_sum_q = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (SPLIT && second_product[lane]) begin
+      if (SPLIT && second_lanes[lane]) begin
         second_sum_i = second_sum_i + SUM_WIDTH'(product_i[lane]);
         second_sum_q = second_sum_q + SUM_WIDTH'(product_q[lane]);
       end else begin

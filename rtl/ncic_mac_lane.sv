@@ -21,11 +21,11 @@ module ncic_mac_lane (
   logic signed [16:0] tap_difference_q;
   logic signed [16:0] tap_sum_q;
 
-  logic signed [25:0] common_low;
+  logic signed [24:0] common_low;
   logic signed [25:0] common_high;
-  logic signed [25:0] difference_low;
+  logic signed [24:0] difference_low;
   logic signed [25:0] difference_high;
-  logic signed [25:0] sum_low;
+  logic signed [24:0] sum_low;
   logic signed [25:0] sum_high;
 
   logic signed [33:0] common;
@@ -71,7 +71,8 @@ module ncic_mac_lane (
 
   // Form partial products
   // Each product is split at bit 8 of its 16-bit factor: an unsigned low byte and a signed high
-  // byte, so every half has eight rows.
+  // byte, so every half has eight rows. A low half is at most 255 times a 17-bit value and
+  // fits in 25 bits.
   always_ff @(posedge partial_clk) begin
     common_low <= operand_sum_q * $signed({1'b0, tap_i_q[7:0]});
     common_high <= operand_sum_q * $signed(tap_i_q[15:8]);

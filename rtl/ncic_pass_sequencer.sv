@@ -180,6 +180,9 @@ module ncic_pass_sequencer
   logic [2:0]  equalized_return;
   logic        equalized_clk;
   logic        regenerated_clk;
+  logic        equalized_data_clk;
+  logic        regenerated_data_clk;
+  logic        regenerated_store;
   logic        lead_clk;
   logic        target_sum_clk;
   logic        target_clk;
@@ -393,13 +396,16 @@ module ncic_pass_sequencer
     .gated_clk(target_clk)
   );
 
+  // The second lead is at most 19, so its top bit is zero.
+  assign lead[1][5] = 1'b0;
+
   always_ff @(posedge lead_clk or negedge rst_n) begin
     if (!rst_n) begin
       lead[0] <= '0;
-      lead[1] <= '0;
+      lead[1][4:0] <= '0;
     end else begin
       lead[0] <= 6'd23 + {2'b00, 4'(-(active_position[0][3:0] + 4'd7))};
-      lead[1] <= 6'd4 + {2'b00, 4'(-(active_position[1][3:0] + 4'd4))};
+      lead[1][4:0] <= 5'd4 + {1'b0, 4'(-(active_position[1][3:0] + 4'd4))};
     end
   end
 
@@ -520,16 +526,22 @@ module ncic_pass_sequencer
     .gated_clk(pass_clk)
   );
 
+  // A pass has 512 or 519 units and starts at a lead below 64, so the bits between are zero.
+  assign mac_units[8:3] = '0;
+  assign subtract_first_chip[10:6] = '0;
+
   always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       mac_reconvolution <= 1'b0;
-      mac_units <= '0;
-      subtract_first_chip <= '0;
+      mac_units[9] <= 1'b0;
+      mac_units[2:0] <= '0;
+      subtract_first_chip[5:0] <= '0;
       replay_cell <= 1'b0;
     end else begin
       mac_reconvolution <= step_reconvolution;
-      mac_units <= step_reconvolution ? 10'd519 : 10'd512;
-      subtract_first_chip <= {5'd0, lead[step_cell]};
+      mac_units[9] <= 1'b1;
+      mac_units[2:0] <= step_reconvolution ? 3'd7 : 3'd0;
+      subtract_first_chip[5:0] <= lead[step_cell];
       replay_cell <= step_cell;
     end
   end
@@ -687,13 +699,24 @@ module ncic_pass_sequencer
     .gated_clk(equalized_clk)
   );
 
+  // Clock the write data only for a result, so it needs no hold path
+  ncic_clock_gate u_equalized_data_gate (
+    .clk(clk),
+    .enable(equalized_result_write),
+    .scan_en(scan_en),
+    .gated_clk(equalized_data_clk)
+  );
+
   always_ff @(posedge equalized_clk) begin
     if (equalized_result_write) begin
       equalized_address <= results[8:0];
-      equalized_write_data <= result_saturated;
     end else begin
       equalized_address <= equalized_issued[8:0];
     end
+  end
+
+  always_ff @(posedge equalized_data_clk) begin
+    equalized_write_data <= result_saturated;
   end
 
   assign eq_valid = equalized_result_write;
@@ -753,7 +776,7 @@ module ncic_pass_sequencer
       regenerated_return <= '0;
     end else begin
       regenerated_enable <= feed_regenerated_request || regenerated_accept;
-      regenerated_write <= !feed_regenerated_request && regenerated_accept;
+      regenerated_write <= regenerated_store;
       if (!running) begin
         regenerated_return <= '0;
       end else begin
@@ -773,13 +796,26 @@ module ncic_pass_sequencer
     .gated_clk(regenerated_clk)
   );
 
+  // Clock the write data only for an accepted R chip, so it needs no hold path
+  assign regenerated_store = !feed_regenerated_request && regenerated_accept;
+
+  ncic_clock_gate u_regenerated_data_gate (
+    .clk(clk),
+    .enable(regenerated_store),
+    .scan_en(scan_en),
+    .gated_clk(regenerated_data_clk)
+  );
+
   always_ff @(posedge regenerated_clk) begin
     if (feed_regenerated_request) begin
       regenerated_address <= feed_issued[8:0];
     end else begin
       regenerated_address <= r_address;
-      regenerated_write_data <= r_data;
     end
+  end
+
+  always_ff @(posedge regenerated_data_clk) begin
+    regenerated_write_data <= r_data;
   end
 
   // Send chips

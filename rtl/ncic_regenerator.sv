@@ -191,7 +191,7 @@ module ncic_regenerator (
     logic [35:0]        last_sum;
     logic [35:0]        last_carry;
     logic [35:0]        sum_q;
-    logic [35:0]        carry_q;
+    logic [35:5]        carry_q;
 
     assign respread = (part == 0) ? stage_out_i[3] : stage_out_q[3];
     assign cpich = (part == 0) ? cpich_i : cpich_q;
@@ -215,13 +215,15 @@ module ncic_regenerator (
     assign last_sum = compress_sum(third_sum, third_carry, second_carry[1]);
     assign last_carry = compress_carry(third_sum, third_carry, second_carry[1]);
 
+    // Store the carry half from bit 5
+    // Below bit 4 no column of the last compression holds two ones, so those carry bits are zero.
     always_ff @(posedge slot_clock) begin
       sum_q <= last_sum;
-      carry_q <= last_carry;
+      carry_q <= last_carry[35:5];
     end
 
     assign partial_sum[part] = sum_q;
-    assign partial_carry[part] = carry_q;
+    assign partial_carry[part] = {carry_q, 5'd0};
   end
 
   // Add the carry-save halves

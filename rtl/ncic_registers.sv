@@ -125,9 +125,13 @@ module ncic_registers
   assign write_shadow = perform_write & (access_address[7:4] == ADDRESS_SHADOW[7:4]);
   assign shadow_index = access_address[3:0];
 
+  // Gate each shadow field with its own write
+  // Every field loads only at its own address, so it needs no hold path. The gates also open
+  // while rst_n is low, so that a simulator that starts with the reset already low still clocks
+  // in the reset values.
   ncic_clock_gate u_shadow_gate (
     .clk(clk),
-    .enable(!rst_n || write_shadow),
+    .enable(!rst_n || (write_shadow && shadow_index == 4'h0)),
     .scan_en(scan_en),
     .gated_clk(shadow_clk)
   );
@@ -135,21 +139,75 @@ module ncic_registers
   always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_neighbors_q <= '0;
-      shadow_q[0] <= CELL_RESET;
-      shadow_q[1] <= CELL_RESET;
     end else begin
-      case (shadow_index)
-        4'h0: shadow_neighbors_q <= access_write_data[1:0];
-        4'h1: shadow_q[0].code <= access_write_data[12:0];
-        4'h2: shadow_q[0].position <= access_write_data[15:0];
-        4'h3: shadow_q[0].mask <= access_write_data[15:0];
-        4'h4: shadow_q[0].scale <= access_write_data[7:0];
-        4'h5: shadow_q[1].code <= access_write_data[12:0];
-        4'h6: shadow_q[1].position <= access_write_data[15:0];
-        4'h7: shadow_q[1].mask <= access_write_data[15:0];
-        4'h8: shadow_q[1].scale <= access_write_data[7:0];
-        default: ;
-      endcase
+      shadow_neighbors_q <= access_write_data[1:0];
+    end
+  end
+
+  for (genvar neighbor = 0; neighbor < 2; neighbor++) begin : g_shadow
+    logic code_clk;
+    logic position_clk;
+    logic mask_clk;
+    logic scale_clk;
+
+    ncic_clock_gate u_code_gate (
+      .clk(clk),
+      .enable(!rst_n || (write_shadow && shadow_index == 4'(4 * neighbor + 1))),
+      .scan_en(scan_en),
+      .gated_clk(code_clk)
+    );
+
+    ncic_clock_gate u_position_gate (
+      .clk(clk),
+      .enable(!rst_n || (write_shadow && shadow_index == 4'(4 * neighbor + 2))),
+      .scan_en(scan_en),
+      .gated_clk(position_clk)
+    );
+
+    ncic_clock_gate u_mask_gate (
+      .clk(clk),
+      .enable(!rst_n || (write_shadow && shadow_index == 4'(4 * neighbor + 3))),
+      .scan_en(scan_en),
+      .gated_clk(mask_clk)
+    );
+
+    ncic_clock_gate u_scale_gate (
+      .clk(clk),
+      .enable(!rst_n || (write_shadow && shadow_index == 4'(4 * neighbor + 4))),
+      .scan_en(scan_en),
+      .gated_clk(scale_clk)
+    );
+
+    always_ff @(posedge code_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_q[neighbor].code <= CELL_RESET.code;
+      end else begin
+        shadow_q[neighbor].code <= access_write_data[12:0];
+      end
+    end
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_q[neighbor].position <= CELL_RESET.position;
+      end else begin
+        shadow_q[neighbor].position <= access_write_data[15:0];
+      end
+    end
+
+    always_ff @(posedge mask_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_q[neighbor].mask <= CELL_RESET.mask;
+      end else begin
+        shadow_q[neighbor].mask <= access_write_data[15:0];
+      end
+    end
+
+    always_ff @(posedge scale_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_q[neighbor].scale <= CELL_RESET.scale;
+      end else begin
+        shadow_q[neighbor].scale <= access_write_data[7:0];
+      end
     end
   end
 

@@ -52,7 +52,7 @@ module ncic_tap_store
 
   logic [1:0]  bank_enable;
   logic [1:0]  bank_write;
-  logic [7:0]  bank_address [2];
+  logic [5:0]  bank_address [2];
   logic [63:0] bank_write_data;
   logic [63:0] bank_read_data [2];
   logic        write_clk;
@@ -177,12 +177,13 @@ module ncic_tap_store
     .gated_clk(address_clk)
   );
 
+  // A tap set takes 40 rows, so each bank uses rows 0 to 63 and the upper address bits are zero.
   always_ff @(posedge address_clk) begin
     for (int b = 0; b < 2; b++) begin
       if (pair_write && link_bank == 1'(b)) begin
-        bank_address[b] <= {2'b00, word_count[6:1]};
+        bank_address[b] <= word_count[6:1];
       end else if (load_read && active_bank == 1'(b)) begin
-        bank_address[b] <= {2'b00, load_set_q, load_count};
+        bank_address[b] <= {load_set_q, load_count};
       end
     end
   end
@@ -204,7 +205,7 @@ module ncic_tap_store
     .scan_en(scan_en),
     .enable(bank_enable[0]),
     .write(bank_write[0]),
-    .address(bank_address[0]),
+    .address({2'b00, bank_address[0]}),
     .write_data(bank_write_data),
     .read_data(bank_read_data[0])
   );
@@ -214,7 +215,7 @@ module ncic_tap_store
     .scan_en(scan_en),
     .enable(bank_enable[1]),
     .write(bank_write[1]),
-    .address(bank_address[1]),
+    .address({2'b00, bank_address[1]}),
     .write_data(bank_write_data),
     .read_data(bank_read_data[1])
   );

@@ -351,13 +351,18 @@ module ncic_window_buffers (
   assign writer_hit = writer_grant ? writer_select : 3'd0;
 
   // Register the macro inputs
+  // The write data has a gate of its own, open only for a write, so a read leaves it as it was
+  // without a hold path.
   for (genvar b = 0; b < 3; b++) begin : g_request
     logic        request_clk;
+    logic        data_clk;
     logic        load;
+    logic        store;
     logic [8:0]  address;
     logic [63:0] data;
 
     assign load = pass_write_hit[b] || pass_read_hit[b] || writer_hit[b];
+    assign store = pass_write_hit[b] || writer_hit[b];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -365,7 +370,7 @@ module ncic_window_buffers (
         sram_write[b] <= 1'b0;
       end else begin
         sram_enable[b] <= load;
-        sram_write[b] <= pass_write_hit[b] || writer_hit[b];
+        sram_write[b] <= store;
       end
     end
 
@@ -376,14 +381,27 @@ module ncic_window_buffers (
       .gated_clk(request_clk)
     );
 
+    ncic_clock_gate u_data_gate (
+      .clk(clk),
+      .enable(store),
+      .scan_en(scan_en),
+      .gated_clk(data_clk)
+    );
+
     always_ff @(posedge request_clk) begin
       if (pass_write_hit[b]) begin
         address <= write_address;
-        data <= write_data;
       end else if (pass_read_hit[b]) begin
         address <= read_address;
       end else begin
         address <= skid_index;
+      end
+    end
+
+    always_ff @(posedge data_clk) begin
+      if (pass_write_hit[b]) begin
+        data <= write_data;
+      end else begin
         data <= skid_data;
       end
     end
