@@ -487,10 +487,13 @@ Clock gating
 Registers that load seldom, or that share one load enable over many bits,
 sit behind clock gates. Every gate is an ``ncic_clock_gate``, the wrapper of
 the kit's ``sg13g2_slgcp_1``, and takes its enable from the load condition
-that the RTL already has. There is a single level of gating: each gate
-takes ``clk``, ``fe_clk`` or ``ring_clk`` straight from the root of its
-tree, never a gated clock, so a gated register sees one gate more than a
-plain one and the core clock stays within the 2.7 ns insertion limit.
+that the RTL already has. There is a single level of gating: no gate is
+clocked by another gate's output, so a gated register sees one gate more
+than a plain one and the core clock stays within the 2.7 ns insertion
+limit. The gates are sinks of the balanced tree like the registers, and the
+tree builder balances each gated branch against the free ones. In the
+layout a gate's clock pin is reached 0.4 to 0.8 ns ahead of its registers
+at the slow corner.
 
 The block holds 118 gates: 100 on ``clk``, 16 on ``fe_clk`` (the words of
 the sample FIFO) and 2 on ``ring_clk`` (the ring node). Most of those on
@@ -559,12 +562,14 @@ pass or a window sets once.
      - a stored chip
 
 The enables are timed to the clock pin of the gate, which the tree reaches
-ahead of the registers, so each comes from registers of its own clock
-through a few gates. The enables of the register sets also decode the
-access address, which the ring node holds steady while the request is up.
-No enable comes straight from an input port. Where a load follows
-``m_axis_tready`` or ``taps_valid``, the gate opens on the registered part
-of the condition and the register keeps its own enable.
+ahead of the registers, so each of the gates above comes from registers of
+its own clock through a few gates. The enables of the register sets also
+decode the access address, which the ring node holds steady while the
+request is up. Where a load follows ``m_axis_tready`` or ``taps_valid``,
+the gate opens on the registered part of the condition and the register
+keeps its own enable. Older gates do take ports: the tap store's even-word
+and write gates follow ``taps_valid`` within its 3.3 ns input budget, and
+the sample FIFO's word gates follow ``s_axis_tvalid`` on ``fe_clk``.
 
 With ``scan_en`` high every gate passes the clock, so the gated registers
 shift with the rest of their chain. Scan stitching traces each register's
