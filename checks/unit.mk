@@ -29,7 +29,10 @@ unit-tests:
 # Bad cases: each bench on a copy of the RTL with its mutant must fail.
 UNIT_BAD_CASES := \
     ncic_regenerator_tb:tests/cases/mutant_regenerator_last_slot.patch \
-    ncic_registers_tb:tests/cases/mutant_eco1_saturated_count_wraps.patch
+    ncic_registers_tb:tests/cases/mutant_eco1_saturated_count_wraps.patch \
+    ncic_pass_sequencer_tb:tests/cases/mutant_gate_reset_term.patch \
+    ncic_mac_array_tb:tests/cases/mutant_gate_reset_term.patch \
+    ncic_window_buffers_tb:tests/cases/mutant_gate_reset_term.patch
 .PHONY: unit-tests-bad
 unit-tests-bad:
 	@failed=""; \

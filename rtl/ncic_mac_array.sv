@@ -348,10 +348,13 @@ module ncic_mac_array
   assign tap_straight = tap_reconvolution ? tap_data[31:0] : tap_data[63:32];
   assign tap_crossed = tap_reconvolution ? tap_data[63:32] : tap_data[31:0];
 
+  // Each word is a register of its own, not an array element, because an array written on
+  // sixteen clocks is a memory that the equivalence and mutant provers cannot model.
   for (genvar word = 0; word < TAPS_PER_FILTER; word++) begin : g_ring
     logic        written;
     logic        word_clk;
     logic [31:0] load_word;
+    logic [31:0] tap_word;
 
     // Decode the words of a tap pair
     assign written = tap_reconvolution ? tap_index == 3'(7 - word % 8) : tap_index == 3'(word / 2);
@@ -376,11 +379,13 @@ module ncic_mac_array
 
     always_ff @(posedge word_clk) begin
       if (tap_valid) begin
-        ring[word] <= load_word;
+        tap_word <= load_word;
       end else begin
-        ring[word] <= ring[(word + LANES) % TAPS_PER_FILTER];
+        tap_word <= ring[(word + LANES) % TAPS_PER_FILTER];
       end
     end
+
+    assign ring[word] = tap_word;
   end
 
   // Slide the chip window

@@ -72,6 +72,25 @@ module ncic_mac_array_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  task automatic check(input string what, input bit ok);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s at %0t", what, $time);
+    end
+  endtask
+
+  // Check the registers behind the gates that open in reset
+  task automatic check_reset_state(input string when);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check($sformatf("lane %0d operand selects %s", lane, when),
+            dut.select_i[lane] == 16'(1) << lane && dut.select_q[lane] == 16'(1) << lane);
+    end
+    check($sformatf("accumulators %s", when), dut.accumulator_i == '0 && dut.accumulator_q == '0);
+    check($sformatf("idle outputs %s", when), !result_valid && !issue_done && !unit_start && !word_taken);
+  endtask
+
   function automatic logic signed [15:0] sample_i(int index);
     logic [63:0] word = words[index / 2];
     return (index % 2 == 0) ? word[15:0] : word[47:32];
@@ -232,9 +251,25 @@ module ncic_mac_array_tb;
 
   initial begin
     $display("MAC array test, %0d lanes", LANES);
-    repeat (3) @(negedge clk);
-    rst_n = 1'b1;
+
+    // Start the accumulators away from their reset value
+    // The simulator starts every register at zero, which is their reset value, and rst_n is
+    // low from time 0 without an edge, so only the gates' reset term can clock the value in.
+    dut.accumulator_i = 37'h0A5A5A5A5A;
+    dut.accumulator_q = 37'h15A5A5A5A5;
+
+    // Check the reset values after two edges in reset
     repeat (2) @(negedge clk);
+    check_reset_state("after two edges in reset");
+    @(negedge clk);
+    check_reset_state("after three edges in reset");
+    rst_n = 1'b1;
+
+    // Check that the gates stay closed in the first cycle after the release
+    @(negedge clk);
+    check_reset_state("in the first cycle after reset");
+    $display("reset values done, %0d passed, %0d failed", passed, failed);
+    @(negedge clk);
     run_pass(1'b0, 2, 100, 100);
     run_pass(1'b1, 2, 100, 100);
     run_pass(1'b0, 0, 100, 100);

@@ -102,14 +102,37 @@ module ncic_window_buffers_tb;
     return window > begun || (window == begun && chip >= written[window] && window != abandon_window);
   endfunction
 
+  task automatic check(input string what, input bit ok);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s at %0t", what, $time);
+    end
+  endtask
+
+  // Check the tags and counts of the buffers not yet begun
+  task automatic check_reset_buffers(input string when, input int first);
+    for (int b = first; b < 3; b++) begin
+      check($sformatf("buffer %0d tag %s", b, when),
+            dut.buffer_tag[b] == '0 && !dut.buffer_follows[b] && dut.buffer_slot[b] == '0
+            && dut.buffer_index[b] == '0);
+      check($sformatf("buffer %0d count %s", b, when), dut.buffer_count[b] == '0);
+    end
+  endtask
+
   // Write windows with random gaps, one abandoned
+  // The first chip comes in the first cycle after the reset.
   initial begin
     @(posedge rst_n);
     for (int w = 0; w < writer_windows; w++) begin
       int last;
       last = (w == abandon_window) ? abandon_at : 512;
       for (int i = 0; i < last; i++) begin
-        repeat ($urandom % 8) @(negedge clk);
+        int gap;
+        gap = $urandom % 8;
+        if (w == 0 && i == 0) gap = 0;
+        repeat (gap) @(negedge clk);
         chip_valid = 1'b1;
         chip_index = 9'(i);
         chip_slot = 4'(w / 5);
@@ -228,8 +251,39 @@ module ncic_window_buffers_tb;
     abandon_at = 30;
     break_before = 7;
     for (int w = 0; w < 16; w++) written[w] = 0;
-    repeat (3) @(negedge clk);
+
+    // Start the tags and counts away from their reset values
+    // The simulator starts every register at zero, which is their reset value, and rst_n is
+    // low from time 0 without an edge, so only the gates' reset term can clock the values in.
+    for (int b = 0; b < 3; b++) begin
+      dut.buffer_tag[b] = 8'hA5 + 8'(b);
+      dut.buffer_slot[b] = 4'd9;
+      dut.buffer_index[b] = 3'd5;
+      dut.buffer_count[b] = 10'd700 + 10'(b);
+    end
+    dut.buffer_follows = 3'b111;
+
+    // Check the reset values after two and three edges in reset
+    repeat (2) @(negedge clk);
+    check_reset_buffers("after two edges in reset", 0);
+    check("no window begun in reset", !begin_request && !query_complete);
+    @(negedge clk);
+    check_reset_buffers("after three edges in reset", 0);
     rst_n = 1'b1;
+
+    // Check the first window begun after the release
+    // The first chip enters the skid register at the first edge and begins window 0 in buffer 0
+    // at the second, while the gates of the other buffers stay closed.
+    @(negedge clk);
+    check("first chip taken in the first cycle after reset",
+          dut.skid_valid && begin_request && begin_number == 8'd0);
+    check_reset_buffers("in the first cycle after reset", 0);
+    @(negedge clk);
+    check("buffer 0 begun for window 0", dut.buffer_tag[0] == 8'd0 && dut.buffer_follows[0]
+          && dut.buffer_slot[0] == 4'd0 && dut.buffer_index[0] == 3'd0);
+    check_reset_buffers("after window 0 begins", 1);
+    $display("reset values done, %0d passed, %0d failed", passed, failed);
+
     for (int w = 0; w < 3; w++) process(w);
 
     // Start late so that the left span sits in a reused buffer
