@@ -6,7 +6,10 @@ through them. Each row below is a fault that was shown with a failing case,
 together with its severity, the fix now in the specification, and the test or
 run that covers it. Rows R1 to R7 come from the review of the plan, rows N1 to
 N5 from a second review of the plan, rows S1 onwards from the review of
-the specification, and rows L1 onwards from the layout runs.
+the specification, rows L1 onwards from the layout runs, and rows G1 to G3
+from the review of the clock gates of release 2.0 against the requirements
+(enable timing at the gate's early clock, insertion with one more level,
+scan shift, reset of gated registers, the first cycle after reset).
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +247,52 @@ the specification, and rows L1 onwards from the layout runs.
        closed to routing on Metal1 to Metal4. The floorplan check accepts up
        to 3.84 um as abutted.
      - sign-off DRC on the layout with the gap
+   * - G1
+     - The clocking section said that every gate takes its clock straight
+       from the root of the tree. In the layout the 100 gates on ``clk``
+       are reached at 1.29 to 1.74 ns (slow corner), behind about nine
+       buffers, 0.4 to 0.8 ns ahead of their registers.
+     - low
+     - The specification describes the gates as sinks of the balanced tree,
+       with one gate level and the measured lead. Insertion and skew are
+       within their limits.
+     - ``make check-clock-tree`` on the 2.0 layout; sign-off slack and
+       clocks
+   * - G2
+     - The clocking section said that no gate enable comes from an input
+       port. The tap store's even-word and write gates follow
+       ``taps_valid`` (gating setup slack 3.35 and 2.36 ns, slow), and the
+       sample FIFO's word gates follow ``s_axis_tvalid``. These gates are
+       older than release 2.0.
+     - low
+     - The specification names these gates and the budgets they meet. None
+       of the new enables starts at a port.
+     - sign-off slack (gating checks) on the 2.0 layout
+   * - G3
+     - The ``!rst_n`` term in the gate enables of the sequencer, MAC array
+       and window buffers was covered by no test. With it removed, the
+       four-state check, the top-level testbench and the MAC array and
+       window buffer unit benches still passed, because the testbench's
+       reset synchronizer falls at the first clock edge and every register
+       sees a reset edge.
+     - low
+     - Unit benches start with the reset already low and check the reset
+       values of the gated registers before the first release.
+     - ``make unit-tests``, with ``tests/cases/mutant_gate_reset_term.patch``
+       as a bad case in ``make unit-tests-bad``
+
+The review of the clock gates also worked these cases through and found
+them sound, on the layout of 843de26 with the flow of 6687c3b. Every
+gating check met its setup, the least on a new gate being 2.127 ns (the
+MAC array's select gate, slow corner), and the enables of the shadow and
+pending sets, which decode the ring node's held access word, came in at
+6.1 and 5.5 ns within the ring-to-core bound (sign-off slack, 42 of 42
+items). Insertion was 2.297 ns and skew 0.407 ns (``make check-clock-tree``).
+All 25 new gates take ``scan_en``, and the scan shift simulation passed
+through 8 chains (21,600 shifts). A gate with ``!rst_n || load`` was
+simulated with the reset asserted and released at 32 offsets across the
+clock period and gave no short pulse. Every port of every cycle of the
+twelve top-level testbench runs was the same as on the RTL without the new
+gates. The crossings check passed (8 of 8). Not examined in that review:
+the gates added to the tap ring and write-data registers in e4d8cbc, which
+follow the same pattern.

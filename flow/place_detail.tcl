@@ -49,9 +49,11 @@ foreach round {1 2 3} {
         foreach load $loads {
             incr sram_pins [[[[lindex $load 0] getInst] getMaster] isBlock]
         }
-        if {[llength $loads] == 0} continue
-        set size [expr {$round < 3 ? 8 : 1}]
-        place_tie_groups {*}$tie [tie_groups $loads $size [expr {$tie_reach / 2}] [row_boxes]]
+        if {[llength $loads]} {
+            set size [expr {$round < 3 ? 8 : 1}]
+            place_tie_groups {*}$tie [tie_groups $loads $size [expr {$tie_reach / 2}] [row_boxes]]
+        }
+        # Handing loads to the nearest ties can leave a planned tie with none
         remove_unloaded_ties {*}$tie
     }
     stage_log $stage "round $round: $left tie loads out of reach, $sram_pins of them SRAM pins"
