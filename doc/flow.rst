@@ -622,7 +622,7 @@ that is under half the 50 ps hold uncertainty, so a top closed on the
 models keeps most of that margin. The raw resets are left out.
 ``make check-views-timing-bad`` passes only when the fast model fails at
 the slow corner and a copy of the slow model with one setup arc 50 ps late
-fails on that arc alone. The figures of the released layout are in
+fails on that arc and on no arc that the unedited model passes. The figures of the released layout are in
 ``views/README.rst``.
 
 Functional ECO

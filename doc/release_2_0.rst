@@ -199,3 +199,67 @@ The goals stand as ``[[goal]]`` rows in ``signoff/ncic.toml``.
    * - ``cell_area_um2``
      - <= 1,000,000
      - 1,089,135
+
+
+Result
+------
+
+The figures below come from the whole sign-off run of ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` on commit 0d890e8, whose layout is that
+of bb211bc. Cell areas are by kind of cell, from the sign-off's instance
+list, without fill, taps, antenna diodes and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0 (um2)
+     - Release 2.0 (um2)
+     - Change (um2)
+     - Estimate (um2)
+   * - registers
+     - 585,937
+     - 584,402
+     - -1,535
+     - +2,200 (release 1.1's function, all groups)
+   * - logic
+     - 347,133
+     - 320,129
+     - -27,004
+     - -21,000 (enable multiplexers)
+   * - signal buffers
+     - 41,140
+     - 36,446
+     - -4,694
+     - -6,000
+   * - hold delay cells
+     - 12,180
+     - 9,522
+     - -2,658
+     - -8,000
+   * - clock tree buffers
+     - 32,164
+     - 28,279
+     - -3,885
+     - not estimated
+   * - clock gates
+     - 2,869
+     - 4,503
+     - +1,634
+     - +1,200
+   * - tie cells
+     - 67,605
+     - 11,431
+     - -56,174
+     - -57,400
+
+The power was 32.17 mW against the estimate of 32.3 mW and the goal of
+33.5 mW (``runs/power.rst``). The area came out where the estimate put it,
+but by other routes. Most hold cells serve the SRAM inputs at the slow
+corner, not scan shift, so the chain order could not remove them; clocking
+the SRAMs ahead of the registers took about a quarter of them instead. The
+RTL gates removed fewer multiplexers than estimated (8,386 um2 at synthesis
+for the first 25 gates), and the rest came from gating the tap ring by
+word, gating the remaining write-data registers, removing 42 register bits
+that never change, and clock leaves of ``sg13g2_buf_2`` spanning up to
+200 um.

@@ -129,7 +129,8 @@ check-views-timing: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/block_$
 # The fast model is compared with the block at the slow corner, and a copy
 # of the slow model with the setup arc of taps_valid 50 ps later with the
 # block at the slow corner. The target passes only when both comparisons
-# fail, the second on that arc alone.
+# fail, and the edited arc is the one failure that the unedited slow model
+# does not already have.
 VIEWS_EDITED_LIB := $(VIEWS_CHECK_DIR)/ncic_slow_edited.lib
 $(VIEWS_EDITED_LIB): $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib flow/views_edit_arc.py
 	@mkdir -p $(@D)
@@ -137,19 +138,25 @@ $(VIEWS_EDITED_LIB): $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib flow/views_edit_arc.py
 $(eval $(call model_timing,bad_fast_at_slow,slow,$(VIEWS_DIR)/$(DESIGN_TOP)_fast.lib))
 $(eval $(call model_timing,bad_edited,slow,$(VIEWS_EDITED_LIB)))
 
-check-views-timing-bad: $(VIEWS_CHECK_DIR)/block_slow.tsv $(VIEWS_CHECK_DIR)/bad_fast_at_slow.tsv $(VIEWS_CHECK_DIR)/bad_edited.tsv
+check-views-timing-bad: $(VIEWS_CHECK_DIR)/block_slow.tsv $(VIEWS_CHECK_DIR)/model_slow.tsv $(VIEWS_CHECK_DIR)/bad_fast_at_slow.tsv \
+    $(VIEWS_CHECK_DIR)/bad_edited.tsv
 	@echo "check-views-timing-bad: expecting the fast model and an edited arc to fail at the slow corner"
 	@$(call views_compare,$(VIEWS_CHECK_DIR)/block_slow.tsv,$(VIEWS_CHECK_DIR)/bad_fast_at_slow.tsv,slow) \
 	    > $(VIEWS_CHECK_DIR)/bad_fast_at_slow.txt && status=0 || status=$$?; \
 	    grep -v '^FAIL  ' $(VIEWS_CHECK_DIR)/bad_fast_at_slow.txt; \
 	    if [ $$status -ne 1 ] || ! grep -q '^views_compare: FAIL' $(VIEWS_CHECK_DIR)/bad_fast_at_slow.txt; then \
 	        echo "check-views-timing-bad: FAIL, the fast model passed at the slow corner"; exit 1; fi
+	@$(call views_compare,$(VIEWS_CHECK_DIR)/block_slow.tsv,$(VIEWS_CHECK_DIR)/model_slow.tsv,slow) \
+	    > $(VIEWS_CHECK_DIR)/bad_unedited.txt || true
 	@$(call views_compare,$(VIEWS_CHECK_DIR)/block_slow.tsv,$(VIEWS_CHECK_DIR)/bad_edited.tsv,slow) \
 	    > $(VIEWS_CHECK_DIR)/bad_edited.txt && status=0 || status=$$?; \
 	    cat $(VIEWS_CHECK_DIR)/bad_edited.txt; \
-	    if [ $$status -ne 1 ] || [ "$$(grep -c '^FAIL  ' $(VIEWS_CHECK_DIR)/bad_edited.txt)" -ne 1 ] || \
-	        ! grep -q '^FAIL  taps_valid setup: ' $(VIEWS_CHECK_DIR)/bad_edited.txt; then \
-	        echo "check-views-timing-bad: FAIL, the edited setup arc of taps_valid was not caught alone"; exit 1; fi
+	    added=$$(diff <(grep '^FAIL  ' $(VIEWS_CHECK_DIR)/bad_unedited.txt | cut -d: -f1 | sort) \
+	        <(grep '^FAIL  ' $(VIEWS_CHECK_DIR)/bad_edited.txt | cut -d: -f1 | sort) | grep -c '^[<>]' || true); \
+	    if [ $$status -ne 1 ] || [ "$$added" -ne 1 ] || \
+	        ! grep -q '^FAIL  taps_valid setup: ' $(VIEWS_CHECK_DIR)/bad_edited.txt || \
+	        grep -q '^FAIL  taps_valid setup: ' $(VIEWS_CHECK_DIR)/bad_unedited.txt; then \
+	        echo "check-views-timing-bad: FAIL, the edited setup arc of taps_valid was not the one new failure"; exit 1; fi
 	@echo "check-views-timing-bad: PASS, the wrong corner and the edited arc were caught"
 
 # Refresh the committed abstract and models from build/views

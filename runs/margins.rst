@@ -260,3 +260,39 @@ synthesis checkpoint therefore keeps no wires, and the miss stays open in
 The three-lane layout of the release run is not a calibration layout: the
 check compares the routed SPEF digests in the table's header and refuses
 either calibration layout.
+
+Release 2.0
+-----------
+
+The release 2.0 flow (shared tie cells, SRAMs clocked ahead of the
+registers, ``buf_2`` clock leaves of up to 200 um) and RTL (146 clock gates,
+42 register bits fewer) were calibrated again on their own 2- and 4-lane
+layouts (``make variant VARIANT_LANES=2`` and ``4`` on bb211bc, then ``make
+margins``, commit 0d890e8). The margins became 1.45 ns at synthesis,
+0.30 ns at placement, 0.25 and 0.15 ns at the clock tree and 0.10 and
+0.15 ns at global route, setup and hold. ``make check-margins`` in the
+whole sign-off run on 0d890e8 gave::
+
+    FAIL  synthesis    setup 192 of 200 within 1.45 ns, deviation +0.038 to +2.356 ns
+    FAIL  placement    setup 196 of 200 within 0.30 ns, deviation -0.107 to +0.668 ns
+          u_mac_array.g_lane[1].u_lane.sum_low[22]$_DFF_P_/D: +0.668 ns
+    PASS  clock_tree   setup 200 of 200 within 0.25 ns, deviation -0.135 to +0.191 ns
+    PASS  clock_tree   hold  200 of 200 within 0.15 ns, deviation -0.009 to +0.042 ns
+    FAIL  global_route setup 199 of 200 within 0.10 ns, deviation -0.147 to +0.034 ns
+          u_mac_array.g_lane[0].u_lane.sum_low[24]$_DFF_P_/D: -0.147 ns
+    PASS  global_route hold  200 of 200 within 0.15 ns, deviation -0.006 to +0.031 ns
+
+The misses are all in the MAC lanes' first stages. The synthesis misses are
+the deep operand sums and high partial products, as in release 1.0. The
+placement and global-route misses are the top bits of the low partial
+products, which release 2.0 narrowed to 25 bits. Their paths start at the
+lane's input registers and end at its partial-product registers, which sit
+behind two different gates of the lane (``u_input_gate``,
+``u_partial_gate``). Placement times them with ideal clocks, and the same
+endpoints are predicted within the clock tree's margin once the tree is
+built, so the placement miss is the skew between the two gated branches,
+which the routed slack counts and placement cannot see. At global route
+lane 0's ``sum_low[24]`` reads 0.147 ns better than routed; its cause was
+not traced. ``make check-margins-bad``
+failed every row with zero margins. The item stays open in
+``signoff/pending`` with these figures.

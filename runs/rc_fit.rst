@@ -176,3 +176,17 @@ Not checked
 Resistance is compared as the sum of each net's resistors, not as a delay.
 One table serves both timing corners, and TopVia1 and TopVia2 take the
 technology LEF's resistance because too few routes use them.
+
+Release 2.0
+-----------
+
+The RC table was not refitted for release 2.0. ``make check-rc-fit`` in the
+whole sign-off run on 0d890e8 (layout of bb211bc) gave::
+
+    INFO  resistance       32.8% within 10%, median error +15.2%
+    INFO  with pin loads   79.7% within 10%
+    FAIL  share            54.3% (9026 of 16626 nets) within 10% of extracted, limit 90%
+
+The figure is that of release 1.0 (54.1%) within the spread of one layout
+to the next, for the causes above. ``make check-rc-fit-bad`` failed as it
+must. The target stays open in ``signoff/pending``.

@@ -214,6 +214,60 @@ the SRAMs and the fill.
      - 0
      - 1,029,895
      - ``buffers_hold.rst``
+   * - release 1.1 RTL, SRAMs clocked ahead of the registers (01915d0 and the change)
+     - global route
+     - 1.049
+     - 0.00
+     - 0.100
+     - not read
+     - not run
+     - 1,024,501
+     - ``sram_clock_hold.rst``
+   * - the same with ``buf_2`` clock leaves (6ee79f0)
+     - GDS
+     - 1.016
+     - 0.00
+     - 0.069
+     - not read
+     - not read
+     - 1,019,455
+     - ``sram_clock_hold.rst``
+   * - 25 clock gates in the RTL (843de26, flow of 6ee79f0)
+     - GDS
+     - 1.027
+     - 0.00
+     - 0.093
+     - not read
+     - not read
+     - 1,017,133
+     - ``power.rst``
+   * - the same with clock leaves of up to 200 um (6687c3b)
+     - GDS
+     - 1.014
+     - 0.00
+     - 0.092
+     - not read
+     - not read
+     - 1,014,357
+     - ``power.rst``
+   * - ring gated by word, write-data gates, constant bits removed (e4d8cbc)
+     - GDS
+     - 0.918
+     - 0.00
+     - 0.088
+     - not read
+     - not read
+     - 995,676
+     - ``power.rst``
+   * - ring words as registers of their own (bb211bc), the release 2.0 layout
+     - GDS
+     - 0.876
+     - 0.00
+     - 0.085
+     - 1 (one edge by one track)
+     - 0
+     - 994,799
+     - ``power.rst``
 
 Sign-off
 --------
