@@ -495,11 +495,12 @@ tree builder balances each gated branch against the free ones. In the
 layout a gate's clock pin is reached 0.4 to 0.8 ns ahead of its registers
 at the slow corner.
 
-The block holds 118 gates: 100 on ``clk``, 16 on ``fe_clk`` (the words of
+The block holds 146 gates: 128 on ``clk``, 16 on ``fe_clk`` (the words of
 the sample FIFO) and 2 on ``ring_clk`` (the ring node). Most of those on
 ``clk`` serve the datapath pipelines, the queue words and the SRAM input
-registers. The 25 below hold configuration, status and the state that a
-pass or a window sets once.
+registers. Those below hold configuration, status and the state that a
+pass or a window sets once, or replace the hold path of a register group
+that loads on an enable.
 
 .. list-table::
    :header-rows: 1
@@ -508,8 +509,8 @@ pass or a window sets once.
      - Registers
      - Gate opens on
    * - registers
-     - shadow set
-     - a write to a shadow address
+     - shadow set, one gate for each field
+     - a write to that field's shadow address
    * - registers
      - pending set
      - a commit that is accepted
@@ -530,6 +531,9 @@ pass or a window sets once.
        replay cell)
      - the start of a pass
    * - MAC array
+     - each word of the tap ring
+     - a tap load into that word, or a MAC issue while no taps load
+   * - MAC array
      - lane operand selects
      - flush, pass start or a MAC issue
    * - MAC array
@@ -545,6 +549,13 @@ pass or a window sets once.
    * - window buffers
      - tag, slot, index and continuity flag of each buffer
      - the window that begins in that buffer
+   * - window buffers
+     - write data of each buffer's SRAM request
+     - a write of a pass or of the sample writer to that buffer
+   * - sequencer
+     - equalized and regenerated write data
+     - a write of an equalized chip, or of a regenerated chip that the feed
+       does not claim
    * - window buffers
      - chip count of each buffer
      - a chip in the skid register that the buffer can take

@@ -7,119 +7,120 @@ removes up to two neighbor cells from the serving-cell sample stream in
 The block `ncic` is one flat layout in IHP SG13G2 at 120 MHz, with three
 complex MAC lanes and seven single-port SRAMs.
 
-![Routed layout of release 1.0](doc/ncic_routed.png)
+![Routed layout of release 2.0](doc/ncic_routed.png)
 
-**Release 1.1 is commit 32fa188.** It adds a subtraction saturation status
-(STATUS bit 11 and register 0x05, `doc/interface.rst`) to release 1.0 as a
-functional ECO on the routed 1.0 database (`doc/eco1.rst`;
-`doc/ncic_eco1_routed.png` shows the 250 added cells in red). The release
-run, `make signoff THREADS=8` on a clean checkout of that commit, rebuilt
-release 1.0 and the ECO and gave **SIGNOFF PASS** for both configurations:
-`ncic` 31 checks passed, `ncic_eco1` 32 passed (`runs/release_1_1.rst`),
-each compared with `runs/signoff.csv`. Release 1.0 is commit 5656c17
-(`runs/release_1_0.rst`).
+**Release 2.0** is the next set of base layers. It carries release 1.1's
+subtraction saturation status in the RTL, and it recovers power and area
+that release 1.0 left: 146 clock gates in place of 93, tie cells shared
+among their loads, SRAMs clocked ahead of the registers so that fewer hold
+cells guard their inputs, smaller clock leaves, and 42 register bits that
+never change removed (`doc/release_2_0.rst`, `runs/power.rst`). The whole
+sign-off of its layout, `make signoff SIGNOFF_FLAGS=--record THREADS=8` on
+commit 0d890e8 (layout of bb211bc), gave **SIGNOFF PASS** with 30 checks
+passed, 32.17 mW against 37.94 mW and 994,799 um2 of cells against
+1,089,135 um2.
 
-Two of the project's own targets are still missed on the 1.0 layout, the RC
-fit of the flow's wire estimates and the synthesis row of the checkpoint
-margin table; both stand in `signoff/pending` with their figures, so the
-block is handed over with those two items open.
+Three of the project's own targets are missed and stand in
+`signoff/pending` with their figures: the RC fit of the flow's wire
+estimates, the checkpoint margin table, and the slow timing model's hold arc
+at one input. The block is therefore handed over with those items open.
+
+## Release 2.0 against release 1.0
+
+Release 1.0's figures come from its release run on 5656c17, except its
+power by group, which is the sign-off's power check on a rebuild of that
+layout from 32fa188 (`runs/power.rst`). Release 2.0's come from the run on
+0d890e8 named above.
+
+| Figure | Release 1.0 | Release 2.0 | Change |
+|---|---|---|---|
+| Power, workload run, typical corner | 37.94 mW | 32.17 mW | -15.2% |
+| registers | 20.28 mW | 15.65 mW | |
+| clock tree buffers and gates | 8.14 mW | 7.15 mW | |
+| logic, buffers, hold cells | 6.22 mW | 6.08 mW | |
+| SRAMs | 3.30 mW | 3.30 mW | |
+| Cell area (standard cells, no fill) | 1,089,135 um2 | 994,799 um2 | -8.7% |
+| tie cells | 9,315, 67,605 um2 | 1,575, 11,431 um2 | |
+| logic | 347,133 um2 | 320,129 um2 | |
+| registers | 9,225, 585,937 um2 | 9,201, 584,402 um2 | |
+| hold delay cells | 902, 12,180 um2 | 680, 9,522 um2 | |
+| signal buffers | 41,140 um2 | 36,446 um2 | |
+| clock tree buffers | 2,051, 32,164 um2 | 2,454, 28,279 um2 | |
+| clock gates | 93 | 146 | |
+| Registers clocked in every cycle | 1,541 | 522 | |
+| Placed cells | 63,797 | 52,653 | |
 
 ## Targets and results
 
-The release 1.0 rows come from the release 1.0 run on 5656c17, whose
-layout is that of flow commit 58d09da with RTL cb73ea7: "sign-off" is the
-sign-off command in that run, and "own check" a project check that the same
-`make signoff` ran. The release 1.1 run rebuilt that layout and gave the
-same figures. The ECO rows come from the release 1.1 run on 32fa188. All
-layout runs are in `runs/runs.rst`.
+"Sign-off" is the sign-off command in the run on 0d890e8 and "own check"
+a project check that the same `make signoff` ran. All layout runs are in
+`runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Power, workload run (goal of this release) | <= 33.5 mW | 32.17 mW | sign-off |
+| Cell area (goal of this release) | <= 1,000,000 um2 | 994,799 um2 | sign-off |
 | Core clock | 120 MHz (8.333 ns) | 8.333 ns | every run |
-| Setup slack, functional, extracted | >= 0 | 0.787 ns slow (typical 2.097, fast 2.604) | sign-off |
-| Hold slack, all modes and corners | >= 0 | 0.053 ns (shift, fast corner); functional 0.062 ns | sign-off |
-| Core clock insertion delay | <= 2.7 ns | 2.096 ns; own check 2.236 ns slow, 0.988 ns fast | sign-off; own check (`check-clock-tree`) |
-| Core clock skew | <= 0.6 ns | 0.178 ns; own check 0.178 ns slow, 0.106 ns fast | same |
+| Setup slack, functional, extracted | >= 0 | 0.867 ns slow (typical 2.161, fast 2.629) | sign-off |
+| Hold slack, all modes and corners | >= 0 | 0.015 ns (shift, fast corner, core reset removal); functional 0.069 ns | sign-off |
+| Core clock insertion delay | <= 2.7 ns | 2.168 ns; own check 2.401 ns slow | sign-off; own check (`check-clock-tree`) |
+| Core clock skew, registers and SRAMs | <= 0.6 ns | 0.278 ns; own check 0.521 ns slow | same |
 | Window latency, 3 lanes | <= 15,999 cycles | 14,036 cycles | sign-off, workload run |
 | Window latency at 4 lanes (only binding at 4) | <= 12,000 cycles | 10,602 cycles | trial at 4 lanes, sign-off `--only design,bench` on 14a86f1 |
-| Cells at synthesis | 47,000 planned at three lanes (corrected at the first synthesis from the requirements' estimate of 33,000), 66,000 ceiling | 47,818 | sign-off |
-| Placed cells, utilization after routing | | 63,797 (9,315 of them tie cells), 60.9% | sign-off |
+| Cells at synthesis | 66,000 ceiling | 44,572 | sign-off |
 | Die area | <= 3,180,000 um2 | 3,175,102 um2 (fixed outline) | sign-off |
-| Starting utilization, core aspect | 52%, 1.6:1 | 52.2%, 1.600:1 | own check (`check-floorplan`) |
-| Scan chains | <= 2,000 flops, by clock | 1,436 to 1,437 (clk), 424 (fe_clk), 180 (ring_clk) | own check (`check-floorplan`) |
-| Scan shift through every chain | every flop and scan-out bit as loaded | 8 chains pass, 21,555 shifts | own check (`check-scan-shift`) |
+| Starting utilization, core aspect | 52%, 1.6:1 | 51.2%, 1.600:1 | own check (`check-floorplan`) |
+| Scan chains | <= 2,000 flops, by clock | 1,432 to 1,433 (clk), 424 (fe_clk), 180 (ring_clk) | own check (`check-floorplan`) |
+| Scan shift through every chain | every flop and scan-out bit as loaded | 8 chains pass, 21,495 shifts | own check (`check-scan-shift`) |
 | Control outputs after reset, four states | never unknown | 0 unknown in 12,832 cycles | own check (`check-four-state`) |
-| Global-route overflow, router markers | 0, 0 | 0, 0 | flow of the release run |
+| Global-route overflow, router markers | 0, 0 | 1 edge by 1 track, 0 markers | flow of bb211bc (`runs/runs.rst`) |
 | DRC of the GDS, main rules | no marker | 0 | sign-off |
-| DRC, the kit's extra rules | no marker | 0 (862 rules, 10,168 s) | `--only drc` with the extra rules on the same layout geometry, `runs/drc_extra_rules.rst` |
+| DRC, the kit's extra rules | no marker | not run on this layout (0 on release 1.0) | `runs/drc_extra_rules.rst` |
 | Antenna | no violation | pass | sign-off |
 | LVS of the GDS | no mismatch | pass (SRAMs as black boxes) | sign-off |
-| Static IR drop | <= 2% per rail | 0.166% (1.99 mV) | sign-off |
-| DC electromigration of the grid at 125 C | every segment within the kit's limit | worst ratio 0.189 (Metal1), 0.024 (vias), 0.015 (Metal5) | own check (`check-em`) on the sign-off's currents |
-| Power, workload run | | 37.9 mW | sign-off |
-| Coverage (lines, branches) | >= 90% | 99.4%, 98.6% | sign-off |
-| Mutants caught | | 26 of 30 (86.7%), 18 of 20 control (90.0%) | sign-off |
-| Surviving mutants | each caught, proven or explained | 1 proven equal, 1 caught by a unit test, 4 explained | own checks (`check-mutant-proofs`, `unit-tests`), `tb/README.rst` |
-| Netlist against RTL | equal | equal | sign-off |
-| Hand-off views: Liberty against the routed block | within 20 ps | within 5.3 ps at both corners | own check (`check-views-timing`) |
-| RC fit: global-route capacitance of nets over 50 um within 10% of extraction | >= 90% of nets | 54.1% (open) | own check (`check-rc-fit`) |
-| Checkpoint margins: 200 worst endpoints predicted within margin | all 200 at every checkpoint | 198 at synthesis (open); 200 at placement, clock tree and global route, setup and hold | own check (`check-margins`) |
-| **Release 1.1 (ECO)** | | | |
-| Sign-off, both configurations | SIGNOFF PASS | `ncic` 31 passed, `ncic_eco1` 32 passed | release 1.1 run |
-| Cells added by the ECO | <= 300 (estimated before the first ECO run) | 250 | sign-off of `ncic_eco1`, frozen |
-| Cells removed, resized, moved | <= 150, -, 0 | 123, 0, 0 | same |
-| Nets rerouted | <= 1,300 | 804 of about 64,000 | same |
-| Frozen ports, pins, pin order, outline, placement, clock tree, TopMetal1 and TopVia1 | unchanged but the listed cells | pass (18 flops and 123 gates listed) | same |
-| Setup slack after the ECO | >= 0 | 0.787 ns slow (typical 2.096, fast 2.603) | sign-off of `ncic_eco1` |
-| Hold slack after the ECO | >= 0 | 0.053 ns (shift, fast); functional 0.064 ns | same |
-| Clock skew, insertion after the ECO | <= 0.6 ns, <= 2.7 ns | 0.186 ns, 2.244 ns slow | own check (`check-clock-tree`) |
-| ECO netlist against the patched synthesized netlist and RTL | equal | equal, equal | sign-off of `ncic_eco1` (equiv, rtl) |
-| Patched synthesized netlist against the patched RTL | equal | equal | own check (`eco-equiv`) |
-| Scan shift after the ECO | every flop as loaded | 8 chains pass, 21,810 shifts; chains 3 and 4 hold 1,438 and 1,454 | own check (`check-scan-shift`) |
-| Power, IR drop, EM after the ECO | <= 2% IR drop | 38.0 mW, 0.166%, worst EM ratio 0.191 | sign-off; own check (`check-em`) |
-| Coverage, mutants of the patched RTL | >= 90% | 99.4%, 98.6%; 27 of 30, 18 of 20 control | sign-off of `ncic_eco1` |
-| ECO views against the ECO block | within 20 ps | within 5.3 ps | own check (`check-views-timing`) |
+| Static IR drop | <= 2% per rail | 0.214% (2.57 mV) | sign-off |
+| DC electromigration of the grid at 125 C | every segment within the kit's limit | worst ratio 0.333 (Metal1 cell pin) | own check (`check-em`) |
+| Coverage (lines, branches) | >= 90% | 99.5%, 98.6% | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 (86.7%, 2 proved equal, 1 set aside), 20 of 20 | sign-off |
+| Netlist against RTL, synthesized against final | equal | equal, equal | sign-off |
+| Hand-off views: Liberty against the routed block | within 20 ps | within 7.6 ps but one arc, 29.1 ps (open) | own check (`check-views-timing`) |
+| RC fit: global-route capacitance of nets over 50 um within 10% of extraction | >= 90% of nets | 54.3% (open) | own check (`check-rc-fit`) |
+| Checkpoint margins: 200 worst endpoints within margin | all 200 at every checkpoint | 192 at synthesis, 196 at placement, 199 at global route (open); 200 at clock tree and in hold | own check (`check-margins`) |
 
 ## What is closed and what is open
 
-Release 1.1 adds the saturation status. The change is a patch in `eco/`
-that `make eco-source` applies to a copy of the frozen RTL, model and
-testbenches; `make eco` copies the changed logic into the routed 1.0
-database, places and routes only the change, and writes its views
-(`views/ncic_eco1_slow.lib`, `views/ncic_eco1_fast.lib`; the abstract is
-unchanged). `runs/eco1.rst` records the estimate, the figures and what
-failed on the way.
-
-Closed in release 1.0: the MAC lanes' operand select is registered at each
-lane; every wide net gets a balanced buffer tree after placement; the final
-extraction uses the technology's resistances and the RC table was refitted;
-the outline is fixed; the margin table is derived from two calibration
-layouts by a stated rule; the grid's DC electromigration is checked; the
-hand-off views are written, read back and timed against the block
-(`views/`, `doc/integration.rst`); the technology set-up is described for
-the next blocks (`doc/technology.rst`).
+Closed in release 2.0: the power and area goals; release 1.1's register
+change in the RTL; the clock gates with their review (`doc/design_review.rst`,
+rows G1 to G3) and the unit tests that it asked for; the margin table
+recalibrated on 2- and 4-lane layouts of the 2.0 flow; the hand-off
+abstract and models renewed (`views/`).
 
 Open, each in `signoff/pending` with its figure:
 
-- RC fit: 54.1% of the 16,563 nets over 50 um come within 10%, against 90%.
+- RC fit: 54.3% of the 16,626 nets over 50 um come within 10%, against 90%.
   The error follows each net's share of coupling and the detours of the
   global routes, which a per-layer table cannot follow (`runs/rc_fit.rst`).
-- Margin table: at synthesis, the operand sums of MAC lane 2 read 2.7 ns
-  better than routed, over the 1.70 ns margin; synthesis is timed without
-  wires on a path of about 30 logic stages (`runs/margins.rst`).
+- Margin table: 192, 196 and 199 of the 200 worst endpoints are within
+  margin at synthesis, placement and global route. The misses are the MAC
+  lanes' operand sums and partial products (`runs/margins.rst`).
+- Timing model: the slow model's hold arc of `s_axis_tvalid` is 29.1 ps
+  pessimistic against the block, over the 20 ps tolerance, because the
+  router that writes the model and the timer that checks it time one gate
+  on that path differently (`views/README.rst`).
 
 Not checked: the kit's density rules; the inside of the SRAMs, which DRC and
-LVS take as black boxes. The kit's extra DRC rules were left out of the
-release run, as at a release of over 10,000 cells, and run on their own on
-the same layout geometry: no marker (`runs/drc_extra_rules.rst`). Four surviving mutants rest on
-arguments from the RTL, not proofs (`tb/README.rst`). The sign-off's
-netlist-against-RTL check notes that 520 of its 29,660 compare points, the
-MAC array's sum registers, rest on 20,000 random cycles rather than a proof.
-The ECO matches nets by simulated values before copying, which proves
-nothing; the sign-off equivalence check of the ECO layout is the proof. The
-testbench's bounds for a ring access that meets the end of a core reset are
-its own choice, because the interface does not fix that cycle, and the
-65,535 stop of the count is reached only in the unit testbench.
+LVS take as black boxes; the kit's extra DRC rules on the 2.0 layout. The
+worst hold slack fell from 0.053 ns to 0.015 ns, on the core reset
+synchronizer's removal check in scan shift at the fast corner, which the
+flow does not time; it is met. Four surviving mutants rest on arguments from
+the RTL, not proofs (`tb/README.rst`), and the sign-off's proofs of the
+others are undecided on a loaded machine more often than on a quiet one:
+the same RTL gave 27 of 30 in a run of its own. The sign-off's
+netlist-against-RTL check rests on random cycles where its proof is
+incomplete. The testbench's bounds for a ring access that meets the end of
+a core reset are its own choice, because the interface does not fix that
+cycle, and the 65,535 stop of the saturation count is reached only in the
+unit testbench.
 
 ## Building and testing
 
@@ -174,6 +175,8 @@ change.
   physical flow
 - `doc/technology.rst`: the technology set-up for the next blocks: cell
   lists, tracks, layer adjustments, RC table and margin table
+- `doc/release_2_0.rst`: the release 2.0 change, its estimate and goals,
+  and the result
 - `doc/eco1.rst`: the release 1.1 change and how its ECO is made
 - `doc/integration.rst`: what chip integration needs: pins, views, clocks
   and port budgets, resets, scan chains, supplies, IR share and keep-outs
@@ -184,13 +187,11 @@ change.
 ## RTL freeze
 
 The RTL was frozen at commit 925eac8. A later RTL change needs a reason from
-a report, a review or a failing test, stated in its commit message. Two
-such changes followed: commit 3aaa1bc holds the ring node's valid bits in a
-packed vector, because the netlist-against-RTL check paired them in reverse
-order, and commit cb73ea7 registers each MAC lane's operand select, because
-the routed timing report put the lanes' operand sums last behind a string of
-six rebuffers.
-
-Since release 1.0 the RTL, model, testbenches, constraints, synthesis script
-and layout scripts of that release stay as they are, so `make` rebuilds the
-1.0 database. Release 1.1 changes them only through `eco/ncic_eco1.patch`.
+a report, a review or a failing test, stated in its commit message. Before
+release 1.0, commit 3aaa1bc held the ring node's valid bits in a packed
+vector and commit cb73ea7 registered each MAC lane's operand select. For
+release 2.0, commit de97d46 applied release 1.1's register change, and
+commits 843de26, e4d8cbc and b9718a1 added the clock gates and removed the
+constant register bits, with the release 1.0 power report as their reason.
+The top-level testbench and the reference model are locked at release
+1.1's.
