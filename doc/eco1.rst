@@ -10,7 +10,10 @@ exact rule (*Subtraction saturation*). Nothing else changes at the ports,
 and the register map gains only these two fields.
 
 The change is made as a functional ECO on the routed release 1.0 database,
-as after tape-in. The RTL, model, testbench and the flow's layout scripts of
+as after tape-in. This document describes it as it was made at commit
+32fa188. Release 2.0 carries the change in its RTL, and the ECO targets now
+take the change's name (``ECO_NAME``), as the Physical flow guide describes
+under Functional ECO. The RTL, model, testbench and the flow's layout scripts of
 release 1.0 stay as they are, so ``make`` still rebuilds the 1.0 database.
 
 

@@ -358,6 +358,27 @@ modes.
      - 0.053
      - 2.098, 0.178, 0.074
      - 103
+   * - layout of 843de26 with the flow of 6687c3b
+     - placement, power, goals
+     - goals fail: cell area 1,014,400 um2; power 31.59 mW
+     - not run
+     - not run
+     - not run
+     - not run
+   * - release 2.0 RTL of b9718a1, sources only
+     - lock, design, bench, coverage, mutants
+     - pass; 27 of 30 mutants, 20 of 20 control (24 of 30 on e4d8cbc, whose tap ring the prover could not model)
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on 0d890e8 (layout of bb211bc)
+     - every check, extra DRC rules left out
+     - SIGNOFF PASS; ``power.rst``, Release 2.0 change document
+     - 0.867
+     - 0.015
+     - 2.168, 0.278, 0.168
+     - 105
 
 Setup is the functional mode at the slow corner and hold the worst of both
 modes and all three corners, which was the shift mode at the fast corner
