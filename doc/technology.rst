@@ -7,14 +7,20 @@ from the installed kit, the global-route layer adjustments, an RC table for
 wire estimates before routing, and a table of timing margins for each
 checkpoint of the flow. The cell lists, tracks and adjustments apply to any
 block as they are. The RC table and the margin table were measured on
-``ncic`` (one flat layout, 120 MHz, 47,818 cells at synthesis, seven SRAMs),
+``ncic`` (one flat layout, 120 MHz, 44,572 cells at synthesis, seven SRAMs),
 so you should derive them again on your own block's layouts with the make
 targets below before you rely on them.
 
-Figures of the current layout come from the release run on 5656c17
-(``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
-that commit), whose layout is that of flow commit 58d09da with RTL cb73ea7.
-Figures of earlier layouts name their own run.
+Figures of the current layout come from the release 2.0 run on 0d890e8
+(``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on that commit), whose
+layout is that of bb211bc. Release 2.0 shares the tie cells, clocks the
+SRAMs ahead of the registers, builds the clock leaves from
+``sg13g2_buf_2`` and gates more register groups, and its margin table was
+derived again. Figures of release 1.0 come from the release 1.0 run on
+5656c17 (the same command on a clean checkout of that commit), whose layout
+is that of flow commit 58d09da with RTL cb73ea7, and they stand beside the
+release 2.0 figures where the two compare. Figures of other layouts name
+their own run.
 
 
 Files and make targets
@@ -110,15 +116,17 @@ corner (``sg13g2_stdcell_slow_1p08V_125C.lib``) and the fast one
 (``sg13g2_stdcell_fast_1p32V_m40C.lib``). The SRAM views come from the
 kit's ``libs.ref/sg13g2_sram``, at 1.08 V and 125 C and at 1.32 V and
 -55 C, because the platform has no view of the 512x32 macro. Sign-off in
-the release run read the same standard-cell Liberty. Note that the
+both release runs read the same standard-cell Liberty. Note that the
 kit's own ``libs.ref/sg13g2_stdcell`` holds a later revision of the
 library (0.1.4, against 0.1.3 in the platform), whose Liberty differs in
 footprints, pin capacitances and timing tables, and whose LEF files differ
 too. Its don't-use marks are the same. Keep to the platform's copies if you
 want figures that compare with this block's.
 
-Run into a scratch folder at commit 5656c17, the script wrote the same four
-files, byte for byte, as those in ``build/tech`` of the release run.
+The script has not changed since release 1.0. Run into a scratch folder on
+0d890e8, it wrote the same four files, byte for byte, as those in
+``build/tech`` of the release 2.0 run, as it had against the release 1.0 run
+on 5656c17.
 
 
 Cell lists
@@ -199,7 +207,8 @@ Liberty with this list.
 ``sg13g2_slgcp_1`` stays barred although every clock gate of the design is
 one. The RTL instantiates it in its clock-gate wrapper, synthesis holds
 those instances, and a bar only keeps the tools from inserting the cell or
-sizing another cell to it. The layout of the release run holds 93 of them.
+sizing another cell to it. The layout of the release 2.0 run holds 146 of
+them, counted in the COMPONENTS of its final DEF, against 93 in release 1.0.
 If your block infers clock gates in synthesis instead, it must name a gate
 that no list bars.
 
@@ -211,7 +220,32 @@ the signal buffers ``sg13g2_buf_2`` to ``_8``. ``sg13g2_buf_8`` serves as the ro
 the trunk and quadrant buffers that the clock-tree stage places by hand, and
 as the root buffer of a clock that the tree builder leaves without a tree.
 The builder takes leaf clusters of at most 8 sinks, because the fanout limit
-of 8 binds clock nets too.
+of 8 binds clock nets too. Each cluster spans at most 200 um and is driven
+by an ``sg13g2_buf_2`` (``-sink_clustering_buffer`` and
+``-sink_clustering_max_diameter`` in ``flow/cts.tcl``). Left to itself with
+a span of 100 um, the builder drove 917 of 1,547 leaves with
+``sg13g2_buf_4`` and 174 with ``sg13g2_buf_8`` on the layout of 01915d0,
+which cost cell area and clock power for no gain in skew. On that layout
+the ``buf_2`` leaves brought the clock-tree buffers at global route from
+31,006 to 25,795 um2 (run record *SRAM clock ahead of the registers*).
+
+The SRAM clock pins hang on the tree ahead of the registers. The builder
+gives a macro a short branch of its own, so the clock-tree stage takes the
+seven SRAM clock pins off the clock before the tree is built and hangs
+them back on it afterwards. Each goes on the nearest clock net with room
+for one more pin whose driver the clock reaches no earlier than the latest
+register less 0.45 ns and no later than the registers' mean less 0.1 ns,
+at the slow corner with placement parasitics, and never on a net that
+drives a clock gate. The SRAMs ask about 1.0 ns of hold on their inputs at
+the slow corner, and the early clock takes the place of part of the delay
+cells that would supply it. On the layout of 01915d0 it cut the hold cells
+at global route from 862 to 663. In the release 2.0 run the stage placed
+the seven SRAM clocks between 1.990 and 2.194 ns against a latest register
+at 2.393 ns, and ``make check-clock-tree`` on the routed layout read an
+insertion delay of 2.401 ns and a skew of 0.521 ns at the slow corner, the
+earliest pin being the clock of the regenerated-chip SRAM
+(``u_regenerated.u_macro/A_CLK``). If your block has other macros, check
+their hold times before you take that window over.
 
 Hold
 ~~~~
@@ -220,11 +254,46 @@ The hold list names the three delay cells and the smallest buffer. Note that
 the flow still does not pass it on: no stage reads ``hold_cells``, and the
 ``repair_timing -hold`` calls of the clock-tree and global-route stages take
 no cell list, so repair chooses from every cell that the layout list leaves.
-The routed layout of the release run holds 448 ``sg13g2_dlygate4sd3_1``, 156
-``sd2_1`` and 59 ``sd1_1``, counted in the COMPONENTS of its final DEF. Of
-the 841 cells that hold repair inserted there (instances named ``hold*``),
-602 are delay cells, 237 are ``sg13g2_buf_1`` and two are ``sg13g2_buf_2``
-and ``sg13g2_buf_4``, which the list does not name.
+The counts below are those of the COMPONENTS of each release run's final
+DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Release 1.0 (5656c17)
+     - Release 2.0 (0d890e8)
+   * - ``sg13g2_dlygate4sd3_1``
+     - 448
+     - 363
+   * - ``sg13g2_dlygate4sd2_1``
+     - 156
+     - 146
+   * - ``sg13g2_dlygate4sd1_1``
+     - 59
+     - 32
+   * - instances named ``hold*``, inserted by hold repair
+     - 841
+     - 675
+   * - of them delay cells
+     - 602
+     - 536
+   * - of them ``sg13g2_buf_1``
+     - 237
+     - 138
+   * - of them cells that the list does not name
+     - 2 (``sg13g2_buf_2``, ``sg13g2_buf_4``)
+     - 1 (``sg13g2_buf_2``)
+
+Most of them serve SRAM inputs at the slow corner, where the SRAMs ask
+about 1.0 ns of hold against 0.36 ns at the fast corner. Followed through
+the nets of the release 2.0 DEF and the buffers behind them with a short
+script, 566 of the 675 ``hold*`` cells end at SRAM pins (484 at ``A_DIN``
+and 73 at ``A_ADDR``), 55 at register data inputs alone, 50 at scan inputs
+alone and four at both or at logic. Scan shift therefore needs few of them,
+and ordering the chains along the tree's leaves would save little (run
+record *Tie cells, buffers and hold cells*). The early SRAM clocks of the
+clock tree took about a quarter of the hold cells away.
 
 Tie
 ~~~
@@ -242,6 +311,15 @@ release 1.0 run gave each pin a tie cell of its own: 8,429
 ``sg13g2_tiehi`` and 886 ``sg13g2_tielo``, for 8,031 of its 9,225 reset
 pins and the SRAM pins.
 
+Release 2.0 shares them. The final DEF of the release 2.0 run holds 1,575
+tie cells (1,441 ``sg13g2_tiehi`` and 134 ``sg13g2_tielo``), and the
+global-route stage of that run counted 9,285 tied pins on them. It found
+the farthest SRAM pin 49.8 um from its tie and the farthest flop pin
+38.1 um, against 32.5 um after detailed placement, because the repairs
+after placement move the loads a little. The derivation bounds the wire of
+a tie net per pin, which the stage does not report, so check that figure
+too if your loads move further.
+
 Fill
 ~~~~
 
@@ -249,8 +327,9 @@ The rows are filled before detailed routing with ``sg13g2_fill_1`` and
 ``sg13g2_fill_2`` only. The decap cells are taken out because they break
 rule M1.b next to routed Metal1. ``sg13g2_fill_4`` and ``_8`` exist in the
 library but are not in the platform's list, so the set-up does not use
-them. The layout of the release run holds 276,507 ``sg13g2_fill_2`` and
-20,037 ``sg13g2_fill_1``, and no decap cell.
+them. The layout of the release 2.0 run holds 304,281 ``sg13g2_fill_2``
+and 16,482 ``sg13g2_fill_1``, and no decap cell, counted in its final DEF
+(276,507 and 20,037 in release 1.0).
 
 Antenna
 ~~~~~~~
@@ -258,11 +337,13 @@ Antenna
 Antennas are repaired with ``sg13g2_antennanp`` after global routing, with
 ``repair_antennas -ratio_margin 30``, which keeps every net 30% under the
 ratio limit so that detailed routing does not cross it again. In the
-release run the check before repair found one net over the limit, and
-repair placed 15 diodes to keep the margin. Detailed routing then mended
-230 nets of its own with 236 layer jumps and 5 more diodes, so the layout
-holds 20 ``sg13g2_antennanp``. The router's antenna check after detailed
-routing and sign-off's antenna check both found no net over the limit.
+release 2.0 run the check before repair found two nets over the limit, and
+repair placed 12 diodes to keep the margin. Detailed routing then mended
+201 nets of its own with 203 layer jumps and 4 more diodes, so the layout
+holds 16 ``sg13g2_antennanp``. The router's antenna check after detailed
+routing and sign-off's antenna check both found no net over the limit. In
+the release 1.0 run the same steps found one net, placed 15 and 5 diodes
+and made 236 layer jumps on 230 nets, which left 20 diodes.
 
 
 Routing tracks and layers
@@ -363,9 +444,11 @@ After its repairs the global-route stage routes once more, and in full if
 an edge is still over the kept capacity. An edge may then stay one track
 over only where the router reports the real tracks free, and the stage
 says so in its log. The stage stops with an error on any edge further
-over, so detailed routing never starts on such a route. In the release run
-every global route ended with no edge over the kept capacity, so the
-one-track rule was not needed, and detailed routing ended with no marker.
+over, so detailed routing never starts on such a route. In the release 2.0
+run the last global route left three edges one track over the kept
+capacity, each with its real tracks free, and detailed routing ended with
+no marker. In the release 1.0 run no edge was left over, so the one-track
+rule was not needed there.
 
 
 RC table
@@ -504,16 +587,27 @@ counts those nets. The table misses the target:
      - 16,563
      - 54.1% (8,968)
      - -1.6%
-     - ``make check-rc-fit`` in the release run on 5656c17
+     - ``make check-rc-fit`` in the release 1.0 run on 5656c17
+   * - fitted on 77b1e00
+     - bb211bc, built with that table
+     - 16,626
+     - 54.3% (9,026)
+     - -0.2%
+     - ``make check-rc-fit`` in the release 2.0 run on 0d890e8
 
-In the release run the same check put 77.9% of the nets within 10% once the
-pin capacitance is added to both sides, and 33.4% within 10% on resistance
-(median error +14.9%). Its worst nets have global routes 1.3 to 1.6 times
-as long as their detailed routes (``_024559_``: 160.4 um globally against
-107.0 um routed, +100.6% in capacitance). The run record *RC table fit*
-gives the histograms, the worst nets and the earlier fit on 041208e, which
-raised the share on that layout from 38.7% with the platform's table to
-55.4%.
+The table was not fitted again for release 2.0, and its share moved no more
+than it does from one layout to the next. Once the pin capacitance is added
+to both sides, the check put 77.9% of the nets within 10% in the release
+1.0 run and 79.7% in the release 2.0 run. On resistance it put 33.4% within
+10% in release 1.0 (median error +14.9%) and 32.8% in release 2.0 (median
+error +15.2%). The worst nets of release 1.0 had global routes 1.3 to 1.6
+times as long as their detailed routes (``_024559_``: 160.4 um globally
+against 107.0 um routed, +100.6% in capacitance). Those of release 2.0 are
+mostly shared tie-low nets, whose global routes run 1.6 to 1.8 times as
+long (``sg13g2_tielo_shared_45_net``: 99.4 um globally against 54.8 um
+routed, +130.9%). The run record *RC table fit* gives the histograms, the
+worst nets and the earlier fit on 041208e, which raised the share on that
+layout from 38.7% with the platform's table to 55.4%.
 
 What the table leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,7 +636,7 @@ SPEF of the same layout. From 6e096d6 on, the final stage sets the
 technology LEF's resistances back before it extracts
 (``restore_technology_resistance`` in ``flow/common.tcl``), which gave
 9.60 Mohm on the next layout, and the table was fitted again on 77b1e00,
-with the vias at about 20 ohm as above. In the release run on 5656c17,
+with the vias at about 20 ohm as above. In the release 1.0 run on 5656c17,
 ``10_final.spef`` sums to 9.94 Mohm and sign-off's typical-corner SPEF of
 the same layout to 9.99 Mohm, while their capacitance agrees within 2.3%
 (518.1 against 506.5 pF). These two sums were taken over the SPEF files
@@ -555,7 +649,8 @@ Also left out:
 * corners: one table serves both, and the flow's extraction uses the one
   nominal rules file, while sign-off takes the slow corner's wire
   capacitance as that of the rules times 1.12 and the fast one's times 0.88
-  (567.3 pF of wire at slow against 445.7 pF at fast in the release run)
+  (567.3 pF of wire at slow against 445.7 pF at fast in the release 1.0
+  run)
 * TopVia1 and TopVia2, which take the LEF's resistance
 * resistance as delay: it is compared as the sum of each net's resistors
 
@@ -652,14 +747,15 @@ outside the calibration set brings, which one calibration layout alone
 underestimated.
 
 The calibration layouts of the table now in ``flow/margins.csv`` are the RTL
-built at two and at four lanes by the flow of commit a884539 (RTL cb73ea7),
-so their netlists, placements and worst paths differ from the three-lane
-block while the estimates are made the same way. It was derived with
-``make variant VARIANT_LANES=2``, ``make variant VARIANT_LANES=4`` and
-``make margins MARGIN_CALIBRATION="build/lanes2/flow build/lanes4/flow"``
-(run record *Checkpoint margins*):
+built at two and at four lanes by the release 2.0 flow and RTL of commit
+bb211bc, so their netlists, placements and worst paths differ from the
+three-lane block while the estimates are made the same way. It was derived
+with ``make variant VARIANT_LANES=2``, ``make variant VARIANT_LANES=4`` and
+``make margins MARGIN_CALIBRATION="build/lanes2/flow build/lanes4/flow"``,
+and committed in 0d890e8 (run record *Checkpoint margins*). The deviations
+of each layout are those that ``make margins`` logged for it:
 
-.. list-table:: Margins from the 2- and 4-lane layouts of flow commit a884539
+.. list-table:: Margins from the 2- and 4-lane layouts of commit bb211bc
    :header-rows: 1
 
    * - Checkpoint
@@ -667,44 +763,57 @@ block while the estimates are made the same way. It was derived with
      - Deviation, 2 lanes (ns)
      - Deviation, 4 lanes (ns)
      - Margin (ns)
+     - Release 1.0 margin (ns)
    * - synthesis
      - setup
-     - +0.221 to +1.604
-     - +0.181 to +0.285
+     - -0.051 to +1.369
+     - +0.023 to +0.115
+     - 1.45
      - 1.70
    * - placement
      - setup
-     - +0.069 to +0.222
-     - +0.028 to +0.134
+     - -0.205 to +0.112
+     - -0.128 to -0.035
+     - 0.30
      - 0.30
    * - clock tree
      - setup
-     - -0.048 to -0.008
-     - -0.039 to -0.000
+     - -0.167 to +0.011
+     - -0.090 to -0.012
+     - 0.25
      - 0.10
    * - clock tree
      - hold
-     - -0.009 to +0.045
-     - -0.010 to +0.102
+     - -0.005 to +0.078
+     - -0.010 to +0.073
+     - 0.15
      - 0.20
    * - global route
      - setup
-     - -0.024 to +0.003
-     - -0.025 to +0.034
+     - -0.037 to +0.037
+     - -0.049 to +0.027
+     - 0.10
      - 0.10
    * - global route
      - hold
-     - -0.014 to +0.114
-     - -0.010 to +0.083
+     - -0.008 to +0.092
+     - -0.008 to +0.086
+     - 0.15
      - 0.20
 
-Synthesis is optimistic on every endpoint. It is timed without wires, and
-its deviation grows with the number of logic stages on a path, so its
-margin is wide. The library's wire-load models (``5k`` and ``30k``) were
-tried on that checkpoint and spread the deviations no less (-1.06 to
-+1.01 ns and -2.35 to +0.80 ns over the 2-lane, 4-lane and three-lane
-layouts, run record *Checkpoint margins*), so the checkpoint keeps no
-wires.
+The release 1.0 margins were derived the same way on the 2- and 4-lane
+layouts of flow commit a884539 (RTL cb73ea7).
+
+Synthesis is timed without wires, and its deviation grows with the number
+of logic stages on a path, so its margin is wide. It is optimistic on every
+endpoint of the 4-lane layout. On the 2-lane layout the widest deviation
+is a chip output register (``u_chip_out.out_data_q[16]``, +1.369 ns at
+synthesis). The same register sets the clock-tree setup margin, where its
+slack was 0.167 ns below the routed one. The library's wire-load models
+(``5k`` and ``30k``) were tried on the synthesis checkpoint in release 1.0
+and spread the deviations no less (-1.06 to +1.01 ns and -2.35 to
++0.80 ns over the 2-lane, 4-lane and three-lane layouts, run record
+*Checkpoint margins*), so the checkpoint keeps no wires.
 
 Check
 ~~~~~
@@ -719,42 +828,62 @@ measured, as happens while it is rebuilt. ``make check-margins-bad`` runs the ch
 a copy of the table with every margin at zero and passes only when every
 row fails.
 
-On the release layout the table holds at every checkpoint but synthesis
-(``make check-margins`` in the release run on 5656c17)::
+On the release 2.0 layout the table misses at synthesis, placement and
+global route (``make check-margins`` in the release 2.0 run on 0d890e8)::
 
-    FAIL  synthesis    setup 198 of 200 within 1.70 ns, deviation +0.145 to +2.696 ns
-    PASS  placement    setup 200 of 200 within 0.30 ns, deviation -0.265 to +0.138 ns
-    PASS  clock_tree   setup 200 of 200 within 0.10 ns, deviation -0.039 to +0.090 ns
-    PASS  clock_tree   hold  200 of 200 within 0.20 ns, deviation -0.019 to +0.045 ns
-    PASS  global_route setup 200 of 200 within 0.10 ns, deviation -0.028 to +0.076 ns
-    PASS  global_route hold  200 of 200 within 0.20 ns, deviation -0.019 to +0.083 ns
+    FAIL  synthesis    setup 192 of 200 within 1.45 ns, deviation +0.038 to +2.356 ns
+    FAIL  placement    setup 196 of 200 within 0.30 ns, deviation -0.107 to +0.668 ns
+    PASS  clock_tree   setup 200 of 200 within 0.25 ns, deviation -0.135 to +0.191 ns
+    PASS  clock_tree   hold  200 of 200 within 0.15 ns, deviation -0.009 to +0.042 ns
+    FAIL  global_route setup 199 of 200 within 0.10 ns, deviation -0.147 to +0.034 ns
+    PASS  global_route hold  200 of 200 within 0.15 ns, deviation -0.006 to +0.031 ns
+    MARGIN CHECK FAIL
 
-The two misses are the operand sums of MAC lane 2
-(``u_mac_array.g_lane[2].u_lane.operand_sum_q[16]`` and ``[15]``, +2.696 and
-+2.687 ns). Their paths run from the lane's select register through a
-16-word AND-OR and a 17-bit ripple-carry adder, about 30 logic stages,
-where the wires and repairs that synthesis does not see add up to 2.7 ns.
-The deepest such paths of the calibration layouts reached +1.604 ns. The
-target stays open at synthesis, and the sign-off configuration lists it as
-pending. ``make check-margins-bad`` in the same run failed every row, as it
-must.
+The misses all lie in the first stages of MAC lanes 0 and 1. At synthesis
+they are the eight lane registers among the 200: the deep operand sum
+(``u_mac_array.g_lane[0].u_lane.operand_sum_q[16]``, +2.356 ns) and the top
+bits of the high and low partial products (``common_high[22]`` to ``[24]``
+of lane 0, ``sum_low[22]`` to ``[24]`` of lane 1 and ``sum_low[24]`` of
+lane 0, +1.903 to +2.096 ns). Release 1.0 missed at synthesis on operand
+sums of the same kind. The placement misses are
+the four ``sum_low`` registers (+0.497 to +0.668 ns), the top bits of the
+low partial products, which release 2.0 narrowed to 25 bits. Their paths
+start at the lane's input registers and end at its partial-product
+registers, which sit behind two different clock gates of the lane
+(``u_input_gate``, ``u_partial_gate``). Placement times them with ideal
+clocks, and the clock tree predicts the same endpoints within its margin,
+so the placement miss is the skew between the two gated branches, which
+the routed slack counts and placement cannot see. At global route lane 0's
+``sum_low[24]`` read 0.971 ns against 1.119 ns routed, 0.147 ns worse, and
+its cause was not traced. ``make check-margins-bad`` in the same run failed
+every row, as it must. The target stays open, and the sign-off
+configuration lists it as pending.
+
+In the release 1.0 run the table of that release held at every checkpoint
+but synthesis, where the operand sums of MAC lane 2 missed (198 of 200
+within 1.70 ns, up to +2.696 ns).
 
 What the table covers
 ~~~~~~~~~~~~~~~~~~~~~
 
-Of the 200 worst setup endpoints of the release layout, 198 are registers
-that capture SRAM read data, whose paths are mostly the SRAM's access time,
-so the setup margins rest mainly on one kind of path. A logic path that
-repair still works on after a checkpoint is not bounded by its margin. The
+Of the 200 worst setup endpoints of the release 2.0 layout, 192 are
+registers that capture the read data of the three serving SRAMs, whose
+paths are mostly the SRAM's access time, and the other eight are the MAC
+lane registers above (198 of 200 were SRAM read registers in release 1.0).
+The setup margins therefore rest mainly on one kind of path. A logic path
+that repair still works on after a checkpoint is not bounded by its margin.
+The 200 worst hold endpoints are the data inputs of the sample FIFO's words
+(129), scan inputs (39), SRAM inputs (24) and other register data inputs (8). The
 table does not cover the shift mode, setup at the fast corner, hold at the
 slow corner, endpoints beyond the 200 worst, or the synthesis tool's own
 slack with its wire estimate, since synthesis is timed here by the router
 without wires. The routed slack that the margins predict is that of the
 flow's own extraction, with nominal capacitance at both corners, not
-sign-off's. In the release run the flow read 0.850 ns of worst setup slack
-at the slow corner and sign-off 0.787 ns, so keep the difference in mind
-when you read a margin as a bound on the signed-off slack. The margins also
-hold only with the RC table and the repair margins of this flow (setup 0.2
+sign-off's. In the release 2.0 run the flow's final stage read 0.876 ns of
+worst setup slack at the slow corner and sign-off 0.867 ns (0.850 and
+0.787 ns in the release 1.0 run), so keep the difference in mind when you
+read a margin as a bound on the signed-off slack. The margins also hold
+only with the RC table and the repair margins of this flow (setup 0.2
 and 0.1 ns and hold 0.1 ns at the clock tree, setup 0.05 ns and hold 0.1 ns
 at global route). Derive the table on your own layouts, and check it on one
 that it was not derived on.

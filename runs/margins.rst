@@ -292,7 +292,7 @@ behind two different gates of the lane (``u_input_gate``,
 endpoints are predicted within the clock tree's margin once the tree is
 built, so the placement miss is the skew between the two gated branches,
 which the routed slack counts and placement cannot see. At global route
-lane 0's ``sum_low[24]`` reads 0.147 ns better than routed; its cause was
-not traced. ``make check-margins-bad``
+lane 0's ``sum_low[24]`` reads 0.147 ns worse than routed (0.971 against
+1.119 ns); its cause was not traced. ``make check-margins-bad``
 failed every row with zero margins. The item stays open in
 ``signoff/pending`` with these figures.
