@@ -69,7 +69,7 @@ $(eval $(call stamp_rule,$(1),flow/$(1).tcl flow/common.tcl flow/rc.tcl $(SDC_FI
 $(FLOW_DIR)/$(2).odb: $(STAMP_DIR)/$(1).sha
 	$$(call timed,$(1),$$(call run_router,flow/$(1).tcl,$(LOG_DIR)/$(1).log))
 endef
-$(eval $(call layout_stage,floorplan,1_floorplan,$(NETLIST)))
+$(eval $(call layout_stage,floorplan,1_floorplan,$(NETLIST) flow/pins.csv))
 $(eval $(call layout_stage,scan_swap,2_scan_swap,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,pdn,3_pdn,$(FLOW_DIR)/2_scan_swap.odb))
 $(eval $(call layout_stage,place_global,4_place_global,$(FLOW_DIR)/3_pdn.odb))

@@ -475,7 +475,7 @@ cells on their data and address pins. With placement parasitics, each SRAM
 goes on the nearest clock net with room for one more pin whose driver the
 clock reaches no earlier than the latest register less 0.45 ns and no
 later than the registers' mean less 0.1 ns, and never on a net that drives
-a clock gate. Routed, that puts the SRAMs 0.1 to 0.5 ns ahead of the
+a clock gate. Routed, that puts the SRAMs up to about 0.5 ns ahead of the
 latest register, with the skew over registers and SRAMs within the 0.6 ns
 limit. ``fe_clk`` and ``ring_clk`` get trees of their own from their pins
 on the west edge.

@@ -476,7 +476,7 @@ trees near the west edge.
 
 The SRAMs ask for about 1.0 ns of hold on their inputs at the slow corner.
 Each SRAM clock pin is therefore hung on the tree ahead of the registers,
-about 0.1 to 0.5 ns before the latest register, which takes the place of
+up to about 0.5 ns before the latest register, which takes the place of
 most delay cells on the SRAM inputs and stays within the skew limit. The
 SRAMs' setup had several nanoseconds to spare, and their read paths gain
 what the inputs give up.

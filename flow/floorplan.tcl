@@ -195,39 +195,26 @@ foreach box $boxes {
     }
 }
 
-# Place the pins by interface
-# Samples, test and ring share the west edge from south to north, taps and
-# the core clock and reset the middle of the north edge, chips the east edge.
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
-    }
-    return $names
+# Place the pins as release 1.0 placed them
+# The chip places the block by the release 1.0 abstract, so every pin keeps
+# that release's layer, position and size. flow/pins.csv holds them,
+# generated from that abstract by flow/pin_table.py. Release 1.0 placed them
+# by interface: samples, test and ring on the west edge from south to north,
+# taps and the core clock and reset in the middle of the north edge, chips
+# on the east edge.
+set pin_table [open [file join [file dirname [info script]] pins.csv]]
+set placed {}
+while {[gets $pin_table line] >= 0} {
+    if {[string match #* $line] || [string match pin,* $line]} continue
+    lassign [split $line ,] name layer x y width height
+    if {[get_ports -quiet $name] eq ""} { error "floorplan: pin $name of the table is no port" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend placed $name
 }
-set samples [port_names {s_axis_* fe_clk fe_rst_n}]
-set test [port_names {test_mode scan_*}]
-set ring [port_names {ring_*}]
-set taps [port_names {taps_*}]
-set core [port_names {clk rst_n}]
-set chips [port_names {m_axis_*}]
-set constrained [concat $samples $test $ring $taps $core $chips]
+close $pin_table
 set all_names [lmap port [get_ports *] { get_full_name $port }]
-set loose [lmap name $all_names { expr {$name in $constrained ? [continue] : $name} }]
-if {[llength $loose]} { error "floorplan: ports without a side: $loose" }
-
-set band_low [expr {$cy0 + $serving_height + $halo}]
-set middle_low $middle_y
-set middle_high [expr {$middle_y + $serving_height}]
-set band_high [expr {$north_y - $halo}]
-set_io_pin_constraint -pin_names $samples -region [format "left:%.2f-%.2f" $band_low $middle_low]
-set_io_pin_constraint -pin_names $test -region [format "left:%.2f-%.2f" $middle_low $middle_high]
-set_io_pin_constraint -pin_names $ring -region [format "left:%.2f-%.2f" $middle_high $band_high]
-set gap_low [expr {$bank0_x + $bank_width + $halo}]
-set gap_high [expr {$bank1_x - $halo}]
-set_io_pin_constraint -pin_names $core -region [format "top:%.2f-%.2f" [expr {$centre_x - 10}] [expr {$centre_x + 10}]]
-set_io_pin_constraint -pin_names $taps -region [format "top:%.2f-%.2f" $gap_low $gap_high]
-set_io_pin_constraint -pin_names $chips -region [format "right:%.2f-%.2f" [expr {$cy0 + $halo}] [expr {$middle_y - $halo}]]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+set loose [lmap name $all_names { expr {$name in $placed ? [continue] : $name} }]
+if {[llength $loose]} { error "floorplan: ports missing from the pin table: $loose" }
+stage_log $stage "[llength $placed] pins placed from the release 1.0 table"
 
 save_stage 1_floorplan 1

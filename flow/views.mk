@@ -162,3 +162,10 @@ check-views-timing-bad: $(VIEWS_CHECK_DIR)/block_slow.tsv $(VIEWS_CHECK_DIR)/mod
 # Refresh the committed abstract and models from build/views
 update-views: views
 	cp $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(VIEWS_DIR)/$(DESIGN_TOP)_fast.lib views/
+
+# Pin table of the floorplan from an abstract:
+# make pin-table PIN_LEF=FILE PIN_SOURCE="where FILE comes from"
+.PHONY: pin-table
+pin-table:
+	@test -n "$(PIN_LEF)" || { echo "pin-table: give PIN_LEF"; exit 1; }
+	python3 flow/pin_table.py $(PIN_LEF) --output flow/pins.csv --source "$(PIN_SOURCE)"
