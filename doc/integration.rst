@@ -8,37 +8,59 @@ register ring, and sends cleaned chips on the core clock. It is one flat
 layout with seven SRAMs, its own power grid up to TopMetal1, and eight scan
 chains. TopMetal2 is left to the chip.
 
-Figures in this document come from the release run on 5656c17
-(``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
-that commit), whose layout is that of flow commit 58d09da with RTL cb73ea7.
-Its sign-off gave SIGNOFF PASS, while two of the project's own checks
-failed on open targets (see What was not checked). Figures marked
+This document describes release 2.0. Its figures come from the whole
+sign-off run ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on commit
+0d890e8, whose layout is that of commit bb211bc. The sign-off gave SIGNOFF
+PASS with 30 checks passed. Three of the project's own checks failed on
+targets that stay open, and each stands in the sign-off configuration's
+pending list: ``check-rc-fit``, ``check-margins`` and
+``check-views-timing`` (see What was not checked). Figures marked
 "sign-off" come from the sign-off report of that run, "own check" from the
 project's checks that ``make signoff`` ran around it, and the rest from the
-final DEF of its layout, as each section says.
+final DEF and logs of its layout, as each section says. The release run of
+2.0 on a clean checkout will follow and will replace these figures.
 
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds STATUS bit 11 (SUBTRACT_SATURATED) and the read-only
-register 0x05 (SATURATED) to the register map, as the Interface document
-describes. Nothing else changes for chip integration. The pins, the outline
-and the abstract ``views/ncic.lef`` are those of release 1.0, and the
-supplies, keep-outs and port budgets stay as this document gives them. The
-change was made as a functional ECO on the routed 1.0 layout, so the GDS,
-the netlists and the SPEF of release 1.1 come from ``make eco``
-(``build/eco1/views``), and its timing models are ``views/ncic_eco1_slow.lib``
-and ``views/ncic_eco1_fast.lib``. They differ from the 1.0 models by up to
-14 ps on the port arcs (the clock-to-output of ``scan_out[7]``) and by up
-to 52 ps on the pulse-width arc of ``clk``.
+.. list-table::
+   :header-rows: 1
 
-In release 1.1 the ``clk`` chains 3 and 4 hold 1,438 and 1,454 flops, the
-others as in release 1.0. The figures of this document are release 1.0's.
-The release 1.1 run record gives those of the ECO layout. Its clock
-insertion and skew at the registers moved by under 10 ps, its setup slack
-by under 2 ps and its hold slack not at all.
+   * - Release
+     - Commit
+     - What changed for chip integration
+   * - 1.0
+     - 5656c17
+     - first release of the block
+   * - 1.1
+     - 32fa188
+     - STATUS bit 11 (SUBTRACT_SATURATED) and the read-only register 0x05
+       (SATURATED), made as a functional ECO on the routed 1.0 layout, with
+       the pins, outline and abstract of 1.0 and the timing models
+       ``views/ncic_eco1_slow.lib`` and ``views/ncic_eco1_fast.lib`` at
+       that commit
+   * - 2.0
+     - this document
+     - new base layers, described below
 
+Release 2.0 carries the register map of release 1.1 in its RTL, so STATUS
+bit 11 and register 0x05 are now part of the mainline, as the Interface
+document describes. The outline, the macro placement, the supplies, the
+keep-outs, the port budgets and every signal pin are those of release 1.0,
+so the abstract ``views/ncic.lef`` differs from release 1.0's only in the
+antenna figures of its pins and in the blockage shapes inside the outline.
+The timing models are renewed from the 2.0 layout.
+
+Power and clocking changed. More register groups that load seldom sit
+behind clock gates (146 gates, 53 more than in release 1.0), the SRAMs
+are clocked ahead of the registers, and tie cells are shared among their
+loads. The power of the
+workload run fell from 37.9 mW to 32.2 mW. The mean clock arrivals at the
+registers, which the port budgets count from, moved at the slow corner
+from 2.096 to 2.168 ns on ``clk``, from 1.153 to 0.874 ns on ``fe_clk`` and
+from 1.094 to 1.168 ns on ``ring_clk``, so a chip clock tree that was
+balanced for release 1.0 must be balanced again (see Clocks).
 
 
 Outline
@@ -58,9 +80,9 @@ Outline
    * - macros
      - seven SRAMs, see Keep-outs
    * - utilization at the floorplan
-     - 52.2% (own check)
+     - 51.2% (own check)
    * - placed cells, utilization after routing
-     - 63,797, 60.9% (sign-off)
+     - 52,653, 57.8% (sign-off)
 
 The die leaves 21 sites (10.08 um) on the west and east sides of the core
 and three rows (11.34 um) on the south and north sides.
@@ -72,9 +94,12 @@ Pins
 Every signal pin is a rectangle of 0.2 x 0.72 um that reaches the die edge,
 its centre 0.36 um inside it. Pins on the west and east edges are on Metal3
 or Metal5, pins on the north edge on Metal2 or Metal4, and the south edge
-has none. The floorplan places them by interface with these constraints,
-and the pin placer then spreads each group at least two tracks apart and
-20 um from the corners:
+has none. The pins are those of release 1.0, shape for shape: the floorplan
+places each one from ``flow/pins.csv``, which ``flow/pin_table.py``
+generated from the release 1.0 abstract, and the release 2.0 abstract
+``views/ncic.lef`` has the same pins at the same places. Release 1.0 placed
+them by interface with these constraints, the pin placer spreading each
+group at least two tracks apart and 20 um from the corners:
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +107,7 @@ and the pin placer then spreads each group at least two tracks apart and
    * - Ports
      - Edge
      - Allowed stretch (um)
-     - Placed in the release run (um)
+     - Placed (um)
    * - ``s_axis_*``, ``fe_clk``, ``fe_rst_n``
      - west
      - y 222.68 to 733.32 (datapath band)
@@ -108,8 +133,7 @@ and the pin placer then spreads each group at least two tracks apart and
      - y 31.34 to 713.32 (datapath band)
      - y 328.86 to 532.14
 
-The routed DEF of the release run (``build/flow/10_final.def``) holds 140
-signal pins. Counted by edge and layer from its PINS section:
+Counted by edge and layer from ``flow/pins.csv``:
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +174,7 @@ signal pins. Counted by edge and layer from its PINS section:
 
    * - Ports
      - Pins
-     - Edge and layers in the release run
+     - Edge and layers
    * - ``s_axis_tdata``, ``_tvalid``, ``_tready``, ``_tuser``
      - 27
      - west, 26 Metal3 and 1 Metal5
@@ -174,10 +198,7 @@ signal pins. Counted by edge and layer from its PINS section:
      - 36
      - east, 35 Metal3 and 1 Metal5
 
-The counts were made with a short script over the PINS section of the DEF,
-which assigns each pin to the die edge nearest its position. The supply
-pins ``VDD`` and ``VSS`` are described under Power.
-
+The supply pins ``VDD`` and ``VSS`` are described under Power.
 
 Views
 -----
@@ -222,14 +243,20 @@ own bound on those inputs.
 ``make update-views`` copies the LEF and the two Liberty models into
 ``views/``, where they are committed with a note of the layout they were
 written from, so that chip integration can start without a build of the
-block. The committed copies come from the release layout (flow commit
-58d09da, RTL cb73ea7), and sign-off holds them to it: in the release run
-the LEF was equal to the one that ``make views`` wrote and neither model
-differed in any entry. In the same run ``make check-views-timing`` timed
-the routed block flat and each model in a one-instance wrapper, and every
-port arc of the model other than the raw resets' lay within 5.3 ps of the
-block at both corners, against a tolerance of 20 ps (own check, worst on
-the setup of ``s_axis_tdata[8]`` at the slow corner).
+block. The committed copies come from the release 2.0 layout (commit
+bb211bc), and sign-off holds them to it: in the run the LEF was equal to
+the one that ``make views`` wrote and neither model differed in any entry.
+
+In the same run ``make check-views-timing`` timed the routed block flat and
+each model in a one-instance wrapper. Every port arc of the models other
+than the raw resets' lay within 7.6 ps of the block at both corners, except
+the hold arc of ``s_axis_tvalid`` in the slow model, which is 29.1 ps
+pessimistic against a tolerance of 20 ps (own check). Its path runs
+through one ``sg13g2_a22oi_1``, which the router that writes the model
+times at 0.100 ns and the timer of the check at 0.129 ns, with the same
+input slew and load. A chip closed on the slow model therefore adds hold
+delay on ``s_axis_tvalid`` that the block does not need, and it loses no
+margin by doing so. The miss stays open (see What was not checked).
 
 Note that the RTL ties ``scan_out`` low, and the chains exist only in the
 netlists. A chip-level simulation of the RTL therefore sees no scan chain,
@@ -263,14 +290,36 @@ The three clocks are asynchronous to each other. Every crossing between
 them ends in a synchronizer of the block or is read behind one, so the chip
 needs no relation between their phases.
 
-Insertion delay
-~~~~~~~~~~~~~~~
+Clock tree and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core clock enters at the middle of the north edge and runs down a trunk
-on the core's vertical centre line to four quadrant buffers at the core
-centre, which drive leaf clusters of at most eight sinks. The seven SRAM
-clock pins hang on leaf nets of the register tree. ``fe_clk`` and
-``ring_clk`` have small trees of their own near the west edge.
+of four buffers on the core's vertical centre line to four quadrant buffers
+at the core centre. The leaves are ``sg13g2_buf_2``, each driving at most
+eight sinks within 200 um. ``fe_clk`` and ``ring_clk`` have small trees of
+their own near the west edge.
+
+The layout holds 146 clock gates (``sg13g2_slgcp_1``): 128 on ``clk``, 16
+on ``fe_clk`` (the words of the sample FIFO) and 2 on ``ring_clk`` (the
+ring node). There is one level of gating, so no gate is clocked through
+another gate. The gates are sinks of the balanced tree like the
+registers, and each gated branch is balanced against the free ones. The
+enables are made inside the block. A few follow a port directly (the tap
+store's gates follow ``taps_valid``, the sample FIFO's word gates
+``s_axis_tvalid``), and sign-off times them within those ports' budgets.
+``scan_en`` opens every gate.
+
+The SRAMs ask for about 1.0 ns of hold on their inputs at the slow corner.
+Their seven clock pins therefore hang on leaf nets that the clock reaches
+up to about 0.5 ns before the latest register, as the specification
+gives it in section Floorplan and clocking. In the clock tree stage's
+estimate the chosen nets are reached 0.20 to 0.40 ns before the latest
+register. In the routed layout the earliest SRAM clock pin, that of R
+(``u_regenerated.u_macro``), is reached at 1.880 ns at the slow corner,
+0.521 ns before the latest register (own check).
+
+Insertion delay
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -280,41 +329,42 @@ clock pins hang on leaf nets of the register tree. ``fe_clk`` and
      - Fast corner
      - Run
    * - ``clk`` insertion delay, latest arrival
-     - 2.236 ns
-     - 0.988 ns
+     - 2.401 ns
+     - 1.028 ns
      - own check
-   * - ``clk`` earliest and mean arrival
-     - 2.058 ns, 2.149 ns
-     - 0.882 ns, 0.930 ns
+   * - ``clk`` earliest and mean arrival, registers and SRAMs
+     - 1.880 ns, 2.223 ns
+     - 0.823 ns, 0.970 ns
      - own check
-   * - ``clk`` skew
-     - 0.178 ns
-     - 0.106 ns
+   * - ``clk`` skew, registers and SRAMs
+     - 0.521 ns
+     - 0.205 ns
      - own check
-   * - ``clk`` mean arrival (latency)
-     - 2.096 ns
-     - 0.859 ns
+   * - ``clk`` mean arrival at the registers (latency)
+     - 2.168 ns
+     - 0.894 ns
      - sign-off
-   * - ``clk`` skew
-     - 0.178 ns
+   * - ``clk`` skew, registers
+     - 0.278 ns
      -
      - sign-off
    * - ``fe_clk`` and ``ring_clk`` mean arrival
-     - 1.153 ns, 1.094 ns
-     - 0.469 ns, 0.435 ns
+     - 0.874 ns, 1.168 ns
+     - 0.355 ns, 0.471 ns
      - sign-off
    * - clock slew, worst
-     - 74 ps (typical corner)
+     - 105 ps (typical corner)
      -
      - sign-off
 
 The own check is ``make check-clock-tree`` on the routed database with the
-flow's own extraction (``10_final.spef``), as ``make signoff`` ran it in the
-release run. It reads the late arrival of the rising edge at the 8,628
-register and 7 SRAM clock pins of ``clk``. Sign-off
-extracts the layout again for each corner, and its latency is the mean
-arrival at the registers. The limits are 2.7 ns of insertion and 0.6 ns of
-skew at the slow corner.
+flow's own extraction (``10_final.spef``), as ``make signoff`` ran it. It
+reads the late arrival of the rising edge at every register and SRAM clock
+pin of ``clk``, so its earliest arrival and its skew are set by the early
+SRAM clock of R. Sign-off extracts the layout again for each corner, and
+its latency and skew count the 8,597 registers of ``clk`` alone. The limits
+are 2.7 ns of insertion and 0.6 ns of skew at the slow corner, counted over
+every register and SRAM clock pin.
 
 Balancing with the searcher and the despreader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,12 +374,12 @@ clock arrival at this block's registers, and not from the clock pin. The
 cell searcher and the despreader are built to the same insertion cap of
 2.7 ns, so the budgets hold when the chip's clock tree delivers ``clk`` to
 the registers at both ends of a link at the same moment. At the slow
-corner that moment lies 2.096 ns after the edge at the ``clk`` pin of this
-block (sign-off). If the block at the far end of a link has another
-mean arrival, balance the difference in the chip's tree, at the clock pin
-of the earlier block. Any difference that is left is skew between the two
-ends, which comes off the link's budget for setup in one direction and for
-hold in the other.
+corner that moment lies 2.168 ns after the edge at the ``clk`` pin of this
+block (sign-off), 72 ps later than in release 1.0. If the block at the far
+end of a link has another mean arrival, balance the difference in the
+chip's tree, at the clock pin of the earlier block. Any difference that is
+left is skew between the two ends, which comes off the link's budget for
+setup in one direction and for hold in the other.
 
 The registers on port paths lie close to the mean, which the budgets take
 as their reference:
@@ -341,16 +391,16 @@ as their reference:
      - Value
      - Run
    * - port registers of ``clk`` from the mean, slow and fast
-     - 0.069 ns and 0.037 ns (limit 0.3 ns)
+     - 0.077 ns and 0.038 ns (limit 0.3 ns)
      - own check
    * - port skew of ``clk``, functional mode, slow corner
-     - 0.053 ns over 157 port registers (limit 0.5 ns)
+     - 0.079 ns over 153 port registers (limit 0.5 ns)
      - sign-off
    * - port skew of ``clk``, shift mode, slow corner
-     - 0.059 ns over 1,267 port registers (limit 1.2 ns)
+     - 0.168 ns over 1,263 port registers (limit 1.2 ns)
      - sign-off
    * - port skew of ``fe_clk`` and ``ring_clk``, functional, slow
-     - 0.028 ns over 417 registers, 0.032 ns over 25
+     - 0.028 ns over 417 registers, 0.017 ns over 24
      - sign-off
 
 
@@ -422,10 +472,19 @@ The resets belong to their own domain there (``rst_n`` to ``clk``,
 ``fe_rst_n`` to ``fe_clk``, ``ring_rst_n`` to ``ring_clk``), because
 ``test_mode`` bypasses the reset synchronizers.
 
-In the release run's sign-off, the outputs had this much slack beyond their
-budgets: 2.340 ns for setup at the slow corner (``m_axis_tdata[29]``) and
-0.171 ns for hold at the fast corner (``ring_out_valid``), both in the
-functional mode.
+In the run's sign-off, the outputs had this much slack beyond their
+budgets in the functional mode: 2.555 ns for setup at the slow corner
+(``m_axis_tdata[15]``) and 0.192 ns for hold at the fast corner
+(``m_axis_tdata[13]``).
+
+The smallest hold slack of the block is on an input in the shift mode.
+At the fast corner the removal check of ``rst_n`` at the first stage of the
+core reset synchronizer (``u_reset_sync_core.meta_q``) has 0.015 ns of
+slack against the budget's minimum of 0 ns (sign-off,
+``build/signoff/ncic/timing/shift/fast_1p32V_m40C/hold.rpt``). In scan
+shift the chip must therefore change ``rst_n`` no earlier than the ``clk``
+edge reaches this block's registers, and only 15 ps is left for skew
+between the chip's launch of ``rst_n`` and this block's clock.
 
 
 Resets
@@ -470,6 +529,11 @@ After release, ``taps_ready`` rises at most four ``clk`` cycles after
 from the fourth ``ring_clk`` cycle after ``ring_rst_n``. The Interface
 document gives the full behaviour.
 
+The clock gates open while ``rst_n`` is low. A chip-level simulation that
+starts with ``rst_n`` already low, and so sees no falling edge, clocks the
+reset values into the gated registers by the second ``clk`` edge, well
+within the minimum low time.
+
 
 Test
 ----
@@ -484,9 +548,10 @@ the fanout limit of 8.
 Every flop of the layout is a scan flop on one of eight chains, kept apart
 by clock. Scan stitching orders each domain's flops in horizontal bands of
 40 um and cuts them into chains of equal length, and no chain ends on the
-first stage of a synchronizer. The counts below are those of
-``5_scan_stitch.chains`` of the release layout, which the scan shift
-simulation in the release run passed (8 chains, 21,555 shifts, own check).
+first stage of a synchronizer. Scan stitching traces the clock of a gated
+flop through its gate to the clock port. The counts below are those of
+``5_scan_stitch.chains`` of the release 2.0 layout, which the scan shift
+simulation in the run passed (8 chains, 21,495 shifts, own check).
 
 .. list-table::
    :header-rows: 1
@@ -498,11 +563,11 @@ simulation in the release run passed (8 chains, 21,555 shifts, own check).
    * - 0
      - ``clk``
      - ``scan_in[0]``, ``scan_out[0]``
-     - 1,436
+     - 1,432
    * - 1 to 5
      - ``clk``
      - ``scan_in[1:5]``, ``scan_out[1:5]``
-     - 1,437 each
+     - 1,433 each
    * - 6
      - ``fe_clk``
      - ``scan_in[6]``, ``scan_out[6]``
@@ -512,7 +577,7 @@ simulation in the release run passed (8 chains, 21,555 shifts, own check).
      - ``scan_in[7]``, ``scan_out[7]``
      - 180
 
-That is 9,225 flops, at most 2,000 a chain. The order of each chain, from
+That is 9,201 flops, at most 2,000 a chain. The order of each chain, from
 ``scan_in`` to ``scan_out``, is written by scan stitching to
 ``5_scan_stitch.chains`` in the layout folder, one chain a line. It is not
 among the views. The simulation shifted all three clocks together at
@@ -525,7 +590,7 @@ Power
 
 The block has one supply, ``VDD`` at 1.2 V, and one ground, ``VSS``. Each is
 a single pin of 23 TopMetal1 shapes, 4.0 um wide, in the routed DEF of the
-release run:
+run:
 
 .. list-table::
    :header-rows: 1
@@ -573,13 +638,47 @@ The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to the
 Metal5 straps over them. No signal is routed on TopMetal1 or TopMetal2
 (sign-off: no net above Metal5, no wire on TopMetal1 or TopMetal2).
 
+The workload run of the testbench on the final netlist drew 32.17 mW at the
+typical corner (sign-off), about 27 mA at 1.2 V. Grouped by kind of cell
+(run record *Power of release 1.0 and release 2.0*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0 (mW)
+     - Release 2.0 (mW)
+   * - registers
+     - 20.28
+     - 15.65
+   * - clock tree buffers
+     - 7.94
+     - 6.80
+   * - clock gates
+     - 0.20
+     - 0.35
+   * - logic
+     - 5.41
+     - 5.35
+   * - SRAMs
+     - 3.30
+     - 3.30
+   * - signal buffers and hold delay cells
+     - 0.81
+     - 0.73
+   * - total
+     - 37.94
+     - 32.17
+
+Power at the slow and fast corners, glitch power and the power of scan
+shift were not measured.
+
 IR drop
 ~~~~~~~
 
 The static IR drop limit is 2% of the supply on each rail, and in a
-hierarchy the drops of the levels add. Sign-off in the release run
-measured the block's own drop with ideal supplies on its 23 pin shapes of
-each net:
+hierarchy the drops of the levels add. Sign-off in the run measured the
+block's own drop with ideal supplies on its 23 pin shapes of each net:
 
 .. list-table::
    :header-rows: 1
@@ -588,17 +687,17 @@ each net:
      - Drop
      - Where
    * - ``VDD``
-     - 0.068% (0.81 mV)
-     - ``clkbuf_4_2__f_fe_clk`` at (561.6, 945.5) um
+     - 0.123% (1.48 mV)
+     - ``_39664_`` (``sg13g2_or2_1``) at (779.6, 945.3) um
    * - ``VSS``
-     - 0.166% (1.99 mV)
-     - ``u_window_buffers.u_serving0.read_data_q[0]`` at (23.9, 223.3) um
+     - 0.214% (2.57 mV)
+     - ``u_window_buffers.u_serving0.read_data_q[0]`` at (18.8, 223.3) um
 
-The block therefore takes 0.17% of the 2%, and the chip's grid down to the
-TopMetal1 straps may drop the remaining 1.83% on each rail. The drop was
-computed from each cell's power in the workload run, 37.9 mW in total at
-the typical corner (sign-off), which is about 32 mA at 1.2 V. The block
-holds no decap cells, because they break rule M1.b beside routed Metal1.
+The block therefore takes 0.21% of the 2%, and the chip's grid down to the
+TopMetal1 straps may drop the remaining 1.79% on each rail. The drop was
+computed from each cell's power in the workload run at the typical corner.
+The block holds no decap cells, because they break rule M1.b beside routed
+Metal1.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -606,8 +705,8 @@ Electromigration
 ``make check-em`` compares the current of every grid segment and via in
 sign-off's static solution with the DC limits of the SG13G2 Process
 Specification (section 2.15, Maximum Current Densities), derated from
-105 C to 125 C by a factor of 0.5. In the release run all 712,817 segments
-and vias lay within their limits (own check):
+105 C to 125 C by a factor of 0.5. In the run all 663,133 segments and vias
+lay within their limits (own check):
 
 .. list-table::
    :header-rows: 1
@@ -617,24 +716,32 @@ and vias lay within their limits (own check):
      - Limit
      - Ratio
    * - Metal1
-     - 0.034 mA
+     - 0.060 mA
      - 0.180 mA
-     - 0.189
+     - 0.333
    * - Via1 to Via4
-     - 0.048 mA
+     - 0.064 mA
      - 2.00 mA
-     - 0.024
+     - 0.032
+   * - Metal4
+     - 0.014 mA
+     - 2.81 mA
+     - 0.005
    * - Metal5
-     - 0.018 mA
+     - 0.019 mA
      - 1.20 mA
      - 0.015
+   * - TopVia1
+     - 0.064 mA
+     - 2.80 mA
+     - 0.023
    * - TopMetal1 strap, fed from one end
-     - 2.81 mA
+     - 2.43 mA
      - 30.0 mA
-     - 0.094
+     - 0.081
 
-The worst segment is a ``VSS`` cell supply pin on Metal1 at
-(1,149.2, 729.5) um. The currents are the workload's average at the
+The worst segment is a ``VDD`` cell supply pin on Metal1 at
+(1,258.5, 1,247.7) um. The currents are the workload's average at the
 typical corner.
 
 
@@ -719,14 +826,14 @@ the outline and need nothing from the chip.
 What was not checked
 --------------------
 
-* The inside of the SRAMs. DRC and LVS take them as black boxes, and the
-  deck marked M1.b and NW.b1 inside them along the edges where two SRAMs
-  abut, which sign-off does not count (run record *Gap between abutted
-  SRAMs*).
-* The kit's extra DRC rules and its density rules. Sign-off in the release
-  run ran the 590 main rules only. The configuration leaves the extra rules
-  out, because three of their six parts had not ended after 70 minutes on
-  this die in an earlier run.
+* The inside of the SRAMs. DRC and LVS take them as black boxes.
+* The kit's density rules, which neither sign-off nor any other run
+  checked.
+* The kit's extra DRC rules on the release 2.0 layout. Sign-off in the run
+  ran the 590 main rules only, because the configuration leaves the extra
+  rules out for their run time of about three hours on this die. All 862
+  rules, the main and the extra ones, ran only on the release 1.0 geometry,
+  where they left no marker (run record *The kit's extra DRC rules*).
 * Dynamic IR drop, and peak or RMS currents in the grid. Sign-off judged
   the static drop only, and the electromigration check judged the average
   currents only.
@@ -735,11 +842,32 @@ What was not checked
 * Capture in the scan shift simulation, and the timing of a shift other
   than by sign-off's shift-mode analysis.
 
-Two of the block's own targets stay open in the sign-off configuration,
-and ``make signoff`` failed on their checks in the release run. The RC
-table of the flow's wire estimates brings 54.1% of the nets over 50 um
-within 10% of extraction, against 90%. The checkpoint margin table predicts
-every one of the 200 worst routed endpoints at placement, clock tree and
-global route, but 198 of them at synthesis. Both concern the flow's
-estimates before routing, and the release layout passed sign-off with both
-open. The Technology set-up document describes them.
+Three of the block's own targets stay open in the sign-off configuration,
+and ``make signoff`` failed on their checks in the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Release 2.0
+   * - ``check-rc-fit``
+     - the flow's RC table brings 90% of the nets over 50 um within 10% of
+       extraction
+     - 54.3% (9,026 of 16,626 nets)
+   * - ``check-margins``
+     - each checkpoint predicts the 200 worst routed endpoints within its
+       margin
+     - setup 192 of 200 at synthesis, 196 at placement, 200 at clock tree
+       and 199 at global route, hold 200 of 200 from clock tree on
+   * - ``check-views-timing``
+     - every port arc of the timing models within 20 ps of the routed block
+     - 29.1 ps pessimistic on the hold of ``s_axis_tvalid`` in the slow
+       model, every other arc within 7.6 ps
+
+The first two concern the flow's estimates before routing, and the layout
+passed sign-off with both open. The Technology set-up document describes
+them. The third is described under Views. Because the ``s_axis_tvalid``
+miss shows in every run of the slow model, the negative test of the views
+check (``check-views-timing-bad``) failed as well in the run: with one arc
+edited on purpose it found two misses instead of that one alone.
