@@ -121,3 +121,54 @@ Not done
 Draws 4, 15, 16 and 32 stay survivors on arguments from the RTL. No proof at
 the block's ports was reached for them, and the checker cannot be given the
 ratio of the front-end to the core clock on which draw 15 rests.
+
+Release 2.0: a tap ring the prover could not read
+-------------------------------------------------
+
+On the RTL of 843de26 (the first 25 clock gates) the sign-off's mutant check
+(``--only coverage,mutants``) caught 27 of 30 and 18 of 20: two survivors
+were proved equal to the RTL (21, 27) and three were set aside by its rules
+(1, 4, 92). On e4d8cbc, which gated the tap ring by word, the same draw gave
+24 of 30, with every one of those five a survivor. The report said why::
+
+    note: survivors were not tried for equivalence: the design has a loop or
+          a cell that the prover cannot model
+    Not mapping memory \u_mac_array.ring in module \proof
+          (write clock 2 is incompatible with other clocks).
+
+Written from sixteen gated clocks, the ring array had become a memory that
+the prover's netlist reader does not map. In b9718a1 each ring word is a
+register of its own in its generate block, with the same logic and the
+same synthesized area. On that commit the check alone caught 27 of 30 again,
+with 21 and 27 proved and 1, 4 and 92 set aside. In the whole sign-off run
+on 0d890e8, with the machine loaded by a CI run beside it, the check left
+4 undecided and caught 26 of 30, since it gives each proof about a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All mutants
+     - Control logic
+     - Survivors
+   * - ``--only coverage,mutants``, 843de26
+     - 27 of 30 (90.0%)
+     - 18 of 20 (90.0%)
+     - 15, 16, 32, 109, 110
+   * - ``--only coverage,mutants``, e4d8cbc
+     - 24 of 30 (80.0%)
+     - 19 of 20 (95.0%)
+     - 1, 4, 15, 18, 21, 27, 92
+   * - ``--only lock,design,bench,coverage,mutants``, b9718a1
+     - 27 of 30 (90.0%)
+     - 20 of 20
+     - 15, 18, 31
+   * - whole sign-off, 0d890e8
+     - 26 of 30 (86.7%)
+     - 20 of 20
+     - 4, 15, 18, 31
+
+Draws 16 and 18 are the same mutant, the subtractor's store clock inverted,
+renumbered as the RTL's text moved; draws 32 and 31 likewise are the
+sequencer's ``busy``. The control draw of the later runs no longer holds 109
+and 110, because the draw follows the text of each expression.
