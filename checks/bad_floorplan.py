@@ -21,7 +21,7 @@ def main(source, target):
     if not die:
         sys.exit("bad floorplan: no DIEAREA line")
     width, height = int(die.group(1)), int(die.group(2))
-    pin = re.compile(r"(- m_axis_tready \+ NET m_axis_tready .*?\+ PLACED \( )-?\d+ -?\d+( \) )\S+( ;)", re.S)
+    pin = re.compile(r"(- m_axis_tready \+ NET m_axis_tready .*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \) )\S+( ;)", re.S)
     text, moved = pin.subn(lambda match: f"{match.group(1)}{width // 2} {height - 360}{match.group(2)}S{match.group(3)}", text, count=1)
     if moved != 1:
         sys.exit("bad floorplan: no placed pin m_axis_tready")
