@@ -204,10 +204,11 @@ The goals stand as ``[[goal]]`` rows in ``signoff/ncic.toml``.
 Result
 ------
 
-The figures below come from the whole sign-off run of ``make signoff
-SIGNOFF_FLAGS=--record THREADS=8`` on commit 0d890e8, whose layout is that
-of bb211bc. Cell areas are by kind of cell, from the sign-off's instance
-list, without fill, taps, antenna diodes and SRAMs.
+The figures below come from the release run, ``make signoff THREADS=8`` on
+a clean clone of commit bf91a08, read from the first run of the same layout
+(``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on 0287353). Cell areas
+are by kind of cell, from the sign-off's instance list, without fill, taps,
+antenna diodes and SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -219,28 +220,28 @@ list, without fill, taps, antenna diodes and SRAMs.
      - Estimate (um2)
    * - registers
      - 585,937
-     - 584,402
-     - -1,535
+     - 584,398
+     - -1,539
      - +2,200 (release 1.1's function, all groups)
    * - logic
      - 347,133
-     - 320,129
-     - -27,004
+     - 320,024
+     - -27,109
      - -21,000 (enable multiplexers)
    * - signal buffers
      - 41,140
-     - 36,446
-     - -4,694
+     - 35,642
+     - -5,498
      - -6,000
    * - hold delay cells
      - 12,180
-     - 9,522
-     - -2,658
+     - 9,616
+     - -2,564
      - -8,000
    * - clock tree buffers
      - 32,164
-     - 28,279
-     - -3,885
+     - 27,884
+     - -4,280
      - not estimated
    * - clock gates
      - 2,869
@@ -249,11 +250,12 @@ list, without fill, taps, antenna diodes and SRAMs.
      - +1,200
    * - tie cells
      - 67,605
-     - 11,431
-     - -56,174
+     - 11,315
+     - -56,290
      - -57,400
 
-The power was 32.17 mW against the estimate of 32.3 mW and the goal of
+The sign-off's cell area is 993,448 um2 against the goal of 1,000,000 um2,
+and the power 32.08 mW against the estimate of 32.3 mW and the goal of
 33.5 mW (``runs/power.rst``). The area came out where the estimate put it,
 but by other routes. Most hold cells serve the SRAM inputs at the slow
 corner, not scan shift, so the chain order could not remove them; clocking
@@ -263,3 +265,9 @@ for the first 25 gates), and the rest came from gating the tap ring by
 word, gating the remaining write-data registers, removing 42 register bits
 that never change, and clock leaves of ``sg13g2_buf_2`` spanning up to
 200 um.
+
+Every other target of release 1.0 holds in the release run: 120 MHz with
+0.853 ns of setup slack at the slow corner, hold 0.048 ns, clock insertion
+2.357 ns and skew 0.428 ns over registers and SRAMs (own check), the same
+outline, pins and macro placement, scan chains of at most 1,433 flops, IR
+drop 0.161%, EM, DRC, LVS and antennas clean, and the verification bars.

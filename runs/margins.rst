@@ -265,34 +265,55 @@ Release 2.0
 -----------
 
 The release 2.0 flow (shared tie cells, SRAMs clocked ahead of the
-registers, ``buf_2`` clock leaves of up to 200 um) and RTL (146 clock gates,
-42 register bits fewer) were calibrated again on their own 2- and 4-lane
-layouts (``make variant VARIANT_LANES=2`` and ``4`` on bb211bc, then ``make
-margins``, commit 0d890e8). The margins became 1.45 ns at synthesis,
-0.30 ns at placement, 0.25 and 0.15 ns at the clock tree and 0.10 and
-0.15 ns at global route, setup and hold. ``make check-margins`` in the
-whole sign-off run on 0d890e8 gave::
+registers, ``buf_2`` clock leaves of up to 200 um, pins fixed at release
+1.0's) and RTL (146 clock gates, 42 register bits fewer) were calibrated
+again on their own 2- and 4-lane layouts.
 
-    FAIL  synthesis    setup 192 of 200 within 1.45 ns, deviation +0.038 to +2.356 ns
-    FAIL  placement    setup 196 of 200 within 0.30 ns, deviation -0.107 to +0.668 ns
-          u_mac_array.g_lane[1].u_lane.sum_low[22]$_DFF_P_/D: +0.668 ns
-    PASS  clock_tree   setup 200 of 200 within 0.25 ns, deviation -0.135 to +0.191 ns
-    PASS  clock_tree   hold  200 of 200 within 0.15 ns, deviation -0.009 to +0.042 ns
-    FAIL  global_route setup 199 of 200 within 0.10 ns, deviation -0.147 to +0.034 ns
-          u_mac_array.g_lane[0].u_lane.sum_low[24]$_DFF_P_/D: -0.147 ns
-    PASS  global_route hold  200 of 200 within 0.15 ns, deviation -0.006 to +0.031 ns
+A first calibration, on the layouts of bb211bc (commit 0d890e8), gave
+margins of 1.45 ns at synthesis, 0.30 ns at placement, 0.25 and 0.15 ns at
+the clock tree and 0.10 and 0.15 ns at global route. On that layout the
+three-lane check found 192, 196 and 199 of 200 setup endpoints within
+margin at synthesis, placement and global route. That layout's pin placer
+had moved the pins, and once they were fixed at release 1.0's places
+(f00807c) the calibration was made again (``make variant
+VARIANT_LANES=2`` and ``4``, then ``make margins``, commit 0287353)::
 
-The misses are all in the MAC lanes' first stages. The synthesis misses are
-the deep operand sums and high partial products, as in release 1.0. The
-placement and global-route misses are the top bits of the low partial
-products, which release 2.0 narrowed to 25 bits. Their paths start at the
-lane's input registers and end at its partial-product registers, which sit
-behind two different gates of the lane (``u_input_gate``,
-``u_partial_gate``). Placement times them with ideal clocks, and the same
-endpoints are predicted within the clock tree's margin once the tree is
-built, so the placement miss is the skew between the two gated branches,
-which the routed slack counts and placement cannot see. At global route
-lane 0's ``sum_low[24]`` reads 0.147 ns worse than routed (0.971 against
-1.119 ns); its cause was not traced. ``make check-margins-bad``
-failed every row with zero margins. The item stays open in
-``signoff/pending`` with these figures.
+    margins: synthesis    setup deviation +0.001 to +0.188 ns, guard 0.050 ns, margin 0.25 ns
+    margins: placement    setup deviation -0.153 to +0.039 ns, guard 0.050 ns, margin 0.25 ns
+    margins: clock_tree   setup deviation -0.070 to +0.028 ns, guard 0.050 ns, margin 0.15 ns
+    margins: clock_tree   hold  deviation -0.013 to +0.075 ns, guard 0.050 ns, margin 0.15 ns
+    margins: global_route setup deviation -0.042 to +0.039 ns, guard 0.050 ns, margin 0.10 ns
+    margins: global_route hold  deviation -0.010 to +0.094 ns, guard 0.050 ns, margin 0.15 ns
+
+With the pins fixed, the 200 worst endpoints of both calibration layouts
+are SRAM read registers, whose synthesis timing deviates little, so the
+synthesis margin fell from 1.45 to 0.25 ns. ``make check-margins`` on the
+release layout (run of 0287353, the same layout as the release run on
+bf91a08) gave::
+
+    FAIL  synthesis    setup 192 of 200 within 0.25 ns, deviation +0.059 to +2.570 ns
+          u_mac_array.g_lane[0].u_lane.operand_sum_q[16]$_DFF_P_/D: +2.570 ns
+          u_despreader.descrambled_i[15]$_DFF_P_/D: +2.468 ns
+    FAIL  placement    setup 194 of 200 within 0.25 ns, deviation -0.092 to +0.909 ns
+          u_mac_array.g_lane[1].u_lane.sum_low[23]$_DFF_P_/D: +0.909 ns
+          u_despreader.descrambled_i[15]$_DFF_P_/D: +0.476 ns
+    FAIL  clock_tree   setup 199 of 200 within 0.15 ns, deviation -0.071 to +0.163 ns
+          u_despreader.descrambled_i[17]$_DFF_P_/D: +0.163 ns
+    FAIL  clock_tree   hold  194 of 200 within 0.15 ns, deviation -0.010 to +0.438 ns
+          u_regenerator.g_stage[2].line_q[0][20]$_DFF_P_/SCD: +0.438 ns
+    PASS  global_route setup 200 of 200 within 0.10 ns, deviation -0.044 to +0.057 ns
+    PASS  global_route hold  200 of 200 within 0.15 ns, deviation -0.015 to +0.074 ns
+
+The calibration layouts' worst endpoints are all of one kind, and the
+release layout's are not: its 200 worst include the MAC lanes' deep
+operand sums and partial products, which synthesis times without wires,
+and the despreader's ``descrambled`` registers. The placement misses on the
+lanes' low partial products come from the clock: they run between two
+gated branches of a lane (``u_input_gate``, ``u_partial_gate``), which
+placement times with ideal clocks, and the same endpoints are predicted
+within margin once the tree is built. The hold misses at the clock tree
+are scan inputs of the regenerator's line registers, which the clock-tree
+checkpoint reads up to 0.44 ns better than routed; their cause was not
+traced.
+``make check-margins-bad`` failed every row with zero margins. The item
+stays open in ``signoff/pending`` with these figures.

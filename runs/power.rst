@@ -25,9 +25,10 @@ The two runs are these.
        the release 1.0 layout, then ``signoff run signoff/ncic.toml --only
        power -j 8`` with its own output folder: 37.945 mW
    * - 2.0
-     - the power check of the whole sign-off in ``make signoff
-       SIGNOFF_FLAGS=--record THREADS=8`` on 0d890e8 (layout of bb211bc):
-       32.17 mW
+     - the power check of the release run, ``make signoff THREADS=8`` on a
+       clean clone of bf91a08, read from the first run of the same layout,
+       ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on 0287353:
+       32.08 mW
 
 By kind of cell
 ---------------
@@ -44,17 +45,17 @@ By kind of cell
      - 9,225
      - 20.28
      - 9,201
-     - 15.65
+     - 15.63
    * - clock tree buffers
      - 2,051
      - 7.94
-     - 2,454
-     - 6.80
+     - 2,399
+     - 6.75
    * - logic
      - 36,622
      - 5.41
-     - 33,603
-     - 5.35
+     - 33,583
+     - 5.28
    * - SRAMs
      - 7
      - 3.30
@@ -63,8 +64,8 @@ By kind of cell
    * - signal buffers
      - 5,569
      - 0.77
-     - 4,978
-     - 0.70
+     - 4,871
+     - 0.75
    * - clock gates
      - 93
      - 0.20
@@ -73,18 +74,18 @@ By kind of cell
    * - hold delay cells
      - 902
      - 0.04
-     - 680
+     - 711
      - 0.03
    * - tie cells
      - 9,315
      - 0.00
-     - 1,575
+     - 1,559
      - 0.00
    * - total
      -
      - 37.94
      -
-     - 32.17
+     - 32.08
 
 Leakage is 0.015 and 0.014 mW, so nearly all of the power is switching and
 internal power. Register power is almost all clock-pin power: a register
@@ -104,13 +105,13 @@ By unit
      - 2.0 mW
    * - MAC array
      - 16.92
-     - 16.21
+     - 16.18
    * - clock tree and gates
      - 8.14
-     - 7.15
+     - 7.10
    * - window buffers
      - 3.26
-     - 2.81
+     - 2.80
    * - register unit
      - 2.10
      - 0.05
@@ -119,25 +120,25 @@ By unit
      - 1.00
    * - despreader
      - 1.11
-     - 0.92
+     - 0.93
    * - regenerator
      - 1.05
-     - 1.05
+     - 1.04
    * - sample input
      - 0.85
-     - 0.42
+     - 0.41
    * - E and R SRAMs
      - 1.14
      - 1.13
    * - subtractor
      - 0.43
-     - 0.41
+     - 0.42
    * - chip output
      - 0.45
      - 0.33
    * - tap store
      - 0.39
-     - 0.35
+     - 0.34
    * - scrambler
      - 0.32
      - 0.09
@@ -164,7 +165,7 @@ Registers clocked in every cycle
      - 1,541
      - 7.62
      - 522
-     - 2.55
+     - 2.54
    * - 50% to 99%
      - 1,606
      - 9.02
@@ -174,7 +175,7 @@ Registers clocked in every cycle
      - 986
      - 1.44
      - 992
-     - 1.47
+     - 1.46
    * - under 10%
      - 5,092
      - 2.20
@@ -224,13 +225,13 @@ the RTL and stay on the free clock.
      - 96 (92 in 2.0)
      - 0.561
      - 0.0492
-     - 0.447
+     - 0.453
      - 0.786
    * - ``u_mac_array.accumulator_i`` and ``_q``
      - 74
      - 0.460
      - 0.0913
-     - 0.385
+     - 0.378
      - 0.786
    * - ``u_sample_in.chip_samples_q``
      - 48
@@ -266,13 +267,13 @@ the RTL and stay on the free clock.
      - 30
      - 0.133
      - 0.0011
-     - 0.002
+     - 0.003
      - 0.011
    * - ``u_despreader.cpich_sum_i`` and ``_q``
      - 52
      - 0.233
      - 0.0039
-     - 0.026
+     - 0.025
      - 0.029
    * - ``u_window_buffers.buffer_tag``
      - 24
@@ -296,7 +297,7 @@ the RTL and stay on the free clock.
      - 36
      - 0.181
      - 0.0476
-     - 0.174
+     - 0.175
      - 1.000 (not gated)
    * - ``u_registers.dropped_count_q`` and ``aborted_count_q``
      - 32
@@ -306,9 +307,9 @@ the RTL and stay on the free clock.
      - 0.0006
    * - ``u_scrambler.remaining``, ``work_x``, ``work_y``
      - 52
-     - 0.226
+     - 0.227
      - 0.0008
-     - 0.003
+     - 0.002
      - 0.0053
    * - ``u_tap_store.bank_address``
      - 16 (12 in 2.0)
@@ -319,7 +320,7 @@ the RTL and stay on the free clock.
 
 The largest groups behind a gate were already gated in release 1.0 and are
 clocked in the MAC cycles: the tap ring (512 registers, 2.70 mW in 1.0 and
-2.63 mW in 2.0, 79% of cycles), the chip window (512, 0.78 and 0.76 mW, 15%)
+2.63 mW in 2.0, 79% of cycles), the chip window (512, 0.78 and 0.75 mW, 15%)
 and the lanes' pipeline registers (about 1,300 registers, 79%). The ring is
 now gated by word, which removes its hold multiplexers but leaves its
 activity as it was.
@@ -327,12 +328,12 @@ activity as it was.
 Where the power went
 --------------------
 
-Release 2.0 draws 5.77 mW less than release 1.0 (15.2%). The registers
-give 4.63 mW of it and the clock tree 1.14 mW: the gated groups above no
+Release 2.0 draws 5.86 mW less than release 1.0 (15.4%). The registers
+give 4.65 mW of it and the clock tree 1.19 mW: the gated groups above no
 longer toggle their clock pins, and the leaf buffers behind the new gates
 idle with them. The leaves are now ``sg13g2_buf_2``, which costs less clock
 power than the ``buf_4`` and ``buf_8`` that the tree builder chose before,
-while the gated branches need more buffers in all (2,454 against 2,051).
+while the gated branches need more buffers in all (2,399 against 2,051).
 The 53 new gates cost 0.15 mW. Logic, buffers and hold cells changed by
 under 0.2 mW. The estimate in the Release 2.0 change document was 32.3 mW.
 

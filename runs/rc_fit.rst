@@ -180,13 +180,14 @@ technology LEF's resistance because too few routes use them.
 Release 2.0
 -----------
 
-The RC table was not refitted for release 2.0. ``make check-rc-fit`` in the
-whole sign-off run on 0d890e8 (layout of bb211bc) gave::
+The RC table was not refitted for release 2.0. ``make check-rc-fit`` on the
+release layout (run of 0287353, the same layout as the release run on
+bf91a08) gave::
 
-    INFO  resistance       32.8% within 10%, median error +15.2%
-    INFO  with pin loads   79.7% within 10%
-    FAIL  share            54.3% (9026 of 16626 nets) within 10% of extracted, limit 90%
+    INFO  resistance       32.9% within 10%, median error +15.1%
+    INFO  with pin loads   79.8% within 10%
+    FAIL  share            54.1% (9015 of 16651 nets) within 10% of extracted, limit 90%
 
-The figure is that of release 1.0 (54.1%) within the spread of one layout
-to the next, for the causes above. ``make check-rc-fit-bad`` failed as it
-must. The target stays open in ``signoff/pending``.
+The figure is that of release 1.0 (54.1%), for the causes above. ``make
+check-rc-fit-bad`` failed as it must. The target stays open in
+``signoff/pending``.

@@ -14,11 +14,13 @@ subtraction saturation status in the RTL, and it recovers power and area
 that release 1.0 left: 146 clock gates in place of 93, tie cells shared
 among their loads, SRAMs clocked ahead of the registers so that fewer hold
 cells guard their inputs, smaller clock leaves, and 42 register bits that
-never change removed (`doc/release_2_0.rst`, `runs/power.rst`). The whole
-sign-off of its layout, `make signoff SIGNOFF_FLAGS=--record THREADS=8` on
-commit 0d890e8 (layout of bb211bc), gave **SIGNOFF PASS** with 30 checks
-passed, 32.17 mW against 37.94 mW and 994,799 um2 of cells against
-1,089,135 um2.
+never change removed (`doc/release_2_0.rst`, `runs/power.rst`). The pins,
+outline and macro placement are release 1.0's. The release run, `make
+signoff THREADS=8` on a clean clone of commit bf91a08, is recorded in
+`runs/release_2_0.rst`. The figures below come from the first run of the
+same layout, `make signoff SIGNOFF_FLAGS=--record THREADS=8` on 0287353,
+which renewed `runs/signoff.csv`: **SIGNOFF PASS** with 30 checks passed,
+32.08 mW against 37.94 mW and 993,448 um2 of cells against 1,089,135 um2.
 
 Three of the project's own targets are missed and stand in
 `signoff/pending` with their figures: the RC fit of the flow's wire
@@ -29,98 +31,96 @@ at one input. The block is therefore handed over with those items open.
 
 Release 1.0's figures come from its release run on 5656c17, except its
 power by group, which is the sign-off's power check on a rebuild of that
-layout from 32fa188 (`runs/power.rst`). Release 2.0's come from the run on
-0d890e8 named above.
+layout from 32fa188 (`runs/power.rst`).
 
 | Figure | Release 1.0 | Release 2.0 | Change |
 |---|---|---|---|
-| Power, workload run, typical corner | 37.94 mW | 32.17 mW | -15.2% |
-| registers | 20.28 mW | 15.65 mW | |
-| clock tree buffers and gates | 8.14 mW | 7.15 mW | |
-| logic, buffers, hold cells | 6.22 mW | 6.08 mW | |
+| Power, workload run, typical corner | 37.94 mW | 32.08 mW | -15.4% |
+| registers | 20.28 mW | 15.63 mW | |
+| clock tree buffers and gates | 8.14 mW | 7.10 mW | |
+| logic, buffers, hold cells | 6.22 mW | 6.06 mW | |
 | SRAMs | 3.30 mW | 3.30 mW | |
-| Cell area (standard cells, no fill) | 1,089,135 um2 | 994,799 um2 | -8.7% |
-| tie cells | 9,315, 67,605 um2 | 1,575, 11,431 um2 | |
-| logic | 347,133 um2 | 320,129 um2 | |
-| registers | 9,225, 585,937 um2 | 9,201, 584,402 um2 | |
-| hold delay cells | 902, 12,180 um2 | 680, 9,522 um2 | |
-| signal buffers | 41,140 um2 | 36,446 um2 | |
-| clock tree buffers | 2,051, 32,164 um2 | 2,454, 28,279 um2 | |
+| Cell area (standard cells, no fill) | 1,089,135 um2 | 993,448 um2 | -8.8% |
+| tie cells | 9,315, 67,605 um2 | 1,559, 11,315 um2 | |
+| logic | 347,133 um2 | 320,024 um2 | |
+| registers | 9,225, 585,937 um2 | 9,201, 584,398 um2 | |
+| hold delay cells | 902, 12,180 um2 | 711, 9,616 um2 | |
+| signal buffers | 41,140 um2 | 35,642 um2 | |
+| clock tree buffers | 2,051, 32,164 um2 | 2,399, 27,884 um2 | |
 | clock gates | 93 | 146 | |
 | Registers clocked in every cycle | 1,541 | 522 | |
-| Placed cells | 63,797 | 52,653 | |
+| Placed cells | 63,797 | 52,482 | |
 
 ## Targets and results
 
-"Sign-off" is the sign-off command in the run on 0d890e8 and "own check"
+"Sign-off" is the sign-off command in the run on 0287353 and "own check"
 a project check that the same `make signoff` ran. All layout runs are in
 `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power, workload run (goal of this release) | <= 33.5 mW | 32.17 mW | sign-off |
-| Cell area (goal of this release) | <= 1,000,000 um2 | 994,799 um2 | sign-off |
+| Power, workload run (goal of this release) | <= 33.5 mW | 32.08 mW | sign-off |
+| Cell area (goal of this release) | <= 1,000,000 um2 | 993,448 um2 | sign-off |
 | Core clock | 120 MHz (8.333 ns) | 8.333 ns | every run |
-| Setup slack, functional, extracted | >= 0 | 0.867 ns slow (typical 2.161, fast 2.629) | sign-off |
-| Hold slack, all modes and corners | >= 0 | 0.015 ns (shift, fast corner, core reset removal); functional 0.069 ns | sign-off |
-| Core clock insertion delay | <= 2.7 ns | 2.168 ns; own check 2.401 ns slow | sign-off; own check (`check-clock-tree`) |
-| Core clock skew, registers and SRAMs | <= 0.6 ns | 0.278 ns; own check 0.521 ns slow | same |
+| Setup slack, functional, extracted | >= 0 | 0.853 ns slow (typical 2.044, fast 2.554) | sign-off |
+| Hold slack, all modes and corners | >= 0 | 0.048 ns (shift and functional, fast corner) | sign-off |
+| Core clock insertion delay | <= 2.7 ns | 2.121 ns; own check 2.357 ns slow | sign-off; own check (`check-clock-tree`) |
+| Core clock skew, registers and SRAMs | <= 0.6 ns | 0.280 ns (registers); own check 0.428 ns slow | same |
 | Window latency, 3 lanes | <= 15,999 cycles | 14,036 cycles | sign-off, workload run |
 | Window latency at 4 lanes (only binding at 4) | <= 12,000 cycles | 10,602 cycles | trial at 4 lanes, sign-off `--only design,bench` on 14a86f1 |
 | Cells at synthesis | 66,000 ceiling | 44,572 | sign-off |
-| Die area | <= 3,180,000 um2 | 3,175,102 um2 (fixed outline) | sign-off |
+| Die area, pins, macro placement | <= 3,180,000 um2, release 1.0's | 3,175,102 um2 (fixed outline), release 1.0's pins and macros | sign-off; own check (`check-floorplan`) |
 | Starting utilization, core aspect | 52%, 1.6:1 | 51.2%, 1.600:1 | own check (`check-floorplan`) |
 | Scan chains | <= 2,000 flops, by clock | 1,432 to 1,433 (clk), 424 (fe_clk), 180 (ring_clk) | own check (`check-floorplan`) |
 | Scan shift through every chain | every flop and scan-out bit as loaded | 8 chains pass, 21,495 shifts | own check (`check-scan-shift`) |
 | Control outputs after reset, four states | never unknown | 0 unknown in 12,832 cycles | own check (`check-four-state`) |
-| Global-route overflow, router markers | 0, 0 | 1 edge by 1 track, 0 markers | flow of bb211bc (`runs/runs.rst`) |
+| Global-route overflow, router markers | 0, 0 | 1 edge by 1 track, 0 markers | flow of the run |
 | DRC of the GDS, main rules | no marker | 0 | sign-off |
 | DRC, the kit's extra rules | no marker | not run on this layout (0 on release 1.0) | `runs/drc_extra_rules.rst` |
 | Antenna | no violation | pass | sign-off |
 | LVS of the GDS | no mismatch | pass (SRAMs as black boxes) | sign-off |
-| Static IR drop | <= 2% per rail | 0.214% (2.57 mV) | sign-off |
-| DC electromigration of the grid at 125 C | every segment within the kit's limit | worst ratio 0.333 (Metal1 cell pin) | own check (`check-em`) |
+| Static IR drop | <= 2% per rail | 0.161% (1.94 mV) | sign-off |
+| DC electromigration of the grid at 125 C | every segment within the kit's limit | worst ratio 0.236 (Metal1 cell pin) | own check (`check-em`) |
 | Coverage (lines, branches) | >= 90% | 99.5%, 98.6% | sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 (86.7%, 2 proved equal, 1 set aside), 20 of 20 | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30 (90.0%; 2 proved equal, 2 set aside), 20 of 20 | sign-off |
 | Netlist against RTL, synthesized against final | equal | equal, equal | sign-off |
-| Hand-off views: Liberty against the routed block | within 20 ps | within 7.6 ps but one arc, 29.1 ps (open) | own check (`check-views-timing`) |
-| RC fit: global-route capacitance of nets over 50 um within 10% of extraction | >= 90% of nets | 54.3% (open) | own check (`check-rc-fit`) |
-| Checkpoint margins: 200 worst endpoints within margin | all 200 at every checkpoint | 192 at synthesis, 196 at placement, 199 at global route (open); 200 at clock tree and in hold | own check (`check-margins`) |
+| Hand-off views: Liberty against the routed block | within 20 ps | within 5.2 ps but one arc, 31.3 ps (open) | own check (`check-views-timing`) |
+| RC fit: global-route capacitance of nets over 50 um within 10% of extraction | >= 90% of nets | 54.1% (open) | own check (`check-rc-fit`) |
+| Checkpoint margins: 200 worst endpoints within margin | all 200 at every checkpoint | setup 192, 194 and 199 at synthesis, placement and clock tree, hold 194 at the clock tree (open); 200 at global route | own check (`check-margins`) |
 
 ## What is closed and what is open
 
 Closed in release 2.0: the power and area goals; release 1.1's register
 change in the RTL; the clock gates with their review (`doc/design_review.rst`,
-rows G1 to G3) and the unit tests that it asked for; the margin table
-recalibrated on 2- and 4-lane layouts of the 2.0 flow; the hand-off
-abstract and models renewed (`views/`).
+rows G1 to G3) and the unit tests that it asked for; the pins kept at
+release 1.0's; the margin table recalibrated on 2- and 4-lane layouts of the
+2.0 flow; the hand-off abstract and models renewed (`views/`).
 
 Open, each in `signoff/pending` with its figure:
 
-- RC fit: 54.3% of the 16,626 nets over 50 um come within 10%, against 90%.
+- RC fit: 54.1% of the 16,651 nets over 50 um come within 10%, against 90%.
   The error follows each net's share of coupling and the detours of the
   global routes, which a per-layer table cannot follow (`runs/rc_fit.rst`).
-- Margin table: 192, 196 and 199 of the 200 worst endpoints are within
-  margin at synthesis, placement and global route. The misses are the MAC
-  lanes' operand sums and partial products (`runs/margins.rst`).
-- Timing model: the slow model's hold arc of `s_axis_tvalid` is 29.1 ps
+- Margin table: the misses are the MAC lanes' operand sums and partial
+  products, the despreader's descrambled registers and, in hold at the clock
+  tree, the scan inputs of the regenerator's line registers
+  (`runs/margins.rst`).
+- Timing model: the slow model's hold arc of `s_axis_tvalid` is 31.3 ps
   pessimistic against the block, over the 20 ps tolerance, because the
   router that writes the model and the timer that checks it time one gate
   on that path differently (`views/README.rst`).
 
 Not checked: the kit's density rules; the inside of the SRAMs, which DRC and
 LVS take as black boxes; the kit's extra DRC rules on the 2.0 layout. The
-worst hold slack fell from 0.053 ns to 0.015 ns, on the core reset
-synchronizer's removal check in scan shift at the fast corner, which the
-flow does not time; it is met. Four surviving mutants rest on arguments from
-the RTL, not proofs (`tb/README.rst`), and the sign-off's proofs of the
-others are undecided on a loaded machine more often than on a quiet one:
-the same RTL gave 27 of 30 in a run of its own. The sign-off's
-netlist-against-RTL check rests on random cycles where its proof is
-incomplete. The testbench's bounds for a ring access that meets the end of
-a core reset are its own choice, because the interface does not fix that
-cycle, and the 65,535 stop of the saturation count is reached only in the
-unit testbench.
+last global route leaves one gcell edge one track over, which detailed
+routing cleared. Four surviving mutants of release 1.0 rest on arguments
+from the RTL, not proofs (`tb/README.rst`), and the sign-off gives each of
+its own proofs about a minute, so a loaded machine leaves more of them
+undecided (`runs/mutants.rst`). The sign-off's netlist-against-RTL check
+rests on random cycles where its proof is incomplete. The testbench's
+bounds for a ring access that meets the end of a core reset are its own
+choice, because the interface does not fix that cycle, and the 65,535 stop
+of the saturation count is reached only in the unit testbench.
 
 ## Building and testing
 
@@ -150,6 +150,7 @@ hand, as `tb/README.rst` describes. The tools and their versions are in
 |---|---|---|---|
 | 1.0 | 5656c17 | first sign-off of the block | `runs/release_1_0.rst` |
 | 1.1 | 32fa188 | 1.0 plus the subtraction saturation status, as a functional ECO on the routed 1.0 database | `runs/release_1_1.rst` |
+| 2.0 | bf91a08 | new base layers with 1.1's function in the RTL, and power and area recovered | `runs/release_2_0.rst` |
 
 To rebuild a release, check out its commit in a clean clone, point `build`
 at an empty folder and run `make signoff THREADS=8`. At 32fa188 that target
