@@ -257,7 +257,15 @@ avoid packing cells where the routes leave the channel.
      - datapath band
 
 Pins on the west and east edges use Metal3 and Metal5, those on the north
-edge Metal2 and Metal4.
+edge Metal2 and Metal4. Release 1.0 placed them within these stretches with
+the pin placer, which spreads them by the netlist's connectivity, so a new
+netlist would move them. Since the chip places the block by its abstract,
+the floorplan now places every pin at its release 1.0 layer, position and
+size from ``flow/pins.csv``. ``make pin-table PIN_LEF=FILE PIN_SOURCE=TEXT``
+writes that table from an abstract with ``flow/pin_table.py``; the
+committed table comes from the release 1.0 abstract (5656c17). The
+floorplan stops on a port missing from the table or a table row that names
+no port.
 
 Placement and wide nets
 -----------------------
