@@ -259,7 +259,7 @@ the SRAMs and the fill.
      - not read
      - 995,676
      - ``power.rst``
-   * - ring words as registers of their own (bb211bc), the release 2.0 layout
+   * - ring words as registers of their own (bb211bc)
      - GDS
      - 0.876
      - 0.00
@@ -267,6 +267,15 @@ the SRAMs and the fill.
      - 1 (one edge by one track)
      - 0
      - 994,799
+     - ``power.rst``
+   * - release 1.0's pins, SRAM window from 0.40 ns (f00807c), the release 2.0 layout
+     - GDS
+     - 0.902
+     - 0.00
+     - 0.080
+     - 1 (one edge by one track)
+     - 0
+     - 993,448
      - ``power.rst``
 
 Sign-off
@@ -379,6 +388,13 @@ modes.
      - 0.015
      - 2.168, 0.278, 0.168
      - 105
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 0287353 (release 1.0's pins)
+     - every check, extra DRC rules left out
+     - SIGNOFF PASS; renewed ``signoff.csv``; own check-floorplan-bad stopped on the fixed pins (fixed in d5a7c8b)
+     - 0.853
+     - 0.048
+     - 2.121, 0.280, 0.086
+     - 106
 
 Setup is the functional mode at the slow corner and hold the worst of both
 modes and all three corners, which was the shift mode at the fast corner
