@@ -11,16 +11,17 @@ block as they are. The RC table and the margin table were measured on
 so you should derive them again on your own block's layouts with the make
 targets below before you rely on them.
 
-Figures of the current layout come from the release 2.0 run on 0d890e8
-(``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on that commit), whose
-layout is that of bb211bc. Release 2.0 shares the tie cells, clocks the
-SRAMs ahead of the registers, builds the clock leaves from
-``sg13g2_buf_2`` and gates more register groups, and its margin table was
-derived again. Figures of release 1.0 come from the release 1.0 run on
-5656c17 (the same command on a clean checkout of that commit), whose layout
-is that of flow commit 58d09da with RTL cb73ea7, and they stand beside the
-release 2.0 figures where the two compare. Figures of other layouts name
-their own run.
+Figures of the current layout are those of the release 2.0 layout of
+bf91a08. They were read from the first release run of that layout, on
+0287353 (``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean
+clone), whose RTL and flow are the same as those of bf91a08. Release 2.0
+keeps the pins of release 1.0, shares the tie cells, clocks the SRAMs ahead
+of the registers, builds the clock leaves from ``sg13g2_buf_2`` and gates
+more register groups, and its margin table was derived again. Figures of
+release 1.0 come from the release 1.0 run on 5656c17 (the same command on a
+clean checkout of that commit), whose layout is that of flow commit 58d09da
+with RTL cb73ea7, and they stand beside the release 2.0 figures where the
+two compare. Figures of other layouts name their own run.
 
 
 Files and make targets
@@ -124,9 +125,9 @@ too. Its don't-use marks are the same. Keep to the platform's copies if you
 want figures that compare with this block's.
 
 The script has not changed since release 1.0. Run into a scratch folder on
-0d890e8, it wrote the same four files, byte for byte, as those in
-``build/tech`` of the release 2.0 run, as it had against the release 1.0 run
-on 5656c17.
+bf91a08, it wrote the same four files, byte for byte, as those in
+``build/tech`` of the release 2.0 run on 0287353, as it had against the
+release 1.0 run on 5656c17.
 
 
 Cell lists
@@ -207,10 +208,10 @@ Liberty with this list.
 ``sg13g2_slgcp_1`` stays barred although every clock gate of the design is
 one. The RTL instantiates it in its clock-gate wrapper, synthesis holds
 those instances, and a bar only keeps the tools from inserting the cell or
-sizing another cell to it. The layout of the release 2.0 run holds 146 of
-them, counted in the COMPONENTS of its final DEF, against 93 in release 1.0.
-If your block infers clock gates in synthesis instead, it must name a gate
-that no list bars.
+sizing another cell to it. The release 2.0 layout holds 146 of them, counted
+in the COMPONENTS of its final DEF, against 93 in release 1.0. If your block
+infers clock gates in synthesis instead, it must name a gate that no list
+bars.
 
 Clock tree
 ~~~~~~~~~~
@@ -231,21 +232,21 @@ the ``buf_2`` leaves brought the clock-tree buffers at global route from
 
 The SRAM clock pins hang on the tree ahead of the registers. The builder
 gives a macro a short branch of its own, so the clock-tree stage takes the
-seven SRAM clock pins off the clock before the tree is built and hangs
-them back on it afterwards. Each goes on the nearest clock net with room
-for one more pin whose driver the clock reaches no earlier than the latest
-register less 0.45 ns and no later than the registers' mean less 0.1 ns,
-at the slow corner with placement parasitics, and never on a net that
-drives a clock gate. The SRAMs ask about 1.0 ns of hold on their inputs at
-the slow corner, and the early clock takes the place of part of the delay
-cells that would supply it. On the layout of 01915d0 it cut the hold cells
-at global route from 862 to 663. In the release 2.0 run the stage placed
-the seven SRAM clocks between 1.990 and 2.194 ns against a latest register
-at 2.393 ns, and ``make check-clock-tree`` on the routed layout read an
-insertion delay of 2.401 ns and a skew of 0.521 ns at the slow corner, the
-earliest pin being the clock of the regenerated-chip SRAM
-(``u_regenerated.u_macro/A_CLK``). If your block has other macros, check
-their hold times before you take that window over.
+seven SRAM clock pins off the clock before the tree is built and hangs them
+back on it afterwards. Each goes on the nearest clock net with room for one
+more pin whose driver the clock reaches no earlier than the latest register
+less 0.40 ns and no later than the registers' mean less 0.1 ns, at the slow
+corner with placement parasitics, and never on a net that drives a clock
+gate. The SRAMs ask about 1.0 ns of hold on their inputs at the slow corner,
+and the early clock takes the place of part of the delay cells that would
+supply it. On the layout of 01915d0 it cut the hold cells at global route
+from 862 to 663. On the release 2.0 layout the stage placed the seven SRAM
+clocks between 2.024 and 2.096 ns, inside a window of 1.929 to 2.171 ns,
+against a latest register at 2.329 ns. ``make check-clock-tree`` on the
+routed layout read an insertion delay of 2.357 ns and a skew of 0.428 ns at
+the slow corner, the earliest pin being the clock of tap bank 1
+(``u_tap_store.u_bank1.u_macro/A_CLK``). If your block has other macros,
+check their hold times before you take that window over.
 
 Hold
 ~~~~
@@ -262,38 +263,38 @@ DEF.
 
    * - Cells
      - Release 1.0 (5656c17)
-     - Release 2.0 (0d890e8)
+     - Release 2.0 (bf91a08)
    * - ``sg13g2_dlygate4sd3_1``
      - 448
-     - 363
+     - 344
    * - ``sg13g2_dlygate4sd2_1``
      - 156
-     - 146
+     - 155
    * - ``sg13g2_dlygate4sd1_1``
      - 59
-     - 32
+     - 27
    * - instances named ``hold*``, inserted by hold repair
      - 841
-     - 675
+     - 703
    * - of them delay cells
      - 602
-     - 536
+     - 518
    * - of them ``sg13g2_buf_1``
      - 237
-     - 138
+     - 183
    * - of them cells that the list does not name
      - 2 (``sg13g2_buf_2``, ``sg13g2_buf_4``)
-     - 1 (``sg13g2_buf_2``)
+     - 2 (``sg13g2_buf_4``)
 
-Most of them serve SRAM inputs at the slow corner, where the SRAMs ask
-about 1.0 ns of hold against 0.36 ns at the fast corner. Followed through
-the nets of the release 2.0 DEF and the buffers behind them with a short
-script, 566 of the 675 ``hold*`` cells end at SRAM pins (484 at ``A_DIN``
-and 73 at ``A_ADDR``), 55 at register data inputs alone, 50 at scan inputs
-alone and four at both or at logic. Scan shift therefore needs few of them,
-and ordering the chains along the tree's leaves would save little (run
-record *Tie cells, buffers and hold cells*). The early SRAM clocks of the
-clock tree took about a quarter of the hold cells away.
+Most of them serve SRAM inputs at the slow corner, where the SRAMs ask about
+1.0 ns of hold against 0.36 ns at the fast corner. Followed through the nets
+of the release 2.0 DEF and the buffers behind them with a short script, 584
+of the 703 ``hold*`` cells end at SRAM pins alone (505 at ``A_DIN`` and 72
+at ``A_ADDR``), 82 at register data inputs alone, 32 at scan inputs alone
+and five at an SRAM write enable and at logic. Scan shift therefore needs
+few of them, and ordering the chains along the tree's leaves would save
+little (run record *Tie cells, buffers and hold cells*). The early SRAM
+clocks of the clock tree took about a quarter of the hold cells away.
 
 Tie
 ~~~
@@ -311,14 +312,14 @@ release 1.0 run gave each pin a tie cell of its own: 8,429
 ``sg13g2_tiehi`` and 886 ``sg13g2_tielo``, for 8,031 of its 9,225 reset
 pins and the SRAM pins.
 
-Release 2.0 shares them. The final DEF of the release 2.0 run holds 1,575
-tie cells (1,441 ``sg13g2_tiehi`` and 134 ``sg13g2_tielo``), and the
-global-route stage of that run counted 9,285 tied pins on them. It found
-the farthest SRAM pin 49.8 um from its tie and the farthest flop pin
-38.1 um, against 32.5 um after detailed placement, because the repairs
-after placement move the loads a little. The derivation bounds the wire of
-a tie net per pin, which the stage does not report, so check that figure
-too if your loads move further.
+Release 2.0 shares them. The final DEF of the release 2.0 layout holds 1,559
+tie cells (1,424 ``sg13g2_tiehi`` and 135 ``sg13g2_tielo``), and the
+global-route stage counted 9,285 tied pins on them. It found the farthest
+SRAM pin 49.9 um from its tie and the farthest flop pin 33.6 um, against
+32.4 um after detailed placement, because the repairs after placement move
+the loads a little. The derivation bounds the wire of a tie net per pin,
+which the stage does not report, so check that figure too if your loads move
+further.
 
 Fill
 ~~~~
@@ -326,24 +327,25 @@ Fill
 The rows are filled before detailed routing with ``sg13g2_fill_1`` and
 ``sg13g2_fill_2`` only. The decap cells are taken out because they break
 rule M1.b next to routed Metal1. ``sg13g2_fill_4`` and ``_8`` exist in the
-library but are not in the platform's list, so the set-up does not use
-them. The layout of the release 2.0 run holds 304,281 ``sg13g2_fill_2``
-and 16,482 ``sg13g2_fill_1``, and no decap cell, counted in its final DEF
-(276,507 and 20,037 in release 1.0).
+library but are not in the platform's list, so the set-up does not use them.
+The release 2.0 layout holds 304,663 ``sg13g2_fill_2`` and 16,463
+``sg13g2_fill_1``, and no decap cell, counted in its final DEF (276,507 and
+20,037 in release 1.0).
 
 Antenna
 ~~~~~~~
 
 Antennas are repaired with ``sg13g2_antennanp`` after global routing, with
 ``repair_antennas -ratio_margin 30``, which keeps every net 30% under the
-ratio limit so that detailed routing does not cross it again. In the
-release 2.0 run the check before repair found two nets over the limit, and
-repair placed 12 diodes to keep the margin. Detailed routing then mended
-201 nets of its own with 203 layer jumps and 4 more diodes, so the layout
-holds 16 ``sg13g2_antennanp``. The router's antenna check after detailed
-routing and sign-off's antenna check both found no net over the limit. In
-the release 1.0 run the same steps found one net, placed 15 and 5 diodes
-and made 236 layer jumps on 230 nets, which left 20 diodes.
+ratio limit so that detailed routing does not cross it again. On the release
+2.0 layout the check before repair found three nets over the limit, and
+repair placed 9 diodes to keep the margin. Detailed routing then mended 192
+nets of its own with 197 layer jumps and 3 more diodes, and 2 more nets with
+2 jumps in a second pass, so the layout holds 12 ``sg13g2_antennanp``. The
+router's antenna check after detailed routing and sign-off's antenna check
+both found no net over the limit. In the release 1.0 run the same steps
+found one net, placed 15 and 5 diodes and made 236 layer jumps on 230 nets,
+which left 20 diodes.
 
 
 Routing tracks and layers
@@ -440,15 +442,14 @@ obstructions leave the middle-row gap and the edge channels as the only
 upright paths. A block with another floorplan should judge them at global
 route first.
 
-After its repairs the global-route stage routes once more, and in full if
-an edge is still over the kept capacity. An edge may then stay one track
-over only where the router reports the real tracks free, and the stage
-says so in its log. The stage stops with an error on any edge further
-over, so detailed routing never starts on such a route. In the release 2.0
-run the last global route left three edges one track over the kept
-capacity, each with its real tracks free, and detailed routing ended with
-no marker. In the release 1.0 run no edge was left over, so the one-track
-rule was not needed there.
+After its repairs the global-route stage routes once more, and in full if an
+edge is still over the kept capacity. An edge may then stay one track over
+only where the router reports the real tracks free, and the stage says so in
+its log. The stage stops with an error on any edge further over, so detailed
+routing never starts on such a route. In both release runs the global route
+after the repairs left no edge over the kept capacity, so neither the full
+route nor the one-track rule was needed there. Detailed routing of the
+release 2.0 layout ended with no marker.
 
 
 RC table
@@ -589,25 +590,25 @@ counts those nets. The table misses the target:
      - -1.6%
      - ``make check-rc-fit`` in the release 1.0 run on 5656c17
    * - fitted on 77b1e00
-     - bb211bc, built with that table
-     - 16,626
-     - 54.3% (9,026)
-     - -0.2%
-     - ``make check-rc-fit`` in the release 2.0 run on 0d890e8
+     - bf91a08, built with that table
+     - 16,651
+     - 54.1% (9,015)
+     - +0.2%
+     - ``make check-rc-fit`` in the release 2.0 run on 0287353
 
 The table was not fitted again for release 2.0, and its share moved no more
 than it does from one layout to the next. Once the pin capacitance is added
-to both sides, the check put 77.9% of the nets within 10% in the release
-1.0 run and 79.7% in the release 2.0 run. On resistance it put 33.4% within
-10% in release 1.0 (median error +14.9%) and 32.8% in release 2.0 (median
-error +15.2%). The worst nets of release 1.0 had global routes 1.3 to 1.6
+to both sides, the check put 77.9% of the nets within 10% in the release 1.0
+run and 79.8% on the release 2.0 layout. On resistance it put 33.4% within
+10% in release 1.0 (median error +14.9%) and 32.9% in release 2.0 (median
+error +15.1%). The worst nets of release 1.0 had global routes 1.3 to 1.6
 times as long as their detailed routes (``_024559_``: 160.4 um globally
-against 107.0 um routed, +100.6% in capacitance). Those of release 2.0 are
-mostly shared tie-low nets, whose global routes run 1.6 to 1.8 times as
-long (``sg13g2_tielo_shared_45_net``: 99.4 um globally against 54.8 um
-routed, +130.9%). The run record *RC table fit* gives the histograms, the
-worst nets and the earlier fit on 041208e, which raised the share on that
-layout from 38.7% with the platform's table to 55.4%.
+against 107.0 um routed, +100.6% in capacitance). Eight of the ten worst
+nets of release 2.0 are shared tie-low nets, whose global routes run 1.3 to
+1.8 times as long (``sg13g2_tielo_shared_80_net``: 120.3 um globally against
+68.3 um routed, +128.5%). The run record *RC table fit* gives the
+histograms, the worst nets and the earlier fit on 041208e, which raised the
+share on that layout from 38.7% with the platform's table to 55.4%.
 
 What the table leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -748,14 +749,15 @@ underestimated.
 
 The calibration layouts of the table now in ``flow/margins.csv`` are the RTL
 built at two and at four lanes by the release 2.0 flow and RTL of commit
-bb211bc, so their netlists, placements and worst paths differ from the
-three-lane block while the estimates are made the same way. It was derived
-with ``make variant VARIANT_LANES=2``, ``make variant VARIANT_LANES=4`` and
+f00807c, with release 1.0's pins, so their netlists, placements and worst
+paths differ from the three-lane block while the estimates are made the same
+way. It was derived with ``make variant VARIANT_LANES=2``,
+``make variant VARIANT_LANES=4`` and
 ``make margins MARGIN_CALIBRATION="build/lanes2/flow build/lanes4/flow"``,
-and committed in 0d890e8 (run record *Checkpoint margins*). The deviations
+and committed in 0287353 (run record *Checkpoint margins*). The deviations
 of each layout are those that ``make margins`` logged for it:
 
-.. list-table:: Margins from the 2- and 4-lane layouts of commit bb211bc
+.. list-table:: Margins from the 2- and 4-lane layouts of commit f00807c
    :header-rows: 1
 
    * - Checkpoint
@@ -766,50 +768,65 @@ of each layout are those that ``make margins`` logged for it:
      - Release 1.0 margin (ns)
    * - synthesis
      - setup
-     - -0.051 to +1.369
-     - +0.023 to +0.115
-     - 1.45
+     - +0.001 to +0.188
+     - +0.029 to +0.139
+     - 0.25
      - 1.70
    * - placement
      - setup
-     - -0.205 to +0.112
-     - -0.128 to -0.035
-     - 0.30
+     - -0.153 to +0.039
+     - -0.119 to -0.009
+     - 0.25
      - 0.30
    * - clock tree
      - setup
-     - -0.167 to +0.011
-     - -0.090 to -0.012
-     - 0.25
+     - -0.070 to +0.028
+     - -0.058 to -0.025
+     - 0.15
      - 0.10
    * - clock tree
      - hold
-     - -0.005 to +0.078
-     - -0.010 to +0.073
+     - -0.013 to +0.075
+     - -0.007 to +0.027
      - 0.15
      - 0.20
    * - global route
      - setup
-     - -0.037 to +0.037
-     - -0.049 to +0.027
+     - -0.042 to +0.039
+     - -0.012 to +0.018
      - 0.10
      - 0.10
    * - global route
      - hold
-     - -0.008 to +0.092
-     - -0.008 to +0.086
+     - -0.009 to +0.094
+     - -0.010 to +0.027
      - 0.15
      - 0.20
 
 The release 1.0 margins were derived the same way on the 2- and 4-lane
 layouts of flow commit a884539 (RTL cb73ea7).
 
+Every one of the 200 worst setup endpoints of both calibration layouts is a
+register that captures SRAM read data, from the three serving SRAMs or the
+equalized-chip SRAM. Their paths are mostly the SRAM's access time, so they
+deviate little at every checkpoint, and the guard makes up much of each
+margin. The 2-lane layout sets every margin. Synthesis is optimistic on
+every endpoint of both layouts, at most on an equalized-chip read register
+(``u_equalized.read_data_q[15]``, +0.188 ns). The other setup margins are
+set by serving SRAM read registers that the checkpoint reads pessimistic: by
+0.153 ns at placement (``u_window_buffers.u_serving1.read_data_q[22]``),
+0.070 ns at the clock tree (``u_serving1.read_data_q[3]``) and 0.042 ns at
+global route (``u_serving2.read_data_q[30]``). Both hold margins are set by
+one data input of tap bank 1 in the 2-lane layout
+(``u_tap_store.u_bank1.u_macro/A_DIN[41]``), which the clock tree reads
+0.075 ns and global route 0.094 ns better than routed. No other hold
+endpoint of either layout deviates by more than 0.044 ns.
+
 Synthesis is timed without wires, and its deviation grows with the number
-of logic stages on a path, so its margin is wide. It is optimistic on every
-endpoint of the 4-lane layout. On the 2-lane layout the widest deviation
-is a chip output register (``u_chip_out.out_data_q[16]``, +1.369 ns at
-synthesis). The same register sets the clock-tree setup margin, where its
-slack was 0.167 ns below the routed one. The library's wire-load models
+of logic stages on a path. The calibration layouts hold no logic path among
+their 200 worst, so the synthesis margin came out at 0.25 ns against
+1.70 ns in release 1.0, and it does not bound a deep logic path, as the
+check below shows. The library's wire-load models
 (``5k`` and ``30k``) were tried on the synthesis checkpoint in release 1.0
 and spread the deviations no less (-1.06 to +1.01 ns and -2.35 to
 +0.80 ns over the 2-lane, 4-lane and three-lane layouts, run record
@@ -828,36 +845,47 @@ measured, as happens while it is rebuilt. ``make check-margins-bad`` runs the ch
 a copy of the table with every margin at zero and passes only when every
 row fails.
 
-On the release 2.0 layout the table misses at synthesis, placement and
-global route (``make check-margins`` in the release 2.0 run on 0d890e8)::
+On the release 2.0 layout the table misses at synthesis, placement and the
+clock tree, and holds at global route (``make check-margins`` in the release
+2.0 run on 0287353)::
 
-    FAIL  synthesis    setup 192 of 200 within 1.45 ns, deviation +0.038 to +2.356 ns
-    FAIL  placement    setup 196 of 200 within 0.30 ns, deviation -0.107 to +0.668 ns
-    PASS  clock_tree   setup 200 of 200 within 0.25 ns, deviation -0.135 to +0.191 ns
-    PASS  clock_tree   hold  200 of 200 within 0.15 ns, deviation -0.009 to +0.042 ns
-    FAIL  global_route setup 199 of 200 within 0.10 ns, deviation -0.147 to +0.034 ns
-    PASS  global_route hold  200 of 200 within 0.15 ns, deviation -0.006 to +0.031 ns
+    FAIL  synthesis    setup 192 of 200 within 0.25 ns, deviation +0.059 to +2.570 ns
+    FAIL  placement    setup 194 of 200 within 0.25 ns, deviation -0.092 to +0.909 ns
+    FAIL  clock_tree   setup 199 of 200 within 0.15 ns, deviation -0.071 to +0.163 ns
+    FAIL  clock_tree   hold  194 of 200 within 0.15 ns, deviation -0.010 to +0.438 ns
+    PASS  global_route setup 200 of 200 within 0.10 ns, deviation -0.044 to +0.057 ns
+    PASS  global_route hold  200 of 200 within 0.15 ns, deviation -0.015 to +0.074 ns
     MARGIN CHECK FAIL
 
-The misses all lie in the first stages of MAC lanes 0 and 1. At synthesis
-they are the eight lane registers among the 200: the deep operand sum
-(``u_mac_array.g_lane[0].u_lane.operand_sum_q[16]``, +2.356 ns) and the top
-bits of the high and low partial products (``common_high[22]`` to ``[24]``
-of lane 0, ``sum_low[22]`` to ``[24]`` of lane 1 and ``sum_low[24]`` of
-lane 0, +1.903 to +2.096 ns). Release 1.0 missed at synthesis on operand
-sums of the same kind. The placement misses are
-the four ``sum_low`` registers (+0.497 to +0.668 ns), the top bits of the
-low partial products, which release 2.0 narrowed to 25 bits. Their paths
-start at the lane's input registers and end at its partial-product
-registers, which sit behind two different clock gates of the lane
-(``u_input_gate``, ``u_partial_gate``). Placement times them with ideal
-clocks, and the clock tree predicts the same endpoints within its margin,
-so the placement miss is the skew between the two gated branches, which
-the routed slack counts and placement cannot see. At global route lane 0's
-``sum_low[24]`` read 0.971 ns against 1.119 ns routed, 0.147 ns worse, and
-its cause was not traced. ``make check-margins-bad`` in the same run failed
-every row, as it must. The target stays open, and the sign-off
-configuration lists it as pending.
+The setup misses are the eight endpoints among the 200 that are not SRAM
+read registers, a kind that the calibration layouts did not contain. At
+synthesis all eight miss: the deep operand sums of MAC lane 0
+(``u_mac_array.g_lane[0].u_lane.operand_sum_q[15]`` and ``[16]``, +2.562 and
++2.570 ns), four bits of the despreader's descrambled in-phase chip
+(``u_despreader.descrambled_i[14]`` to ``[17]``, +2.423 to +2.468 ns) and
+the top two bits of lane 1's low partial product (``sum_low[23]`` and
+``[24]``, +1.949 and +1.928 ns). Release 1.0 missed at synthesis on operand
+sums of the same kind. At placement the two ``sum_low`` registers (+0.880
+and +0.909 ns) and the four ``descrambled_i`` registers (+0.388 to
++0.476 ns) miss. The ``sum_low`` paths start at the lane's input registers and end
+at its partial-product registers, which sit behind two different clock gates
+of the lane (``u_input_gate``, ``u_partial_gate``). Placement times them
+with ideal clocks, and the clock tree predicts the same endpoints within its
+margin (+0.141 and +0.142 ns), so the placement miss is the skew between the
+two gated branches, which the routed slack counts and placement cannot see.
+The clock tree still reads the ``descrambled_i`` registers 0.136 to 0.163 ns
+optimistic, and ``descrambled_i[17]`` is its one setup miss. Global route
+predicts them within 0.044 ns, and the cause of the clock-tree deviation was
+not traced.
+
+The six hold misses at the clock tree are scan inputs of the line registers
+of regenerator stage 2 (``u_regenerator.g_stage[2].line_q[0][20]`` and five
+more), which the clock tree reads at 0.484 to 0.547 ns against 0.107 to
+0.115 ns routed, up to 0.438 ns better. Global route predicts them within
+0.018 ns, so their slack fell between the two checkpoints, and the cause was
+not traced either. ``make check-margins-bad`` in the same run failed every
+row, as it must. The target stays open, and the sign-off configuration lists
+it as pending.
 
 In the release 1.0 run the table of that release held at every checkpoint
 but synthesis, where the operand sums of MAC lane 2 missed (198 of 200
@@ -867,23 +895,23 @@ What the table covers
 ~~~~~~~~~~~~~~~~~~~~~
 
 Of the 200 worst setup endpoints of the release 2.0 layout, 192 are
-registers that capture the read data of the three serving SRAMs, whose
-paths are mostly the SRAM's access time, and the other eight are the MAC
-lane registers above (198 of 200 were SRAM read registers in release 1.0).
-The setup margins therefore rest mainly on one kind of path. A logic path
-that repair still works on after a checkpoint is not bounded by its margin.
-The 200 worst hold endpoints are the data inputs of the sample FIFO's words
-(129), scan inputs (39), SRAM inputs (24) and other register data inputs (8). The
-table does not cover the shift mode, setup at the fast corner, hold at the
-slow corner, endpoints beyond the 200 worst, or the synthesis tool's own
-slack with its wire estimate, since synthesis is timed here by the router
-without wires. The routed slack that the margins predict is that of the
-flow's own extraction, with nominal capacitance at both corners, not
-sign-off's. In the release 2.0 run the flow's final stage read 0.876 ns of
-worst setup slack at the slow corner and sign-off 0.867 ns (0.850 and
-0.787 ns in the release 1.0 run), so keep the difference in mind when you
-read a margin as a bound on the signed-off slack. The margins also hold
-only with the RC table and the repair margins of this flow (setup 0.2
-and 0.1 ns and hold 0.1 ns at the clock tree, setup 0.05 ns and hold 0.1 ns
-at global route). Derive the table on your own layouts, and check it on one
-that it was not derived on.
+registers that capture SRAM read data (164 of the three serving SRAMs and 28
+of the equalized-chip SRAM), whose paths are mostly the SRAM's access time,
+and the other eight are the MAC lane and despreader registers above (198 of
+200 were SRAM read registers in release 1.0). The setup margins rest on that
+one kind of path alone. A logic path, and one that repair still works on
+after a checkpoint, is not bounded by its margin. The 200 worst hold
+endpoints are scan inputs (110), the data inputs of the sample FIFO's words
+(38), SRAM inputs (37) and other register data inputs (15). The table does
+not cover the shift mode, setup at the fast corner, hold at the slow corner,
+endpoints beyond the 200 worst, or the synthesis tool's own slack with its
+wire estimate, since synthesis is timed here by the router without wires.
+The routed slack that the margins predict is that of the flow's own
+extraction, with nominal capacitance at both corners, not sign-off's. On the
+release 2.0 layout the flow's final stage read 0.902 ns of worst setup slack
+at the slow corner and sign-off 0.853 ns (0.850 and 0.787 ns in the release
+1.0 run), so keep the difference in mind when you read a margin as a bound
+on the signed-off slack. The margins also hold only with the RC table and
+the repair margins of this flow (setup 0.2 and 0.1 ns and hold 0.1 ns at the
+clock tree, setup 0.05 ns and hold 0.1 ns at global route). Derive the table
+on your own layouts, and check it on one that it was not derived on.

@@ -264,7 +264,7 @@ the SRAMs and the fill.
      - 0.876
      - 0.00
      - 0.085
-     - 1 (one edge by one track)
+     - not read
      - 0
      - 994,799
      - ``power.rst``
@@ -273,7 +273,7 @@ the SRAMs and the fill.
      - 0.902
      - 0.00
      - 0.080
-     - 1 (one edge by one track)
+     - 0
      - 0
      - 993,448
      - ``power.rst``

@@ -74,7 +74,7 @@ a project check that the same `make signoff` ran. All layout runs are in
 | Scan chains | <= 2,000 flops, by clock | 1,432 to 1,433 (clk), 424 (fe_clk), 180 (ring_clk) | own check (`check-floorplan`) |
 | Scan shift through every chain | every flop and scan-out bit as loaded | 8 chains pass, 21,495 shifts | own check (`check-scan-shift`) |
 | Control outputs after reset, four states | never unknown | 0 unknown in 12,832 cycles | own check (`check-four-state`) |
-| Global-route overflow, router markers | 0, 0 | 1 edge by 1 track, 0 markers | flow of the run |
+| Global-route overflow, router markers | 0, 0 | 0, 0 | flow of the run |
 | DRC of the GDS, main rules | no marker | 0 | sign-off |
 | DRC, the kit's extra rules | no marker | not run on this layout (0 on release 1.0) | `runs/drc_extra_rules.rst` |
 | Antenna | no violation | pass | sign-off |
@@ -111,9 +111,7 @@ Open, each in `signoff/pending` with its figure:
   on that path differently (`views/README.rst`).
 
 Not checked: the kit's density rules; the inside of the SRAMs, which DRC and
-LVS take as black boxes; the kit's extra DRC rules on the 2.0 layout. The
-last global route leaves one gcell edge one track over, which detailed
-routing cleared. Four surviving mutants of release 1.0 rest on arguments
+LVS take as black boxes; the kit's extra DRC rules on the 2.0 layout. Four surviving mutants of release 1.0 rest on arguments
 from the RTL, not proofs (`tb/README.rst`), and the sign-off gives each of
 its own proofs about a minute, so a loaded machine leaves more of them
 undecided (`runs/mutants.rst`). The sign-off's netlist-against-RTL check
