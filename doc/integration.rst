@@ -8,17 +8,18 @@ register ring, and sends cleaned chips on the core clock. It is one flat
 layout with seven SRAMs, its own power grid up to TopMetal1, and eight scan
 chains. TopMetal2 is left to the chip.
 
-This document describes release 2.0. Its figures come from the whole
-sign-off run ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on commit
-0d890e8, whose layout is that of commit bb211bc. The sign-off gave SIGNOFF
-PASS with 30 checks passed. Three of the project's own checks failed on
-targets that stay open, and each stands in the sign-off configuration's
-pending list: ``check-rc-fit``, ``check-margins`` and
-``check-views-timing`` (see What was not checked). Figures marked
+This document describes release 2.0. Its figures come from the release
+run, ``make signoff THREADS=8`` on a clean clone of commit bf91a08. The
+sign-off gave SIGNOFF PASS with 30 checks passed. Three of the project's
+own checks failed on targets that stay open, and each stands in the
+sign-off configuration's pending list: ``check-rc-fit``, ``check-margins``
+and ``check-views-timing`` (see What was not checked). The figures were
+read from the first run of the same layout, ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` on commit 0287353, whose RTL and flow
+are those of bf91a08 and which renewed the run table. Figures marked
 "sign-off" come from the sign-off report of that run, "own check" from the
 project's checks that ``make signoff`` ran around it, and the rest from the
-final DEF and logs of its layout, as each section says. The release run of
-2.0 on a clean checkout will follow and will replace these figures.
+final DEF and logs of its layout, as each section says.
 
 
 Releases
@@ -56,10 +57,10 @@ Power and clocking changed. More register groups that load seldom sit
 behind clock gates (146 gates, 53 more than in release 1.0), the SRAMs
 are clocked ahead of the registers, and tie cells are shared among their
 loads. The power of the
-workload run fell from 37.9 mW to 32.2 mW. The mean clock arrivals at the
+workload run fell from 37.9 mW to 32.1 mW. The mean clock arrivals at the
 registers, which the port budgets count from, moved at the slow corner
-from 2.096 to 2.168 ns on ``clk``, from 1.153 to 0.874 ns on ``fe_clk`` and
-from 1.094 to 1.168 ns on ``ring_clk``, so a chip clock tree that was
+from 2.096 to 2.121 ns on ``clk``, from 1.153 to 0.996 ns on ``fe_clk`` and
+from 1.094 to 1.000 ns on ``ring_clk``, so a chip clock tree that was
 balanced for release 1.0 must be balanced again (see Clocks).
 
 
@@ -82,7 +83,7 @@ Outline
    * - utilization at the floorplan
      - 51.2% (own check)
    * - placed cells, utilization after routing
-     - 52,653, 57.8% (sign-off)
+     - 52,482, 57.8% (sign-off)
 
 The die leaves 21 sites (10.08 um) on the west and east sides of the core
 and three rows (11.34 um) on the south and north sides.
@@ -244,19 +245,23 @@ own bound on those inputs.
 ``views/``, where they are committed with a note of the layout they were
 written from, so that chip integration can start without a build of the
 block. The committed copies come from the release 2.0 layout (commit
-bb211bc), and sign-off holds them to it: in the run the LEF was equal to
-the one that ``make views`` wrote and neither model differed in any entry.
+f00807c, the layout of bf91a08), and sign-off holds them to it: in the run
+the LEF was equal to the one that ``make views`` wrote and neither model
+differed in any entry.
 
 In the same run ``make check-views-timing`` timed the routed block flat and
 each model in a one-instance wrapper. Every port arc of the models other
-than the raw resets' lay within 7.6 ps of the block at both corners, except
-the hold arc of ``s_axis_tvalid`` in the slow model, which is 29.1 ps
-pessimistic against a tolerance of 20 ps (own check). Its path runs
-through one ``sg13g2_a22oi_1``, which the router that writes the model
-times at 0.100 ns and the timer of the check at 0.129 ns, with the same
-input slew and load. A chip closed on the slow model therefore adds hold
-delay on ``s_axis_tvalid`` that the block does not need, and it loses no
-margin by doing so. The miss stays open (see What was not checked).
+than the raw resets' lay within 5.2 ps of the block at the slow corner and
+within 3.4 ps at the fast one, except the hold arc of ``s_axis_tvalid``
+(own check). That arc is 31.3 ps pessimistic in the slow model, against a
+tolerance of 20 ps, and 14.1 ps pessimistic in the fast one. On the layout
+of bb211bc, where the slow model's difference was 29.1 ps, its path was
+traced through one ``sg13g2_a22oi_1``, which the router that writes the
+model timed at 0.100 ns and the timer of the check at 0.129 ns, with the
+same input slew and load. Those cell delays were not measured again on the
+release layout. A chip closed on the slow model adds hold delay on
+``s_axis_tvalid`` that the block does not need, and it loses no margin by
+doing so. The miss stays open (see What was not checked).
 
 Note that the RTL ties ``scan_out`` low, and the chains exist only in the
 netlists. A chip-level simulation of the RTL therefore sees no scan chain,
@@ -312,11 +317,13 @@ store's gates follow ``taps_valid``, the sample FIFO's word gates
 The SRAMs ask for about 1.0 ns of hold on their inputs at the slow corner.
 Their seven clock pins therefore hang on leaf nets that the clock reaches
 up to about 0.5 ns before the latest register, as the specification
-gives it in section Floorplan and clocking. In the clock tree stage's
-estimate the chosen nets are reached 0.20 to 0.40 ns before the latest
-register. In the routed layout the earliest SRAM clock pin, that of R
-(``u_regenerated.u_macro``), is reached at 1.880 ns at the slow corner,
-0.521 ns before the latest register (own check).
+gives it in section Floorplan and clocking. The clock tree stage picks for
+each SRAM a net that its estimate reaches between 0.40 ns before the
+latest register and 0.1 ns before the registers' mean. In the run the
+chosen nets were reached 0.23 to 0.31 ns before the latest register
+(``build/logs/cts.log``). In the routed layout the earliest SRAM clock
+pin, that of T1 (``u_tap_store.u_bank1.u_macro``), is reached at 1.928 ns
+at the slow corner, 0.428 ns before the latest register (own check).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -329,39 +336,40 @@ Insertion delay
      - Fast corner
      - Run
    * - ``clk`` insertion delay, latest arrival
-     - 2.401 ns
-     - 1.028 ns
+     - 2.357 ns
+     - 0.999 ns
      - own check
    * - ``clk`` earliest and mean arrival, registers and SRAMs
-     - 1.880 ns, 2.223 ns
-     - 0.823 ns, 0.970 ns
+     - 1.928 ns, 2.174 ns
+     - 0.846 ns, 0.945 ns
      - own check
    * - ``clk`` skew, registers and SRAMs
-     - 0.521 ns
-     - 0.205 ns
+     - 0.428 ns
+     - 0.153 ns
      - own check
    * - ``clk`` mean arrival at the registers (latency)
-     - 2.168 ns
-     - 0.894 ns
+     - 2.121 ns
+     - 0.873 ns
      - sign-off
    * - ``clk`` skew, registers
-     - 0.278 ns
+     - 0.280 ns
      -
      - sign-off
    * - ``fe_clk`` and ``ring_clk`` mean arrival
-     - 0.874 ns, 1.168 ns
-     - 0.355 ns, 0.471 ns
+     - 0.996 ns, 1.000 ns
+     - 0.398 ns, 0.410 ns
      - sign-off
    * - clock slew, worst
-     - 105 ps (typical corner)
+     - 106 ps (typical corner)
      -
      - sign-off
 
 The own check is ``make check-clock-tree`` on the routed database with the
 flow's own extraction (``10_final.spef``), as ``make signoff`` ran it. It
 reads the late arrival of the rising edge at every register and SRAM clock
-pin of ``clk``, so its earliest arrival and its skew are set by the early
-SRAM clock of R. Sign-off extracts the layout again for each corner, and
+pin of ``clk``, so its earliest arrival and its skew are set by an early
+SRAM clock, that of T1 at the slow corner and that of T0 at the fast one.
+Sign-off extracts the layout again for each corner, and
 its latency and skew count the 8,597 registers of ``clk`` alone. The limits
 are 2.7 ns of insertion and 0.6 ns of skew at the slow corner, counted over
 every register and SRAM clock pin.
@@ -374,8 +382,8 @@ clock arrival at this block's registers, and not from the clock pin. The
 cell searcher and the despreader are built to the same insertion cap of
 2.7 ns, so the budgets hold when the chip's clock tree delivers ``clk`` to
 the registers at both ends of a link at the same moment. At the slow
-corner that moment lies 2.168 ns after the edge at the ``clk`` pin of this
-block (sign-off), 72 ps later than in release 1.0. If the block at the far
+corner that moment lies 2.121 ns after the edge at the ``clk`` pin of this
+block (sign-off), 25 ps later than in release 1.0. If the block at the far
 end of a link has another mean arrival, balance the difference in the
 chip's tree, at the clock pin of the earlier block. Any difference that is
 left is skew between the two ends, which comes off the link's budget for
@@ -391,16 +399,16 @@ as their reference:
      - Value
      - Run
    * - port registers of ``clk`` from the mean, slow and fast
-     - 0.077 ns and 0.038 ns (limit 0.3 ns)
+     - 0.046 ns and 0.027 ns (limit 0.3 ns)
      - own check
    * - port skew of ``clk``, functional mode, slow corner
-     - 0.079 ns over 153 port registers (limit 0.5 ns)
+     - 0.054 ns over 152 port registers (limit 0.5 ns)
      - sign-off
    * - port skew of ``clk``, shift mode, slow corner
-     - 0.168 ns over 1,263 port registers (limit 1.2 ns)
+     - 0.086 ns over 1,261 port registers (limit 1.2 ns)
      - sign-off
    * - port skew of ``fe_clk`` and ``ring_clk``, functional, slow
-     - 0.028 ns over 417 registers, 0.017 ns over 24
+     - 0.045 ns over 416 registers, 0.036 ns over 25
      - sign-off
 
 
@@ -473,18 +481,19 @@ The resets belong to their own domain there (``rst_n`` to ``clk``,
 ``test_mode`` bypasses the reset synchronizers.
 
 In the run's sign-off, the outputs had this much slack beyond their
-budgets in the functional mode: 2.555 ns for setup at the slow corner
-(``m_axis_tdata[15]``) and 0.192 ns for hold at the fast corner
-(``m_axis_tdata[13]``).
+budgets in the functional mode: 2.357 ns for setup at the slow corner
+(``m_axis_tuser``) and 0.165 ns for hold at the fast corner
+(``ring_out_valid``).
 
 The smallest hold slack of the block is on an input in the shift mode.
-At the fast corner the removal check of ``rst_n`` at the first stage of the
-core reset synchronizer (``u_reset_sync_core.meta_q``) has 0.015 ns of
-slack against the budget's minimum of 0 ns (sign-off,
+At the fast corner the removal check of ``ring_rst_n`` at the first stage
+of the ring node's reset synchronizer (``u_ring_node.u_reset_sync.meta_q``)
+has 0.048 ns of slack against the budget's minimum of 0 ns (sign-off,
 ``build/signoff/ncic/timing/shift/fast_1p32V_m40C/hold.rpt``). In scan
-shift the chip must therefore change ``rst_n`` no earlier than the ``clk``
-edge reaches this block's registers, and only 15 ps is left for skew
-between the chip's launch of ``rst_n`` and this block's clock.
+shift the chip must therefore change ``ring_rst_n`` no earlier than the
+``ring_clk`` edge reaches this block's registers, and only 48 ps is left
+for skew between the chip's launch of ``ring_rst_n`` and this block's
+clock.
 
 
 Resets
@@ -638,7 +647,7 @@ The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to the
 Metal5 straps over them. No signal is routed on TopMetal1 or TopMetal2
 (sign-off: no net above Metal5, no wire on TopMetal1 or TopMetal2).
 
-The workload run of the testbench on the final netlist drew 32.17 mW at the
+The workload run of the testbench on the final netlist drew 32.08 mW at the
 typical corner (sign-off), about 27 mA at 1.2 V. Grouped by kind of cell
 (run record *Power of release 1.0 and release 2.0*):
 
@@ -650,25 +659,25 @@ typical corner (sign-off), about 27 mA at 1.2 V. Grouped by kind of cell
      - Release 2.0 (mW)
    * - registers
      - 20.28
-     - 15.65
+     - 15.63
    * - clock tree buffers
      - 7.94
-     - 6.80
+     - 6.75
    * - clock gates
      - 0.20
      - 0.35
    * - logic
      - 5.41
-     - 5.35
+     - 5.28
    * - SRAMs
      - 3.30
      - 3.30
    * - signal buffers and hold delay cells
      - 0.81
-     - 0.73
+     - 0.78
    * - total
      - 37.94
-     - 32.17
+     - 32.08
 
 Power at the slow and fast corners, glitch power and the power of scan
 shift were not measured.
@@ -687,14 +696,14 @@ block's own drop with ideal supplies on its 23 pin shapes of each net:
      - Drop
      - Where
    * - ``VDD``
-     - 0.123% (1.48 mV)
-     - ``_39664_`` (``sg13g2_or2_1``) at (779.6, 945.3) um
+     - 0.067% (0.80 mV)
+     - ``u_mac_array.g_lane[2].u_lane.operand_q_q[3]`` at (394.5, 945.5) um
    * - ``VSS``
-     - 0.214% (2.57 mV)
-     - ``u_window_buffers.u_serving0.read_data_q[0]`` at (18.8, 223.3) um
+     - 0.161% (1.94 mV)
+     - ``u_window_buffers.u_serving0.read_data_q[0]`` at (20.2, 223.3) um
 
-The block therefore takes 0.21% of the 2%, and the chip's grid down to the
-TopMetal1 straps may drop the remaining 1.79% on each rail. The drop was
+The block therefore takes 0.16% of the 2%, and the chip's grid down to the
+TopMetal1 straps may drop the remaining 1.84% on each rail. The drop was
 computed from each cell's power in the workload run at the typical corner.
 The block holds no decap cells, because they break rule M1.b beside routed
 Metal1.
@@ -705,7 +714,7 @@ Electromigration
 ``make check-em`` compares the current of every grid segment and via in
 sign-off's static solution with the DC limits of the SG13G2 Process
 Specification (section 2.15, Maximum Current Densities), derated from
-105 C to 125 C by a factor of 0.5. In the run all 663,133 segments and vias
+105 C to 125 C by a factor of 0.5. In the run all 662,132 segments and vias
 lay within their limits (own check):
 
 .. list-table::
@@ -716,32 +725,32 @@ lay within their limits (own check):
      - Limit
      - Ratio
    * - Metal1
-     - 0.060 mA
+     - 0.043 mA
      - 0.180 mA
-     - 0.333
+     - 0.236
    * - Via1 to Via4
-     - 0.064 mA
+     - 0.062 mA
      - 2.00 mA
-     - 0.032
+     - 0.031
    * - Metal4
      - 0.014 mA
      - 2.81 mA
      - 0.005
    * - Metal5
-     - 0.019 mA
+     - 0.026 mA
      - 1.20 mA
-     - 0.015
+     - 0.021
    * - TopVia1
-     - 0.064 mA
+     - 0.062 mA
      - 2.80 mA
-     - 0.023
+     - 0.022
    * - TopMetal1 strap, fed from one end
-     - 2.43 mA
+     - 2.57 mA
      - 30.0 mA
-     - 0.081
+     - 0.086
 
 The worst segment is a ``VDD`` cell supply pin on Metal1 at
-(1,258.5, 1,247.7) um. The currents are the workload's average at the
+(1,178.3, 1,300.3) um. The currents are the workload's average at the
 typical corner.
 
 
@@ -854,20 +863,22 @@ and ``make signoff`` failed on their checks in the run:
    * - ``check-rc-fit``
      - the flow's RC table brings 90% of the nets over 50 um within 10% of
        extraction
-     - 54.3% (9,026 of 16,626 nets)
+     - 54.1% (9,015 of 16,651 nets), 79.8% with the pins' load counted
    * - ``check-margins``
      - each checkpoint predicts the 200 worst routed endpoints within its
        margin
-     - setup 192 of 200 at synthesis, 196 at placement, 200 at clock tree
-       and 199 at global route, hold 200 of 200 from clock tree on
+     - setup 192 of 200 at synthesis, 194 at placement, 199 at clock tree
+       and 200 at global route, hold 194 of 200 at clock tree and 200 at
+       global route
    * - ``check-views-timing``
      - every port arc of the timing models within 20 ps of the routed block
-     - 29.1 ps pessimistic on the hold of ``s_axis_tvalid`` in the slow
-       model, every other arc within 7.6 ps
+     - 31.3 ps pessimistic on the hold of ``s_axis_tvalid`` in the slow
+       model, every other arc within 5.2 ps at the slow corner, and every
+       arc within 14.1 ps at the fast one
 
 The first two concern the flow's estimates before routing, and the layout
 passed sign-off with both open. The Technology set-up document describes
-them. The third is described under Views. Because the ``s_axis_tvalid``
-miss shows in every run of the slow model, the negative test of the views
-check (``check-views-timing-bad``) failed as well in the run: with one arc
-edited on purpose it found two misses instead of that one alone.
+them. The third is described under Views. In the run on 0287353 the
+negative test of the floorplan check (``check-floorplan-bad``) failed as
+well, because it could not move a pin that the floorplan fixes. Commit
+bf91a08 corrects that test and leaves the layout as it was.
