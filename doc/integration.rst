@@ -10,7 +10,7 @@ chains. TopMetal2 is left to the chip.
 
 This document describes release 2.0. Its figures come from the release
 run, ``make signoff THREADS=8`` on a clean clone of commit bf91a08. The
-sign-off gave SIGNOFF PASS with 30 checks passed. Three of the project's
+sign-off gave SIGNOFF PASS with 31 checks passed, its record check among them. Three of the project's
 own checks failed on targets that stay open, and each stands in the
 sign-off configuration's pending list: ``check-rc-fit``, ``check-margins``
 and ``check-views-timing`` (see What was not checked). The figures were

@@ -17,9 +17,10 @@ cells guard their inputs, smaller clock leaves, and 42 register bits that
 never change removed (`doc/release_2_0.rst`, `runs/power.rst`). The pins,
 outline and macro placement are release 1.0's. The release run, `make
 signoff THREADS=8` on a clean clone of commit bf91a08, is recorded in
-`runs/release_2_0.rst`. The figures below come from the first run of the
-same layout, `make signoff SIGNOFF_FLAGS=--record THREADS=8` on 0287353,
-which renewed `runs/signoff.csv`: **SIGNOFF PASS** with 30 checks passed,
+`runs/release_2_0.rst`: **SIGNOFF PASS** with 31 checks passed, its record
+check among them. The figures below come from the first run of the same
+layout, `make signoff SIGNOFF_FLAGS=--record THREADS=8` on 0287353,
+which renewed `runs/signoff.csv` (SIGNOFF PASS, 30 checks passed, record not applicable):
 32.08 mW against 37.94 mW and 993,448 um2 of cells against 1,089,135 um2.
 
 Three of the project's own targets are missed and stand in
