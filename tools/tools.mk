@@ -8,6 +8,10 @@ EQUIVALENCE_TOOL := eqcheck
 # Synthesis: run_synthesis,LOG
 run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl 2>&1 | tee $(1)
 
+# Router timing settings that match the sign-off timer
+ROUTER_SIGNOFF_TIMING := tools/router_signoff_timing.tcl
+export ROUTER_SIGNOFF_TIMING
+
 # Place and route: run_router,SCRIPT,LOG
 run_router = $(ROUTER_TOOL) -no_init -no_splash -exit -threads $(THREADS) $(1) 2>&1 | tee $(2)
 
