@@ -32,7 +32,9 @@ UNIT_BAD_CASES := \
     ncic_registers_tb:tests/cases/mutant_eco1_saturated_count_wraps.patch \
     ncic_pass_sequencer_tb:tests/cases/mutant_gate_reset_term.patch \
     ncic_mac_array_tb:tests/cases/mutant_gate_reset_term.patch \
-    ncic_window_buffers_tb:tests/cases/mutant_gate_reset_term.patch
+    ncic_window_buffers_tb:tests/cases/mutant_gate_reset_term.patch \
+    ncic_scrambler_tb:tests/cases/mutant_scrambler_seek_start.patch \
+    ncic_subtractor_tb:tests/cases/mutant_subtractor_store_clock.patch
 .PHONY: unit-tests-bad
 unit-tests-bad:
 	@failed=""; \

@@ -172,3 +172,84 @@ Draws 16 and 18 are the same mutant, the subtractor's store clock inverted,
 renumbered as the RTL's text moved; draws 32 and 31 likewise are the
 sequencer's ``busy``. The control draw of the later runs no longer holds 109
 and 110, because the draw follows the text of each expression.
+
+Release 2.1: unit tests for the four survivors
+----------------------------------------------
+
+The release run on 0d890e8 left draws 4, 15, 18 and 31 as survivors. Each
+was written as a patch in ``tests/cases`` and taken to the unit test of its
+module. Two are now caught there. The other two cannot be caught from the
+specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Patch
+     - Answer
+   * - 4, ``seek_busy`` of neighbor 1
+     - ``mutant_scrambler_seek_start.patch``
+     - Caught by ``ncic_scrambler_tb``, checks "neighbor 0 free after N
+       cycles" and "replay neighbor 0 ..."
+   * - 18, store clock of entry 1
+     - ``mutant_subtractor_store_clock.patch``
+     - Caught by ``ncic_subtractor_tb``, passes with inputs that change 6 ns
+       after the rising edge
+   * - 15, read reset synchronizer
+     - ``mutant_sample_in_read_reset.patch``
+     - Survivor, no outcome in the specification
+   * - 31, ``busy`` kept set
+     - ``mutant_sequencer_busy.patch``
+     - Survivor, needs a MAC result that the MAC array never gives
+
+The scrambler test now loads a replay in the first cycle in which
+``seek_busy`` is low, starting with the cycle of ``seek_start``. The mutant
+reports the generator free in that cycle and hands out the previous
+position::
+
+    FAIL neighbor 1 free after 0 cycles, within 400 at 51530000
+    FAIL replay neighbor 0 code 5 from chip 48, 64 chips at 52071000
+
+(The first line names neighbor 1 by its index, 0.) The subtractor test runs
+two more passes with inputs that change 6 ns after the rising edge, as a
+path that uses its stage budget does. The RTL takes them at the rising edge,
+while the mutant stores entry 1 at the falling edge and writes back wrong
+chips::
+
+    late inputs: 1070 passed, 0 failed          (RTL)
+    late inputs: 969 passed, 101 failed         (mutant)
+
+The subtractor's earlier passes also fail on the mutant, but their inputs
+change at the falling edge, where the result depends on the simulator's
+order of events.
+
+Draw 15 leaves the read side of the FIFO one core cycle early, while the
+FIFO is empty and the write side is still in reset. A sweep of two 100 ns
+front-end resets with a release of 1 to 60 ns between them (a bench outside
+the repository) gave a second ``stream_reset`` pulse for releases of 33 ns
+and more on the RTL, and of 24 ns and more on the mutant. Every other port
+was the same. The specification gives no minimum time between two resets
+and no outcome for such a pair, so a test would only fix the RTL's own
+threshold.
+
+Draw 31 keeps ``busy`` set after a window ends normally. It can matter only
+if the sequencer's chip count passes 512, which needs a MAC result in the
+cycle after EQ(0)'s 512th chip, and then a window begun two ahead before the
+next window starts. EQ(0) computes exactly 512 chips (the specification,
+*Equalizer*), so the MAC array never gives that result, and the RTL would
+itself send it as a 513th chip. This was read from the RTL and not
+simulated.
+
+Both make targets were run on 42bf6c4 with the working tree's changes:
+``make unit-tests THREADS=4 BUILD=/var/cache/ncic/h_mut/build`` ended with
+``unit-tests: PASS`` (14 benches, scrambler 93 passed, subtractor 3731
+passed). ``make unit-tests-bad THREADS=4 BUILD=/var/cache/ncic/h_mut/build``
+ended with ``unit-tests-bad: PASS, every bench failed on its mutant``::
+
+    unit-tests-bad: ncic_scrambler_tb on tests/cases/mutant_scrambler_seek_start.patch: exit 0, 77 passed, 16 failed
+    unit-tests-bad: caught
+    unit-tests-bad: ncic_subtractor_tb on tests/cases/mutant_subtractor_store_clock.patch: exit 0, 3355 passed, 376 failed
+    unit-tests-bad: caught
+
+The sign-off's mutant check was not run again. It runs only the top-level
+runs, so it will still list all four draws as survivors.

@@ -109,14 +109,20 @@ module ncic_scrambler_tb;
   // Replay a range and compare every chip with the definition
   task automatic replay(input int neighbor, input int code, input int target, input int chips,
                         input bit gaps);
-    int chip;
-    int mismatches;
-    mismatches = 0;
     @(negedge clk);
     replay_cell = 1'(neighbor);
     replay_load = 1'b1;
     @(negedge clk);
     replay_load = 1'b0;
+    compare_replay(neighbor, code, target, chips, gaps);
+  endtask
+
+  // Compare the chips of a replay loaded in the cycle before
+  task automatic compare_replay(input int neighbor, input int code, input int target, input int chips,
+                                input bit gaps);
+    int chip;
+    int mismatches;
+    mismatches = 0;
     chip = target;
     for (int n = 0; n < chips; n++) begin
       if (code_i !== expected_i(code, chip) || code_q !== expected_q(code, chip)
@@ -138,6 +144,53 @@ module ncic_scrambler_tb;
     end
     check($sformatf("replay neighbor %0d code %0d from chip %0d, %0d chips", neighbor, code, target,
                     chips), mismatches == 0);
+  endtask
+
+  // Start a seek and load the replay in the first cycle in which seek_busy is low
+  // seek_busy is read in every cycle from the one that raises seek_start, so a generator
+  // that reports itself free before it is positioned hands out the previous position.
+  task automatic seek_then_replay(input int neighbor, input int code, input int target, input bit other_running);
+    int cycles;
+    @(negedge clk);
+    seek_code[neighbor] = 13'(code);
+    seek_target[neighbor] = 16'(target);
+    seek_start[neighbor] = 1'b1;
+    #1;
+    cycles = 0;
+    while (seek_busy[neighbor] && cycles < 2 * SEEK_LIMIT) begin
+      @(negedge clk);
+      seek_start = '0;
+      #1;
+      cycles++;
+    end
+    check($sformatf("neighbor %0d free after %0d cycles, within %0d", neighbor, cycles, SEEK_LIMIT),
+          cycles <= SEEK_LIMIT && cycles > 0);
+    replay_cell = 1'(neighbor);
+    replay_load = 1'b1;
+    @(negedge clk);
+    seek_start = '0;
+    replay_load = 1'b0;
+    compare_replay(neighbor, code, target, 64, 1'b0);
+    if (other_running) begin
+      wait_free();
+    end
+  endtask
+
+  task automatic wait_free();
+    for (int waited = 0; seek_busy != '0 && waited < 2 * SEEK_LIMIT; waited++) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Start a seek of the other neighbor and leave it running
+  task automatic start_other(input int neighbor, input int code, input int target);
+    @(negedge clk);
+    seek_code[1 - neighbor] = 13'(code);
+    seek_target[1 - neighbor] = 16'(target);
+    seek_start[1 - neighbor] = 1'b1;
+    @(negedge clk);
+    seek_start = '0;
+    repeat (5) @(negedge clk);
   endtask
 
   int codes [2];
@@ -180,6 +233,15 @@ module ncic_scrambler_tb;
     repeat (30) @(negedge clk);
     seek(2'b01, 77, 2560 * 7 + 512 * 3 + 23, 0, 0);
     replay(0, 77, 2560 * 7 + 512 * 3 + 23, 300, 1'b1);
+
+    $display("a replay loaded as soon as seek_busy is low");
+    for (int round = 0; round < 4; round++) begin
+      for (int c = 0; c < 2; c++) begin
+        seek_then_replay(c, 1000 * round + 11 * c + 5, 16 * (100 * round + 7 * c + 3), 1'b0);
+        start_other(c, 8191 - round, 38384 - 16 * round);
+        seek_then_replay(c, 1000 * round + 11 * c + 500, 16 * (100 * round + 7 * c + 40), 1'b1);
+      end
+    end
 
     $display("random codes and multiples of 16");
     for (int round = 0; round < 12; round++) begin

@@ -29,6 +29,7 @@ module ncic_subtractor_tb;
   logic [22:0] reconvolved_i [1038];
   logic [22:0] reconvolved_q [1038];
   int          intended [519];
+  int          input_delay = 0;
 
   ncic_subtractor dut (
     .clk(clk),
@@ -99,6 +100,14 @@ module ncic_subtractor_tb;
     end
   end
 
+  // Wait for the next point at which the inputs change
+  // A late point stands for an input path that uses most of its stage budget and settles after
+  // the falling edge.
+  task automatic next_input();
+    @(negedge clk);
+    #(input_delay);
+  endtask
+
   task automatic run(input int first, input int size);
     for (int j = 0; j < 519; j++) begin
       words[j] = {$urandom, $urandom};
@@ -112,36 +121,36 @@ module ncic_subtractor_tb;
       place_limits();
     end
     writes = 0;
-    @(negedge clk);
+    next_input();
     first_chip = 11'(first);
     pass_start = 1'b1;
-    @(negedge clk);
+    next_input();
     pass_start = 1'b0;
     fork
       begin
         for (int j = 0; j < 519; j++) begin
-          while (outstanding >= 6 || ($urandom % 3) == 0) @(negedge clk);
+          while (outstanding >= 6 || ($urandom % 3) == 0) next_input();
           word_valid = 1'b1;
           word_data = words[j];
           outstanding++;
-          @(negedge clk);
+          next_input();
           word_valid = 1'b0;
         end
       end
       begin
         for (int k = 0; k < 1038; k++) begin
-          repeat (1 + $urandom % 3) @(negedge clk);
-          while (outstanding == 0) @(negedge clk);
+          repeat (1 + $urandom % 3) next_input();
+          while (outstanding == 0) next_input();
           result_valid = 1'b1;
           result_i = reconvolved_i[k];
           result_q = reconvolved_q[k];
           if (k % 2 == 1) outstanding--;
-          @(negedge clk);
+          next_input();
           result_valid = 1'b0;
         end
       end
     join
-    repeat (4) @(negedge clk);
+    repeat (4) next_input();
     if (writes != 519) begin
       failed++;
       $display("%0d writes", writes);
@@ -226,6 +235,9 @@ module ncic_subtractor_tb;
     checking = 1'b1;
   endtask
 
+  int passed_before;
+  int failed_before;
+
   initial begin
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -237,6 +249,15 @@ module ncic_subtractor_tb;
     flush_case(1'b0);
     $display("flushes: %0d passed, %0d failed", passed, failed);
     run(31, 2);
+
+    $display("inputs that settle 6 ns after the rising edge");
+    passed_before = passed;
+    failed_before = failed;
+    input_delay = 2;
+    run(23, 0);
+    run(30, 2);
+    input_delay = 0;
+    $display("late inputs: %0d passed, %0d failed", passed - passed_before, failed - failed_before);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
