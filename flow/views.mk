@@ -40,9 +40,16 @@ $(VIEWS_DIR)/model/ncic_func.sdc: constraints/ncic_func.sdc constraints/ncic_com
 	! grep '^set_driving_cell' $(@D)/ncic_common.sdc | grep -v -- '-no_clocks'
 
 # Liberty models, one corner a session
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(VIEWS_DIR)/model/ncic_func.sdc flow/views_model.tcl
+# The router times the model with the settings that tools.mk names in
+# ROUTER_SIGNOFF_TIMING, so that each cell arc is timed as the sign-off timer
+# times it. By default the router times two inputs of a gate that carry one
+# signal as switching together, which made an early delay 29 ps shorter.
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(VIEWS_DIR)/model/ncic_func.sdc flow/views_model.tcl \
+    $(ROUTER_SIGNOFF_TIMING)
+	@test -n "$(ROUTER_SIGNOFF_TIMING)" || { echo "views: tools.mk names no ROUTER_SIGNOFF_TIMING"; exit 1; }
 	@mkdir -p $(VIEWS_LOG_DIR)
-	$(VIEWS_ENV) VIEWS_CORNER=$* $(call run_router,flow/views_model.tcl,$(VIEWS_LOG_DIR)/views_model_$*.log)
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_TIMER_SETTINGS=$(ROUTER_SIGNOFF_TIMING) \
+	    $(call run_router,flow/views_model.tcl,$(VIEWS_LOG_DIR)/views_model_$*.log)
 
 # Mode constraints
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: constraints/ncic_%.sdc constraints/ncic_common.sdc \

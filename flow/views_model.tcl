@@ -16,6 +16,11 @@ read_spef $views_dir/ncic_$corner.spef
 set ::clock_tree_built 1
 read_sdc $views_dir/model/ncic_func.sdc
 set_propagated_clock [all_clocks]
+
+# Time each cell arc as sign-off does
+source $env(VIEWS_TIMER_SETTINGS)
+puts "views: timer settings from $env(VIEWS_TIMER_SETTINGS)"
+
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1
 

@@ -127,3 +127,104 @@ built ones by the sign-off command's rebuilt check on a scratch copy of the
 configuration, which passed all three. A second run into
 ``build/views_dev2`` gave the same abstract, models, SPEF and netlist, byte
 for byte. No top was timed on the views.
+
+Release 2.1
+-----------
+
+The release 2.0 models missed ``make check-views-timing`` on one arc. The
+run was repeated with ``make views check-views-timing THREADS=4
+VIEWS_DIR=/var/cache/ncic/h_views/views`` at commit 42bf6c4 on the release
+2.0 layout in ``build/flow``. Its models were equal to the committed copies
+in ``views/`` byte for byte, and it gave the release run's figures::
+
+    hold            78     -31.3  s_axis_tvalid
+    FAIL  s_axis_tvalid hold: -31.3 ps (block -0.1318 ns, model -0.1631 ns)
+    views_compare: FAIL, 1 checks at the slow corner
+
+The hold path runs from ``s_axis_tvalid`` through ``input35126``
+(``sg13g2_buf_1``), ``_37732_`` (``sg13g2_nand2_1``) and
+``tree__02515__030643`` (``sg13g2_buf_2``) to A1 of ``_69832_``
+(``sg13g2_a22oi_1``), and on to the D pin of
+``u_sample_in.write_pointer_gray[0]``. Timed in the model session and in
+the check, every stage agreed within 0.3 ps except ``_69832_``, which took
+0.1122 ns in the router and 0.1410 ns in the check at the same A1 slew
+(0.138 ns) and load (4.9 fF). The two sessions do not differ in anything
+else. Each loads the cells and SRAMs of its own corner alone and reads the
+same model constraints, with the 5% derates and the ``sg13g2_buf_4``
+driver on the data inputs only, so the clock ports have no slew and
+``s_axis_tvalid`` has 0.028 ns in both. The router's own delay report for
+that arc gives the table value 0.1488 ns, which is 0.1414 ns after the
+early derate, as in the check.
+
+The difference comes from the netlist around the gate. Its B2 input is
+driven from the same net as A1 through an inverter (``_37733_`` and
+``tree__02516__030644``), and the router by default times two inputs of a
+gate that carry one signal as switching together. A three-cell netlist
+with the slow library (a port on A1 and, through an ``sg13g2_inv_1``, on
+B2, 0.138 ns input slew and 4.9 fF load) shows the effect alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timer
+     - Early delay A1 to Y (ns)
+     - Late delay A1 to Y (ns)
+   * - Router, default
+     - 0.1185
+     - 0.1664
+   * - Router, inputs timed alone
+     - 0.1491
+     - 0.1664
+   * - OpenSTA
+     - 0.1491
+     - 0.1664
+
+Only early delays move, which is why a single hold arc missed. The model
+session now sources the router settings that ``tools.mk`` names in
+``ROUTER_SIGNOFF_TIMING``, which time every input alone, and ``make views``
+stops when none are named. The run after the change gave that variable on
+make's command line, with a settings file of the same one line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slow, before (ps)
+     - Slow, after (ps)
+     - Fast, before (ps)
+     - Fast, after (ps)
+   * - Input setup
+     - -5.2
+     - -5.2
+     - -3.4
+     - -3.4
+   * - Input hold
+     - -31.3 (``s_axis_tvalid``)
+     - +5.2 (``s_axis_tdata[9]``)
+     - -14.1 (``s_axis_tvalid``)
+     - +3.4 (``s_axis_tdata[9]``)
+   * - Clock to output, late
+     - -1.8
+     - -1.8
+     - -1.3
+     - -1.3
+   * - Clock to output, early
+     - +1.4
+     - +1.4
+     - -0.5
+     - -0.5
+
+The new models differ from the old ones only in the hold tables of
+``s_axis_tvalid``, whose difference from the block went from -31.3 to
+0.0 ps at the slow corner and from -14.1 to 0.0 ps at the fast one. No
+other model slack moved::
+
+    check-views-timing: PASS, every port arc within 20 ps at slow fast
+    check-views-timing-bad: PASS, the wrong corner and the edited arc were caught
+    check-views: PASS
+
+The flow's own stages still time such gates with their inputs together,
+so their hold reads pessimistic against sign-off wherever two inputs of a
+gate carry one signal. This was measured on the one path only (29 ps at
+``_69832_``). The committed copies in
+``views/`` were not refreshed, and no top was timed on the new models.
