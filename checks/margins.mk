@@ -7,23 +7,30 @@ MARGIN_GUARD ?= 0.05
 MARGIN_RUN ?= $(FLOW_DIR)
 MARGIN_TABLE := flow/margins.csv
 MARGIN_WORK := build/margins
+MARGIN_CLASS_COUNT ?= 20
+MARGIN_CLASS_WINDOW ?= 1.0
+WIRE_LOAD_TABLE := flow/wire_load.csv
 
-.PHONY: margins check-margins check-margins-bad trace-endpoints
+.PHONY: wire-load margins check-margins check-margins-bad trace-endpoints
 
-# Time the checkpoints of a run: margin_slacks,RUN,DIR
+# Derive the synthesis wire-load table from the calibration layouts
+wire-load:
+	python3 flow/wire_load.py $(WIRE_LOAD_TABLE) $(foreach run,$(MARGIN_CALIBRATION),$(run)/10_final.spef)
+
+# Time the checkpoints of a run: margin_slacks,RUN,DIR[,CLASS_COUNT]
 # The routed layout goes first, since it picks the endpoints that the
 # earlier checkpoints are timed on.
 define margin_slacks
 rm -rf $(2) && mkdir -p $(2); \
 	for checkpoint in routed synthesis placement clock_tree global_route; do \
 	    echo "margins: timing $$checkpoint of $(1)"; \
-	    FLOW_DIR=$(1) MARGIN_DIR=$(2) MARGIN_CHECKPOINT=$$checkpoint \
+	    FLOW_DIR=$(1) MARGIN_DIR=$(2) MARGIN_CHECKPOINT=$$checkpoint MARGIN_CLASS_COUNT=$(or $(3),0) MARGIN_CLASS_WINDOW=$(MARGIN_CLASS_WINDOW) \
 	        $(call run_router,flow/margins.tcl,$(2)/$$checkpoint.log) | grep -E '^(margins|Error|\[ERROR)'; \
 	done
 endef
 
 margins:
-	@$(foreach run,$(MARGIN_CALIBRATION),$(call margin_slacks,$(run),$(MARGIN_WORK)/$(subst /,_,$(run)));)
+	@$(foreach run,$(MARGIN_CALIBRATION),$(call margin_slacks,$(run),$(MARGIN_WORK)/$(subst /,_,$(run)),$(MARGIN_CLASS_COUNT));)
 	python3 flow/margins.py derive $(MARGIN_TABLE) $(foreach run,$(MARGIN_CALIBRATION),$(MARGIN_WORK)/$(subst /,_,$(run))) \
 	    $(foreach run,$(MARGIN_CALIBRATION),--run-dir $(run)) --guard $(MARGIN_GUARD)
 

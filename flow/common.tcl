@@ -4,7 +4,11 @@ source $env(TECH_DIR)/views.tcl
 source $env(TECH_DIR)/cells.tcl
 set flow_dir $env(FLOW_DIR)
 set rc_file [file join [file dirname [file normalize [info script]]] rc.tcl]
+set wire_load_file [file join [file dirname [file normalize [info script]]] wire_load.csv]
 set_thread_count $env(THREADS)
+
+# Time each cell arc as the sign-off timer does
+source $env(ROUTER_SIGNOFF_TIMING)
 
 proc stage_log {stage text} {
     puts "$stage: $text"
@@ -81,4 +85,32 @@ proc report_stage_timing {stage} {
     report_tns >> $flow_dir/$stage.timing.rpt
     report_wns >> $flow_dir/$stage.timing.rpt
     stage_log $stage "worst slack [format %.3f [sta::worst_slack -max]] ns, total negative slack [format %.3f [sta::total_negative_slack -max]] ns"
+}
+
+# Estimate wires before placement
+# Each net gets the mean wire capacitance of the routed calibration nets
+# with as many sinks. A net with more sinks than any of those, more than
+# the library's fanout limit, becomes a buffer tree in placement, so its
+# driver is given the wire of the largest fanout only. Wire resistance is
+# left out.
+proc estimate_synthesis_wires {table_file} {
+    set table [dict create]
+    set channel [open $table_file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^([0-9]+),([0-9]+),([0-9.eE+-]+)$} $line -> sinks - capacitance]} {
+            dict set table $sinks [expr {$capacitance / 1000.0}]
+        }
+    }
+    close $channel
+    if {[dict size $table] == 0} { error "estimate_synthesis_wires: no rows in $table_file" }
+    set largest [tcl::mathfunc::max {*}[dict keys $table]]
+    set count 0
+    foreach net [get_nets *] {
+        set sinks [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr sinks [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {$sinks == 0} continue
+        set_load [dict get $table [expr {min($sinks, $largest)}]] $net
+        incr count
+    }
+    stage_log wires "wire-load table on $count nets"
 }

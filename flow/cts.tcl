@@ -228,8 +228,18 @@ report_corner_timing 7_cts_tree -placement
 # the fast one, which delay cells on their nets supply. Hold keeps a margin
 # of 0.1 ns for the routes and extraction to come.
 repair_timing -setup -setup_margin 0.2
+
+# Buffer nets near their capacitance limit
+# The setup repair above rebuffers, and took the placement's buffers off
+# nets that then lay just under their limit, such as a read data register
+# driving a scan input beside it and a gate 1.2 mm away (0.254 pF of 0.3).
+# Global routing pushed those over the limit, and its repair buffered them
+# again, which sped up the near loads and took up to 0.44 ns of hold slack
+# after this stage had timed it. A fifth of each limit is kept in hand here,
+# and the last setup pass removes no buffers.
+repair_design -cap_margin 20
 repair_timing -hold -hold_margin 0.1
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
 
 # Legalize the repairs
 detailed_placement

@@ -6,16 +6,21 @@ set stage margins
 set checkpoint $env(MARGIN_CHECKPOINT)
 set margin_dir $env(MARGIN_DIR)
 set endpoint_count 200
+set class_count [expr {[info exists env(MARGIN_CLASS_COUNT)] ? $env(MARGIN_CLASS_COUNT) : 0}]
+set class_window [expr {[info exists env(MARGIN_CLASS_WINDOW)] ? $env(MARGIN_CLASS_WINDOW) : 1.0}]
+set report_count [expr {$class_count > 0 ? 100000 : $endpoint_count}]
 file mkdir $margin_dir
 stage_log $stage "$checkpoint of $flow_dir"
 
 # Open the checkpoint as its own stage timed it
 # Synthesis is timed on the floorplan, which holds the synthesized netlist
-# as written, before the scan swap, with ideal clocks and no wires. Its
-# margin therefore also covers the scan flops that replace the flops.
+# as written, before the scan swap, with ideal clocks and the wire-load
+# table of the calibration layouts. Its margin therefore also covers the
+# scan flops that replace the flops.
 switch $checkpoint {
     synthesis {
         open_stage $flow_dir/1_floorplan.odb
+        estimate_synthesis_wires $wire_load_file
     }
     placement {
         open_stage $flow_dir/6_place.odb
@@ -56,6 +61,15 @@ proc end_report_slacks {text} {
     return $found
 }
 
+# Name the class of an endpoint: its top-level unit and pin kind
+proc endpoint_class {name} {
+    set unit [lindex [split $name .] 0]
+    if {[string first / $name] < 0} { return "port" }
+    set pin [lindex [split $name /] end]
+    if {[string match *u_macro/* $name]} { set pin [regsub {\[[0-9]+\]$} $pin ""] }
+    return "$unit/$pin"
+}
+
 # Find an endpoint pin or port by its full name
 proc endpoint_object {name} {
     set object [get_pins -quiet $name]
@@ -84,19 +98,43 @@ if {[info exists env(MARGIN_ENDPOINTS)]} { set routed_file $env(MARGIN_ENDPOINTS
 if {$checkpoint eq "routed" && ![info exists env(MARGIN_ENDPOINTS)]} {
     foreach {check path_delay corner scene} $checks {
         with_output_to_variable text {
-            report_checks -path_delay $path_delay {*}$scene -group_path_count $endpoint_count \
+            report_checks -path_delay $path_delay {*}$scene -group_path_count $report_count \
                 -endpoint_path_count 1 -format end -digits 4
         }
         set found [end_report_slacks $text]
         if {[dict size $found] < $endpoint_count} {
             error "margins: only [dict size $found] $check endpoints at $corner"
         }
-        set ranked [lrange [lsort -real -index 1 [lmap {name slack} $found { list $name $slack }]] 0 [expr {$endpoint_count - 1}]]
+        set sorted [lsort -real -index 1 [lmap {name slack} $found { list $name $slack }]]
+        set ranked [lrange $sorted 0 [expr {$endpoint_count - 1}]]
         foreach entry $ranked {
             puts $output "$check [lindex $entry 0] [lindex $entry 1]"
         }
         stage_log $stage [format "%s at %s: worst %.4f ns, %dth %.4f ns" $check $corner \
             [lindex $ranked 0 1] $endpoint_count [lindex $ranked end 1]]
+
+        # Add the worst endpoints of each class
+        # A class is the top-level unit and the pin kind, so that a
+        # calibration layout whose worst endpoints are all of one kind still
+        # measures the others. Only endpoints within the window above the
+        # last of the worst are taken: one with more routed slack than that
+        # is far from any of the block's worst, and repair leaves it alone.
+        if {$class_count > 0} {
+            set limit [expr {[lindex $ranked end 1] + $class_window}]
+            set per_class [dict create]
+            set added 0
+            foreach entry [lrange $sorted $endpoint_count end] {
+                if {[lindex $entry 1] > $limit} break
+                set name [lindex $entry 0]
+                set class [endpoint_class $name]
+                if {[dict exists $per_class $class] && [dict get $per_class $class] >= $class_count} continue
+                dict incr per_class $class
+                puts $output "$check $name [lindex $entry 1]"
+                incr added
+            }
+            stage_log $stage [format "%s at %s: %d more endpoints up to %.4f ns, the %d worst of %d classes" \
+                $check $corner $added $limit $class_count [dict size $per_class]]
+        }
     }
 } else {
     # Read the routed endpoints
