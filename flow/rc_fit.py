@@ -412,16 +412,21 @@ def lef_cut_resistance(path):
 def check(arguments):
     data = arguments.data
     flow = arguments.flow
-    for name in ("routed.tsv", "estimate.spef", "pins.tsv", "length_total.spef"):
+    for name in ("routed.tsv", "estimate.spef", "pins.tsv", "length_total.spef", "route_length.spef",
+                 "route_vias.spef"):
         newer_or_fail(os.path.join(data, name), os.path.join(flow, "10_final.odb"))
     newer_or_fail(os.path.join(flow, "10_final.spef"), os.path.join(flow, "8_global_route.odb"))
     newer_or_fail(os.path.join(flow, "10_final.odb"), os.path.join(flow, "8_global_route.odb"))
     extracted = read_spef(os.path.join(flow, "10_final.spef"))
     estimate = read_spef(os.path.join(data, "estimate.spef"))
-    routed, metals, _ = read_routed(os.path.join(data, "routed.tsv"))
+    routed, metals, cuts = read_routed(os.path.join(data, "routed.tsv"))
     pins = read_pins(os.path.join(data, "pins.tsv"))
     # The length pass priced every layer at 1 fF/um.
-    global_length = read_spef(os.path.join(data, "length_total.spef"))
+    priced_length = read_spef(os.path.join(data, "length_total.spef"))
+    # The drawn-length pass priced every layer at 1 ohm/um and every via at zero.
+    drawn_length = read_spef(os.path.join(data, "route_length.spef"))
+    # The via pass priced every via at 1 ohm and every layer at zero.
+    route_vias = read_spef(os.path.join(data, "route_vias.spef"))
     long_nets = common_nets(extracted, routed, metals, arguments.min_length)
 
     # Compare each long net
@@ -444,16 +449,41 @@ def check(arguments):
     print(f"  median {np.median(error):+.1%}, mean {np.mean(error):+.1%}")
 
     # List the worst nets
-    print("worst nets:")
-    print(f"  {'net':48s} {'type':6s} {'routed um':>9s} {'global um':>9s} {'est fF':>8s} {'ext fF':>8s} "
-          f"{'error':>7s} {'coupling':>8s}")
+    print("worst nets (global um is the drawn length of the global route, priced um the length that the")
+    print("estimate prices at the layers' capacitance):")
+    print(f"  {'net':48s} {'type':6s} {'routed um':>9s} {'global um':>9s} {'priced um':>9s} {'est fF':>8s} "
+          f"{'ext fF':>8s} {'error':>7s} {'coupling':>8s}")
     for index in np.argsort(-np.abs(error))[:arguments.worst]:
         name = names[index]
         length = sum(routed[name][metal] for metal in metals)
-        global_route = global_length[name]["total"] if name in global_length else float("nan")
-        print(f"  {name[:48]:48s} {routed[name]['type']:6s} {length:9.1f} {global_route:9.1f} {estimated_cap[index]:8.2f} "
-              f"{extracted_cap[index]:8.2f} {error[index]:+7.1%} "
+        drawn = drawn_length[name]["resistance"] if name in drawn_length else float("nan")
+        priced = priced_length[name]["total"] if name in priced_length else float("nan")
+        print(f"  {name[:48]:48s} {routed[name]['type']:6s} {length:9.1f} {drawn:9.1f} {priced:9.1f} "
+              f"{estimated_cap[index]:8.2f} {extracted_cap[index]:8.2f} {error[index]:+7.1%} "
               f"{extracted[name]['coupling'] / extracted[name]['total']:8.0%}")
+
+    # Report the global routes' length against the routed length
+    routed_total = np.array([sum(routed[name][metal] for metal in metals) for name in names])
+    drawn = np.array([drawn_length[name]["resistance"] if name in drawn_length else np.nan for name in names])
+    priced = np.array([priced_length[name]["total"] if name in priced_length else np.nan for name in names])
+    for label, length in (("drawn length", drawn), ("priced length", priced)):
+        ratio = length / routed_total
+        detour = np.nansum(np.clip(length - routed_total, 0, None)) / np.nansum(length)
+        print(f"INFO  {label:16s} {np.nanmean(np.abs(ratio - 1) <= arguments.tolerance):.1%} of nets within "
+              f"{arguments.tolerance:.0%} of routed, median ratio {np.nanmedian(ratio):.3f}, "
+              f"{int(np.nansum(ratio > 1.3))} nets over 1.3, detour {detour:.1%} of the length")
+
+    routed_vias = sum(sum(routed[name][cut] for cut in cuts) for name in names)
+    global_vias = sum(route_vias[name]["resistance"] for name in names if name in route_vias)
+    print(f"INFO  vias             {global_vias:.0f} on the global routes, {routed_vias:.0f} routed "
+          f"({global_vias / routed_vias - 1:+.1%})")
+
+    # Report the error against the coupling share
+    coupling = np.array([extracted[name]["coupling"] for name in names]) / extracted_cap
+    edges = np.percentile(coupling, [0, 20, 40, 60, 80, 100])
+    groups = np.clip(np.searchsorted(edges, coupling, side="right") - 1, 0, 4)
+    print("INFO  by coupling      median error by fifth of coupling share: " + ", ".join(
+        f"{edges[g]:.0%} to {edges[g + 1]:.0%} {np.median(error[groups == g]):+.1%}" for g in range(5)))
 
     # Report resistance and the pin-loaded reading
     resistance_share, resistance_error = share_within(

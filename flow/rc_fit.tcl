@@ -39,4 +39,22 @@ foreach metal $metals {
 # Estimate the whole length
 foreach metal $metals { set_layer_rc -layer $metal -capacitance 1e-3 }
 estimate_parasitics -global_routing -spef_file $out_dir/length_total.spef
-puts "rc_fit: wrote $out_dir/estimate.spef, pins.tsv and the lengths on [join $metals {, }]"
+
+# Measure the drawn length of the routes
+# The estimate scales the capacitance of each global-route segment up or
+# down, so the passes above give a priced length rather than a drawn one.
+# Resistance is not scaled: at 1 ohm/um and no via resistance, a net's
+# resistance is the drawn length of its route.
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "CUT"} { set_layer_rc -via [$layer getName] -resistance 0.0 }
+}
+foreach metal $metals { set_layer_rc -layer $metal -resistance 1e-3 }
+estimate_parasitics -global_routing -spef_file $out_dir/route_length.spef
+
+# Count the vias of the routes
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "CUT"} { set_layer_rc -via [$layer getName] -resistance 1e-3 }
+}
+foreach metal $metals { set_layer_rc -layer $metal -resistance 0.0 }
+estimate_parasitics -global_routing -spef_file $out_dir/route_vias.spef
+puts "rc_fit: wrote $out_dir/estimate.spef, pins.tsv, the priced lengths on [join $metals {, }], the drawn lengths and the via counts"
