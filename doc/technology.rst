@@ -470,9 +470,15 @@ Fit
 ``RC_FIT_FLOW`` (``build/flow_77b1e00`` by default), and writes
 ``flow/rc.tcl``. For every net it reads the extracted resistance and total
 capacitance from ``10_final.spef``, the routed length on each layer and the
-via counts from ``10_final.odb``, and the global-route length on each layer
-from ``8_global_route.odb``, which it measures by estimating the routes once
-a layer with that layer at 1 fF/um and the others at zero. It then fits by
+via counts from ``10_final.odb``, and the priced global-route length on each
+layer from ``8_global_route.odb``, which it measures by estimating the routes
+once a layer with that layer at 1 fF/um and the others at zero. The estimate
+scales the capacitance of each global-route segment, more where more
+coupling is to be expected, so that figure is a priced length, not a drawn
+one. ``make check-rc-fit`` also estimates the routes once with every layer
+at 1 ohm/um and every via at zero, which gives the drawn length, and once
+with every via at 1 ohm and every layer at zero, which counts the vias, and
+prints both lengths against the routed length for information. It then fits by
 least squares on the relative error, over the nets with more than 50 um of
 routed wire:
 
@@ -595,6 +601,12 @@ counts those nets. The table misses the target:
      - 54.1% (9,015)
      - +0.2%
      - ``make check-rc-fit`` in the release 2.0 run on 0287353
+   * - fitted on 77b1e00
+     - 719ec4a (release 2.1), built with that table
+     - 16,800
+     - 54.4% (9,144)
+     -
+     - ``make check-rc-fit`` on the layout of 719ec4a
 
 The table was not fitted again for release 2.0, and its share moved no more
 than it does from one layout to the next. Once the pin capacitance is added
@@ -620,8 +632,16 @@ net depends on what is routed beside it. Over the nets of the fit on
 coupling (under 30% of their capacitance) to -13.8% on the fifth with the
 most (56% to 86%). Fitted to the exact routed lengths instead of the global
 routes, the best per-layer capacitance still put only 51.4% of the nets
-within 10% on that layout. The second limit is the detours of the global
-routes, which a per-layer value cannot follow either. On 041208e the
+within 10% on that layout. The detours of the global routes, named as a second limit in
+release 2.0, were mostly an artefact of reading the priced length: the drawn
+global routes of the release 2.1 layout lie within 10% of the routed length
+on 95.3% of the nets, with 1.8% of their length in detours (tie nets and
+scan enables that reach a row of SRAM pins). Fitted to the drawn lengths, a
+per-layer table puts only 44.2% of the nets within 10%, because the
+scaling of the estimate follows some of the coupling. The resistance of the
+estimate reads 15% high because the global routes have 17% more vias than
+the detailed routes, and vias carry about four fifths of a net's
+resistance. On 041208e the
 router's own estimate from the kit's extraction rules gave 55.4%, no better
 than the fit. The target stays open, and the sign-off configuration lists
 it as pending.
@@ -890,6 +910,110 @@ it as pending.
 In the release 1.0 run the table of that release held at every checkpoint
 but synthesis, where the operand sums of MAC lane 2 missed (198 of 200
 within 1.70 ns, up to +2.696 ns).
+
+Release 2.1 table
+~~~~~~~~~~~~~~~~~
+
+From release 2.1 the synthesis checkpoint is timed with a wire-load table,
+``flow/wire_load.csv``, which ``make wire-load`` (``flow/wire_load.py``)
+writes from the extracted SPEF files of the calibration layouts. Each net
+gets the mean wire capacitance, coupling included, of the routed signal nets
+with as many sinks. A net with more sinks than the largest fanout of the
+table, which is the library's fanout limit, gets the wire of that fanout,
+because placement turns it into a buffer tree. Wire resistance is left out.
+The table of the 2- and 4-lane layouts of the release 2.1 flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Nets
+     - Mean wire (fF)
+   * - 1
+     - 37,408
+     - 5.30
+   * - 2
+     - 31,972
+     - 6.43
+   * - 3
+     - 10,651
+     - 10.39
+   * - 4
+     - 6,549
+     - 17.58
+   * - 5
+     - 5,207
+     - 17.54
+   * - 6
+     - 5,065
+     - 19.77
+   * - 7
+     - 3,366
+     - 13.39
+   * - 8 and more
+     - 4,710
+     - 14.28
+
+The mean is used rather than the median (1.5 fF at one sink), because a
+deep path sums the wire of many nets. Synthesis itself does not read the
+table. The clock-tree stage now also keeps a fifth of every capacitance
+limit in hand after its setup repair, so that the global-route repair no
+longer buffers nets that the clock-tree checkpoint timed unbuffered.
+
+The calibration adds, on each layout, the 20 worst endpoints of every
+endpoint class (the top-level unit and the pin kind) among those within
+1.0 ns of the 200th worst routed slack (``MARGIN_CLASS_COUNT``,
+``MARGIN_CLASS_WINDOW``). Scan inputs are left out at synthesis, which has
+no scan flops. The table derived that way (commit 3aef462), beside the
+period of 8.333 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checkpoint
+     - Check
+     - Margin (ns)
+     - Share of the period
+     - The 200 worst alone (ns)
+   * - synthesis
+     - setup
+     - 2.70
+     - 32%
+     - 0.80
+   * - placement
+     - setup
+     - 2.05
+     - 25%
+     - 1.15
+   * - clock tree
+     - setup
+     - 0.65
+     - 8%
+     - 0.45
+   * - clock tree
+     - hold
+     - 0.25
+     - 3%
+     - 0.10
+   * - global route
+     - setup
+     - 0.35
+     - 4%
+     - 0.15
+   * - global route
+     - hold
+     - 0.20
+     - 2%
+     - 0.15
+
+A block that must close on its synthesis slack alone therefore needs a
+third of the period in hand, and a quarter at placement. The widest
+deviations come from clock gate enables, whose fanout the clock tree
+rebuilds, and from logic that the clock-tree repair sizes down for area on
+paths that met. The last column is the margin that the 200 worst endpoints
+of the same layouts alone would give. On the release 2.1 layout all 200
+worst endpoints lie within the table at every checkpoint (run record
+*Checkpoint margins*), and they are all SRAM read registers.
 
 What the table covers
 ~~~~~~~~~~~~~~~~~~~~~

@@ -114,3 +114,18 @@ and ``extra0`` (8,674 s) set the run time; a whole sign-off with the extra
 rules would take about three hours on this die.
 
 Nothing was found to fix. The density rules were not run in either run.
+
+On the release 2.0 layout
+-------------------------
+
+The same run, on the GDS of a rebuild of 42bf6c4 (the release 2.0 RTL and
+flow, whose layout is that of the release 2.0 run), copied with its DEF and
+netlist to ``build/drc_extra20`` beside a copy of the configuration with
+``extra_rules = true`` and ``patience = 8``: ``signoff run --only drc -j 4
+--out build/so_drc_extra20``. Started at 10:45 and ended at 12:34::
+
+    PASS  drc          3 of 3 items passed, 6515 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck ran its 862 rules, and each of the six extra parts left 0 markers.

@@ -317,3 +317,146 @@ checkpoint reads up to 0.44 ns better than routed; their cause was not
 traced.
 ``make check-margins-bad`` failed every row with zero margins. The item
 stays open in ``signoff/pending`` with these figures.
+
+Release 2.1
+-----------
+
+Release 2.1 went at the four causes that the release 2.0 check left. The
+figures before are those of a rebuild of 42bf6c4 (the release 2.0 flow and
+RTL, the same layout as the release run), the figures after those of the
+release 2.1 layout (flow of 3aef462).
+
+Synthesis without wires
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The synthesis checkpoint timed the netlist with pin loads alone. Along the
+operand sum of lane 0, about 30 stages, placement added 3 to 5 fF of wire
+to nearly every net and 0.138 pF to one, and the path lost 2.5 ns between
+synthesis and placement. The checkpoint now gives each net the mean routed
+wire capacitance of the calibration layouts' nets with as many sinks
+(``flow/wire_load.csv``, written by ``make wire-load`` with
+``flow/wire_load.py`` from the 2- and 4-lane SPEF files). The mean, not the
+median, is taken, because a deep path sums the wire of many nets. A net with
+more sinks than the library's fanout limit of 8 gets the wire of 8 sinks, as
+it becomes a buffer tree in placement: extrapolated per sink, the reset
+nets of several thousand pins read up to 19 ns late. Synthesis itself does
+not use the table, so cells, area and power are unchanged by it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (release 2.0 layout)
+     - Deviation without wires (ns)
+     - Deviation with the wire-load table (ns)
+   * - ``g_lane[0].u_lane.operand_sum_q[16]``
+     - +2.570
+     - -0.288 (the worst MAC endpoint among the 200)
+   * - ``u_despreader.descrambled_i``, four bits
+     - up to +2.468
+     - +0.597 to +0.695 (the worst of the 200)
+   * - SRAM read registers
+     - +0.059 to +0.215
+     - +0.036 to +0.215
+
+The same layout then had the 200 worst within -0.288 to +0.695 ns at
+synthesis, against +0.059 to +2.570 ns before (table from the calibration
+layouts of 0287353, scratch run). On the release 2.1 layout
+(``make trace-endpoints``), ``operand_sum_q[16]`` reads 0.973 ns at
+synthesis and 1.228 ns routed, and ``descrambled_i[15]`` 1.646 and
+1.624 ns.
+
+Gated branches at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement misses were traced path by path. On
+``g_lane[1].u_lane.sum_low[23]`` (+0.909 ns) the clock tree clocks the
+launching register (behind ``u_input_gate``) 0.22 ns after the capturing one
+(behind ``u_partial_gate``), and the data path grew by 0.69 ns at the clock
+tree stage, where the setup repair sized 2,111 cells down on paths that met
+(``a21o_2`` and ``a21oi_2`` on this path became ``_1``). On
+``descrambled_i[15]`` (+0.476 ns) the launching sequencer register is not
+gated, and again 0.20 ns comes from the clock and 0.22 ns from the repair.
+So about a third of these misses is the clock and two thirds are the
+repair, which trades slack above its margin for area.
+
+The clock tree's latency at the registers of the calibration layouts was
+measured by kind: behind a clock gate 2.116 and 2.101 ns on average (2 and
+4 lanes), on the root clocks without a gate 1.937 and 1.872 ns, and the
+SRAMs 2.007 and 2.029 ns. Within each kind the latency spreads by 0.26 ns
+(one standard deviation), as much as the difference between kinds, and the
+two misses above run between branches of the same kind. A latency by kind
+at placement would therefore not have predicted them, and none was set: the
+placement checkpoint keeps ideal clocks. The miss is covered by the wider
+calibration below instead, and on the release 2.1 layout
+``sum_low[23]`` reads 1.738 ns at placement and 1.316 ns routed.
+
+Hold of the regenerator's scan inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_regenerated.read_data_q[24]`` drives the scan input of
+``g_stage[2].line_q[0][20]``, 12 um away, and a gate 1.2 mm away. Placement
+buffered the far load (``max_cap35442``). The setup repair of the clock tree
+stage rebuffers (1,379 buffers removed, 1,394 inserted) and took that buffer
+off, so the register drove 0.254 pF of its 0.3 pF limit, with a 0.537 ns
+slew at the fast corner, and the hold of the near scan input read 0.547 ns.
+The global-route estimate put the net over its limit, its repair buffered it
+again (``max_cap39042``), the register then drove 8 fF, and the routed hold
+slack was 0.108 ns. The clock tree stage now runs ``repair_design
+-cap_margin 20`` after its first setup repair, and its last setup pass
+removes no buffers (``flow/cts.tcl``). That repair added 8 buffers, the
+global-route repair then added 129 buffers on 127 nets (166 on 164 before),
+and the endpoint reads 0.115 ns at the clock tree and 0.134 ns routed.
+
+Calibration on every endpoint class
+-----------------------------------
+
+The 200 worst endpoints of the release 2.0 calibration layouts were all SRAM
+read registers. ``make margins`` now adds, on each calibration layout, the
+20 worst routed endpoints of every class (top-level unit and pin kind,
+``MARGIN_CLASS_COUNT``), taken from those within 1.0 ns of the 200th worst
+(``MARGIN_CLASS_WINDOW``): an endpoint with more slack than that is far from
+any of the block's worst, and the repairs leave it alone. Scan inputs are
+left out at synthesis, which has no scan flops. On the 2- and 4-lane
+layouts of the release 2.1 flow this added 207 and 174 setup endpoints of 13
+classes, and about 1,000 hold endpoints of 75 classes. The rule was set and
+the table committed (3aef462) before ``make check-margins`` ran on the
+three-lane layout::
+
+    margins: synthesis    setup deviation -2.646 to +1.342 ns, guard 0.050 ns, margin 2.70 ns
+    margins: placement    setup deviation -0.998 to +1.975 ns, guard 0.050 ns, margin 2.05 ns
+    margins: clock_tree   setup deviation -0.575 to +0.361 ns, guard 0.050 ns, margin 0.65 ns
+    margins: clock_tree   hold  deviation -0.180 to +0.144 ns, guard 0.050 ns, margin 0.25 ns
+    margins: global_route setup deviation -0.291 to +0.170 ns, guard 0.050 ns, margin 0.35 ns
+    margins: global_route hold  deviation -0.066 to +0.116 ns, guard 0.050 ns, margin 0.20 ns
+
+Over the 200 worst alone, the same layouts would give 0.80, 1.15, 0.45,
+0.10, 0.15 and 0.15 ns. The wider set costs a block 1.9 ns at synthesis
+and 0.9 ns at placement, and the worst deviations come from endpoints that
+the repairs change most: clock gate enables, whose fanout the tree
+rebuilds, and logic that the clock-tree repair sizes down.
+
+Check on the release 2.1 layout
+-------------------------------
+
+``make check-margins`` on the layout of 3aef462::
+
+    PASS  synthesis    setup 200 of 200 within 2.70 ns, deviation -0.064 to +0.129 ns
+    PASS  placement    setup 200 of 200 within 2.05 ns, deviation -0.194 to +0.000 ns
+    PASS  clock_tree   setup 200 of 200 within 0.65 ns, deviation -0.074 to +0.002 ns
+    PASS  clock_tree   hold  200 of 200 within 0.25 ns, deviation -0.012 to +0.079 ns
+    PASS  global_route setup 200 of 200 within 0.35 ns, deviation -0.030 to +0.036 ns
+    PASS  global_route hold  200 of 200 within 0.20 ns, deviation -0.011 to +0.091 ns
+    MARGIN CHECK PASS
+
+Note that the 200 worst setup endpoints of this layout are again all SRAM
+read registers (159 of the window buffers, 32 of the regenerated chip memory
+and 9 of the equalized one), between 0.902 and 1.081 ns routed. The MAC
+and despreader endpoints that missed in release 2.0 lie beyond them (1.23 to
+1.62 ns). This layout would also pass the narrower table of the 200 worst
+alone. On a wider set of the three-lane layout, timed the same way as the
+calibration layouts (scratch run, not a check), the deviations were
+-1.136 to +2.698 ns at synthesis, -1.042 to +2.028 ns at placement and
+-0.492 to +0.241 ns at the clock tree, within the table, but -0.424 ns at
+global route, outside its 0.35 ns. The global-route margin therefore holds
+for the worst endpoints only. ``make check-margins-bad`` is part of the
+release run.

@@ -191,3 +191,109 @@ bf91a08) gave::
 The figure is that of release 1.0 (54.1%), for the causes above. ``make
 check-rc-fit-bad`` failed as it must. The target stays open in
 ``signoff/pending``.
+
+Release 2.1
+-----------
+
+The detours named for release 2.0 were mostly not in the global routes. The
+check took a net's global-route length from the estimate with every layer
+priced at 1 fF/um. The estimate scales the capacitance of each segment up or
+down, so that figure is a priced length. From commit 719ec4a the
+check also estimates the routes with every layer at 1 ohm/um and every via
+at zero, which gives the drawn length, and counts their vias the same way.
+On the release layout (``make gds`` of 42bf6c4, the same layout as release
+2.0)::
+
+    INFO  drawn length     95.1% of nets within 10% of routed, median ratio 1.008, 22 nets over 1.3, detour 1.8% of the length
+    INFO  priced length    54.3% of nets within 10% of routed, median ratio 0.928, 138 nets over 1.3, detour 3.5% of the length
+    INFO  vias             259753 on the global routes, 221742 routed (+17.1%)
+    INFO  by coupling      median error by fifth of coupling share: 0% to 29% +11.6%, 29% to 38% +4.0%, 38% to 45% -0.9%, 45% to 54% -5.6%, 54% to 84% -11.3%
+    INFO  resistance       32.9% within 10%, median error +15.1%
+    FAIL  share            54.1% (9015 of 16651 nets) within 10% of extracted, limit 90%
+
+``u_window_buffers.u_serving1.read_data_q[6]`` is drawn 544.4 um on the
+global route and 534.6 um routed, but priced at 688.9 um. The nets that are
+drawn more than 1.3 times their routed length are tie nets and scan-enable
+branches that reach a row of SRAM pins: the global route runs one gcell row
+below the pins with a stub to each of them. Their excess is about 700 um in
+all. The layer adjustments are not the cause. Routed again from
+``8_global_route.odb`` with every adjustment at 0, at 0.5, and with Metal3
+at 0.2, the priced detour stayed between 2.8% and 3.7% and the share
+between 53.4% and 54.3%, so ``flow/global_route.tcl`` was left as it was.
+
+The resistance reads +15% because of vias, not length. About four fifths
+of a net's extracted resistance is vias, and the global routes have 17%
+more of them than the detailed routes. Priced with the routed via counts
+and the drawn global lengths, 98.4% of the nets lie within 10%.
+
+The scaling of capacitance helps the fit. It rises with the coupling that
+extraction finds, from 0.87 in the fifth of nets with the least coupling to
+1.01 in the fifth with the most. Fitted to the drawn lengths instead, a
+per-layer table puts 44.2% of the nets within 10%, with the median error
+running from +13.9% to -20.1% over the fifths. Fitted to the priced lengths,
+as ``make rc-fit`` does, it puts 54.1% within 10% (+8.8% to -14.0%).
+
+The rule of the fit was also changed on trial, fitting on the release 1.1
+layout and checking on the release layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fit rule
+     - On its own layout
+     - On the release layout
+   * - least squares on the relative error (current)
+     - 53.7%
+     - 54.4%
+   * - biweight on the relative error, cut at 15%
+     - 54.6%
+     - 53.8%
+   * - biweight, cut at 25%
+     - 54.4%
+     - 53.9%
+   * - direct search for the largest share within 10%
+     - 54.8%
+     - 53.9%
+
+No rule gains a point, so the table was not refitted. Wider spacing on long
+nets and the extraction's coupling threshold were not tried. The threshold
+only moves capacitance between coupling and ground, and the check counts
+both. The cause that stays is the coupling from net to net, which a per-layer
+table cannot follow. Even with the routed lengths and each net's own share of
+coupling known in advance, a per-layer table would put 83.5% of the nets
+within 10%.
+
+On the release 2.1 layout (``make check-rc-fit`` on the layout of
+719ec4a, which the release run rebuilt) the figures are nearly the same::
+
+    INFO  drawn length     95.3% of nets within 10% of routed, median ratio 1.008, 27 nets over 1.3, detour 1.8% of the length
+    INFO  priced length    54.8% of nets within 10% of routed, median ratio 0.928, 175 nets over 1.3, detour 3.6% of the length
+    INFO  vias             260559 on the global routes, 223113 routed (+16.8%)
+    INFO  by coupling      median error by fifth of coupling share: 0% to 29% +11.2%, 29% to 38% +3.7%, 38% to 46% -1.1%, 46% to 55% -6.1%, 55% to 85% -12.0%
+    INFO  resistance       32.2% within 10%, median error +15.2%
+    INFO  with pin loads   79.4% within 10%
+    FAIL  share            54.4% (9144 of 16800 nets) within 10% of extracted, limit 90%
+
+The target stays open at 54.4% in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 reading
+     - Release 2.1 reading
+   * - capacitance within 10%
+     - 54.1%
+     - 54.1%
+   * - global route within 10% of routed length
+     - 54.3% (priced)
+     - 95.1% (drawn)
+   * - detour, share of global-route length
+     - 3.5% (priced)
+     - 1.8% (drawn)
+   * - nets over 1.3 times their routed length
+     - 138 (priced)
+     - 22 (drawn)
+   * - resistance within 10%
+     - 32.9%
+     - 32.9% (98.4% with routed via counts)
