@@ -8,16 +8,15 @@ register ring, and sends cleaned chips on the core clock. It is one flat
 layout with seven SRAMs, its own power grid up to TopMetal1, and eight scan
 chains. TopMetal2 is left to the chip.
 
-This document describes release 2.0. Its figures come from the release
-run, ``make signoff THREADS=8`` on a clean clone of commit bf91a08. The
-sign-off gave SIGNOFF PASS with 31 checks passed, its record check among them. Three of the project's
-own checks failed on targets that stay open, and each stands in the
-sign-off configuration's pending list: ``check-rc-fit``, ``check-margins``
-and ``check-views-timing`` (see What was not checked). The figures were
-read from the first run of the same layout, ``make signoff
-SIGNOFF_FLAGS=--record THREADS=8`` on commit 0287353, whose RTL and flow
-are those of bf91a08 and which renewed the run table. Figures marked
-"sign-off" come from the sign-off report of that run, "own check" from the
+This document describes release 2.1, whose boundary is that of release
+2.0 with renewed timing models. Its figures come from the release run,
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone of
+commit bf1af75, which gave SIGNOFF PASS with 29 checks passed and renewed
+the run table. One of the project's own checks failed on a target that
+stays open and stands in the sign-off configuration's pending list:
+``check-rc-fit`` (see What was not checked). Where a figure below is marked
+as release 2.0's, it comes from the release 2.0 run on 0287353. Figures
+marked "sign-off" come from the sign-off report of that run, "own check" from the
 project's checks that ``make signoff`` ran around it, and the rest from the
 final DEF and logs of its layout, as each section says.
 
@@ -42,8 +41,12 @@ Releases
        ``views/ncic_eco1_slow.lib`` and ``views/ncic_eco1_fast.lib`` at
        that commit
    * - 2.0
-     - this document
+     - bf91a08
      - new base layers, described below
+   * - 2.1
+     - this document
+     - release 2.0's RTL and boundary, with timing models written as the
+       sign-off timer times each gate, and clock arrivals of its own layout
 
 Release 2.0 carries the register map of release 1.1 in its RTL, so STATUS
 bit 11 and register 0x05 are now part of the mainline, as the Interface
@@ -57,11 +60,12 @@ Power and clocking changed. More register groups that load seldom sit
 behind clock gates (146 gates, 53 more than in release 1.0), the SRAMs
 are clocked ahead of the registers, and tie cells are shared among their
 loads. The power of the
-workload run fell from 37.9 mW to 32.1 mW. The mean clock arrivals at the
-registers, which the port budgets count from, moved at the slow corner
-from 2.096 to 2.121 ns on ``clk``, from 1.153 to 0.996 ns on ``fe_clk`` and
-from 1.094 to 1.000 ns on ``ring_clk``, so a chip clock tree that was
-balanced for release 1.0 must be balanced again (see Clocks).
+workload run fell from 37.9 mW to 32.0 mW. The mean clock arrivals at the
+registers, which the port budgets count from, are at the slow corner
+2.092 ns on ``clk`` (2.096 in release 1.0, 2.121 in release 2.0),
+1.010 ns on ``fe_clk`` (1.153, 0.996) and 1.068 ns on ``ring_clk``
+(1.094, 1.000), so a chip clock tree that was balanced for an earlier
+release must be balanced again (see Clocks).
 
 
 Outline
@@ -244,24 +248,20 @@ own bound on those inputs.
 ``make update-views`` copies the LEF and the two Liberty models into
 ``views/``, where they are committed with a note of the layout they were
 written from, so that chip integration can start without a build of the
-block. The committed copies come from the release 2.0 layout (commit
-f00807c, the layout of bf91a08), and sign-off holds them to it: in the run
+block. The committed copies come from the release 2.1 layout (commit
+6409c6f, the layout of bf1af75), and sign-off holds them to it: in the run
 the LEF was equal to the one that ``make views`` wrote and neither model
 differed in any entry.
 
 In the same run ``make check-views-timing`` timed the routed block flat and
-each model in a one-instance wrapper. Every port arc of the models other
-than the raw resets' lay within 5.2 ps of the block at the slow corner and
-within 3.4 ps at the fast one, except the hold arc of ``s_axis_tvalid``
-(own check). That arc is 31.3 ps pessimistic in the slow model, against a
-tolerance of 20 ps, and 14.1 ps pessimistic in the fast one. On the layout
-of bb211bc, where the slow model's difference was 29.1 ps, its path was
-traced through one ``sg13g2_a22oi_1``, which the router that writes the
-model timed at 0.100 ns and the timer of the check at 0.129 ns, with the
-same input slew and load. Those cell delays were not measured again on the
-release layout. A chip closed on the slow model adds hold delay on
-``s_axis_tvalid`` that the block does not need, and it loses no margin by
-doing so. The miss stays open (see What was not checked).
+each model in a one-instance wrapper, and every port arc of the models
+other than the raw resets' lay within 20 ps of the block at both corners.
+Release 2.0's slow model was 31.3 ps pessimistic on the hold arc of
+``s_axis_tvalid``: the router that writes the models timed two inputs of
+one ``sg13g2_a22oi_1`` that carry one signal as switching together, which
+shortened its early delay, while the checking timer and the sign-off time
+each arc alone. From release 2.1 the models are written with each input
+timed on its own.
 
 Note that the RTL ties ``scan_out`` low, and the chains exist only in the
 netlists. A chip-level simulation of the RTL therefore sees no scan chain,
@@ -336,31 +336,31 @@ Insertion delay
      - Fast corner
      - Run
    * - ``clk`` insertion delay, latest arrival
-     - 2.357 ns
-     - 0.999 ns
+     - 2.244 ns
+     - 0.974 ns
      - own check
    * - ``clk`` earliest and mean arrival, registers and SRAMs
-     - 1.928 ns, 2.174 ns
-     - 0.846 ns, 0.945 ns
+     - 1.928 ns, 2.144 ns
+     - 0.840 ns, 0.930 ns
      - own check
    * - ``clk`` skew, registers and SRAMs
-     - 0.428 ns
-     - 0.153 ns
+     - 0.316 ns
+     - 0.134 ns
      - own check
    * - ``clk`` mean arrival at the registers (latency)
-     - 2.121 ns
-     - 0.873 ns
+     - 2.092 ns
+     - 0.857 ns
      - sign-off
    * - ``clk`` skew, registers
-     - 0.280 ns
+     - 0.222 ns
      -
      - sign-off
    * - ``fe_clk`` and ``ring_clk`` mean arrival
-     - 0.996 ns, 1.000 ns
-     - 0.398 ns, 0.410 ns
+     - 1.010 ns, 1.068 ns
+     - 0.404 ns, 0.432 ns
      - sign-off
    * - clock slew, worst
-     - 106 ps (typical corner)
+     - 105 ps (typical corner)
      -
      - sign-off
 
@@ -368,7 +368,7 @@ The own check is ``make check-clock-tree`` on the routed database with the
 flow's own extraction (``10_final.spef``), as ``make signoff`` ran it. It
 reads the late arrival of the rising edge at every register and SRAM clock
 pin of ``clk``, so its earliest arrival and its skew are set by an early
-SRAM clock, that of T1 at the slow corner and that of T0 at the fast one.
+SRAM clock, that of S0 at both corners.
 Sign-off extracts the layout again for each corner, and
 its latency and skew count the 8,597 registers of ``clk`` alone. The limits
 are 2.7 ns of insertion and 0.6 ns of skew at the slow corner, counted over
@@ -382,8 +382,9 @@ clock arrival at this block's registers, and not from the clock pin. The
 cell searcher and the despreader are built to the same insertion cap of
 2.7 ns, so the budgets hold when the chip's clock tree delivers ``clk`` to
 the registers at both ends of a link at the same moment. At the slow
-corner that moment lies 2.121 ns after the edge at the ``clk`` pin of this
-block (sign-off), 25 ps later than in release 1.0. If the block at the far
+corner that moment lies 2.092 ns after the edge at the ``clk`` pin of this
+block (sign-off), 29 ps earlier than in release 2.0 and 4 ps earlier than
+in release 1.0. If the block at the far
 end of a link has another mean arrival, balance the difference in the
 chip's tree, at the clock pin of the earlier block. Any difference that is
 left is skew between the two ends, which comes off the link's budget for
@@ -838,11 +839,12 @@ What was not checked
 * The inside of the SRAMs. DRC and LVS take them as black boxes.
 * The kit's density rules, which neither sign-off nor any other run
   checked.
-* The kit's extra DRC rules on the release 2.0 layout. Sign-off in the run
-  ran the 590 main rules only, because the configuration leaves the extra
-  rules out for their run time of about three hours on this die. All 862
-  rules, the main and the extra ones, ran only on the release 1.0 geometry,
-  where they left no marker (run record *The kit's extra DRC rules*).
+* The kit's extra DRC rules in the release run. Sign-off ran the 590 main
+  rules only, because the configuration leaves the extra rules out for
+  their run time of about two hours on this die. All 862 rules ran on
+  their own on the release 1.0 and release 2.0 layouts and left no marker;
+  their run on the release 2.1 layout is in the run record *The kit's extra
+  DRC rules*.
 * Dynamic IR drop, and peak or RMS currents in the grid. Sign-off judged
   the static drop only, and the electromigration check judged the average
   currents only.
@@ -851,34 +853,21 @@ What was not checked
 * Capture in the scan shift simulation, and the timing of a shift other
   than by sign-off's shift-mode analysis.
 
-Three of the block's own targets stay open in the sign-off configuration,
-and ``make signoff`` failed on their checks in the run:
+One of the block's own targets stays open in the sign-off configuration,
+and ``make signoff`` failed on its check in the run:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Target
-     - Release 2.0
+     - Release 2.1
    * - ``check-rc-fit``
      - the flow's RC table brings 90% of the nets over 50 um within 10% of
        extraction
-     - 54.1% (9,015 of 16,651 nets), 79.8% with the pins' load counted
-   * - ``check-margins``
-     - each checkpoint predicts the 200 worst routed endpoints within its
-       margin
-     - setup 192 of 200 at synthesis, 194 at placement, 199 at clock tree
-       and 200 at global route, hold 194 of 200 at clock tree and 200 at
-       global route
-   * - ``check-views-timing``
-     - every port arc of the timing models within 20 ps of the routed block
-     - 31.3 ps pessimistic on the hold of ``s_axis_tvalid`` in the slow
-       model, every other arc within 5.2 ps at the slow corner, and every
-       arc within 14.1 ps at the fast one
+     - 54.4% (9,144 of 16,800 nets), 79.4% with the pins' load counted
 
-The first two concern the flow's estimates before routing, and the layout
-passed sign-off with both open. The Technology set-up document describes
-them. The third is described under Views. In the run on 0287353 the
-negative test of the floorplan check (``check-floorplan-bad``) failed as
-well, because it could not move a pin that the floorplan fixes. Commit
-bf91a08 corrects that test and leaves the layout as it was.
+It concerns the flow's estimates before routing, and the layout passed
+sign-off with it open. The Technology set-up document describes it. The
+margin table and the views timing, open in release 2.0, passed in the
+release 2.1 run.

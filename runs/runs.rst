@@ -277,6 +277,15 @@ the SRAMs and the fill.
      - 0
      - 993,448
      - ``power.rst``
+   * - gate inputs timed one by one in every stage, a fifth of each capacitance limit kept after the clock-tree setup repair (3aef462), the release 2.1 layout
+     - GDS
+     - 0.999
+     - 0.00
+     - 0.065
+     - 0
+     - 0
+     - 995,050
+     - ``margins.rst``, ``release_2_1.rst``
 
 Sign-off
 --------
@@ -395,6 +404,20 @@ modes.
      - 0.048
      - 2.121, 0.280, 0.086
      - 106
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of bf1af75 (release 2.1)
+     - every check, extra DRC rules left out
+     - SIGNOFF PASS (29 passed); renewed ``signoff.csv``; own checks failed only check-rc-fit
+     - 0.964
+     - 0.032
+     - 2.092, 0.222, 0.120
+     - 105
+   * - ``--only drc`` with the extra rules, layout of 42bf6c4 (release 2.0)
+     - drc
+     - pass, 0 markers, 6,515 s; ``drc_extra_rules.rst``
+     - not run
+     - not run
+     - not run
+     - not run
 
 Setup is the functional mode at the slow corner and hold the worst of both
 modes and all three corners, which was the shift mode at the fast corner
