@@ -584,6 +584,13 @@ copy of the layout's own stream. ``make update-views`` copies the abstract
 and both models into ``views/``, where sign-off holds them to the layout
 (``[[rebuilt]]`` in the configuration).
 
+Every stage, and the session that writes each model, times each input of a
+gate on its own, as the sign-off timer does. The router by default times
+two inputs that carry the same signal as switching together, which
+shortened an early delay by 29 ps and made the slow model's hold arc at
+``s_axis_tvalid`` pessimistic in release 2.0. The setting is held with the
+router's other options (``tools/README.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -714,7 +721,7 @@ hold at the fast one, each checkpoint timed as its own stage times it:
    * - synthesis
      - ``1_floorplan``
      - ideal
-     - none
+     - the wire-load table ``flow/wire_load.csv``
    * - placement
      - ``6_place``
      - ideal
@@ -794,15 +801,20 @@ and the check refuses either of them.
      - -0.014 to +0.114
      - 0.20
 
-The synthesis checkpoint has no wires, and its deviation grows with the
-number of logic stages on a path: the MAC lanes' operand sums, 30 stages
+Up to release 2.0 the synthesis checkpoint had no wires, and its deviation
+grew with the number of logic stages on a path: the MAC lanes' operand sums, 30 stages
 of multiplexer and ripple-carry adder, read up to 2.7 ns better at
 synthesis than routed, against about 0.2 ns on the SRAM read paths that
 make up most of the 200. The synthesis margin is therefore wide, and an
 endpoint of that kind outside the calibration set can still miss it. The
 library's wire-load models (``5k``, ``30k``) were tried on that checkpoint
 and spread the deviations no less (-1.06 to +1.01 ns and -2.35 to
-+0.80 ns over the three layouts), so the checkpoint keeps no wires.
++0.80 ns over the three layouts), since one model slows every net alike.
+From release 2.1 each net gets the mean routed wire capacitance of the
+calibration layouts' nets with as many sinks (``make wire-load``), which
+brought the operand sums of the release 2.0 layout from +2.57 ns to within
+0.3 ns, and the margins are calibrated on the worst endpoints of every
+endpoint class as well (Technology set-up, section Margin table).
 
 A deviation is the checkpoint's slack less the routed slack, so a
 positive one is optimistic.

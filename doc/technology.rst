@@ -842,15 +842,17 @@ one data input of tap bank 1 in the 2-lane layout
 0.075 ns and global route 0.094 ns better than routed. No other hold
 endpoint of either layout deviates by more than 0.044 ns.
 
-Synthesis is timed without wires, and its deviation grows with the number
-of logic stages on a path. The calibration layouts hold no logic path among
+In release 2.0 synthesis was timed without wires, and its deviation grew
+with the number of logic stages on a path. The calibration layouts held no
+logic path among
 their 200 worst, so the synthesis margin came out at 0.25 ns against
 1.70 ns in release 1.0, and it does not bound a deep logic path, as the
 check below shows. The library's wire-load models
 (``5k`` and ``30k``) were tried on the synthesis checkpoint in release 1.0
 and spread the deviations no less (-1.06 to +1.01 ns and -2.35 to
 +0.80 ns over the 2-lane, 4-lane and three-lane layouts, run record
-*Checkpoint margins*), so the checkpoint keeps no wires.
+*Checkpoint margins*). Release 2.1 replaced them with a table of its own
+(Release 2.1 table, below).
 
 Check
 ~~~~~
