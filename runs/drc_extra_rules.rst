@@ -129,3 +129,32 @@ netlist to ``build/drc_extra20`` beside a copy of the configuration with
             note: density was not checked
 
 The deck ran its 862 rules, and each of the six extra parts left 0 markers.
+
+On the release 2.1 layout
+-------------------------
+
+The same run on the GDS of the release 2.1 layout (``build/flow`` at
+bf1af75, whose DEF equals that of the release run), in ``build/drc_extra21``
+with ``--out build/so_drc_extra21``, started at 14:49 with ``-j 4`` while
+the release run and a CI run shared the machine. It had not ended when the
+session stopped at about 17:05, so the check gave no verdict and counts as
+not run. The parts that had ended left no marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Ended
+     - Markers
+   * - front end, back end, wells (main rules)
+     - 15:20 to 15:29
+     - 0
+   * - extra0, extra1, extra2, extra3, extra5
+     - 15:07 to 16:18
+     - 0
+   * - extra4 (LU.c, LU.c1)
+     - still running after 2 h 15 min
+     - no result
+
+extra4 took 1 h 49 min on a quiet machine for release 2.0. The extra rules
+on the release 2.1 layout stay to be run to the end.

@@ -81,7 +81,7 @@ layout from 32fa188 (`runs/power.rst`).
 | Control outputs after reset, four states | never unknown | 0 unknown in 12,832 cycles | own check (`check-four-state`) |
 | Global-route overflow, router markers | 0, 0 | 0, 0 | flow of the run |
 | DRC of the GDS, main rules | no marker | 0 | sign-off |
-| DRC, the kit's extra rules | no marker | 0 on the release 2.0 layout; the release 2.1 run is in `runs/drc_extra_rules.rst` | `signoff run --only drc` with the extra rules |
+| DRC, the kit's extra rules | no marker | 0 on the release 2.0 layout; on the release 2.1 layout every part but one (extra4, latch-up) ended with 0 markers, extra4 had not ended (open) | `signoff run --only drc` with the extra rules |
 | Antenna | no violation | pass | sign-off |
 | LVS of the GDS | no mismatch | pass (SRAMs as black boxes) | sign-off |
 | Static IR drop | <= 2% per rail | 0.171% (2.05 mV) | sign-off |
