@@ -176,7 +176,7 @@ and 110, because the draw follows the text of each expression.
 Release 2.1: unit tests for the four survivors
 ----------------------------------------------
 
-The release run on 0d890e8 left draws 4, 15, 18 and 31 as survivors. Each
+The release 2.0 runs (0287353 and bf91a08) left draws 4, 15, 18 and 31 as survivors. Each
 was written as a patch in ``tests/cases`` and taken to the unit test of its
 module. Two are now caught there. The other two cannot be caught from the
 specification.
@@ -251,5 +251,9 @@ ended with ``unit-tests-bad: PASS, every bench failed on its mutant``::
     unit-tests-bad: ncic_subtractor_tb on tests/cases/mutant_subtractor_store_clock.patch: exit 0, 3355 passed, 376 failed
     unit-tests-bad: caught
 
-The sign-off's mutant check was not run again. It runs only the top-level
-runs, so it will still list all four draws as survivors.
+The sign-off's mutant check runs the locked top-level testbench only, so
+it still lists all four draws as survivors: the release 2.1 run
+(``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone of
+bf1af75) caught 26 of 30, with 4, 15, 18 and 31 surviving, 2 proved equal
+and 1 set aside, and 20 of 20 control mutants. The same run's
+``make unit-tests-bad`` caught both new bad cases.
