@@ -8,29 +8,26 @@ register ring, and sends cleaned chips on the core clock. It is one flat
 layout with seven SRAMs, its own power grid up to TopMetal1, and eight scan
 chains. TopMetal2 is left to the chip.
 
-This document describes release 2.1, whose boundary is that of release
-2.0 with renewed timing models, except the section Spare cells, which
-describes the release 2.2 layout from its whole sign-off in the working
-copy at f903b69 (SIGNOFF PASS). The other figures are renewed from the
-release 2.2 run once it is made.
+This document describes release 2.2 (commit ba01ad6). Its figures come from
+the release run, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a
+clean clone of that commit, which gave SIGNOFF PASS with 30 checks passed.
+One of the project's own checks failed on a target that stays open and
+stands in the sign-off configuration's pending list: ``check-rc-fit`` (see
+What was not checked). Figures marked "sign-off" come from the sign-off
+report of that run, "own check" from the project's checks that
+``make signoff`` ran around it, and the rest from the final DEF and logs of
+its layout, as each section says. Figures of earlier releases are named as
+theirs.
 
-Release 2.2 keeps the pins, the outline and the macro placement, but its
-layout moves the mean clock arrivals at the registers, which the port
-budgets count from. In its whole sign-off they are, at the slow corner,
-2.030 ns on ``clk`` (62 ps earlier than release 2.1), 1.194 ns on
-``fe_clk`` (184 ps later) and 1.394 ns on ``ring_clk`` (326 ps later), and
-at the fast corner 0.837, 0.471 and 0.567 ns. A chip tree balanced for
-release 2.1 must be balanced again for the front-end and ring clocks. The
-committed timing models in ``views/`` are those of the 2.2 layout. Its figures come from the release run,
-``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone of
-commit bf1af75, which gave SIGNOFF PASS with 29 checks passed and renewed
-the run table. One of the project's own checks failed on a target that
-stays open and stands in the sign-off configuration's pending list:
-``check-rc-fit`` (see What was not checked). Where a figure below is marked
-as release 2.0's, it comes from the release 2.0 run on 0287353. Figures
-marked "sign-off" come from the sign-off report of that run, "own check" from the
-project's checks that ``make signoff`` ran around it, and the rest from the
-final DEF and logs of its layout, as each section says.
+Release 2.2 keeps the pins, the outline and the macro placement of release
+2.0, and adds 19 groups of spare cells to the base layers (see Spare
+cells). Its layout moves the mean clock arrivals at the registers, which
+the port budgets count from: at the slow corner they are 2.030 ns on
+``clk`` (62 ps earlier than release 2.1), 1.194 ns on ``fe_clk`` (184 ps
+later) and 1.394 ns on ``ring_clk`` (326 ps later), and at the fast corner
+0.837, 0.471 and 0.567 ns (sign-off). A chip tree balanced for release 2.1
+must be balanced again for the front-end and ring clocks. The committed
+timing models in ``views/`` are those of the 2.2 layout.
 
 
 Releases
@@ -56,9 +53,13 @@ Releases
      - bf91a08
      - new base layers, described below
    * - 2.1
-     - this document
+     - bf1af75
      - release 2.0's RTL and boundary, with timing models written as the
        sign-off timer times each gate, and clock arrivals of its own layout
+   * - 2.2
+     - ba01ad6 (this document)
+     - release 2.1's boundary with 19 spare groups in the base layers for a
+       metal-only change, and clock arrivals of its own layout
 
 Release 2.0 carries the register map of release 1.1 in its RTL, so STATUS
 bit 11 and register 0x05 are now part of the mainline, as the Interface
@@ -72,11 +73,12 @@ Power and clocking changed. More register groups that load seldom sit
 behind clock gates (146 gates, 53 more than in release 1.0), the SRAMs
 are clocked ahead of the registers, and tie cells are shared among their
 loads. The power of the
-workload run fell from 37.9 mW to 32.0 mW. The mean clock arrivals at the
-registers, which the port budgets count from, are at the slow corner
-2.092 ns on ``clk`` (2.096 in release 1.0, 2.121 in release 2.0),
-1.010 ns on ``fe_clk`` (1.153, 0.996) and 1.068 ns on ``ring_clk``
-(1.094, 1.000), so a chip clock tree that was balanced for an earlier
+workload run fell from 37.9 mW to 32.1 mW in release 2.0, and is 32.3 mW in
+release 2.2. The mean clock arrivals at the registers, which the port
+budgets count from, are at the slow corner 2.030 ns on ``clk`` (2.096 in
+release 1.0, 2.121 in release 2.0, 2.092 in release 2.1), 1.194 ns on
+``fe_clk`` (1.153, 0.996, 1.010) and 1.394 ns on ``ring_clk`` (1.094,
+1.000, 1.068), so a chip clock tree that was balanced for an earlier
 release must be balanced again (see Clocks).
 
 
@@ -99,7 +101,8 @@ Outline
    * - utilization at the floorplan
      - 51.2% (own check)
    * - placed cells, utilization after routing
-     - 52,482, 57.8% (sign-off)
+     - 52,558 standard cells and 7 SRAMs (own check), 57.8% (cell area of
+       the sign-off with the SRAMs, over the core)
 
 The die leaves 21 sites (10.08 um) on the west and east sides of the core
 and three rows (11.34 um) on the south and north sides.
@@ -260,14 +263,15 @@ own bound on those inputs.
 ``make update-views`` copies the LEF and the two Liberty models into
 ``views/``, where they are committed with a note of the layout they were
 written from, so that chip integration can start without a build of the
-block. The committed copies come from the release 2.1 layout (commit
-6409c6f, the layout of bf1af75), and sign-off holds them to it: in the run
+block. The committed copies come from the release 2.2 layout (commit
+f903b69, the layout of ba01ad6), and sign-off holds them to it: in the run
 the LEF was equal to the one that ``make views`` wrote and neither model
 differed in any entry.
 
 In the same run ``make check-views-timing`` timed the routed block flat and
 each model in a one-instance wrapper, and every port arc of the models
-other than the raw resets' lay within 20 ps of the block at both corners.
+other than the raw resets' lay within 20 ps of the block at both corners,
+the worst 4.7 ps (setup of ``s_axis_tdata[15]``, slow corner).
 Release 2.0's slow model was 31.3 ps pessimistic on the hold arc of
 ``s_axis_tvalid``: the router that writes the models timed two inputs of
 one ``sg13g2_a22oi_1`` that carry one signal as switching together, which
@@ -332,10 +336,10 @@ up to about 0.5 ns before the latest register, as the specification
 gives it in section Floorplan and clocking. The clock tree stage picks for
 each SRAM a net that its estimate reaches between 0.40 ns before the
 latest register and 0.1 ns before the registers' mean. In the run the
-chosen nets were reached 0.23 to 0.31 ns before the latest register
+chosen nets were reached 0.25 to 0.38 ns before the latest register
 (``build/logs/cts.log``). In the routed layout the earliest SRAM clock
-pin, that of T1 (``u_tap_store.u_bank1.u_macro``), is reached at 1.928 ns
-at the slow corner, 0.428 ns before the latest register (own check).
+pin, that of E (``u_equalized.u_macro``), is reached at 1.804 ns
+at the slow corner, 0.401 ns before the latest register (own check).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -348,28 +352,28 @@ Insertion delay
      - Fast corner
      - Run
    * - ``clk`` insertion delay, latest arrival
-     - 2.244 ns
-     - 0.974 ns
+     - 2.205 ns
+     - 0.959 ns
      - own check
    * - ``clk`` earliest and mean arrival, registers and SRAMs
-     - 1.928 ns, 2.144 ns
-     - 0.840 ns, 0.930 ns
+     - 1.804 ns, 2.085 ns
+     - 0.777 ns, 0.907 ns
      - own check
    * - ``clk`` skew, registers and SRAMs
-     - 0.316 ns
-     - 0.134 ns
+     - 0.401 ns
+     - 0.182 ns
      - own check
    * - ``clk`` mean arrival at the registers (latency)
-     - 2.092 ns
-     - 0.857 ns
+     - 2.030 ns
+     - 0.837 ns
      - sign-off
    * - ``clk`` skew, registers
-     - 0.222 ns
+     - 0.257 ns
      -
      - sign-off
    * - ``fe_clk`` and ``ring_clk`` mean arrival
-     - 1.010 ns, 1.068 ns
-     - 0.404 ns, 0.432 ns
+     - 1.194 ns, 1.394 ns
+     - 0.471 ns, 0.567 ns
      - sign-off
    * - clock slew, worst
      - 105 ps (typical corner)
@@ -380,9 +384,10 @@ The own check is ``make check-clock-tree`` on the routed database with the
 flow's own extraction (``10_final.spef``), as ``make signoff`` ran it. It
 reads the late arrival of the rising edge at every register and SRAM clock
 pin of ``clk``, so its earliest arrival and its skew are set by an early
-SRAM clock, that of S0 at both corners.
+SRAM clock, that of E at both corners.
 Sign-off extracts the layout again for each corner, and
-its latency and skew count the 8,597 registers of ``clk`` alone. The limits
+its latency and skew count the 8,612 registers of ``clk`` alone, the 15
+spare registers of ``clk`` among them. The limits
 are 2.7 ns of insertion and 0.6 ns of skew at the slow corner, counted over
 every register and SRAM clock pin.
 
@@ -394,9 +399,9 @@ clock arrival at this block's registers, and not from the clock pin. The
 cell searcher and the despreader are built to the same insertion cap of
 2.7 ns, so the budgets hold when the chip's clock tree delivers ``clk`` to
 the registers at both ends of a link at the same moment. At the slow
-corner that moment lies 2.092 ns after the edge at the ``clk`` pin of this
-block (sign-off), 29 ps earlier than in release 2.0 and 4 ps earlier than
-in release 1.0. If the block at the far
+corner that moment lies 2.030 ns after the edge at the ``clk`` pin of this
+block (sign-off), 62 ps earlier than in release 2.1, 91 ps earlier than in
+release 2.0 and 66 ps earlier than in release 1.0. If the block at the far
 end of a link has another mean arrival, balance the difference in the
 chip's tree, at the clock pin of the earlier block. Any difference that is
 left is skew between the two ends, which comes off the link's budget for
@@ -412,16 +417,16 @@ as their reference:
      - Value
      - Run
    * - port registers of ``clk`` from the mean, slow and fast
-     - 0.046 ns and 0.027 ns (limit 0.3 ns)
+     - 0.102 ns and 0.052 ns (limit 0.3 ns)
      - own check
    * - port skew of ``clk``, functional mode, slow corner
-     - 0.054 ns over 152 port registers (limit 0.5 ns)
+     - 0.087 ns over 151 port registers (limit 0.5 ns)
      - sign-off
    * - port skew of ``clk``, shift mode, slow corner
-     - 0.086 ns over 1,261 port registers (limit 1.2 ns)
+     - 0.134 ns over 1,259 port registers (limit 1.2 ns)
      - sign-off
    * - port skew of ``fe_clk`` and ``ring_clk``, functional, slow
-     - 0.045 ns over 416 registers, 0.036 ns over 25
+     - 0.051 ns over 416 registers, 0.036 ns over 24
      - sign-off
 
 
@@ -494,17 +499,17 @@ The resets belong to their own domain there (``rst_n`` to ``clk``,
 ``test_mode`` bypasses the reset synchronizers.
 
 In the run's sign-off, the outputs had this much slack beyond their
-budgets in the functional mode: 2.357 ns for setup at the slow corner
-(``m_axis_tuser``) and 0.165 ns for hold at the fast corner
+budgets in the functional mode: 2.298 ns for setup at the slow corner
+(``m_axis_tdata[11]``) and 0.167 ns for hold at the fast corner
 (``ring_out_valid``).
 
 The smallest hold slack of the block is on an input in the shift mode.
 At the fast corner the removal check of ``ring_rst_n`` at the first stage
 of the ring node's reset synchronizer (``u_ring_node.u_reset_sync.meta_q``)
-has 0.048 ns of slack against the budget's minimum of 0 ns (sign-off,
+has 0.028 ns of slack against the budget's minimum of 0 ns (sign-off,
 ``build/signoff/ncic/timing/shift/fast_1p32V_m40C/hold.rpt``). In scan
 shift the chip must therefore change ``ring_rst_n`` no earlier than the
-``ring_clk`` edge reaches this block's registers, and only 48 ps is left
+``ring_clk`` edge reaches this block's registers, and only 28 ps is left
 for skew between the chip's launch of ``ring_rst_n`` and this block's
 clock.
 
@@ -572,8 +577,9 @@ by clock. Scan stitching orders each domain's flops in horizontal bands of
 40 um and cuts them into chains of equal length, and no chain ends on the
 first stage of a synchronizer. Scan stitching traces the clock of a gated
 flop through its gate to the clock port. The counts below are those of
-``5_scan_stitch.chains`` of the release 2.0 layout, which the scan shift
-simulation in the run passed (8 chains, 21,495 shifts, own check).
+``5_scan_stitch.chains`` of the release 2.2 layout, the 19 spare registers
+included, which the scan shift simulation in the run passed (8 chains,
+21,540 shifts, own check).
 
 .. list-table::
    :header-rows: 1
@@ -582,24 +588,24 @@ simulation in the run passed (8 chains, 21,495 shifts, own check).
      - Clock
      - Ports
      - Flops
-   * - 0
+   * - 0 to 3
      - ``clk``
-     - ``scan_in[0]``, ``scan_out[0]``
-     - 1,432
-   * - 1 to 5
+     - ``scan_in[0:3]``, ``scan_out[0:3]``
+     - 1,435 each
+   * - 4 and 5
      - ``clk``
-     - ``scan_in[1:5]``, ``scan_out[1:5]``
-     - 1,433 each
+     - ``scan_in[4:5]``, ``scan_out[4:5]``
+     - 1,436 each
    * - 6
      - ``fe_clk``
      - ``scan_in[6]``, ``scan_out[6]``
-     - 424
+     - 426
    * - 7
      - ``ring_clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 180
+     - 182
 
-That is 9,201 flops, at most 2,000 a chain. The order of each chain, from
+That is 9,220 flops, at most 2,000 a chain. The order of each chain, from
 ``scan_in`` to ``scan_out``, is written by scan stitching to
 ``5_scan_stitch.chains`` in the layout folder, one chain a line. It is not
 among the views. The simulation shifted all three clocks together at
@@ -780,9 +786,11 @@ The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to the
 Metal5 straps over them. No signal is routed on TopMetal1 or TopMetal2
 (sign-off: no net above Metal5, no wire on TopMetal1 or TopMetal2).
 
-The workload run of the testbench on the final netlist drew 32.08 mW at the
-typical corner (sign-off), about 27 mA at 1.2 V. Grouped by kind of cell
-(run record *Power of release 1.0 and release 2.0*):
+The workload run of the testbench on the final netlist drew 32.26 mW at the
+typical corner (sign-off), about 27 mA at 1.2 V; the spare cells take
+0.084 mW of it. Grouped by kind of cell (release 1.0 and 2.0 from the run
+record *Power of release 1.0 and release 2.0*, release 2.2 from
+``make power-groups`` on the release run's sign-off output):
 
 .. list-table::
    :header-rows: 1
@@ -790,27 +798,35 @@ typical corner (sign-off), about 27 mA at 1.2 V. Grouped by kind of cell
    * - Group
      - Release 1.0 (mW)
      - Release 2.0 (mW)
+     - Release 2.2 (mW)
    * - registers
      - 20.28
      - 15.63
+     - 15.72
    * - clock tree buffers
      - 7.94
      - 6.75
+     - 6.93
    * - clock gates
      - 0.20
+     - 0.35
      - 0.35
    * - logic
      - 5.41
      - 5.28
+     - 5.26
    * - SRAMs
+     - 3.30
      - 3.30
      - 3.30
    * - signal buffers and hold delay cells
      - 0.81
      - 0.78
+     - 0.71
    * - total
      - 37.94
      - 32.08
+     - 32.26
 
 Power at the slow and fast corners, glitch power and the power of scan
 shift were not measured.
@@ -829,14 +845,14 @@ block's own drop with ideal supplies on its 23 pin shapes of each net:
      - Drop
      - Where
    * - ``VDD``
-     - 0.067% (0.80 mV)
-     - ``u_mac_array.g_lane[2].u_lane.operand_q_q[3]`` at (394.5, 945.5) um
+     - 0.060% (0.72 mV)
+     - ``_57993_`` at (1,132.2, 1,293.1) um
    * - ``VSS``
-     - 0.161% (1.94 mV)
-     - ``u_window_buffers.u_serving0.read_data_q[0]`` at (20.2, 223.3) um
+     - 0.177% (2.12 mV)
+     - ``sg13g2_tielo_shared_1`` at (29.6, 223.1) um
 
-The block therefore takes 0.16% of the 2%, and the chip's grid down to the
-TopMetal1 straps may drop the remaining 1.84% on each rail. The drop was
+The block therefore takes 0.18% of the 2%, and the chip's grid down to the
+TopMetal1 straps may drop the remaining 1.82% on each rail. The drop was
 computed from each cell's power in the workload run at the typical corner.
 The block holds no decap cells, because they break rule M1.b beside routed
 Metal1.
@@ -847,7 +863,7 @@ Electromigration
 ``make check-em`` compares the current of every grid segment and via in
 sign-off's static solution with the DC limits of the SG13G2 Process
 Specification (section 2.15, Maximum Current Densities), derated from
-105 C to 125 C by a factor of 0.5. In the run all 662,132 segments and vias
+105 C to 125 C by a factor of 0.5. In the run all 661,349 segments and vias
 lay within their limits (own check):
 
 .. list-table::
@@ -858,32 +874,33 @@ lay within their limits (own check):
      - Limit
      - Ratio
    * - Metal1
-     - 0.043 mA
-     - 0.180 mA
-     - 0.236
+     - 0.073 mA
+     - 0.220 mA
+     - 0.334
    * - Via1 to Via4
-     - 0.062 mA
+     - 0.070 mA
      - 2.00 mA
-     - 0.031
+     - 0.035
    * - Metal4
      - 0.014 mA
      - 2.81 mA
      - 0.005
    * - Metal5
-     - 0.026 mA
+     - 0.041 mA
      - 1.20 mA
-     - 0.021
+     - 0.034
    * - TopVia1
-     - 0.062 mA
+     - 0.081 mA
      - 2.80 mA
-     - 0.022
+     - 0.029
    * - TopMetal1 strap, fed from one end
-     - 2.57 mA
+     - 2.61 mA
      - 30.0 mA
-     - 0.086
+     - 0.087
 
-The worst segment is a ``VDD`` cell supply pin on Metal1 at
-(1,178.3, 1,300.3) um. The currents are the workload's average at the
+The worst segment is a ``VDD`` rail on Metal1, 0.44 um wide, at
+(1,079.0, 1,292.8) um, in the gap between the two tap banks where the
+clock trunk starts. The currents are the workload's average at the
 typical corner.
 
 
@@ -993,13 +1010,12 @@ and ``make signoff`` failed on its check in the run:
 
    * - Check
      - Target
-     - Release 2.1
+     - Release 2.2
    * - ``check-rc-fit``
      - the flow's RC table brings 90% of the nets over 50 um within 10% of
        extraction
-     - 54.4% (9,144 of 16,800 nets), 79.4% with the pins' load counted
+     - 52.7% (8,762 of 16,618 nets), 78.9% with the pins' load counted
 
 It concerns the flow's estimates before routing, and the layout passed
 sign-off with it open. The Technology set-up document describes it. The
-margin table and the views timing, open in release 2.0, passed in the
-release 2.1 run.
+margin table and the views timing passed in the release 2.2 run.

@@ -546,6 +546,20 @@ modes.
      - 0.032
      - 2.092, 0.222, 0.120
      - 105
+   * - ``make signoff SIGNOFF_FLAGS=--record`` in the working copy at f903b69 (release 2.2 layout, flow of 4a42de7, margin table a845a59)
+     - every check, extra DRC rules left out
+     - SIGNOFF PASS (30 passed); renewed ``signoff.csv``; own checks failed only check-rc-fit; mutants 26 of 30; ``spares.rst``
+     - 0.798
+     - 0.028
+     - 2.030, 0.257, 0.134
+     - 105
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ba01ad6 (release 2.2), locked files beside it, machine otherwise idle
+     - every check, extra DRC rules left out
+     - SIGNOFF PASS (30 passed); ``signoff.csv`` written unchanged; own checks failed only check-rc-fit; mutants 27 of 30; final DEF byte-equal to the previous row's; ``release_2_2.rst``
+     - 0.798
+     - 0.028
+     - 2.030, 0.257, 0.134
+     - 105
    * - ``--only drc`` with the extra rules, layout of 42bf6c4 (release 2.0)
      - drc
      - pass, 0 markers, 6,515 s; ``drc_extra_rules.rst``

@@ -9,17 +9,17 @@ complex MAC lanes and seven single-port SRAMs.
 
 ![Routed layout of release 2.2](doc/ncic_routed.png)
 
-**Release 2.2** (in progress) puts 19 groups of spare cells into the base
-layers, so that the next functional change can be made in metal alone, and
-takes the checkpoint margins nearer their causes: each clock gate's clock
-pin gets its expected lead before the clock tree, and the logic is sized for
-area ahead of the placement report (`runs/spares.rst`, `runs/margins.rst`).
-The RTL is that of release 2.0. The whole sign-off on the 2.2 layout,
-`make signoff SIGNOFF_FLAGS=--record THREADS=8` in the working copy at
-f903b69, gave **SIGNOFF PASS** with 30 checks passed and renewed
-`runs/signoff.csv`: 32.27 mW and 994,083 um2 of cells, spares included. Its
-release run on a clean clone, and the verdict of the kit's extra DRC rules
-on its layout, are still to come.
+**Release 2.2** (commit ba01ad6) puts 19 groups of spare cells into the
+base layers, so that the next functional change can be made in metal alone,
+and takes the checkpoint margins nearer their causes: each clock gate's
+clock pin gets its expected lead before the clock tree, and the logic is
+sized for area ahead of the placement report (`runs/spares.rst`,
+`runs/margins.rst`). The RTL is that of release 2.0. Its release run,
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of
+ba01ad6, gave **SIGNOFF PASS** with 30 checks passed and wrote
+`runs/signoff.csv` unchanged: 32.27 mW and 994,083 um2 of cells, spares
+included, within the goals of 33.5 mW and 1,000,000 um2
+(`runs/release_2_2.rst`).
 
 ![Spare groups (red) on the release 2.2 layout](doc/ncic_spares.png)
 
@@ -72,10 +72,11 @@ layout from 32fa188 (`runs/power.rst`).
 
 ## Targets and results
 
-"Sign-off" is the sign-off command in the whole sign-off of the release 2.2
-layout (`make signoff SIGNOFF_FLAGS=--record THREADS=8` in the working copy
-at f903b69), and "own check" a project check that the same `make signoff`
-ran. All layout runs are in `runs/runs.rst`.
+"Sign-off" is the sign-off command in the release 2.2 run
+(`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of
+ba01ad6), and "own check" a project check that the same `make signoff`
+ran. The whole sign-off of the same layout in the working copy at f903b69
+gave the same figures, but for one mutant (`runs/release_2_2.rst`). All layout runs are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -103,7 +104,7 @@ ran. All layout runs are in `runs/runs.rst`.
 | Static IR drop | <= 2% per rail | 0.177% (2.12 mV) | sign-off |
 | DC electromigration of the grid at 125 C | every segment within the kit's limit | worst ratio 0.334 (Metal1 rail) | own check (`check-em`) |
 | Coverage (lines, branches) | >= 90% | 99.5%, 98.6% | sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 20 of 20; survivors 4 and 18 caught by unit testbenches | sign-off; `make unit-tests-bad` |
+| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30 (90%), 20 of 20; survivor 18, and mutant 4 (set aside here, a survivor in the working-copy run), caught by unit testbenches | sign-off; `make unit-tests-bad` |
 | Netlist against RTL, synthesized against final | equal | equal, equal | sign-off |
 | Hand-off views: Liberty against the routed block | within 20 ps | within 4.7 ps | own check (`check-views-timing`) |
 | RC fit: global-route capacitance of nets over 50 um within 10% of extraction | >= 90% of nets | 52.7% (open) | own check (`check-rc-fit`) |
@@ -111,7 +112,7 @@ ran. All layout runs are in `runs/runs.rst`.
 
 ## What is closed and what is open
 
-Closed in release 2.2 (so far): spare cells in the base layers, planned in
+Closed in release 2.2: spare cells in the base layers, planned in
 the specification (Floorplan and clocking, Spare cells), placed by a stage
 of their own and held to the plan by the floorplan check, with a bad case
 that it fails on; every check of the sign-off passed with them in
@@ -120,11 +121,11 @@ stand ahead of the synthesis and placement checkpoints, and the margin
 table was recalibrated on the flow with spares: placement's setup margin
 came down from 2.05 to 1.70 ns, while synthesis (4.05 ns), the clock tree
 (0.85 ns) and global routing (0.55 ns) came out wider than release 2.1's
-2.70, 0.65 and 0.35 ns (`runs/margins.rst`).
+2.70, 0.65 and 0.35 ns (`runs/margins.rst`). The release run on a clean
+clone of ba01ad6 passed sign-off (`runs/release_2_2.rst`).
 
-Open in release 2.2: its release run on a clean clone of the release
-commit, and the verdict of the kit's extra DRC rules on its layout. The
-clock tree margin sets the spare reach and the margin table is calibrated
+Open in release 2.2: the verdict of the kit's extra DRC rules on its
+layout (see the DRC row above). The clock tree margin sets the spare reach and the margin table is calibrated
 on layouts with spares, so the two were settled together; a wider margin
 gives a longer reach and fewer groups (19, 0.4% of the cells). The spare
 registers on `fe_clk` and `ring_clk` lengthened those trees: their mean
@@ -166,7 +167,8 @@ behaviour they change is not observable within the specification
 (`tb/README.rst`).
 
 Not checked: the kit's density rules; the inside of the SRAMs, which DRC and
-LVS take as black boxes. The sign-off's four survivors are answered by unit
+LVS take as black boxes. The sign-off's survivors (15, 18 and 31 in the release
+run, 4 as well in the working-copy run) are answered by unit
 testbenches (4 and 18) or by arguments from the specification (15 and 31),
 not proofs (`tb/README.rst`), and the sign-off gives each of
 its own proofs about a minute, so a loaded machine leaves more of them
@@ -206,6 +208,7 @@ hand, as `tb/README.rst` describes. The tools and their versions are in
 | 1.1 | 32fa188 | 1.0 plus the subtraction saturation status, as a functional ECO on the routed 1.0 database | `runs/release_1_1.rst` |
 | 2.0 | bf91a08 | new base layers with 1.1's function in the RTL, and power and area recovered | `runs/release_2_0.rst` |
 | 2.1 | bf1af75 | 2.0's RTL with a technology set-up that predicts the routed block (margin table, wire-load table, router timing as sign-off's) | `runs/release_2_1.rst` |
+| 2.2 | ba01ad6 | 2.1 with 19 spare groups in the base layers for a metal-only change, and checkpoint margins nearer their causes | `runs/release_2_2.rst` |
 
 To rebuild a release, check out its commit in a clean clone, point `build`
 at an empty folder and run `make signoff THREADS=8`. At 32fa188 that target
