@@ -991,9 +991,9 @@ What was not checked
 * The kit's extra DRC rules in the release run. Sign-off ran the 590 main
   rules only, because the configuration leaves the extra rules out for
   their run time of about two hours on this die. All 862 rules ran on
-  their own on the release 1.0 and release 2.0 layouts and left no marker;
-  their run on the release 2.1 layout is in the run record *The kit's extra
-  DRC rules*.
+  their own on the release 2.2 layout, as on the release 1.0 and 2.0
+  layouts, and left no marker outside the SRAMs (run record *The kit's
+  extra DRC rules*).
 * Dynamic IR drop, and peak or RMS currents in the grid. Sign-off judged
   the static drop only, and the electromigration check judged the average
   currents only.

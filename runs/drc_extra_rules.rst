@@ -157,7 +157,8 @@ not run. The parts that had ended left no marker:
      - no result
 
 extra4 took 1 h 49 min on a quiet machine for release 2.0. The extra rules
-on the release 2.1 layout stay to be run to the end.
+on the release 2.1 layout were not run to the end; the release 2.2 layout
+below superseded it.
 
 On the release 2.2 layout
 -------------------------
@@ -189,8 +190,50 @@ spares and a CI run shared the machine for its first half hour.
      - still running at 23:51, after 1 h 50 min
      - no result
 
-The session stopped before extra4 ended, so the check has no verdict on
-this layout and counts as not run. Every other part of the 862 rules left
-no marker. The latch-up part is again the last; on the release 2.0 layout
-the whole set took 6,515 s. It stays to be run to the end on the release
-2.2 layout, alone, early in a session.
+The session stopped before extra4 ended, so that run gave no verdict.
+
+Run to the end
+~~~~~~~~~~~~~~
+
+The set was run again, early in the next session and once the release run
+of ba01ad6 had ended, on that run's layout: its synthesized netlist, final
+DEF and GDS copied to ``build/drc_extra22r`` beside the same configuration
+copy, ``signoff run build/drc_extra22r/ncic.toml --only drc -j 6 --out
+build/so_drc_extra22r``, from 00:43 to 02:39. The release run's final DEF
+is byte-equal to the one above. Nothing else ran on the machine. The
+signoff command ended::
+
+    PASS  drc          3 of 3 items passed, 6983 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+with the deck item "ran 862 KLayout rules". The latch-up part's log ends::
+
+    Rule LU.c: 0 error(s)
+    Rule LU.c1: 0 error(s)
+    Number of DRC errors for maximum rule set: 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Run time (s)
+     - Markers
+   * - front end, back end, wells (main rules)
+     - 333, 320, 326
+     - 0
+   * - extra1, extra2, extra3, extra5
+     - 649, 703, 683, 379
+     - 0
+   * - extra0
+     - 4,938
+     - 0
+   * - extra4 (LU.c, LU.c1)
+     - 6,741
+     - 0
+
+All 862 rules left no marker outside the SRAMs on the release 2.2 layout.
+The latch-up part took 1 h 52 min, against 1 h 49 min on the release 2.0
+layout; the stopped run above had run it for 1 h 50 min. The
+extra rules on the release 2.1 layout were never run to the end, and that
+layout is superseded by this one.

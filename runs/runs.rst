@@ -567,6 +567,13 @@ modes.
      - not run
      - not run
      - not run
+   * - ``--only drc`` with the extra rules, release run layout of ba01ad6 (release 2.2), machine otherwise idle
+     - drc
+     - pass, 0 markers, 6,983 s (latch-up part 6,741 s); ``drc_extra_rules.rst``
+     - not run
+     - not run
+     - not run
+     - not run
 
 Setup is the functional mode at the slow corner and hold the worst of both
 modes and all three corners, which was the shift mode at the fast corner

@@ -98,7 +98,7 @@ gave the same figures, but for one mutant (`runs/release_2_2.rst`). All layout r
 | Control outputs after reset, four states | never unknown | 0 unknown in 12,832 cycles | own check (`check-four-state`) |
 | Global-route overflow, router markers | 0, 0 | 1 track on 1 gcell edge, 0 | flow of the run |
 | DRC of the GDS, main rules | no marker | 0 | sign-off |
-| DRC, the kit's extra rules | no marker | on the release 2.2 layout every part but extra4 (latch-up) ended with 0 markers, extra4 had not ended after 1 h 50 min (open); 0 on the release 2.0 layout | `signoff run --only drc` with the extra rules |
+| DRC, the kit's extra rules | no marker | 0 markers from all 862 rules on the release 2.2 layout (6,983 s, latch-up part 6,741 s) | `signoff run --only drc` with the extra rules, on the release run's layout |
 | Antenna | no violation | pass | sign-off |
 | LVS of the GDS | no mismatch | pass (SRAMs as black boxes) | sign-off |
 | Static IR drop | <= 2% per rail | 0.177% (2.12 mV) | sign-off |
@@ -124,8 +124,10 @@ came down from 2.05 to 1.70 ns, while synthesis (4.05 ns), the clock tree
 2.70, 0.65 and 0.35 ns (`runs/margins.rst`). The release run on a clean
 clone of ba01ad6 passed sign-off (`runs/release_2_2.rst`).
 
-Open in release 2.2: the verdict of the kit's extra DRC rules on its
-layout (see the DRC row above). The clock tree margin sets the spare reach and the margin table is calibrated
+The kit's extra DRC rules ran to the end on the release run's layout and
+left no marker (`runs/drc_extra_rules.rst`).
+
+Listed for release 2.2: the clock tree margin sets the spare reach and the margin table is calibrated
 on layouts with spares, so the two were settled together; a wider margin
 gives a longer reach and fewer groups (19, 0.4% of the cells). The spare
 registers on `fe_clk` and `ring_clk` lengthened those trees: their mean
