@@ -131,8 +131,10 @@ Listed for release 2.2: the clock tree margin sets the spare reach and the margi
 on layouts with spares, so the two were settled together; a wider margin
 gives a longer reach and fewer groups (19, 0.4% of the cells). The spare
 registers on `fe_clk` and `ring_clk` lengthened those trees: their mean
-arrivals are 163 and 373 ps later than on the same flow without spares,
-which the chip's clock balancing has to follow (`doc/integration.rst`).
+arrivals are 163 and 373 ps later than on the same flow without spares
+(scratch comparison layout, `signoff run --only power,slack,clocks`,
+`runs/spares.rst`), which the chip's clock balancing has to follow
+(`doc/integration.rst`).
 
 Closed in release 2.1: the checkpoint margin table (all 200 worst endpoints
 within margin at every checkpoint, with the synthesis checkpoint timed on a
@@ -157,14 +159,17 @@ Open, in `signoff/pending` with its figure:
   point (`runs/rc_fit.rst`).
 
 Weaknesses: the margins are still wide (4.05 ns at synthesis, half the
-period), mostly clock gate enables behind the core reset's tree and on
-long wires (`runs/margins.rst`). On a wider endpoint set of the 3-lane
-layout the global-route setup deviation was -0.347 ns against the 0.55 ns
-margin, and one clock-tree hold deviation (+0.391 ns at a scan input)
-exceeded its 0.30 ns margin. The area recovery after the clock tree repair
-sizes about 280 cells down behind the placement checkpoint, which the area
+period, in the table of a845a59 from the calibration layouts), mostly clock
+gate enables behind the core reset's tree and on long wires
+(`runs/margins.rst`). On a wider endpoint set of the 3-lane layout of
+a845a59 (`make check-margins THREADS=4`, `runs/margins.rst`, Check on the
+three-lane layout) the global-route setup deviation was -0.347 ns against
+the 0.55 ns margin, and one clock-tree hold deviation (+0.391 ns at a scan
+input) exceeded its 0.30 ns margin. The area recovery after the clock tree
+repair sizes 266 to 282 cells down behind the placement checkpoint on the
+2- and 4-lane calibration layouts (`runs/margins.rst`), which the area
 goal needs. The setup slack fell from 0.964 to 0.798 ns and the hold slack
-from 0.032 to 0.028 ns against release 2.1. Survivors 15 and 31 stay without a test, because the
+from 0.032 to 0.028 ns between the release runs of 2.1 and 2.2. Survivors 15 and 31 stay without a test, because the
 behaviour they change is not observable within the specification
 (`tb/README.rst`).
 
