@@ -332,7 +332,7 @@ still return DONE.
      - as the shadows
      - the active set, in the order of 0x10 to 0x18
 
-STATUS bits 1 to 11 are sticky. They are set by the event named and cleared
+STATUS bits 1 to 12 are sticky. They are set by the event named and cleared
 by writing 1 to them.
 
 .. list-table::
@@ -379,6 +379,10 @@ by writing 1 to them.
      - SUBTRACT_SATURATED
      - the subtractor limited a value of a word that it wrote back (see
        *Subtraction saturation*)
+   * - 12
+     - OUTPUT_STALLED
+     - ``m_axis_tvalid`` was high and ``m_axis_tready`` low in a core cycle
+       (see *Output stall*, release 2.3)
 
 
 Subtraction saturation
@@ -421,6 +425,35 @@ Release 1.0 lacks both. There STATUS bit 11 reads as zero and ignores
 writes, and address 0x05 is unlisted, so it reads as zero.
 
 
+Output stall
+~~~~~~~~~~~~
+
+The window latency of the specification holds only while the despreader
+accepts every chip. STATUS bit 12 (OUTPUT_STALLED) tells the firmware that
+it did not. A core cycle stalls when ``m_axis_tvalid`` is high and
+``m_axis_tready`` is low at the rising ``clk`` edge that ends it. The stall
+is first registered next to the chip output and reaches the status bit one
+cycle later, so the bit follows the stalls with a latency of two core
+cycles:
+
+* A stall in core cycle *N* sets the bit, and a read performed in cycle
+  *N* + 2 or later returns it set.
+* A write of 1 to bit 12 performed in cycle *M* clears the stalls of cycles
+  *M* - 2 and earlier. A stall in cycle *M* - 1 or *M* leaves the bit set,
+  so a write of 1 in a cycle that stalls never clears a stall, as for every
+  status bit.
+* A write of 0 to bit 12 changes nothing.
+
+Only ``rst_n`` clears the bit, to zero, together with the register next to
+the chip output. ``fe_rst_n`` and ``ring_rst_n`` leave both unchanged.
+``m_axis_tvalid`` is low while ``rst_n`` is asserted and after its release
+until the first chip, so no stall can occur in that time. With
+``m_axis_tready`` held high the bit stays zero.
+
+Release 2.2 and earlier lack the bit. There STATUS bit 12 reads as zero and
+ignores writes.
+
+
 Where requests meet
 -------------------
 
@@ -452,7 +485,8 @@ Where requests meet
      - the slot start acts first; the commit takes effect at the next one
    * - STATUS bit
      - write of 1, event in the same cycle
-     - the event wins
+     - the event wins; for bit 12 a stall in the cycle before the write
+       wins too (see *Output stall*)
    * - SATURATED
      - saturated word, core reset
      - the reset wins; the count restarts at zero
