@@ -1,0 +1,215 @@
+Release 2.3 change
+==================
+
+Release 2.3 adds STATUS bit 12 (OUTPUT_STALLED) to the routed release 2.2
+block as a metal-only ECO. The Interface document gives the rule (*Output
+stall*). Every cell of release 2.2 stays where it is, the new logic takes
+two of the spare groups that release 2.2 placed for this purpose
+(specification, *Spare cells*), and only the wiring of the nets whose pins
+change is cut again. The base layers of release 2.2 can therefore be reused
+as they are.
+
+The RTL, model, top-level testbench and unit tests of the change are the
+patch ``eco/ncic_eco2.patch``, which ``make eco-source`` applies to a copy
+in ``build/eco2/src``. The mainline files stay those of release 2.2, so
+``make`` still rebuilds the release 2.2 database that the ECO starts from.
+This plan was written, and the ECO's goals in ``signoff/ncic_eco2.toml``
+were set, before the first run of the ECO stage.
+
+
+Logic
+-----
+
+The RTL adds two registers, both on the ungated ``clk`` and reset by the
+core reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next value
+   * - ``u_chip_out.output_stalled_q``
+     - ``out_valid_q & ~m_axis_tready``
+   * - STATUS bit 12 in ``u_registers``
+     - ``output_stalled_q | (bit & ~(status write & write data bit 12))``
+
+and ORs the bit into bit 12 of the read value when the address is STATUS.
+On the spares this becomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+   * - ``spare_clk_07_nor2_0``
+     - stall of this cycle
+     - ``out_valid_q`` inverted, ``m_axis_tready`` buffered
+   * - ``spare_clk_07_reg_0``
+     - stall register
+     - the ``nor2``; reset from the core reset tree
+   * - ``spare_clk_07_inv_1``
+     - drives the registered stall, inverted, to the status group
+     - the stall register
+   * - ``spare_clk_06_inv_1``
+     - write data bit 12, inverted
+     - ``u_ring_node.request_word[12]``
+   * - ``spare_clk_06_o21ai_0``
+     - hold term, ``~(bit & (~status write | ~data 12))``
+     - the status write strobe (inverted), the inverter above, the bit
+   * - ``spare_clk_06_nand2_1``
+     - next value, ``stall | hold``
+     - the inverted stall, the hold term
+   * - ``spare_clk_06_reg_0``
+     - STATUS bit 12
+     - the ``nand2``; reset from the core reset tree
+   * - ``spare_clk_06_a21oi_0``
+     - read merge, ``~((select & bit) | old read data bit 12)``
+     - the STATUS address decode, the bit, the old read data bit
+   * - ``spare_clk_06_inv_0``
+     - new read data bit 12, into ``u_registers.response_word[12]``
+     - the ``a21oi``
+
+That is one more inverter than the plan's count for a status bit, because
+the routed netlist carries the status write strobe only inverted.
+
+
+Nets
+----
+
+``flow/eco_spares.py`` finds every net by query on the routed netlist. Each
+register output, macro output and input port gets a random value, each net
+is computed through the cells' Liberty functions, and a net is taken when its
+values equal those of the wanted signal, computed from the registers that
+the RTL names. Half the samples carry the STATUS address, since a uniform
+address would hit it too rarely to match. Of the nets that carry a signal,
+the script takes the one nearest to the group with room for one more load
+under the fanout limit of 8. Each group is the nearest unused ``clk`` group
+to its anchor: ``u_chip_out.out_valid_q`` for the stall and
+``u_registers.response_word[12]`` for the bit. On the release 2.2 layout
+(make eco-spares):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Net
+     - Why this net
+     - New wire (um)
+   * - ``out_valid_q`` inverted
+     - ``_01023_``
+     - the only net that carries it
+     - 390
+   * - ``m_axis_tready``
+     - ``net31820``
+     - the input buffer's output, nearer of two
+     - 390
+   * - core reset, stall register
+     - ``net33084``
+     - nearest of 205 reset tree nets, 4 loads
+     - 118
+   * - registered stall, inverted
+     - new, ``eco2_stalled_n``
+     - from group 07 to group 06
+     - 800
+   * - write data bit 12
+     - ``u_ring_node.request_word[12]``
+     - the only net that carries it
+     - 121
+   * - status write strobe, inverted
+     - ``_00772_``
+     - nearest of three, the one that also clears bits 1 to 11
+     - 40
+   * - core reset, STATUS bit 12
+     - ``tree__00699__027083``
+     - nearest of 205 reset tree nets, 7 loads
+     - 41
+   * - STATUS address decode
+     - ``_00771_``
+     - nearest of three
+     - 56
+   * - old read data bit 12
+     - ``_03096_``
+     - the net that fed ``response_word[12]``
+     - 145
+   * - new read data bit 12
+     - new, ``eco2_read_d``
+     - from group 06 to ``response_word[12]``
+     - 150
+
+Lengths are Manhattan distances from the spare to the nearest pin of the net
+on the placed layout, so the router's wires will be somewhat longer. The
+registered stall crosses about 800 um, twice the reach of the plan. It is a
+register-to-register path of two gates in one cycle of 8.33 ns, and the
+reach table gives about 0.85 ns for a two-spare detour of that total
+length, so it costs slack only on a new path. The existing paths that the change
+lengthens are the old read data bit 12 into ``response_word[12]``, by an
+``a21oi``, an inverter and about 300 um, and the paths through the nets
+that gain a load.
+
+The nets whose pins change are the 7 new nets, the 10 existing nets that
+gain a load or change one (the two spare registers' outputs among them,
+which already carry the scan chain, and ``_03096_``, which moves from
+``response_word[12]`` to the ``a21oi``), and the 7 tie nets that lose the
+spares' inputs: 24 in all. ``nets_rerouted`` is held to that count.
+Groups 06 and 07 are used. The other 17 groups stay as they were.
+
+
+Layers
+------
+
+The change may cut Metal1 to Metal5 and Via1 to Via4 again, and only where
+the 24 nets run. The base layers (wells, implants, Activ, GatPoly and
+contacts), TopMetal1 and TopVia1 with the supply grid, and every placed cell
+and fill cell stay as they are. No cell is added, removed, moved or resized.
+If the change breaks hold, slew or antenna rules, the repair uses further
+spares or the wiring, never a new buffer, tie or diode.
+
+
+How the ECO is made
+-------------------
+
+``make eco`` runs these stages on the release 2.2 database.
+
+1. ``flow/eco_spares.py`` writes the mapping above as Tcl data.
+2. ``flow/eco_spares.tcl`` reconnects the spares' pins, creates the new
+   nets, takes the wires off the 24 changed nets and writes the edited DEF.
+3. ``flow/eco_hold_route.tcl`` reads that DEF in a scratch session, turns
+   every other net into a special net whose shapes are special wires, so
+   that the router must keep them, and routes the changed nets globally and
+   in detail. ``flow/eco_splice.py`` then puts the new wiring of the 24 nets
+   into the edited DEF. Every other net keeps its wiring exactly.
+4. ``flow/eco_spares_finish.tcl`` reads the spliced DEF, checks the routing,
+   writes the database, netlist and parasitics, and times the layout at
+   both corners. ``make eco`` then streams the GDS and writes the views.
+
+``make check-masks`` compares the GDS with release 2.2's layer by layer and
+fails if a layer below Metal1, TopMetal1 or TopVia1 changed.
+
+
+Goals
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Why
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``,
+       ``cells_moved``
+     - 0
+     - a metal-only change
+   * - ``nets_rerouted``
+     - at most 24
+     - the nets whose pins change, above
+   * - ``power_mw``
+     - at most 33.5
+     - release 2.0's goal, held on the block
+   * - ``cell_area_um2``
+     - at most 1,000,000
+     - release 2.0's goal, held on the block
+
+The [frozen] table starts from the release 2.2 final DEF that ``make``
+rebuilds and keeps ports, pins, pin order, outline, base layers and clock
+tree. Its ``layers`` key holds TopMetal1 and TopVia1.

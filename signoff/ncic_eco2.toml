@@ -1,0 +1,117 @@
+# ROCKPOOL-NCIC sign-off configuration of the metal-only ECO
+
+include = "signoff/ncic_eco2.limits.toml"
+design = "$eco_dir/src/design.json"
+
+[vars]
+eco_dir = "build/eco2"
+
+[files]
+synth = "$eco_dir/synth/ncic.v"
+def = "$eco_dir/flow/10_final.def"
+gds = "$eco_dir/flow/ncic.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ncic_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ncic_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, so the synthesized netlist has neither"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fe_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset is asserted asynchronously and released through an ncic_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "fe_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift the tester drives every reset pin directly"
+
+# Sample FIFO between fe_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_in.write_pointer_gray", "u_sample_in.read_pointer_gray", "u_sample_in.fifo_full_q"]
+reason = "Gray-coded FIFO pointers and the full flag, each bit into an ncic_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_in.g_word*"]
+reason = "FIFO words are read only at addresses behind the synchronized write pointer"
+
+# Register access between ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_q", "u_registers.acknowledge_q"]
+reason = "request and acknowledge of the access handshake, each into an ncic_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_word", "u_registers.response_word"]
+reason = "access and response words held while the handshake is up, captured only behind the synchronized request or acknowledge"
+
+# Power and area goals of release 2.0, held on the ECO as on the block
+[[goal]]
+figure = "power_mw"
+max = 33.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1000000
+
+[power]
+workload = "test=workload"
+
+[decks]
+extra_rules = false
+
+# The ECO's start and what it keeps
+# A metal-only change on the release 2.2 layout: every cell and fill cell
+# stays in place, and the supply straps and their vias stay exactly as they
+# were. The change may cut Metal1 to Metal5 and Via1 to Via4.
+[frozen]
+start = "build/flow/10_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1"]
+reason = "release 2.3 adds the output stall status to the routed release 2.2 block on its spare cells, in metal alone"
+
+# The ECO's own targets
+# Set in the release 2.3 change document (Goals) before the first ECO run.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 24
