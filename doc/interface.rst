@@ -529,6 +529,13 @@ domain accept transfers again within four cycles of their own clock:
 ``fe_rst_n`` are released, and the ring node forwards bytes that arrive from
 the fourth ``ring_clk`` cycle after ``ring_rst_n`` is released.
 
+A front-end reset that begins after a release of at most three rising
+``clk`` edges, counted as in the specification under *Resets*, is merged with
+the reset before it and gives no neighbor hold of its own. A commit that
+became active after the first reset began then stays in force. After a
+release of four edges or more the neighbors stay disabled until the next
+commit becomes active.
+
 
 Test
 ----

@@ -258,6 +258,13 @@ module ncic_sample_in_tb;
     end
   end
 
+  // count rising clk edges that find both resets high
+  int edges_released = 0;
+
+  always @(posedge clk) begin
+    edges_released = (core_rst_n_raw && fe_rst_n) ? edges_released + 1 : 0;
+  end
+
   // no transfer while either side is in reset
   always @(negedge fe_clk) begin
     if (!fe_rst_n || !core_rst_n_raw) begin
@@ -306,6 +313,38 @@ module ncic_sample_in_tb;
 
   task automatic drain();
     repeat (400) @(posedge clk);
+  endtask
+
+  // Assert a first reset, release the FIFO for the given number of rising
+  // clk edges, then assert fe_rst_n. Each reset lasts 13 edges, just over the
+  // 100 ns minimum. The late release gives the shortest gap for the count and
+  // the early one the longest, and every change stays clear of the edges.
+  task automatic reset_pair(input string name, input bit core_first, input int edges, input bit late_release);
+    real release_delay;
+    real assert_delay;
+
+    release_delay = late_release ? 7.3 : 1.0;
+    assert_delay = late_release ? 1.0 : 7.3;
+    @(posedge clk);
+    #(release_delay);
+    if (core_first) begin
+      core_rst_n_raw = 1'b0;
+    end else begin
+      fe_rst_n = 1'b0;
+    end
+    repeat (13) @(posedge clk);
+    #(release_delay);
+    core_rst_n_raw = 1'b1;
+    fe_rst_n = 1'b1;
+
+    repeat (edges) @(posedge clk);
+    #(assert_delay);
+    check($sformatf("%s: release of %0d edges, expected %0d", name, edges_released, edges), edges_released == edges);
+    fe_rst_n = 1'b0;
+    repeat (13) @(posedge clk);
+    #(release_delay);
+    fe_rst_n = 1'b1;
+    release_check(name);
   endtask
 
   initial begin
@@ -408,6 +447,58 @@ module ncic_sample_in_tb;
     drain();
     check_epoch("epoch 5", 1'b0, 1'b0);
     check($sformatf("front-end resets reported (%0d)", observed_front_end_resets), observed_front_end_resets == 3);
+
+    // Core reset, then a front-end reset. A merged one reports nothing,
+    // because the core reset reports none. Both leave the stream unaligned.
+    for (int edges = 3; edges <= 4; edges++) begin
+      for (int late = 0; late <= 1; late++) begin
+        string name;
+        int    resets_before;
+        int    reported;
+        int    expected;
+
+        name = $sformatf("core then front-end, %0d edges", edges);
+        if (late != 0) begin
+          name = {name, ", late release"};
+        end
+        resets_before = observed_front_end_resets;
+        reset_pair(name, 1'b1, edges, 1'(late));
+        drain();
+        check_epoch(name, 1'b1, 1'b0);
+        reported = observed_front_end_resets - resets_before;
+        expected = (edges <= 3) ? 0 : 1;
+        check($sformatf("%s: %0d front-end resets reported, expected %0d", name, reported, expected),
+              reported == expected);
+        $display("%s: %0d front-end resets reported", name, reported);
+      end
+    end
+
+    // Front-end reset pairs inside a window. A release of three edges merges
+    // the second reset into the first, a release of four leaves it separate.
+    for (int edges = 3; edges <= 4; edges++) begin
+      for (int late = 0; late <= 1; late++) begin
+        string name;
+        int    resets_before;
+        int    reported;
+        int    expected;
+
+        name = $sformatf("front-end pair, %0d edges", edges);
+        if (late != 0) begin
+          name = {name, ", late release"};
+        end
+        send(10, 1'b0);
+        send(1500, 1'b1);
+        resets_before = observed_front_end_resets;
+        reset_pair(name, 1'b0, edges, 1'(late));
+        drain();
+        check_epoch(name, 1'b1, 1'b1);
+        reported = observed_front_end_resets - resets_before;
+        expected = (edges <= 3) ? 1 : 2;
+        check($sformatf("%s: %0d front-end resets reported, expected %0d", name, reported, expected),
+              reported == expected);
+        $display("%s: %0d front-end resets reported", name, reported);
+      end
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
