@@ -91,7 +91,10 @@ max = 1000000
 [power]
 workload = "test=workload"
 
-# The kit's extra rules are left out, as at a release of over 10,000 cells:
-# three of their six parts had not ended after 70 minutes on this die.
+# The kit's extra rules are left out of the whole sign-off. On the release
+# 2.2 layout they ran to the end with no marker (862 rules), but took
+# 6,983 s with six jobs, two hours beside the half hour of the rest, so they
+# run on a release's layout on their own (run record on the kit's extra
+# DRC rules).
 [decks]
 extra_rules = false
