@@ -46,12 +46,19 @@ eco-unit-tests: $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory unit-tests UNIT_SOURCE=$(ECO_SOURCE)/tests/unit UNIT_RTL="$(ECO_RTL_FILES)" \
 	    UNIT_DIR=$(ECO_DIR)/unit
 
-# Change list
-# The new netlist is compared with the routed 1.0 netlist, and the changed
-# cones, the gates left without loads and the scan chain order are written.
+# Kind of change
+# A functional ECO (release 1.1) adds and removes cells; a metal-only ECO
+# (release 2.3) connects release 2.2's spare cells and moves nothing.
+ECO_KIND ?= metal
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 ECO_CHANGES := $(ECO_FLOW_DIR)/eco_changes.tcl
+ECO_ENV = ECO_NAME=$(ECO_NAME) FLOW_DIR=$(ECO_FLOW_DIR) ECO_START_DB=$(FLOW_DIR)/10_final.odb ECO_CHANGES=$(ECO_CHANGES)
+
+ifeq ($(ECO_KIND),functional)
+# Change list
+# The new netlist is compared with the routed 1.0 netlist, and the changed
+# cones, the gates left without loads and the scan chain order are written.
 ECO_CHAINS := $(ECO_FLOW_DIR)/eco.chains
 $(eval $(call stamp_rule,eco_patch,flow/eco_patch.py $(ECO_NETLIST) $(NETLIST) $(FLOW_DIR)/10_final.v \
     $(FLOW_DIR)/10_final.def $(FLOW_DIR)/5_scan_stitch.chains,$(ECO_LIBERTY)))
@@ -65,7 +72,6 @@ $(ECO_CHANGES) $(ECO_CHAINS) &: $(STAMP_DIR)/eco_patch.sha
 	    2>&1 | tee $(LOG_DIR)/eco_patch.log)
 
 # Layout stages of the ECO: eco_stage,NAME,CHECKPOINT,INPUTS
-ECO_ENV = ECO_NAME=$(ECO_NAME) FLOW_DIR=$(ECO_FLOW_DIR) ECO_START_DB=$(FLOW_DIR)/10_final.odb ECO_CHANGES=$(ECO_CHANGES)
 define eco_stage
 $(eval $(call stamp_rule,$(1),flow/$(1).tcl flow/common.tcl flow/corners.tcl flow/rc.tcl $(SDC_FILE) $(TECH_DIR)/cells.tcl $(3),$(THREADS)))
 $(ECO_FLOW_DIR)/$(2).odb: $(STAMP_DIR)/$(1).sha
@@ -74,6 +80,46 @@ endef
 $(eval $(call eco_stage,eco_edit,$(ECO_NAME)_2_repair,$(FLOW_DIR)/10_final.odb $(ECO_CHANGES)))
 $(eval $(call eco_stage,eco_route,$(ECO_NAME)_3_route,$(ECO_FLOW_DIR)/$(ECO_NAME)_2_repair.odb))
 $(eval $(call eco_stage,eco_finish,10_final,$(ECO_FLOW_DIR)/$(ECO_NAME)_3_route.odb))
+
+else
+# Spare mapping
+# Every net that the change joins is found by its function in the routed
+# netlist, and the nearest unused spare groups take the logic.
+$(eval $(call stamp_rule,eco_spares_map,flow/eco_spares.py flow/eco_patch.py $(FLOW_DIR)/10_final.v \
+    $(FLOW_DIR)/10_final.def $(FLOW_DIR)/spare_plan.csv,$(ECO_LIBERTY)))
+$(ECO_CHANGES): $(STAMP_DIR)/eco_spares_map.sha
+	@mkdir -p $(ECO_FLOW_DIR)
+	$(call timed,eco_spares_map,python3 flow/eco_spares.py $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	    --layout-netlist $(FLOW_DIR)/10_final.v --layout-def $(FLOW_DIR)/10_final.def \
+	    --spare-plan $(FLOW_DIR)/spare_plan.csv --output $@ --report $(ECO_FLOW_DIR)/eco_changes.rpt \
+	    2>&1 | tee $(LOG_DIR)/eco_spares_map.log)
+.PHONY: eco-spares
+eco-spares: $(ECO_CHANGES)
+
+# Layout stages of the metal-only ECO
+# The spares are connected on the routed database, the changed nets are
+# routed in a scratch session that holds every other wire, and their new
+# wiring is spliced into the edited DEF.
+$(eval $(call stamp_rule,eco_spares,flow/eco_spares.tcl flow/common.tcl $(TECH_DIR)/cells.tcl $(FLOW_DIR)/10_final.odb \
+    $(ECO_CHANGES),$(THREADS)))
+$(ECO_FLOW_DIR)/$(ECO_NAME)_1_spares.def: $(STAMP_DIR)/eco_spares.sha
+	$(call timed,eco_spares,$(ECO_ENV) $(call run_router,flow/eco_spares.tcl,$(LOG_DIR)/eco_spares.log))
+
+$(eval $(call stamp_rule,eco_hold_route,flow/eco_hold_route.tcl flow/common.tcl $(TECH_DIR)/cells.tcl \
+    $(ECO_FLOW_DIR)/$(ECO_NAME)_1_spares.def,$(THREADS)))
+$(ECO_FLOW_DIR)/$(ECO_NAME)_2_route_scratch.def: $(STAMP_DIR)/eco_hold_route.sha
+	$(call timed,eco_hold_route,$(ECO_ENV) $(call run_router,flow/eco_hold_route.tcl,$(LOG_DIR)/eco_hold_route.log))
+
+$(ECO_FLOW_DIR)/$(ECO_NAME)_2_route.def: $(ECO_FLOW_DIR)/$(ECO_NAME)_2_route_scratch.def $(ECO_FLOW_DIR)/$(ECO_NAME)_1_spares.def \
+    flow/eco_splice.py
+	$(call timed,eco_splice,python3 flow/eco_splice.py --edited $(ECO_FLOW_DIR)/$(ECO_NAME)_1_spares.def \
+	    --routed $< --changes $(ECO_CHANGES) --output $@ 2>&1 | tee $(LOG_DIR)/eco_splice.log)
+
+$(eval $(call stamp_rule,eco_spares_finish,flow/eco_spares_finish.tcl flow/common.tcl flow/corners.tcl flow/rc.tcl \
+    $(SDC_FILE) $(TECH_DIR)/cells.tcl $(ECO_FLOW_DIR)/$(ECO_NAME)_2_route.def,$(THREADS)))
+$(ECO_FLOW_DIR)/10_final.odb: $(STAMP_DIR)/eco_spares_finish.sha
+	$(call timed,eco_spares_finish,$(ECO_ENV) $(call run_router,flow/eco_spares_finish.tcl,$(LOG_DIR)/eco_spares_finish.log))
+endif
 
 # Layout stream of the ECO
 $(ECO_FLOW_DIR)/$(DESIGN_TOP).gds: $(ECO_FLOW_DIR)/10_final.odb flow/gds.py
@@ -98,12 +144,13 @@ eco-update-views: eco
 	cp $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_fast.lib views/$(DESIGN_TOP)_$(ECO_NAME)_fast.lib
 	cmp $(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef views/$(DESIGN_TOP).lef
 
-# Picture of the ECO layout, with the added cells in red
+# Picture of the ECO layout, with the added or connected cells in red
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 $(ECO_FLOW_DIR)/ncic_$(ECO_NAME)_routed.png: $(ECO_FLOW_DIR)/10_final.odb flow/eco_picture.py
 	$(call timed,eco_picture,$(PYTHON_EXE) flow/eco_picture.py --def $(ECO_FLOW_DIR)/10_final.def \
-	    --start-def $(FLOW_DIR)/10_final.def $(addprefix --lef ,$(ECO_LEFS)) --output $@)
+	    --start-def $(FLOW_DIR)/10_final.def $(addprefix --lef ,$(ECO_LEFS)) \
+	    $(if $(filter metal,$(ECO_KIND)),--changes $(ECO_CHANGES)) --output $@)
 .PHONY: eco-picture
 eco-picture: doc/ncic_$(ECO_NAME)_routed.png
 doc/ncic_$(ECO_NAME)_routed.png: $(ECO_FLOW_DIR)/ncic_$(ECO_NAME)_routed.png
@@ -124,3 +171,11 @@ eco-unit-tests-bad: $(ECO_SOURCE)/design.json
 	echo "eco-unit-tests-bad: $(ECO_UNIT_BAD_BENCH) on $(ECO_UNIT_BAD_PATCH): exit $$status, $${result:-no result line}"; \
 	if [ $$status -ne 0 ] || { [ -n "$$result" ] && ! echo "$$result" | grep -q ', 0 failed$$'; }; then \
 	    echo "eco-unit-tests-bad: PASS, the bench failed"; else echo "eco-unit-tests-bad: FAIL, the bench passed"; exit 1; fi
+
+# Timing of the changed paths, on the ECO layout and on its start
+.PHONY: eco-paths
+eco-paths: $(ECO_FLOW_DIR)/10_final.odb
+	$(call timed,eco_paths,$(ECO_ENV) PATHS_DB=$(ECO_FLOW_DIR)/10_final.odb PATHS_SPEF=$(ECO_FLOW_DIR)/10_final.spef \
+	    PATHS_REPORT=$(ECO_FLOW_DIR)/eco_paths.csv $(call run_router,flow/eco_paths.tcl,$(LOG_DIR)/eco_paths.log))
+	$(call timed,eco_paths_start,$(ECO_ENV) PATHS_DB=$(FLOW_DIR)/10_final.odb PATHS_SPEF=$(FLOW_DIR)/10_final.spef \
+	    PATHS_REPORT=$(ECO_FLOW_DIR)/eco_paths_start.csv $(call run_router,flow/eco_paths.tcl,$(LOG_DIR)/eco_paths_start.log))

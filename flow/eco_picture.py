@@ -2,7 +2,9 @@
 
 Draws the final DEF of an ECO as boxes: SRAMs in blue, standard cells in
 grey, and the cells that are not in the start DEF in red, drawn 4 um larger
-so that they show at the scale of the die.
+so that they show at the scale of the die. For a metal-only ECO, the spares
+that it connects are drawn in red and the wires of its changed nets in
+orange, both widened so that they show.
 """
 
 import argparse
@@ -18,6 +20,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--start-def", required=True, help="the DEF that the ECO started from")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--changes", help="the Tcl change list of a metal-only ECO")
     parser.add_argument("--width", type=int, default=1600)
     arguments = parser.parse_args()
 
@@ -37,7 +40,15 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
-    layers = {name: layout.layer(number, 0) for number, name in enumerate(["die", "macro", "cell", "added"], 1)}
+    layers = {name: layout.layer(number, 0) for number, name in enumerate(["die", "macro", "cell", "added", "wire"], 1)}
+    used = set()
+    changed = set()
+    if arguments.changes:
+        changes = open(arguments.changes).read()
+        connections = changes.split("set eco_connections {")[1].split("\n}")[0]
+        used = {match.group(1) for match in re.finditer(r"^\s*\{\{([^{}]+)\}", connections, re.M)}
+        nets = changes.split("set eco_changed_nets {")[1].split("\n}")[0]
+        changed = {name.replace("[", "\\[").replace("]", "\\]") for name in re.findall(r"\{([^{}]+)\}", nets)}
     top.shapes(layers["die"]).insert(db.DBox(*die))
     added = 0
     for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text, re.M):
@@ -51,19 +62,36 @@ def main():
         box = db.DBox(x, y, x + width, y + height)
         if master.startswith("RM_"):
             top.shapes(layers["macro"]).insert(box)
-        elif match.group(1) not in start:
+        elif match.group(1) not in start or match.group(1) in used:
             top.shapes(layers["added"]).insert(box.enlarged(4, 4))
             added += 1
         else:
             top.shapes(layers["cell"]).insert(box)
-    print(f"eco_picture: {added} added cells drawn")
+    print(f"eco_picture: {added} added or connected cells drawn")
+
+    # Draw the wiring of the changed nets
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S).group(1)
+    segments = 0
+    for entry in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section, re.M | re.S):
+        if entry.group(1) not in changed:
+            continue
+        for route in re.split(r"\+ ROUTED|\bNEW\b", entry.group(2))[1:]:
+            points = []
+            for point in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", route):
+                x = points[-1][0] if point.group(1) == "*" else int(point.group(1)) / units
+                y = points[-1][1] if point.group(2) == "*" else int(point.group(2)) / units
+                points.append((x, y))
+            if len(points) > 1:
+                top.shapes(layers["wire"]).insert(db.DPath([db.DPoint(x, y) for x, y in points], 3.0))
+                segments += 1
+    print(f"eco_picture: {segments} wire paths of {len(changed)} changed nets drawn")
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     index = view.show_layout(layout, False)
     colors = {"die": (0xffffff, 0x000000), "macro": (0x4a7fb0, 0x4a7fb0), "cell": (0xc8c8c8, 0xc8c8c8),
-              "added": (0xe00000, 0xe00000)}
+              "added": (0xe00000, 0xe00000), "wire": (0xff8c00, 0xff8c00)}
     for name, (color, frame) in colors.items():
         node = lay.LayerPropertiesNode()
         node.source = f"{layout.get_info(layers[name]).layer}/0@{index + 1}"
