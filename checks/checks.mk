@@ -5,9 +5,10 @@ CHECK_PLACED_DEF ?= build/flow/3_place.def
 CHECK_DIR ?= build/checks
 CHECK_SPARE_PLAN ?= build/flow/spare_plan.csv
 CHECK_SPARE_REACH ?= build/flow/spare_reach.csv
-SPARE_CHECK_ENV = SPARE_PLAN=$(CHECK_SPARE_PLAN) SPARE_REACH=$(CHECK_SPARE_REACH)
+CHECK_SPARE_USED ?=
+SPARE_CHECK_ENV = SPARE_PLAN=$(CHECK_SPARE_PLAN) SPARE_REACH=$(CHECK_SPARE_REACH) SPARE_USED="$(CHECK_SPARE_USED)"
 
-.PHONY: check-floorplan check-floorplan-bad check-floorplan-spares-bad check-clock-tree check-clock-tree-bad
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-spares-bad check-floorplan-used-bad check-clock-tree check-clock-tree-bad
 
 check-floorplan:
 	FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) $(SPARE_CHECK_ENV) \
@@ -52,6 +53,25 @@ check-floorplan-spares-bad:
 	            { echo "check-floorplan-spares-bad: FAIL, no line FAIL  $$expected"; exit 1; }; \
 	    done
 	@echo "check-floorplan-spares-bad: PASS, the missing group, the moved fe_clk groups and the wrong wiring were caught"
+
+# Run the check on an ECO layout with one of its used groups left out of
+# CHECK_SPARE_USED. It passes only when the check fails on that group's
+# connected inputs and loaded outputs.
+BAD_SPARE_UNNAMED ?= $(lastword $(CHECK_SPARE_USED))
+check-floorplan-used-bad:
+	@test -n "$(BAD_SPARE_UNNAMED)" || { echo "check-floorplan-used-bad: no used group given in CHECK_SPARE_USED"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@echo "check-floorplan-used-bad: expecting failures with $(BAD_SPARE_UNNAMED) not named as used"
+	@PLACED_DEF=$(CHECK_PLACED_DEF) SPARE_PLAN=$(CHECK_SPARE_PLAN) SPARE_REACH=$(CHECK_SPARE_REACH) \
+	    SPARE_USED="$(filter-out $(BAD_SPARE_UNNAMED),$(CHECK_SPARE_USED))" openroad -exit -no_init checks/floorplan.tcl \
+	    > $(CHECK_DIR)/unnamed_spares.log 2>&1 && status=0 || status=$$?; \
+	    grep -E '^(PASS|FAIL)|CHECK' $(CHECK_DIR)/unnamed_spares.log; \
+	    if [ $$status -eq 0 ]; then echo "check-floorplan-used-bad: FAIL, the check passed connected spares"; exit 1; fi; \
+	    for expected in "spare_inputs .*$(BAD_SPARE_UNNAMED)_" "spare_outputs .*$(BAD_SPARE_UNNAMED)_"; do \
+	        grep -q "^FAIL  $$expected" $(CHECK_DIR)/unnamed_spares.log || \
+	            { echo "check-floorplan-used-bad: FAIL, no line FAIL  $$expected"; exit 1; }; \
+	    done
+	@echo "check-floorplan-used-bad: PASS, the connected spares of $(BAD_SPARE_UNNAMED) were caught"
 
 # Clock tree check
 CHECK_CLOCK_DB ?= build/flow/7_cts.odb

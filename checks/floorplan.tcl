@@ -705,44 +705,7 @@ report spare_plan [expr {![llength $displaced] && $compared > 0}] \
         "[llength $displaced] of $compared groups more than [format %.0f $spare_plan_tolerance] um from the planned point: [join [lrange $displaced 0 4] {, }]" :
         [format "%d groups within %.0f um of the planned point, largest %.1f um" $compared $spare_plan_tolerance $largest]}]
 
-# Check the spare inputs are tied
-# Gate inputs and register data must be tied low and register resets high, each by a tie cell.
-proc driver_cell {net} {
-    if {$net eq "NULL"} { return open }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [[[$iterm getInst] getMaster] getName] }
-    }
-    if {[llength [$net getBTerms]]} { return port }
-    return undriven
-}
-
-set tied 0
-set loose {}
-dict for {group members} $spare_members {
-    foreach inst $members {
-        if {[is_scan_flop $inst]} {
-            set pins {D sg13g2_tielo RESET_B sg13g2_tiehi}
-        } else {
-            set pins {}
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} { lappend pins [[$iterm getMTerm] getName] sg13g2_tielo }
-            }
-        }
-        foreach {pin tie} $pins {
-            set driver [driver_cell [pin_net $inst $pin]]
-            if {$driver eq $tie} {
-                incr tied
-            } else {
-                lappend loose "[$inst getName] $pin on $driver"
-            }
-        }
-    }
-}
-report spare_inputs [expr {![llength $loose] && $tied > 0}] \
-    [expr {[llength $loose] ? "[llength $loose] pins not tied as they should be: [join [lrange $loose 0 4] {, }]" :
-        "$tied gate inputs and register D and RESET_B pins on tie cells of their kind"}]
-
-# Check the spare outputs are unloaded
+# Trace a register output along the scan path
 # A register's Q may reach only scan inputs and scan_out ports, through the passing cells that
 # the chain tracing follows.
 proc scan_loads {net} {
@@ -777,22 +740,98 @@ proc scan_loads {net} {
     list $ends $others
 }
 
+# Check the spare inputs are tied
+# Gate inputs and register data must be tied low and register resets high, each by a tie cell.
+proc driver_cell {net} {
+    if {$net eq "NULL"} { return open }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[[$iterm getInst] getMaster] getName] }
+    }
+    if {[llength [$net getBTerms]]} { return port }
+    return undriven
+}
+
+proc expected_ties {inst} {
+    if {[is_scan_flop $inst]} { return {D sg13g2_tielo RESET_B sg13g2_tiehi} }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend pins [[$iterm getMTerm] getName] sg13g2_tielo }
+    }
+    return $pins
+}
+
+# Note the spares that an ECO connected
+# A group named in SPARE_USED may hold cells whose inputs left their ties or
+# whose outputs drive logic. They are reported as used, and the group's other
+# cells are checked as before. A connected cell in any other group fails.
+set used_groups [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : {}}]
+foreach group $used_groups {
+    if {![dict exists $spare_members $group]} { stop "SPARE_USED names $group, which is not a spare group" }
+}
+proc output_loads {inst} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        incr loads [llength [$net getBTerms]]
+        foreach load [$net getITerms] {
+            if {![$load isOutputSignal]} { incr loads }
+        }
+    }
+    return $loads
+}
+set used_cells {}
+foreach group $used_groups {
+    foreach inst [dict get $spare_members $group] {
+        set connected 0
+        foreach {pin tie} [expected_ties $inst] {
+            if {[driver_cell [pin_net $inst $pin]] ne $tie} { set connected 1 }
+        }
+        if {[is_scan_flop $inst]} {
+            if {[llength [lindex [scan_loads [pin_net $inst Q]] 1]]} { set connected 1 }
+        } elseif {[output_loads $inst]} {
+            set connected 1
+        }
+        if {$connected} { dict set used_cells [$inst getName] $group }
+    }
+}
+
+set tied 0
+set loose {}
+dict for {group members} $spare_members {
+    foreach inst $members {
+        if {[dict exists $used_cells [$inst getName]]} continue
+        foreach {pin tie} [expected_ties $inst] {
+            set driver [driver_cell [pin_net $inst $pin]]
+            if {$driver eq $tie} {
+                incr tied
+            } else {
+                lappend loose "[$inst getName] $pin on $driver"
+            }
+        }
+    }
+}
+report spare_inputs [expr {![llength $loose] && $tied > 0}] \
+    [expr {[llength $loose] ? "[llength $loose] pins not tied as they should be: [join [lrange $loose 0 4] {, }]" :
+        "$tied gate inputs and register D and RESET_B pins on tie cells of their kind"}]
+
 set checked 0
 set faults {}
 dict for {group members} $spare_members {
     set domain [group_domain $group]
     foreach inst $members {
         set name [$inst getName]
+        set used [dict exists $used_cells $name]
         if {[is_scan_flop $inst]} {
             lassign [scan_loads [pin_net $inst Q]] ends others
-            if {[llength $others]} { lappend faults "$name Q drives [join [lrange $others 0 1] {, }]" }
+            if {[llength $others] && !$used} { lappend faults "$name Q drives [join [lrange $others 0 1] {, }]" }
             if {!$ends} { lappend faults "$name Q reaches no scan input" }
             set root [clock_root [pin_net $inst CLK]]
             if {$root ne $domain} { lappend faults "$name CLK from [expr {$root eq {} ? {no port} : $root}]" }
             # The scan enable is traced like a clock, back through its buffer tree.
             set root [clock_root [pin_net $inst SCE]]
             if {$root ne "scan_en"} { lappend faults "$name SCE from [expr {$root eq {} ? {no port} : $root}]" }
-        } else {
+        } elseif {!$used} {
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal]} continue
                 set net [$iterm getNet]
@@ -810,6 +849,19 @@ dict for {group members} $spare_members {
 report spare_outputs [expr {![llength $faults] && $checked > 0}] \
     [expr {[llength $faults] ? "[llength $faults] wrong: [join [lrange $faults 0 4] {, }]" :
         "gate outputs open, register Q only on the scan path, CLK on its clock and SCE on scan_en"}]
+
+# Report the used groups
+# A used group must hold at least one connected cell, and its registers keep
+# their clock, scan enable and place in the chain (checked above).
+set unused_named {}
+foreach group $used_groups {
+    if {$group ni [dict values $used_cells]} { lappend unused_named $group }
+}
+if {[llength $used_groups]} {
+    report spare_used [expr {![llength $unused_named]}] \
+        [expr {[llength $unused_named] ? "named as used but not connected: [join $unused_named {, }]" :
+            "[dict size $used_cells] cells used in [llength $used_groups] groups ([join $used_groups {, }]): [join [lsort [dict keys $used_cells]] {, }]"}]
+}
 
 # Check the layers
 proc wire_layers {net} {
