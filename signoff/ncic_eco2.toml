@@ -69,6 +69,22 @@ scheme = "qualified"
 from = ["u_ring_node.request_word", "u_registers.response_word"]
 reason = "access and response words held while the handshake is up, captured only behind the synchronized request or acknowledge"
 
+# Hand-off views, written by make eco from the ECO's final database
+# The abstract holds release 2.2's pins and obstructions, with the supply
+# pins listed first (flow/abstract_compare.py). The Liberty models are the
+# ECO's own.
+[[rebuilt]]
+committed = "views/ncic_eco2.lef"
+built = "$eco_dir/views/ncic.lef"
+
+[[rebuilt]]
+committed = "views/ncic_eco2_slow.lib"
+built = "$eco_dir/views/ncic_slow.lib"
+
+[[rebuilt]]
+committed = "views/ncic_eco2_fast.lib"
+built = "$eco_dir/views/ncic_fast.lib"
+
 # Power and area goals of release 2.0, held on the ECO as on the block
 [[goal]]
 figure = "power_mw"
@@ -81,6 +97,11 @@ max = 1000000
 [power]
 workload = "test=workload"
 
+# The kit's extra rules are left out of the whole sign-off. On the release
+# 2.2 layout they ran to the end with no marker (862 rules), but took
+# 6,983 s with six jobs, two hours beside the half hour of the rest, so they
+# run on a release's layout on their own (run record on the kit's extra
+# DRC rules).
 [decks]
 extra_rules = false
 
