@@ -124,6 +124,8 @@ doc/%.png: $(FLOW_DIR)/%.png
 picture: doc/ncic_placed.png $(if $(wildcard $(FLOW_DIR)/10_final.odb),doc/ncic_routed.png doc/ncic_spares.png)
 
 # Continuous integration
+# The patched copy of the ECO gets the lock, design and testbench checks and
+# its unit testbenches; its layout is left to make signoff.
 ci:
 	signoff run signoff/ncic.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) flow-ci
@@ -131,14 +133,21 @@ ci:
 	signoff run signoff/ncic.toml --early $(FLOW_DIR)/5_scan_stitch.def
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-spares-bad
 	$(MAKE) check-mutant-proofs check-mutant-proofs-bad unit-tests unit-tests-bad
+	$(MAKE) eco-source
+	signoff run signoff/ncic_$(ECO_NAME).toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ncic_$(ECO_NAME)_ci
+	$(MAKE) eco-unit-tests eco-unit-tests-bad
 
 # Whole sign-off from a clean checkout
-# The layout is rebuilt to GDS and the hand-off views are written first. The
-# project's own checks run next, then the sign-off command, then the checks
-# that read its output (electromigration). A failing check does not stop the
-# others, but fails the target at the end. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv. Release 1.1's ECO configuration is no longer run here: it
-# starts from the 1.0 database, which this RTL no longer builds (README,
+# The release 2.2 layout is rebuilt to GDS, the metal-only ECO of release 2.3
+# is made on it, and the hand-off views of both are written first. Then, for
+# each layout in turn, the project's own checks run and the sign-off command
+# after them, and the checks that read the sign-off command's output
+# (electromigration) follow it. The flow's own estimates (RC fit, margins)
+# are judged on the 2.2 layout only, since the ECO reroutes 24 nets and
+# nothing else. A failing check does not stop the others, but fails the
+# target at the end. SIGNOFF_FLAGS=--record renews runs/signoff.csv, the
+# ECO's row included. Release 1.1's ECO configuration is no longer run here:
+# it starts from the 1.0 database, which this RTL no longer builds (README,
 # Releases).
 OWN_CHECKS := \
     "check-floorplan CHECK_PLACED_DEF=$(FLOW_DIR)/10_final.def" check-floorplan-bad check-floorplan-spares-bad \
@@ -148,7 +157,21 @@ OWN_CHECKS := \
     check-views check-views-timing check-views-timing-bad check-mutant-proofs check-mutant-proofs-bad \
     unit-tests unit-tests-bad
 OWN_CHECKS_AFTER := check-em check-em-bad
-signoff: gds picture doc/ncic_routed.png doc/ncic_spares.png views
+ECO_SPARE_USED = $(shell grep -o 'spare_[a-z_]*_[0-9][0-9]_' $(ECO_CHANGES) | sed 's/_$$//' | sort -u)
+ECO_OWN_CHECKS = \
+    "check-floorplan CHECK_PLACED_DEF=$(ECO_FLOW_DIR)/10_final.def CHECK_DIR=$(ECO_DIR)/checks CHECK_SPARE_USED='$(ECO_SPARE_USED)'" \
+    "check-floorplan-used-bad CHECK_PLACED_DEF=$(ECO_FLOW_DIR)/10_final.def CHECK_DIR=$(ECO_DIR)/checks \
+        CHECK_SPARE_USED='$(ECO_SPARE_USED)'" \
+    "check-clock-tree CHECK_CLOCK_DB=$(ECO_FLOW_DIR)/10_final.odb CHECK_CLOCK_PARASITICS=$(ECO_FLOW_DIR)/10_final.spef \
+        CHECK_DIR=$(ECO_DIR)/checks" \
+    "check-four-state FOUR_STATE_RTL=$(ECO_SOURCE)/rtl FOUR_STATE_DIR=$(ECO_DIR)/four_state" \
+    "check-scan-shift SCAN_NETLIST=$(ECO_FLOW_DIR)/10_final.v SCAN_DIR=$(ECO_DIR)/scan_shift" \
+    "check-views VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)" \
+    "check-views-timing VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)" \
+    check-masks check-masks-bad eco-unit-tests eco-unit-tests-bad eco-equiv eco-paths
+ECO_OWN_CHECKS_AFTER = \
+    "check-em EM_IR_DIR=$(BUILD)/signoff/ncic_$(ECO_NAME)/ir EM_DEF=$(ECO_FLOW_DIR)/10_final.def EM_DIR=$(ECO_DIR)/em"
+signoff: gds picture doc/ncic_routed.png doc/ncic_spares.png views eco eco-picture
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
@@ -156,6 +179,13 @@ signoff: gds picture doc/ncic_routed.png doc/ncic_spares.png views
 	signoff run signoff/ncic.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS_AFTER); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    eval $(MAKE) --no-print-directory $$check || failed="$$failed eco:$${check%% *}"; \
+	done; \
+	signoff run signoff/ncic_$(ECO_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco:signoff"; \
+	for check in $(ECO_OWN_CHECKS_AFTER); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed eco:$${check%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 

@@ -138,11 +138,15 @@ eco-equiv: $(ECO_NETLIST)
 	DESIGN_JSON=$(ECO_SOURCE)/design.json $(call run_equivalence,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_DIR)/equiv)
 
 # Refresh the committed models of the ECO's release
+# The abstract must hold release 2.2's pins and obstructions. The ECO's
+# database is read back from DEF, which puts the supply pins first, so the
+# two are compared up to the order of the pins.
 .PHONY: eco-update-views
 eco-update-views: eco
 	cp $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_slow.lib views/$(DESIGN_TOP)_$(ECO_NAME)_slow.lib
 	cp $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_fast.lib views/$(DESIGN_TOP)_$(ECO_NAME)_fast.lib
-	cmp $(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef views/$(DESIGN_TOP).lef
+	cp $(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef views/$(DESIGN_TOP)_$(ECO_NAME).lef
+	python3 flow/abstract_compare.py $(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef views/$(DESIGN_TOP).lef
 
 # Picture of the ECO layout, with the added or connected cells in red
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -159,6 +163,7 @@ doc/ncic_$(ECO_NAME)_routed.png: $(ECO_FLOW_DIR)/ncic_$(ECO_NAME)_routed.png
 # Bad case of the patched unit benches: ECO_UNIT_BAD_PATCH on the patched
 # RTL must fail ECO_UNIT_BAD_BENCH.
 ECO_UNIT_BAD_BENCH ?= ncic_registers_tb
+ECO_UNIT_BAD_PATCH ?= tests/cases/mutant_$(ECO_NAME)_clear_wins.patch
 .PHONY: eco-unit-tests-bad
 eco-unit-tests-bad: $(ECO_SOURCE)/design.json
 	@test -n "$(ECO_UNIT_BAD_PATCH)" || { echo "eco-unit-tests-bad: no ECO_UNIT_BAD_PATCH given"; exit 1; }
