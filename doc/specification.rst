@@ -774,6 +774,67 @@ Using them
   placed cell stay as they are, and the sign-off of the change holds the
   base layers frozen against this release's layout.
 
+Note for the next base layers
+  Release 2.3 used two groups for its status bit (release 2.3 ECO run
+  record). The reach served, but for another reason than the plan gives.
+  The clock tree checkpoint's setup margin measures how well that checkpoint
+  predicts routed slack, not how much slack a changed path has. The paths
+  that the change made or lengthened, with the flow's extraction of the ECO
+  layout at the slow corner, are:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Path
+       - New wire (um)
+       - Predicted (ns)
+       - Slack (ns)
+     * - ``m_axis_tready`` to the stall register
+       - 167
+       - 0.54
+       - 2.524
+     * - stall register to STATUS bit 12
+       - 831
+       - 0.00
+       - 6.319
+     * - old read data bit 12 to ``response_word[12]``
+       - 145 each way
+       - 3.34
+       - 3.569 (3.758 before)
+     * - ``out_valid_q`` inverted to the chip output registers
+       - 392 on the tapped net
+       - 5.305
+       - 4.838 (5.305 before)
+     * - ``m_axis_tready`` to the chip output registers
+       - 167 on the tapped net
+       - 1.157
+       - 1.064 (1.157 before)
+
+  A new path is predicted at the margin less the table's detour for half
+  its wire each way, and a lengthened one at its old slack less that
+  detour. The table has no term for a tap on an existing net.
+
+  The registers that the change joins had 1.157 ns (the chip output's
+  ``m_axis_tready`` paths) to 7.2 ns of slack on release 2.2. With the two
+  spares of the table and 1.65 ps per um of wire each way, that slack allows
+  600 um at the tightest and over 2,000 um on the register paths, against
+  the plan's 410 um. The tap on an existing net cost the most (0.47 ns for
+  392 um on a net that an ``inv_1`` drives). For the next base layer set, derive each group's reach from the
+  routed slack of the registers around it rather than from the checkpoint
+  margin, count a tap's load on the net it joins, and give a group a
+  buffer for a long tap. The groups can then be fewer where slack is
+  plentiful and nearer where it is not.
+
+  Two placements drew groups and clock branches that the logic did not
+  need. The ring node's 180 registers lie around (976, 696) um, about
+  1,000 um from their pins on the west edge, and took their own
+  ``ring_clk`` group there (``spare_ring_clk_00``). The two registers of
+  the sample FIFO's write reset synchronizer, on ``fe_clk``, lie at
+  (1,090, 1,230) um beside those of the read side, and the north-edge
+  ``fe_clk`` group (``spare_fe_clk_01``) serves only them. They also account
+  for part of the 163 ps that the ``fe_clk`` tree grew with the spares. Both should be placed near their pins at the next base
+  layer set.
+
 Stage budget
 ~~~~~~~~~~~~
 
