@@ -12,8 +12,8 @@ and the register map gains only these two fields.
 The change is made as a functional ECO on the routed release 1.0 database,
 as after tape-in. This document describes it as it was made at commit
 32fa188. Release 2.0 carries the change in its RTL, and the ECO targets now
-take the change's name (``ECO_NAME``), as the Physical flow guide describes
-under Functional ECO. The RTL, model, testbench and the flow's layout scripts of
+take the change's name (``ECO_NAME``) and run as a functional ECO with
+``ECO_KIND=functional``, as the Physical flow guide describes under ECOs. The RTL, model, testbench and the flow's layout scripts of
 release 1.0 stay as they are, so ``make`` still rebuilds the 1.0 database.
 
 

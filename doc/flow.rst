@@ -691,14 +691,17 @@ the slow corner and a copy of the slow model with one setup arc 50 ps late
 fails on that arc and on no arc that the unedited model passes. The figures of the released layout are in
 ``views/README.rst``.
 
-Functional ECO
---------------
+ECOs
+----
 
 A change after release is made on the routed database of the release
-before it, never by running the flow again. The release 1.1 change document
-describes the first one and how its steps work. Its change has since moved
-into the RTL, so the targets below take the name of the next change, and
-you give it as ``ECO_NAME`` (the patch is ``eco/ncic_ECO_NAME.patch``).
+before it, never by running the flow again. ``ECO_KIND`` chooses how. A
+functional ECO (``ECO_KIND=functional``, the release 1.1 change document)
+copies the new logic's cones into the database as new cells. A metal-only
+ECO (``ECO_KIND=metal``, the default, the release 2.3 change document)
+connects spare cells of the base layers and adds, removes and moves
+nothing. The targets take the change's name as ``ECO_NAME`` (the patch is
+``eco/ncic_ECO_NAME.patch``, release 2.3's is ``eco2``).
 
 .. list-table::
    :header-rows: 1
@@ -716,21 +719,40 @@ you give it as ``ECO_NAME`` (the patch is ``eco/ncic_ECO_NAME.patch``).
    * - ``make eco-unit-tests``, ``make eco-unit-tests-bad``
      - the unit testbenches of the patched copy, and one of them on the
        copy with the mutant ``ECO_UNIT_BAD_PATCH``, which must fail
+   * - ``make eco-spares`` (metal-only)
+     - ``eco_changes.tcl`` and its report, the spare mapping that
+       ``flow/eco_spares.py`` finds on the routed netlist
    * - ``make eco``
-     - the change list, ``ECO_NAME_1_edit.odb``, ``ECO_NAME_2_repair.odb``,
-       ``ECO_NAME_3_route.odb``, ``10_final.odb`` and the GDS in
-       ``build/ECO_NAME/flow``, the scan chain order ``eco.chains``, and the
-       views in ``build/ECO_NAME/views``
+     - for a metal-only ECO ``ECO_NAME_1_spares`` (spares connected, the
+       changed nets unrouted), ``ECO_NAME_2_route.def`` (their new wiring
+       spliced in), ``10_final.odb`` and the GDS in
+       ``build/ECO_NAME/flow``, and the views in ``build/ECO_NAME/views``;
+       for a functional one the change list and its edit, repair and route
+       checkpoints instead
+   * - ``make eco-paths``
+     - the slack of every endpoint behind a changed net, on the ECO and on
+       its start (``eco_paths.csv``, ``eco_paths_start.csv``)
    * - ``make eco-update-views``
-     - copies the ECO's models into ``views/ncic_ECO_NAME_slow.lib`` and
-       ``views/ncic_ECO_NAME_fast.lib``, and checks that the abstract is
-       unchanged
+     - copies the ECO's abstract and models into ``views/ncic_ECO_NAME.lef``,
+       ``views/ncic_ECO_NAME_slow.lib`` and ``views/ncic_ECO_NAME_fast.lib``,
+       and checks that the abstract holds the start's pins and obstructions
+   * - ``make check-masks``
+     - the GDS against release 2.2's, layer by layer
 
-The ECO needs a sign-off configuration of its own with the block's limits,
+A metal-only ECO routes its changed nets in a scratch session that reads
+the edited DEF and turns every other net into a special net with its
+shapes as special wires. The detailed router moves the wires of nets near
+the ones that it routes, and neither a FIXED wire type nor dont_touch keeps
+it from that, but it never touches a special net. Only the changed nets'
+entries are then taken from the session's DEF into the edited one, so
+every other wire stays exactly as it was. The spares are held with
+dont_touch in the base layers, and the ECO releases each one that it
+connects.
+
+An ECO needs a sign-off configuration of its own with the block's limits,
 a [frozen] table against ``build/flow/10_final.def`` and the ECO's own
-targets; release 1.1's ``signoff/ncic_eco1.toml`` (at commit 32fa188) is
-the pattern, and its locked limits ``signoff/ncic_eco1.limits.toml`` stay
-in the project.
+targets. ``signoff/ncic_eco2.toml`` is release 2.3's, and release 1.1's
+locked limits ``signoff/ncic_eco1.limits.toml`` stay in the project.
 
 
 Timing

@@ -492,7 +492,9 @@ Where requests meet
      - the reset wins; the count restarts at zero
    * - ring access
      - any register, core reset
-     - DONE if performed before the reset, else ERROR with no effect
+     - DONE if the core acknowledged it before the reset, else ERROR; an
+       access performed but not yet acknowledged ends with ERROR, and the
+       reset undoes it
 
 
 Resets
