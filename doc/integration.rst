@@ -57,9 +57,50 @@ Releases
      - release 2.0's RTL and boundary, with timing models written as the
        sign-off timer times each gate, and clock arrivals of its own layout
    * - 2.2
-     - ba01ad6 (this document)
+     - ba01ad6
      - release 2.1's boundary with 19 spare groups in the base layers for a
        metal-only change, and clock arrivals of its own layout
+   * - 2.3
+     - RELEASE (this document, with 2.2)
+     - STATUS bit 12 (OUTPUT_STALLED), made in metal alone on the 2.2 base
+       layers, with 2.2's pins, outline and abstract and the timing models
+       ``views/ncic_eco2_slow.lib`` and ``views/ncic_eco2_fast.lib``
+
+Release 2.3 changes only metal and vias on the release 2.2 base layers. It
+adds STATUS bit 12 (OUTPUT_STALLED), which the Interface document describes
+(*Output stall*); release 2.2 reads that bit as zero, and the register map
+is otherwise unchanged. The change connects nine spare cells of the groups
+``spare_clk_06`` and ``spare_clk_07`` and reroutes 24 nets (release 2.3
+change document). Every cell and fill cell stays where it is, so the masks
+of the wells, implants, Activ, GatPoly and contacts, and TopMetal1 and
+TopVia1 with the supply grid, are those of release 2.2. ``make check-masks``
+found these differences, and none on any other layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Area that differs (um2)
+   * - Metal1, Via1
+     - 2.07, 1.74
+   * - Metal2, Via2
+     - 122.12, 4.75
+   * - Metal3, Via3
+     - 474.21, 1.41
+   * - Metal4, Via4
+     - 278.17, 0.43
+   * - Metal5
+     - 117.21
+
+The pins, outline and abstract are those of release 2.2. The ECO's
+abstract ``views/ncic_eco2.lef`` holds the same 142 pins and obstructions
+as ``views/ncic.lef``, with the supply pins listed first, because the ECO's
+database is read back from DEF. In the timing models of release 2.3 the
+setup arc of ``m_axis_tready`` is up to 0.14 ns longer at the slow corner
+(0.06 ns at the fast corner), since the input's buffered net now also
+reaches the stall register 390 um away; every other entry moved by 17 ps at
+most (5 ps at the fast corner). The clock trees, the port budgets and the
+mean clock arrivals are those of release 2.2.
 
 Release 2.0 carries the register map of release 1.1 in its RTL, so STATUS
 bit 11 and register 0x05 are now part of the mainline, as the Interface
@@ -623,7 +664,10 @@ routed database. Each group holds one scan register and eleven gates
 with every gate input tied low and every gate output open. The groups of
 each clock cover its registers: every register lies within 410 um of a group
 whose register is on its clock (15 groups on ``clk``, 2 on ``fe_clk``, 2 on
-``ring_clk``). The 228 spare cells take 3,035 um2.
+``ring_clk``). The 228 spare cells take 3,035 um2. Release 2.3 used nine
+cells of ``spare_clk_06`` and ``spare_clk_07`` for STATUS bit 12, and the
+other 17 groups, and the unused cells of those two, stay as they were for
+the next change.
 
 Spares are found by name, ``spare_<clock>_<NN>_<kind>_<index>`` (for example
 ``spare_clk_07_nand2_1`` or ``spare_ring_clk_01_reg_0``); ``spare_plan.csv``
