@@ -74,6 +74,15 @@ That is one more inverter than the plan's count for a status bit, because
 the routed netlist carries the status write strobe only inverted.
 
 
+The change adds no reset, crossing or port. Both registers take the core
+reset from its existing tree. Write data bit 12 comes from the ring node's
+request word, which crosses from ``ring_clk`` and is used only behind the
+synchronized request, exactly as bits 1 to 11 use it, so the existing
+qualified crossing covers it (the sign-off's crossing check passed with the
+configuration's entries unchanged). The design review table therefore
+gains no row.
+
+
 Nets
 ----
 

@@ -257,3 +257,29 @@ it still lists all four draws as survivors: the release 2.1 run
 bf1af75) caught 26 of 30, with 4, 15, 18 and 31 surviving, 2 proved equal
 and 1 set aside, and 20 of 20 control mutants. The same run's
 ``make unit-tests-bad`` caught both new bad cases.
+
+
+Release 2.3: survivor 15
+------------------------
+
+The specification now gives the outcome that draw 15 changes (Resets): a
+front-end reset that begins after a release of at most three rising
+``clk`` edges, counting only the edges that find both ``rst_n`` and
+``fe_rst_n`` high, merges with the reset before it and gives no stream
+break or neighbor hold of its own; after four edges or more it acts on its
+own. A sweep outside the repository (every pair of front-end, core and
+both resets, releases of 0 to 9 edges at three clock phases) showed that
+the RTL gives the second reset its own pulse from four edges and the
+mutant from three, with every other output of the sample input equal over
+288,833 cycles. ``ncic_sample_in_tb`` now releases the FIFO for three and
+four edges, after a front-end and after a core reset, each at the shortest
+and the longest timing of that count. ``make unit-tests unit-tests-bad``
+(own build folder, before commit 58fee45) passed, and the new bad case
+failed as it must::
+
+    PASS  ncic_sample_in_tb: 7914 passed, 0 failed
+    unit-tests-bad: ncic_sample_in_tb on tests/cases/mutant_sample_in_read_reset.patch: exit 0, 7910 passed, 4 failed
+
+The sign-off's draw still lists 15 as a survivor, because it runs the
+locked top-level testbench only. Draw 31 stays a survivor for the reason
+above.
