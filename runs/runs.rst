@@ -421,6 +421,15 @@ the SRAMs and the fill.
      - 0
      - 994,050
      - ``spares.rst``
+   * - release 2.3 metal-only ECO on that layout (spares of groups 06 and 07, 24 nets rerouted with every other wire held), ``THREADS=8``
+     - GDS
+     - 0.863
+     - 0.00
+     - 0.075
+     - 0 (the 24 nets, held wiring as blockage)
+     - 0 (7,027 on held boxes of the scratch session, none on a changed net)
+     - 994,050
+     - ``eco2.rst``
 
 Sign-off
 --------
@@ -560,6 +569,27 @@ modes.
      - 0.028
      - 2.030, 0.257, 0.134
      - 105
+   * - ECO level ``ncic_eco2`` in the working copy, ``--only logic,layout,timing,goals -j 8`` (release 2.3 layout, commit 530e48b's plan)
+     - every group of logic, layout and timing, goals
+     - 21 passed; goals failed only on the bench's figures, which the run left out; nets rerouted 24, cells added, removed, resized and moved 0; ``eco2.rst``
+     - 0.798
+     - 0.028
+     - 2.031, 0.257
+     - 105
+   * - ECO level, working copy, ``--only drc,lvs,rebuilt -j 6``
+     - drc, lvs, rebuilt
+     - pass (drc 737 s, lvs 694 s); ``eco2.rst``
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ECO level, working copy, ``--only lock,design,bench,coverage,mutants,gatesim -j 8``
+     - function
+     - pass; bench 17 of 17, mutants 26 of 30 and 20 of 20; ``eco2.rst``
+     - not run
+     - not run
+     - not run
+     - not run
    * - ``--only drc`` with the extra rules, layout of 42bf6c4 (release 2.0)
      - drc
      - pass, 0 markers, 6,515 s; ``drc_extra_rules.rst``
