@@ -168,10 +168,11 @@ ECO_OWN_CHECKS = \
     "check-scan-shift SCAN_NETLIST=$(ECO_FLOW_DIR)/10_final.v SCAN_DIR=$(ECO_DIR)/scan_shift" \
     "check-views VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)" \
     "check-views-timing VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)" \
-    check-masks check-masks-bad eco-unit-tests eco-unit-tests-bad eco-equiv eco-paths
+    check-masks check-masks-bad eco-unit-tests eco-unit-tests-bad eco-equiv
 ECO_OWN_CHECKS_AFTER = \
-    "check-em EM_IR_DIR=$(BUILD)/signoff/ncic_$(ECO_NAME)/ir EM_DEF=$(ECO_FLOW_DIR)/10_final.def EM_DIR=$(ECO_DIR)/em"
-signoff: gds picture doc/ncic_routed.png doc/ncic_spares.png views eco eco-picture
+    "check-em EM_IR_DIR=$(BUILD)/signoff/ncic_$(ECO_NAME)/ir EM_DEF=$(ECO_FLOW_DIR)/10_final.def EM_DIR=$(ECO_DIR)/em" \
+    "eco-paths PATHS_SIGNOFF_DIR=$(BUILD)/signoff/NAME"
+signoff: gds picture doc/ncic_routed.png doc/ncic_spares.png views eco eco-picture eco-source eco-synth
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \

@@ -178,9 +178,17 @@ eco-unit-tests-bad: $(ECO_SOURCE)/design.json
 	    echo "eco-unit-tests-bad: PASS, the bench failed"; else echo "eco-unit-tests-bad: FAIL, the bench passed"; exit 1; fi
 
 # Timing of the changed paths, on the ECO layout and on its start
+# With PATHS_SIGNOFF_DIR set to the sign-off command's output folder of each
+# level (NAME stands for ncic or ncic_ECO_NAME), the paths are timed on the
+# sign-off's own extraction of each corner instead of the flow's.
+PATHS_SIGNOFF_DIR ?=
+paths_spef = $(if $(PATHS_SIGNOFF_DIR),PATHS_SPEF_SLOW=$(subst NAME,$(1),$(PATHS_SIGNOFF_DIR))/parasitics/slow_1p08V_125C.spef \
+    PATHS_SPEF_FAST=$(subst NAME,$(1),$(PATHS_SIGNOFF_DIR))/parasitics/fast_1p32V_m40C.spef)
 .PHONY: eco-paths
 eco-paths: $(ECO_FLOW_DIR)/10_final.odb
 	$(call timed,eco_paths,$(ECO_ENV) PATHS_DB=$(ECO_FLOW_DIR)/10_final.odb PATHS_SPEF=$(ECO_FLOW_DIR)/10_final.spef \
-	    PATHS_REPORT=$(ECO_FLOW_DIR)/eco_paths.csv $(call run_router,flow/eco_paths.tcl,$(LOG_DIR)/eco_paths.log))
+	    $(call paths_spef,ncic_$(ECO_NAME)) PATHS_REPORT=$(ECO_FLOW_DIR)/eco_paths.csv \
+	    $(call run_router,flow/eco_paths.tcl,$(LOG_DIR)/eco_paths.log))
 	$(call timed,eco_paths_start,$(ECO_ENV) PATHS_DB=$(FLOW_DIR)/10_final.odb PATHS_SPEF=$(FLOW_DIR)/10_final.spef \
-	    PATHS_REPORT=$(ECO_FLOW_DIR)/eco_paths_start.csv $(call run_router,flow/eco_paths.tcl,$(LOG_DIR)/eco_paths_start.log))
+	    $(call paths_spef,ncic) PATHS_REPORT=$(ECO_FLOW_DIR)/eco_paths_start.csv \
+	    $(call run_router,flow/eco_paths.tcl,$(LOG_DIR)/eco_paths_start.log))

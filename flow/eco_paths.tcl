@@ -6,7 +6,13 @@ set stage eco_paths
 source $env(ECO_CHANGES)
 read_corner_libraries
 read_db $env(PATHS_DB)
-read_spef $env(PATHS_SPEF)
+# Read one extraction for both corners, or the sign-off's own for each
+if {[info exists env(PATHS_SPEF_SLOW)] && $env(PATHS_SPEF_SLOW) ne ""} {
+    read_spef -corner slow $env(PATHS_SPEF_SLOW)
+    read_spef -corner fast $env(PATHS_SPEF_FAST)
+} else {
+    read_spef $env(PATHS_SPEF)
+}
 read_clocked_constraints
 set block [ord::get_db_block]
 
