@@ -779,8 +779,8 @@ Note for the next base layers
   record). The reach served, but for another reason than the plan gives.
   The clock tree checkpoint's setup margin measures how well that checkpoint
   predicts routed slack, not how much slack a changed path has. The paths
-  that the change made or lengthened, with the flow's extraction of the ECO
-  layout at the slow corner, are:
+  that the change made or lengthened, timed on the sign-off's extraction of
+  the release 2.3 layout at the slow corner, are:
 
   .. list-table::
      :header-rows: 1
@@ -792,33 +792,33 @@ Note for the next base layers
      * - ``m_axis_tready`` to the stall register
        - 167
        - 0.54
-       - 2.524
+       - 2.492
      * - stall register to STATUS bit 12
        - 831
        - 0.00
-       - 6.319
+       - 6.227
      * - old read data bit 12 to ``response_word[12]``
        - 145 each way
-       - 3.34
-       - 3.569 (3.758 before)
+       - 3.15
+       - 3.321 (3.557 before)
      * - ``out_valid_q`` inverted to the chip output registers
        - 392 on the tapped net
-       - 5.305
-       - 4.838 (5.305 before)
+       - 5.214
+       - 4.693 (5.214 before)
      * - ``m_axis_tready`` to the chip output registers
        - 167 on the tapped net
-       - 1.157
-       - 1.064 (1.157 before)
+       - 1.081
+       - 0.985 (1.081 before)
 
   A new path is predicted at the margin less the table's detour for half
   its wire each way, and a lengthened one at its old slack less that
   detour. The table has no term for a tap on an existing net.
 
-  The registers that the change joins had 1.157 ns (the chip output's
+  The registers that the change joins had 1.081 ns (the chip output's
   ``m_axis_tready`` paths) to 7.2 ns of slack on release 2.2. With the two
   spares of the table and 1.65 ps per um of wire each way, that slack allows
-  600 um at the tightest and over 2,000 um on the register paths, against
-  the plan's 410 um. The tap on an existing net cost the most (0.47 ns for
+  550 um at the tightest and over 2,000 um on the register paths, against
+  the plan's 410 um. The tap on an existing net cost the most (0.52 ns for
   392 um on a net that an ``inv_1`` drives). For the next base layer set, derive each group's reach from the
   routed slack of the registers around it rather than from the checkpoint
   margin, count a tap's load on the net it joins, and give a group a

@@ -84,9 +84,11 @@ Timing of the changed paths
 ---------------------------
 
 ``make eco-paths`` times every endpoint behind a changed net on the ECO
-layout and on release 2.2's, with the flow's extraction (the router's
-timer, as in the final stage). The new paths and the existing ones that
-the change lengthened, slack in ns:
+layout and on release 2.2's. Run after the sign-off with
+``PATHS_SIGNOFF_DIR``, it reads the sign-off's own extraction of each
+corner (here that of the first clean release run, on ccea551, whose
+layouts are byte-equal to the release run's). The new paths and the
+existing ones that the change lengthened, slack in ns:
 
 .. list-table::
    :header-rows: 1
@@ -97,76 +99,78 @@ the change lengthened, slack in ns:
      - Setup fast
      - Hold slow
      - Hold fast
-     - Release 2.2 (setup slow)
+     - Release 2.2, setup slow and fast
    * - ``m_axis_tready`` to ``spare_clk_07_reg_0``
      - 636 on ``net31820`` (469 before)
-     - 2.524
-     - 3.086
-     - 0.356
-     - 0.121
+     - 2.492
+     - 3.100
+     - 0.376
+     - 0.113
      - new
    * - ``out_valid_q`` inverted to ``spare_clk_07_reg_0``
      - 402 on ``_01023_`` (10 before)
-     - 6.267
-     - 7.350
-     - 1.230
-     - 0.466
+     - 6.187
+     - 7.395
+     - 1.298
+     - 0.433
      - new
    * - ``spare_clk_07_reg_0`` to ``spare_clk_06_reg_0``
      - 831
-     - 6.319
-     - 7.359
-     - 1.127
-     - 0.433
+     - 6.227
+     - 7.399
+     - 1.189
+     - 0.406
      - new
    * - status write strobe to ``spare_clk_06_reg_0``
      - 122 on ``_00772_`` (77 before)
-     - 4.911
-     - 6.947
-     - 1.660
-     - 0.641
+     - 4.787
+     - 7.014
+     - 1.724
+     - 0.613
      - new
    * - ``spare_clk_06_reg_0`` to ``response_word[12]``
      - 34 and 142
-     - 6.830
-     - 7.590
-     - 0.850
-     - 0.310
+     - 6.801
+     - 7.610
+     - 0.875
+     - 0.295
      - new
    * - old read data bit 12 to ``response_word[12]``
      - 307 and 142 (355 before)
-     - 3.569
-     - 6.386
-     - 0.850
-     - 0.310
-     - 3.758
+     - 3.321
+     - 6.490
+     - 1.154
+     - 0.395
+     - 3.557, 6.561
    * - ``m_axis_tready`` to the chip output registers
      - 636 on ``net31820``
-     - 1.064
-     - 2.470
-     - 0.397
-     - 0.141
-     - 1.157
+     - 0.985
+     - 2.512
+     - 0.413
+     - 0.137
+     - 1.081, 2.549
    * - ``out_valid_q`` inverted to the chip output registers
      - 402 on ``_01023_``
-     - 4.838
-     - 6.764
-     - 1.807
-     - 0.691
-     - 5.305
+     - 4.693
+     - 6.849
+     - 1.454
+     - 0.496
+     - 5.214, 7.014
    * - core reset to the two spare registers (recovery, removal)
      - 190 and 140
-     - 2.661
-     - 5.870
-     - 4.429
-     - 1.784
+     - 2.489
+     - 5.955
+     - 4.547
+     - 1.720
      - new
 
-The block's worst paths are elsewhere and unchanged (setup 0.798 ns and
-hold 0.028 ns at sign-off, the same as release 2.2). The tap on
+The flow's own extraction (the final stage's) gave the same picture,
+within 0.25 ns on every row (3.569 ns on the old read data bit, for
+example). The block's worst paths are elsewhere and unchanged (setup
+0.798 ns and hold 0.028 ns at sign-off, as in release 2.2). The tap on
 ``_01023_`` cost the most: that net is driven by an ``inv_1``, which now
 carries 392 um more wire, and the chip output's data registers behind it
-lost 0.47 ns. The specification's note on the spare plan compares these
+lost 0.52 ns. The specification's note on the spare plan compares these
 figures with the reach table.
 
 
