@@ -8,9 +8,12 @@ register ring, and sends cleaned chips on the core clock. It is one flat
 layout with seven SRAMs, its own power grid up to TopMetal1, and eight scan
 chains. TopMetal2 is left to the chip.
 
-This document describes release 2.2 (commit ba01ad6). Its figures come from
-the release run, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a
-clean clone of that commit, which gave SIGNOFF PASS with 30 checks passed.
+This document describes release 2.2 (commit ba01ad6) and release 2.3
+(commit 48c71ce), which changes only its metal and vias (see Releases).
+Release 2.2's figures come from its release run,
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone of that
+commit, which gave SIGNOFF PASS with 30 checks passed, and release 2.3's
+from the same command on 48c71ce, which gave SIGNOFF PASS at both levels.
 One of the project's own checks failed on a target that stays open and
 stands in the sign-off configuration's pending list: ``check-rc-fit`` (see
 What was not checked). Figures marked "sign-off" come from the sign-off
@@ -61,7 +64,7 @@ Releases
      - release 2.1's boundary with 19 spare groups in the base layers for a
        metal-only change, and clock arrivals of its own layout
    * - 2.3
-     - RELEASE (this document, with 2.2)
+     - 48c71ce (this document, with 2.2)
      - STATUS bit 12 (OUTPUT_STALLED), made in metal alone on the 2.2 base
        layers, with 2.2's pins, outline and abstract and the timing models
        ``views/ncic_eco2_slow.lib`` and ``views/ncic_eco2_fast.lib``

@@ -86,8 +86,8 @@ Timing of the changed paths
 ``make eco-paths`` times every endpoint behind a changed net on the ECO
 layout and on release 2.2's. Run after the sign-off with
 ``PATHS_SIGNOFF_DIR``, it reads the sign-off's own extraction of each
-corner (here that of the first clean release run, on ccea551, whose
-layouts are byte-equal to the release run's). The new paths and the
+corner (here that of the release run on 48c71ce, which ran it as part of
+``make signoff``). The new paths and the
 existing ones that the change lengthened, slack in ns:
 
 .. list-table::

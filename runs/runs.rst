@@ -590,6 +590,20 @@ modes.
      - not run
      - not run
      - not run
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ccea551, locked files beside it, machine otherwise idle
+     - every check of both levels, extra DRC rules left out
+     - SIGNOFF PASS for ``ncic`` (30 passed) and ``ncic_eco2`` (31 passed); own checks failed on check-rc-fit and on the ECO's four-state check, which ran before the patched copy existed; ``release_2_3.rst``
+     - 0.798
+     - 0.028
+     - 2.031, 0.257
+     - 105
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 48c71ce (release 2.3), locked files beside it, machine otherwise idle
+     - every check of both levels, extra DRC rules left out
+     - SIGNOFF PASS for ``ncic`` (30 passed) and ``ncic_eco2`` (31 passed); ``signoff.csv`` gained the ECO's row; own checks failed only check-rc-fit; final DEFs byte-equal to the previous row's; ``release_2_3.rst``
+     - 0.798
+     - 0.028
+     - 2.031, 0.257
+     - 105
    * - ``--only drc`` with the extra rules, layout of 42bf6c4 (release 2.0)
      - drc
      - pass, 0 markers, 6,515 s; ``drc_extra_rules.rst``

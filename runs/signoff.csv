@@ -31,3 +31,19 @@ ncic_eco1,setup_slack_ns,0.787184
 ncic_eco1,synth_cells,47443
 ncic_eco1,timed_endpoints,40093
 ncic_eco1,wire_length_um,3.6093e+06
+ncic_eco2,bench_lanes,3
+ncic_eco2,bench_window_latency_cycles,14036
+ncic_eco2,cell_area_um2,994083
+ncic_eco2,core_area_um2,3.09612e+06
+ncic_eco2,die_area_um2,3.1751e+06
+ncic_eco2,excepted_endpoints,1062
+ncic_eco2,exceptions,18
+ncic_eco2,four_lane_latency_excess_cycles,0
+ncic_eco2,hold_slack_ns,0.027791
+ncic_eco2,max_delays_ns,130.885
+ncic_eco2,period_ns,8.333
+ncic_eco2,power_mw,32.2667
+ncic_eco2,setup_slack_ns,0.797709
+ncic_eco2,synth_cells,44625
+ncic_eco2,timed_endpoints,40059
+ncic_eco2,wire_length_um,3.36486e+06

@@ -9,6 +9,21 @@ complex MAC lanes and seven single-port SRAMs.
 
 ![Routed layout of release 2.2](doc/ncic_routed.png)
 
+**Release 2.3** adds STATUS bit 12 (OUTPUT_STALLED), which tells the
+modem's firmware that the despreader held chips back, so that the window
+latency bound did not apply (`doc/interface.rst`, Output stall). It is
+made as a metal-only ECO on the release 2.2 base layers: nine spare cells
+of two groups take the logic, 24 nets are rerouted with every other wire
+held, and no cell is added, removed, moved or resized (`doc/eco2.rst`,
+`runs/eco2.rst`). Only Metal1 to Metal5 and Via1 to Via4 differ from
+release 2.2's masks. `make signoff` builds and signs off both levels,
+`ncic` (release 2.2) and `ncic_eco2` (release 2.3). The release run,
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of
+48c71ce, gave **SIGNOFF PASS** at both levels (30 and 31 checks passed)
+and added the ECO's row to `runs/signoff.csv` (`runs/release_2_3.rst`).
+
+![Release 2.3: the rerouted nets (orange) and the connected spares (red)](doc/ncic_eco2_routed.png)
+
 **Release 2.2** (commit ba01ad6) puts 19 groups of spare cells into the
 base layers, so that the next functional change can be made in metal alone,
 and takes the checkpoint margins nearer their causes: each clock gate's
@@ -110,7 +125,51 @@ gave the same figures, but for one mutant (`runs/release_2_2.rst`). All layout r
 | RC fit: global-route capacitance of nets over 50 um within 10% of extraction | >= 90% of nets | 52.7% (open) | own check (`check-rc-fit`) |
 | Checkpoint margins: 200 worst endpoints within margin | all 200 at every checkpoint | all 200 at every checkpoint, with margins of 4.05, 1.70, 0.85 and 0.55 ns for setup at synthesis, placement, clock tree and global route | own check (`check-margins`) |
 
+The ECO level, `ncic_eco2`, is held to the same limits and to goals of its
+own, set in the release 2.3 change document before its first run.
+"Sign-off" is the sign-off command on `signoff/ncic_eco2.toml` in the
+release 2.3 run, and "own check" a project check that the same
+`make signoff` ran on the ECO layout.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | sign-off (`frozen`) |
+| Nets rerouted | <= 24 (the plan's count) | 24 | sign-off (`frozen`) |
+| Base layers, pins, pin order, outline, clock tree, TopMetal1 and TopVia1 | unchanged from release 2.2 | unchanged | sign-off (`frozen`) |
+| Masks | only Metal1 to Metal5 and Via1 to Via4 change | those nine layers, 1,002 um2 of difference in all | own check (`check-masks`) |
+| Power, cell area (goals of release 2.0) | <= 33.5 mW, <= 1,000,000 um2 | 32.27 mW, 994,083 um2 | sign-off |
+| Setup, hold slack | >= 0 | 0.798 ns, 0.028 ns (the block's worst paths, unchanged) | sign-off |
+| Worst new path | >= 0 | 2.492 ns slow, hold 0.113 ns fast (`m_axis_tready` into the stall register) | sign-off's extraction (`make eco-paths` after the sign-off) |
+| Core clock insertion, skew | <= 2.7 ns, <= 0.6 ns | 2.031 ns, 0.257 ns; own check 2.205 / 0.401 ns | sign-off; own check |
+| Spare groups used | reported as used | 9 cells of `spare_clk_06` and `spare_clk_07`, the other 17 groups as before | own check (`check-floorplan`) |
+| Scan shift, four-state | as on the block | 8 chains after 21,540 shifts; 0 unknown in 12,832 cycles | own checks |
+| DRC, LVS, antenna | no marker, no mismatch, no violation | pass | sign-off |
+| Static IR drop, electromigration | <= 2%, within the kit's limits | 0.177%; worst ratio 0.334 (Metal1 rail) | sign-off; own check (`check-em`) |
+| Testbench, coverage, mutants | all runs pass, 90%, 85% and 70% | 17 of 17 runs; 99.5% lines, 98.6% branches; 26 of 30 and 20 of 20 | sign-off |
+| Hand-off views against the routed ECO | within 20 ps | within 4.7 ps | own check (`check-views-timing`) |
+
 ## What is closed and what is open
+
+Closed in release 2.3: STATUS bit 12, specified first in the Interface
+document, made on the release 2.2 spares in metal alone and signed off at
+its own level with its goals met; a mask comparison that fails on any
+front-end or held layer (with a moved cell as its bad case); the floorplan
+check reports the spare groups that a change used; the outcome of two FIFO
+resets with a short release is specified, and the sample input's unit
+testbench catches survivor 15 with its patch as a bad case; the comment on
+the kit's extra DRC rules in the configurations gives the release 2.2 run.
+
+Listed for release 2.3: the spare reach of the plan (410 um) came from the
+clock tree checkpoint's margin, while the change's paths kept between
+0.99 and 6.8 ns of slack with up to 831 um of new wire, and the largest
+cost was a tap on an existing net (0.52 ns for 392 um on the inverted
+`out_valid_q`), which the reach table does not model; the specification's
+note on the spare plan (Spare cells) says what the next base layers
+should do instead. The testbench cannot measure the bit's two-cycle
+latency on its own, because the interface gives no cycle at which a ring
+access is performed in the core: it finds that cycle from the bit's own
+write rule, so a design whose reads and writes both lagged one cycle more
+would pass too (`tb/README.rst` of the patched copy).
 
 Closed in release 2.2: spare cells in the base layers, planned in
 the specification (Floorplan and clocking, Spare cells), placed by a stage
@@ -169,15 +228,15 @@ input) exceeded its 0.30 ns margin. The area recovery after the clock tree
 repair sizes 266 to 282 cells down behind the placement checkpoint on the
 2- and 4-lane calibration layouts (`runs/margins.rst`), which the area
 goal needs. The setup slack fell from 0.964 to 0.798 ns and the hold slack
-from 0.032 to 0.028 ns between the release runs of 2.1 and 2.2. Survivors 15 and 31 stay without a test, because the
-behaviour they change is not observable within the specification
-(`tb/README.rst`).
+from 0.032 to 0.028 ns between the release runs of 2.1 and 2.2. Survivor
+31 stays without a test, because the behaviour it changes is not observable
+within the specification (`tb/README.rst`).
 
 Not checked: the kit's density rules; the inside of the SRAMs, which DRC and
-LVS take as black boxes. The sign-off's survivors (15, 18 and 31 in the release
-run, 4 as well in the working-copy run) are answered by unit
-testbenches (4 and 18) or by arguments from the specification (15 and 31),
-not proofs (`tb/README.rst`), and the sign-off gives each of
+LVS take as black boxes. The sign-off's survivors (15, 18 and 31 in the
+release 2.2 run, 4 as well in the working-copy run and in the ECO level's
+draw) are answered by unit testbenches (4, 15 and 18) or by an argument
+from the specification (31), not proofs (`tb/README.rst`), and the sign-off gives each of
 its own proofs about a minute, so a loaded machine leaves more of them
 undecided (`runs/mutants.rst`). The sign-off's netlist-against-RTL check
 rests on random cycles where its proof is incomplete. The testbench's
@@ -194,14 +253,18 @@ which is the project's sign-off. `jq` reads `design.json`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, testbench, coverage and mutants; the flow through global placement and scan stitching with its checks; equivalence of that netlist with the RTL; the early sign-off of the placed DEF; the floorplan and scan check, the mutant proofs and the unit testbenches, each with its bad case |
+| `make ci` | the test command: sign-off of the lock, design, testbench, coverage and mutants; the flow through global placement and scan stitching with its checks; equivalence of that netlist with the RTL; the early sign-off of the placed DEF; the floorplan and scan check, the mutant proofs and the unit testbenches, each with its bad case; the lock, design and testbench checks and the unit testbenches of the ECO's patched copy (its layout is left to `make signoff`) |
 | `make` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS, and the layout pictures |
 | `make views` | the hand-off views in `build/views`: GDS, LEF abstract, netlists with and without supplies, SPEF and Liberty at the slow and fast corners, the SDC of each mode; `make update-views` renews the committed abstract and models in `views/` |
-| `make eco ECO_NAME=NAME` | a functional ECO from `eco/ncic_NAME.patch` on the routed database, with its GDS and views in `build/NAME`; `make eco-source`, `eco-synth`, `eco-equiv`, `eco-unit-tests` make and check the patched copy (`doc/eco1.rst`) |
-| `make signoff` | everything above from a clean checkout, the project's own checks with their bad cases (`checks/README.rst`) and the whole sign-off, then the electromigration check on its output; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco` | release 2.3's metal-only ECO from `eco/ncic_eco2.patch` on the routed release 2.2 database, with its GDS and views in `build/eco2`; `make eco-source`, `eco-synth`, `eco-equiv`, `eco-unit-tests`, `eco-spares`, `eco-paths` make and check its parts, `make check-masks` compares its masks with release 2.2's, and `ECO_KIND=functional` makes a functional ECO as release 1.1 did (`doc/eco2.rst`, `doc/eco1.rst`) |
+| `make signoff` | everything above from a clean checkout, the project's own checks with their bad cases (`checks/README.rst`) and the whole sign-off, then the electromigration check on its output, first for `ncic` and then for the ECO level `ncic_eco2`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make margins`, `make wire-load`, `make variant VARIANT_LANES=N` | the margin table and the synthesis wire-load table from the calibration layouts, and the RTL at another lane count for them |
 | `make buffer-strings` | the buffer strings at each checkpoint of a layout |
 | `make picture` | `doc/ncic_placed.png`, `doc/ncic_routed.png` and `doc/ncic_spares.png` (the spare groups on the routed layout) |
+
+On a clean clone with an empty home folder, `.ci/run` (which runs
+`make ci`) took 1,216 s at commit 1b4633b, about six minutes of it for the
+ECO's patched copy, a little over the 20 minutes that CI aims at.
 
 Every result is written under `build/`. The testbench can also be run by
 hand, as `tb/README.rst` describes. The tools and their versions are in
@@ -216,12 +279,16 @@ hand, as `tb/README.rst` describes. The tools and their versions are in
 | 2.0 | bf91a08 | new base layers with 1.1's function in the RTL, and power and area recovered | `runs/release_2_0.rst` |
 | 2.1 | bf1af75 | 2.0's RTL with a technology set-up that predicts the routed block (margin table, wire-load table, router timing as sign-off's) | `runs/release_2_1.rst` |
 | 2.2 | ba01ad6 | 2.1 with 19 spare groups in the base layers for a metal-only change, and checkpoint margins nearer their causes | `runs/release_2_2.rst` |
+| 2.3 | 48c71ce | STATUS bit 12 as a metal-only ECO on 2.2's base layers | `runs/release_2_3.rst` |
 
 To rebuild a release, check out its commit in a clean clone, point `build`
 at an empty folder and run `make signoff THREADS=8`. At 32fa188 that target
 rebuilds the 1.0 layout, makes the ECO on it (`make eco`, with the source
 change in `eco/ncic_eco1.patch`) and signs off both, with the configurations
 `signoff/ncic.toml` and `signoff/ncic_eco1.toml` of that commit.
+At release 2.3's commit the target rebuilds the 2.2 layout, makes the
+metal-only ECO on it and signs off both, with `signoff/ncic.toml` and
+`signoff/ncic_eco2.toml`.
 
 Since 32fa188 the source change of release 1.1 is part of `rtl/`, `model/`,
 `tb/` and `tests/unit/`, so the mainline no longer builds the 1.0 database,
