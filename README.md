@@ -263,8 +263,9 @@ which is the project's sign-off. `jq` reads `design.json`.
 | `make picture` | `doc/ncic_placed.png`, `doc/ncic_routed.png` and `doc/ncic_spares.png` (the spare groups on the routed layout) |
 
 On a clean clone with an empty home folder, `.ci/run` (which runs
-`make ci`) took 1,216 s at commit 1b4633b, about six minutes of it for the
-ECO's patched copy, a little over the 20 minutes that CI aims at.
+`make ci`) took 1,216 s at commit 1b4633b and 1,365 s at 563d05d, about
+six minutes of it for the ECO's patched copy, over the 20 minutes that CI
+aims at.
 
 Every result is written under `build/`. The testbench can also be run by
 hand, as `tb/README.rst` describes. The tools and their versions are in
