@@ -780,7 +780,8 @@ Note for the next base layers
   The clock tree checkpoint's setup margin measures how well that checkpoint
   predicts routed slack, not how much slack a changed path has. The paths
   that the change made or lengthened, timed on the sign-off's extraction of
-  the release 2.3 layout at the slow corner, are:
+  the release 2.3 layout at the slow corner (``make eco-paths`` in the
+  release 2.3 run), are:
 
   .. list-table::
      :header-rows: 1

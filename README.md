@@ -163,7 +163,8 @@ Listed for release 2.3: the spare reach of the plan (410 um) came from the
 clock tree checkpoint's margin, while the change's paths kept between
 0.99 and 6.8 ns of slack with up to 831 um of new wire, and the largest
 cost was a tap on an existing net (0.52 ns for 392 um on the inverted
-`out_valid_q`), which the reach table does not model; the specification's
+`out_valid_q`), which the reach table does not model (release 2.3 run,
+`make eco-paths` on the sign-off's extraction); the specification's
 note on the spare plan (Spare cells) says what the next base layers
 should do instead. The testbench cannot measure the bit's two-cycle
 latency on its own, because the interface gives no cycle at which a ring
