@@ -404,7 +404,7 @@ package ncic_model;
     // neighbors stay off until the next commit becomes active
     function void front_end_reset();
       configuration disabled;
-      abandon_writing();
+      abandon_at_reset();
       aligned = 1'b0;
       samples_in_slot = 0;
       numbering_restart = 1'b1;
@@ -417,16 +417,27 @@ package ncic_model;
       slot_config[slot_count + 1] = disabled;
     endfunction
 
-    // A window cut before its first chip was written never took a buffer
+    // The window being written is abandoned, also while it holds a single
+    // sample, so the window before reads its missing chips as zero
     function void abandon_writing();
-      if (writing != null) begin
-        if (writing.samples < 2)
-          void'(windows.pop_back());
-        else
-          writing.abandoned = 1'b1;
-      end
+      if (writing != null)
+        writing.abandoned = 1'b1;
       writing = null;
       linked = 1'b0;
+    endfunction
+
+    // A front-end reset breaks the stream. With no sample of the next window
+    // written yet, an empty abandoned window ends the wait of the last
+    // complete window, whose right span then reads as zero.
+    function void abandon_at_reset();
+      window_data empty;
+      if (writing == null && aligned && windows.size() > 0 && windows[windows.size() - 1].complete) begin
+        empty = new(next_order, slot_count, slot_number, samples_in_slot / WINDOW_SAMPLES);
+        next_order++;
+        windows.push_back(empty);
+        writing = empty;
+      end
+      abandon_writing();
     endfunction
 
     // Begin a slot; a marker early in a slot keeps its number
