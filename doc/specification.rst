@@ -233,8 +233,16 @@ still reads for its left span. So, in the cycle the writer begins window *j*:
 A window that would start in that same cycle counts as not started. Every
 window that is sent is therefore 512 chips long with ``m_axis_tlast`` on the
 last, and a dropped window sends nothing. The output FIFO holds 16 chips.
+The final pass stops when the FIFO cannot take its next chip.
+At 3 and 5 lanes it stops with 15 chips in the FIFO, because the last MACs of
+one chip share a cycle with the first MACs of the next.
+At 4 lanes it stops with 16.
+This decides how many real chips an aborted window keeps.
 Window numbers count abandoned windows too, so the buffer rotation never
-reuses an abandoned window's buffer for the next window. Without backpressure
+reuses an abandoned window's buffer for the next window.
+An abandoned window is never processed and counts as neither dropped nor
+aborted, even when it is window *j* - 2 as the writer begins window *j*.
+Without backpressure
 and at the nominal sample rate no window is dropped or aborted.
 
 
@@ -406,7 +414,11 @@ document, together with what the other domains see.
 * ``fe_rst_n`` empties the sample FIFO on both sides. The window being
   written is abandoned, and the stream is unaligned until the next slot
   marker, whose slot becomes slot 0. Windows already complete are processed
-  as usual. The neighbors stay disabled until the next commit becomes
+  as usual.
+  A complete window that starts only after the reset, because backpressure
+  held up the window before it, is processed without neighbors, like every
+  window that starts while the neighbors are held disabled.
+  The neighbors stay disabled until the next commit becomes
   active.
 * ``ring_rst_n`` resets only the ring node. Configuration is kept.
 
@@ -437,8 +449,16 @@ that is one every 5,120 samples.
 * A marker on sample *p* of a slot (0 < *p* < 5,120, counted from 0 at the
   slot's first sample) sets STATUS.MARKER_MISPLACED and starts a new slot
   with that sample. If *p* >= 5,104, the slot's last window is completed
-  with zero samples in place of the missing ones. Otherwise the window being
-  written is abandoned. The new slot's number is the current one plus one if
+  with zero samples in place of the missing ones.
+  The padded window reads the new slot's first chips as its right span, and
+  window 0 of the new slot reads its left span as zero.
+  Otherwise the window being
+  written is abandoned.
+  A marker on the first sample of a window (*p* a multiple of 1,024, below
+  5,104) abandons no window. The window before it reads the new slot's first
+  chips as its right span, and the new window's left span reads as zero, as
+  after any realignment.
+  The new slot's number is the current one plus one if
   *p* >= 2,560, and the current one if *p* < 2,560, so a marker that moves by
   a few samples keeps the slot numbering, and with it the code positions.
 
