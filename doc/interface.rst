@@ -205,7 +205,11 @@ The configuration registers are reached over the chip's daisy-chained ring.
 Each node forwards every byte it receives on ``ring_in_valid`` and
 ``ring_in_data`` to ``ring_out_valid`` and ``ring_out_data`` exactly 12
 ``ring_clk`` cycles later, so a gap in ``ring_in_valid`` appears unchanged at
-the output. The node's own address is 0x01.
+the output.
+A byte sampled on ``ring_in_valid`` and ``ring_in_data`` at one rising edge of
+``ring_clk`` is on ``ring_out_valid`` and ``ring_out_data`` at the twelfth
+rising edge after it.
+The node's own address is 0x01.
 
 A frame is eight bytes with ``ring_in_valid`` high in eight consecutive
 cycles. Frames may follow each other without a gap.
@@ -245,6 +249,12 @@ request only after it has seen the request low since its own reset ended, so
 a request raised before a core reset is never performed after it. Where both set a status
 bit in the same cycle the event wins and the bit stays set.
 
+The core cycle in which an access is performed ends at the third or fourth
+rising ``clk`` edge after the ``ring_clk`` edge that follows the one that
+samples byte 7. The register changes of a processing slot start
+(COMMIT_SLOT and the active set) and the STATUS rules that have a latency
+(bit 12) can be checked only against that cycle.
+
 
 Registers
 ---------
@@ -281,7 +291,10 @@ still return DONE.
      - SLOT
      - RO
      - 0
-     - [3:0] slot number being processed, [6:4] window index being processed,
+     - [3:0] slot number and [6:4] window index of the window last started,
+       or of a dropped window 0, which still makes a processing slot start.
+       Both hold until the next window starts or a later window 0 is
+       dropped. An aborted window stays shown while its zeros go out.
        [11:8] COMMIT_SLOT, slot number at which the last pending set became
        active
    * - 0x04
@@ -310,7 +323,9 @@ still return DONE.
      - CELL1_POSITION
      - RW shadow
      - 0
-     - [15:0] *P_1*, frame chip of neighbor 1 at the first chip of slot 0
+     - [15:0] *P_1*, frame chip of neighbor 1 at the first chip of slot 0.
+       A value of 38,400 or more reads back as written. Only the code
+       position uses the reduced value.
    * - 0x13
      - CELL1_MASK
      - RW shadow
@@ -330,7 +345,9 @@ still return DONE.
      - ACTIVE_NEIGHBORS to ACTIVE_CELL2_SCALE
      - RO
      - as the shadows
-     - the active set, in the order of 0x10 to 0x18
+     - the active set, in the order of 0x10 to 0x18.
+       During the neighbor hold after a front-end reset, ACTIVE_NEIGHBORS
+       keeps the active value. The hold acts on the passes only.
 
 STATUS bits 1 to 12 are sticky. They are set by the event named and cleared
 by writing 1 to them.
@@ -358,7 +375,7 @@ by writing 1 to them.
      - a window was dropped
    * - 5
      - WINDOW_ABORTED
-     - a window was aborted in EQ(0)
+     - a window was aborted
    * - 6
      - MARKER_MISSING
      - a slot ended without a slot marker
@@ -494,7 +511,11 @@ Where requests meet
      - any register, core reset
      - DONE if the core acknowledged it before the reset, else ERROR; an
        access performed but not yet acknowledged ends with ERROR, and the
-       reset undoes it
+       reset undoes it.
+       An access whose byte 7 arrives at least six ``clk`` cycles after
+       ``rst_n`` is released, with no core reset before its byte 7 leaves,
+       ends with DONE. One whose byte 7 arrives and leaves while the core is
+       in reset ends with ERROR. Between these, either outcome may occur.
 
 
 Resets
@@ -530,6 +551,11 @@ domain accept transfers again within four cycles of their own clock:
 ``s_axis_tready`` at most four ``fe_clk`` cycles after both ``rst_n`` and
 ``fe_rst_n`` are released, and the ring node forwards bytes that arrive from
 the fourth ``ring_clk`` cycle after ``ring_rst_n`` is released.
+``taps_ready`` and ``s_axis_tready`` are high at the fourth rising edge of
+their clock after the release (for ``s_axis_tready`` the later release of
+``rst_n`` and ``fe_rst_n``), where the first edge that samples the release
+counts as the first. If the release falls within the setup time of the reset
+synchronizer, they are high one edge later.
 
 A front-end reset that begins after a release of at most three rising
 ``clk`` edges, counted as in the specification under *Resets*, is merged with
