@@ -579,8 +579,8 @@ clock.
        valid, registers take their reset values, the slot number restarts
        at 0 with the next slot marker, and the sample FIFO is emptied on
        both sides
-     - ``s_axis_tready`` low from assertion until at most four ``fe_clk``
-       cycles after release; ring accesses end with ERROR
+     - ``s_axis_tready`` low from assertion until the fourth or fifth
+       ``fe_clk`` edge after release; ring accesses end with ERROR
    * - ``fe_rst_n``
      - 100 ns (three ``fe_clk`` cycles)
      - the write side of the sample FIFO
@@ -594,10 +594,12 @@ clock.
        low; configuration is kept
      - nothing; an access already handed to the core completes there
 
-After release, ``taps_ready`` rises at most four ``clk`` cycles after
-``rst_n``, ``s_axis_tready`` at most four ``fe_clk`` cycles after both
-``rst_n`` and ``fe_rst_n``, and the ring node forwards bytes that arrive
-from the fourth ``ring_clk`` cycle after ``ring_rst_n``. The Interface
+After release, ``taps_ready`` (after ``rst_n``) and ``s_axis_tready``
+(after both ``rst_n`` and ``fe_rst_n``) are high at the fourth rising edge
+of their clock, counting the first edge that samples the release, or one
+edge later if the release falls within the reset synchronizer's setup time.
+The ring node forwards bytes that arrive from the fourth ``ring_clk`` cycle
+after ``ring_rst_n``. The Interface
 document gives the full behaviour.
 
 The clock gates open while ``rst_n`` is low. A chip-level simulation that

@@ -235,9 +235,10 @@ bits 7:1 clear is executed once all eight bytes have arrived. After its own
 reset the node forwards bytes but executes and changes none until
 ``ring_in_valid`` has been low for at least one cycle, so it never starts in
 the middle of a frame. A write changes the register. A read replaces bytes 3 to
-6 with the register's value as it leaves the node. In both cases byte 7
-leaves with DONE set, or with ERROR set if the core was in reset or entered
-it during the access. A read that ends with ERROR returns zero data. An
+6 with the register's value in the core cycle of the access. In both cases
+byte 7 leaves with DONE set, or with ERROR set if a core reset kept the
+access from completing (see Where requests meet for an access near a core
+reset). A read that ends with ERROR returns zero data. An
 access reported with ERROR leaves nothing behind, because the core reset
 restores every register. Frames for other addresses, and frames cut short by
 a gap in ``ring_in_valid``, pass unchanged and are not executed.
@@ -532,9 +533,9 @@ Resets
      - 100 ns (three ``fe_clk`` cycles)
      - everything in the core domain, including the read side of the sample
        FIFO
-     - ``s_axis_tready`` low from assertion until at most four ``fe_clk``
-       cycles after release; ring accesses end with ERROR; the write side of
-       the sample FIFO is emptied
+     - ``s_axis_tready`` low from assertion until the fourth or fifth
+       ``fe_clk`` edge after release (see below); ring accesses end with
+       ERROR; the write side of the sample FIFO is emptied
    * - ``fe_rst_n``
      - 100 ns (three ``fe_clk`` cycles)
      - the write side of the sample FIFO
@@ -546,16 +547,13 @@ Resets
      - nothing; an access already handed to the core completes there
 
 Each reset is asserted asynchronously. After its release, ports of the reset
-domain accept transfers again within four cycles of their own clock:
-``taps_ready`` rises at most four ``clk`` cycles after ``rst_n`` is released,
-``s_axis_tready`` at most four ``fe_clk`` cycles after both ``rst_n`` and
-``fe_rst_n`` are released, and the ring node forwards bytes that arrive from
-the fourth ``ring_clk`` cycle after ``ring_rst_n`` is released.
-``taps_ready`` and ``s_axis_tready`` are high at the fourth rising edge of
-their clock after the release (for ``s_axis_tready`` the later release of
-``rst_n`` and ``fe_rst_n``), where the first edge that samples the release
-counts as the first. If the release falls within the setup time of the reset
-synchronizer, they are high one edge later.
+domain accept transfers again at the fourth rising edge of their own clock,
+where the first edge that samples the release counts as the first, or one
+edge later if the release falls within the setup time of the reset
+synchronizer. This holds for ``taps_ready`` after ``rst_n`` and for
+``s_axis_tready`` after the later release of ``rst_n`` and ``fe_rst_n``. The
+ring node forwards bytes that arrive from the fourth ``ring_clk`` cycle after
+``ring_rst_n`` is released.
 
 A front-end reset that begins after a release of at most three rising
 ``clk`` edges, counted as in the specification under *Resets*, is merged with
