@@ -27,6 +27,9 @@ run_four_state = tools/four_state.sh $(1) $(2)
 # Scan shift simulation: run_scan_shift,NETLIST,WORK
 run_scan_shift = tools/scan_shift.sh $(1) $(2)
 
+# Reset-domain netlist, generic gates as JSON: run_reset_netlist,JSON,FILES
+run_reset_netlist = $(SYNTHESIS_TOOL) tools/reset_netlist.tcl $(1) $(2)
+
 # Liberty model read-back: run_liberty_read,LIBERTY,WRAPPER,TOP
 run_liberty_read = $(SYNTHESIS_TOOL) -e "read_liberty $(1)" "read_verilog $(2)" "link_design -as_written $(3)"
 
