@@ -31,6 +31,7 @@ UNIT_BAD_CASES := \
     ncic_regenerator_tb:tests/cases/mutant_regenerator_last_slot.patch \
     ncic_registers_tb:tests/cases/mutant_eco1_saturated_count_wraps.patch \
     ncic_pass_sequencer_tb:tests/cases/mutant_gate_reset_term.patch \
+    ncic_pass_sequencer_tb:tests/cases/mutant_sequencer_abort_returns.patch \
     ncic_mac_array_tb:tests/cases/mutant_gate_reset_term.patch \
     ncic_window_buffers_tb:tests/cases/mutant_gate_reset_term.patch \
     ncic_scrambler_tb:tests/cases/mutant_scrambler_seek_start.patch \
@@ -40,7 +41,7 @@ UNIT_BAD_CASES := \
 unit-tests-bad:
 	@failed=""; \
 	for case in $(UNIT_BAD_CASES); do \
-	    bench=$${case%%:*}; patch=$${case#*:}; work=$(UNIT_DIR)/bad/$$bench; \
+	    bench=$${case%%:*}; patch=$${case#*:}; work=$(UNIT_DIR)/bad/$$bench-$$(basename $$patch .patch); \
 	    rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/rtl; \
 	    (cd $$work && patch -p1 -s < $(CURDIR)/$$patch) || { echo "unit-tests-bad: $$patch does not apply"; failed="$$failed $$bench"; continue; }; \
 	    $(call run_unit_build,$$bench,$$work/obj,$(addprefix $$work/,$(RTL_FILES)) $(UNIT_MODELS) tests/unit/$$bench.sv) \

@@ -723,13 +723,15 @@ module ncic_pass_sequencer
   assign eq_offset = results[8:0];
 
   // Queue E chips for the despreader
+  // An abort empties the queue at once, so that no chip of the aborted pass reaches the
+  // despreader after the abort.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       equalized_return <= '0;
       equalized_head <= '0;
       equalized_tail <= '0;
       equalized_count <= '0;
-    end else if (!running) begin
+    end else if (!running || begin_abort) begin
       equalized_return <= '0;
       equalized_head <= '0;
       equalized_tail <= '0;
@@ -769,6 +771,9 @@ module ncic_pass_sequencer
   assign replay_step = eq_valid || e_valid;
 
   // Drive the R memory
+  // An abort also drops the R reads still in flight. The state leaves RUN only one cycle after
+  // the abort, and a read returning then would reach the MAC array's word queue after its flush
+  // and shift every later pass by one word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       regenerated_enable <= 1'b0;
@@ -777,7 +782,7 @@ module ncic_pass_sequencer
     end else begin
       regenerated_enable <= feed_regenerated_request || regenerated_accept;
       regenerated_write <= regenerated_store;
-      if (!running) begin
+      if (!running || begin_abort) begin
         regenerated_return <= '0;
       end else begin
         regenerated_return <= {regenerated_return[1:0], feed_regenerated_grant};

@@ -6,6 +6,8 @@ module ncic_pass_sequencer_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
 
+  logic        begin_request = 1'b0;
+  logic [7:0]  begin_number = '0;
   logic        begin_accept;
   logic [7:0]  query_number;
   logic        query_complete = 1'b0;
@@ -45,8 +47,11 @@ module ncic_pass_sequencer_tb;
   logic [7:0]  range_start_position;
   logic        eq_valid;
   logic [8:0]  eq_offset;
+  logic        cpich_done = 1'b0;
   logic        e_valid;
   logic [31:0] e_data;
+  logic        symbol_ready = 1'b0;
+  logic        r_valid = 1'b0;
   logic        r_ready;
 
   logic        regenerator_start;
@@ -66,7 +71,10 @@ module ncic_pass_sequencer_tb;
   logic [9:0]  mac_units;
   logic        mac_word_valid;
   logic [63:0] mac_word_data;
+  logic        mac_word_taken = 1'b0;
   logic        unit_allow;
+  logic        issue_done = 1'b0;
+  logic        result_valid = 1'b0;
 
   logic        subtract_start;
   logic [10:0] subtract_first_chip;
@@ -87,8 +95,8 @@ module ncic_pass_sequencer_tb;
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
-    .begin_request(1'b0),
-    .begin_number(8'd0),
+    .begin_request(begin_request),
+    .begin_number(begin_number),
     .begin_accept(begin_accept),
     .query_number(query_number),
     .query_complete(query_complete),
@@ -129,16 +137,16 @@ module ncic_pass_sequencer_tb;
     .replay_step(replay_step),
     .cpich_clear(cpich_clear),
     .range_start_position(range_start_position),
-    .cpich_done(1'b0),
+    .cpich_done(cpich_done),
     .eq_valid(eq_valid),
     .eq_offset(eq_offset),
     .e_valid(e_valid),
     .e_data(e_data),
-    .symbol_ready(1'b0),
+    .symbol_ready(symbol_ready),
     .regenerator_start(regenerator_start),
     .regenerator_mask(regenerator_mask),
     .regenerator_scale(regenerator_scale),
-    .r_valid(1'b0),
+    .r_valid(r_valid),
     .r_address(9'd0),
     .r_data(32'd0),
     .r_ready(r_ready),
@@ -157,11 +165,11 @@ module ncic_pass_sequencer_tb;
     .mac_units(mac_units),
     .mac_word_valid(mac_word_valid),
     .mac_word_data(mac_word_data),
-    .mac_word_taken(1'b0),
+    .mac_word_taken(mac_word_taken),
     .unit_allow(unit_allow),
     .unit_start(1'b0),
-    .issue_done(1'b0),
-    .result_valid(1'b0),
+    .issue_done(issue_done),
+    .result_valid(result_valid),
     .result_saturated(32'd0),
     .subtract_start(subtract_start),
     .subtract_first_chip(subtract_first_chip),
@@ -298,7 +306,137 @@ module ncic_pass_sequencer_tb;
     check_reset_values("after three edges in reset");
   endtask
 
+  // Take the words that the sequencer sends to the MAC array, one a cycle once queued
+  int words_held = 0;
+  int words_sent = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      words_held = 0;
+      mac_word_taken = 1'b0;
+    end else begin
+      mac_word_taken = words_held > 0;
+      words_held = words_held + int'(mac_word_valid) - int'(mac_word_taken);
+      words_sent += int'(mac_word_valid);
+    end
+  end
+
+  // Load the eight tap pairs of the next pass
+  task automatic load_taps(input string pass);
+    for (int waited = 0; !tap_load_start && waited < 100; waited++) @(negedge clk);
+    check($sformatf("tap load of %s started", pass), tap_load_start);
+    @(negedge clk);
+    tap_load_valid = 1'b1;
+    repeat (8) @(negedge clk);
+    tap_load_valid = 1'b0;
+  endtask
+
+  // Abort a window in its reconvolution pass
+  // The writer begins window j + 2 while window j is in RC(1) with R reads and E chips in
+  // flight. Nothing of the pass may leave the sequencer after the abort cycle, and the rest of
+  // the window goes out as zeros. Returns whether an R read issued two cycles before the abort
+  // was still in flight.
+  task automatic run_abort(input int delay, output bit read_in_flight);
+    logic [2:0] grants;
+    int stray_words;
+    int stray_chips;
+    int zeros;
+    int lasts;
+    bit nonzero;
+
+    active_neighbors = 2'd1;
+    active_position[0] = 16'($urandom % FRAME_CHIPS);
+    active_code[0] = 13'($urandom);
+    query_complete = 1'b1;
+    query_slot = 4'd5;
+    query_index = 3'd1;
+    rst_n = 1'b1;
+    @(negedge clk);
+    query_complete = 1'b0;
+
+    // Run EQ(1) to its last result, loading the taps of RC(1) once its MACs are issued
+    load_taps("EQ(1)");
+    for (int waited = 0; !mac_pass_start && waited < 100; waited++) @(negedge clk);
+    check("EQ(1) started", mac_pass_start && !mac_reconvolution);
+    fork
+      begin
+        result_valid = 1'b1;
+        repeat (512) @(negedge clk);
+        result_valid = 1'b0;
+      end
+      begin
+        repeat (480) @(negedge clk);
+        issue_done = 1'b1;
+        load_taps("RC(1)");
+      end
+    join
+    cpich_done = 1'b1;
+
+    // Start RC(1) with regenerated chips ready and the despreader free
+    for (int waited = 0; !mac_pass_start && waited < 100; waited++) @(negedge clk);
+    issue_done = 1'b0;
+    check("RC(1) started", mac_pass_start && mac_reconvolution && mac_units == 10'd519);
+    r_valid = 1'b1;
+    symbol_ready = 1'b1;
+    words_sent = 0;
+    grants = '0;
+    repeat (delay) begin
+      @(negedge clk);
+      grants = {grants[1:0], dut.feed_regenerated_grant};
+    end
+    check("R words sent before the abort", words_sent > 0);
+
+    // Begin window j + 2 in this cycle
+    begin_request = 1'b1;
+    begin_number = process_number + 8'd2;
+    #1;
+    check("abort raised", flush);
+    read_in_flight = grants[2];
+    @(negedge clk);
+    begin_request = 1'b0;
+    check("abort reported", window_aborted);
+
+    // Follow the rest of the window
+    stray_words = 0;
+    stray_chips = 0;
+    zeros = 0;
+    lasts = 0;
+    nonzero = 1'b0;
+    for (int waited = 0; zeros < 512 && waited < 1000; waited++) begin
+      stray_words += int'(mac_word_valid);
+      stray_chips += int'(e_valid);
+      if (out_valid) begin
+        zeros++;
+        nonzero |= out_data != '0;
+        lasts += int'(out_last);
+        if (out_last) begin
+          check("last flag on chip 511", zeros == 512);
+        end
+      end
+      @(negedge clk);
+    end
+    check($sformatf("abort at cycle %0d of RC(1): %0d words after the abort", delay, stray_words),
+          stray_words == 0);
+    check($sformatf("abort at cycle %0d of RC(1): %0d E chips after the abort", delay, stray_chips),
+          stray_chips == 0);
+    check("aborted window sent as 512 zeros", zeros == 512 && !nonzero && lasts == 1);
+    repeat (10) @(negedge clk);
+    check("no word once the window is sent", !mac_word_valid && !e_valid && !serving_read_request);
+    $display("abort at cycle %0d of RC(1): read in flight %0d, %0d words and %0d E chips after it",
+             delay, read_in_flight, stray_words, stray_chips);
+
+    r_valid = 1'b0;
+    symbol_ready = 1'b0;
+    cpich_done = 1'b0;
+    #1;
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+  endtask
+
   initial begin
+    int reads_in_flight;
+    bit read_in_flight;
+
     $display("pass sequencer test");
 
     // Start the gated registers away from their reset values
@@ -334,6 +472,14 @@ module ncic_pass_sequencer_tb;
       run_window(i % 3, int'($urandom % FRAME_CHIPS), int'($urandom % FRAME_CHIPS),
                  int'($urandom % 15), int'($urandom % 5));
     end
+
+    // Abort windows in RC(1) over a span of cycles
+    reads_in_flight = 0;
+    for (int delay = 20; delay < 28; delay++) begin
+      run_abort(delay, read_in_flight);
+      reads_in_flight += int'(read_in_flight);
+    end
+    check($sformatf("an R read in flight across %0d of 8 aborts", reads_in_flight), reads_in_flight > 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
