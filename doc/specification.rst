@@ -410,14 +410,17 @@ document, together with what the other domains see.
   active.
 * ``ring_rst_n`` resets only the ring node. Configuration is kept.
 
-The sample FIFO is in reset while ``rst_n`` or ``fe_rst_n`` is low. A
-front-end reset that begins soon after the FIFO leaves a reset is merged with
-that reset when the release between them spans at most three rising edges of
-``clk``, counting only the edges that find both ``rst_n`` and ``fe_rst_n``
-high. The second reset then keeps the FIFO in reset and ``s_axis_tready``
-low for its length, but gives no stream break or neighbor hold of its own.
-After a release of four edges or more it acts as a front-end reset on its
-own. The two cases differ at the ports only when a commit becomes active
+The sample FIFO is in reset while ``rst_n`` or ``fe_rst_n`` is low. Its
+read side, in the core domain, is reset by ``rst_n`` alone and takes
+``fe_rst_n`` through a two-stage synchronizer on ``clk``, which ``test_mode``
+does not bypass. A front-end reset therefore changes no core register
+between ``clk`` edges. A front-end reset that begins soon after the FIFO
+leaves a reset is merged with that reset when the release between them spans
+at most three rising edges of ``clk``, counting only the edges that find both
+``rst_n`` and ``fe_rst_n`` high. The second reset then keeps the FIFO in
+reset and ``s_axis_tready`` low for its length, but gives no stream break or
+neighbor hold of its own. After a release of four edges or more it acts as
+a front-end reset on its own. The two cases differ at the ports only when a commit becomes active
 between the start of the first reset and that of the second. After a merged
 pair the neighbors run with that commit, and after two separate resets they
 stay disabled until the next commit becomes active. A core reset is never

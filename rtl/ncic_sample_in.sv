@@ -31,10 +31,13 @@ module ncic_sample_in
   localparam int ADDRESS_BITS = $clog2(FIFO_DEPTH);
   localparam int POINTER_BITS = ADDRESS_BITS + 1;
 
-  // FIFO resets, both sides from both reset ports
+  // FIFO resets
+  // The write side is reset by both reset ports. The read side is reset by rst_n alone and
+  // takes fe_rst_n through a synchronizer on clk as a synchronous clear, so that a front-end
+  // reset never changes a core register between clk edges.
   logic fifo_reset_raw_n;
   logic write_rst_n;
-  logic read_rst_n;
+  logic read_released;
 
   assign fifo_reset_raw_n = core_rst_n_raw & fe_rst_n;
 
@@ -45,11 +48,13 @@ module ncic_sample_in
     .rst_n_out (write_rst_n)
   );
 
-  ncic_reset_sync u_read_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (fifo_reset_raw_n),
-    .test_mode (test_mode),
-    .rst_n_out (read_rst_n)
+  // The raw core reset clears this synchronizer, so that it counts clk edges from the release
+  // of either reset alike.
+  ncic_sync u_front_end_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n_raw),
+    .d     (fe_rst_n),
+    .q     (read_released)
   );
 
   // Write side
@@ -124,6 +129,7 @@ module ncic_sample_in
   logic [POINTER_BITS-1:0] read_pointer_next;
   logic [POINTER_BITS-1:0] write_pointer_at_read;
   logic                    read_running_q;
+  logic [1:0]              running_delay_q;
   logic                    fifo_empty;
   logic                    fifo_pop;
   logic                    fifo_running;
@@ -136,7 +142,7 @@ module ncic_sample_in
 
   ncic_sync #(.WIDTH(POINTER_BITS)) u_write_pointer_sync (
     .clk   (clk),
-    .rst_n (read_rst_n),
+    .rst_n (rst_n),
     .d     (write_pointer_gray),
     .q     (write_pointer_at_read)
   );
@@ -146,8 +152,13 @@ module ncic_sample_in
 
   assign fifo_pop = ~fifo_empty & ~loss_seen & (~sample_valid_q | sample_take);
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  // clear the read side while the front end is in reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_running_q <= 1'b0;
+      read_pointer <= '0;
+      read_pointer_gray <= '0;
+    end else if (!read_released) begin
       read_running_q <= 1'b0;
       read_pointer <= '0;
       read_pointer_gray <= '0;
@@ -160,14 +171,20 @@ module ncic_sample_in
     end
   end
 
-  // A FIFO reset reaches the core logic through this synchronizer, so that the
-  // alignment state sees a front-end reset without being reset by it.
-  ncic_sync u_running_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (read_running_q),
-    .q     (fifo_running)
-  );
+  // Delay the running flag by two edges but drop it with the synchronizer. The stream is then
+  // seen running only after four clk edges of release, so a front-end reset that follows a
+  // shorter release merges with the reset before it (Specification, Resets).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_delay_q <= '0;
+    end else if (!read_released) begin
+      running_delay_q <= '0;
+    end else begin
+      running_delay_q <= {running_delay_q[0], read_running_q};
+    end
+  end
+
+  assign fifo_running = running_delay_q[1] & read_released;
 
   // capture the word behind the synchronized write pointer
   ncic_clock_gate u_sample_gate (

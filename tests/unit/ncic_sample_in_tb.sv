@@ -265,6 +265,50 @@ module ncic_sample_in_tb;
     edges_released = (core_rst_n_raw && fe_rst_n) ? edges_released + 1 : 0;
   end
 
+  // Hold the core registers of the read side across a front-end reset
+  // Every core register and the sample gate enable must keep their values from the fall of
+  // fe_rst_n to the next clk edge. The values are taken 0.5 ns after each clk edge and compared
+  // 0.3 ns after the fall, when no clk edge lies between.
+  typedef struct packed {
+    logic [4:0] read_pointer;
+    logic [4:0] read_pointer_gray;
+    logic [4:0] write_pointer_at_read;
+    logic       read_running;
+    logic       fifo_running;
+    logic       fifo_pop;
+    logic       sample_valid;
+  } read_side_t;
+
+  read_side_t read_side_taken;
+  realtime    clk_edge_time = 0.0;
+  realtime    read_side_time = -1.0;
+  int         falls_checked = 0;
+
+  function automatic read_side_t read_side();
+    return {dut.read_pointer, dut.read_pointer_gray, dut.write_pointer_at_read, dut.read_running_q,
+            dut.fifo_running, dut.fifo_pop, dut.sample_valid_q};
+  endfunction
+
+  always @(clk) begin
+    clk_edge_time = $realtime;
+    #0.5;
+    read_side_taken = read_side();
+    read_side_time = $realtime;
+  end
+
+  always @(negedge fe_rst_n) begin
+    realtime fall_time;
+    fall_time = $realtime;
+    if (core_rst_n_raw && read_side_time > clk_edge_time) begin
+      #0.3;
+      if (clk_edge_time < fall_time) begin
+        falls_checked++;
+        check($sformatf("read side unchanged between clk edges at a front-end reset (%h, then %h)",
+                        read_side_taken, read_side()), read_side() == read_side_taken);
+      end
+    end
+  end
+
   // no transfer while either side is in reset
   always @(negedge fe_clk) begin
     if (!fe_rst_n || !core_rst_n_raw) begin
@@ -499,6 +543,9 @@ module ncic_sample_in_tb;
         $display("%s: %0d front-end resets reported", name, reported);
       end
     end
+
+    check($sformatf("read side held at %0d front-end resets", falls_checked), falls_checked >= 8);
+    $display("read side held at %0d front-end resets between clk edges", falls_checked);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
