@@ -127,6 +127,7 @@ module ncic_sample_in
 
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] read_pointer_next;
+  logic [POINTER_BITS-1:0] write_pointer_synced;
   logic [POINTER_BITS-1:0] write_pointer_at_read;
   logic                    read_running_q;
   logic [1:0]              running_delay_q;
@@ -144,8 +145,23 @@ module ncic_sample_in
     .clk   (clk),
     .rst_n (rst_n),
     .d     (write_pointer_gray),
-    .q     (write_pointer_at_read)
+    .q     (write_pointer_synced)
   );
+
+  // Delay the write pointer by one more edge
+  // A front-end reset moves the write pointer to zero in one jump. Its
+  // synchronizer can pass the jump one edge before read_released falls, when
+  // the reset's own synchronizer resolves late, and the FIFO would then look
+  // full of stale words. This stage keeps the jump behind read_released.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer_at_read <= '0;
+    end else if (!read_released) begin
+      write_pointer_at_read <= '0;
+    end else begin
+      write_pointer_at_read <= write_pointer_synced;
+    end
+  end
 
   assign fifo_empty = read_pointer_gray == write_pointer_at_read;
   assign read_pointer_next = read_pointer + 1'b1;
