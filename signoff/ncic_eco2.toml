@@ -34,6 +34,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, so the synthesized netlist has neither"
 
+# Front-end reset into the read side of the sample FIFO, listed ahead of the
+# reset entry, which would otherwise take this crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["fe_rst_n"]
+to = ["u_sample_in.u_front_end_sync.*"]
+modes = ["func"]
+reason = "fe_rst_n reaches the core domain only through this ncic_sync, whose output clears the FIFO read pointers and holds off every read in step with clk, so a front-end reset never changes a core register between clk edges"
+
 # Resets
 [[crossing]]
 scheme = "reset"
