@@ -311,13 +311,13 @@ module ncic_sample_in
         half_q <= ~half_q;
       end
 
-      if (marker_cut) begin
-        window_open_q <= 1'b0;
+      // keep the window open from its first sample to its last chip
+      if (sample_accept) begin
+        window_open_q <= ~(chip_complete & last_chip);
       end
 
       // advance chip and window after the second sample
       if (chip_complete) begin
-        window_open_q <= ~last_chip;
         chip_count_q <= chip_count_q + 9'd1;
         if (last_chip) begin
           window_count_q <= last_window ? 3'd0 : window_count_q + 3'd1;
@@ -399,7 +399,9 @@ module ncic_sample_in
       fifo_running_q <= 1'b0;
       stream_reset_q <= 1'b0;
     end else begin
-      window_abandon_q <= (marker_cut | stream_lost) & window_open_q;
+      // A front-end reset at a window boundary abandons the empty window that follows, so that
+      // the last complete window stops waiting for its right span.
+      window_abandon_q <= (marker_cut & window_open_q) | (stream_lost & aligned_q);
       marker_missing_q <= marker_late;
       marker_misplaced_q <= marker_cut | padding_start;
       fifo_full_seen_q <= fifo_full_at_read;

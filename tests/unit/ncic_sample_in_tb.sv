@@ -100,7 +100,10 @@ module ncic_sample_in_tb;
   endfunction
 
   // Check one epoch of samples against what the block sent. A truncated epoch
-  // ends in a reset, so only a prefix of its chips is expected.
+  // ends in a reset, so only a prefix of its chips is expected. A window is open
+  // from its first sample until its last chip, and a misplaced marker abandons
+  // an open window. A front-end reset abandons one window whenever the stream
+  // is aligned, the empty window after a complete one included.
   task automatic check_epoch(input string name, input bit truncated, input bit front_end_reset);
     chip_t       expected [$];
     int          chips_before_missing [$];
@@ -171,8 +174,8 @@ module ncic_sample_in_tb;
         chip.window = 3'(position / 1024);
         chip.slot = 4'(slot);
         expected.push_back(chip);
-        open = chip.index != 9'd511;
       end
+      open = position % 1024 != 1023;
       position = (position + 1) % 5120;
     end
 
@@ -197,7 +200,7 @@ module ncic_sample_in_tb;
     foreach (chips_before_abandon[i]) begin
       expected_abandon += int'(chips_before_abandon[i] <= count);
     end
-    if (truncated && front_end_reset && count > 0 && observed_chips[count - 1].index != 9'd511) begin
+    if (front_end_reset && aligned) begin
       expected_abandon++;
     end
     check($sformatf("%s: abandon %0d, expected %0d", name, observed_abandon, expected_abandon),
@@ -355,7 +358,8 @@ module ncic_sample_in_tb;
     release_check("power-up");
 
     // Junk, then markers at samples 2500, 3000, 5119, 5110, a missing one
-    // answered at sample 1, and markers at 5104 and 5103 of their slots.
+    // answered at sample 1, markers at 5104 and 5103 of their slots, one
+    // sample into window 1 and on the first sample of window 2.
     send(301, 1'b0);
     send(5120, 1'b1);
     send(2500, 1'b1);
@@ -366,6 +370,8 @@ module ncic_sample_in_tb;
     send(5120, 1'b1);
     send(5104, 1'b1);
     send(5103, 1'b1);
+    send(1025, 1'b1);
+    send(2048, 1'b1);
     send(5120, 1'b1);
     send(700, 1'b0);
     $display("alignment stream sent");
@@ -435,6 +441,24 @@ module ncic_sample_in_tb;
     overflow_allowed = 1'b0;
     check_epoch("epoch 3", 1'b1, 1'b1);
 
+    // Front-end resets after a complete window, with no sample and with one
+    // sample of the next window. Each abandons that window.
+    for (int extra = 0; extra <= 1; extra++) begin
+      string name;
+
+      name = $sformatf("front-end reset %0d samples after a complete window", extra);
+      send(10, 1'b0);
+      send(1024 + extra, 1'b1);
+      drain();
+      fe_rst_n = 1'b0;
+      repeat (3) @(posedge fe_clk);
+      #5.1;
+      fe_rst_n = 1'b1;
+      release_check(name);
+      drain();
+      check_epoch(name, 1'b0, 1'b1);
+    end
+
     // front-end reset while unaligned, then a clean end
     send(20, 1'b0);
     fe_rst_n = 1'b0;
@@ -446,7 +470,7 @@ module ncic_sample_in_tb;
     send(5120 + 1030, 1'b1);
     drain();
     check_epoch("epoch 5", 1'b0, 1'b0);
-    check($sformatf("front-end resets reported (%0d)", observed_front_end_resets), observed_front_end_resets == 3);
+    check($sformatf("front-end resets reported (%0d)", observed_front_end_resets), observed_front_end_resets == 5);
 
     // Core reset, then a front-end reset. A merged one reports nothing,
     // because the core reset reports none. Both leave the stream unaligned.
