@@ -56,8 +56,9 @@ module ncic
   logic        commit_activated;
 
   logic        begin_request;
-  logic [7:0]  begin_number;
   logic        begin_accept;
+  logic        lose_request;
+  logic [7:0]  lose_number;
   logic [7:0]  query_number;
   logic        query_complete;
   logic        query_skip;
@@ -228,8 +229,9 @@ module ncic
     .window_abandon(window_abandon),
     .stream_break(marker_misplaced || stream_reset),
     .begin_request(begin_request),
-    .begin_number(begin_number),
     .begin_accept(begin_accept),
+    .lose_request(lose_request),
+    .lose_number(lose_number),
     .query_number(query_number),
     .query_complete(query_complete),
     .query_skip(query_skip),
@@ -322,8 +324,9 @@ module ncic
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .begin_request(begin_request),
-    .begin_number(begin_number),
     .begin_accept(begin_accept),
+    .lose_request(lose_request),
+    .lose_number(lose_number),
     .query_number(query_number),
     .query_complete(query_complete),
     .query_skip(query_skip),

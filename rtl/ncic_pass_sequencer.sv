@@ -8,8 +8,9 @@ module ncic_pass_sequencer
   input  logic        scan_en,
 
   input  logic        begin_request,
-  input  logic [7:0]  begin_number,
   output logic        begin_accept,
+  input  logic        lose_request,
+  input  logic [7:0]  lose_number,
   output logic [7:0]  query_number,
   input  logic        query_complete,
   input  logic        query_skip,
@@ -223,19 +224,19 @@ module ncic_pass_sequencer
   assign following_step = step_after(step, neighbors);
   assign last_step = step_serving;
 
-  // Meet the sample writer at each window it begins
-  // In the cycle the writer begins window j it takes the buffer that window j - 2 still reads, so
-  // j - 2 is dropped if it has not started and aborted if it has not issued all its chips.
+  // Meet the sample writer at each buffer it takes
+  // A window that loses chips it still reads is dropped if it has not started and aborted if it
+  // has not issued all its chips.
   assign begin_accept = begin_request;
-  assign begin_drop = begin_request && begin_number - next_number == 8'd2 && query_complete;
-  assign begin_abort = begin_request && busy && begin_number - current_number == 8'd2
+  assign begin_drop = lose_request && lose_number == next_number && query_complete;
+  assign begin_abort = lose_request && busy && lose_number == current_number
                     && chips_pushed != 10'd512 && !(out_valid && out_last);
   assign flush = begin_abort;
 
   assign query_number = next_number;
   assign process_number = current_number;
-  assign start_window = state == IDLE && !begin_request && query_complete;
-  assign skip_window = state == IDLE && !begin_request && query_skip;
+  assign start_window = state == IDLE && !begin_request && !lose_request && query_complete;
+  assign skip_window = state == IDLE && !begin_request && !lose_request && query_skip;
 
   // Step through a window
   always_ff @(posedge clk or negedge rst_n) begin

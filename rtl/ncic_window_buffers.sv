@@ -16,8 +16,9 @@ module ncic_window_buffers (
   input  logic        stream_break,
 
   output logic        begin_request,
-  output logic [7:0]  begin_number,
   input  logic        begin_accept,
+  output logic        lose_request,
+  output logic [7:0]  lose_number,
 
   input  logic [7:0]  query_number,
   output logic        query_complete,
@@ -59,7 +60,10 @@ module ncic_window_buffers (
   logic [2:0]  writer_select;
   logic [2:0]  new_select;
   logic [7:0]  write_number;
+  logic [7:0]  begin_number;
   logic [9:0]  writer_count;
+  logic        writer_writing;
+  logic        writer_complete;
 
   logic        skid_valid;
   logic        skid_begun;
@@ -70,6 +74,9 @@ module ncic_window_buffers (
   logic        abandon_pending;
   logic        break_pending;
   logic        abandon_now;
+  logic        abandon_empty;
+  logic        lose_begin;
+  logic        lose_left;
   logic        writer_blocked;
   logic        writer_grant;
   logic        writer_last;
@@ -81,6 +88,7 @@ module ncic_window_buffers (
   logic        read_left;
   logic        read_right;
   logic [2:0]  read_current;
+  logic [2:0]  read_select;
   logic [9:0]  read_count;
   logic [2:0]  process_current;
   logic        read_go;
@@ -152,14 +160,19 @@ module ncic_window_buffers (
   end
 
   // Abandon after any chip already taken
-  assign abandon_now = (window_abandon && !(skid_valid && skid_begun)) || (abandon_pending && writer_grant);
+  // A chip in the skid register always belongs to the abandoned window, even a first chip that
+  // has not begun its buffer yet, so the abandon waits until that chip is written.
+  assign abandon_now = (window_abandon && (!skid_valid || writer_grant)) || (abandon_pending && writer_grant);
+  assign writer_writing = (writer_select & buffer_writing) != 3'd0;
+  assign writer_complete = (writer_select & buffer_complete) != 3'd0;
+  assign abandon_empty = abandon_now && (!writer_writing || (writer_grant && writer_last));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       abandon_pending <= 1'b0;
-    end else if (window_abandon && skid_valid && skid_begun && !writer_grant) begin
+    end else if (window_abandon && skid_valid && !writer_grant) begin
       abandon_pending <= 1'b1;
-    end else if (writer_grant || begin_accept) begin
+    end else if (writer_grant) begin
       abandon_pending <= 1'b0;
     end
   end
@@ -168,7 +181,7 @@ module ncic_window_buffers (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       break_pending <= 1'b0;
-    end else if (stream_break) begin
+    end else if (stream_break || abandon_now) begin
       break_pending <= 1'b1;
     end else if (begin_accept) begin
       break_pending <= 1'b0;
@@ -176,7 +189,9 @@ module ncic_window_buffers (
   end
 
   // Track buffer contents
-  // Buffers are chosen by one-hot selects, and window w goes to the buffer after that of w - 1.
+  // Buffers are chosen by one-hot selects, and each window that gets a chip goes to the buffer
+  // after that of the window begun before it. A window abandoned before its first chip takes a
+  // number but no buffer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       writer_select <= 3'b100;
@@ -187,6 +202,8 @@ module ncic_window_buffers (
     end else begin
       if (begin_accept) begin
         writer_select <= new_select;
+      end
+      if (begin_accept || abandon_empty) begin
         write_number <= begin_number;
       end
       for (int b = 0; b < 3; b++) begin
@@ -241,7 +258,7 @@ module ncic_window_buffers (
         buffer_index[b] <= '0;
       end else begin
         buffer_tag[b] <= begin_number;
-        buffer_follows[b] <= !break_pending;
+        buffer_follows[b] <= !break_pending && writer_complete;
         buffer_slot[b] <= skid_slot;
         buffer_index[b] <= skid_window;
       end
@@ -293,6 +310,28 @@ module ncic_window_buffers (
   assign query_skip = (query_current & buffer_abandoned) != 3'd0
                    || (query_current == 3'd0 && $signed(query_number - write_number) <= 0);
 
+  // Name the window that loses its chips
+  // A begun window takes the buffer of a complete window at once. The window in the buffer after
+  // the writer's keeps its left span, chips 509 to 511 of the writer's buffer, until the writer
+  // reaches chip 509, and the registered pulse then ends any read of it by an abort.
+  assign lose_begin = begin_request && (new_select & buffer_complete) != 3'd0;
+  assign lose_request = lose_begin || lose_left;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lose_left <= 1'b0;
+    end else begin
+      lose_left <= writer_grant && skid_index == 9'd509 && (new_select & buffer_follows) != 3'd0;
+    end
+  end
+
+  always_comb begin
+    lose_number = '0;
+    for (int b = 0; b < 3; b++) begin
+      lose_number = lose_number | (new_select[b] ? buffer_tag[b] : 8'd0);
+    end
+  end
+
   // Name the neighbors of the processed window
   // The processed window changes at least a few cycles before its first access, so the
   // registered numbers keep adders out of the request path.
@@ -303,19 +342,21 @@ module ncic_window_buffers (
 
   // Decide a pass read
   // Chips are counted from the processed window, so the left span is negative and the right span
-  // starts at 512. The left span is read only from a complete window that the stream continues
-  // into the processed one without a realignment.
+  // starts at 512. The left span is read from the buffer before the processed window's own, and
+  // only when the window continues a complete one there without a realignment. That buffer may
+  // already hold the writer's next window, whose chips stay below 509 while the left span is read.
   assign read_number = read_chip[10] ? left_number : (read_chip[9] ? right_number : process_number);
   assign read_address = read_chip[8:0];
   assign read_left = read_chip[10];
   assign read_right = !read_chip[10] && read_chip[9];
+  assign read_select = read_left ? {process_current[0], process_current[2:1]} : read_current;
 
   always_comb begin
     read_go = 1'b0;
     read_wait = 1'b0;
     read_missing = 1'b0;
     if (read_left) begin
-      read_go = (read_current & buffer_complete) != 3'd0 && (process_current & buffer_follows) != 3'd0;
+      read_go = (process_current & buffer_follows) != 3'd0;
     end else if (read_current != 3'd0) begin
       if ({1'b0, read_address} < read_count) begin
         read_go = 1'b1;
@@ -326,11 +367,13 @@ module ncic_window_buffers (
       end
     end else if ($signed(read_number - write_number) > 0) begin
       read_wait = 1'b1;
+    end else begin
+      read_missing = read_right;
     end
   end
 
   assign read_zero = !read_go && !read_wait;
-  assign read_grant = read_request && !read_wait && !(read_go && (pass_write_hit & read_current) != 3'd0);
+  assign read_grant = read_request && !read_wait && !(read_go && (pass_write_hit & read_select) != 3'd0);
 
   // Decide a pass write
   assign write_number_target = write_chip[10] ? left_number : (write_chip[9] ? right_number : process_number);
@@ -342,9 +385,10 @@ module ncic_window_buffers (
   // writer's own test repeats the pass decisions for its buffer alone, which keeps the read
   // decision out of the buffer state updates.
   assign pass_write_hit = write_go ? write_current : 3'd0;
-  assign pass_read_hit = (read_request && read_go) ? (read_current & ~pass_write_hit) : 3'd0;
+  assign pass_read_hit = (read_request && read_go) ? (read_select & ~pass_write_hit) : 3'd0;
   assign writer_blocked = (read_request && !read_left && read_number == write_number
                            && {1'b0, read_address} < writer_count)
+                       || (read_request && read_left && (process_current & buffer_follows & new_select) != 3'd0)
                        || (write_request && write_number_target == write_number
                            && {1'b0, write_address} < writer_count);
   assign writer_grant = skid_valid && skid_begun && !writer_blocked;
@@ -457,7 +501,7 @@ module ncic_window_buffers (
 
   always_ff @(posedge clk) begin
     response_zero <= {response_zero[1:0], read_zero};
-    response_buffer[0] <= read_current;
+    response_buffer[0] <= read_select;
     response_buffer[1] <= response_buffer[0];
     response_buffer[2] <= response_buffer[1];
   end

@@ -6,7 +6,10 @@ module ncic_pass_sequencer_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
 
+  logic        begin_request = 1'b0;
   logic        begin_accept;
+  logic        lose_request = 1'b0;
+  logic [7:0]  lose_number = '0;
   logic [7:0]  query_number;
   logic        query_complete = 1'b0;
   logic [3:0]  query_slot = '0;
@@ -87,9 +90,10 @@ module ncic_pass_sequencer_tb;
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
-    .begin_request(1'b0),
-    .begin_number(8'd0),
+    .begin_request(begin_request),
     .begin_accept(begin_accept),
+    .lose_request(lose_request),
+    .lose_number(lose_number),
     .query_number(query_number),
     .query_complete(query_complete),
     .query_skip(1'b0),
@@ -298,6 +302,101 @@ module ncic_pass_sequencer_tb;
     check_reset_values("after three edges in reset");
   endtask
 
+  // Offer one cycle of a begun window and a lost one, and check the flush in that cycle
+  task automatic offer_loss(input bit begun, input bit lost, input int number, input bit flushed, input string what);
+    begin_request = begun;
+    lose_request = lost;
+    lose_number = 8'(number);
+    #1;
+    check($sformatf("%s: flush %0b", what, flush), flush == flushed);
+    @(negedge clk);
+    begin_request = 1'b0;
+    lose_request = 1'b0;
+  endtask
+
+  // Drop and abort only the window named by a lost buffer
+  // A window is started in its first pass. A begun window alone, as when the writer begins
+  // the window two after it, and a loss of other windows leave it running; a loss of its own
+  // number aborts it into 512 zero chips. A complete window that loses its buffer before it
+  // starts is dropped, also in the cycle in which it would start, and a dropped window 0 still
+  // makes a processing slot start.
+  task automatic run_losses();
+    int chips;
+    int zeros;
+    int lasts;
+
+    active_neighbors = 2'd0;
+    query_complete = 1'b1;
+    query_slot = 4'd5;
+    query_index = 3'd4;
+    rst_n = 1'b1;
+    @(negedge clk);
+    query_complete = 1'b0;
+    check("window 0 started", dut.busy && process_number == 8'd0 && query_number == 8'd1);
+    for (int waited = 0; !tap_load_start && waited < 100; waited++) @(negedge clk);
+    @(negedge clk);
+    tap_load_valid = 1'b1;
+    repeat (8) @(negedge clk);
+    tap_load_valid = 1'b0;
+    for (int waited = 0; !mac_pass_start && waited < 100; waited++) @(negedge clk);
+    check("EQ(0) started", mac_pass_start);
+    repeat (3) @(negedge clk);
+
+    offer_loss(1'b1, 1'b0, 0, 1'b0, "window 2 begun while window 0 runs");
+    check("no abort for a begun window", !window_aborted && !window_dropped && dut.state == dut.RUN);
+    offer_loss(1'b0, 1'b1, 7, 1'b0, "loss of window 7");
+    offer_loss(1'b0, 1'b1, 1, 1'b0, "loss of window 1 before it is complete");
+    check("no abort or drop for other windows", !window_aborted && !window_dropped && dut.state == dut.RUN
+          && query_number == 8'd1);
+
+    // abort the running window
+    chips = 0;
+    zeros = 0;
+    lasts = 0;
+    fork
+      begin
+        offer_loss(1'b1, 1'b1, 0, 1'b1, "loss of window 0 while it runs");
+        check("window 0 aborted", window_aborted && !window_dropped);
+      end
+      begin
+        for (int cycle_count = 0; cycle_count < 600; cycle_count++) begin
+          @(posedge clk);
+          if (out_valid) begin
+            chips++;
+            zeros += int'(out_data == 32'd0);
+            lasts += int'(out_last && chips == 512);
+          end
+        end
+      end
+      begin
+        // drop window 1, a window 0, while window 0 sends its zeros
+        repeat (20) @(negedge clk);
+        query_complete = 1'b1;
+        query_slot = 4'd6;
+        query_index = 3'd0;
+        offer_loss(1'b0, 1'b1, 1, 1'b0, "loss of window 1 while window 0 sends zeros");
+        check("window 1 dropped with a slot start", window_dropped && slot_start && processing_slot == 4'd6
+              && processing_window == 3'd0 && query_number == 8'd2 && process_number == 8'd0);
+        query_complete = 1'b0;
+      end
+    join
+    check($sformatf("window 0 sent as %0d chips, %0d zeros, %0d last", chips, zeros, lasts),
+          chips == 512 && zeros == 512 && lasts == 1);
+    check("idle after the aborted window", dut.state == dut.IDLE && !dut.busy);
+
+    // a loss in the cycle in which window 2 would start drops it instead
+    query_complete = 1'b1;
+    query_slot = 4'd6;
+    query_index = 3'd1;
+    offer_loss(1'b0, 1'b1, 2, 1'b0, "loss of window 2 as it would start");
+    query_complete = 1'b0;
+    check("window 2 dropped, not started", window_dropped && !slot_start && !dut.busy && query_number == 8'd3);
+    repeat (2) @(negedge clk);
+    check("window 2 never started", !dut.busy && dut.state == dut.IDLE);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+  endtask
+
   initial begin
     $display("pass sequencer test");
 
@@ -334,6 +433,8 @@ module ncic_pass_sequencer_tb;
       run_window(i % 3, int'($urandom % FRAME_CHIPS), int'($urandom % FRAME_CHIPS),
                  int'($urandom % 15), int'($urandom % 5));
     end
+    run_losses();
+    $display("losses done, %0d passed, %0d failed", passed, failed);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -14,8 +14,9 @@ module ncic_window_buffers_tb;
   logic        window_abandon = 1'b0;
   logic        stream_break = 1'b0;
   logic        begin_request;
-  logic [7:0]  begin_number;
   logic        begin_accept;
+  logic        lose_request;
+  logic [7:0]  lose_number;
   logic [7:0]  query_number = '0;
   logic        query_complete;
   logic        query_skip;
@@ -32,22 +33,37 @@ module ncic_window_buffers_tb;
   logic [63:0] write_data = '0;
   logic        right_span_missing;
 
+  localparam int WINDOWS = 12;
+
   int passed = 0;
   int failed = 0;
   int missing_count = 0;
 
-  // Chips as the testbench expects them, by window number
-  logic [63:0] memory [16][512];
-  int          written [16];
-  bit          follows [16];
-  int          break_before = -1;
-  int          begun = -1;
+  // Plan of the writer: chips of each window, 0 for one abandoned before its first chip
+  int          planned [WINDOWS] = '{512, 512, 512, 512, 30, 512, 512, 0, 512, 1, 512, 0};
+  bit          break_before [WINDOWS] = '{default: 1'b0};
+  bit          writer_done = 1'b0;
+
+  // Buffers as the testbench expects them
+  logic [63:0] memory [WINDOWS][512];
+  int          written [WINDOWS];
+  int          buffer_of [WINDOWS];
+  bit          complete [WINDOWS];
+  bit          abandoned [WINDOWS];
+  bit          follows [WINDOWS];
+  bit          left_lost [WINDOWS];
+  int          occupant [3] = '{-1, -1, -1};
+  int          writer_buffer = 2;
+  int          numbered = -1;
+  int          writing = -1;
+  bit          break_seen = 1'b0;
+  int          lose_expected = -1;
+  int          lose_next = -1;
+  int          lose_events = 0;
+  bit          abandon_waiting = 1'b0;
+  bit          abandon_now = 1'b0;
 
   logic [63:0] expected [$];
-  int          abandon_window = -1;
-  int          abandon_at = 0;
-  int          writer_windows = 9;
-  bit          writer_done = 1'b0;
 
   ncic_window_buffers dut (
     .clk(clk),
@@ -63,8 +79,9 @@ module ncic_window_buffers_tb;
     .window_abandon(window_abandon),
     .stream_break(stream_break),
     .begin_request(begin_request),
-    .begin_number(begin_number),
     .begin_accept(begin_accept),
+    .lose_request(lose_request),
+    .lose_number(lose_number),
     .query_number(query_number),
     .query_complete(query_complete),
     .query_skip(query_skip),
@@ -90,16 +107,37 @@ module ncic_window_buffers_tb;
     return {16'(window), 16'(chip), 32'($urandom)};
   endfunction
 
-  // Readable when written and its buffer not yet taken by the window three later
-  function automatic bit readable(int window, int chip, bit left);
-    if (window < 0 || window > begun) return 1'b0;
-    if (window + 3 <= begun) return 1'b0;
-    if (left) return written[window] == 512 && window != abandon_window && follows[window + 1];
-    return chip < written[window];
+  // A window's buffer holds it until the writer begins another window there
+  function automatic bit held(int window);
+    return buffer_of[window] >= 0 && occupant[buffer_of[window]] == window;
   endfunction
 
-  function automatic bit pending(int window, int chip);
-    return window > begun || (window == begun && chip >= written[window] && window != abandon_window);
+  // Chip n of window, counted from its first chip, as a pass reads it
+  function automatic bit readable(int window, int n);
+    int target;
+    int chip;
+    target = window + (n < 0 ? -1 : (n >= 512 ? 1 : 0));
+    chip = (n + 512) % 512;
+    if (n < 0) return follows[window] && !left_lost[window];
+    if (target > numbered) return 1'b0;
+    return held(target) && chip < written[target];
+  endfunction
+
+  // A read of a chip that the writer may still write waits
+  function automatic bit pending(int window, int n);
+    int target;
+    int chip;
+    target = window + (n >= 512 ? 1 : 0);
+    chip = n % 512;
+    if (n < 0) return 1'b0;
+    if (target > numbered) return 1'b1;
+    return target == writing && chip >= written[target];
+  endfunction
+
+  function automatic logic [63:0] chip_of(int window, int n);
+    int target;
+    target = window + (n < 0 ? -1 : (n >= 512 ? 1 : 0));
+    return memory[target][(n + 512) % 512];
   endfunction
 
   task automatic check(input string what, input bit ok);
@@ -121,53 +159,131 @@ module ncic_window_buffers_tb;
     end
   endtask
 
-  // Write windows with random gaps, one abandoned
-  // The first chip comes in the first cycle after the reset.
+  task automatic send_chip(int window, int i);
+    int gap;
+    gap = $urandom % (window >= 5 ? 16 : 8);
+    if (window == 0 && i == 0) gap = 0;
+    repeat (gap) @(negedge clk);
+    chip_valid = 1'b1;
+    chip_index = 9'(i);
+    chip_slot = 4'(window / 5);
+    chip_window = 3'(window % 5);
+    chip_data = pattern(window, i);
+    @(posedge clk);
+    while (!chip_ready) @(posedge clk);
+    @(negedge clk);
+    chip_valid = 1'b0;
+  endtask
+
+  // Write the planned windows with random gaps
+  // The first chip comes in the first cycle after the reset. Window 4 is abandoned after 30
+  // chips, window 7 and the last one before their first chip, and window 9 in the cycle after
+  // its only chip was taken, while that chip has not begun its buffer. A realignment comes
+  // before window 2, and the abandons alone cut the stream before windows 5, 8 and 10.
   initial begin
+    break_before[2] = 1'b1;
     @(posedge rst_n);
-    for (int w = 0; w < writer_windows; w++) begin
-      int last;
-      last = (w == abandon_window) ? abandon_at : 512;
-      for (int i = 0; i < last; i++) begin
-        int gap;
-        gap = $urandom % 8;
-        if (w == 0 && i == 0) gap = 0;
-        repeat (gap) @(negedge clk);
-        chip_valid = 1'b1;
-        chip_index = 9'(i);
-        chip_slot = 4'(w / 5);
-        chip_window = 3'(w % 5);
-        chip_data = pattern(w, i);
-        @(posedge clk);
-        while (!chip_ready) @(posedge clk);
-        @(negedge clk);
-        chip_valid = 1'b0;
-      end
-      if (w == abandon_window) begin
-        window_abandon = 1'b1;
-        @(negedge clk);
-        window_abandon = 1'b0;
-      end
-      if (w + 1 == break_before) begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (break_before[w]) begin
         stream_break = 1'b1;
         @(negedge clk);
         stream_break = 1'b0;
+      end
+      if (planned[w] == 0) begin
+        repeat (w == 7 ? 2000 : 100) @(negedge clk);
+        while (dut.skid_valid) @(negedge clk);
+        window_abandon = 1'b1;
+        @(negedge clk);
+        window_abandon = 1'b0;
+        continue;
+      end
+      for (int i = 0; i < planned[w]; i++) begin
+        send_chip(w, i);
+      end
+      if (planned[w] < 512) begin
+        if (planned[w] != 1) repeat (3) @(negedge clk);
+        window_abandon = 1'b1;
+        @(negedge clk);
+        window_abandon = 1'b0;
+        if (planned[w] == 1) repeat (3000) @(negedge clk);
       end
     end
     writer_done = 1'b1;
   end
 
-  // Mirror what the buffers accept
+  // Mirror what the buffers accept and the windows that lose their buffers
   always @(posedge clk) begin
-    if (begin_request && begin_accept) begin
-      begun <= begun + 1;
-      follows[begun + 1] <= begun + 1 != break_before;
+    if (rst_n) begin
+      // a begun window takes the next buffer, and a complete window there loses its chips
+      lose_expected = lose_next;
+      lose_next = -1;
+      if (begin_request && begin_accept) begin
+        int b;
+        int previous;
+        b = (writer_buffer + 1) % 3;
+        previous = occupant[writer_buffer];
+        if (occupant[b] >= 0 && complete[occupant[b]]) lose_expected = occupant[b];
+        numbered++;
+        writing = numbered;
+        buffer_of[numbered] = b;
+        follows[numbered] = !break_seen && previous >= 0 && complete[previous];
+        break_seen = 1'b0;
+        occupant[b] = numbered;
+        writer_buffer = b;
+      end
+
+      // the writer at chip 509 ends the left span of the window in the buffer after its own
+      abandon_now = 1'b0;
+      if (dut.writer_grant) begin
+        memory[writing][dut.skid_index] = dut.skid_data;
+        written[writing] = int'(dut.skid_index) + 1;
+        if (dut.skid_index == 9'd509) begin
+          int after;
+          after = occupant[(writer_buffer + 1) % 3];
+          if (after >= 0 && follows[after]) begin
+            lose_next = after;
+            left_lost[after] = 1'b1;
+          end
+        end
+        if (dut.skid_index == 9'd511) begin
+          complete[writing] = 1'b1;
+          writing = -1;
+        end
+        abandon_now = abandon_waiting;
+        abandon_waiting = 1'b0;
+      end
+
+      // an abandon waits for a chip in the skid register, and without a chip it takes a number
+      if (window_abandon) begin
+        if (dut.skid_valid && !dut.writer_grant) begin
+          abandon_waiting = 1'b1;
+        end else begin
+          abandon_now = 1'b1;
+        end
+      end
+      if (abandon_now) begin
+        if (writing >= 0) begin
+          abandoned[writing] = 1'b1;
+        end else begin
+          numbered++;
+          buffer_of[numbered] = -1;
+          abandoned[numbered] = 1'b1;
+        end
+        writing = -1;
+        break_seen = 1'b1;
+      end
+      if (stream_break) break_seen = 1'b1;
+
+      // compare the loss with the mirror
+      if (lose_expected >= 0) begin
+        lose_events++;
+        check($sformatf("window %0d loses its buffer (request %0b, number %0d)", lose_expected, lose_request,
+                        lose_number), lose_request && lose_number == 8'(lose_expected));
+      end else if (lose_request) begin
+        check($sformatf("no window loses its buffer (number %0d)", lose_number), 1'b0);
+      end
+      if (right_span_missing) missing_count++;
     end
-    if (dut.writer_grant) begin
-      memory[begun][dut.skid_index] <= dut.skid_data;
-      written[begun] <= int'(dut.skid_index) + 1;
-    end
-    if (right_span_missing) missing_count++;
   end
 
   // Check read data in order
@@ -191,21 +307,23 @@ module ncic_window_buffers_tb;
 
   task automatic read_span(int window, int first, int last, int gap);
     for (int n = first; n <= last; n++) begin
-      int target = window + (n < 0 ? -1 : (n >= 512 ? 1 : 0));
-      int chip = (n + 512) % 512;
       repeat ($urandom % (gap + 1)) @(negedge clk);
       read_request = 1'b1;
       read_chip = 11'(n);
       #1;
       while (!read_grant) begin
-        if (!pending(target, chip) && !readable(target, chip, n < 0)) begin
+        if (!pending(window, n)) begin
           failed++;
-          $display("window %0d chip %0d waits although it is lost", window, n);
+          $display("window %0d chip %0d waits although it is decided", window, n);
         end
         @(negedge clk);
         #1;
       end
-      expected.push_back(readable(target, chip, n < 0) ? memory[target][chip] : 64'd0);
+      if (pending(window, n)) begin
+        failed++;
+        $display("window %0d chip %0d read before the writer reached it", window, n);
+      end
+      expected.push_back(readable(window, n) ? chip_of(window, n) : 64'd0);
       @(negedge clk);
       read_request = 1'b0;
     end
@@ -214,43 +332,54 @@ module ncic_window_buffers_tb;
   task automatic write_span(int window, int first, int last);
     for (int n = first; n <= last; n++) begin
       int target = window + (n >= 512 ? 1 : 0);
-      int chip = n % 512;
       logic [63:0] value = pattern(window + 100, n);
       write_request = 1'b1;
       write_chip = 11'(n);
       write_data = value;
-      if (readable(target, chip, 1'b0)) memory[target][chip] = value;
+      if (readable(window, n)) memory[target][n % 512] = value;
       @(negedge clk);
     end
     write_request = 1'b0;
   endtask
 
   task automatic process(int window);
+    int missing_before;
     process_number = 8'(window);
     query_number = 8'(window);
     @(negedge clk);
     while (!query_complete && !query_skip) @(negedge clk);
     if (query_skip) begin
       $display("window %0d skipped", window);
-      if (window != abandon_window) failed++;
+      check($sformatf("window %0d skipped only when abandoned", window), abandoned[window]);
       return;
     end
     if (query_slot != 4'(window / 5) || query_index != 3'(window % 5)) begin
       failed++;
       $display("window %0d tag %0d/%0d", window, query_slot, query_index);
     end
+    missing_before = missing_count;
     read_span(window, -3, 556, 1);
     write_span(window, 20, 538);
     read_span(window, -3, 556, 0);
     while (expected.size() != 0) @(negedge clk);
+    repeat (2) @(negedge clk);
+    if (window + 1 < WINDOWS && (abandoned[window + 1] || !held(window + 1))) begin
+      check($sformatf("window %0d flags its missing right span", window), missing_count > missing_before);
+    end else begin
+      check($sformatf("window %0d flags no missing right span", window), missing_count == missing_before);
+    end
     $display("window %0d checked, %0d passed, %0d failed", window, passed, failed);
   endtask
 
   initial begin
-    abandon_window = 4;
-    abandon_at = 30;
-    break_before = 7;
-    for (int w = 0; w < 16; w++) written[w] = 0;
+    for (int w = 0; w < WINDOWS; w++) begin
+      written[w] = 0;
+      buffer_of[w] = -1;
+      complete[w] = 1'b0;
+      abandoned[w] = 1'b0;
+      follows[w] = 1'b0;
+      left_lost[w] = 1'b0;
+    end
 
     // Start the tags and counts away from their reset values
     // The simulator starts every register at zero, which is their reset value, and rst_n is
@@ -266,39 +395,53 @@ module ncic_window_buffers_tb;
     // Check the reset values after two and three edges in reset
     repeat (2) @(negedge clk);
     check_reset_buffers("after two edges in reset", 0);
-    check("no window begun in reset", !begin_request && !query_complete);
+    check("no window begun in reset", !begin_request && !query_complete && !lose_request);
     @(negedge clk);
     check_reset_buffers("after three edges in reset", 0);
     rst_n = 1'b1;
 
     // Check the first window begun after the release
     // The first chip enters the skid register at the first edge and begins window 0 in buffer 0
-    // at the second, while the gates of the other buffers stay closed.
+    // at the second, while the gates of the other buffers stay closed. Window 0 follows no
+    // complete window, so it reads its left span as zero.
     @(negedge clk);
-    check("first chip taken in the first cycle after reset",
-          dut.skid_valid && begin_request && begin_number == 8'd0);
+    check("first chip taken in the first cycle after reset", dut.skid_valid && begin_request && !lose_request);
     check_reset_buffers("in the first cycle after reset", 0);
     @(negedge clk);
-    check("buffer 0 begun for window 0", dut.buffer_tag[0] == 8'd0 && dut.buffer_follows[0]
+    check("buffer 0 begun for window 0", dut.buffer_tag[0] == 8'd0 && !dut.buffer_follows[0]
           && dut.buffer_slot[0] == 4'd0 && dut.buffer_index[0] == 3'd0);
     check_reset_buffers("after window 0 begins", 1);
     $display("reset values done, %0d passed, %0d failed", passed, failed);
 
     for (int w = 0; w < 3; w++) process(w);
 
-    // Start late so that the left span sits in a reused buffer
-    while (!(begun >= 5 && written[5] > 200)) @(negedge clk);
+    // Window 3 starts after window 5 has taken the buffer of window 2, which still holds its
+    // left span, while window 4 holds the start of its right span.
+    while (!(numbered >= 5 && written[5] > 20)) @(negedge clk);
     process(3);
-    if (missing_count == 0) begin
-      failed++;
-      $display("no missing right span flagged");
-    end
+
+    // Read that left span again in every cycle while the writer fills the same buffer, and once
+    // more just before the writer reaches chip 509 there
+    process_number = 8'd3;
+    for (int i = 0; i < 50; i++) read_span(3, -3, -1, 0);
+    while (written[5] < 500) @(negedge clk);
+    read_span(3, -3, -1, 0);
+    while (expected.size() != 0) @(negedge clk);
+    check("window 3 read its left span before the writer reached chip 509", !left_lost[3]);
     process(4);
     process(5);
+
+    // Window 6 waits for its right span until window 7 is abandoned before its first chip
     process(6);
+    check("window 6 waited for the abandon of window 7", abandoned[7]);
     process(7);
+    process(8);
+    process(9);
+    process(10);
+    process(11);
     while (!writer_done) @(negedge clk);
     repeat (10) @(negedge clk);
+    check($sformatf("buffer losses seen (%0d)", lose_events), lose_events == 9);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
