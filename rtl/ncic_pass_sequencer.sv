@@ -196,6 +196,7 @@ module ncic_pass_sequencer
 
   logic        begin_drop;
   logic        begin_abort;
+  logic        abort_taken;
   logic        start_window;
   logic        skip_window;
   logic [9:0]  in_flight;
@@ -229,7 +230,7 @@ module ncic_pass_sequencer
   // has not issued all its chips.
   assign begin_accept = begin_request;
   assign begin_drop = lose_request && lose_number == next_number && query_complete;
-  assign begin_abort = lose_request && busy && lose_number == current_number
+  assign begin_abort = lose_request && busy && lose_number == current_number && !abort_taken
                     && chips_pushed != 10'd512 && !(out_valid && out_last);
   assign flush = begin_abort;
 
@@ -368,6 +369,19 @@ module ncic_pass_sequencer
       neighbors_blocked <= 1'b1;
     end else if (commit_activated) begin
       neighbors_blocked <= 1'b0;
+    end
+  end
+
+  // Abort a window once
+  // The writer can take a window's left span and later its own buffer while the window still
+  // sends its zeros, and only the first loss counts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_taken <= 1'b0;
+    end else if (start_window) begin
+      abort_taken <= 1'b0;
+    end else if (begin_abort) begin
+      abort_taken <= 1'b1;
     end
   end
 

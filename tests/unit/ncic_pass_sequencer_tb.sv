@@ -317,7 +317,8 @@ module ncic_pass_sequencer_tb;
   // Drop and abort only the window named by a lost buffer
   // A window is started in its first pass. A begun window alone, as when the writer begins
   // the window two after it, and a loss of other windows leave it running; a loss of its own
-  // number aborts it into 512 zero chips. A complete window that loses its buffer before it
+  // number aborts it into 512 zero chips, and a second loss, as when the writer takes its left
+  // span and then its own buffer, aborts nothing more. A complete window that loses its buffer before it
   // starts is dropped, also in the cycle in which it would start, and a dropped window 0 still
   // makes a processing slot start.
   task automatic run_losses();
@@ -357,6 +358,9 @@ module ncic_pass_sequencer_tb;
       begin
         offer_loss(1'b1, 1'b1, 0, 1'b1, "loss of window 0 while it runs");
         check("window 0 aborted", window_aborted && !window_dropped);
+        repeat (5) @(negedge clk);
+        offer_loss(1'b1, 1'b1, 0, 1'b0, "second loss of window 0 while it sends zeros");
+        check("window 0 aborted once", !window_aborted && dut.state == dut.ZERO);
       end
       begin
         for (int cycle_count = 0; cycle_count < 600; cycle_count++) begin
