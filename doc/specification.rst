@@ -218,24 +218,39 @@ The three serving buffers rotate: the sample writer fills the buffer of window
 equalizer's left span. The writer never waits for the passes, apart from
 sharing each buffer's single port.
 
-Window *k* uses the buffers of windows *k*-1, *k* and *k*+1. When the writer
-begins window *j*, it takes the buffer of window *j*-3, which window *j*-2
-still reads for its left span. So, in the cycle the writer begins window *j*:
+Window *k* uses the buffers of windows *k*-1, *k* and *k*+1. Each window that
+receives a chip takes the next buffer in turn, and a window abandoned before
+its first whole chip takes none. An abandoned window keeps the chips that it
+received until its buffer is taken again, and the window before it reads them
+as its right span. A window loses what it still reads in two cases:
 
-* If window *j* - 2 has not started, it is dropped: none of its chips are
-  sent, STATUS.WINDOW_DROPPED is set and DROPPED.COUNT increases by one. A
-  dropped window 0 still makes a processing slot start.
-* If window *j* - 2 has started but has not issued its last chip to the
-  output FIFO, it is aborted. Its passes stop, its chips not yet issued are
-  sent as zeros (the last with ``m_axis_tlast``), STATUS.WINDOW_ABORTED is set
-  and DROPPED.ABORTED increases by one.
+* The writer begins a window in the buffer of a complete window, which loses
+  its chips.
+* The writer reaches chip 509 in the buffer that holds the left span of a
+  window *k* (chips 509 to 511 of the complete window that it continues), and
+  window *k* loses its left span.
 
-A window that would start in that same cycle counts as not started. Every
-window that is sent is therefore 512 chips long with ``m_axis_tlast`` on the
-last, and a dropped window sends nothing. The output FIFO holds 16 chips.
-Window numbers count abandoned windows too, so the buffer rotation never
-reuses an abandoned window's buffer for the next window. Without backpressure
-and at the nominal sample rate no window is dropped or aborted.
+In the cycle a window loses its chips or its left span:
+
+* If it has not started, it is dropped: none of its chips are sent,
+  STATUS.WINDOW_DROPPED is set and DROPPED.COUNT increases by one. A dropped
+  window 0 still makes a processing slot start.
+* If it has started but has not issued its last chip to the output FIFO, it
+  is aborted. Its passes stop, its chips not yet issued are sent as zeros (the
+  last with ``m_axis_tlast``), STATUS.WINDOW_ABORTED is set and
+  DROPPED.ABORTED increases by one.
+
+A window that would start in that same cycle counts as not started, and a
+window that is already aborted is not aborted again. Every window that is
+sent is therefore 512 chips long with ``m_axis_tlast`` on the last, and a
+dropped window sends nothing. The output FIFO holds 16 chips.
+
+The earliest loss for window *k* comes when a realignment abandons window
+*k*+1 after its first chip. The window that follows then takes the buffer of
+window *k*-1 and reaches chip 509 there at least 1,022 sample periods after
+the last sample of window *k*, which is 15,969 core cycles at the nominal
+rate. That is above the measured window latency (Latency margin), so without
+backpressure and at the nominal sample rate no window is dropped or aborted.
 
 
 Arithmetic
@@ -404,10 +419,12 @@ document, together with what the other domains see.
   restarts at 0 with the next slot marker, and the sample FIFO is emptied on
   both sides.
 * ``fe_rst_n`` empties the sample FIFO on both sides. The window being
-  written is abandoned, and the stream is unaligned until the next slot
-  marker, whose slot becomes slot 0. Windows already complete are processed
-  as usual. The neighbors stay disabled until the next commit becomes
-  active.
+  written is abandoned, also before its first whole chip. If no sample of
+  the next window has arrived yet, that empty window is abandoned, so the
+  last complete window reads its right span as zero. The stream is unaligned
+  until the next slot marker, whose slot becomes slot 0. Windows already
+  complete are processed as usual. The neighbors stay disabled until the next
+  commit becomes active.
 * ``ring_rst_n`` resets only the ring node. Configuration is kept.
 
 The sample FIFO is in reset while ``rst_n`` or ``fe_rst_n`` is low. A
@@ -438,9 +455,11 @@ that is one every 5,120 samples.
   slot's first sample) sets STATUS.MARKER_MISPLACED and starts a new slot
   with that sample. If *p* >= 5,104, the slot's last window is completed
   with zero samples in place of the missing ones. Otherwise the window being
-  written is abandoned. The new slot's number is the current one plus one if
-  *p* >= 2,560, and the current one if *p* < 2,560, so a marker that moves by
-  a few samples keeps the slot numbering, and with it the code positions.
+  written is abandoned, even if it holds a single sample, and a marker on the
+  first sample of a window abandons nothing. The new slot's number is the
+  current one plus one if *p* >= 2,560, and the current one if *p* < 2,560,
+  so a marker that moves by a few samples keeps the slot numbering, and with
+  it the code positions.
 
 
 Floorplan and clocking
