@@ -312,8 +312,9 @@ module ncic_window_buffers (
 
   // Name the window that loses its chips
   // A begun window takes the buffer of a complete window at once. The window in the buffer after
-  // the writer's keeps its left span, chips 509 to 511 of the writer's buffer, until the writer
-  // reaches chip 509, and the registered pulse then ends any read of it by an abort.
+  // the writer's keeps its left span in the writer's buffer until the writer reaches chip 509
+  // there. That loss is registered, and the abort that follows flushes any read of the left span
+  // made in the cycle between.
   assign lose_begin = begin_request && (new_select & buffer_complete) != 3'd0;
   assign lose_request = lose_begin || lose_left;
 
