@@ -218,32 +218,46 @@ The three serving buffers rotate: the sample writer fills the buffer of window
 equalizer's left span. The writer never waits for the passes, apart from
 sharing each buffer's single port.
 
-Window *k* uses the buffers of windows *k*-1, *k* and *k*+1. When the writer
-begins window *j*, it takes the buffer of window *j*-3, which window *j*-2
-still reads for its left span. So, in the cycle the writer begins window *j*:
+Window *k* uses the buffers of windows *k*-1, *k* and *k*+1. Each window that
+receives a chip takes the next buffer in turn, and a window abandoned before
+its first whole chip takes none. An abandoned window keeps the chips that it
+received until its buffer is taken again, and the window before it reads them
+as its right span. A window loses what it still reads in two cases:
 
-* If window *j* - 2 has not started, it is dropped: none of its chips are
-  sent, STATUS.WINDOW_DROPPED is set and DROPPED.COUNT increases by one. A
-  dropped window 0 still makes a processing slot start.
-* If window *j* - 2 has started but has not issued its last chip to the
-  output FIFO, it is aborted. Its passes stop, its chips not yet issued are
-  sent as zeros (the last with ``m_axis_tlast``), STATUS.WINDOW_ABORTED is set
-  and DROPPED.ABORTED increases by one.
+* The writer begins a window in the buffer of a complete window, which loses
+  its chips.
+* The writer reaches chip 509 in the buffer that holds the left span of a
+  window *k* (chips 509 to 511 of the complete window that it continues), and
+  window *k* loses its left span.
 
-A window that would start in that same cycle counts as not started. Every
-window that is sent is therefore 512 chips long with ``m_axis_tlast`` on the
-last, and a dropped window sends nothing. The output FIFO holds 16 chips.
-The final pass stops when the FIFO cannot take its next chip.
-At 3 and 5 lanes it stops with 15 chips in the FIFO, because the last MACs of
-one chip share a cycle with the first MACs of the next.
-At 4 lanes it stops with 16.
-This decides how many real chips an aborted window keeps.
-Window numbers count abandoned windows too, so the buffer rotation never
-reuses an abandoned window's buffer for the next window.
-An abandoned window is never processed and counts as neither dropped nor
-aborted, even when it is window *j* - 2 as the writer begins window *j*.
-Without backpressure
-and at the nominal sample rate no window is dropped or aborted.
+In the cycle a window loses its chips or its left span:
+
+* If it has not started, it is dropped: none of its chips are sent,
+  STATUS.WINDOW_DROPPED is set and DROPPED.COUNT increases by one. A dropped
+  window 0 still makes a processing slot start.
+* If it has started but has not issued its last chip to the output FIFO, it
+  is aborted. Its passes stop, its chips not yet issued are sent as zeros (the
+  last with ``m_axis_tlast``), STATUS.WINDOW_ABORTED is set and
+  DROPPED.ABORTED increases by one.
+
+A window that would start in that same cycle counts as not started, and a
+window that is already aborted is not aborted again. Every window that is
+sent is therefore 512 chips long with ``m_axis_tlast`` on the last, and a
+dropped window sends nothing. An abandoned window is never processed and
+counts as neither dropped nor aborted.
+
+The output FIFO holds 16 chips. The final pass stops when the FIFO cannot
+take its next chip. At 3 and 5 lanes it stops with 15 chips in the FIFO,
+because the last MACs of one chip share a cycle with the first MACs of the
+next, and at 4 lanes with 16. This decides how many real chips an aborted
+window keeps.
+
+The earliest loss for window *k* comes when a realignment abandons window
+*k*+1 after its first chip. The window that follows then takes the buffer of
+window *k*-1 and reaches chip 509 there at least 1,022 sample periods after
+the last sample of window *k*, which is 15,969 core cycles at the nominal
+rate. That is above the measured window latency (Latency margin), so without
+backpressure and at the nominal sample rate no window is dropped or aborted.
 
 
 Arithmetic
@@ -412,28 +426,30 @@ document, together with what the other domains see.
   restarts at 0 with the next slot marker, and the sample FIFO is emptied on
   both sides.
 * ``fe_rst_n`` empties the sample FIFO on both sides. The window being
-  written is abandoned, and the stream is unaligned until the next slot
-  marker, whose slot becomes slot 0. Windows already complete are processed
-  as usual.
-  A complete window that starts only after the reset, because backpressure
-  held up the window before it, is processed without neighbors, like every
-  window that starts while the neighbors are held disabled.
-  The neighbors stay disabled until the next commit becomes
+  written is abandoned, also before its first whole chip. If no sample of
+  the next window has arrived yet, that empty window is abandoned, so the
+  last complete window reads its right span as zero. The stream is unaligned
+  until the next slot marker, whose slot becomes slot 0. Windows already
+  complete are processed as usual, but one that starts only after the reset,
+  because backpressure held up the window before it, is processed without
+  neighbors, like every window that starts while the neighbors are held
+  disabled. The neighbors stay disabled until the next commit becomes
   active.
 * ``ring_rst_n`` resets only the ring node. Configuration is kept.
 
-The sample FIFO is in reset while ``rst_n`` or ``fe_rst_n`` is low. Its
-read side, in the core domain, is reset by ``rst_n`` alone and takes
-``fe_rst_n`` through a two-stage synchronizer on ``clk``, which ``test_mode``
-does not bypass. A front-end reset therefore changes no core register
-between ``clk`` edges. A front-end reset that begins soon after the FIFO
-leaves a reset is merged with that reset when the release between them spans
-at most three rising edges of ``clk``, counting only the edges that find both
-``rst_n`` and ``fe_rst_n`` high. The second reset then keeps the FIFO in
-reset and ``s_axis_tready`` low for its length, but gives no stream break or
-neighbor hold of its own. After a release of four edges or more it acts as
-a front-end reset on its own. The two cases differ at the ports only when a commit becomes active
-between the start of the first reset and that of the second. After a merged
+The write side of the sample FIFO is in reset while ``rst_n`` or
+``fe_rst_n`` is low. Its read side, in the core domain, is reset by
+``rst_n`` alone and is held clear while ``fe_rst_n`` is low, which it learns
+through a two-stage synchronizer on ``clk`` that ``test_mode`` does not
+bypass. A front-end reset therefore changes no core register between ``clk``
+edges. A front-end reset that begins soon after the FIFO leaves a reset is
+merged with that reset when the release between them spans at most three
+rising edges of ``clk``, counting only the edges that find both ``rst_n``
+and ``fe_rst_n`` high. The second reset then keeps the FIFO in reset and
+``s_axis_tready`` low for its length, but gives no stream break or neighbor
+hold of its own. After a release of four edges or more it acts as a
+front-end reset on its own. The two cases differ at the ports only when a
+commit becomes active between the start of the first reset and that of the second. After a merged
 pair the neighbors run with that commit, and after two separate resets they
 stay disabled until the next commit becomes active. A core reset is never
 merged with the reset before it.
@@ -452,18 +468,16 @@ that is one every 5,120 samples.
 * A marker on sample *p* of a slot (0 < *p* < 5,120, counted from 0 at the
   slot's first sample) sets STATUS.MARKER_MISPLACED and starts a new slot
   with that sample. If *p* >= 5,104, the slot's last window is completed
-  with zero samples in place of the missing ones.
-  The padded window reads the new slot's first chips as its right span, and
-  window 0 of the new slot reads its left span as zero.
-  Otherwise the window being
-  written is abandoned.
-  A marker on the first sample of a window (*p* a multiple of 1,024, below
-  5,104) abandons no window. The window before it reads the new slot's first
-  chips as its right span, and the new window's left span reads as zero, as
-  after any realignment.
-  The new slot's number is the current one plus one if
-  *p* >= 2,560, and the current one if *p* < 2,560, so a marker that moves by
-  a few samples keeps the slot numbering, and with it the code positions.
+  with zero samples in place of the missing ones. The padded window reads
+  the new slot's first chips as its right span, and window 0 of the new slot
+  reads its left span as zero. Otherwise the window being written is
+  abandoned, even if it holds a single sample. A marker on the first sample
+  of a window (*p* a multiple of 1,024, below 5,104) abandons no window: the
+  window before it reads the new slot's first chips as its right span, and
+  the new window's left span reads as zero, as after any realignment. The
+  new slot's number is the current one plus one if *p* >= 2,560, and the
+  current one if *p* < 2,560, so a marker that moves by a few samples keeps
+  the slot numbering, and with it the code positions.
 
 
 Floorplan and clocking
