@@ -88,6 +88,21 @@ max = 33.5
 figure = "cell_area_um2"
 max = 1000000
 
+# Stream break runs: an abort in a reconvolution pass, realignments and
+# front-end resets near complete windows (Testbench guide, Stream break
+# testbench)
+[[extra_bench]]
+top = "ncic_stream_tb"
+files = ["model/ncic_model.sv", "tb/ncic_tb_pkg.sv", "tb/ncic_stream_tb.sv"]
+plusargs = [
+  "+test=abort +seed=1",
+  "+test=late_marker +seed=1",
+  "+test=early_marker +seed=1",
+  "+test=reset_in_window +seed=1",
+  "+test=reset_between_windows +neighbors=2 +seed=1",
+  "+test=reset_between_windows +neighbors=0 +seed=1",
+]
+
 [power]
 workload = "test=workload"
 

@@ -1,0 +1,38 @@
+# Stream break testbench
+# The bench is built on the working copy's RTL with the kit's SRAM and cell
+# models, and each run that signoff/ncic.toml lists for it is started in
+# turn. A run passes when its last verdict line is BENCH PASS and no line
+# reports BENCH FAIL or an error.
+
+STREAM_BENCH_TOP := ncic_stream_tb
+STREAM_BENCH_FILES := model/ncic_model.sv tb/ncic_tb_pkg.sv tb/ncic_stream_tb.sv
+STREAM_BENCH_DIR ?= $(BUILD)/stream_bench
+STREAM_BENCH_RTL ?= $(RTL_FILES)
+STREAM_BENCH_PERIOD = $(shell jq -r '.clocks[0].period_ns' design.json)
+STREAM_BENCH_RUNS = $(shell python3 -c 'import tomllib; \
+    config = tomllib.load(open("signoff/ncic.toml", "rb")); \
+    print(";".join(run for bench in config.get("extra_bench", []) if bench["top"] == "$(STREAM_BENCH_TOP)" \
+                   for run in bench["plusargs"]))')
+
+.PHONY: stream-bench
+stream-bench:
+	@test -n "$(STREAM_BENCH_RUNS)" || { echo "stream-bench: signoff/ncic.toml lists no run of $(STREAM_BENCH_TOP)"; exit 1; }
+	@rm -rf $(STREAM_BENCH_DIR) && mkdir -p $(STREAM_BENCH_DIR)
+	@echo "stream-bench: building $(STREAM_BENCH_TOP)"
+	@$(call run_unit_build,$(STREAM_BENCH_TOP),$(STREAM_BENCH_DIR)/obj,$(STREAM_BENCH_RTL) $(UNIT_MODELS) $(STREAM_BENCH_FILES)) \
+	    > $(STREAM_BENCH_DIR)/build.log 2>&1 || { echo "stream-bench: build failed, see $(STREAM_BENCH_DIR)/build.log"; exit 1; }
+	@failed=""; IFS=';' read -ra runs <<< "$(STREAM_BENCH_RUNS)"; \
+	for run in "$${runs[@]}"; do \
+	    name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); log=$(STREAM_BENCH_DIR)/run.$$name.log; \
+	    echo "stream-bench: run $$name"; \
+	    start=$$(date +%s); \
+	    $(STREAM_BENCH_DIR)/obj/V$(STREAM_BENCH_TOP) $$run +period_ns=$(STREAM_BENCH_PERIOD) > $$log 2>&1 || true; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	    if [ "$$verdict" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	        echo "PASS  $$name ($$(( $$(date +%s) - start )) s)"; \
+	    else \
+	        echo "FAIL  $$name: $${verdict:-no verdict}, first error: $$(grep -m 1 ' ERROR ' $$log || echo none)"; \
+	        failed="$$failed $$name"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "stream-bench: FAIL:$$failed"; exit 1; fi; echo "stream-bench: PASS"
