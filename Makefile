@@ -133,10 +133,12 @@ ci:
 	signoff run signoff/ncic.toml --early $(FLOW_DIR)/5_scan_stitch.def
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-spares-bad
 	$(MAKE) check-mutant-proofs check-mutant-proofs-bad unit-tests unit-tests-bad
-	$(MAKE) check-reset-domains check-reset-domains-bad
+	$(MAKE) check-reset-domains check-reset-domains-bad stream-bench stream-bench-bad
 	$(MAKE) eco-source
 	signoff run signoff/ncic_$(ECO_NAME).toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ncic_$(ECO_NAME)_ci
 	$(MAKE) eco-unit-tests eco-unit-tests-bad
+	$(MAKE) stream-bench STREAM_BENCH_RTL="$(ECO_RTL_FILES)" STREAM_BENCH_DIR=$(ECO_DIR)/stream_bench \
+	    STREAM_BENCH_FILES="$(addprefix $(ECO_SOURCE)/,$(STREAM_BENCH_FILES))"
 
 # Whole sign-off from a clean checkout
 # The release 2.2 layout is rebuilt to GDS, the metal-only ECO of release 2.3
@@ -156,7 +158,7 @@ OWN_CHECKS := \
     check-clock-tree-bad check-four-state check-four-state-bad check-scan-shift check-scan-shift-bad \
     check-rc-fit check-rc-fit-bad check-margins check-margins-bad \
     check-views check-views-timing check-views-timing-bad check-mutant-proofs check-mutant-proofs-bad \
-    unit-tests unit-tests-bad check-reset-domains check-reset-domains-bad
+    unit-tests unit-tests-bad check-reset-domains check-reset-domains-bad stream-bench stream-bench-bad
 OWN_CHECKS_AFTER := check-em check-em-bad
 ECO_SPARE_USED = $(shell grep -o 'spare_[a-z_]*_[0-9][0-9]_' $(ECO_CHANGES) | sed 's/_$$//' | sort -u)
 ECO_OWN_CHECKS = \
@@ -170,7 +172,9 @@ ECO_OWN_CHECKS = \
     "check-views VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)" \
     "check-views-timing VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)" \
     check-masks check-masks-bad eco-unit-tests eco-unit-tests-bad eco-equiv \
-    "check-reset-domains RESET_DOMAINS_RTL=$(ECO_SOURCE)/rtl RESET_DOMAINS_DIR=$(ECO_DIR)/reset_domains"
+    "check-reset-domains RESET_DOMAINS_RTL=$(ECO_SOURCE)/rtl RESET_DOMAINS_DIR=$(ECO_DIR)/reset_domains" \
+    "stream-bench STREAM_BENCH_RTL='$(ECO_RTL_FILES)' STREAM_BENCH_DIR=$(ECO_DIR)/stream_bench \
+        STREAM_BENCH_FILES='$(addprefix $(ECO_SOURCE)/,$(STREAM_BENCH_FILES))'"
 ECO_OWN_CHECKS_AFTER = \
     "check-em EM_IR_DIR=$(BUILD)/signoff/ncic_$(ECO_NAME)/ir EM_DEF=$(ECO_FLOW_DIR)/10_final.def EM_DIR=$(ECO_DIR)/em" \
     "eco-paths PATHS_SIGNOFF_DIR=$(BUILD)/signoff/NAME"

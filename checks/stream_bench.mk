@@ -5,7 +5,7 @@
 # reports BENCH FAIL or an error.
 
 STREAM_BENCH_TOP := ncic_stream_tb
-STREAM_BENCH_FILES := model/ncic_model.sv tb/ncic_tb_pkg.sv tb/ncic_stream_tb.sv
+STREAM_BENCH_FILES ?= model/ncic_model.sv tb/ncic_tb_pkg.sv tb/ncic_stream_tb.sv
 STREAM_BENCH_DIR ?= $(BUILD)/stream_bench
 STREAM_BENCH_RTL ?= $(RTL_FILES)
 STREAM_BENCH_PERIOD = $(shell jq -r '.clocks[0].period_ns' design.json)
@@ -36,3 +36,36 @@ stream-bench:
 	    fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "stream-bench: FAIL:$$failed"; exit 1; fi; echo "stream-bench: PASS"
+
+# Bad cases: each run on a copy of the RTL with its mutant must fail.
+# patch:run, the run named as in signoff/ncic.toml without its plus signs
+STREAM_BENCH_BAD_CASES := \
+    tests/cases/mutant_sequencer_abort_returns.patch:test=abort,seed=1 \
+    tests/cases/unmended_window_life_cycle.patch:test=late_marker,seed=1 \
+    tests/cases/unmended_window_life_cycle.patch:test=early_marker,seed=1 \
+    tests/cases/unmended_window_life_cycle.patch:test=reset_in_window,seed=1 \
+    tests/cases/unmended_window_life_cycle.patch:test=reset_between_windows,neighbors=2,seed=1 \
+    tests/cases/unmended_window_life_cycle.patch:test=reset_between_windows,neighbors=0,seed=1
+STREAM_BENCH_BAD_DIR := $(BUILD)/stream_bench_bad
+
+.PHONY: stream-bench-bad
+stream-bench-bad:
+	@rm -rf $(STREAM_BENCH_BAD_DIR) && mkdir -p $(STREAM_BENCH_BAD_DIR); failed=""; \
+	for case in $(STREAM_BENCH_BAD_CASES); do \
+	    patch=$${case%%:*}; name=$${case#*:}; work=$(STREAM_BENCH_BAD_DIR)/$$(basename $$patch .patch); \
+	    if [ ! -d $$work ]; then \
+	        mkdir -p $$work && cp -r rtl $$work/rtl; \
+	        (cd $$work && patch -p1 -s < $(CURDIR)/$$patch) || { echo "stream-bench-bad: $$patch does not apply"; failed="$$failed $$patch"; continue; }; \
+	        $(call run_unit_build,$(STREAM_BENCH_TOP),$$work/obj,$(addprefix $$work/,$(RTL_FILES)) $(UNIT_MODELS) $(STREAM_BENCH_FILES)) \
+	            > $$work/build.log 2>&1 || { echo "stream-bench-bad: build failed on $$patch"; failed="$$failed $$patch"; continue; }; \
+	    fi; \
+	    run=$$(echo "+$$name" | sed 's/,/ +/g'); log=$$work/run.$$name.log; \
+	    $$work/obj/V$(STREAM_BENCH_TOP) $$run +period_ns=$(STREAM_BENCH_PERIOD) > $$log 2>&1 || true; \
+	    if grep -qE '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	        echo "stream-bench-bad: $$name on $$patch passed: missed"; failed="$$failed $$patch"; \
+	    else \
+	        echo "stream-bench-bad: $$name on $$patch: caught, first error: $$(grep -m 1 ' ERROR ' $$log || echo none)"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "stream-bench-bad: FAIL, a run passed or did not run:$$failed"; exit 1; fi; \
+	echo "stream-bench-bad: PASS, every run failed on its mutant"

@@ -103,6 +103,20 @@ max = 33.5
 figure = "cell_area_um2"
 max = 1000000
 
+# Stream break runs of the block, on the patched copy (Testbench guide,
+# Stream break testbench)
+[[extra_bench]]
+top = "ncic_stream_tb"
+files = ["$eco_dir/src/model/ncic_model.sv", "$eco_dir/src/tb/ncic_tb_pkg.sv", "$eco_dir/src/tb/ncic_stream_tb.sv"]
+plusargs = [
+  "+test=abort +seed=1",
+  "+test=late_marker +seed=1",
+  "+test=early_marker +seed=1",
+  "+test=reset_in_window +seed=1",
+  "+test=reset_between_windows +neighbors=2 +seed=1",
+  "+test=reset_between_windows +neighbors=0 +seed=1",
+]
+
 [power]
 workload = "test=workload"
 

@@ -24,8 +24,8 @@ module ncic_stream_tb;
   localparam int ST_RIGHT_SPAN_MISSING = 8;
   localparam int STICKY_BITS = 'hFFE;
 
-  // OUTPUT_STALLED (bit 12) exists from release 2.3 on, so only bits 0 to 11 are judged.
-  localparam int JUDGED_BITS = 'hFFF;
+  // STATUS bits that the checks judge
+  localparam int JUDGED_BITS = 'h1FFF;
 
   // Shortest front-end reset (Interface, Resets)
   localparam real FRONT_END_RESET_NS = 100.0;
@@ -390,7 +390,7 @@ module ncic_stream_tb;
       for (int n = first; n < first + 4 && n < compare_to; n++)
         $display("            chip %3d expected %08h got %08h", n, expected.chip[n], group[n].data);
     end else if (zeros_required.exists(expected.order) && !aborted) begin
-      fail($sformatf("%s was sent whole, although the writer began the window two after it while it was processed",
+      fail($sformatf("%s was sent whole, although the writer took its left span while it was processed",
                      window_name(expected)));
     end else if (zeros_required.exists(expected.order) && zero_from > 0) begin
       fail($sformatf("%s sent %0d chips before its abort, which should have come before its final pass",
@@ -652,9 +652,11 @@ module ncic_stream_tb;
 
   // Abort in a reconvolution pass (Specification, Windows that fall behind).
   // Window k is made to start late by holding m_axis_tready low from the
-  // final pass of window k - 1, which the writer aborts when it begins window
-  // k + 1. Released in time, window k is in RC(1) when the writer begins
-  // window k + 2 and aborts it. Window k + 1 is then compared past the chips
+  // final pass of window k - 1, which loses its left span and is aborted when
+  // the writer reaches chip 509 of window k + 1. Released in time, window k
+  // is in RC(1) when the writer reaches chip 509 of window k + 2, which takes
+  // the buffer of window k's left span, and is aborted there. Window k + 1 is
+  // then compared past the chips
   // that window k can touch, and the windows after it exactly. The attempts
   // release 1 to 7 cycles earlier than the lead that puts the abort half way
   // through RC(1), so that the aborts meet several cycles in a row of the
@@ -663,6 +665,7 @@ module ncic_stream_tb;
   // two from one window to the next.
   localparam int ATTEMPTS = 7;
   localparam int STALL_AFTER_CHIPS = 300;
+  localparam int LEFT_SPAN_CHIP = 509;
 
   task automatic test_abort();
     int touched;
@@ -706,14 +709,15 @@ module ncic_stream_tb;
       note($sformatf("attempt %0d: m_axis_tready low after %0d chips of window %0d", attempt, chips_out, stalled));
 
       // Release on the clk edge that lies a set number of cycles before the
-      // edge that first sees chip 0 of window k + 2, so that the release
+      // edge that first sees chip 509 of window k + 2, so that the release
       // moves by exactly one cycle against that edge from one attempt to the
       // next.
-      release_ns = edge_before(planned_accept_ns(longint'(stalled + 3) * WINDOW_SAMPLES + 1), release_lead + 1 + attempt);
+      release_ns = edge_before(planned_accept_ns(longint'(stalled + 3) * WINDOW_SAMPLES + 2 * LEFT_SPAN_CHIP + 1),
+                               release_lead + 1 + attempt);
       #(release_ns - 0.75 * clk_period - $realtime);
       ready_high = 1'b1;
-      note($sformatf("attempt %0d: m_axis_tready high %0d cycles before window %0d begins", attempt,
-                     release_lead + 1 + attempt, stalled + 3));
+      note($sformatf("attempt %0d: m_axis_tready high %0d cycles before chip %0d of window %0d", attempt,
+                     release_lead + 1 + attempt, LEFT_SPAN_CHIP, stalled + 3));
     end
     exempt_chips[2 * ATTEMPTS] = touched;
     window_role[2 * ATTEMPTS] = $sformatf("after aborted window %0d", 2 * ATTEMPTS - 1);
