@@ -51,6 +51,7 @@ module ncic_window_buffers (
   logic [7:0]    buffer_tag [3];
   logic [9:0]    buffer_count [3];
   logic [2:0]    buffer_follows;
+  logic [2:0]    buffer_orphan;
   logic [3:0]    buffer_slot [3];
   logic [2:0]    buffer_index [3];
   logic [2:0]    buffer_writing;
@@ -59,6 +60,8 @@ module ncic_window_buffers (
 
   logic [2:0]  writer_select;
   logic [2:0]  new_select;
+  logic [2:0]  begin_select;
+  logic        reuse_writer;
   logic [7:0]  write_number;
   logic [7:0]  begin_number;
   logic [9:0]  writer_count;
@@ -126,6 +129,13 @@ module ncic_window_buffers (
   assign begin_request = skid_valid && !skid_begun;
   assign begin_number = write_number + 8'd1;
   assign new_select = {writer_select[1:0], writer_select[2]};
+
+  // Begin in the next buffer, or again in the writer's own
+  // An abandoned window that was begun after another abandoned window, or first after a reset,
+  // is read by no window, so the next window takes its buffer again. Taking the next buffer
+  // there would overwrite the last complete window before its passes end.
+  assign reuse_writer = (writer_select & buffer_abandoned & buffer_orphan) != 3'd0;
+  assign begin_select = reuse_writer ? writer_select : new_select;
   assign writer_last = skid_index == 9'd511;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -190,8 +200,8 @@ module ncic_window_buffers (
 
   // Track buffer contents
   // Buffers are chosen by one-hot selects, and each window that gets a chip goes to the buffer
-  // after that of the window begun before it. A window abandoned before its first chip takes a
-  // number but no buffer.
+  // that begin_select names. A window abandoned before its first chip takes a number but no
+  // buffer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       writer_select <= 3'b100;
@@ -201,7 +211,7 @@ module ncic_window_buffers (
       end
     end else begin
       if (begin_accept) begin
-        writer_select <= new_select;
+        writer_select <= begin_select;
       end
       if (begin_accept || abandon_empty) begin
         write_number <= begin_number;
@@ -212,7 +222,7 @@ module ncic_window_buffers (
           if (writer_select[b] && buffer_state[b] == WRITING) begin
             buffer_state[b] <= ABANDONED;
           end
-          if (new_select[b]) begin
+          if (begin_select[b]) begin
             buffer_state[b] <= WRITING;
           end
         end else if (writer_select[b]) begin
@@ -238,14 +248,14 @@ module ncic_window_buffers (
 
     ncic_clock_gate u_tag_gate (
       .clk(clk),
-      .enable(!rst_n || (begin_accept && new_select[b])),
+      .enable(!rst_n || (begin_accept && begin_select[b])),
       .scan_en(scan_en),
       .gated_clk(tag_clk)
     );
 
     ncic_clock_gate u_count_gate (
       .clk(clk),
-      .enable(!rst_n || (skid_valid && (skid_begun ? writer_select[b] : new_select[b]))),
+      .enable(!rst_n || (skid_valid && (skid_begun ? writer_select[b] : begin_select[b]))),
       .scan_en(scan_en),
       .gated_clk(count_clk)
     );
@@ -254,11 +264,13 @@ module ncic_window_buffers (
       if (!rst_n) begin
         buffer_tag[b] <= '0;
         buffer_follows[b] <= 1'b0;
+        buffer_orphan[b] <= 1'b0;
         buffer_slot[b] <= '0;
         buffer_index[b] <= '0;
       end else begin
         buffer_tag[b] <= begin_number;
         buffer_follows[b] <= !break_pending && writer_complete;
+        buffer_orphan[b] <= !writer_complete;
         buffer_slot[b] <= skid_slot;
         buffer_index[b] <= skid_window;
       end
@@ -268,7 +280,7 @@ module ncic_window_buffers (
       if (!rst_n) begin
         buffer_count[b] <= '0;
       end else if (begin_accept) begin
-        if (new_select[b]) begin
+        if (begin_select[b]) begin
           buffer_count[b] <= '0;
         end
       end else if (writer_select[b] && writer_grant) begin
@@ -315,7 +327,7 @@ module ncic_window_buffers (
   // the writer's keeps its left span in the writer's buffer until the writer reaches chip 509
   // there. That loss is registered, and the abort that follows flushes any read of the left span
   // made in the cycle between.
-  assign lose_begin = begin_request && (new_select & buffer_complete) != 3'd0;
+  assign lose_begin = begin_request && (begin_select & buffer_complete) != 3'd0;
   assign lose_request = lose_begin || lose_left;
 
   always_ff @(posedge clk or negedge rst_n) begin
