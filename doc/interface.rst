@@ -517,6 +517,20 @@ Where requests meet
        ``rst_n`` is released, with no core reset before its byte 7 leaves,
        ends with DONE. One whose byte 7 arrives and leaves while the core is
        in reset ends with ERROR. Between these, either outcome may occur.
+   * - sample stream
+     - front-end reset, samples accepted before it
+     - samples that the FIFO still holds when its read side is cleared, at
+       the second or third ``clk`` edge after ``fe_rst_n`` falls, are lost
+       with the window being written. Whether the last samples accepted
+       before the reset are among them is not specified at the ports, so a
+       window that they complete is either processed or abandoned. Its chips
+       are never corrupted.
+   * - neighbor hold
+     - front-end reset, start of a complete window
+     - a window that starts in the first five ``clk`` cycles after
+       ``fe_rst_n`` falls runs with or without the neighbors; one that
+       starts earlier runs with them, and one that starts later without
+       them
 
 
 Resets
@@ -556,7 +570,8 @@ ring node forwards bytes that arrive from the fourth ``ring_clk`` cycle after
 ``ring_rst_n`` is released.
 
 A front-end reset that begins after a release of at most three rising
-``clk`` edges, counted as in the specification under *Resets*, is merged with
+``clk`` edges, counted as in the specification under *Resets* (at the ports,
+two or fewer always merge and three or four may), is merged with
 the reset before it and gives no neighbor hold of its own. A commit that
 became active after the first reset began then stays in force. After a
 release of four edges or more the neighbors stay disabled until the next

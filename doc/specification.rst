@@ -222,7 +222,9 @@ Window *k* uses the buffers of windows *k*-1, *k* and *k*+1. Each window that
 receives a chip takes the next buffer in turn, and a window abandoned before
 its first whole chip takes none. An abandoned window keeps the chips that it
 received until its buffer is taken again, and the window before it reads them
-as its right span. A window loses what it still reads in two cases:
+as its right span. An abandoned window that was begun after another abandoned
+window, or first after a reset, is read by no window, so the next window takes
+its buffer again. A window loses what it still reads in two cases:
 
 * The writer begins a window in the buffer of a complete window, which loses
   its chips.
@@ -441,11 +443,17 @@ The write side of the sample FIFO is in reset while ``rst_n`` or
 ``fe_rst_n`` is low. Its read side, in the core domain, is reset by
 ``rst_n`` alone and is held clear while ``fe_rst_n`` is low, which it learns
 through a two-stage synchronizer on ``clk`` that ``test_mode`` does not
-bypass. A front-end reset therefore changes no core register between ``clk``
-edges. A front-end reset that begins soon after the FIFO leaves a reset is
+bypass. The write pointer, which the reset clears in one step, reaches the
+read side through three stages, one more than the reset, so the read side is
+held clear before it can see the step. A front-end reset therefore changes no
+core register between ``clk`` edges. A front-end reset that begins soon after the FIFO leaves a reset is
 merged with that reset when the release between them spans at most three
 rising edges of ``clk``, counting only the edges that find both ``rst_n``
-and ``fe_rst_n`` high. The second reset then keeps the FIFO in reset and
+and ``fe_rst_n`` high. The edges are counted where the synchronizers take
+the release and the fall, and each can take its input one edge later than
+the ports show it. At the ports a release of two edges or fewer is therefore
+merged, one of five or more is not, and one of three or four may go either
+way. The second reset then keeps the FIFO in reset and
 ``s_axis_tready`` low for its length, but gives no stream break or neighbor
 hold of its own. After a release of four edges or more it acts as a
 front-end reset on its own. The two cases differ at the ports only when a
