@@ -6,10 +6,14 @@ through them. Each row below is a fault that was shown with a failing case,
 together with its severity, the fix now in the specification, and the test or
 run that covers it. Rows R1 to R7 come from the review of the plan, rows N1 to
 N5 from a second review of the plan, rows S1 onwards from the review of
-the specification, rows L1 onwards from the layout runs, and rows G1 to G3
+the specification, rows L1 onwards from the layout runs, rows G1 to G3
 from the review of the clock gates of release 2.0 against the requirements
 (enable timing at the gate's early clock, insertion with one more level,
-scan shift, reset of gated registers, the first cycle after reset).
+scan shift, reset of gated registers, the first cycle after reset), and rows
+V1 to V6 from the review of the buffer rule, the abandonment rules and the
+FIFO's read-side reset of release 2.4, made on the specification and the
+requirements alone. That review's report ended with its sixth fault, so
+the cases that it found sound are not recorded.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +284,64 @@ scan shift, reset of gated registers, the first cycle after reset).
        values of the gated registers before the first release.
      - ``make unit-tests``, with ``tests/cases/mutant_gate_reset_term.patch``
        as a bad case in ``make unit-tests-bad``
+   * - V1
+     - A front-end reset clears the FIFO's write pointer in one step. Its
+       synchronizer on ``clk`` can pass the step one edge before the
+       reset's own synchronizer, which then resolves late, and the read
+       side reads an old word as a new sample, which can complete chip 0
+       of a window.
+     - high
+     - The write pointer passes a third stage, cleared with the read side,
+       so the step arrives no earlier than the clear.
+     - not by a test: simulation does not resolve synchronizers late, and
+       the reset-domain check does not judge crossings between clocks
+   * - V2
+     - Two windows abandoned in a row, the first after its chip 0: the
+       window after them took the next buffer in turn, that of the
+       complete window before them, which was aborted about 100 cycles
+       after its last sample with no backpressure.
+     - medium
+     - An abandoned window begun after another abandoned window, or first
+       after a reset, is read by no window, and the next window takes its
+       buffer again.
+     - stream testbench run with a second marker and a front-end reset
+       early in the window after an abandoned one, with the reuse taken out
+       as a bad case in ``make stream-bench-bad``
+   * - V3
+     - A front-end reset one ``fe_clk`` cycle after the last sample of a
+       window: whether that window completes or is abandoned, and whether
+       a window that starts near the reset runs with the neighbors, had no
+       stated outcome.
+     - medium
+     - Interface, Where requests meet, gives both outcomes and the cycles
+       within which either may occur.
+     - top-level testbench runs resets and reset_sweep, stream testbench
+       reset runs
+   * - V4
+     - The merge of a front-end reset after a release of at most three
+       ``clk`` edges was exact at the ports, but each synchronizer can take
+       the release or the fall one edge late.
+     - medium
+     - The specification gives the band at the ports: two edges or fewer
+       merge, five or more do not, three or four may go either way.
+     - sample input unit testbench, releases of three and four edges
+   * - V5
+     - A commit made before a front-end reset and still pending becomes
+       active at the first processing slot start after it, which ends the
+       neighbor hold with frame positions of the old slot numbering.
+     - medium
+     - none in release 2.4, which changes no rule of the hold; listed in
+       the README
+     - not covered
+   * - V6
+     - The claim that no window is dropped or aborted without backpressure
+       rests on the measured window latency (14,037 cycles). At the latency
+       bound of 15,999 cycles at three or five lanes the margin after a
+       realignment, 15,969 cycles, is 30 cycles short.
+     - low
+     - none; the specification names the measured latency and the Latency
+       margin section
+     - workload run (measured latency)
 
 The review of the clock gates also worked these cases through and found
 them sound, on the layout of 843de26 with the flow of 6687c3b. Every
