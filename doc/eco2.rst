@@ -1,20 +1,21 @@
-Release 2.3 change
-==================
+STATUS bit 12 in metal
+======================
 
-Release 2.3 adds STATUS bit 12 (OUTPUT_STALLED) to the routed release 2.2
-block as a metal-only ECO. The Interface document gives the rule (*Output
-stall*). Every cell of release 2.2 stays where it is, the new logic takes
-two of the spare groups that release 2.2 placed for this purpose
-(specification, *Spare cells*), and only the wiring of the nets whose pins
-change is cut again. The base layers of release 2.2 can therefore be reused
-as they are.
+STATUS bit 12 (OUTPUT_STALLED) is made on the routed block as a metal-only
+ECO. The Interface document gives the rule (*Output stall*). Every cell of
+the base layers stays where it is, the new logic takes two of the spare
+groups that the base layers hold for this purpose (specification, *Spare
+cells*), and only the wiring of the nets whose pins change is cut again.
+Release 2.3 was this change on the base layers of release 2.2, and release
+2.5 is the same change on those of release 2.4, which ``make`` builds.
 
-The RTL, model, top-level testbench and unit tests of the change are the
-patch ``eco/ncic_eco2.patch``, which ``make eco-source`` applies to a copy
-in ``build/eco2/src``. The mainline files stay those of release 2.2, so
-``make`` still rebuilds the release 2.2 database that the ECO starts from.
-This plan was written, and the ECO's goals in ``signoff/ncic_eco2.toml``
-were set, before the first run of the ECO stage.
+The RTL, model, testbenches and unit tests of the change are the patch
+``eco/ncic_eco2.patch``, which ``make eco-source`` applies to a copy in
+``build/eco2/src``. The mainline files stay those of the base layers, so
+``make`` still rebuilds the database that the ECO starts from. This plan
+was written, and the ECO's goals in ``signoff/ncic_eco2.toml`` were set,
+before the first run of the ECO stage on release 2.2, and the same goals
+hold on release 2.4.
 
 
 Logic
@@ -95,8 +96,8 @@ address would hit it too rarely to match. Of the nets that carry a signal,
 the script takes the one nearest to the group with room for one more load
 under the fanout limit of 8. Each group is the nearest unused ``clk`` group
 to its anchor: ``u_chip_out.out_valid_q`` for the stall and
-``u_registers.response_word[12]`` for the bit. On the release 2.2 layout
-(make eco-spares):
+``u_registers.response_word[12]`` for the bit. On the release 2.4 layout
+(``make eco`` in the working copy of the release 2.4 change):
 
 .. list-table::
    :header-rows: 1
@@ -106,17 +107,17 @@ to its anchor: ``u_chip_out.out_valid_q`` for the stall and
      - Why this net
      - New wire (um)
    * - ``out_valid_q`` inverted
-     - ``_01023_``
+     - ``_01491_``
      - the only net that carries it
-     - 390
+     - 250
    * - ``m_axis_tready``
-     - ``net31820``
+     - ``net31720``
      - the input buffer's output, nearer of two
-     - 390
+     - 250
    * - core reset, stall register
-     - ``net33084``
-     - nearest of 205 reset tree nets, 4 loads
-     - 118
+     - ``tree__00683__027147``
+     - nearest of 222 reset tree nets, 6 loads
+     - 175
    * - registered stall, inverted
      - new, ``eco2_stalled_n``
      - from group 07 to group 06
@@ -124,27 +125,27 @@ to its anchor: ``u_chip_out.out_valid_q`` for the stall and
    * - write data bit 12
      - ``u_ring_node.request_word[12]``
      - the only net that carries it
-     - 121
+     - 143
    * - status write strobe, inverted
-     - ``_00772_``
+     - ``net33110``
      - nearest of three, the one that also clears bits 1 to 11
-     - 40
+     - 30
    * - core reset, STATUS bit 12
-     - ``tree__00699__027083``
-     - nearest of 205 reset tree nets, 7 loads
-     - 41
+     - ``tree__00683__026997``
+     - nearest of 222 reset tree nets, 6 loads
+     - 18
    * - STATUS address decode
-     - ``_00771_``
-     - nearest of three
-     - 56
+     - ``_01234_``
+     - nearer of two
+     - 20
    * - old read data bit 12
-     - ``_03096_``
+     - ``_02632_``
      - the net that fed ``response_word[12]``
-     - 145
+     - 122
    * - new read data bit 12
      - new, ``eco2_read_d``
      - from group 06 to ``response_word[12]``
-     - 150
+     - 111
 
 Lengths are Manhattan distances from the spare to the nearest pin of the net
 on the placed layout, so the router's wires will be somewhat longer. The
@@ -158,7 +159,7 @@ that gain a load.
 
 The nets whose pins change are the 7 new nets, the 10 existing nets that
 gain a load or change one (the two spare registers' outputs among them,
-which already carry the scan chain, and ``_03096_``, which moves from
+which already carry the scan chain, and ``_02632_``, which moves from
 ``response_word[12]`` to the ``a21oi``), and the 7 tie nets that lose the
 spares' inputs: 24 in all. ``nets_rerouted`` is held to that count.
 Groups 06 and 07 are used. The other 17 groups stay as they were.
@@ -178,7 +179,7 @@ spares or the wiring, never a new buffer, tie or diode.
 How the ECO is made
 -------------------
 
-``make eco`` runs these stages on the release 2.2 database.
+``make eco`` runs these stages on the routed database of the base layers.
 
 1. ``flow/eco_spares.py`` writes the mapping above as Tcl data.
 2. ``flow/eco_spares.tcl`` reconnects the spares' pins, creates the new
@@ -192,7 +193,7 @@ How the ECO is made
    writes the database, netlist and parasitics, and times the layout at
    both corners. ``make eco`` then streams the GDS and writes the views.
 
-``make check-masks`` compares the GDS with release 2.2's layer by layer and
+``make check-masks`` compares the GDS with that of the base layers layer by layer and
 fails if a layer below Metal1, TopMetal1 or TopVia1 changed.
 
 
@@ -219,6 +220,6 @@ Goals
      - at most 1,000,000
      - release 2.0's goal, held on the block
 
-The [frozen] table starts from the release 2.2 final DEF that ``make``
+The [frozen] table starts from the final DEF of the base layers that ``make``
 rebuilds and keeps ports, pins, pin order, outline, base layers and clock
 tree. Its ``layers`` key holds TopMetal1 and TopVia1.

@@ -400,7 +400,7 @@ by writing 1 to them.
    * - 12
      - OUTPUT_STALLED
      - ``m_axis_tvalid`` was high and ``m_axis_tready`` low in a core cycle
-       (see *Output stall*, release 2.3)
+       (see *Output stall*; made in metal, so the base layers read zero)
 
 
 Subtraction saturation
@@ -468,8 +468,10 @@ the chip output. ``fe_rst_n`` and ``ring_rst_n`` leave both unchanged.
 until the first chip, so no stall can occur in that time. With
 ``m_axis_tready`` held high the bit stays zero.
 
-Release 2.2 and earlier lack the bit. There STATUS bit 12 reads as zero and
-ignores writes.
+The bit is made in metal on the spare cells of the base layers. A block
+built from the base layers alone (releases 2.2 and 2.4, and every release
+before 2.2) lacks it, and there STATUS bit 12 reads as zero and ignores
+writes.
 
 
 Where requests meet

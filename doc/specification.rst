@@ -362,13 +362,13 @@ STATUS.SUBTRACT_SATURATED and increases the SATURATED count. The Interface
 document gives the exact rule (*Subtraction saturation*). Release 1.0 lacks
 both registers.
 
-Release 2.3 adds STATUS bit 12 (OUTPUT_STALLED), set by a core cycle in
-which ``m_axis_tvalid`` is high and ``m_axis_tready`` low. The window latency
+STATUS bit 12 (OUTPUT_STALLED) is set by a core cycle in which
+``m_axis_tvalid`` is high and ``m_axis_tready`` low. The window latency
 above holds only without such cycles. The stall is registered next to the
 chip output and then ORed into the sticky bit, so the bit follows a stall by
 two core cycles. Both registers are clocked in every cycle, because the
-change is made on release 2.2's spare cells (Spare cells), whose registers
-sit on the clock tree ungated. The Interface document gives the exact rule
+change is made in metal on the spare cells of the base layers (Spare cells),
+whose registers sit on the clock tree ungated. The Interface document gives the exact rule
 (*Output stall*).
 
 Output chips
