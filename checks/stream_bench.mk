@@ -59,6 +59,7 @@ stream-bench-bad:
 	        $(call run_unit_build,$(STREAM_BENCH_TOP),$$work/obj,$(addprefix $$work/,$(RTL_FILES)) $(UNIT_MODELS) $(STREAM_BENCH_FILES)) \
 	            > $$work/build.log 2>&1 || { echo "stream-bench-bad: build failed on $$patch"; failed="$$failed $$patch"; continue; }; \
 	    fi; \
+	    [ -x $$work/obj/V$(STREAM_BENCH_TOP) ] || { echo "stream-bench-bad: $$name on $$patch did not run"; failed="$$failed $$patch"; continue; }; \
 	    run=$$(echo "+$$name" | sed 's/,/ +/g'); log=$$work/run.$$name.log; \
 	    $$work/obj/V$(STREAM_BENCH_TOP) $$run +period_ns=$(STREAM_BENCH_PERIOD) > $$log 2>&1 || true; \
 	    if grep -qE '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
