@@ -110,6 +110,7 @@ plusargs = [
   "+test=reset_in_window +seed=1",
   "+test=reset_between_windows +neighbors=2 +seed=1",
   "+test=reset_between_windows +neighbors=0 +seed=1",
+  "+test=double_abandon +seed=1",
 ]
 
 [power]

@@ -913,6 +913,77 @@ module ncic_stream_tb;
     check_dropped(0, 0, "at the end");
   endtask
 
+  // Two windows abandoned in a row after a complete window k (Specification,
+  // Windows that fall behind, and Slot markers). A marker on sample 2 of
+  // window k + 1 abandons it after its first chip, and the window W1 that the
+  // marker starts is abandoned a few samples in, by a second marker or by a
+  // front-end reset and a stream from a slot marker. W1 is read by no window,
+  // so the window W2 after it must begin in the buffer of W1, where the
+  // writer would otherwise take the buffer of window k during its passes.
+  // Window k is the first window of the run in the first episode, and the
+  // window after W2 of the first episode in the second.
+  task automatic test_double_abandon();
+    int window_index[2] = '{0, 1};
+    int into[2] = '{6, 20};
+    bit by_reset[2] = '{1'b0, 1'b1};
+    longint slot_q;
+    longint marker_q;
+    int order;
+    string when;
+
+    start_block(2, 3000, 11920);
+
+    // place the markers that fall on a known sample
+    slot_q = 0;
+    markers[0] = 1'b1;
+    foreach (into[i]) begin
+      marker_q = slot_q + longint'((window_index[i] + 1) * WINDOW_SAMPLES + 2);
+      markers[marker_q] = 1'b1;
+      if (!by_reset[i])
+        markers[marker_q + into[i]] = 1'b1;
+      slot_q = marker_q + into[i];
+    end
+    stream_on = 1'b1;
+
+    // name window k and W2 by their order, in which every abandoned window counts
+    slot_q = 0;
+    order = 0;
+    foreach (into[i]) begin
+      marker_q = slot_q + longint'((window_index[i] + 1) * WINDOW_SAMPLES + 2);
+      order += window_index[i];
+      window_role[order] = "complete before two abandoned windows";
+      window_role[order + 3] = "W2, first after the abandoned windows";
+      when = by_reset[i] ? $sformatf("a front-end reset %0d samples into W1", into[i])
+                         : $sformatf("a second marker %0d samples into W1", into[i]);
+      // The last episode clears STATUS, so its checks must end before the next marker arrives
+      if (stream_q > marker_q - 2)
+        fail($sformatf("the checks of the last episode ended after sample %0d, which carries the next marker", marker_q));
+
+      // abandon W1 after its first samples
+      wait_accepted(marker_q + into[i] - 1);
+      note($sformatf("marker on sample 2 of window %0d, then %s", order + 1, when));
+      if (by_reset[i]) begin
+        markers[stream_q] = 1'b1;
+        pulse_front_end_reset(FRONT_END_RESET_NS);
+        commit_after_reset();
+      end
+      slot_q = stream_q;
+      order += 3;
+
+      // the last episode ends with W2 and the window after it complete
+      if (i + 1 == $size(into)) begin
+        last_q = slot_q + longint'(2 * WINDOW_SAMPLES + 120);
+        wait_accepted(last_q);
+      end else begin
+        wait_accepted(slot_q + WINDOW_SAMPLES + 100);
+      end
+      wait_windows(complete_windows(), $realtime + cycles_ns(30000), $sformatf("after %s", when));
+      check_status(1 << ST_MARKER_MISPLACED | right_span_bit(), 1 << ST_STALE_TAPS, $sformatf("after %s", when));
+      check_dropped(0, 0, $sformatf("after %s", when));
+      clear_status();
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Start
 
@@ -952,6 +1023,7 @@ module ncic_stream_tb;
       "early_marker": test_early_marker();
       "reset_in_window": test_reset_in_window();
       "reset_between_windows": test_reset_between_windows(neighbors);
+      "double_abandon": test_double_abandon();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
