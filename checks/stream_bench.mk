@@ -45,7 +45,8 @@ STREAM_BENCH_BAD_CASES := \
     tests/cases/unmended_window_life_cycle.patch:test=early_marker,seed=1 \
     tests/cases/unmended_window_life_cycle.patch:test=reset_in_window,seed=1 \
     tests/cases/unmended_window_life_cycle.patch:test=reset_between_windows,neighbors=2,seed=1 \
-    tests/cases/unmended_window_life_cycle.patch:test=reset_between_windows,neighbors=0,seed=1
+    tests/cases/unmended_window_life_cycle.patch:test=reset_between_windows,neighbors=0,seed=1 \
+    tests/cases/unmended_abandoned_buffer_reuse.patch:test=double_abandon,seed=1
 STREAM_BENCH_BAD_DIR := $(BUILD)/stream_bench_bad
 
 .PHONY: stream-bench-bad
