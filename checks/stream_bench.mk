@@ -45,7 +45,8 @@ STREAM_BENCH_BAD_CASES := \
     tests/cases/unmended_window_life_cycle.patch:test=early_marker,seed=1 \
     tests/cases/unmended_window_life_cycle.patch:test=reset_in_window,seed=1 \
     tests/cases/unmended_window_life_cycle.patch:test=reset_between_windows,neighbors=2,seed=1 \
-    tests/cases/unmended_window_life_cycle.patch:test=reset_between_windows,neighbors=0,seed=1
+    tests/cases/unmended_window_life_cycle.patch:test=reset_between_windows,neighbors=0,seed=1 \
+    tests/cases/unmended_abandoned_buffer_reuse.patch:test=double_abandon,seed=1
 STREAM_BENCH_BAD_DIR := $(BUILD)/stream_bench_bad
 
 .PHONY: stream-bench-bad
@@ -59,6 +60,7 @@ stream-bench-bad:
 	        $(call run_unit_build,$(STREAM_BENCH_TOP),$$work/obj,$(addprefix $$work/,$(RTL_FILES)) $(UNIT_MODELS) $(STREAM_BENCH_FILES)) \
 	            > $$work/build.log 2>&1 || { echo "stream-bench-bad: build failed on $$patch"; failed="$$failed $$patch"; continue; }; \
 	    fi; \
+	    [ -x $$work/obj/V$(STREAM_BENCH_TOP) ] || { echo "stream-bench-bad: $$name on $$patch did not run"; failed="$$failed $$patch"; continue; }; \
 	    run=$$(echo "+$$name" | sed 's/,/ +/g'); log=$$work/run.$$name.log; \
 	    $$work/obj/V$(STREAM_BENCH_TOP) $$run +period_ns=$(STREAM_BENCH_PERIOD) > $$log 2>&1 || true; \
 	    if grep -qE '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
