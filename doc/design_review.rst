@@ -304,9 +304,9 @@ the cases that it found sound are not recorded.
      - An abandoned window begun after another abandoned window, or first
        after a reset, is read by no window, and the next window takes its
        buffer again.
-     - stream testbench run with a second marker and a front-end reset
-       early in the window after an abandoned one, with the reuse taken out
-       as a bad case in ``make stream-bench-bad``
+     - stream testbench run ``double_abandon`` (a second marker and a
+       front-end reset early in the window after an abandoned one), with
+       the reuse taken out as a bad case in ``make stream-bench-bad``
    * - V3
      - A front-end reset one ``fe_clk`` cycle after the last sample of a
        window: whether that window completes or is abandoned, and whether
