@@ -141,12 +141,13 @@ ci:
 	    STREAM_BENCH_FILES="$(addprefix $(ECO_SOURCE)/,$(STREAM_BENCH_FILES))"
 
 # Whole sign-off from a clean checkout
-# The release 2.2 layout is rebuilt to GDS, the metal-only ECO of release 2.3
-# is made on it, and the hand-off views of both are written first. Then, for
+# The layout of the base layers is rebuilt to GDS, the metal-only ECO of
+# STATUS bit 12 is made on it, and the hand-off views of both are written
+# first. Then, for
 # each layout in turn, the project's own checks run and the sign-off command
 # after them, and the checks that read the sign-off command's output
 # (electromigration) follow it. The flow's own estimates (RC fit, margins)
-# are judged on the 2.2 layout only, since the ECO reroutes 24 nets and
+# are judged on the base layout only, since the ECO reroutes 24 nets and
 # nothing else. A failing check does not stop the others, but fails the
 # target at the end. SIGNOFF_FLAGS=--record renews runs/signoff.csv, the
 # ECO's row included. Release 1.1's ECO configuration is no longer run here:

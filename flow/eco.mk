@@ -48,7 +48,7 @@ eco-unit-tests: $(ECO_SOURCE)/design.json
 
 # Kind of change
 # A functional ECO (release 1.1) adds and removes cells; a metal-only ECO
-# (release 2.3) connects release 2.2's spare cells and moves nothing.
+# (STATUS bit 12) connects the base layers' spare cells and moves nothing.
 ECO_KIND ?= metal
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
@@ -138,7 +138,7 @@ eco-equiv: $(ECO_NETLIST)
 	DESIGN_JSON=$(ECO_SOURCE)/design.json $(call run_equivalence,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_DIR)/equiv)
 
 # Refresh the committed models of the ECO's release
-# The abstract must hold release 2.2's pins and obstructions. The ECO's
+# The abstract must hold the base layers' pins and obstructions. The ECO's
 # database is read back from DEF, which puts the supply pins first, so the
 # two are compared up to the order of the pins.
 .PHONY: eco-update-views

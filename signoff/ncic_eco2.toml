@@ -79,7 +79,7 @@ from = ["u_ring_node.request_word", "u_registers.response_word"]
 reason = "access and response words held while the handshake is up, captured only behind the synchronized request or acknowledge"
 
 # Hand-off views, written by make eco from the ECO's final database
-# The abstract holds release 2.2's pins and obstructions, with the supply
+# The abstract holds the base layers' pins and obstructions, with the supply
 # pins listed first (flow/abstract_compare.py). The Liberty models are the
 # ECO's own.
 [[rebuilt]]
@@ -130,17 +130,17 @@ workload = "test=workload"
 extra_rules = false
 
 # The ECO's start and what it keeps
-# A metal-only change on the release 2.2 layout: every cell and fill cell
+# A metal-only change on the layout of the base layers: every cell and fill cell
 # stays in place, and the supply straps and their vias stay exactly as they
 # were. The change may cut Metal1 to Metal5 and Via1 to Via4.
 [frozen]
 start = "build/flow/10_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1"]
-reason = "release 2.3 adds the output stall status to the routed release 2.2 block on its spare cells, in metal alone"
+reason = "the ECO adds the output stall status to the routed block of the base layers on its spare cells, in metal alone"
 
 # The ECO's own targets
-# Set in the release 2.3 change document (Goals) before the first ECO run.
+# Set in the change document of STATUS bit 12 (Goals) before the first ECO run.
 [[goal]]
 figure = "cells_added"
 max = 0
