@@ -258,6 +258,8 @@ module ncic_sample_in_tb;
       end
     end else begin
       held = 1'b0;
+      check("chip valid and status pulses low in core reset",
+            !(chip_valid | window_abandon | marker_missing | marker_misplaced | sample_overflow | stream_reset));
     end
   end
 
@@ -566,6 +568,50 @@ module ncic_sample_in_tb;
               reported == expected);
         $display("%s: %0d front-end resets reported", name, reported);
       end
+    end
+
+    // Core resets 1 ns into an abandon pulse, from a misplaced marker and from a front-end
+    // reset. The asserted reset must clear the pulse before the next clk edge, and no abandon
+    // may follow the release.
+    for (int source = 0; source <= 1; source++) begin
+      string name;
+      int    cycles;
+
+      name = (source == 0) ? "core reset in the abandon of a marker" : "core reset in the abandon of a front-end reset";
+      $display("%s", name);
+      send(10, 1'b0);
+      send(1324, 1'b1);
+      drain();
+      check_epoch({name, ", before"}, 1'b0, 1'b0);
+      if (source == 0) begin
+        send(1, 1'b1);
+      end else begin
+        #3.3;
+        fe_rst_n = 1'b0;
+      end
+
+      // find the pulse 1 ns after the edge that raises it
+      cycles = 0;
+      while (!window_abandon && cycles < 200) begin
+        @(posedge clk);
+        #1;
+        cycles++;
+      end
+      check($sformatf("%s: abandon pulse after %0d cycles", name, cycles), window_abandon);
+      $display("%s: abandon pulse after %0d clk cycles", name, cycles);
+      core_rst_n_raw = 1'b0;
+      #1;
+      check($sformatf("%s: abandon %0b 1 ns after the assertion", name, window_abandon), !window_abandon);
+      check($sformatf("%s: status pulses cleared", name),
+            !(marker_misplaced | stream_reset | marker_missing | sample_overflow));
+
+      repeat (13) @(posedge clk);
+      #2.2;
+      core_rst_n_raw = 1'b1;
+      fe_rst_n = 1'b1;
+      release_check(name);
+      drain();
+      check_epoch(name, 1'b1, 1'(source));
     end
 
     check($sformatf("read side held at %0d front-end resets", falls_checked), falls_checked >= 8);
