@@ -37,7 +37,8 @@ UNIT_BAD_CASES := \
     ncic_scrambler_tb:tests/cases/mutant_scrambler_seek_start.patch \
     ncic_subtractor_tb:tests/cases/mutant_subtractor_store_clock.patch \
     ncic_sample_in_tb:tests/cases/mutant_sample_in_read_reset.patch \
-    ncic_sample_in_tb:tests/cases/mutant_sample_in_front_end_clear.patch
+    ncic_sample_in_tb:tests/cases/mutant_sample_in_front_end_clear.patch \
+    ncic_sample_in_tb:tests/cases/mutant_sample_in_abandon_reset.patch
 .PHONY: unit-tests-bad
 unit-tests-bad:
 	@failed=""; \
