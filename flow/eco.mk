@@ -86,12 +86,13 @@ else
 # Every net that the change joins is found by its function in the routed
 # netlist, and the nearest unused spare groups take the logic.
 $(eval $(call stamp_rule,eco_spares_map,flow/eco_spares.py flow/eco_patch.py $(FLOW_DIR)/10_final.v \
-    $(FLOW_DIR)/10_final.def $(FLOW_DIR)/spare_plan.csv,$(ECO_LIBERTY)))
+    $(FLOW_DIR)/10_final.def $(FLOW_DIR)/spare_plan.csv $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef,$(ECO_LIBERTY)))
 $(ECO_CHANGES): $(STAMP_DIR)/eco_spares_map.sha
 	@mkdir -p $(ECO_FLOW_DIR)
 	$(call timed,eco_spares_map,python3 flow/eco_spares.py $(addprefix --liberty ,$(ECO_LIBERTY)) \
 	    --layout-netlist $(FLOW_DIR)/10_final.v --layout-def $(FLOW_DIR)/10_final.def \
-	    --spare-plan $(FLOW_DIR)/spare_plan.csv --output $@ --report $(ECO_FLOW_DIR)/eco_changes.rpt \
+	    --spare-plan $(FLOW_DIR)/spare_plan.csv --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --output $@ --report $(ECO_FLOW_DIR)/eco_changes.rpt \
 	    2>&1 | tee $(LOG_DIR)/eco_spares_map.log)
 .PHONY: eco-spares
 eco-spares: $(ECO_CHANGES)

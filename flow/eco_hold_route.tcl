@@ -69,4 +69,30 @@ detailed_route \
     -bottom_routing_layer Metal1 \
     -top_routing_layer Metal5 \
     -verbose 1
+
+# Stop on any violation of a changed net
+# The router ends with violations left where it cannot close, and the
+# splice would carry them into the layout of the ECO. Its last check also
+# reads the held special boxes, some of which it takes as off grid or too
+# narrow. Those are the layout's own wires, which the splice keeps as they
+# were, so only violations that name a changed net count.
+foreach name $eco_changed_nets {
+    set counted([string map {\\ {}} $name]) 1
+}
+set report [open $flow_dir/${eco}_2_route.drc.rpt]
+set text [read $report]
+close $report
+set violations 0
+set others 0
+foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    set hit 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $entry] {
+        if {[info exists counted([string map {\\ {}} $name])]} { set hit 1 }
+    }
+    if {$hit} { incr violations } else { incr others }
+}
+stage_log $stage "$violations violations on changed nets, $others on held wiring only"
+if {$violations > 0} {
+    error "$stage: $violations violations on changed nets after detailed routing, see $flow_dir/${eco}_2_route.drc.rpt"
+}
 write_def $flow_dir/${eco}_2_route_scratch.def

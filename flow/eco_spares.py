@@ -16,6 +16,7 @@ import argparse
 import csv
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -44,12 +45,78 @@ def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
+# Pins under other nets' wiring
+# A metal-only change holds every other net's wiring, so a spare pin that a
+# Metal2 wire of another net crosses cannot take a via, and the group of
+# that spare cannot serve.
+
+METAL2_HALF_WIDTH = 0.1
+PIN_OVERLAP = 0.05
+
+
+def read_cell_pins(path, masters):
+    text = open(path).read()
+    cells = {}
+    for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+        if match.group(1) not in masters:
+            continue
+        body = match.group(2)
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+        pins = {}
+        for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+            layers = re.split(r"LAYER ", pin.group(2))
+            rects = []
+            for layer in layers[1:]:
+                if layer.startswith("Metal1"):
+                    rects += [tuple(map(float, rect.groups()))
+                              for rect in re.finditer(r"RECT ([\d.-]+) ([\d.-]+) ([\d.-]+) ([\d.-]+)", layer)]
+            pins[pin.group(1)] = rects
+        cells[match.group(1)] = (float(size.group(1)), float(size.group(2)), pins)
+    return cells
+
+
+def read_placements(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    orientations = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+(\S+)", text, re.M):
+        orientations[match.group(1).replace("\\", "")] = match.group(2)
+    wires = []
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    net = None
+    for line in section.split("\n"):
+        match = re.match(r"\s*-\s+(\S+)", line)
+        if match:
+            net = match.group(1).replace("\\", "")
+        for segment in re.finditer(r"Metal2 \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", line):
+            x1, y1 = int(segment.group(1)), int(segment.group(2))
+            x2 = x1 if segment.group(3) == "*" else int(segment.group(3))
+            y2 = y1 if segment.group(4) == "*" else int(segment.group(4))
+            wires.append((net, min(x1, x2) / units - METAL2_HALF_WIDTH, min(y1, y2) / units - METAL2_HALF_WIDTH,
+                          max(x1, x2) / units + METAL2_HALF_WIDTH, max(y1, y2) / units + METAL2_HALF_WIDTH))
+    return orientations, wires
+
+
+def placed_rect(rect, width, height, orientation, origin):
+    x0, y0, x1, y1 = rect
+    if orientation == "FS":
+        y0, y1 = height - y1, height - y0
+    elif orientation == "FN":
+        x0, x1 = width - x1, width - x0
+    elif orientation == "S":
+        x0, x1, y0, y1 = width - x1, width - x0, height - y1, height - y0
+    elif orientation != "N":
+        raise SystemExit(f"eco_spares: orientation {orientation} is not handled")
+    return (x0 + origin[0], y0 + origin[1], x1 + origin[0], y1 + origin[1])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--layout-netlist", required=True)
     parser.add_argument("--layout-def", required=True)
     parser.add_argument("--spare-plan", required=True)
+    parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -184,12 +251,39 @@ def main():
                 members[instance[len(group) + 1:]] = instance
         return members
 
-    def nearest_group(domain, point):
+    spare_masters = {master for instance, (master, _) in layout.instances.items() if instance.startswith(SPARE_PREFIX)}
+    cell_pins = read_cell_pins(arguments.cell_lef, spare_masters)
+    orientations, metal2_wires = read_placements(arguments.layout_def)
+
+    def blocked_pin(members, needed):
+        own = set()
+        for instance in members.values():
+            own.update(layout.instances[instance][1].values())
+        for kind, pins in needed.items():
+            instance = members.get(kind)
+            if instance is None:
+                return f"no {kind}"
+            width, height, shapes = cell_pins[layout.instances[instance][0]]
+            for pin in pins:
+                for rect in shapes[pin]:
+                    x0, y0, x1, y1 = placed_rect(rect, width, height, orientations[instance], place_of(instance))
+                    for net, a, b, c, d in metal2_wires:
+                        if net in own:
+                            continue
+                        if min(x1, c) - max(x0, a) > PIN_OVERLAP and min(y1, d) - max(y0, b) > PIN_OVERLAP:
+                            return f"pin {pin} of {instance} lies under {net} on Metal2"
+        return None
+
+    def nearest_group(domain, point, needed):
         best = None
         for group, (group_domain, x, y) in groups.items():
             if group_domain != domain or group in used:
                 continue
             members = group_cells(group)
+            blocked = blocked_pin(members, needed)
+            if blocked:
+                report.append(f"group {group} passed over: {blocked}")
+                continue
             register = members.get("reg_0")
             place = place_of(register) if register else (x, y)
             reach = distance(point, place)
@@ -212,7 +306,8 @@ def main():
 
     # Stall stage beside the chip output
     anchor = "u_chip_out.out_valid_q$_DFFE_PP0P_"
-    stage_group, stage, stage_place = nearest_group("clk", place_of(anchor))
+    stage_group, stage, stage_place = nearest_group("clk", place_of(anchor), {
+        "nor2_0": ["A", "B", "Y"], "reg_0": ["D", "RESET_B", "Q"], "inv_1": ["A", "Y"]})
     stage_register = stage["reg_0"]
     stall_net = None
     if candidates("stall"):
@@ -236,7 +331,9 @@ def main():
 
     # Sticky bit and read merge beside the registers
     anchor = "u_registers.response_word[12]$_DFF_P_"
-    status_group, status, status_place = nearest_group("clk", place_of(anchor))
+    status_group, status, status_place = nearest_group("clk", place_of(anchor), {
+        "inv_1": ["A", "Y"], "o21ai_0": ["A1", "A2", "B1", "Y"], "nand2_1": ["A", "B", "Y"],
+        "reg_0": ["D", "RESET_B", "Q"], "a21oi_0": ["A1", "A2", "B1", "Y"], "inv_0": ["A", "Y"]})
     status_register = status["reg_0"]
     status_q = layout.instances[status_register][1]["Q"]
     # hold the bit unless a write of 1 reaches it: ~(q & (~write | ~data))

@@ -157,6 +157,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The nets whose pins change, as the mapping counts them before routing
+# (eco_changes.rpt): 7 new nets, the existing nets that gain or change a
+# load, and the tie nets that lose spare inputs. On the release 2.4 layout
+# the status bit takes group spare_clk_03, and the spares used in it and in
+# spare_clk_07 hang on eight tie nets, one more than on release 2.2, so the
+# count is 25.
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 25
