@@ -52,22 +52,22 @@ On the spares this becomes:
    * - ``spare_clk_07_inv_1``
      - drives the registered stall, inverted, to the status group
      - the stall register
-   * - ``spare_clk_06_inv_1``
+   * - ``spare_clk_03_inv_1``
      - write data bit 12, inverted
      - ``u_ring_node.request_word[12]``
-   * - ``spare_clk_06_o21ai_0``
+   * - ``spare_clk_03_o21ai_0``
      - hold term, ``~(bit & (~status write | ~data 12))``
      - the status write strobe (inverted), the inverter above, the bit
-   * - ``spare_clk_06_nand2_1``
+   * - ``spare_clk_03_nand2_1``
      - next value, ``stall | hold``
      - the inverted stall, the hold term
-   * - ``spare_clk_06_reg_0``
+   * - ``spare_clk_03_reg_0``
      - STATUS bit 12
      - the ``nand2``; reset from the core reset tree
-   * - ``spare_clk_06_a21oi_0``
+   * - ``spare_clk_03_a21oi_0``
      - read merge, ``~((select & bit) | old read data bit 12)``
      - the STATUS address decode, the bit, the old read data bit
-   * - ``spare_clk_06_inv_0``
+   * - ``spare_clk_03_inv_0``
      - new read data bit 12, into ``u_registers.response_word[12]``
      - the ``a21oi``
 
@@ -95,9 +95,15 @@ the RTL names. Half the samples carry the STATUS address, since a uniform
 address would hit it too rarely to match. Of the nets that carry a signal,
 the script takes the one nearest to the group with room for one more load
 under the fanout limit of 8. Each group is the nearest unused ``clk`` group
-to its anchor: ``u_chip_out.out_valid_q`` for the stall and
-``u_registers.response_word[12]`` for the bit. On the release 2.4 layout
-(``make eco`` in the working copy of the release 2.4 change):
+to its anchor (``u_chip_out.out_valid_q`` for the stall and
+``u_registers.response_word[12]`` for the bit) in which no pin that the
+change uses lies under a Metal2 wire of another net. Every other net's
+wiring is held, so such a pin could take no via. On the release 2.4 layout
+the script passed over eight groups for that reason (``spare_clk_01``,
+``06``, ``08`` to ``13``; ``spare_clk_06``, which release 2.3 used, has a
+scan enable branch over A2 of its ``a21oi``) and took ``spare_clk_07`` for
+the stall and ``spare_clk_03`` for the bit (``make eco-spares``,
+``eco_changes.rpt``):
 
 .. list-table::
    :header-rows: 1
@@ -107,69 +113,70 @@ to its anchor: ``u_chip_out.out_valid_q`` for the stall and
      - Why this net
      - New wire (um)
    * - ``out_valid_q`` inverted
-     - ``_01491_``
+     - ``_02248_``
      - the only net that carries it
-     - 250
+     - 261
    * - ``m_axis_tready``
-     - ``net31720``
+     - ``net31770``
      - the input buffer's output, nearer of two
-     - 250
+     - 261
    * - core reset, stall register
-     - ``tree__00683__027147``
-     - nearest of 222 reset tree nets, 6 loads
-     - 175
+     - ``tree__00680__026974``
+     - nearest of 218 reset tree nets, 3 loads
+     - 196
    * - registered stall, inverted
      - new, ``eco2_stalled_n``
-     - from group 07 to group 06
-     - 800
+     - from group 07 to group 03
+     - 1,596
    * - write data bit 12
      - ``u_ring_node.request_word[12]``
      - the only net that carries it
-     - 143
+     - 601
    * - status write strobe, inverted
-     - ``net33110``
+     - ``net33061``
      - nearest of three, the one that also clears bits 1 to 11
-     - 30
+     - 666
    * - core reset, STATUS bit 12
-     - ``tree__00683__026997``
-     - nearest of 222 reset tree nets, 6 loads
-     - 18
+     - ``tree__00680__026776``
+     - nearest of 218 reset tree nets, 6 loads
+     - 125
    * - STATUS address decode
-     - ``_01234_``
-     - nearer of two
-     - 20
+     - ``net33031``
+     - nearest of three
+     - 673
    * - old read data bit 12
-     - ``_02632_``
+     - ``_02481_``
      - the net that fed ``response_word[12]``
-     - 122
+     - 519
    * - new read data bit 12
      - new, ``eco2_read_d``
-     - from group 06 to ``response_word[12]``
-     - 111
+     - from group 03 to ``response_word[12]``
+     - 536
 
 Lengths are Manhattan distances from the spare to the nearest pin of the net
 on the placed layout, so the router's wires will be somewhat longer. The
-registered stall crosses about 800 um, twice the reach of the plan. It is a
-register-to-register path of two gates in one cycle of 8.33 ns, and the
-reach table gives about 0.85 ns for a two-spare detour of that total
-length, so it costs slack only on a new path. The existing paths that the change
-lengthens are the old read data bit 12 into ``response_word[12]``, by an
-``a21oi``, an inverter and about 300 um, and the paths through the nets
-that gain a load.
+registered stall crosses about 1,600 um, four times the reach of the plan,
+and the bit's inputs from the ring node and the register decode come about
+650 um. These are paths of one or two gates in a cycle of 8.33 ns, which the
+changed-path check times on the sign-off's extraction (``make eco-paths``).
+The existing paths that the change lengthens are the old read data bit 12
+into ``response_word[12]``, by an ``a21oi``, an inverter and about
+1,050 um, and the paths through the nets that gain a load.
 
 The nets whose pins change are the 7 new nets, the 10 existing nets that
 gain a load or change one (the two spare registers' outputs among them,
-which already carry the scan chain, and ``_02632_``, which moves from
-``response_word[12]`` to the ``a21oi``), and the 7 tie nets that lose the
-spares' inputs: 24 in all. ``nets_rerouted`` is held to that count.
-Groups 06 and 07 are used. The other 17 groups stay as they were.
+which already carry the scan chain, and ``_02481_``, which moves from
+``response_word[12]`` to the ``a21oi``), and the 8 tie nets that lose the
+spares' inputs: 25 in all. ``nets_rerouted`` is held to the count that the
+mapping gives before routing. Groups 03 and 07 are used. The other 17
+groups stay as they were.
 
 
 Layers
 ------
 
 The change may cut Metal1 to Metal5 and Via1 to Via4 again, and only where
-the 24 nets run. The base layers (wells, implants, Activ, GatPoly and
+the 25 nets run. The base layers (wells, implants, Activ, GatPoly and
 contacts), TopMetal1 and TopVia1 with the supply grid, and every placed cell
 and fill cell stay as they are. No cell is added, removed, moved or resized.
 If the change breaks hold, slew or antenna rules, the repair uses further
@@ -183,11 +190,11 @@ How the ECO is made
 
 1. ``flow/eco_spares.py`` writes the mapping above as Tcl data.
 2. ``flow/eco_spares.tcl`` reconnects the spares' pins, creates the new
-   nets, takes the wires off the 24 changed nets and writes the edited DEF.
+   nets, takes the wires off the 25 changed nets and writes the edited DEF.
 3. ``flow/eco_hold_route.tcl`` reads that DEF in a scratch session, turns
    every other net into a special net whose shapes are special wires, so
    that the router must keep them, and routes the changed nets globally and
-   in detail. ``flow/eco_splice.py`` then puts the new wiring of the 24 nets
+   in detail. ``flow/eco_splice.py`` then puts the new wiring of the 25 nets
    into the edited DEF. Every other net keeps its wiring exactly.
 4. ``flow/eco_spares_finish.tcl`` reads the spliced DEF, checks the routing,
    writes the database, netlist and parasitics, and times the layout at
@@ -211,8 +218,8 @@ Goals
      - 0
      - a metal-only change
    * - ``nets_rerouted``
-     - at most 24
-     - the nets whose pins change, above
+     - at most 25
+     - the nets whose pins change, above (24 on release 2.2)
    * - ``power_mw``
      - at most 33.5
      - release 2.0's goal, held on the block

@@ -881,6 +881,16 @@ Note for the next base layers
   for part of the 163 ps that the ``fe_clk`` tree grew with the spares. Both should be placed near their pins at the next base
   layer set.
 
+  Release 2.4 is a base layer set that mends RTL faults alone, and keeps
+  this plan as it was. On its layout the routed wiring of other nets
+  crosses 123 pins of spare cells on Metal2, and a held wire over a pin
+  leaves a metal-only change no via there. Eight of the 15 ``clk`` groups
+  could not take STATUS bit 12 for that reason, so release 2.5 took
+  ``spare_clk_03``, 536 um from its anchor, with about 1,600 um of new wire
+  from the stall group (STATUS bit 12 in metal, Nets). The next base layers
+  should also keep other nets' Metal2 off the spares' pins, for example by
+  routing blockages over them with the tie connections made on Metal1.
+
 Stage budget
 ~~~~~~~~~~~~
 

@@ -283,3 +283,45 @@ failed as it must::
 The sign-off's draw still lists 15 as a survivor, because it runs the
 locked top-level testbench only. Draw 31 stays a survivor for the reason
 above.
+
+
+Release 2.4: a draw without a sign-off verdict
+----------------------------------------------
+
+On the release 2.4 RTL the locked top-level testbench's markers run fails
+(``signoff/pending``), and the mutant check then judges nothing, because
+every run must pass with no mutant on. For a figure, the check was run on a
+copy of ``design.json`` without that run (``signoff run --only
+coverage,mutants`` on the RTL of a7d16bf with the six stream break runs of
+that commit as an extra bench, out folder ``build/signoff/scratch_no_markers``).
+The RTL changes moved the draw. It caught 27 of 30 (90%) and 20 of 20
+control mutants, with 1 set aside and these survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Answer
+   * - 4
+     - ``seek_start[0]`` stuck at 0 in the scrambler's busy term
+     - ``tests/cases/mutant_scrambler_seek_start.patch``, caught by the
+       scrambler unit testbench (release 2.1)
+   * - 17
+     - the clock of the subtractor's store word 1 inverted at its gate
+     - the same mutant as draws 16 and 18 of release 2.0,
+       ``mutant_subtractor_store_clock.patch``, caught by the subtractor unit
+       testbench's late-input passes (3,355 passed, 376 failed)
+   * - 22
+     - ``u_sample_in.window_abandon_q`` without its reset
+     - new check in ``ncic_sample_in_tb``: an abandon pulse in flight when
+       the core reset falls must end at once, with
+       ``mutant_sample_in_abandon_reset.patch`` as its bad case (8,517
+       passed, 4 failed; 8,521 passed on the RTL)
+
+Draw 17 changes nothing that the block's zero-delay simulation can show.
+The subtractor's inputs change only at rising edges, so the store word
+takes the same value half a cycle early, and it is read in the cycle it is
+written only with the queue full and a seventh word arriving, which the
+sequencer's count of outstanding reads never allows. In silicon the mutant
+turns a full-cycle path into a half-cycle one.
