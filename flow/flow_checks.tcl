@@ -47,6 +47,41 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set channel [open $report]
 set findings [string trim [read $channel]]
 close $channel
+
+# Leave out a synchronizer's input from a raw reset
+# A raw reset that reaches a D pin (the front-end reset into the FIFO read
+# side's synchronizer) has no launching clock, so check_setup lists that pin
+# as unconstrained, although the reset's set_max_delay bounds the path. The
+# pin is left out only where the timer finds that bounded path.
+set raw_resets {rst_n fe_rst_n ring_rst_n}
+set kept {}
+set section ""
+foreach line [split $findings \n] {
+    if {![string match "  *" $line]} {
+        set section $line
+    } elseif {[string match "*unconstrained endpoint*" $section]} {
+        set pin [get_pins -quiet [string trim $line]]
+        if {[llength $pin] == 1} {
+            set starts [get_full_name [get_fanin -to $pin -startpoints_only]]
+            set outside [expr {[llength $starts] == 0}]
+            foreach start $starts { if {$start ni $raw_resets} { set outside 1 } }
+            set bounded [llength [find_timing_paths -to $pin -path_delay max]]
+            if {!$outside && $bounded} {
+                stage_log $stage "bounded by the set_max_delay of $starts: [string trim $line]"
+                continue
+            }
+        }
+    }
+    lappend kept $line
+}
+set findings {}
+for {set i 0} {$i < [llength $kept]} {incr i} {
+    set line [lindex $kept $i]
+    set next [lindex $kept [expr {$i + 1}]]
+    if {[string match "*unconstrained endpoint*" $line] && ![string match "  *" $next]} continue
+    lappend findings $line
+}
+set findings [string trim [join $findings \n]]
 foreach line [split $findings \n] { stage_log $stage $line }
 verdict constrained [expr {$findings ne ""}] "check_setup, details in $report"
 
