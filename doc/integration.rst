@@ -8,29 +8,29 @@ register ring, and sends cleaned chips on the core clock. It is one flat
 layout with seven SRAMs, its own power grid up to TopMetal1, and eight scan
 chains. TopMetal2 is left to the chip.
 
-This document describes release 2.2 (commit ba01ad6) and release 2.3
-(commit 48c71ce), which changes only its metal and vias (see Releases).
-Release 2.2's figures come from its release run,
-``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone of that
-commit, which gave SIGNOFF PASS with 30 checks passed, and release 2.3's
-from the same command on 48c71ce, which gave SIGNOFF PASS at both levels.
-One of the project's own checks failed on a target that stays open and
-stands in the sign-off configuration's pending list: ``check-rc-fit`` (see
-What was not checked). Figures marked "sign-off" come from the sign-off
-report of that run, "own check" from the project's checks that
-``make signoff`` ran around it, and the rest from the final DEF and logs of
-its layout, as each section says. Figures of earlier releases are named as
-theirs.
+This document describes release 2.4 (commit e34a3d3) and release 2.5
+(commit e34a3d3), which changes only the metal and vias of release
+2.4 (see Releases). Release 2.5 is the release to take for the chip. The
+figures of both come from their release run,
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone, which
+builds and signs off the base layers (level ``ncic``) and the metal change
+on them (level ``ncic_eco2``). Where the two releases differ, both figures
+are given. Every other figure holds for both.
 
-Release 2.2 keeps the pins, the outline and the macro placement of release
-2.0, and adds 19 groups of spare cells to the base layers (see Spare
-cells). Its layout moves the mean clock arrivals at the registers, which
-the port budgets count from: at the slow corner they are 2.030 ns on
-``clk`` (62 ps earlier than release 2.1), 1.194 ns on ``fe_clk`` (184 ps
-later) and 1.394 ns on ``ring_clk`` (326 ps later), and at the fast corner
-0.837, 0.471 and 0.567 ns (sign-off). A chip tree balanced for release 2.1
-must be balanced again for the front-end and ring clocks. The committed
-timing models in ``views/`` are those of the 2.2 layout.
+Sign-off gave SIGNOFF OPEN at both levels: everything that failed stands
+on the sign-off configuration's pending list. The markers run of the
+locked top-level testbench fails three STATUS checks on the RTL of release
+2.4, because it asks for the outcomes of two faults that this release
+mends, while every window of the run matches the locked reference model
+and the other eleven runs pass. The coverage, mutant and gate-level checks
+need every run to pass, so they stay open with it. Every other check of
+sign-off passed at both levels, the frozen check of the metal change
+included, and the run renewed ``runs/signoff.csv``. One of the project's
+own checks failed on a target that stays open and stands in the pending
+list: ``check-rc-fit`` (see What was not checked). Figures marked "sign-off" come
+from the sign-off reports of that run, "own check" from the project's
+checks that ``make signoff`` ran around it, and the rest from the final DEF
+and logs of its layout, as each section says.
 
 
 Releases
@@ -54,7 +54,8 @@ Releases
        that commit
    * - 2.0
      - bf91a08
-     - new base layers, described below
+     - new base layers with the register map of release 1.1, more clock
+       gates and the pins, outline and macro placement of release 1.0
    * - 2.1
      - bf1af75
      - release 2.0's RTL and boundary, with timing models written as the
@@ -64,20 +65,43 @@ Releases
      - release 2.1's boundary with 19 spare groups in the base layers for a
        metal-only change, and clock arrivals of its own layout
    * - 2.3
-     - 48c71ce (this document, with 2.2)
+     - 48c71ce
      - STATUS bit 12 (OUTPUT_STALLED), made in metal alone on the 2.2 base
        layers, with 2.2's pins, outline and abstract and the timing models
+       ``views/ncic_eco2_slow.lib`` and ``views/ncic_eco2_fast.lib`` at
+       that commit
+   * - 2.4
+     - e34a3d3
+     - new base layers from release 2.2's RTL with six faults mended,
+       with release 2.2's pins, outline, macro placement and abstract (only
+       the pins' antenna figures differ) and clock arrivals of its own
+       layout
+   * - 2.5
+     - e34a3d3 (this document, with 2.4)
+     - STATUS bit 12 (OUTPUT_STALLED), made in metal alone on the 2.4 base
+       layers, with 2.4's pins, outline and abstract and the timing models
        ``views/ncic_eco2_slow.lib`` and ``views/ncic_eco2_fast.lib``
 
-Release 2.3 changes only metal and vias on the release 2.2 base layers. It
+The RTL of release 2.4 is that of release 2.2 with six faults mended. They
+concern an abort during a reconvolution pass, a realignment soon after a
+window completes, a front-end reset between two windows, the reset of the
+sample FIFO's read side (now synchronous to ``clk``), the FIFO's write
+pointer (which gains a third synchronizer stage) and the reuse of a buffer
+after two abandoned windows. The Specification describes the behaviour
+that results, and the Interface document gives the outcomes at the ports
+(*Where requests meet* and *Resets*). The register map is that of release
+2.2, so STATUS bit 12 reads as zero in release 2.4. The chip's clock tree
+must be balanced for the clock arrivals of this layout (see Clocks).
+
+Release 2.5 changes only metal and vias on the release 2.4 base layers. It
 adds STATUS bit 12 (OUTPUT_STALLED), which the Interface document describes
-(*Output stall*); release 2.2 reads that bit as zero, and the register map
-is otherwise unchanged. The change connects nine spare cells of the groups
-``spare_clk_06`` and ``spare_clk_07`` and reroutes 24 nets (release 2.3
-change document). Every cell and fill cell stays where it is, so the masks
-of the wells, implants, Activ, GatPoly and contacts, and TopMetal1 and
-TopVia1 with the supply grid, are those of release 2.2. ``make check-masks``
-found these differences, and none on any other layer:
+(*Output stall*), and the register map is otherwise unchanged. The change
+connects nine spare cells of the groups ``spare_clk_07`` and
+``spare_clk_03`` and reroutes 25 nets (sign-off). No cell is added,
+removed, resized or moved (sign-off), so the masks of the wells, implants,
+Activ, GatPoly and contacts, and TopMetal1 and TopVia1 with the supply
+grid, are those of release 2.4. ``make check-masks`` found these
+differences, and none on any other layer (own check):
 
 .. list-table::
    :header-rows: 1
@@ -85,45 +109,28 @@ found these differences, and none on any other layer:
    * - Layer
      - Area that differs (um2)
    * - Metal1, Via1
-     - 2.07, 1.74
+     - 6.41, 1.79
    * - Metal2, Via2
-     - 122.12, 4.75
+     - 126.35, 4.71
    * - Metal3, Via3
-     - 474.21, 1.41
+     - 682.39, 2.13
    * - Metal4, Via4
-     - 278.17, 0.43
+     - 565.60, 0.90
    * - Metal5
-     - 117.21
+     - 436.77
 
-The pins, outline and abstract are those of release 2.2. The ECO's
+The pins, outline and abstract are those of release 2.4. The ECO's
 abstract ``views/ncic_eco2.lef`` holds the same 142 pins and obstructions
 as ``views/ncic.lef``, with the supply pins listed first, because the ECO's
-database is read back from DEF. In the timing models of release 2.3 the
-setup arc of ``m_axis_tready`` is up to 0.14 ns longer at the slow corner
-(0.06 ns at the fast corner), since the input's buffered net now also
-reaches the stall register 390 um away; every other entry moved by 17 ps at
-most (5 ps at the fast corner). The clock trees, the port budgets and the
-mean clock arrivals are those of release 2.2.
-
-Release 2.0 carries the register map of release 1.1 in its RTL, so STATUS
-bit 11 and register 0x05 are now part of the mainline, as the Interface
-document describes. The outline, the macro placement, the supplies, the
-keep-outs, the port budgets and every signal pin are those of release 1.0,
-so the abstract ``views/ncic.lef`` differs from release 1.0's only in the
-antenna figures of its pins and in the blockage shapes inside the outline.
-The timing models are renewed from the 2.0 layout.
-
-Power and clocking changed. More register groups that load seldom sit
-behind clock gates (146 gates, 53 more than in release 1.0), the SRAMs
-are clocked ahead of the registers, and tie cells are shared among their
-loads. The power of the
-workload run fell from 37.9 mW to 32.1 mW in release 2.0, and is 32.3 mW in
-release 2.2. The mean clock arrivals at the registers, which the port
-budgets count from, are at the slow corner 2.030 ns on ``clk`` (2.096 in
-release 1.0, 2.121 in release 2.0, 2.092 in release 2.1), 1.194 ns on
-``fe_clk`` (1.153, 0.996, 1.010) and 1.394 ns on ``ring_clk`` (1.094,
-1.000, 1.068), so a chip clock tree that was balanced for an earlier
-release must be balanced again (see Clocks).
+database is read back from DEF. In the timing models of release 2.5 the
+setup arc of ``m_axis_tready`` is up to 0.16 ns longer at the slow corner
+(0.07 ns at the fast corner) and its hold arc up to 0.08 ns shorter
+(0.03 ns), since the input's buffered net now also reaches the stall gate
+in ``spare_clk_07``, about 260 um away. The arcs from ``clk`` to
+``m_axis_tdata[2]`` and ``m_axis_tdata[17]`` are up to 54 ps longer
+(17 ps at the fast corner), and every other entry moved by 32 ps at most
+(10 ps at the fast corner). The clock trees and the port budgets are those
+of release 2.4.
 
 
 Outline
@@ -143,9 +150,9 @@ Outline
    * - macros
      - seven SRAMs, see Keep-outs
    * - utilization at the floorplan
-     - 51.2% (own check)
+     - 51.3% (own check)
    * - placed cells, utilization after routing
-     - 52,558 standard cells and 7 SRAMs (own check), 57.8% (cell area of
+     - 52,588 standard cells and 7 SRAMs (own check), 57.9% (cell area of
        the sign-off with the SRAMs, over the core)
 
 The die leaves 21 sites (10.08 um) on the west and east sides of the core
@@ -158,12 +165,12 @@ Pins
 Every signal pin is a rectangle of 0.2 x 0.72 um that reaches the die edge,
 its centre 0.36 um inside it. Pins on the west and east edges are on Metal3
 or Metal5, pins on the north edge on Metal2 or Metal4, and the south edge
-has none. The pins are those of release 1.0, shape for shape: the floorplan
-places each one from ``flow/pins.csv``, which ``flow/pin_table.py``
-generated from the release 1.0 abstract, and the release 2.0 abstract
-``views/ncic.lef`` has the same pins at the same places. Release 1.0 placed
-them by interface with these constraints, the pin placer spreading each
-group at least two tracks apart and 20 um from the corners:
+has none. The pins are those of every release since 1.0, shape for shape.
+The floorplan places each one from ``flow/pins.csv``, which
+``flow/pin_table.py`` generated from the release 1.0 abstract, and
+``views/ncic.lef`` has the same pins at the same places. They were placed by
+interface with these constraints, the pin placer spreading each group at
+least two tracks apart and 20 um from the corners:
 
 .. list-table::
    :header-rows: 1
@@ -305,23 +312,21 @@ arc. Their arcs for the raw resets (``rst_n``, ``fe_rst_n`` and
 own bound on those inputs.
 
 ``make update-views`` copies the LEF and the two Liberty models into
-``views/``, where they are committed with a note of the layout they were
-written from, so that chip integration can start without a build of the
-block. The committed copies come from the release 2.2 layout (commit
-f903b69, the layout of ba01ad6), and sign-off holds them to it: in the run
-the LEF was equal to the one that ``make views`` wrote and neither model
-differed in any entry.
+``views/``, and ``make eco-update-views`` copies those of the metal change
+there as ``ncic_eco2.lef``, ``ncic_eco2_slow.lib`` and
+``ncic_eco2_fast.lib``. They are committed with a note of the layout they
+were written from, so that chip integration can start without a build of
+the block. The committed copies come from the release 2.4 and release 2.5
+layouts, and sign-off holds each level's copies to the views that
+``make views`` writes. At ``ncic_eco2`` the LEF was equal to them and
+neither model differed in any entry. At ``ncic`` the check failed (see the
+opening of this document).
 
 In the same run ``make check-views-timing`` timed the routed block flat and
-each model in a one-instance wrapper, and every port arc of the models
-other than the raw resets' lay within 20 ps of the block at both corners,
-the worst 4.7 ps (setup of ``s_axis_tdata[15]``, slow corner).
-Release 2.0's slow model was 31.3 ps pessimistic on the hold arc of
-``s_axis_tvalid``: the router that writes the models timed two inputs of
-one ``sg13g2_a22oi_1`` that carry one signal as switching together, which
-shortened its early delay, while the checking timer and the sign-off time
-each arc alone. From release 2.1 the models are written with each input
-timed on its own.
+each model in a one-instance wrapper at both levels, and every port arc of
+the models other than the raw resets' lay within 20 ps of the block at both
+corners, the worst 4.9 ps (setup of ``s_axis_tdata[8]``, slow corner, own
+check).
 
 Note that the RTL ties ``scan_out`` low, and the chains exist only in the
 netlists. A chip-level simulation of the RTL therefore sees no scan chain,
@@ -360,9 +365,10 @@ Clock tree and clock gates
 
 The core clock enters at the middle of the north edge and runs down a trunk
 of four buffers on the core's vertical centre line to four quadrant buffers
-at the core centre. The leaves are ``sg13g2_buf_2``, each driving at most
-eight sinks within 200 um. ``fe_clk`` and ``ring_clk`` have small trees of
-their own near the west edge.
+at the core centre. The leaves drive at most eight sinks each, and 1,877 of
+the 1,924 leaf buffers in the final netlist are ``sg13g2_buf_2`` (the others
+``sg13g2_buf_4`` and ``sg13g2_buf_8``). ``fe_clk`` and ``ring_clk`` have
+small trees of their own near the west edge.
 
 The layout holds 146 clock gates (``sg13g2_slgcp_1``): 128 on ``clk``, 16
 on ``fe_clk`` (the words of the sample FIFO) and 2 on ``ring_clk`` (the
@@ -380,10 +386,11 @@ up to about 0.5 ns before the latest register, as the specification
 gives it in section Floorplan and clocking. The clock tree stage picks for
 each SRAM a net that its estimate reaches between 0.40 ns before the
 latest register and 0.1 ns before the registers' mean. In the run the
-chosen nets were reached 0.25 to 0.38 ns before the latest register
+chosen nets were reached 0.19 to 0.38 ns before the latest register
 (``build/logs/cts.log``). In the routed layout the earliest SRAM clock
-pin, that of E (``u_equalized.u_macro``), is reached at 1.804 ns
-at the slow corner, 0.401 ns before the latest register (own check).
+pin, that of S0 (``u_window_buffers.u_serving0.u_macro``), is reached at
+1.855 ns at the slow corner, 0.41 ns before the latest register (own
+check).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -396,31 +403,31 @@ Insertion delay
      - Fast corner
      - Run
    * - ``clk`` insertion delay, latest arrival
-     - 2.205 ns
-     - 0.959 ns
+     - 2.265 ns
+     - 0.988 ns
      - own check
    * - ``clk`` earliest and mean arrival, registers and SRAMs
-     - 1.804 ns, 2.085 ns
-     - 0.777 ns, 0.907 ns
+     - 1.855 ns, 2.144 ns
+     - 0.819 ns, 0.934 ns
      - own check
    * - ``clk`` skew, registers and SRAMs
-     - 0.401 ns
-     - 0.182 ns
+     - 0.411 ns
+     - 0.169 ns
      - own check
    * - ``clk`` mean arrival at the registers (latency)
-     - 2.030 ns
-     - 0.837 ns
+     - 2.092 ns (2.093 ns in release 2.5)
+     - 0.861 ns
      - sign-off
    * - ``clk`` skew, registers
-     - 0.257 ns
+     - 0.237 ns (0.236 ns in release 2.5)
      -
      - sign-off
    * - ``fe_clk`` and ``ring_clk`` mean arrival
-     - 1.194 ns, 1.394 ns
-     - 0.471 ns, 0.567 ns
+     - 0.956 ns, 1.249 ns
+     - 0.391 ns, 0.507 ns
      - sign-off
    * - clock slew, worst
-     - 105 ps (typical corner)
+     - 110 ps (typical corner)
      -
      - sign-off
 
@@ -428,10 +435,9 @@ The own check is ``make check-clock-tree`` on the routed database with the
 flow's own extraction (``10_final.spef``), as ``make signoff`` ran it. It
 reads the late arrival of the rising edge at every register and SRAM clock
 pin of ``clk``, so its earliest arrival and its skew are set by an early
-SRAM clock, that of E at both corners.
-Sign-off extracts the layout again for each corner, and
-its latency and skew count the 8,612 registers of ``clk`` alone, the 15
-spare registers of ``clk`` among them. The limits
+SRAM clock, that of S0 at both corners. Sign-off extracts the layout
+again for each corner, and its latency and skew count the 8,622 registers
+of ``clk`` alone, the 15 spare registers of ``clk`` among them. The limits
 are 2.7 ns of insertion and 0.6 ns of skew at the slow corner, counted over
 every register and SRAM clock pin.
 
@@ -442,12 +448,11 @@ The port budgets of the tap link and the chip link count from the mean
 clock arrival at this block's registers, and not from the clock pin. The
 cell searcher and the despreader are built to the same insertion cap of
 2.7 ns, so the budgets hold when the chip's clock tree delivers ``clk`` to
-the registers at both ends of a link at the same moment. At the slow
-corner that moment lies 2.030 ns after the edge at the ``clk`` pin of this
-block (sign-off), 62 ps earlier than in release 2.1, 91 ps earlier than in
-release 2.0 and 66 ps earlier than in release 1.0. If the block at the far
-end of a link has another mean arrival, balance the difference in the
-chip's tree, at the clock pin of the earlier block. Any difference that is
+the registers at both ends of a link at the same moment. That moment
+follows the edge at this block's ``clk`` pin by the mean arrival at its
+registers (see Insertion delay). If the block at the far end of a link has
+another mean arrival, balance the difference in the chip's tree, at the
+clock pin of the earlier block. Any difference that is
 left is skew between the two ends, which comes off the link's budget for
 setup in one direction and for hold in the other.
 
@@ -461,16 +466,18 @@ as their reference:
      - Value
      - Run
    * - port registers of ``clk`` from the mean, slow and fast
-     - 0.102 ns and 0.052 ns (limit 0.3 ns)
+     - 0.114 ns and 0.053 ns (limit 0.3 ns)
      - own check
    * - port skew of ``clk``, functional mode, slow corner
-     - 0.087 ns over 151 port registers (limit 0.5 ns)
+     - 0.098 ns over 153 port registers (limit 0.5 ns), 0.098 ns over 154
+       in release 2.5
      - sign-off
    * - port skew of ``clk``, shift mode, slow corner
-     - 0.134 ns over 1,259 port registers (limit 1.2 ns)
+     - 0.104 ns over 1,272 port registers (limit 1.2 ns), 0.103 ns over
+       1,274 in release 2.5
      - sign-off
    * - port skew of ``fe_clk`` and ``ring_clk``, functional, slow
-     - 0.051 ns over 416 registers, 0.036 ns over 24
+     - 0.040 ns over 417 registers, 0.023 ns over 25
      - sign-off
 
 
@@ -543,17 +550,21 @@ The resets belong to their own domain there (``rst_n`` to ``clk``,
 ``test_mode`` bypasses the reset synchronizers.
 
 In the run's sign-off, the outputs had this much slack beyond their
-budgets in the functional mode: 2.298 ns for setup at the slow corner
-(``m_axis_tdata[11]``) and 0.167 ns for hold at the fast corner
-(``ring_out_valid``).
+budgets in the functional mode: 2.362 ns for setup at the slow corner
+(``m_axis_tdata[27]``, 2.360 ns in release 2.5) and 0.172 ns for hold at
+the fast corner (``ring_out_valid``).
 
-The smallest hold slack of the block is on an input in the shift mode.
-At the fast corner the removal check of ``ring_rst_n`` at the first stage
-of the ring node's reset synchronizer (``u_ring_node.u_reset_sync.meta_q``)
-has 0.028 ns of slack against the budget's minimum of 0 ns (sign-off,
+The smallest hold slack of the block, 0.023 ns at the fast corner in the
+functional mode, lies inside it, from ``u_tap_store.bank_write_data[48]``
+to ``A_DIN[48]`` of T1 (sign-off,
+``build/signoff/ncic/timing/func/fast_1p32V_m40C/hold.rpt``), and needs
+nothing from the chip. The smallest at a port is in the shift mode. At the
+fast corner the removal check of ``ring_rst_n`` at the first stage of the
+ring node's reset synchronizer (``u_ring_node.u_reset_sync.meta_q``) has
+0.036 ns of slack against the budget's minimum of 0 ns (sign-off,
 ``build/signoff/ncic/timing/shift/fast_1p32V_m40C/hold.rpt``). In scan
 shift the chip must therefore change ``ring_rst_n`` no earlier than the
-``ring_clk`` edge reaches this block's registers, and only 28 ps is left
+``ring_clk`` edge reaches this block's registers, and only 36 ps is left
 for skew between the chip's launch of ``ring_rst_n`` and this block's
 clock.
 
@@ -584,10 +595,12 @@ clock.
    * - ``fe_rst_n``
      - 100 ns (three ``fe_clk`` cycles)
      - the write side of the sample FIFO
-     - the read side of the FIFO is emptied, the window being written is
-       abandoned, the stream waits for the next slot marker, and complete
-       windows are processed as usual; the neighbors stay disabled until
-       the next commit becomes active
+     - the read side of the FIFO is cleared at the second or third ``clk``
+       edge after ``fe_rst_n`` falls, and the samples that it still holds
+       are lost with the window being written, which is abandoned; the
+       stream waits for the next slot marker, complete windows are
+       processed as usual, and the neighbors stay disabled until the next
+       commit becomes active
    * - ``ring_rst_n``
      - 150 ns (three ``ring_clk`` cycles)
      - the ring node: frames inside it are lost and ``ring_out_valid`` is
@@ -599,8 +612,19 @@ After release, ``taps_ready`` (after ``rst_n``) and ``s_axis_tready``
 of their clock, counting the first edge that samples the release, or one
 edge later if the release falls within the reset synchronizer's setup time.
 The ring node forwards bytes that arrive from the fourth ``ring_clk`` cycle
-after ``ring_rst_n``. The Interface
-document gives the full behaviour.
+after ``ring_rst_n``.
+
+The core domain learns of ``fe_rst_n`` through a two-stage synchronizer of
+its own on ``clk``, which ``test_mode`` does not bypass, and clears the
+FIFO's read side in step with ``clk``. A front-end reset therefore changes
+no core register between ``clk`` edges, and the chip needs no relation
+between the fall of ``fe_rst_n`` and ``clk``. Whether the last samples
+accepted before the reset are still in the FIFO at the clear is not
+specified at the ports, so a window that they complete is either processed
+or abandoned, and its chips are never corrupted. The Interface document
+gives the full behaviour, including the neighbor hold and the merging of a
+front-end reset with the reset before it (*Where requests meet* and
+*Resets*).
 
 The clock gates open while ``rst_n`` is low. A chip-level simulation that
 starts with ``rst_n`` already low, and so sees no falling edge, clocks the
@@ -623,9 +647,9 @@ by clock. Scan stitching orders each domain's flops in horizontal bands of
 40 um and cuts them into chains of equal length, and no chain ends on the
 first stage of a synchronizer. Scan stitching traces the clock of a gated
 flop through its gate to the clock port. The counts below are those of
-``5_scan_stitch.chains`` of the release 2.2 layout, the 19 spare registers
-included, which the scan shift simulation in the run passed (8 chains,
-21,540 shifts, own check).
+``5_scan_stitch.chains`` of the release 2.4 layout, the 19 spare registers
+included. The scan shift simulation in the run passed on the final
+netlists of both levels (8 chains, 21,555 shifts, own check).
 
 .. list-table::
    :header-rows: 1
@@ -634,14 +658,10 @@ included, which the scan shift simulation in the run passed (8 chains,
      - Clock
      - Ports
      - Flops
-   * - 0 to 3
+   * - 0 to 5
      - ``clk``
-     - ``scan_in[0:3]``, ``scan_out[0:3]``
-     - 1,435 each
-   * - 4 and 5
-     - ``clk``
-     - ``scan_in[4:5]``, ``scan_out[4:5]``
-     - 1,436 each
+     - ``scan_in[0:5]``, ``scan_out[0:5]``
+     - 1,437 each
    * - 6
      - ``fe_clk``
      - ``scan_in[6]``, ``scan_out[6]``
@@ -651,7 +671,7 @@ included, which the scan shift simulation in the run passed (8 chains,
      - ``scan_in[7]``, ``scan_out[7]``
      - 182
 
-That is 9,220 flops, at most 2,000 a chain. The order of each chain, from
+That is 9,230 flops, at most 2,000 a chain. The order of each chain, from
 ``scan_in`` to ``scan_out``, is written by scan stitching to
 ``5_scan_stitch.chains`` in the layout folder, one chain a line. It is not
 among the views. The simulation shifted all three clocks together at
@@ -669,10 +689,20 @@ routed database. Each group holds one scan register and eleven gates
 with every gate input tied low and every gate output open. The groups of
 each clock cover its registers: every register lies within 410 um of a group
 whose register is on its clock (15 groups on ``clk``, 2 on ``fe_clk``, 2 on
-``ring_clk``). The 228 spare cells take 3,035 um2. Release 2.3 used nine
-cells of ``spare_clk_06`` and ``spare_clk_07`` for STATUS bit 12, and the
-other 17 groups, and the unused cells of those two, stay as they were for
-the next change.
+``ring_clk``), the farthest 401.8 um on ``clk``, 377.3 um on ``fe_clk``
+and 323.5 um on ``ring_clk`` (own check). The 228 spare cells take
+3,035 um2. Release 2.5 used nine cells for STATUS bit 12: the ``nor2``, the
+register and an inverter of ``spare_clk_07``, and the ``a21oi``, the
+``o21ai``, a ``nand2``, the register and two inverters of ``spare_clk_03``.
+The other 17 groups, and the unused cells of those two, stay as they were
+for the next change.
+
+A change holds the wiring of every net that it does not change, so a spare
+pin that lies under a Metal2 wire of another net can take no via. The
+mapping of STATUS bit 12 passed over eight ``clk`` groups for that reason
+(``spare_clk_01``, ``06`` and ``08`` to ``13``, in
+``build/eco2/flow/eco_changes.rpt``). Check the pins that your change needs
+in the same way before you choose its groups.
 
 Spares are found by name, ``spare_<clock>_<NN>_<kind>_<index>`` (for example
 ``spare_clk_07_nand2_1`` or ``spare_ring_clk_01_reg_0``); ``spare_plan.csv``
@@ -682,8 +712,10 @@ domain's scan chain from the start, so a change rewires its data pin and
 output and keeps its clock and chain.
 
 The groups stand at these points (the mean of their cells' lower left
-corners in the final DEF, in um from the die's lower left corner), with the
-registers of their clock that each covers:
+corners in the final DEF, in um from the die's lower left corner). The last
+column counts the registers of the group's clock within 400 um of its
+planned point, which is the reach less 10 um kept for legalization
+(``spare_plan.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -691,87 +723,88 @@ registers of their clock that each covers:
    * - Group
      - Clock
      - x, y (um)
-     - Registers within reach
+     - Registers within 400 um
    * - spare_clk_00
      - ``clk``
-     - 2010, 12
-     - 665
+     - 2011, 12
+     - 702
    * - spare_clk_01
      - ``clk``
-     - 2228, 205
-     - 730
+     - 2228, 207
+     - 739
    * - spare_clk_02
      - ``clk``
-     - 30, 227
-     - 131
+     - 29, 226
+     - 94
    * - spare_clk_03
      - ``clk``
-     - 809, 228
-     - 863
+     - 809, 226
+     - 887
    * - spare_clk_04
      - ``clk``
      - 1610, 219
-     - 1167
+     - 1109
    * - spare_clk_05
      - ``clk``
-     - 409, 607
-     - 1158
+     - 409, 606
+     - 1201
    * - spare_clk_06
      - ``clk``
-     - 1210, 606
-     - 1209
+     - 1208, 606
+     - 1215
    * - spare_clk_07
      - ``clk``
-     - 2010, 606
-     - 1034
+     - 2010, 608
+     - 1068
    * - spare_clk_08
      - ``clk``
-     - 30, 1006
-     - 205
+     - 31, 1007
+     - 210
    * - spare_clk_09
      - ``clk``
-     - 811, 1006
-     - 658
+     - 811, 1007
+     - 660
    * - spare_clk_10
      - ``clk``
-     - 1609, 1007
-     - 548
+     - 1611, 1007
+     - 622
    * - spare_clk_11
      - ``clk``
-     - 2228, 1012
-     - 448
+     - 2227, 1007
+     - 310
    * - spare_clk_12
      - ``clk``
-     - 410, 1252
-     - 399
+     - 412, 1252
+     - 347
    * - spare_clk_13
      - ``clk``
-     - 2011, 1254
-     - 527
+     - 2008, 1252
+     - 489
    * - spare_clk_14
      - ``clk``
-     - 1210, 1395
-     - 724
+     - 1210, 1397
+     - 732
    * - spare_fe_clk_00
      - ``fe_clk``
-     - 29, 297
+     - 30, 296
      - 422
    * - spare_fe_clk_01
      - ``fe_clk``
-     - 1212, 1394
+     - 810, 1097
      - 2
    * - spare_ring_clk_00
      - ``ring_clk``
-     - 1128, 796
-     - 158
+     - 918, 640
+     - 160
    * - spare_ring_clk_01
      - ``ring_clk``
-     - 30, 799
-     - 22
+     - 29, 828
+     - 20
 
-A change is made as follows. Start from this release's routed database.
-Disconnect the spare inputs that the change uses from their tie nets and
-connect them, and the spare outputs, to the changed nets. Destroy the wires
+A change is made as follows. Start from the routed database of the release
+that it changes. Disconnect the spare inputs that the change uses from
+their tie nets and connect them, and the spare outputs, to the changed
+nets. Destroy the wires
 of every net whose pins changed, route them again incrementally (global,
 then detailed), and extract and sign off the result with the base layers
 frozen. Only Metal1 to Metal5 and Via1 to Via4 may change. The wells,
@@ -835,50 +868,29 @@ The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to the
 Metal5 straps over them. No signal is routed on TopMetal1 or TopMetal2
 (sign-off: no net above Metal5, no wire on TopMetal1 or TopMetal2).
 
-The workload run of the testbench on the final netlist drew 32.26 mW at the
-typical corner (sign-off), about 27 mA at 1.2 V; the spare cells take
-0.084 mW of it. Grouped by kind of cell (release 1.0 and 2.0 from the run
-record *Power of release 1.0 and release 2.0*, release 2.2 from
-``make power-groups`` on the release run's sign-off output):
+The workload run of the testbench on the final netlist drew 32.28 mW at the
+typical corner (sign-off), about 27 mA at 1.2 V, at both levels. The spare
+cells take 0.084 mW of it (sign-off, power by instance). Sign-off groups it
+as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Release 1.0 (mW)
-     - Release 2.0 (mW)
-     - Release 2.2 (mW)
-   * - registers
-     - 20.28
-     - 15.63
-     - 15.72
-   * - clock tree buffers
-     - 7.94
-     - 6.75
-     - 6.93
-   * - clock gates
-     - 0.20
-     - 0.35
-     - 0.35
-   * - logic
-     - 5.41
-     - 5.28
-     - 5.26
+     - Power (mW)
+   * - sequential cells
+     - 15.84
+   * - clock network
+     - 7.14
+   * - combinational logic
+     - 6.00
    * - SRAMs
      - 3.30
-     - 3.30
-     - 3.30
-   * - signal buffers and hold delay cells
-     - 0.81
-     - 0.78
-     - 0.71
    * - total
-     - 37.94
-     - 32.08
-     - 32.26
+     - 32.28
 
-Power at the slow and fast corners, glitch power and the power of scan
-shift were not measured.
+Leakage is 0.014 mW of the total. Power at the slow and fast corners,
+glitch power and the power of scan shift were not measured.
 
 IR drop
 ~~~~~~~
@@ -894,14 +906,16 @@ block's own drop with ideal supplies on its 23 pin shapes of each net:
      - Drop
      - Where
    * - ``VDD``
-     - 0.060% (0.72 mV)
-     - ``_57993_`` at (1,132.2, 1,293.1) um
+     - 0.182% (2.19 mV)
+     - ``u_mac_array.g_lane[0].u_lane.operand_sum_q[9]$_DFF_P_`` at
+       (476.2, 945.5) um
    * - ``VSS``
-     - 0.177% (2.12 mV)
-     - ``sg13g2_tielo_shared_1`` at (29.6, 223.1) um
+     - 0.376% (4.51 mV)
+     - ``spare_clk_02_nand2_0`` at (12.7, 223.3) um
 
-The block therefore takes 0.18% of the 2%, and the chip's grid down to the
-TopMetal1 straps may drop the remaining 1.82% on each rail. The drop was
+The block therefore takes 0.18% of the 2% on ``VDD`` and 0.38% on ``VSS``,
+and the chip's grid down to the TopMetal1 straps may drop the remaining
+1.82% and 1.62%. The drop was
 computed from each cell's power in the workload run at the typical corner.
 The block holds no decap cells, because they break rule M1.b beside routed
 Metal1.
@@ -912,8 +926,8 @@ Electromigration
 ``make check-em`` compares the current of every grid segment and via in
 sign-off's static solution with the DC limits of the SG13G2 Process
 Specification (section 2.15, Maximum Current Densities), derated from
-105 C to 125 C by a factor of 0.5. In the run all 661,349 segments and vias
-lay within their limits (own check):
+105 C to 125 C by a factor of 0.5. In the run all 663,542 segments and vias
+of release 2.4 lay within their limits (own check):
 
 .. list-table::
    :header-rows: 1
@@ -923,34 +937,33 @@ lay within their limits (own check):
      - Limit
      - Ratio
    * - Metal1
-     - 0.073 mA
-     - 0.220 mA
-     - 0.334
+     - 0.043 mA
+     - 0.180 mA
+     - 0.241
    * - Via1 to Via4
-     - 0.070 mA
+     - 0.062 mA
      - 2.00 mA
-     - 0.035
+     - 0.031
    * - Metal4
      - 0.014 mA
      - 2.81 mA
      - 0.005
    * - Metal5
-     - 0.041 mA
+     - 0.031 mA
      - 1.20 mA
-     - 0.034
+     - 0.026
    * - TopVia1
-     - 0.081 mA
+     - 0.063 mA
      - 2.80 mA
-     - 0.029
+     - 0.022
    * - TopMetal1 strap, fed from one end
-     - 2.61 mA
+     - 2.40 mA
      - 30.0 mA
-     - 0.087
+     - 0.080
 
-The worst segment is a ``VDD`` rail on Metal1, 0.44 um wide, at
-(1,079.0, 1,292.8) um, in the gap between the two tap banks where the
-clock trunk starts. The currents are the workload's average at the
-typical corner.
+The worst segment is a ``VSS`` cell pin on Metal1, 0.26 um wide, at
+(1,262.0, 1,281.1) um, in the gap between the two tap banks. The currents
+are the workload's average at the typical corner.
 
 
 Keep-outs
@@ -1039,10 +1052,10 @@ What was not checked
   checked.
 * The kit's extra DRC rules in the release run. Sign-off ran the 590 main
   rules only, because the configuration leaves the extra rules out for
-  their run time of about two hours on this die. All 862 rules ran on
-  their own on the release 2.2 layout, as on the release 1.0 and 2.0
-  layouts, and left no marker outside the SRAMs (run record *The kit's
-  extra DRC rules*).
+  their run time of about two hours on this die. A separate run of all
+  862 rules left no marker outside the SRAMs on the release 2.4 layout
+  (7,772 s). The release 2.5 layout, which changes only Metal1 to Metal5
+  and Via1 to Via4, was not run with them.
 * Dynamic IR drop, and peak or RMS currents in the grid. Sign-off judged
   the static drop only, and the electromigration check judged the average
   currents only.
@@ -1050,6 +1063,11 @@ What was not checked
   the port budgets above.
 * Capture in the scan shift simulation, and the timing of a shift other
   than by sign-off's shift-mode analysis.
+* Line and branch coverage, the mutant runs, and the markers run on the
+  synthesized and final netlists. These need every run of the locked
+  top-level testbench to pass, and its markers run fails on this RTL (see
+  the opening of this document). The other eleven runs passed on the RTL
+  and on both netlists at both levels.
 
 One of the block's own targets stays open in the sign-off configuration,
 and ``make signoff`` failed on its check in the run:
@@ -1059,12 +1077,12 @@ and ``make signoff`` failed on its check in the run:
 
    * - Check
      - Target
-     - Release 2.2
+     - Release 2.4
    * - ``check-rc-fit``
      - the flow's RC table brings 90% of the nets over 50 um within 10% of
        extraction
-     - 52.7% (8,762 of 16,618 nets), 78.9% with the pins' load counted
+     - 54.9% (8,980 of 16,367 nets), 80.1% with the pins' load counted
 
-It concerns the flow's estimates before routing, and the layout passed
-sign-off with it open. The Technology set-up document describes it. The
-margin table and the views timing passed in the release 2.2 run.
+It concerns the flow's estimates before routing, and the checks of the
+layout passed in sign-off with it open. The Technology set-up document
+describes it. The margin table and the views timing passed in the run.

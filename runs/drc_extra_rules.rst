@@ -237,3 +237,22 @@ The latch-up part took 1 h 52 min, against 1 h 49 min on the release 2.0
 layout; the stopped run above had run it for 1 h 50 min. The
 extra rules on the release 2.1 layout were never run to the end, and that
 layout is superseded by this one.
+
+
+Release 2.4
+-----------
+
+Started at 21:16:55 with ``-j 4`` on a copy of the GDS of the working
+copy's release 2.4 layout (``build/scratch/drc_extra/ncic.gds``), whose
+masks equal those of the release run's GDS layer by layer
+(``checks/masks.py compare``: no layer differs), with the configuration
+copy and ``patience = 8`` as above, output in ``build/signoff/drc_extra24``.
+The release run and CI ran beside it for part of the time::
+
+    PASS  drc          3 of 3 items passed, 7772 s
+            pass deck: ran 862 KLayout rules; markers in build/signoff/drc_extra24/drc
+
+Every part left no marker. The latch-up part (``extra4``) ended at
+23:26:26, about two hours after it began; ``extra0`` ended at 22:50:44 and
+the other parts before 22:00. The release 2.5 layout, which changes only
+Metal1 to Metal5 and Via1 to Via4, was not run with the extra rules.

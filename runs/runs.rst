@@ -430,6 +430,42 @@ the SRAMs and the fill.
      - 0 (7,027 on held boxes of the scratch session, none on a changed net)
      - 994,050
      - ``eco2.rst``
+   * - release 2.4 RTL without the buffer reuse after two abandoned windows (f19dbd9), release 2.2 flow, ``THREADS=8``
+     - GDS
+     - 0.86
+     - 0.00
+     - 0.09
+     - 1 track on 1 gcell edge
+     - 0
+     - not read
+     - ``stream_faults.rst``
+   * - release 2.4 RTL (a7d16bf), the same flow, ``THREADS=8``, the layout of the working copy's ``make signoff``
+     - GDS
+     - 0.845
+     - 0.00
+     - 0.049
+     - 3 tracks on 3 gcell edges
+     - 0
+     - 996,470
+     - ``release_2_4.rst``
+   * - release 2.5 metal-only ECO on that layout, spares of groups 06 and 07 as in release 2.3
+     - ECO route
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 1 to 2 on changed nets after 38 rounds, a short at B1 of ``spare_clk_06_o21ai_0`` under a held scan enable wire
+     - 996,470
+     - ``release_2_4.rst``
+   * - the same with groups 03 and 07 (groups with a needed pin under another net's Metal2 passed over, 25 nets rerouted)
+     - GDS
+     - 0.845
+     - 0.00
+     - 0.049
+     - 0 (the 25 nets, held wiring as blockage)
+     - 0 (6,598 on held boxes of the scratch session, none on a changed net)
+     - 996,470
+     - ``release_2_4.rst``
 
 Sign-off
 --------
@@ -604,6 +640,27 @@ modes.
      - 0.028
      - 2.031, 0.257
      - 105
+   * - ``make signoff THREADS=8`` in the working copy of the release 2.4 change (005114a and the views it wrote)
+     - every check of both levels, extra DRC rules left out
+     - ``ncic``: 25 passed, open bench, coverage, mutants, gatesim (the locked markers run), failed rebuilt (views not yet renewed) and record; ``ncic_eco2``: 27 passed, the same open items, failed record; own checks failed only check-rc-fit; ``release_2_4.rst``
+     - 0.710
+     - 0.023
+     - 2.092, 0.237, 0.104
+     - 110
+   * - ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone of e34a3d3 (releases 2.4 and 2.5), locked files beside it, the extra DRC rules and CI running beside it
+     - every check of both levels, extra DRC rules left out
+     - SIGNOFF OPEN for ``ncic`` (26 passed) and ``ncic_eco2`` (27 passed), open only on the pending list (the locked markers run and the coverage, mutant and gate-level checks it stops); ``signoff.csv`` renewed; own checks failed only check-rc-fit; final DEFs byte-equal to the previous row's; ``release_2_4.rst``
+     - 0.710
+     - 0.023
+     - 2.092, 0.237, 0.104
+     - 110
+   * - ``--only drc`` with the extra rules, -j 4, the release 2.4 layout
+     - drc, 862 rules
+     - pass, 0 markers, 7,772 s; ``drc_extra_rules.rst``
+     - not run
+     - not run
+     - not run
+     - not run
    * - ``--only drc`` with the extra rules, layout of 42bf6c4 (release 2.0)
      - drc
      - pass, 0 markers, 6,515 s; ``drc_extra_rules.rst``
