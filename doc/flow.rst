@@ -698,10 +698,10 @@ A change after release is made on the routed database of the release
 before it, never by running the flow again. ``ECO_KIND`` chooses how. A
 functional ECO (``ECO_KIND=functional``, the release 1.1 change document)
 copies the new logic's cones into the database as new cells. A metal-only
-ECO (``ECO_KIND=metal``, the default, the release 2.3 change document)
+ECO (``ECO_KIND=metal``, the default, the change document of STATUS bit 12)
 connects spare cells of the base layers and adds, removes and moves
 nothing. The targets take the change's name as ``ECO_NAME`` (the patch is
-``eco/ncic_ECO_NAME.patch``, release 2.3's is ``eco2``).
+``eco/ncic_ECO_NAME.patch``, STATUS bit 12's is ``eco2``).
 
 .. list-table::
    :header-rows: 1
@@ -737,7 +737,7 @@ nothing. The targets take the change's name as ``ECO_NAME`` (the patch is
        ``views/ncic_ECO_NAME_slow.lib`` and ``views/ncic_ECO_NAME_fast.lib``,
        and checks that the abstract holds the start's pins and obstructions
    * - ``make check-masks``
-     - the GDS against release 2.2's, layer by layer
+     - the GDS against that of the base layers, layer by layer
 
 A metal-only ECO routes its changed nets in a scratch session that reads
 the edited DEF and turns every other net into a special net with its
@@ -745,13 +745,18 @@ shapes as special wires. The detailed router moves the wires of nets near
 the ones that it routes, and neither a FIXED wire type nor dont_touch keeps
 it from that, but it never touches a special net. Only the changed nets'
 entries are then taken from the session's DEF into the edited one, so
-every other wire stays exactly as it was. The spares are held with
+every other wire stays exactly as it was. The route fails on any violation
+that names a changed net; its last check also reads the held special
+boxes, which the splice does not keep. The mapping passes over a group in
+which a pin that the change needs lies under another net's Metal2 wire,
+because such a pin can take no via while that wire is held. The spares are held with
 dont_touch in the base layers, and the ECO releases each one that it
 connects.
 
 An ECO needs a sign-off configuration of its own with the block's limits,
 a [frozen] table against ``build/flow/10_final.def`` and the ECO's own
-targets. ``signoff/ncic_eco2.toml`` is release 2.3's, and release 1.1's
+targets. ``signoff/ncic_eco2.toml`` is that of STATUS bit 12 (releases 2.3
+and 2.5), and release 1.1's
 locked limits ``signoff/ncic_eco1.limits.toml`` stay in the project.
 
 
