@@ -883,9 +883,10 @@ Note for the next base layers
 
   Release 2.4 is a base layer set that mends RTL faults alone, and keeps
   this plan as it was. On its layout the routed wiring of other nets
-  crosses 123 pins of spare cells on Metal2, and a held wire over a pin
-  leaves a metal-only change no via there. Eight of the 15 ``clk`` groups
-  could not take STATUS bit 12 for that reason, so release 2.5 took
+  crosses pins of spare cells on Metal2, and a held wire over a pin leaves
+  a metal-only change no via there. Eight of the 15 ``clk`` groups could
+  not take STATUS bit 12 for that reason (the mapping's report in the
+  release 2.4 run), so release 2.5 took
   ``spare_clk_03``, 536 um from its anchor, with about 1,600 um of new wire
   from the stall group (STATUS bit 12 in metal, Nets). The next base layers
   should also keep other nets' Metal2 off the spares' pins, for example by

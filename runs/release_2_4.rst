@@ -30,8 +30,10 @@ A held Metal2 wire of the scan enable tree ran over B1 (x 1,211.52 um,
 y 599.34 to 606.90 um), so the pin could take no via while every other
 wire stayed. Trials in a scratch folder with the router's spread of wires
 off the tracks, with the two nets routed first, with a new seed and with
-the o21ai's two OR inputs swapped all kept the violation. On this layout
-123 spare pins lie under other nets' Metal2 wires. Commit 005114a makes
+the o21ai's two OR inputs swapped all kept the violation. A count by a
+scratch script outside the repository put over a hundred spare pins under
+other nets' Metal2 wires, but it also counted pins under their own tie
+nets, so it gives no figure. Commit 005114a makes
 the mapping pass over a group when a pin that the change needs is covered,
 and makes the ECO route stop on a violation of a changed net (its last
 check also reads the held special boxes, 6,598 of them, which the splice

@@ -5,9 +5,13 @@ Four faults of the release 2.2 RTL lost or corrupted data after legal
 input. They are mended in the RTL of release 2.4, together with two more
 that the design review of the changed rules found (Design review, rows V1
 and V2). Each has a test that fails on the RTL without its mend and passes
-on the mended RTL. The runs below were made in the working copy, with the
-commits named. The layout and sign-off of the mended RTL are in the release
-2.4 record.
+on the mended RTL. Unless a commit is named, a figure for the mended RTL
+or for a bad case below comes from the own checks of the release run
+(``make signoff`` on a clean clone of e34a3d3: ``make unit-tests``,
+``unit-tests-bad``, ``stream-bench``, ``stream-bench-bad``,
+``check-reset-domains`` and its bad case); figures for the RTL before a
+mend name its commit. The layout and sign-off of the mended RTL are in the
+release 2.4 record.
 
 
 Abort during a reconvolution pass
@@ -32,8 +36,9 @@ restarts at the next equalizer pass.
      - Without the mend
      - Mended
    * - pass sequencer unit bench, an abort in each of eight cycles of RC(1)
-     - 10 checks failed in 7 of 8 aborts (``mutant_sequencer_abort_returns.patch``)
-     - 421 passed (a7d16bf)
+     - 10 checks failed (``mutant_sequencer_abort_returns.patch``, 411
+       passed)
+     - 421 passed
    * - stream bench run ``abort``, seven aborts in RC(1)
      - ``ERROR window 8 (slot 1, index 3, after aborted window 7): 241 of 241
        chips from chip 74 on differ`` (same patch, ``make stream-bench-bad``)
@@ -87,13 +92,14 @@ window, so the writer now begins the next window in its buffer again
      - pass
    * - stream bench ``double_abandon`` (row V2)
      - ``ERROR window 0 (slot 0, index 0, complete before two abandoned
-       windows) came out as zeros from chip 0 on`` (a7d16bf^, and with
-       ``unmended_abandoned_buffer_reuse.patch``)
-     - pass (a7d16bf)
+       windows) came out as zeros from chip 0 on`` (with
+       ``unmended_abandoned_buffer_reuse.patch``, and on a7d16bf^)
+     - pass
    * - window buffer and pass sequencer unit benches: left span read while
        the next window fills its buffer, losses named by buffer, drop and
        abort once
-     - fail (copies without the new ports)
+     - fail (copies without the new ports, in the working copy before
+       148ca5f)
      - 9,162 and 421 passed
 
 
@@ -126,8 +132,8 @@ model follows these rules (4da6714).
      - pass
    * - sample input unit bench, markers at samples 1,025 and 2,048, resets
        0 and 1 samples after a complete window
-     - 3 failed
-     - 8,244 passed
+     - 3 failed (working copy before 148ca5f)
+     - 8,521 passed
 
 
 Front-end reset into the FIFO's read side
@@ -155,14 +161,14 @@ synchronizer its crossing entry.
      - FAIL, 5 of 1,103 crossings without a reason, from ``read_pointer``,
        ``read_pointer_gray`` and the write pointer's synchronizer into
        ``sample_valid_q`` and ``sample_word_q`` (4da6714)
-     - PASS, every crossing with a reason
+     - PASS, 1,107 crossings, each with a reason
    * - ``make check-reset-domains-bad`` (asynchronous read reset restored)
-     - 4 crossings without a reason, caught
+     - 4 of 1,111 crossings without a reason, caught
      - not applicable
    * - sample input unit bench, the read side held from each fall of
        ``fe_rst_n`` to the next ``clk`` edge (15 falls)
-     - fails
-     - passes
+     - fails (working copy before f42f4cd)
+     - passes (8,521 passed in all)
 
 Neither the synchronizers' late resolution nor the write pointer's step can
 be shown in simulation, and the reset-domain check does not judge crossings

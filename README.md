@@ -40,9 +40,10 @@ checks passed): everything that failed is on the pending list. The locked
 top-level testbench's markers run asks for the faulty outcomes of release
 2.2 in three STATUS checks, while all 20 windows of the run match the
 locked model, and the coverage, mutant and gate-level checks, which need
-every run to pass, cannot judge (`signoff/pending`). A scratch run with
-that one run left out gave 99.2% of lines, 97.9% of branches and 27 of 30
-and 20 of 20 mutants caught. The release run renewed `runs/signoff.csv`
+every run to pass, cannot judge (`signoff/pending`). A scratch run of
+those two checks with that one run left out, on the RTL of a7d16bf, gave
+99.2% of lines, 97.9% of branches and 27 of 30 and 20 of 20 mutants caught
+(`runs/mutants.rst`). The release run renewed `runs/signoff.csv`
 (`runs/release_2_4.rst`).
 
 ![Release 2.5: the rerouted nets (orange) and the connected spares (red)](doc/ncic_eco2_routed.png)
@@ -172,9 +173,10 @@ nothing that the block's zero-delay simulation shows, and is caught only
 by the subtractor's unit testbench with late inputs (`runs/mutants.rst`).
 The window latency at four lanes was not measured again on this RTL.
 
-The spare plan is that of release 2.2, and its layout covers 123 pins of
-spare cells with other nets' Metal2 wiring, which a metal-only change
-cannot move. Eight of the 15 `clk` groups could not take STATUS bit 12,
+The spare plan is that of release 2.2, and on its layout other nets'
+Metal2 wiring covers pins of spare cells, which a metal-only change cannot
+move. Eight of the 15 `clk` groups could not take STATUS bit 12 for that
+reason (the ECO mapping's report in the release run, `eco_changes.rpt`),
 which went to `spare_clk_03`, 536 um from its anchor, with about 1,600 um
 of new wire; the specification's note on the spare plan (Spare cells) says
 what the next base layers should do. The margins are still wide (4.05 ns at
