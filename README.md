@@ -209,7 +209,7 @@ which is the project's sign-off. `jq` reads `design.json`.
 | `make picture` | `doc/ncic_placed.png`, `doc/ncic_routed.png` and `doc/ncic_spares.png` (the spare groups on the routed layout) |
 
 On a clean clone with an empty home folder, `.ci/run` (which runs
-`make ci`) took 1,405 s at commit 491771f, run beside the release run, over the 20 minutes that CI aims at.
+`make ci`) took 1,158 s at commit f21c5b4 on an otherwise idle machine, within the 20 minutes that CI aims at, and 1,405 s at 491771f beside the release run.
 
 Every result is written under `build/`. The testbench can also be run by
 hand, as `tb/README.rst` describes. The tools and their versions are in
