@@ -52,6 +52,7 @@ module ncic_window_buffers (
   logic [9:0]    buffer_count [3];
   logic [2:0]    buffer_follows;
   logic [2:0]    buffer_orphan;
+  logic          empty_abandoned;
   logic [3:0]    buffer_slot [3];
   logic [2:0]    buffer_index [3];
   logic [2:0]    buffer_writing;
@@ -131,8 +132,9 @@ module ncic_window_buffers (
   assign new_select = {writer_select[1:0], writer_select[2]};
 
   // Begin in the next buffer, or again in the writer's own
-  // An abandoned window that was begun after another abandoned window, or first after a reset,
-  // is read by no window, so the next window takes its buffer again. Taking the next buffer
+  // An abandoned window that was begun after another abandoned window, also one abandoned
+  // before its first chip, or first after a reset, is read by no window, so the next window takes
+  // its buffer again. Taking the next buffer
   // there would overwrite the last complete window before its passes end.
   assign reuse_writer = (writer_select & buffer_abandoned & buffer_orphan) != 3'd0;
   assign begin_select = reuse_writer ? writer_select : new_select;
@@ -184,6 +186,20 @@ module ncic_window_buffers (
       abandon_pending <= 1'b1;
     end else if (writer_grant) begin
       abandon_pending <= 1'b0;
+    end
+  end
+
+  // Note windows abandoned before their first chip
+  // Such a window takes a number but no buffer, so the writer's buffer can still hold the last
+  // complete window. A window begun after it is read by no window, like one begun after another
+  // abandoned window.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      empty_abandoned <= 1'b0;
+    end else if (begin_accept) begin
+      empty_abandoned <= 1'b0;
+    end else if (abandon_empty) begin
+      empty_abandoned <= 1'b1;
     end
   end
 
@@ -270,7 +286,7 @@ module ncic_window_buffers (
       end else begin
         buffer_tag[b] <= begin_number;
         buffer_follows[b] <= !break_pending && writer_complete;
-        buffer_orphan[b] <= !writer_complete;
+        buffer_orphan[b] <= !writer_complete || empty_abandoned;
         buffer_slot[b] <= skid_slot;
         buffer_index[b] <= skid_window;
       end
