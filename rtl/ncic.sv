@@ -295,6 +295,7 @@ module ncic
     .right_span_missing(right_span_missing),
     .sample_overflow(sample_overflow),
     .subtract_saturated(subtract_saturated),
+    .stream_reset(stream_reset),
     .commit_activated(commit_activated)
   );
 

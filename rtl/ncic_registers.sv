@@ -30,6 +30,7 @@ module ncic_registers
   input  logic        right_span_missing,
   input  logic        sample_overflow,
   input  logic        subtract_saturated,
+  input  logic        stream_reset,
   output logic        commit_activated
 );
 
@@ -224,6 +225,7 @@ module ncic_registers
   cell_t      active_q [2];
   logic [3:0] commit_slot_q;
   logic       commit_activated_q;
+  logic       pending_stale_q;
   logic       pending_clk;
   logic       active_clk;
 
@@ -274,9 +276,14 @@ module ncic_registers
     end
   end
 
+  // Mark a commit written before a front-end reset
+  // A commit that is pending, or accepted, when the stream reset comes holds frame positions of
+  // the old slot numbering. It still becomes active, but only an unmarked commit ends the
+  // neighbor hold.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid_q <= 1'b0;
+      pending_stale_q <= 1'b0;
       commit_activated_q <= 1'b0;
     end else begin
       if (commit_accept) begin
@@ -284,7 +291,12 @@ module ncic_registers
       end else if (slot_start) begin
         pending_valid_q <= 1'b0;
       end
-      commit_activated_q <= activate;
+      if (stream_reset) begin
+        pending_stale_q <= commit_accept | pending_held;
+      end else if (commit_accept | slot_start) begin
+        pending_stale_q <= 1'b0;
+      end
+      commit_activated_q <= activate & ~pending_stale_q & ~stream_reset;
     end
   end
 
