@@ -1621,14 +1621,13 @@ module ncic_tb;
     pause_after_q = next_marker_q + WINDOW_SAMPLES - 1;
     pause_ns = cycles_ns(5000);
 
-    // A marker 40 samples into window 3 abandons it, and the writer taking
-    // the next buffer aborts window 2, which still waits for its right span.
+    // A marker 40 samples into window 3 abandons it. Window 2, which still
+    // waits for its right span, reads the abandoned window's 20 chips and
+    // zeros after them, and is sent with its data.
     force_marker_q = next_marker_q + 3 * WINDOW_SAMPLES + 40;
-    allow_overrun = 1'b1;
     wait_windows(3);
-    allow_overrun = 1'b0;
     note("misplaced marker sent");
-    check_status(1 << ST_MARKER_MISPLACED | 1 << ST_WINDOW_ABORTED, 0, "after a misplaced marker");
+    check_status(1 << ST_MARKER_MISPLACED | 1 << ST_RIGHT_SPAN_MISSING, 0, "after a misplaced marker");
     check_dropped("after a misplaced marker");
     clear_status();
     send_taps(plans[1].taps, 0);
@@ -1663,15 +1662,16 @@ module ncic_tb;
     clear_status();
 
     // A marker one sample late starts a slot by count, then a new one with
-    // the same number. Whether the one-sample fragment takes a window number,
-    // and so aborts window 4 of the slot before, is left open: both are taken.
+    // the same number. It abandons the one-sample window, so window 4 of the
+    // slot before reads its right span as zero and is sent with its data.
     skip_marker_q = next_marker_q;
     force_marker_q = next_marker_q + 1;
     wait_input(4, 5 * WINDOW_SAMPLES - 100);
     allow_overrun = 1'b1;
     wait_input(6, 300);
     note("marker one sample late");
-    check_status(1 << ST_MARKER_MISSING | 1 << ST_MARKER_MISPLACED, 1 << ST_WINDOW_ABORTED, "after a marker one sample late");
+    check_status(1 << ST_MARKER_MISSING | 1 << ST_MARKER_MISPLACED | 1 << ST_RIGHT_SPAN_MISSING, 0,
+                 "after a marker one sample late");
     wait_windows(20);
     check_dropped("after the markers");
     if (model.marker_misplaced != 5 || model.marker_missing != 1)
