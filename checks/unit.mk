@@ -34,6 +34,7 @@ UNIT_BAD_CASES := \
     ncic_pass_sequencer_tb:tests/cases/mutant_sequencer_abort_returns.patch \
     ncic_mac_array_tb:tests/cases/mutant_gate_reset_term.patch \
     ncic_window_buffers_tb:tests/cases/mutant_gate_reset_term.patch \
+    ncic_window_buffers_tb:tests/cases/unmended_empty_abandon_orphan.patch \
     ncic_scrambler_tb:tests/cases/mutant_scrambler_seek_start.patch \
     ncic_subtractor_tb:tests/cases/mutant_subtractor_store_clock.patch \
     ncic_sample_in_tb:tests/cases/mutant_sample_in_read_reset.patch \

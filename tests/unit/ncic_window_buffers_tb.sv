@@ -33,15 +33,18 @@ module ncic_window_buffers_tb;
   logic [63:0] write_data = '0;
   logic        right_span_missing;
 
-  localparam int WINDOWS = 12;
+  localparam int WINDOWS = 26;
 
   int passed = 0;
   int failed = 0;
   int missing_count = 0;
 
   // Plan of the writer: chips of each window, 0 for one abandoned before its first chip
-  int          planned [WINDOWS] = '{512, 512, 512, 512, 30, 512, 512, 0, 512, 1, 512, 0};
+  int          planned [WINDOWS] = '{512, 512, 512, 512, 30, 512, 512, 0, 512, 1, 512, 0,
+                                     512, 512, 0, 200, 512, 512, 512, 0, 100, 512, 512, 300, 512, 0};
   bit          break_before [WINDOWS] = '{default: 1'b0};
+  bit          break_with_abandon [WINDOWS] = '{default: 1'b0};
+  bit          abandon_at_last [WINDOWS] = '{default: 1'b0};
   bit          writer_done = 1'b0;
 
   // Buffers as the testbench expects them
@@ -51,6 +54,7 @@ module ncic_window_buffers_tb;
   bit          complete [WINDOWS];
   bit          abandoned [WINDOWS];
   bit          follows [WINDOWS];
+  bit          orphan [WINDOWS];
   bit          left_lost [WINDOWS];
   int          occupant [3] = '{-1, -1, -1};
   int          writer_buffer = 2;
@@ -62,6 +66,12 @@ module ncic_window_buffers_tb;
   int          lose_events = 0;
   bit          abandon_waiting = 1'b0;
   bit          abandon_now = 1'b0;
+  int          left_end_window = -1;
+
+  // Window named by lose_request when each window begins and when it reaches chip 509
+  // (-1 for none, -2 before the event)
+  int          lose_at_begin [WINDOWS] = '{default: -2};
+  int          lose_at_509 [WINDOWS] = '{default: -2};
 
   logic [63:0] expected [$];
 
@@ -175,13 +185,29 @@ module ncic_window_buffers_tb;
     chip_valid = 1'b0;
   endtask
 
+  // Pulse window_abandon, with a realignment where planned
+  task automatic abandon(int window);
+    window_abandon = 1'b1;
+    stream_break = break_with_abandon[window];
+    @(negedge clk);
+    window_abandon = 1'b0;
+    stream_break = 1'b0;
+  endtask
+
   // Write the planned windows with random gaps
   // The first chip comes in the first cycle after the reset. Window 4 is abandoned after 30
   // chips, window 7 and the last one before their first chip, and window 9 in the cycle after
   // its only chip was taken, while that chip has not begun its buffer. A realignment comes
   // before window 2, and the abandons alone cut the stream before windows 5, 8 and 10.
+  // Windows 14 and 15 are abandoned with a realignment, as two slot markers in a row abandon
+  // them, window 14 before its first chip and window 15 after 200 chips. Window 19 is abandoned
+  // while the last chip of window 18 waits in the skid register, and window 20 after 100 chips.
+  // Window 23 is abandoned after 300 chips with no empty window before it.
   initial begin
     break_before[2] = 1'b1;
+    break_with_abandon[14] = 1'b1;
+    break_with_abandon[15] = 1'b1;
+    abandon_at_last[19] = 1'b1;
     @(posedge rst_n);
     for (int w = 0; w < WINDOWS; w++) begin
       if (break_before[w]) begin
@@ -190,21 +216,26 @@ module ncic_window_buffers_tb;
         stream_break = 1'b0;
       end
       if (planned[w] == 0) begin
+        if (abandon_at_last[w]) continue;
         repeat (w == 7 ? 2000 : 100) @(negedge clk);
         while (dut.skid_valid) @(negedge clk);
-        window_abandon = 1'b1;
-        @(negedge clk);
-        window_abandon = 1'b0;
+        abandon(w);
         continue;
       end
       for (int i = 0; i < planned[w]; i++) begin
         send_chip(w, i);
       end
+
+      // abandon the next window while this window's last chip waits to be written
+      if (w + 1 < WINDOWS && abandon_at_last[w + 1]) begin
+        check($sformatf("window %0d abandoned with chip 511 of window %0d in the skid register", w + 1, w),
+              dut.skid_valid && dut.skid_index == 9'd511);
+        abandon(w + 1);
+      end
+
       if (planned[w] < 512) begin
         if (planned[w] != 1) repeat (3) @(negedge clk);
-        window_abandon = 1'b1;
-        @(negedge clk);
-        window_abandon = 1'b0;
+        abandon(w);
         if (planned[w] == 1) repeat (3000) @(negedge clk);
       end
     end
@@ -214,16 +245,30 @@ module ncic_window_buffers_tb;
   // Mirror what the buffers accept and the windows that lose their buffers
   always @(posedge clk) begin
     if (rst_n) begin
+      // note the window named one cycle after the writer's chip 509
+      if (left_end_window >= 0) begin
+        lose_at_509[left_end_window] = lose_request ? int'(lose_number) : -1;
+        left_end_window = -1;
+      end
+
       // a begun window takes the next buffer, and a complete window there loses its chips
+      // An abandoned window begun after another abandoned window, also one without a chip, or
+      // first after the reset, is read by no window, so the next window takes its buffer again.
       lose_expected = lose_next;
       lose_next = -1;
       if (begin_request && begin_accept) begin
         int b;
         int previous;
-        b = (writer_buffer + 1) % 3;
         previous = occupant[writer_buffer];
+        if (previous >= 0 && abandoned[previous] && orphan[previous]) begin
+          b = writer_buffer;
+        end else begin
+          b = (writer_buffer + 1) % 3;
+        end
         if (occupant[b] >= 0 && complete[occupant[b]]) lose_expected = occupant[b];
+        lose_at_begin[numbered + 1] = lose_request ? int'(lose_number) : -1;
         numbered++;
+        orphan[numbered] = numbered == 0 || abandoned[numbered - 1];
         writing = numbered;
         buffer_of[numbered] = b;
         follows[numbered] = !break_seen && previous >= 0 && complete[previous];
@@ -239,6 +284,7 @@ module ncic_window_buffers_tb;
         written[writing] = int'(dut.skid_index) + 1;
         if (dut.skid_index == 9'd509) begin
           int after;
+          left_end_window = writing;
           after = occupant[(writer_buffer + 1) % 3];
           if (after >= 0 && follows[after]) begin
             lose_next = after;
@@ -363,12 +409,50 @@ module ncic_window_buffers_tb;
     read_span(window, -3, 556, 0);
     while (expected.size() != 0) @(negedge clk);
     repeat (2) @(negedge clk);
-    if (window + 1 < WINDOWS && (abandoned[window + 1] || !held(window + 1))) begin
+    // reads reach chip 44 of the next window
+    if (window + 1 < WINDOWS && (!held(window + 1) || written[window + 1] < 45)) begin
       check($sformatf("window %0d flags its missing right span", window), missing_count > missing_before);
     end else begin
       check($sformatf("window %0d flags no missing right span", window), missing_count == missing_before);
     end
     $display("window %0d checked, %0d passed, %0d failed", window, passed, failed);
+  endtask
+
+  // Check a window begun after an abandoned window that followed an empty abandon
+  // It must take the abandoned window's buffer again, so the complete window two numbers
+  // before it keeps its chips and the complete window just before the empty one keeps its left
+  // span when the new window reaches chip 509.
+  task automatic check_reuse(int window, int complete_window);
+    int preceding;
+    int failed_before;
+    preceding = complete_window - 1;
+    while (!(numbered >= window && written[window] >= 20)) @(negedge clk);
+    check($sformatf("window %0d begins in the buffer of window %0d and takes no complete window's (loss %0d)",
+                    window, window - 1, lose_at_begin[window]), lose_at_begin[window] == -1);
+
+    // read the end of the window before the complete one
+    process_number = 8'(preceding);
+    repeat (2) @(negedge clk);
+    failed_before = failed;
+    read_span(preceding, 500, 511, 0);
+    while (expected.size() != 0) @(negedge clk);
+    check($sformatf("window %0d keeps its chips after window %0d begins", preceding, window),
+          held(preceding) && failed == failed_before);
+
+    // read the left span once the new window has passed chip 509
+    while (written[window] < 511) @(negedge clk);
+    check($sformatf("window %0d keeps its left span when window %0d reaches chip 509 (loss %0d)",
+                    complete_window, window, lose_at_509[window]),
+          lose_at_509[window] != -2 && lose_at_509[window] != complete_window);
+    process_number = 8'(complete_window);
+    repeat (2) @(negedge clk);
+    failed_before = failed;
+    read_span(complete_window, -3, -1, 0);
+    while (expected.size() != 0) @(negedge clk);
+    check($sformatf("window %0d reads chips 509 to 511 of window %0d as its left span", complete_window, preceding),
+          follows[complete_window] && !left_lost[complete_window] && failed == failed_before);
+    $display("window %0d after window %0d checked, %0d passed, %0d failed", window, window - 1,
+             passed, failed);
   endtask
 
   initial begin
@@ -378,6 +462,7 @@ module ncic_window_buffers_tb;
       complete[w] = 1'b0;
       abandoned[w] = 1'b0;
       follows[w] = 1'b0;
+      orphan[w] = 1'b0;
       left_lost[w] = 1'b0;
     end
 
@@ -439,9 +524,34 @@ module ncic_window_buffers_tb;
     process(9);
     process(10);
     process(11);
+
+    // Window 16 after window 14, abandoned before its first chip, and window 15, abandoned with
+    // chips
+    process(12);
+    process(13);
+    check_reuse(16, 13);
+    for (int w = 14; w < 18; w++) process(w);
+
+    // Window 21 after window 19, abandoned with the last chip of window 18, and window 20
+    check_reuse(21, 18);
+    for (int w = 18; w < 22; w++) process(w);
+
+    // Window 24 after window 23, abandoned with chips after a complete window
+    // Window 22 reads the chips of window 23 as its right span, so window 24 takes the next
+    // buffer in turn, that of window 21, and window 22 loses its left span at chip 509.
+    process(22);
+    process(23);
+    while (!(numbered >= 24 && written[24] >= 511)) @(negedge clk);
+    check($sformatf("window 24 takes the buffer of window 21 (loss %0d)", lose_at_begin[24]),
+          lose_at_begin[24] == 21);
+    check($sformatf("window 22 loses its left span when window 24 reaches chip 509 (loss %0d)", lose_at_509[24]),
+          lose_at_509[24] == 22);
+    process(24);
+    process(25);
+
     while (!writer_done) @(negedge clk);
     repeat (10) @(negedge clk);
-    check($sformatf("buffer losses seen (%0d)", lose_events), lose_events == 9);
+    check($sformatf("buffer losses seen (%0d)", lose_events), lose_events == 22);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
