@@ -30,6 +30,7 @@ unit-tests:
 UNIT_BAD_CASES := \
     ncic_regenerator_tb:tests/cases/mutant_regenerator_last_slot.patch \
     ncic_registers_tb:tests/cases/mutant_eco1_saturated_count_wraps.patch \
+    ncic_registers_tb:tests/cases/mutant_registers_stale_commit_kept.patch \
     ncic_pass_sequencer_tb:tests/cases/mutant_gate_reset_term.patch \
     ncic_pass_sequencer_tb:tests/cases/mutant_sequencer_abort_returns.patch \
     ncic_mac_array_tb:tests/cases/mutant_gate_reset_term.patch \

@@ -21,6 +21,7 @@ module ncic_registers_tb;
   logic [3:0]  processing_slot = '0;
   logic [2:0]  processing_window = '0;
   logic [10:0] events = '0;
+  logic        stream_reset = 1'b0;
   logic        commit_activated;
   int          activations = 0;
 
@@ -54,6 +55,7 @@ module ncic_registers_tb;
     .right_span_missing (events[7]),
     .sample_overflow    (events[9]),
     .subtract_saturated (events[10]),
+    .stream_reset       (stream_reset),
     .commit_activated   (commit_activated)
   );
 
@@ -113,12 +115,73 @@ module ncic_registers_tb;
     check($sformatf("%s: 0x%02h reads %h, expected %h", what, address, value, expected), value == expected);
   endtask
 
-  task automatic pulse_slot_start(input logic [3:0] slot);
+  task automatic pulse_slot_start(input logic [3:0] slot, input bit with_stream_reset = 1'b0);
     processing_slot = slot;
     slot_start = 1'b1;
+    stream_reset = with_stream_reset;
     step();
     slot_start = 1'b0;
+    stream_reset = 1'b0;
     step();
+  endtask
+
+  // Pulse stream_reset in the cycle after the given number of falling edges
+  // It runs beside the caller, so that the pulse can land in a chosen cycle of an access: an
+  // access started at the same time is performed in the cycle after two edges.
+  task automatic stream_reset_after(input int cycles);
+    fork
+      begin
+        step(cycles);
+        stream_reset = 1'b1;
+        step();
+        stream_reset = 1'b0;
+      end
+    join_none
+  endtask
+
+  // Shadow values of two neighbors, every field derived from the first code
+  function automatic logic [15:0] shadow_value(input logic [12:0] code, input int index);
+    case (index)
+      0: return 16'h2;
+      1: return 16'(code);
+      2: return 16'(code) * 16'd3;
+      3: return ~16'(code);
+      4: return 16'(code[7:0]);
+      5: return 16'(code ^ 13'h1555);
+      6: return 16'd38399 - 16'(code);
+      7: return {code[7:0], code[12:5]};
+      default: return 16'(code[12:5]);
+    endcase
+  endfunction
+
+  task automatic load_shadows(input logic [12:0] code);
+    for (int i = 0; i < 9; i++) begin
+      write_register(8'h10 + 8'(i), shadow_value(code, i));
+    end
+  endtask
+
+  task automatic commit();
+    write_register(8'h01, 16'h1);
+  endtask
+
+  // Check the active set, COMMIT_SLOT and COMMIT_PENDING after an activation
+  task automatic expect_active(input logic [12:0] code, input logic [3:0] slot, input string what);
+    for (int i = 0; i < 9; i++) begin
+      expect_register(8'h20 + 8'(i), 32'(shadow_value(code, i)), what);
+    end
+    check($sformatf("%s: active outputs", what), active_neighbors == 2'd2 && active_code[0] == code);
+    expect_register(8'h03, {20'd0, slot, 1'b0, processing_window, processing_slot}, what);
+    expect_register(8'h02, 32'h0, what);
+  endtask
+
+  // Make the pending set active at a slot start and count the activation pulses
+  task automatic expect_activation(input logic [12:0] code, input logic [3:0] slot, input int pulses,
+                                   input string what, input bit with_stream_reset = 1'b0);
+    activations = 0;
+    pulse_slot_start(slot, with_stream_reset);
+    step(2);
+    check($sformatf("%s: %0d activation pulses, expected %0d", what, activations, pulses), activations == pulses);
+    expect_active(code, slot, what);
   endtask
 
   // count activations, each in the cycle after its slot start
@@ -326,6 +389,101 @@ module ncic_registers_tb;
     check("activation with the new set", active_neighbors == 2'd1);
     $display("activation done");
 
+    // a commit pending at a stream reset becomes active without the activation pulse
+    write_register(8'h02, 16'hFFFF);
+    load_shadows(13'h0A01);
+    commit();
+    stream_reset_after(0);
+    step(2);
+    expect_register(8'h02, 32'h1, "commit pending kept by a stream reset");
+    expect_activation(13'h0A01, 4'd3, 0, "commit pending at a stream reset");
+
+    // the next commit raises it again
+    load_shadows(13'h0A02);
+    commit();
+    expect_activation(13'h0A02, 4'd4, 1, "commit after an activation without a pulse");
+
+    // commits accepted one cycle before, in and one cycle after the stream reset
+    load_shadows(13'h0A03);
+    stream_reset_after(3);
+    commit();
+    expect_activation(13'h0A03, 4'd5, 0, "commit accepted in the cycle before a stream reset");
+    load_shadows(13'h0A04);
+    stream_reset_after(2);
+    commit();
+    expect_register(8'h02, 32'h1, "commit accepted in the cycle of a stream reset is pending");
+    expect_activation(13'h0A04, 4'd6, 0, "commit accepted in the cycle of a stream reset");
+    load_shadows(13'h0A05);
+    stream_reset_after(1);
+    commit();
+    expect_activation(13'h0A05, 4'd7, 1, "commit accepted in the cycle after a stream reset");
+    $display("commits at a stream reset done");
+
+    // a stream reset with nothing pending, then a slot start without a set and a new commit
+    stream_reset_after(0);
+    step(5);
+    expect_register(8'h02, 32'h0, "stream reset with nothing pending");
+    activations = 0;
+    pulse_slot_start(4'd8);
+    step(2);
+    check("no activation pulse without a pending set after a stream reset", activations == 0);
+    expect_active(13'h0A05, 4'd7, "active set kept by a slot start without a pending set");
+    load_shadows(13'h0A06);
+    commit();
+    expect_activation(13'h0A06, 4'd9, 1, "first commit after a stream reset with nothing pending");
+
+    // a stream reset in the cycle of the slot start that activates the pending set
+    load_shadows(13'h0A07);
+    commit();
+    expect_activation(13'h0A07, 4'd10, 0, "commit pending at a stream reset in the cycle of its slot start", 1'b1);
+
+    // the same with a new commit in that cycle, which is pending at the reset too
+    load_shadows(13'h0A08);
+    commit();
+    load_shadows(13'h0A09);
+    activations = 0;
+    processing_slot = 4'd11;
+    stream_reset_after(2);
+    write_register(8'h01, 16'h1, 1);
+    step(2);
+    check("no activation pulse at a slot start with a stream reset and a commit", activations == 0);
+    expect_register(8'h21, 32'h0A08, "set pending at a slot start with a stream reset and a commit");
+    expect_register(8'h03, 32'hB3B, "commit slot at a slot start with a stream reset and a commit");
+    expect_register(8'h02, 32'h1, "commit in the cycle of a slot start and a stream reset is pending");
+    expect_activation(13'h0A09, 4'd12, 0, "commit in the cycle of a slot start and a stream reset");
+    load_shadows(13'h0A0A);
+    commit();
+    expect_activation(13'h0A0A, 4'd13, 1, "commit after two activations without a pulse");
+    $display("stream reset at a slot start done");
+
+    // a second stream reset while the marked commit is pending, and a commit ignored between
+    load_shadows(13'h0A0B);
+    commit();
+    stream_reset_after(0);
+    step(10);
+    stream_reset_after(0);
+    step(2);
+    load_shadows(13'h0A0C);
+    commit();
+    expect_register(8'h02, 32'h201, "commit after the stream resets ignored while one is pending");
+    write_register(8'h02, 16'h0200);
+    expect_activation(13'h0A0B, 4'd14, 0, "commit pending at two stream resets");
+    commit();
+    expect_activation(13'h0A0C, 4'd0, 1, "commit after the ignored one");
+
+    // a commit written after one stream reset and pending at the next
+    stream_reset_after(0);
+    step(5);
+    load_shadows(13'h0A0D);
+    commit();
+    stream_reset_after(0);
+    step(2);
+    expect_activation(13'h0A0D, 4'd1, 0, "commit written between two stream resets");
+    load_shadows(13'h0A0E);
+    commit();
+    expect_activation(13'h0A0E, 4'd2, 1, "commit after the second stream reset");
+    $display("second stream reset done");
+
     // a request raised before a core reset is not performed after it
     access_write = 1'b1;
     access_address = 8'h11;
@@ -366,6 +524,29 @@ module ncic_registers_tb;
     write_register(8'h11, 16'h0ACE);
     expect_register(8'h11, 32'h0ACE, "request right after reset");
     $display("core reset done");
+
+    // a core reset discards a commit pending at a stream reset, and the next commit is new
+    load_shadows(13'h0B01);
+    commit();
+    stream_reset_after(0);
+    step(2);
+    #1;
+    rst_n = 1'b0;
+    step(3);
+    rst_n = 1'b1;
+    step(3);
+    expect_register(8'h02, 32'h0, "core reset clears a commit pending at a stream reset");
+    activations = 0;
+    pulse_slot_start(4'd5);
+    step(2);
+    check("no activation after a core reset that cleared the pending set", activations == 0);
+    for (int i = 0; i < 9; i++) begin
+      expect_register(8'h20 + 8'(i), shadow_reset[i], "active set after the core reset");
+    end
+    load_shadows(13'h0B02);
+    commit();
+    expect_activation(13'h0B02, 4'd6, 1, "first commit after a core reset");
+    $display("core reset after a stream reset done");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
