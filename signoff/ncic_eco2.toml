@@ -159,10 +159,10 @@ max = 0
 
 # The nets whose pins change, as the mapping counts them before routing
 # (eco_changes.rpt): 7 new nets, the existing nets that gain or change a
-# load, and the tie nets that lose spare inputs. On the release 2.4 layout
-# the status bit takes group spare_clk_03, and the spares used in it and in
-# spare_clk_07 hang on eight tie nets, one more than on release 2.2, so the
-# count is 25.
+# load, and the tie nets that lose spare inputs. On the release 2.6 layout
+# the stall takes group spare_clk_07 and the status bit spare_clk_14 (the
+# mapping passes over nine groups with a needed pin under other wiring):
+# 7 new nets, 8 existing nets with a new load and 11 tie nets, 26 in all.
 [[goal]]
 figure = "nets_rerouted"
-max = 25
+max = 26
