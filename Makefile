@@ -133,7 +133,7 @@ ci:
 	signoff run signoff/ncic.toml --early $(FLOW_DIR)/5_scan_stitch.def
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-spares-bad
 	$(MAKE) check-mutant-proofs check-mutant-proofs-bad unit-tests unit-tests-bad
-	$(MAKE) check-reset-domains check-reset-domains-bad stream-bench stream-bench-bad
+	$(MAKE) check-reset-domains check-reset-domains-bad stream-bench stream-bench-bad hold-bench-bad
 	$(MAKE) eco-source
 	signoff run signoff/ncic_$(ECO_NAME).toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ncic_$(ECO_NAME)_ci
 	$(MAKE) eco-unit-tests eco-unit-tests-bad
@@ -159,7 +159,8 @@ OWN_CHECKS := \
     check-clock-tree-bad check-four-state check-four-state-bad check-scan-shift check-scan-shift-bad \
     check-rc-fit check-rc-fit-bad check-margins check-margins-bad \
     check-views check-views-timing check-views-timing-bad check-mutant-proofs check-mutant-proofs-bad \
-    unit-tests unit-tests-bad check-reset-domains check-reset-domains-bad stream-bench stream-bench-bad
+    unit-tests unit-tests-bad check-reset-domains check-reset-domains-bad stream-bench stream-bench-bad \
+    hold-bench hold-bench-bad
 OWN_CHECKS_AFTER := check-em check-em-bad
 ECO_SPARE_USED = $(shell grep -o 'spare_[a-z_]*_[0-9][0-9]_' $(ECO_CHANGES) | sed 's/_$$//' | sort -u)
 ECO_OWN_CHECKS = \

@@ -113,6 +113,19 @@ plusargs = [
   "+test=double_abandon +seed=1",
 ]
 
+# Neighbor hold runs: commits pending at front-end resets, merged resets and
+# a core reset (Testbench guide, Neighbor hold testbench)
+[[extra_bench]]
+top = "ncic_hold_tb"
+files = ["model/ncic_model.sv", "tb/ncic_tb_pkg.sv", "tb/ncic_hold_tb.sv"]
+plusargs = [
+  "+test=stale_commit +seed=1",
+  "+test=fresh_commit +seed=1",
+  "+test=ignored_commit +seed=1",
+  "+test=merged_resets +seed=1",
+  "+test=core_reset +seed=1",
+]
+
 [power]
 workload = "test=workload"
 

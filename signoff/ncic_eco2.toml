@@ -118,6 +118,19 @@ plusargs = [
   "+test=double_abandon +seed=1",
 ]
 
+# Neighbor hold runs of the block, on the patched copy (Testbench guide,
+# Neighbor hold testbench)
+[[extra_bench]]
+top = "ncic_hold_tb"
+files = ["$eco_dir/src/model/ncic_model.sv", "$eco_dir/src/tb/ncic_tb_pkg.sv", "$eco_dir/src/tb/ncic_hold_tb.sv"]
+plusargs = [
+  "+test=stale_commit +seed=1",
+  "+test=fresh_commit +seed=1",
+  "+test=ignored_commit +seed=1",
+  "+test=merged_resets +seed=1",
+  "+test=core_reset +seed=1",
+]
+
 [power]
 workload = "test=workload"
 
