@@ -133,12 +133,14 @@ ci:
 	signoff run signoff/ncic.toml --early $(FLOW_DIR)/5_scan_stitch.def
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-spares-bad
 	$(MAKE) check-mutant-proofs check-mutant-proofs-bad unit-tests unit-tests-bad
-	$(MAKE) check-reset-domains check-reset-domains-bad stream-bench stream-bench-bad hold-bench-bad
+	$(MAKE) check-reset-domains check-reset-domains-bad stream-bench stream-bench-bad hold-bench hold-bench-bad
 	$(MAKE) eco-source
 	signoff run signoff/ncic_$(ECO_NAME).toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ncic_$(ECO_NAME)_ci
 	$(MAKE) eco-unit-tests eco-unit-tests-bad
 	$(MAKE) stream-bench STREAM_BENCH_RTL="$(ECO_RTL_FILES)" STREAM_BENCH_DIR=$(ECO_DIR)/stream_bench \
 	    STREAM_BENCH_FILES="$(addprefix $(ECO_SOURCE)/,$(STREAM_BENCH_FILES))"
+	$(MAKE) hold-bench HOLD_BENCH_RTL="$(ECO_RTL_FILES)" HOLD_BENCH_DIR=$(ECO_DIR)/hold_bench \
+	    HOLD_BENCH_FILES="$(addprefix $(ECO_SOURCE)/,$(HOLD_BENCH_FILES))"
 
 # Whole sign-off from a clean checkout
 # The layout of the base layers is rebuilt to GDS, the metal-only ECO of
@@ -176,7 +178,9 @@ ECO_OWN_CHECKS = \
     check-masks check-masks-bad eco-unit-tests eco-unit-tests-bad eco-equiv \
     "check-reset-domains RESET_DOMAINS_RTL=$(ECO_SOURCE)/rtl RESET_DOMAINS_DIR=$(ECO_DIR)/reset_domains" \
     "stream-bench STREAM_BENCH_RTL='$(ECO_RTL_FILES)' STREAM_BENCH_DIR=$(ECO_DIR)/stream_bench \
-        STREAM_BENCH_FILES='$(addprefix $(ECO_SOURCE)/,$(STREAM_BENCH_FILES))'"
+        STREAM_BENCH_FILES='$(addprefix $(ECO_SOURCE)/,$(STREAM_BENCH_FILES))'" \
+    "hold-bench HOLD_BENCH_RTL='$(ECO_RTL_FILES)' HOLD_BENCH_DIR=$(ECO_DIR)/hold_bench \
+        HOLD_BENCH_FILES='$(addprefix $(ECO_SOURCE)/,$(HOLD_BENCH_FILES))'"
 ECO_OWN_CHECKS_AFTER = \
     "check-em EM_IR_DIR=$(BUILD)/signoff/ncic_$(ECO_NAME)/ir EM_DEF=$(ECO_FLOW_DIR)/10_final.def EM_DIR=$(ECO_DIR)/em" \
     "eco-paths PATHS_SIGNOFF_DIR=$(BUILD)/signoff/NAME"
