@@ -348,7 +348,11 @@ still return DONE.
      - as the shadows
      - the active set, in the order of 0x10 to 0x18.
        During the neighbor hold after a front-end reset, ACTIVE_NEIGHBORS
-       keeps the active value. The hold acts on the passes only.
+       keeps the active value. The hold acts on the passes only. To end
+       it, write and commit the configuration again after the reset. A
+       commit pending at the reset becomes active with its registers but
+       leaves the neighbors disabled, and a commit made while it is
+       pending is ignored, so wait until COMMIT_PENDING clears.
 
 STATUS bits 1 to 12 are sticky. They are set by the event named and cleared
 by writing 1 to them.
@@ -533,6 +537,13 @@ Where requests meet
        ``fe_rst_n`` falls runs with or without the neighbors; one that
        starts earlier runs with them, and one that starts later without
        them
+   * - neighbor hold
+     - front-end reset, commit
+     - a commit performed in a core cycle that ends at one of the first
+       four rising ``clk`` edges after ``fe_rst_n`` falls counts as written
+       before the reset and does not end the hold; one in the cycle that
+       ends at the fifth edge may count either way, and one performed
+       later counts as written after the reset
 
 
 Resets
@@ -574,10 +585,10 @@ ring node forwards bytes that arrive from the fourth ``ring_clk`` cycle after
 A front-end reset that begins after a release of at most three rising
 ``clk`` edges, counted as in the specification under *Resets* (at the ports,
 two or fewer always merge and three or four may), is merged with
-the reset before it and gives no neighbor hold of its own. A commit that
-became active after the first reset began then stays in force. After a
-release of four edges or more the neighbors stay disabled until the next
-commit becomes active.
+the reset before it and gives no neighbor hold of its own. A commit
+written after the first reset began then ends the hold. After a release of
+four edges or more the neighbors stay disabled until a commit written after
+the second reset becomes active.
 
 
 Test

@@ -46,10 +46,13 @@ window *k* with up to five passes, one at a time:
      - equalize the cleaned serving window and send it on ``m_axis``
 
 The register NEIGHBORS enables zero, one or two neighbors. A disabled neighbor
-has no passes. After a front-end reset the neighbors stay disabled until the
-next commit becomes active, because the configured frame positions refer to
-the slot numbering from before the reset. The passes of one window always use one tap set and one
-configuration, both fixed at the processing slot start (see below).
+has no passes. After a front-end reset the neighbors stay disabled until a
+commit written after the reset becomes active, because the configured frame
+positions refer to the slot numbering from before the reset. A commit pending
+at the reset still becomes active at the next processing slot start, with
+its registers, but leaves the neighbors disabled. The passes of one window
+always use one tap set and one configuration, both fixed at the processing
+slot start (see below).
 
 Chip and sample indices
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,8 +438,8 @@ document, together with what the other domains see.
   complete are processed as usual, but one that starts only after the reset,
   because backpressure held up the window before it, is processed without
   neighbors, like every window that starts while the neighbors are held
-  disabled. The neighbors stay disabled until the next commit becomes
-  active.
+  disabled. The neighbors stay disabled until a commit written after the
+  reset becomes active.
 * ``ring_rst_n`` resets only the ring node. Configuration is kept.
 
 The write side of the sample FIFO is in reset while ``rst_n`` or
@@ -457,10 +460,11 @@ way. The second reset then keeps the FIFO in reset and
 ``s_axis_tready`` low for its length, but gives no stream break or neighbor
 hold of its own. After a release of four edges or more it acts as a
 front-end reset on its own. The two cases differ at the ports only when a
-commit becomes active between the start of the first reset and that of the second. After a merged
-pair the neighbors run with that commit, and after two separate resets they
-stay disabled until the next commit becomes active. A core reset is never
-merged with the reset before it.
+commit is written between the start of the first reset and that of the
+second. After a merged pair the neighbors run with a commit written after
+the first reset began, and after two separate resets they stay disabled
+until a commit written after the second reset becomes active. A core reset
+is never merged with the reset before it.
 
 
 Slot markers
