@@ -227,7 +227,15 @@ its first whole chip takes none. An abandoned window keeps the chips that it
 received until its buffer is taken again, and the window before it reads them
 as its right span. An abandoned window that was begun after another abandoned
 window, or first after a reset, is read by no window, so the next window takes
-its buffer again. A window loses what it still reads in two cases:
+its buffer again. The earlier window counts here also when it was abandoned
+before its first whole chip and took no buffer, for example by a marker on
+its second sample or by a front-end reset before any of its samples. If
+window *k* is complete, window *k*+1 is abandoned in this way and window
+*k*+2 after some chips, window *k*+3 begins in the buffer of window
+*k*+2. Window *k* then reads its right span as zero and sets
+RIGHT_SPAN_MISSING, and it keeps its left span until window *k*+4 reaches
+chip 509 in the buffer of window *k*-1. A window loses what it still reads in
+two cases:
 
 * The writer begins a window in the buffer of a complete window, which loses
   its chips.
