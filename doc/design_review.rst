@@ -13,7 +13,8 @@ scan shift, reset of gated registers, the first cycle after reset), and rows
 V1 to V6 from the review of the buffer rule, the abandonment rules and the
 FIFO's read-side reset of release 2.4, made on the specification and the
 requirements alone. That review's report ended with its sixth fault, so
-the cases that it found sound are not recorded.
+the cases that it found sound are not recorded. Row V7 was found later, by
+simulation of release 2.4 with a stalled output.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +221,8 @@ the cases that it found sound are not recorded.
      - After a front-end reset the slot count restarted at 0 while the
        configured positions referred to the old slot 0.
      - medium
-     - The neighbors stay disabled after a front-end reset until the next
-       commit becomes active.
+     - The neighbors stay disabled after a front-end reset until a commit
+       written after the reset becomes active (row V5).
      - bench run with a front-end reset in mid-traffic
    * - S13
      - The text said the slot starts with the sample after the marker, the
@@ -326,13 +327,17 @@ the cases that it found sound are not recorded.
        merge, five or more do not, three or four may go either way.
      - sample input unit testbench, releases of three and four edges
    * - V5
-     - A commit made before a front-end reset and still pending becomes
-       active at the first processing slot start after it, which ends the
-       neighbor hold with frame positions of the old slot numbering.
+     - A commit made before a front-end reset and still pending became
+       active at the first processing slot start after it and ended the
+       neighbor hold, so the new stream ran with frame positions of the old
+       slot numbering. A commit made after the reset was ignored while the
+       old one was pending.
      - medium
-     - none in release 2.4, which changes no rule of the hold; listed in
-       the README
-     - not covered
+     - Since 03bb928 the registers mark a commit that is pending, or being
+       accepted, when the front-end reset reaches the core. It still
+       becomes active at the next processing slot start with its
+       registers, but only a commit written after the reset ends the hold.
+     - none yet
    * - V6
      - The claim that no window is dropped or aborted without backpressure
        rests on the measured window latency (14,037 cycles). At the latency
@@ -342,6 +347,19 @@ the cases that it found sound are not recorded.
      - none; the specification names the measured latency and the Latency
        margin section
      - workload run (measured latency)
+   * - V7
+     - Two windows abandoned in a row, the first before its first whole
+       chip (a marker on its second sample, or a front-end reset between
+       windows). The first took no buffer, so the second was not marked as
+       read by no window, and the window after them took the buffer that
+       held the left span of the complete window before them. With the
+       output stalled for about 1,200 samples, that complete window was
+       aborted after 15 real chips (16 at four lanes).
+     - low
+     - Since 672087f a window abandoned before its first whole chip counts
+       as an abandoned window for the rule of row V2, so the window after
+       the next abandoned one takes its buffer again.
+     - none yet
 
 The review of the clock gates also worked these cases through and found
 them sound, on the layout of 843de26 with the flow of 6687c3b. Every
