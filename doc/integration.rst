@@ -599,8 +599,8 @@ clock.
        edge after ``fe_rst_n`` falls, and the samples that it still holds
        are lost with the window being written, which is abandoned; the
        stream waits for the next slot marker, complete windows are
-       processed as usual, and the neighbors stay disabled until the next
-       commit becomes active
+       processed as usual, and the neighbors stay disabled until a commit
+       written after the reset becomes active (see below)
    * - ``ring_rst_n``
      - 150 ns (three ``ring_clk`` cycles)
      - the ring node: frames inside it are lost and ``ring_out_valid`` is
@@ -625,6 +625,14 @@ or abandoned, and its chips are never corrupted. The Interface document
 gives the full behaviour, including the neighbor hold and the merging of a
 front-end reset with the reset before it (*Where requests meet* and
 *Resets*).
+
+To end the neighbor hold after a front-end reset, write and commit the
+configuration again after the reset. A commit that is pending at the reset
+still becomes active at the next processing slot start, with its
+registers, but leaves the neighbors disabled. In releases 2.4 and 2.5 that
+pending commit ends the hold as well, and the neighbors run with frame
+positions of the old slot numbering until a later commit replaces them
+(Design review, row V5).
 
 The clock gates open while ``rst_n`` is low. A chip-level simulation that
 starts with ``rst_n`` already low, and so sees no falling edge, clocks the

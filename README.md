@@ -157,13 +157,16 @@ Open, in `signoff/pending` with its figure or reason:
 
 Weaknesses: the write pointer's third stage (review row V1) rests on an
 argument, since simulation does not resolve a synchronizer late and the
-reset-domain check does not judge crossings between clocks. A commit that
-is still pending when a front-end reset comes ends the neighbor hold at
-the next processing slot start, with frame positions of the old slot
-numbering (row V5, no fix). The margin after a realignment, 15,969 cycles,
-lies 30 cycles below the latency bound of three or five lanes, so the
-claim that no window is lost without backpressure rests on the measured
-latency of 14,037 cycles (row V6). The stream break testbench does not try
+reset-domain check does not judge crossings between clocks. Releases 2.4
+and 2.5 keep two faults that the RTL now mends, and neither mend has a test
+yet. In those releases a commit still pending at a front-end reset ends the
+neighbor hold, with frame positions of the old slot numbering (row V5).
+After two abandoned windows of which the first held no whole chip, the next
+window takes a fresh buffer, and a stalled output then loses the last
+complete window one window early (row V7). The margin after a realignment,
+15,969 cycles, lies 30 cycles below the latency bound of three or five
+lanes, so the claim that no window is lost without backpressure rests on
+the measured latency of 14,037 cycles (row V6). The stream break testbench does not try
 aborts in RC(2), four or five lanes, three abandoned windows in a row or a
 window abandoned before its first chip after another, and leaves out chips
 0 to 73 of the window after an aborted one. Coverage and mutant figures of
