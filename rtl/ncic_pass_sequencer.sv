@@ -358,8 +358,9 @@ module ncic_pass_sequencer
   end
 
   // Hold the neighbors off after a front-end reset
-  // Their frame positions count from the old slot numbering, so they stay disabled until the
-  // next commit becomes active.
+  // Their frame positions count from the old slot numbering, so they stay disabled until a
+  // commit written after the reset becomes active. The registers keep commit_activated low
+  // for a commit that was pending at the reset.
   assign neighbors_held = neighbors_blocked && !commit_activated;
 
   always_ff @(posedge clk or negedge rst_n) begin
