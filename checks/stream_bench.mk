@@ -46,7 +46,10 @@ STREAM_BENCH_BAD_CASES := \
     tests/cases/unmended_window_life_cycle.patch:test=reset_in_window,seed=1 \
     tests/cases/unmended_window_life_cycle.patch:test=reset_between_windows,neighbors=2,seed=1 \
     tests/cases/unmended_window_life_cycle.patch:test=reset_between_windows,neighbors=0,seed=1 \
-    tests/cases/unmended_abandoned_buffer_reuse.patch:test=double_abandon,seed=1
+    tests/cases/unmended_abandoned_buffer_reuse.patch:test=double_abandon,seed=1 \
+    tests/cases/unmended_empty_abandon_orphan.patch:test=empty_abandon_marker,m=1,q=40,seed=1 \
+    tests/cases/unmended_empty_abandon_orphan.patch:test=empty_abandon_reset,m=2,q=200,seed=1 \
+    tests/cases/unmended_empty_abandon_orphan.patch:test=empty_abandon_marker,m=4,q=120,seed=1
 STREAM_BENCH_BAD_DIR := $(BUILD)/stream_bench_bad
 
 .PHONY: stream-bench-bad

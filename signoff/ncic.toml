@@ -111,6 +111,9 @@ plusargs = [
   "+test=reset_between_windows +neighbors=2 +seed=1",
   "+test=reset_between_windows +neighbors=0 +seed=1",
   "+test=double_abandon +seed=1",
+  "+test=empty_abandon_marker +m=1 +q=40 +seed=1",
+  "+test=empty_abandon_reset +m=2 +q=200 +seed=1",
+  "+test=empty_abandon_marker +m=4 +q=120 +seed=1",
 ]
 
 [power]

@@ -984,6 +984,108 @@ module ncic_stream_tb;
     end
   endtask
 
+  // Two windows abandoned after window m - 1 of a slot, the first of them
+  // before its first whole chip (Specification, Windows that fall behind,
+  // Slot markers and Resets). Window m is abandoned with one sample by a
+  // marker, or empty by a front-end reset after the stream stops. The window
+  // A after it is abandoned q samples in by a second marker, which begins
+  // window N. A is read by no window, so N must begin in the buffer of A. The
+  // buffer after it holds window m - 2, and chip 509 of N there would take the
+  // left span of window m - 1 while m_axis_tready holds that window in its
+  // final pass. Window m - 1 must be sent whole after the release, with its
+  // right span read as zero.
+  task automatic test_empty_abandon(bit by_reset);
+    int empty_index;
+    int abandoned_samples;
+    real reset_ns;
+    int held;
+    longint empty_q;
+    longint marker_q;
+    longint first_q;
+    real resume_ns;
+    string form;
+
+    empty_index = 1;
+    abandoned_samples = 40;
+    reset_ns = FRONT_END_RESET_NS;
+    void'($value$plusargs("m=%d", empty_index));
+    void'($value$plusargs("q=%d", abandoned_samples));
+    void'($value$plusargs("reset_ns=%f", reset_ns));
+    if (empty_index < 1 || empty_index >= WINDOWS_PER_SLOT || abandoned_samples < 2
+        || abandoned_samples >= WINDOW_SAMPLES) begin
+      fail($sformatf("m = %0d and q = %0d: m must lie in 1 to 4 and q in 2 to 1,023", empty_index, abandoned_samples));
+      return;
+    end
+    form = by_reset ? $sformatf("a front-end reset of %.0f ns", reset_ns) : "a marker on its second sample";
+
+    start_block(2, 3000, 11920);
+
+    // Send a whole slot first only for m = 1, whose window m - 2 is the last
+    // window of that slot. For a larger m both windows lie in the first slot.
+    first_q = empty_index == 1 ? longint'(SLOT_SAMPLES) : 0;
+    held = int'(first_q / WINDOW_SAMPLES) + empty_index - 1;
+    window_role[held - 1] = "m - 2";
+    window_role[held] = "m - 1, held before two abandoned windows";
+    window_role[held + 3] = "N, first after the abandoned windows";
+    window_role[held + 4] = "after N";
+
+    // place the markers that fall on a known sample
+    markers[0] = 1'b1;
+    markers[first_q] = 1'b1;
+    empty_q = first_q + longint'(empty_index * WINDOW_SAMPLES);
+    if (by_reset) begin
+      last_q = empty_q - 1;
+    end else begin
+      marker_q = empty_q + 1;
+      markers[marker_q] = 1'b1;
+      markers[marker_q + abandoned_samples] = 1'b1;
+      last_q = marker_q + abandoned_samples + 2 * WINDOW_SAMPLES + 120;
+    end
+    stream_on = 1'b1;
+
+    // hold the output once window m - 2 is out
+    if (by_reset) begin
+      wait_accepted(empty_q - 1);
+      repeat (1600)
+        @(negedge clk);
+    end else begin
+      wait_accepted(empty_q - 1 + 50);
+    end
+    if (windows_out != held || chips_out != 0)
+      fail($sformatf("m_axis_tready fell with %0d windows and %0d chips out, expected windows up to %0d (m - 2)",
+                     windows_out, chips_out, held - 1));
+    ready_high = 1'b0;
+    note($sformatf("m_axis_tready low, window %0d (m = %0d) abandoned by %s, q = %0d", held + 1, empty_index, form,
+                   abandoned_samples));
+
+    // abandon the empty window m, then restart with a marker after 2,000 cycles
+    if (by_reset) begin
+      pulse_front_end_reset(reset_ns);
+      resume_ns = $realtime + cycles_ns(2000);
+      commit_after_reset();
+      while ($realtime < resume_ns)
+        @(negedge clk);
+      marker_q = stream_q;
+      markers[marker_q] = 1'b1;
+      markers[marker_q + abandoned_samples] = 1'b1;
+      last_q = marker_q + abandoned_samples + 2 * WINDOW_SAMPLES + 120;
+      note("stream restarts with a slot marker");
+    end
+
+    // release 200 samples after the sample that completes chip 509 of N
+    wait_accepted(marker_q + abandoned_samples + 2 * LEFT_SPAN_CHIP + 1 + 200);
+    if (windows_out != held)
+      fail($sformatf("window %0d (m - 1) was out before the release, so the stall did not hold it", held));
+    ready_high = 1'b1;
+    note("m_axis_tready high, 200 samples after chip 509 of N");
+
+    // window m - 1, N and the window after N
+    wait_accepted(last_q);
+    wait_windows(complete_windows(), $realtime + cycles_ns(30000), "after the release");
+    check_status(1 << ST_MARKER_MISPLACED | 1 << ST_RIGHT_SPAN_MISSING, 1 << ST_STALE_TAPS, "after the release");
+    check_dropped(0, 0, "after the release");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Start
 
@@ -1024,6 +1126,8 @@ module ncic_stream_tb;
       "reset_in_window": test_reset_in_window();
       "reset_between_windows": test_reset_between_windows(neighbors);
       "double_abandon": test_double_abandon();
+      "empty_abandon_marker": test_empty_abandon(1'b0);
+      "empty_abandon_reset": test_empty_abandon(1'b1);
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
