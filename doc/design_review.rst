@@ -337,7 +337,8 @@ simulation of release 2.4 with a stalled output.
        accepted, when the front-end reset reaches the core. It still
        becomes active at the next processing slot start with its
        registers, but only a commit written after the reset ends the hold.
-     - none yet
+     - neighbor hold testbench runs stale_commit, fresh_commit,
+       ignored_commit and merged_resets, register unit testbench
    * - V6
      - The claim that no window is dropped or aborted without backpressure
        rests on the measured window latency (14,037 cycles). At the latency
@@ -359,7 +360,8 @@ simulation of release 2.4 with a stalled output.
      - Since 672087f a window abandoned before its first whole chip counts
        as an abandoned window for the rule of row V2, so the window after
        the next abandoned one takes its buffer again.
-     - none yet
+     - stream break testbench runs empty_abandon_marker and
+       empty_abandon_reset, window buffer unit testbench
 
 The review of the clock gates also worked these cases through and found
 them sound, on the layout of 843de26 with the flow of 6687c3b. Every
