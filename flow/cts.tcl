@@ -98,13 +98,17 @@ stage_log $stage "[llength $macro_clock_pins] SRAM clock pins held back"
 
 # Build the trees
 # Leaves drive at most eight sinks because the kit limits fanout to 8, on
-# clock nets too.
+# clock nets too. Left to the libraries, the leaves aim at 84 ps of slew at
+# the slow corner and drive 4.5 sinks on average, which put the cell area
+# over its goal. They aim at 160 ps at the slow corner instead, which the
+# sign-off limit of 150 ps at the typical corner allows.
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffer_cells \
     -sink_clustering_size 8 \
     -sink_clustering_buffer sg13g2_buf_2 \
     -sink_clustering_max_diameter 200 \
+    -max_slew 0.160 \
     -max_skew 0.3 \
     -apply_ndr none
 

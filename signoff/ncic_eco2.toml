@@ -176,9 +176,9 @@ max = 0
 # The nets whose pins change, as the mapping counts them before routing
 # (eco_changes.rpt): 7 new nets, the existing nets that gain or change a
 # load, and the tie nets that lose spare inputs. On the release 2.6 layout
-# the stall takes group spare_clk_07 and the status bit spare_clk_14 (the
-# mapping passes over nine groups with a needed pin under other wiring):
-# 7 new nets, 8 existing nets with a new load and 11 tie nets, 26 in all.
+# the stall takes group spare_clk_04 and the status bit spare_clk_14 (the
+# mapping passes over seven groups with a needed pin under other wiring):
+# 7 new nets, 8 existing nets with a new load and 12 tie nets, 27 in all.
 [[goal]]
 figure = "nets_rerouted"
-max = 26
+max = 27
