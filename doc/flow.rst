@@ -523,7 +523,13 @@ over 200 um with a slew well within the limit. The builder's own choice of
 ``buf_4`` and ``buf_8`` for the leaves cost 5,200 um2 of cell area and their
 clock power for no gain in skew, and with a span of 100 um, 893 of the 1,950
 leaves drove only two to four pins, mostly registers behind a gate spread
-wider than that (run record *SRAM clock ahead of the registers*).
+wider than that (run record *SRAM clock ahead of the registers*). Left to
+the libraries, the leaves aim at a slew of 84 ps at the slow corner, which
+kept them at 4.5 sinks on average (1,904 leaves for 8,624 sinks) and put
+the cell area of release 2.6 at 1,000,700 um2, over its goal. They aim at
+160 ps instead, since the sign-off limits the clock-pin slew to 150 ps at
+the typical corner, and the tree then has 1,706 leaves and takes about
+4,000 um2 less (run record *Release 2.6 and 2.7*).
 
 The builder gives a macro a short branch of its own, which clocked the SRAMs
 up to 0.6 ns early. The seven SRAM clock pins are therefore taken off the
