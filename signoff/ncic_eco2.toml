@@ -178,7 +178,8 @@ max = 0
 # load, and the tie nets that lose spare inputs. On the release 2.6 layout
 # the stall takes group spare_clk_04 and the status bit spare_clk_14 (the
 # mapping passes over seven groups with a needed pin under other wiring):
-# 7 new nets, 8 existing nets with a new load and 12 tie nets, 27 in all.
+# 7 new nets, 10 existing nets whose pins change (the two spare register
+# outputs among them) and 10 tie nets, 27 in all.
 [[goal]]
 figure = "nets_rerouted"
 max = 27
