@@ -6,16 +6,18 @@ ECO. The Interface document gives the rule (*Output stall*). Every cell of
 the base layers stays where it is, the new logic takes two of the spare
 groups that the base layers hold for this purpose (specification, *Spare
 cells*), and only the wiring of the nets whose pins change is cut again.
-Release 2.3 was this change on the base layers of release 2.2, and release
-2.5 is the same change on those of release 2.4, which ``make`` builds.
+Release 2.3 was this change on the base layers of release 2.2 and release
+2.5 on those of release 2.4. Release 2.7 is the same change on the base
+layers of release 2.6, which ``make`` builds.
 
 The RTL, model, testbenches and unit tests of the change are the patch
 ``eco/ncic_eco2.patch``, which ``make eco-source`` applies to a copy in
 ``build/eco2/src``. The mainline files stay those of the base layers, so
 ``make`` still rebuilds the database that the ECO starts from. This plan
 was written, and the ECO's goals in ``signoff/ncic_eco2.toml`` were set,
-before the first run of the ECO stage on release 2.2, and the same goals
-hold on release 2.4.
+before the first run of the ECO stage on release 2.2. The same goals hold
+on each later base layer set, except the count of rerouted nets, which
+follows the mapping of that layout (see Goals).
 
 
 Logic
@@ -43,31 +45,31 @@ On the spares this becomes:
    * - Spare
      - Function
      - Inputs
-   * - ``spare_clk_07_nor2_0``
+   * - ``spare_clk_04_nor2_0``
      - stall of this cycle
      - ``out_valid_q`` inverted, ``m_axis_tready`` buffered
-   * - ``spare_clk_07_reg_0``
+   * - ``spare_clk_04_reg_0``
      - stall register
      - the ``nor2``; reset from the core reset tree
-   * - ``spare_clk_07_inv_1``
+   * - ``spare_clk_04_inv_1``
      - drives the registered stall, inverted, to the status group
      - the stall register
-   * - ``spare_clk_03_inv_1``
+   * - ``spare_clk_14_inv_1``
      - write data bit 12, inverted
      - ``u_ring_node.request_word[12]``
-   * - ``spare_clk_03_o21ai_0``
+   * - ``spare_clk_14_o21ai_0``
      - hold term, ``~(bit & (~status write | ~data 12))``
      - the status write strobe (inverted), the inverter above, the bit
-   * - ``spare_clk_03_nand2_1``
+   * - ``spare_clk_14_nand2_1``
      - next value, ``stall | hold``
      - the inverted stall, the hold term
-   * - ``spare_clk_03_reg_0``
+   * - ``spare_clk_14_reg_0``
      - STATUS bit 12
      - the ``nand2``; reset from the core reset tree
-   * - ``spare_clk_03_a21oi_0``
+   * - ``spare_clk_14_a21oi_0``
      - read merge, ``~((select & bit) | old read data bit 12)``
      - the STATUS address decode, the bit, the old read data bit
-   * - ``spare_clk_03_inv_0``
+   * - ``spare_clk_14_inv_0``
      - new read data bit 12, into ``u_registers.response_word[12]``
      - the ``a21oi``
 
@@ -98,12 +100,15 @@ under the fanout limit of 8. Each group is the nearest unused ``clk`` group
 to its anchor (``u_chip_out.out_valid_q`` for the stall and
 ``u_registers.response_word[12]`` for the bit) in which no pin that the
 change uses lies under a Metal2 wire of another net. Every other net's
-wiring is held, so such a pin could take no via. On the release 2.4 layout
-the script passed over eight groups for that reason (``spare_clk_01``,
-``06``, ``08`` to ``13``; ``spare_clk_06``, which release 2.3 used, has a
-scan enable branch over A2 of its ``a21oi``) and took ``spare_clk_07`` for
-the stall and ``spare_clk_03`` for the bit (``make eco-spares``,
-``eco_changes.rpt``):
+wiring is held, so such a pin could take no via. On the release 2.6 layout
+the script took ``spare_clk_04`` for the stall, 430 um from its anchor,
+after passing over ``spare_clk_03``, ``06`` and ``07``. For the bit it took
+``spare_clk_14``, 888 um from its anchor, after passing over ``spare_clk_03``,
+``05`` to ``07``, ``09``, ``10`` and ``13`` (``make eco-spares``,
+``eco_changes.rpt``). The two groups that release 2.5 used are among them:
+a Metal2 wire of ``u_regenerator.g_stage[0].out_q[0]`` runs over Y of
+``spare_clk_07_nor2_0``, and one of ``net35464`` over Y of
+``spare_clk_03_inv_1``.
 
 .. list-table::
    :header-rows: 1
@@ -113,62 +118,65 @@ the stall and ``spare_clk_03`` for the bit (``make eco-spares``,
      - Why this net
      - New wire (um)
    * - ``out_valid_q`` inverted
-     - ``_02248_``
+     - ``_01311_``
      - the only net that carries it
-     - 261
+     - 385
    * - ``m_axis_tready``
-     - ``net31770``
+     - ``net31833``
      - the input buffer's output, nearer of two
-     - 261
+     - 398
    * - core reset, stall register
-     - ``tree__00680__026974``
-     - nearest of 218 reset tree nets, 3 loads
-     - 196
+     - ``tree__00718__027052``
+     - nearest of 302 reset tree nets, 6 loads
+     - 37
    * - registered stall, inverted
      - new, ``eco2_stalled_n``
-     - from group 07 to group 03
-     - 1,596
+     - from group 04 to group 14
+     - 1,575
    * - write data bit 12
      - ``u_ring_node.request_word[12]``
      - the only net that carries it
-     - 601
+     - 856
    * - status write strobe, inverted
-     - ``net33061``
-     - nearest of three, the one that also clears bits 1 to 11
-     - 666
+     - ``_01123_``
+     - nearer of two
+     - 760
    * - core reset, STATUS bit 12
-     - ``tree__00680__026776``
-     - nearest of 218 reset tree nets, 6 loads
-     - 125
+     - ``_00718_``
+     - nearest of 302 reset tree nets, 1 load
+     - 132
    * - STATUS address decode
-     - ``net33031``
+     - ``net34462``
      - nearest of three
-     - 673
+     - 771
    * - old read data bit 12
-     - ``_02481_``
+     - ``_02418_``
      - the net that fed ``response_word[12]``
-     - 519
+     - 809
    * - new read data bit 12
      - new, ``eco2_read_d``
-     - from group 03 to ``response_word[12]``
-     - 536
+     - from group 14 to ``response_word[12]``
+     - 888
 
-Lengths are Manhattan distances from the spare to the nearest pin of the net
-on the placed layout, so the router's wires will be somewhat longer. The
-registered stall crosses about 1,600 um, four times the reach of the plan,
-and the bit's inputs from the ring node and the register decode come about
-650 um. These are paths of one or two gates in a cycle of 8.33 ns, which the
-changed-path check times on the sign-off's extraction (``make eco-paths``).
-The existing paths that the change lengthens are the old read data bit 12
-into ``response_word[12]``, by an ``a21oi``, an inverter and about
-1,050 um, and the paths through the nets that gain a load.
+Lengths are Manhattan distances on the placed layout, from the spare to the
+nearest pin of the net, and for the two new nets that leave a group from its
+register to the other group's register or to ``response_word[12]``. The
+router's wires will be somewhat longer. The registered stall crosses about
+1,580 um, nearly four times the reach of the plan, and the bit's inputs
+from the ring node, the status write strobe and the register decode come
+760 to 860 um. These are paths of one or two gates in a cycle of 8.33 ns,
+which the changed-path check times on the sign-off's extraction
+(``make eco-paths``). The existing paths that the
+change lengthens are the old read data bit 12 into ``response_word[12]``,
+by an ``a21oi``, an inverter and about 1,700 um, and the paths through the
+nets that gain a load.
 
 The nets whose pins change are the 7 new nets, the 10 existing nets that
 gain a load or change one (the two spare registers' outputs among them,
-which already carry the scan chain, and ``_02481_``, which moves from
-``response_word[12]`` to the ``a21oi``), and the 8 tie nets that lose the
-spares' inputs: 25 in all. ``nets_rerouted`` is held to the count that the
-mapping gives before routing. Groups 03 and 07 are used. The other 17
+which already carry the scan chain, and ``_02418_``, which moves from
+``response_word[12]`` to the ``a21oi``), and the 10 tie nets that lose the
+spares' inputs: 27 in all. ``nets_rerouted`` is held to the count that the
+mapping gives before routing. Groups 04 and 14 are used. The other 17
 groups stay as they were.
 
 
@@ -176,7 +184,7 @@ Layers
 ------
 
 The change may cut Metal1 to Metal5 and Via1 to Via4 again, and only where
-the 25 nets run. The base layers (wells, implants, Activ, GatPoly and
+the 27 nets run. The base layers (wells, implants, Activ, GatPoly and
 contacts), TopMetal1 and TopVia1 with the supply grid, and every placed cell
 and fill cell stay as they are. No cell is added, removed, moved or resized.
 If the change breaks hold, slew or antenna rules, the repair uses further
@@ -190,11 +198,11 @@ How the ECO is made
 
 1. ``flow/eco_spares.py`` writes the mapping above as Tcl data.
 2. ``flow/eco_spares.tcl`` reconnects the spares' pins, creates the new
-   nets, takes the wires off the 25 changed nets and writes the edited DEF.
+   nets, takes the wires off the 27 changed nets and writes the edited DEF.
 3. ``flow/eco_hold_route.tcl`` reads that DEF in a scratch session, turns
    every other net into a special net whose shapes are special wires, so
    that the router must keep them, and routes the changed nets globally and
-   in detail. ``flow/eco_splice.py`` then puts the new wiring of the 25 nets
+   in detail. ``flow/eco_splice.py`` then puts the new wiring of the 27 nets
    into the edited DEF. Every other net keeps its wiring exactly.
 4. ``flow/eco_spares_finish.tcl`` reads the spliced DEF, checks the routing,
    writes the database, netlist and parasitics, and times the layout at
@@ -218,8 +226,9 @@ Goals
      - 0
      - a metal-only change
    * - ``nets_rerouted``
-     - at most 25
-     - the nets whose pins change, above (24 on release 2.2)
+     - at most 27
+     - the nets whose pins change, above (24 on release 2.2, 25 on
+       release 2.4)
    * - ``power_mw``
      - at most 33.5
      - release 2.0's goal, held on the block

@@ -893,14 +893,15 @@ Note for the next base layers
   for part of the 163 ps that the ``fe_clk`` tree grew with the spares. Both should be placed near their pins at the next base
   layer set.
 
-  Release 2.4 is a base layer set that mends RTL faults alone, and keeps
-  this plan as it was. On its layout the routed wiring of other nets
-  crosses pins of spare cells on Metal2, and a held wire over a pin leaves
-  a metal-only change no via there. Eight of the 15 ``clk`` groups could
-  not take STATUS bit 12 for that reason (the mapping's report in the
-  release 2.4 run), so release 2.5 took
-  ``spare_clk_03``, 536 um from its anchor, with about 1,600 um of new wire
-  from the stall group (STATUS bit 12 in metal, Nets). The next base layers
+  Releases 2.4 and 2.6 are base layer sets that mend RTL faults alone, and
+  keep this plan as it was. On their layouts the routed wiring of other
+  nets crosses pins of spare cells on Metal2, and a held wire over a pin
+  leaves a metal-only change no via there. On the release 2.6 layout seven
+  of the 15 ``clk`` groups could not take STATUS bit 12 for that reason
+  (the mapping's report in the release 2.6 run), so release 2.7 took
+  ``spare_clk_04`` for the stall, 430 um from its anchor, and
+  ``spare_clk_14`` for the bit, 888 um from its anchor, with about 1,580 um
+  of new wire between them (STATUS bit 12 in metal, Nets). The next base layers
   should also keep other nets' Metal2 off the spares' pins, for example by
   routing blockages over them with the tie connections made on Metal1.
 
