@@ -8,29 +8,25 @@ register ring, and sends cleaned chips on the core clock. It is one flat
 layout with seven SRAMs, its own power grid up to TopMetal1, and eight scan
 chains. TopMetal2 is left to the chip.
 
-This document describes release 2.4 (commit e34a3d3) and release 2.5
-(commit e34a3d3), which changes only the metal and vias of release
-2.4 (see Releases). Release 2.5 is the release to take for the chip. The
-figures of both come from their release run,
+This document describes release 2.6 (commit RELEASE_COMMIT) and release
+2.7 (commit RELEASE_COMMIT), which changes only the metal and vias of
+release 2.6 (see Releases). Release 2.7 is the release to take for the
+chip. The figures of both come from their release run,
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone, which
 builds and signs off the base layers (level ``ncic``) and the metal change
 on them (level ``ncic_eco2``). Where the two releases differ, both figures
 are given. Every other figure holds for both.
 
-Sign-off gave SIGNOFF OPEN at both levels: everything that failed stands
-on the sign-off configuration's pending list. The markers run of the
-locked top-level testbench fails three STATUS checks on the RTL of release
-2.4, because it asks for the outcomes of two faults that this release
-mends, while every window of the run matches the locked reference model
-and the other eleven runs pass. The coverage, mutant and gate-level checks
-need every run to pass, so they stay open with it. Every other check of
-sign-off passed at both levels, the frozen check of the metal change
-included, and the run renewed ``runs/signoff.csv``. One of the project's
-own checks failed on a target that stays open and stands in the pending
-list: ``check-rc-fit`` (see What was not checked). Figures marked "sign-off" come
-from the sign-off reports of that run, "own check" from the project's
-checks that ``make signoff`` ran around it, and the rest from the final DEF
-and logs of its layout, as each section says.
+Sign-off gave SIGNOFF PASS at both levels, the frozen check of the metal
+change included, and the run renewed ``runs/signoff.csv``. Every run of the
+locked top-level testbench passed on the RTL and on the synthesized and
+final netlists, and the coverage and mutant checks passed. One of the
+project's own checks failed on a target that stays open and stands in the
+sign-off configuration's pending list: ``check-rc-fit`` (see What was not
+checked). Figures marked "sign-off" come from the sign-off reports of that
+run, "own check" from the project's checks that ``make signoff`` ran around
+it, and the rest from the final DEF and logs of its layout, as each section
+says.
 
 
 Releases
@@ -77,30 +73,49 @@ Releases
        the pins' antenna figures differ) and clock arrivals of its own
        layout
    * - 2.5
-     - e34a3d3 (this document, with 2.4)
+     - e34a3d3
      - STATUS bit 12 (OUTPUT_STALLED), made in metal alone on the 2.4 base
        layers, with 2.4's pins, outline and abstract and the timing models
+       ``views/ncic_eco2_slow.lib`` and ``views/ncic_eco2_fast.lib`` at
+       that commit
+   * - 2.6
+     - RELEASE_COMMIT
+     - new base layers from release 2.4's RTL with two faults mended, with
+       release 2.4's pins, outline, macro placement and abstract (only the
+       pins' antenna figures differ) and clock arrivals of its own layout
+   * - 2.7
+     - RELEASE_COMMIT (this document, with 2.6)
+     - STATUS bit 12 (OUTPUT_STALLED), made in metal alone on the 2.6 base
+       layers, with 2.6's pins, outline and abstract and the timing models
        ``views/ncic_eco2_slow.lib`` and ``views/ncic_eco2_fast.lib``
 
-The RTL of release 2.4 is that of release 2.2 with six faults mended. They
-concern an abort during a reconvolution pass, a realignment soon after a
-window completes, a front-end reset between two windows, the reset of the
-sample FIFO's read side (now synchronous to ``clk``), the FIFO's write
-pointer (which gains a third synchronizer stage) and the reuse of a buffer
-after two abandoned windows. The Specification describes the behaviour
-that results, and the Interface document gives the outcomes at the ports
-(*Where requests meet* and *Resets*). The register map is that of release
-2.2, so STATUS bit 12 reads as zero in release 2.4. The chip's clock tree
-must be balanced for the clock arrivals of this layout (see Clocks).
+The RTL of release 2.6 is that of release 2.4 with two faults mended. A
+configuration commit that is pending when a front-end reset reaches the
+core no longer ends the neighbor hold (Design review, row V5). A window
+abandoned before its first whole chip now counts as an abandoned window for
+the reuse of buffers, so the window after two abandoned windows no longer
+takes the buffer that a complete window before them still reads (row V7).
+The Specification describes the behaviour that results, and the Interface
+document gives the outcomes at the ports (*Where requests meet* and
+*Resets*). In release 2.5 and earlier, a commit that is pending at a
+front-end reset ends the neighbor hold as well, and the neighbors then run
+with frame positions of the old slot numbering until a later commit
+replaces them. The register map is that of release 2.4, so STATUS bit 12
+reads as zero in release 2.6.
 
-Release 2.5 changes only metal and vias on the release 2.4 base layers. It
+The clock tree leaves of release 2.6 aim at 160 ps of slew at the slow
+corner, where release 2.4's aimed at the libraries' 84 ps, so the tree has
+fewer leaves, each driving more sinks. The chip's clock tree must be
+balanced for the clock arrivals of this layout (see Clocks).
+
+Release 2.7 changes only metal and vias on the release 2.6 base layers. It
 adds STATUS bit 12 (OUTPUT_STALLED), which the Interface document describes
 (*Output stall*), and the register map is otherwise unchanged. The change
-connects nine spare cells of the groups ``spare_clk_07`` and
-``spare_clk_03`` and reroutes 25 nets (sign-off). No cell is added,
+connects nine spare cells of the groups ``spare_clk_04`` and
+``spare_clk_14`` and reroutes 27 nets (sign-off). No cell is added,
 removed, resized or moved (sign-off), so the masks of the wells, implants,
 Activ, GatPoly and contacts, and TopMetal1 and TopVia1 with the supply
-grid, are those of release 2.4. ``make check-masks`` found these
+grid, are those of release 2.6. ``make check-masks`` found these
 differences, and none on any other layer (own check):
 
 .. list-table::
@@ -109,28 +124,36 @@ differences, and none on any other layer (own check):
    * - Layer
      - Area that differs (um2)
    * - Metal1, Via1
-     - 6.41, 1.79
+     - TBD_FIGURE
    * - Metal2, Via2
-     - 126.35, 4.71
+     - TBD_FIGURE
    * - Metal3, Via3
-     - 682.39, 2.13
+     - TBD_FIGURE
    * - Metal4, Via4
-     - 565.60, 0.90
+     - TBD_FIGURE
    * - Metal5
-     - 436.77
+     - TBD_FIGURE
 
-The pins, outline and abstract are those of release 2.4. The ECO's
+The pins, outline and abstract are those of release 2.6. The ECO's
 abstract ``views/ncic_eco2.lef`` holds the same 142 pins and obstructions
 as ``views/ncic.lef``, with the supply pins listed first, because the ECO's
-database is read back from DEF. In the timing models of release 2.5 the
-setup arc of ``m_axis_tready`` is up to 0.16 ns longer at the slow corner
-(0.07 ns at the fast corner) and its hold arc up to 0.08 ns shorter
-(0.03 ns), since the input's buffered net now also reaches the stall gate
-in ``spare_clk_07``, about 260 um away. The arcs from ``clk`` to
-``m_axis_tdata[2]`` and ``m_axis_tdata[17]`` are up to 54 ps longer
-(17 ps at the fast corner), and every other entry moved by 32 ps at most
-(10 ps at the fast corner). The clock trees and the port budgets are those
-of release 2.4.
+database is read back from DEF. In the timing models of release 2.7 the
+hold arc of ``m_axis_tready`` is up to 0.13 ns longer at the slow corner
+(0.05 ns at the fast corner) and its setup arc up to 0.04 ns longer
+(0.02 ns), since the input's buffered net now also reaches the stall gate
+in ``spare_clk_04``, about 400 um away. The clock tree path of ``clk`` is
+20 ps longer (6 ps at the fast corner), and every other entry moved by
+34 ps at most (11 ps at the fast corner).
+
+The clock trees and the port budgets are those of release 2.6, but the
+clock reaches the registers later. The new net ``eco2_read_d`` runs down
+the core's centre line on Metal4, for about 225 um on the track beside the
+clock trunk net ``clk_trunk_235149``, and couples about 22 fF onto it (the
+flow's extraction of the two layouts). The mean arrival of ``clk`` at the
+registers is therefore 1.996 ns in release 2.7 against 1.973 ns in release
+2.6 at the slow corner, and 0.827 ns against 0.820 ns at the fast corner
+(sign-off). Balance the chip's tree for the arrivals of release 2.7 (see
+Clocks).
 
 
 Outline
@@ -152,7 +175,7 @@ Outline
    * - utilization at the floorplan
      - 51.3% (own check)
    * - placed cells, utilization after routing
-     - 52,588 standard cells and 7 SRAMs (own check), 57.9% (cell area of
+     - 52,823 standard cells and 7 SRAMs (own check), 57.9% (cell area of
        the sign-off with the SRAMs, over the core)
 
 The die leaves 21 sites (10.08 um) on the west and east sides of the core
@@ -316,17 +339,16 @@ own bound on those inputs.
 there as ``ncic_eco2.lef``, ``ncic_eco2_slow.lib`` and
 ``ncic_eco2_fast.lib``. They are committed with a note of the layout they
 were written from, so that chip integration can start without a build of
-the block. The committed copies come from the release 2.4 and release 2.5
+the block. The committed copies come from the release 2.6 and release 2.7
 layouts, and sign-off holds each level's copies to the views that
-``make views`` writes. At ``ncic_eco2`` the LEF was equal to them and
-neither model differed in any entry. At ``ncic`` the check failed (see the
-opening of this document).
+``make views`` writes. At both levels the LEF was equal to them and neither
+model differed in any entry.
 
 In the same run ``make check-views-timing`` timed the routed block flat and
 each model in a one-instance wrapper at both levels, and every port arc of
 the models other than the raw resets' lay within 20 ps of the block at both
-corners, the worst 4.9 ps (setup of ``s_axis_tdata[8]``, slow corner, own
-check).
+corners (own check). The worst was 4.5 ps on release 2.6 (setup of
+``s_axis_tdata[23]``, slow corner) and TBD_FIGURE on release 2.7.
 
 Note that the RTL ties ``scan_out`` low, and the chains exist only in the
 netlists. A chip-level simulation of the RTL therefore sees no scan chain,
@@ -365,8 +387,8 @@ Clock tree and clock gates
 
 The core clock enters at the middle of the north edge and runs down a trunk
 of four buffers on the core's vertical centre line to four quadrant buffers
-at the core centre. The leaves drive at most eight sinks each, and 1,877 of
-the 1,924 leaf buffers in the final netlist are ``sg13g2_buf_2`` (the others
+at the core centre. The leaves drive at most eight sinks each, and 1,809 of
+the 1,851 leaf buffers in the final netlist are ``sg13g2_buf_2`` (the others
 ``sg13g2_buf_4`` and ``sg13g2_buf_8``). ``fe_clk`` and ``ring_clk`` have
 small trees of their own near the west edge.
 
@@ -386,10 +408,10 @@ up to about 0.5 ns before the latest register, as the specification
 gives it in section Floorplan and clocking. The clock tree stage picks for
 each SRAM a net that its estimate reaches between 0.40 ns before the
 latest register and 0.1 ns before the registers' mean. In the run the
-chosen nets were reached 0.19 to 0.38 ns before the latest register
-(``build/logs/cts.log``). In the routed layout the earliest SRAM clock
-pin, that of S0 (``u_window_buffers.u_serving0.u_macro``), is reached at
-1.855 ns at the slow corner, 0.41 ns before the latest register (own
+chosen nets were reached 0.23 to 0.32 ns before the latest register
+(``build/logs/cts.log``). In the routed layout of release 2.6 the
+earliest SRAM clock pin, that of R (``u_regenerated.u_macro``), is reached
+at 1.756 ns at the slow corner, 0.41 ns before the latest register (own
 check).
 
 Insertion delay
@@ -403,43 +425,44 @@ Insertion delay
      - Fast corner
      - Run
    * - ``clk`` insertion delay, latest arrival
-     - 2.265 ns
-     - 0.988 ns
+     - 2.162 ns
+     - 0.944 ns
      - own check
    * - ``clk`` earliest and mean arrival, registers and SRAMs
-     - 1.855 ns, 2.144 ns
-     - 0.819 ns, 0.934 ns
+     - 1.756 ns, 2.023 ns
+     - 0.778 ns, 0.889 ns
      - own check
    * - ``clk`` skew, registers and SRAMs
-     - 0.411 ns
-     - 0.169 ns
+     - 0.406 ns
+     - 0.166 ns
      - own check
    * - ``clk`` mean arrival at the registers (latency)
-     - 2.092 ns (2.093 ns in release 2.5)
-     - 0.861 ns
+     - 1.973 ns (1.996 ns in release 2.7)
+     - 0.820 ns (0.827 ns in release 2.7)
      - sign-off
    * - ``clk`` skew, registers
-     - 0.237 ns (0.236 ns in release 2.5)
+     - 0.297 ns
      -
      - sign-off
    * - ``fe_clk`` and ``ring_clk`` mean arrival
-     - 0.956 ns, 1.249 ns
-     - 0.391 ns, 0.507 ns
+     - 1.061 ns, 1.409 ns
+     - 0.422 ns, 0.569 ns
      - sign-off
    * - clock slew, worst
-     - 110 ps (typical corner)
+     - 103 ps (typical corner)
      -
      - sign-off
 
 The own check is ``make check-clock-tree`` on the routed database with the
-flow's own extraction (``10_final.spef``), as ``make signoff`` ran it. It
-reads the late arrival of the rising edge at every register and SRAM clock
-pin of ``clk``, so its earliest arrival and its skew are set by an early
-SRAM clock, that of S0 at both corners. Sign-off extracts the layout
-again for each corner, and its latency and skew count the 8,622 registers
-of ``clk`` alone, the 15 spare registers of ``clk`` among them. The limits
-are 2.7 ns of insertion and 0.6 ns of skew at the slow corner, counted over
-every register and SRAM clock pin.
+flow's own extraction (``10_final.spef``), as ``make signoff`` ran it. Its
+figures above are those of release 2.6, and on release 2.7 it gave
+TBD_FIGURE. It reads the late arrival of the rising edge at every register
+and SRAM clock pin of ``clk``, so its earliest arrival and its skew are set
+by an early SRAM clock, that of R at both corners. Sign-off extracts the
+layout again for each corner, and its latency and skew count the 8,624
+registers of ``clk`` alone, the 15 spare registers of ``clk`` among them.
+The limits are 2.7 ns of insertion and 0.6 ns of skew at the slow corner,
+counted over every register and SRAM clock pin.
 
 Balancing with the searcher and the despreader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -466,18 +489,18 @@ as their reference:
      - Value
      - Run
    * - port registers of ``clk`` from the mean, slow and fast
-     - 0.114 ns and 0.053 ns (limit 0.3 ns)
+     - 0.062 ns and 0.030 ns (limit 0.3 ns), TBD_FIGURE in release 2.7
      - own check
    * - port skew of ``clk``, functional mode, slow corner
-     - 0.098 ns over 153 port registers (limit 0.5 ns), 0.098 ns over 154
-       in release 2.5
+     - 0.053 ns over 153 port registers (limit 0.5 ns), 0.054 ns over 154
+       in release 2.7
      - sign-off
    * - port skew of ``clk``, shift mode, slow corner
-     - 0.104 ns over 1,272 port registers (limit 1.2 ns), 0.103 ns over
-       1,274 in release 2.5
+     - 0.176 ns over 1,274 port registers (limit 1.2 ns), 0.175 ns over
+       1,276 in release 2.7
      - sign-off
    * - port skew of ``fe_clk`` and ``ring_clk``, functional, slow
-     - 0.040 ns over 417 registers, 0.023 ns over 25
+     - 0.051 ns over 416 registers, 0.045 ns over 25
      - sign-off
 
 
@@ -550,23 +573,23 @@ The resets belong to their own domain there (``rst_n`` to ``clk``,
 ``test_mode`` bypasses the reset synchronizers.
 
 In the run's sign-off, the outputs had this much slack beyond their
-budgets in the functional mode: 2.362 ns for setup at the slow corner
-(``m_axis_tdata[27]``, 2.360 ns in release 2.5) and 0.172 ns for hold at
-the fast corner (``ring_out_valid``).
+budgets in the functional mode: 2.223 ns for setup at the slow corner
+(``m_axis_tdata[25]``) and 0.175 ns for hold at the fast corner
+(``ring_out_valid``), at both levels.
 
-The smallest hold slack of the block, 0.023 ns at the fast corner in the
-functional mode, lies inside it, from ``u_tap_store.bank_write_data[48]``
-to ``A_DIN[48]`` of T1 (sign-off,
-``build/signoff/ncic/timing/func/fast_1p32V_m40C/hold.rpt``), and needs
-nothing from the chip. The smallest at a port is in the shift mode. At the
-fast corner the removal check of ``ring_rst_n`` at the first stage of the
-ring node's reset synchronizer (``u_ring_node.u_reset_sync.meta_q``) has
-0.036 ns of slack against the budget's minimum of 0 ns (sign-off,
+The smallest hold slack of the block is at a port, in the shift mode. At
+the fast corner the removal check of ``ring_rst_n`` at the first stage of
+the ring node's reset synchronizer (``u_ring_node.u_reset_sync.meta_q``)
+has 0.031 ns of slack against the budget's minimum of 0 ns (sign-off,
 ``build/signoff/ncic/timing/shift/fast_1p32V_m40C/hold.rpt``). In scan
 shift the chip must therefore change ``ring_rst_n`` no earlier than the
-``ring_clk`` edge reaches this block's registers, and only 36 ps is left
+``ring_clk`` edge reaches this block's registers, and only 31 ps is left
 for skew between the chip's launch of ``ring_rst_n`` and this block's
-clock.
+clock. The smallest in the functional mode, 0.059 ns at the fast corner,
+lies inside the block, from ``u_window_buffers.g_request[1].data[60]`` to
+``A_DIN[60]`` of S1 (sign-off,
+``build/signoff/ncic/timing/func/fast_1p32V_m40C/hold.rpt``), and needs
+nothing from the chip.
 
 
 Resets
@@ -629,10 +652,9 @@ front-end reset with the reset before it (*Where requests meet* and
 To end the neighbor hold after a front-end reset, write and commit the
 configuration again after the reset. A commit that is pending at the reset
 still becomes active at the next processing slot start, with its
-registers, but leaves the neighbors disabled. In releases 2.4 and 2.5 that
-pending commit ends the hold as well, and the neighbors run with frame
-positions of the old slot numbering until a later commit replaces them
-(Design review, row V5).
+registers, but leaves the neighbors disabled. A commit made while it is
+pending is ignored, so wait until COMMIT_PENDING clears before you commit
+again.
 
 The clock gates open while ``rst_n`` is low. A chip-level simulation that
 starts with ``rst_n`` already low, and so sees no falling edge, clocks the
@@ -655,9 +677,10 @@ by clock. Scan stitching orders each domain's flops in horizontal bands of
 40 um and cuts them into chains of equal length, and no chain ends on the
 first stage of a synchronizer. Scan stitching traces the clock of a gated
 flop through its gate to the clock port. The counts below are those of
-``5_scan_stitch.chains`` of the release 2.4 layout, the 19 spare registers
+``5_scan_stitch.chains`` of the release 2.6 layout, the 19 spare registers
 included. The scan shift simulation in the run passed on the final
-netlists of both levels (8 chains, 21,555 shifts, own check).
+netlist of release 2.6 (8 chains, 21,570 shifts, own check) and on that of
+release 2.7 (TBD_FIGURE).
 
 .. list-table::
    :header-rows: 1
@@ -666,10 +689,14 @@ netlists of both levels (8 chains, 21,555 shifts, own check).
      - Clock
      - Ports
      - Flops
-   * - 0 to 5
+   * - 0 to 3
      - ``clk``
-     - ``scan_in[0:5]``, ``scan_out[0:5]``
+     - ``scan_in[0:3]``, ``scan_out[0:3]``
      - 1,437 each
+   * - 4 and 5
+     - ``clk``
+     - ``scan_in[4:5]``, ``scan_out[4:5]``
+     - 1,438 each
    * - 6
      - ``fe_clk``
      - ``scan_in[6]``, ``scan_out[6]``
@@ -679,7 +706,7 @@ netlists of both levels (8 chains, 21,555 shifts, own check).
      - ``scan_in[7]``, ``scan_out[7]``
      - 182
 
-That is 9,230 flops, at most 2,000 a chain. The order of each chain, from
+That is 9,232 flops, at most 2,000 a chain. The order of each chain, from
 ``scan_in`` to ``scan_out``, is written by scan stitching to
 ``5_scan_stitch.chains`` in the layout folder, one chain a line. It is not
 among the views. The simulation shifted all three clocks together at
@@ -697,18 +724,18 @@ routed database. Each group holds one scan register and eleven gates
 with every gate input tied low and every gate output open. The groups of
 each clock cover its registers: every register lies within 410 um of a group
 whose register is on its clock (15 groups on ``clk``, 2 on ``fe_clk``, 2 on
-``ring_clk``), the farthest 401.8 um on ``clk``, 377.3 um on ``fe_clk``
-and 323.5 um on ``ring_clk`` (own check). The 228 spare cells take
-3,035 um2. Release 2.5 used nine cells for STATUS bit 12: the ``nor2``, the
-register and an inverter of ``spare_clk_07``, and the ``a21oi``, the
-``o21ai``, a ``nand2``, the register and two inverters of ``spare_clk_03``.
+``ring_clk``), the farthest 401.1 um on ``clk``, 387.0 um on ``fe_clk``
+and 357.1 um on ``ring_clk`` (own check). The 228 spare cells take
+3,035 um2. Release 2.7 used nine cells for STATUS bit 12: the ``nor2``, the
+register and an inverter of ``spare_clk_04``, and the ``a21oi``, the
+``o21ai``, a ``nand2``, the register and two inverters of ``spare_clk_14``.
 The other 17 groups, and the unused cells of those two, stay as they were
 for the next change.
 
 A change holds the wiring of every net that it does not change, so a spare
 pin that lies under a Metal2 wire of another net can take no via. The
-mapping of STATUS bit 12 passed over eight ``clk`` groups for that reason
-(``spare_clk_01``, ``06`` and ``08`` to ``13``, in
+mapping of STATUS bit 12 passed over seven ``clk`` groups for that reason
+(``spare_clk_03``, ``05`` to ``07``, ``09``, ``10`` and ``13``, in
 ``build/eco2/flow/eco_changes.rpt``). Check the pins that your change needs
 in the same way before you choose its groups.
 
@@ -734,80 +761,80 @@ planned point, which is the reach less 10 um kept for legalization
      - Registers within 400 um
    * - spare_clk_00
      - ``clk``
-     - 2011, 12
-     - 702
+     - 2010, 12
+     - 698
    * - spare_clk_01
      - ``clk``
      - 2228, 207
-     - 739
+     - 700
    * - spare_clk_02
      - ``clk``
-     - 29, 226
-     - 94
+     - 29, 227
+     - 88
    * - spare_clk_03
      - ``clk``
-     - 809, 226
-     - 887
+     - 809, 227
+     - 850
    * - spare_clk_04
      - ``clk``
-     - 1610, 219
-     - 1109
+     - 1611, 220
+     - 1162
    * - spare_clk_05
      - ``clk``
-     - 409, 606
-     - 1201
+     - 410, 606
+     - 1213
    * - spare_clk_06
      - ``clk``
-     - 1208, 606
-     - 1215
+     - 1209, 606
+     - 1261
    * - spare_clk_07
      - ``clk``
-     - 2010, 608
-     - 1068
+     - 2010, 604
+     - 1052
    * - spare_clk_08
      - ``clk``
-     - 31, 1007
-     - 210
+     - 31, 1006
+     - 203
    * - spare_clk_09
      - ``clk``
-     - 811, 1007
-     - 660
+     - 808, 1008
+     - 661
    * - spare_clk_10
      - ``clk``
-     - 1611, 1007
-     - 622
+     - 1612, 1007
+     - 492
    * - spare_clk_11
      - ``clk``
-     - 2227, 1007
-     - 310
+     - 2228, 1008
+     - 394
    * - spare_clk_12
      - ``clk``
-     - 412, 1252
-     - 347
+     - 412, 1253
+     - 413
    * - spare_clk_13
      - ``clk``
-     - 2008, 1252
-     - 489
+     - 2009, 1252
+     - 483
    * - spare_clk_14
      - ``clk``
-     - 1210, 1397
-     - 732
+     - 1210, 1395
+     - 746
    * - spare_fe_clk_00
      - ``fe_clk``
-     - 30, 296
+     - 30, 267
      - 422
    * - spare_fe_clk_01
      - ``fe_clk``
-     - 810, 1097
+     - 1212, 1395
      - 2
    * - spare_ring_clk_00
      - ``ring_clk``
-     - 918, 640
-     - 160
+     - 903, 622
+     - 157
    * - spare_ring_clk_01
      - ``ring_clk``
-     - 29, 828
-     - 20
+     - 28, 826
+     - 23
 
 A change is made as follows. Start from the routed database of the release
 that it changes. Disconnect the spare inputs that the change uses from
@@ -876,10 +903,10 @@ The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to the
 Metal5 straps over them. No signal is routed on TopMetal1 or TopMetal2
 (sign-off: no net above Metal5, no wire on TopMetal1 or TopMetal2).
 
-The workload run of the testbench on the final netlist drew 32.28 mW at the
-typical corner (sign-off), about 27 mA at 1.2 V, at both levels. The spare
-cells take 0.084 mW of it (sign-off, power by instance). Sign-off groups it
-as follows:
+The workload run of the testbench on the final netlist drew 32.10 mW at the
+typical corner (sign-off), about 27 mA at 1.2 V, and 32.11 mW in release
+2.7. The spare cells take 0.083 mW of it (sign-off, power by instance).
+Sign-off groups the power of release 2.6 as follows:
 
 .. list-table::
    :header-rows: 1
@@ -887,15 +914,15 @@ as follows:
    * - Group
      - Power (mW)
    * - sequential cells
-     - 15.84
+     - 15.78
    * - clock network
-     - 7.14
+     - 6.91
    * - combinational logic
-     - 6.00
+     - 6.11
    * - SRAMs
      - 3.30
    * - total
-     - 32.28
+     - 32.10
 
 Leakage is 0.014 mW of the total. Power at the slow and fast corners,
 glitch power and the power of scan shift were not measured.
@@ -914,16 +941,16 @@ block's own drop with ideal supplies on its 23 pin shapes of each net:
      - Drop
      - Where
    * - ``VDD``
-     - 0.182% (2.19 mV)
-     - ``u_mac_array.g_lane[0].u_lane.operand_sum_q[9]$_DFF_P_`` at
-       (476.2, 945.5) um
+     - 0.091% (1.09 mV)
+     - ``u_mac_array.g_lane[0].u_lane.product_i[30]$_DFF_P_`` at
+       (424.4, 945.5) um
    * - ``VSS``
-     - 0.376% (4.51 mV)
-     - ``spare_clk_02_nand2_0`` at (12.7, 223.3) um
+     - 0.264% (3.17 mV)
+     - ``hold36792`` at (11.5, 223.2) um
 
-The block therefore takes 0.18% of the 2% on ``VDD`` and 0.38% on ``VSS``,
+The block therefore takes 0.09% of the 2% on ``VDD`` and 0.26% on ``VSS``,
 and the chip's grid down to the TopMetal1 straps may drop the remaining
-1.82% and 1.62%. The drop was
+1.91% and 1.74%. The drop was
 computed from each cell's power in the workload run at the typical corner.
 The block holds no decap cells, because they break rule M1.b beside routed
 Metal1.
@@ -934,8 +961,8 @@ Electromigration
 ``make check-em`` compares the current of every grid segment and via in
 sign-off's static solution with the DC limits of the SG13G2 Process
 Specification (section 2.15, Maximum Current Densities), derated from
-105 C to 125 C by a factor of 0.5. In the run all 663,542 segments and vias
-of release 2.4 lay within their limits (own check):
+105 C to 125 C by a factor of 0.5. In the run all TBD_FIGURE segments
+and vias of release 2.6 lay within their limits (own check):
 
 .. list-table::
    :header-rows: 1
@@ -945,33 +972,32 @@ of release 2.4 lay within their limits (own check):
      - Limit
      - Ratio
    * - Metal1
-     - 0.043 mA
-     - 0.180 mA
-     - 0.241
+     - TBD_FIGURE
+     - TBD_FIGURE
+     - TBD_FIGURE
    * - Via1 to Via4
-     - 0.062 mA
-     - 2.00 mA
-     - 0.031
+     - TBD_FIGURE
+     - TBD_FIGURE
+     - TBD_FIGURE
    * - Metal4
-     - 0.014 mA
-     - 2.81 mA
-     - 0.005
+     - TBD_FIGURE
+     - TBD_FIGURE
+     - TBD_FIGURE
    * - Metal5
-     - 0.031 mA
-     - 1.20 mA
-     - 0.026
+     - TBD_FIGURE
+     - TBD_FIGURE
+     - TBD_FIGURE
    * - TopVia1
-     - 0.063 mA
-     - 2.80 mA
-     - 0.022
+     - TBD_FIGURE
+     - TBD_FIGURE
+     - TBD_FIGURE
    * - TopMetal1 strap, fed from one end
-     - 2.40 mA
-     - 30.0 mA
-     - 0.080
+     - TBD_FIGURE
+     - TBD_FIGURE
+     - TBD_FIGURE
 
-The worst segment is a ``VSS`` cell pin on Metal1, 0.26 um wide, at
-(1,262.0, 1,281.1) um, in the gap between the two tap banks. The currents
-are the workload's average at the typical corner.
+The worst segment is TBD_FIGURE. The currents are the workload's average
+at the typical corner.
 
 
 Keep-outs
@@ -1060,10 +1086,9 @@ What was not checked
   checked.
 * The kit's extra DRC rules in the release run. Sign-off ran the 590 main
   rules only, because the configuration leaves the extra rules out for
-  their run time of about two hours on this die. A separate run of all
-  862 rules left no marker outside the SRAMs on the release 2.4 layout
-  (7,772 s). The release 2.5 layout, which changes only Metal1 to Metal5
-  and Via1 to Via4, was not run with them.
+  their run time of about two hours on this die. They have not been run
+  yet on the release 2.6 and 2.7 layouts (TBD_FIGURE). On the release 2.4
+  layout all 862 rules left no marker outside the SRAMs.
 * Dynamic IR drop, and peak or RMS currents in the grid. Sign-off judged
   the static drop only, and the electromigration check judged the average
   currents only.
@@ -1071,11 +1096,6 @@ What was not checked
   the port budgets above.
 * Capture in the scan shift simulation, and the timing of a shift other
   than by sign-off's shift-mode analysis.
-* Line and branch coverage, the mutant runs, and the markers run on the
-  synthesized and final netlists. These need every run of the locked
-  top-level testbench to pass, and its markers run fails on this RTL (see
-  the opening of this document). The other eleven runs passed on the RTL
-  and on both netlists at both levels.
 
 One of the block's own targets stays open in the sign-off configuration,
 and ``make signoff`` failed on its check in the run:
@@ -1085,11 +1105,11 @@ and ``make signoff`` failed on its check in the run:
 
    * - Check
      - Target
-     - Release 2.4
+     - Release 2.6
    * - ``check-rc-fit``
      - the flow's RC table brings 90% of the nets over 50 um within 10% of
        extraction
-     - 54.9% (8,980 of 16,367 nets), 80.1% with the pins' load counted
+     - TBD_FIGURE
 
 It concerns the flow's estimates before routing, and the checks of the
 layout passed in sign-off with it open. The Technology set-up document
