@@ -761,8 +761,8 @@ connects.
 
 An ECO needs a sign-off configuration of its own with the block's limits,
 a [frozen] table against ``build/flow/10_final.def`` and the ECO's own
-targets. ``signoff/ncic_eco2.toml`` is that of STATUS bit 12 (releases 2.3
-and 2.5), and release 1.1's
+targets. ``signoff/ncic_eco2.toml`` is that of STATUS bit 12 (releases 2.3,
+2.5 and 2.7), and release 1.1's
 locked limits ``signoff/ncic_eco1.limits.toml`` stay in the project.
 
 

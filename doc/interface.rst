@@ -473,8 +473,8 @@ until the first chip, so no stall can occur in that time. With
 ``m_axis_tready`` held high the bit stays zero.
 
 The bit is made in metal on the spare cells of the base layers. A block
-built from the base layers alone (releases 2.2 and 2.4, and every release
-before 2.2) lacks it, and there STATUS bit 12 reads as zero and ignores
+built from the base layers alone (releases 2.2, 2.4 and 2.6, and every
+release before 2.2) lacks it, and there STATUS bit 12 reads as zero and ignores
 writes.
 
 
