@@ -8,8 +8,8 @@ register ring, and sends cleaned chips on the core clock. It is one flat
 layout with seven SRAMs, its own power grid up to TopMetal1, and eight scan
 chains. TopMetal2 is left to the chip.
 
-This document describes release 2.6 (commit RELEASE_COMMIT) and release
-2.7 (commit RELEASE_COMMIT), which changes only the metal and vias of
+This document describes release 2.6 (commit e13232a) and release
+2.7 (commit e13232a), which changes only the metal and vias of
 release 2.6 (see Releases). Release 2.7 is the release to take for the
 chip. The figures of both come from their release run,
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone, which
@@ -79,12 +79,12 @@ Releases
        ``views/ncic_eco2_slow.lib`` and ``views/ncic_eco2_fast.lib`` at
        that commit
    * - 2.6
-     - RELEASE_COMMIT
+     - e13232a
      - new base layers from release 2.4's RTL with two faults mended, with
        release 2.4's pins, outline, macro placement and abstract (only the
        pins' antenna figures differ) and clock arrivals of its own layout
    * - 2.7
-     - RELEASE_COMMIT (this document, with 2.6)
+     - e13232a (this document, with 2.6)
      - STATUS bit 12 (OUTPUT_STALLED), made in metal alone on the 2.6 base
        layers, with 2.6's pins, outline and abstract and the timing models
        ``views/ncic_eco2_slow.lib`` and ``views/ncic_eco2_fast.lib``
@@ -124,15 +124,15 @@ differences, and none on any other layer (own check):
    * - Layer
      - Area that differs (um2)
    * - Metal1, Via1
-     - TBD_FIGURE
+     - 11.8, 1.7
    * - Metal2, Via2
-     - TBD_FIGURE
+     - 198.3, 4.7
    * - Metal3, Via3
-     - TBD_FIGURE
+     - 566.9, 1.4
    * - Metal4, Via4
-     - TBD_FIGURE
+     - 996.3, 0.6
    * - Metal5
-     - TBD_FIGURE
+     - 170.3
 
 The pins, outline and abstract are those of release 2.6. The ECO's
 abstract ``views/ncic_eco2.lef`` holds the same 142 pins and obstructions
@@ -348,7 +348,7 @@ In the same run ``make check-views-timing`` timed the routed block flat and
 each model in a one-instance wrapper at both levels, and every port arc of
 the models other than the raw resets' lay within 20 ps of the block at both
 corners (own check). The worst was 4.5 ps on release 2.6 (setup of
-``s_axis_tdata[23]``, slow corner) and TBD_FIGURE on release 2.7.
+``s_axis_tdata[23]``, slow corner) and also 4.5 ps on release 2.7.
 
 Note that the RTL ties ``scan_out`` low, and the chains exist only in the
 netlists. A chip-level simulation of the RTL therefore sees no scan chain,
@@ -455,8 +455,9 @@ Insertion delay
 
 The own check is ``make check-clock-tree`` on the routed database with the
 flow's own extraction (``10_final.spef``), as ``make signoff`` ran it. Its
-figures above are those of release 2.6, and on release 2.7 it gave
-TBD_FIGURE. It reads the late arrival of the rising edge at every register
+figures above are those of release 2.6, and on release 2.7 it gave an
+insertion of 2.181 ns and a skew of 0.406 ns at the slow corner (0.952 ns
+and 0.166 ns at the fast corner). It reads the late arrival of the rising edge at every register
 and SRAM clock pin of ``clk``, so its earliest arrival and its skew are set
 by an early SRAM clock, that of R at both corners. Sign-off extracts the
 layout again for each corner, and its latency and skew count the 8,624
@@ -489,7 +490,7 @@ as their reference:
      - Value
      - Run
    * - port registers of ``clk`` from the mean, slow and fast
-     - 0.062 ns and 0.030 ns (limit 0.3 ns), TBD_FIGURE in release 2.7
+     - 0.062 ns and 0.030 ns (limit 0.3 ns), 0.063 ns and 0.031 ns in release 2.7
      - own check
    * - port skew of ``clk``, functional mode, slow corner
      - 0.053 ns over 153 port registers (limit 0.5 ns), 0.054 ns over 154
@@ -680,7 +681,7 @@ flop through its gate to the clock port. The counts below are those of
 ``5_scan_stitch.chains`` of the release 2.6 layout, the 19 spare registers
 included. The scan shift simulation in the run passed on the final
 netlist of release 2.6 (8 chains, 21,570 shifts, own check) and on that of
-release 2.7 (TBD_FIGURE).
+release 2.7 (8 chains, 21,570 shifts).
 
 .. list-table::
    :header-rows: 1
@@ -961,7 +962,7 @@ Electromigration
 ``make check-em`` compares the current of every grid segment and via in
 sign-off's static solution with the DC limits of the SG13G2 Process
 Specification (section 2.15, Maximum Current Densities), derated from
-105 C to 125 C by a factor of 0.5. In the run all TBD_FIGURE segments
+105 C to 125 C by a factor of 0.5. In the run all 663,005 segments
 and vias of release 2.6 lay within their limits (own check):
 
 .. list-table::
@@ -972,31 +973,32 @@ and vias of release 2.6 lay within their limits (own check):
      - Limit
      - Ratio
    * - Metal1
-     - TBD_FIGURE
-     - TBD_FIGURE
-     - TBD_FIGURE
+     - 0.087 mA
+     - 0.220 mA
+     - 0.397
    * - Via1 to Via4
-     - TBD_FIGURE
-     - TBD_FIGURE
-     - TBD_FIGURE
+     - 0.062 mA
+     - 2.00 mA
+     - 0.031
    * - Metal4
-     - TBD_FIGURE
-     - TBD_FIGURE
-     - TBD_FIGURE
+     - 0.014 mA
+     - 2.81 mA
+     - 0.005
    * - Metal5
-     - TBD_FIGURE
-     - TBD_FIGURE
-     - TBD_FIGURE
+     - 0.024 mA
+     - 1.20 mA
+     - 0.020
    * - TopVia1
-     - TBD_FIGURE
-     - TBD_FIGURE
-     - TBD_FIGURE
+     - 0.062 mA
+     - 2.80 mA
+     - 0.022
    * - TopMetal1 strap, fed from one end
-     - TBD_FIGURE
-     - TBD_FIGURE
-     - TBD_FIGURE
+     - 2.47 mA
+     - 30.0 mA
+     - 0.082
 
-The worst segment is TBD_FIGURE. The currents are the workload's average
+The worst segment is a ``VDD`` rail on Metal1, 0.44 um wide, at
+(1,170.0, 1,300.3) um. The currents are the workload's average
 at the typical corner.
 
 
@@ -1087,7 +1089,9 @@ What was not checked
 * The kit's extra DRC rules in the release run. Sign-off ran the 590 main
   rules only, because the configuration leaves the extra rules out for
   their run time of about two hours on this die. They have not been run
-  yet on the release 2.6 and 2.7 layouts (TBD_FIGURE). On the release 2.4
+  to a verdict on the release 2.6 and 2.7 layouts: on the release 2.7
+  layout every part but the latch-up part ended without a marker, and the
+  latch-up part had not ended when these notes were written. On the release 2.4
   layout all 862 rules left no marker outside the SRAMs.
 * Dynamic IR drop, and peak or RMS currents in the grid. Sign-off judged
   the static drop only, and the electromigration check judged the average
@@ -1109,7 +1113,7 @@ and ``make signoff`` failed on its check in the run:
    * - ``check-rc-fit``
      - the flow's RC table brings 90% of the nets over 50 um within 10% of
        extraction
-     - TBD_FIGURE
+     - 52.6% (8,874 of 16,875 nets), open
 
 It concerns the flow's estimates before routing, and the checks of the
 layout passed in sign-off with it open. The Technology set-up document

@@ -325,3 +325,16 @@ takes the same value half a cycle early, and it is read in the cycle it is
 written only with the queue full and a seventh word arriving, which the
 sequencer's count of outstanding reads never allows. In silicon the mutant
 turns a full-cycle path into a half-cycle one.
+
+
+Release 2.6
+-----------
+
+With the locked testbench's markers run passing again, the release run of
+release 2.6 (``make signoff`` on a clean clone of e13232a) judged coverage
+and mutants itself: 99.5% of lines and 98.5% of branches, 27 of 30 mutants
+(90.0%) and 20 of 20 control mutants caught, one set aside by the rule for
+RAM pins and scan mode. The survivors are draws 4, 17 and 22 of the table
+above, with the same answers; the mends of release 2.6 left the draw as it
+was. The ECO level of release 2.7 gave the same figures on its patched
+copy.

@@ -466,6 +466,33 @@ the SRAMs and the fill.
      - 0 (6,598 on held boxes of the scratch session, none on a changed net)
      - 996,470
      - ``release_2_4.rst``
+   * - release 2.6 RTL (f703aba), release 2.4 flow, ``THREADS=8``
+     - GDS
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 1,000,694 (sign-off, over the goal)
+     - ``release_2_6.rst``
+   * - the same RTL with the clock tree's leaves at 160 ps of slew (d47724a), ``THREADS=8``
+     - GDS
+     - 0.776
+     - 0.00
+     - 0.083
+     - 3 tracks on 3 gcell edges
+     - 0
+     - 996,895 (sign-off)
+     - ``release_2_6.rst``
+   * - release 2.7 metal-only ECO on that layout, groups 04 and 14 (27 nets)
+     - GDS
+     - not read
+     - not read
+     - not read
+     - 0 (the changed nets, held wiring as blockage)
+     - 0 (7,364 on held boxes of the scratch session, none on a changed net)
+     - 996,895 (sign-off)
+     - ``release_2_6.rst``
 
 Sign-off
 --------
@@ -661,6 +688,34 @@ modes.
      - not run
      - not run
      - not run
+   * - ``signoff run signoff/ncic.toml -j 8`` in the working copy, release 2.6 RTL on the release 2.4 flow (f703aba)
+     - every check of ``ncic``
+     - fail: goals (cell area 1,000,694 um2 over 1,000,000) and record; 29 passed; ``release_2_6.rst``
+     - 0.646
+     - 0.013
+     - 2.128, 0.212, 0.104
+     - 97
+   * - the same with the leaves at 160 ps (d47724a)
+     - every check of ``ncic``
+     - fail: record only (1,012 excepted endpoints against 1,008); 30 passed; ``release_2_6.rst``
+     - 0.612
+     - 0.031
+     - 1.973, 0.297, 0.176
+     - 103
+   * - ``signoff run signoff/ncic_eco2.toml -j 8`` in the working copy on the release 2.7 layout
+     - every check of ``ncic_eco2``
+     - fail: equiv (the ECO's synthesized netlist was a day old; ``--only equiv,rtl`` passed after ``make eco-synth``) and record; 30 passed; ``release_2_6.rst``
+     - 0.612
+     - 0.031
+     - 1.996, 0.297, 0.175
+     - 103
+   * - ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone of e13232a (releases 2.6 and 2.7), locked files beside it, the extra DRC rules running beside it
+     - every check of both levels, extra DRC rules left out
+     - SIGNOFF PASS for ``ncic`` (30 passed) and ``ncic_eco2`` (31 passed); ``signoff.csv`` renewed; own checks failed only check-rc-fit; final DEFs byte-equal to the working copy's; ``release_2_6.rst``
+     - 0.612
+     - 0.031
+     - 1.973, 0.297, 0.176 (2.7: 1.996, 0.297, 0.175)
+     - 103
    * - ``--only drc`` with the extra rules, layout of 42bf6c4 (release 2.0)
      - drc
      - pass, 0 markers, 6,515 s; ``drc_extra_rules.rst``
