@@ -159,8 +159,8 @@ Metal change on the new base layers
 under another net's Metal2 wire), with 7 new nets and 27 nets whose pins
 change, and routed them with no violation on a changed net. The goal of
 ``nets_rerouted`` follows the mapping's count, 27 (25 on release 2.4).
-The register of ``spare_clk_14`` lies 888 um from the ring node's request
-word that it joins. The new net ``eco2_read_d`` runs beside the ``clk``
+The register of ``spare_clk_14`` lies 888 um from the anchor that the
+mapping aimed at. The new net ``eco2_read_d`` runs beside the ``clk``
 trunk on Metal4 for about 225 um, which moves the mean ``clk`` arrival of
 release 2.7 from 1.973 to 1.996 ns at the slow corner; the sign-off does no
 crosstalk analysis of that pair.

@@ -164,7 +164,7 @@ The spare plan is that of release 2.2, and on its layout other nets'
 Metal2 wiring covers pins of spare cells, which a metal-only change cannot
 move. Seven of the 15 `clk` groups could not take part in STATUS bit 12
 for that reason, and the bit went to `spare_clk_14`, whose register lies
-888 um from the ring node's request word that it joins (`doc/eco2.rst`),
+888 um from the anchor that the mapping aimed at (`doc/eco2.rst`),
 so the read of bit 12 has 0.925 ns of setup slack at the slow corner
 (3.711 ns at that register before the change);
 the specification's note on the spare plan (Spare cells) says what the
