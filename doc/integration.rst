@@ -1088,11 +1088,11 @@ What was not checked
   checked.
 * The kit's extra DRC rules in the release run. Sign-off ran the 590 main
   rules only, because the configuration leaves the extra rules out for
-  their run time of about two hours on this die. They have not been run
-  to a verdict on the release 2.6 and 2.7 layouts: on the release 2.7
-  layout every part but the latch-up part ended without a marker, and the
-  latch-up part had not ended when these notes were written. On the release 2.4
-  layout all 862 rules left no marker outside the SRAMs.
+  their run time of about two hours on this die. They ran separately on the
+  release 2.7 layout, whose masks equal those of the release run's, and
+  all 862 rules left no marker outside the SRAMs (9,112 s). The release 2.6
+  GDS alone, which differs from it only on Metal1 to Metal5 and Via1 to
+  Via4, was not run with them.
 * Dynamic IR drop, and peak or RMS currents in the grid. Sign-off judged
   the static drop only, and the electromigration check judged the average
   currents only.

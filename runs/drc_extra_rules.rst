@@ -256,3 +256,23 @@ Every part left no marker. The latch-up part (``extra4``) ended at
 23:26:26, about two hours after it began; ``extra0`` ended at 22:50:44 and
 the other parts before 22:00. The release 2.5 layout, which changes only
 Metal1 to Metal5 and Via1 to Via4, was not run with the extra rules.
+
+
+Release 2.7
+-----------
+
+Started at 03:49 with ``-j 4`` on a copy of the GDS of the working copy's
+release 2.7 layout (``build/scratch/drc_extra27/ncic.gds``), with a copy of
+``signoff/ncic_eco2.toml`` that sets ``extra_rules = true`` and
+``patience = 8``, output in ``build/signoff/drc_extra27``. Its masks equal
+those of the release run's release 2.7 GDS layer by layer
+(``checks/masks.py compare``: no layer differs). The release run and CI ran
+beside it for most of the time::
+
+    PASS  drc          3 of 3 items passed, 9112 s
+            pass deck: ran 862 KLayout rules; markers in build/signoff/drc_extra27/drc
+
+Every part left no marker. The latch-up part (``extra4``) ended at
+06:20:58; the others had ended by 05:28. The release 2.6 GDS, which differs
+only on Metal1 to Metal5 and Via1 to Via4, was not run with the extra
+rules.

@@ -260,7 +260,15 @@ Extra DRC rules
 ``signoff run build/scratch/drc_extra27/ncic_eco2.toml --only drc -j 4 --out
 build/signoff/drc_extra27``, a copy of ``signoff/ncic_eco2.toml`` with
 ``extra_rules = true`` and ``patience = 8`` on a copy of the working copy's
-release 2.7 GDS, started at 03:49. By 06:12 every part but the latch-up
-part (``extra4``) had ended without a marker (``back``, ``extra0`` to
-``extra3`` and ``extra5``); the latch-up part was still running, so the
-extra rules have no verdict on this layout yet.
+release 2.7 GDS, from 03:49 to 06:20:58, beside the release run and CI
+for most of the time::
+
+    PASS  drc          3 of 3 items passed, 9112 s
+            pass deck: ran 862 KLayout rules; markers in build/signoff/drc_extra27/drc
+
+Every part left no marker; the latch-up part (``extra4``) ended last, about
+two and a half hours after it began. The GDS that it read has the masks of
+the release run's release 2.7 GDS (``checks/masks.py compare``: no layer
+differs), whose base layers are those of release 2.6 but for Metal1 to
+Metal5 and Via1 to Via4. The release 2.6 GDS alone was not run with the
+extra rules.

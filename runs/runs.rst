@@ -681,6 +681,13 @@ modes.
      - 0.023
      - 2.092, 0.237, 0.104
      - 110
+   * - ``--only drc`` with the extra rules, -j 4, the release 2.7 layout
+     - drc, 862 rules
+     - pass, 0 markers, 9,112 s; ``drc_extra_rules.rst``
+     - not run
+     - not run
+     - not run
+     - not run
    * - ``--only drc`` with the extra rules, -j 4, the release 2.4 layout
      - drc, 862 rules
      - pass, 0 markers, 7,772 s; ``drc_extra_rules.rst``

@@ -78,7 +78,7 @@ All layout runs are in `runs/runs.rst`.
 | Reset-domain crossings | each with a reason | 1,107 crossings, each with a reason; the asynchronous read reset caught | own checks (`check-reset-domains` and its bad case) |
 | Global-route overflow, router markers | 0, 0 | 3 tracks on 3 gcell edges, 0 | flow of the run |
 | DRC of the GDS, main rules | no marker | 0 | sign-off |
-| DRC, the kit's extra rules | no marker | no verdict on the release 2.7 layout: every part but the latch-up part ended without a marker, and the latch-up part had not ended after two hours; 0 markers from all 862 rules on the release 2.4 layout | `signoff run --only drc` with the extra rules, on the release run's layout |
+| DRC, the kit's extra rules | no marker | 0 markers from all 862 rules on the release 2.7 layout (9,112 s with four jobs, beside the release run and CI); the release 2.6 GDS alone not run | `signoff run --only drc` with the extra rules, on the release run's layout |
 | Antenna | no violation | pass | sign-off |
 | LVS of the GDS | no mismatch | pass (SRAMs as black boxes) | sign-off |
 | Static IR drop | <= 2% per rail | 0.264% (3.17 mV) | sign-off |
