@@ -24,7 +24,7 @@ held the last complete window, the next window was not marked as read by
 no window, and the window after it took the next buffer in turn, which
 held the complete window's left span. With ``m_axis_tready`` low for about
 1,200 samples, the complete window was aborted after 15 real chips (16 at
-four lanes). Commit 672087f has the window buffers note such an abandon
+four lanes), in the fault report and in the hand sweep below. Commit 672087f has the window buffers note such an abandon
 until the writer begins a window, and mark that window's buffer as read
 by no window.
 
@@ -41,7 +41,9 @@ Each mend has a test that fails without it. The bad cases take the mend
 out of a copy of the RTL (``tests/cases/unmended_empty_abandon_orphan.patch``,
 ``unmended_stale_commit_hold.patch`` and, for the register unit testbench,
 whose port list needs ``stream_reset``,
-``mutant_registers_stale_commit_kept.patch``):
+``mutant_registers_stale_commit_kept.patch``). Every line of the table comes from the release run below
+(``make stream-bench``, ``hold-bench``, ``unit-tests`` and their ``-bad``
+targets within ``make signoff``):
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +76,7 @@ whose port list needs ``stream_reset``,
      - 1,860 checks pass
      - 8 fail, each a missing or extra activation pulse
 
-The neighbor hold run ``core_reset`` passes on both, since a core reset
+In the same run the neighbor hold run ``core_reset`` passes on both, since a core reset
 clears the pending commit. Outside the committed runs, the stream break
 testbench's engineer ran both input forms of the fault with m = 1 to 4, q
 = 40, 120 and 200 and resets of 100 and 300 ns at three, four and five
@@ -99,7 +101,8 @@ The first whole sign-off of the mended RTL, ``signoff run signoff/ncic.toml
             fail cell_area_um2: 1.0007e+06 (at most 1e+06)
 
 Synthesis had grown by 332 um2, but the layout by 4,230 um2 over release
-2.4's 996,470. The clock tree took most of it: the same 8,624 sinks had
+2.4's 996,470 (cell areas summed from the synthesized and final netlists of
+that run and of release 2.4's release run, and their clock tree logs). The clock tree took most of it: the same 8,624 sinks had
 2,495 buffers (1,904 leaves) against 2,256 (1,775), mostly levels added
 below gates with few registers to match the latest branch. The leaves are
 filled up to eight sinks within 200 um where the slew allows, and the
@@ -154,15 +157,17 @@ Power fell from 33.07 to 32.10 mW with the smaller tree.
 Metal change on the new base layers
 -----------------------------------
 
-``make eco`` mapped the stall onto ``spare_clk_04`` and the bit onto
+``make eco`` in the working copy (and again, to the same DEF, in the
+release run below) mapped the stall onto ``spare_clk_04`` and the bit onto
 ``spare_clk_14`` (the mapping passed over seven groups with a needed pin
 under another net's Metal2 wire), with 7 new nets and 27 nets whose pins
 change, and routed them with no violation on a changed net. The goal of
 ``nets_rerouted`` follows the mapping's count, 27 (25 on release 2.4).
 The register of ``spare_clk_14`` lies 888 um from the anchor that the
 mapping aimed at. The new net ``eco2_read_d`` runs beside the ``clk``
-trunk on Metal4 for about 225 um, which moves the mean ``clk`` arrival of
-release 2.7 from 1.973 to 1.996 ns at the slow corner; the sign-off does no
+trunk on Metal4 for about 225 um (its routes in the final DEF), which
+moves the mean ``clk`` arrival of
+release 2.7 from 1.973 to 1.996 ns at the slow corner (sign-off, release run); the sign-off does no
 crosstalk analysis of that pair.
 
 A whole sign-off of the ECO level in the working copy

@@ -129,8 +129,9 @@ layers.
 
 Open, in `signoff/pending` with its figure: the RC fit of the flow's wire
 estimates, one of the project's own targets: 52.6% of the 16,875 nets over
-50 um come within 10%, against 90%, on the release 2.6 layout. The drawn
-global routes lie within 10% of the routed length on 95.0% of the nets, so the error is the coupling from net to net,
+50 um come within 10%, against 90%, on the release 2.6 layout
+(`check-rc-fit` in the release run). The drawn global routes lie within
+10% of the routed length on 95.0% of the nets in the same run, so the error is the coupling from net to net,
 which a per-layer table cannot follow; no fit rule tried gained a point
 (`runs/rc_fit.rst`).
 
@@ -138,8 +139,9 @@ Weaknesses: the write pointer's third stage (review row V1) rests on an
 argument, since simulation does not resolve a synchronizer late and the
 reset-domain check does not judge crossings between clocks. The margin
 after a realignment, 15,969 cycles, lies 30 cycles below the latency bound
-of three or five lanes, so the claim that no window is lost without
-backpressure rests on the measured latency of 14,037 cycles (row V6). The
+of three or five lanes (design review, row V6), so the claim that no window is lost without
+backpressure rests on the measured latency of 14,037 cycles (the release run's
+workload run). The
 stream break testbench does not try aborts in RC(2), four or five lanes,
 three abandoned windows in a row or a second abandoned window without a
 whole chip, leaves out chips 0 to 73 of the window after an aborted one,
@@ -153,8 +155,8 @@ merge, backpressure or four and five lanes. In the release run the ten
 stream break runs took 63 s and the five neighbor hold runs 23 s, beside
 the extra DRC run, over the 40 s that the sign-off's guide asks of a
 bench's runs. The neighbor hold testbench repeats the stream break
-testbench's stream and ring drivers and its on-air cells (about 60 lines)
-instead of sharing them. Survivor 17 (a store
+testbench's stream and ring drivers and its on-air cells (about 60 lines in
+a listing of repeated code at c33922e) instead of sharing them. Survivor 17 (a store
 word of the subtractor clocked on the falling edge) changes nothing that
 the block's zero-delay simulation shows, and is caught only by the
 subtractor's unit testbench with late inputs (`runs/mutants.rst`). The
@@ -164,16 +166,20 @@ The spare plan is that of release 2.2, and on its layout other nets'
 Metal2 wiring covers pins of spare cells, which a metal-only change cannot
 move. Seven of the 15 `clk` groups could not take part in STATUS bit 12
 for that reason, and the bit went to `spare_clk_14`, whose register lies
-888 um from the anchor that the mapping aimed at (`doc/eco2.rst`),
+888 um from the anchor that the mapping aimed at (`eco_changes.rpt` of
+the release run, `doc/eco2.rst`),
 so the read of bit 12 has 0.925 ns of setup slack at the slow corner
-(3.711 ns at that register before the change);
+(3.711 ns at that register before the change; `make eco-paths` in the
+release run);
 the specification's note on the spare plan (Spare cells) says what the
 next base layers should do. One new net of release 2.7 runs beside the
-`clk` trunk for about 225 um and moves the mean `clk` arrival by 23 ps at
-the slow corner; the sign-off does not analyse crosstalk. The margins are
-still wide (4.05 ns at synthesis, half the period), mostly clock gate
+`clk` trunk for about 225 um (the release run's DEF) and moves the mean `clk` arrival by 23 ps at
+the slow corner (1.973 to 1.996 ns, sign-off in the release run); the
+sign-off does not analyse crosstalk. The margins are
+still wide (4.05 ns at synthesis, half the period; `check-margins` passed
+with them in the release run), mostly clock gate
 enables behind the core reset's tree and on long wires
-(`runs/margins.rst`). Global routing left 3 tracks of overflow on 3 gcell
+(`runs/margins.rst`). Global routing in the release run left 3 tracks of overflow on 3 gcell
 edges, which detailed routing cleared.
 
 Not checked: the kit's density rules; the inside of the SRAMs, which DRC and
